@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# The checks that every landing must pass, in order; prints one result line per check.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local log="build/ci/$name.log"
+  local start=$SECONDS
+  echo "CI: $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "CI: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "CI: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -n 25 "$log"
+  fi
+}
+
+mkdir -p build/ci
+
+# function: lock, design, bench and mutants at both levels
+step slice_function signoff run signoff/ulysses_slice.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/slice_function
+step top_function signoff run signoff/ulysses_dir.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/top_function
+
+# slice through global placement, equivalence, floorplan targets
+step slice_global_place make slice-gpl
+step slice_equivalence make slice-eqcheck
+step floorplan_check make floorplan-check
+
+# constraints of every level before routing
+step slice_early signoff run signoff/ulysses_slice.toml -j "$jobs" --early build/ulysses_slice/place/gpl.def --out build/ci/slice_early
+step top_synthesis make top-synth
+step top_early signoff run signoff/ulysses_dir.toml -j "$jobs" --early build/ulysses_dir/synth/synth.v --out build/ci/top_early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] || { echo "CI: failed:$failures"; exit 1; }
