@@ -1,0 +1,180 @@
+=========================
+Ulysses-DIR design review
+=========================
+
+Before design work the plan was reviewed by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only faults that they could
+show with a failing case. The plan was then fixed, and "Ulysses-DIR
+specification" carries the fixes. A second round on the same terms reviewed
+the revised plan, and its six cases are DR-11 to DR-16 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The first slot rule let an idle slice read at three edges in a row.
+       The third request read its set before the first one's write landed,
+       while the write register already held the second request's entry for
+       another set, so it saw the old head and a sharer dropped off the list.
+       Two-slice traffic A A B B did this about 1,300 times in 4,000 cycles.
+     - high
+     - A read starts only at an edge with no write that follows an edge
+       with no read. At most one write is then pending, and the single
+       write-register bypass covers it.
+     - pipeline model, hazards run (three back-to-back requests to one set,
+       A A B B and A4 B4 bursts)
+   * - DR-2
+     - STORE_COND won on any set reservation bit. B LL, A LL, A SC wins, C LL
+       sets the bit again, then B's late SC wins as well, and two nodes hold
+       the lock.
+     - high
+     - A success, and every write to the line, removes all reservations on
+       it. The first fix tied the reservation to the head, which DR-11
+       showed to livelock, and the reservation table replaced it.
+     - llsc run (LL1 LL2 SC2 wins, LL3, SC1 fails, and LL1 LL2 SC1 wins,
+       SC2 fails)
+   * - DR-3
+     - A purge sent for an eviction right behind an allocation reached the
+       new head before its data. The node answered PURGE_DONE, the line went
+       HOME, and the data then left the node with a copy that no entry
+       recorded. A model of two nodes and one line could never evict.
+     - high
+     - Node rule 1 makes a node hold a purge or forwarded request for a
+       line until its own response for that line has arrived. The messages model
+       has two lines in one set of one way and lets data be overtaken.
+     - messages model and its counterexamples, eviction run (eviction right
+       after allocation, slow DRAM)
+   * - DR-4
+     - ``req_ready`` came from a flop with synchronous reset and stayed high
+       for one edge after reset asserted. The router handed over a request
+       that the reset then discarded, and it was never answered.
+       ``mem_req_valid`` and ``cfg_ack`` did the same.
+     - high
+     - The handshake outputs are ANDed at the port with their domain's
+       internal reset, in the form that DR-14 settled. The reset
+       synchronizers stay out of the scan chains.
+     - main_reset and control_reset runs (reset with valid high, an access
+       in the first cycle after each reset)
+   * - DR-5
+     - The blanket rule "a busy line gets RETRY" caught PURGE_DONE, which
+       only ever comes for a busy line, so no entry was freed. A head's
+       WRITEBACK racing the eviction of its line was retried and then landed
+       on HOME as a protocol error.
+     - high
+     - PURGE_DONE frees its entry on a busy hit. WRITEBACK from anyone but
+       the head of a GONE entry, busy lines included, gets WB_STALE.
+       Protocol errors are only PURGE_DONE without its entry and unknown
+       opcodes.
+     - messages model, eviction run (writeback racing the purge)
+   * - DR-6
+     - Flops behind a clock gate enabled by "allocate or free" got no clock
+       edge in reset, so a busy entry survived a mid-traffic reset. Its
+       PURGE was lost, no PURGE_DONE could come, and the line answered RETRY
+       for good.
+     - medium
+     - Every clock-gate enable includes its domain's synchronous reset.
+     - main_reset run (busy entries allocated, then requests to those lines)
+   * - DR-7
+     - A ``rst_n`` pulse shorter than a clock period reset the top at edges 1
+       and 2 but the slices, two registers later, at 3 and 4. A stale credit
+       and ``slice_init_done`` crossed into the freshly reset top, which then
+       overran a slice FIFO.
+     - medium
+     - The internal reset lasts at least 16 cycles. The top trusts a
+       slice's credits and init-done only after it has seen init-done low.
+       The minimum reset pulse is specified.
+     - main_reset run (pulse shorter than a clock period, mid-traffic)
+   * - DR-8
+     - With four request credits behind the in-order ingress, random
+       four-slice traffic gave 957 to 997 requests per 1,000 cycles, and A4
+       B4 two-slice bursts with second stations gave 0.86 per cycle.
+     - medium
+     - Eight request credits and an eight-entry request FIFO in each slice,
+       six return credits. Throughput is measured on A4 B4 traffic.
+     - workload run (``req_per_kcycle``)
+   * - DR-9
+     - The slice's output FIFO and output station made the GONE latency 9,
+       not 8, and 11 with second stations. Without FIFO pass-through it was
+       12, over the limit.
+     - medium
+     - Every FIFO on the path passes through when empty, and the response
+       register loads the output station directly.
+     - latency run (``gone_latency_max``, ``gone_latency_spread``)
+   * - DR-10
+     - The plan's 54% utilization (cells over core less macros) reads 64%
+       in sign-off's figure, which counts macros as cells, so the README
+       would have shown a miss.
+     - medium
+     - The target is defined as cell area over core less macro footprints,
+       our floorplan check measures it, and the README gives sign-off's
+       figure beside it.
+     - CI floorplan check, README table
+   * - DR-11
+     - Two nodes spin on one lock with the head's reservation. A LL, B LL
+       takes the reservation, A SC fails, A LL takes it back, B SC fails,
+       and so on, so neither store ever succeeds.
+     - high
+     - A reservation table of eight (line, node) entries per slice. A
+       LOAD_LINKED from another node no longer cancels a reservation, so
+       the first STORE_COND to arrive wins.
+     - llsc run, random run
+   * - DR-12
+     - A head with successors sends WRITEBACK. The entry is freed while the
+       successors still hold copies that nothing records, and a later
+       READ_OWNED gets DATA while they keep reading theirs.
+     - high
+     - Node rule 2 lets a head send WRITEBACK or PURGE_DONE only after its
+       successors are purged and its dirty data is ordered at the DRAM
+       controller.
+     - messages model, eviction run
+   * - DR-13
+     - The router holds ``rsp_*`` until it can hand over a request, while
+       ``req_ready`` is low because the slices' credits wait on responses
+       that cannot leave. A head that must answer a PURGE cannot send its
+       PURGE_DONE, and neither path moves.
+     - high
+     - Node rule 3 makes the router drain ``rsp_*`` without waiting for
+       ``req_*``, with room for 4 x ``BUSY_DEPTH`` purges.
+     - messages model with finite channels, backpressure run
+   * - DR-14
+     - The fix of DR-4 ANDed the handshake outputs with the reset as it fell
+       at the pin, so ``req_ready`` could fall between clock edges, inside
+       the router's setup window, and the two sides could disagree on
+       whether a request was taken.
+     - medium
+     - ``reset_sync`` catches the pin's fall in a flop with asynchronous
+       set and passes it through two plain flops, so the internal reset
+       asserts only at clock edges, and the handshake outputs are ANDed with
+       that register output.
+     - main_reset and control_reset runs
+   * - DR-15
+     - The top's IR-drop analysis took the top's own cells and SRAMs only.
+       The slices draw their current through the top's M6 to M9, so the
+       top's 1.5% share was checked against a fraction of its real current.
+     - medium
+     - The top's analysis carries each slice's full power, cells and SRAMs,
+       at the slice's power pins.
+     - the top's static IR check at sign-off
+   * - DR-16
+     - The plan stored parity without saying what a bad word does, so a
+       request could update or allocate over a corrupt entry and lose a
+       sharing list unseen.
+     - medium
+     - The request gets ERROR with code 1, the set is left unchanged, and
+       the error is counted in ``PARITY_ERRORS``.
+     - errors run
+
+The models are described in "Protocol models". The first round also checked
+and found sound the address split and the 34-bit entry, the SRAM footprints,
+the 480 x 80 um outline under our definition of utilization, the one-cycle
+bus crossing at the slow corner, the sharing of the data-buffer banks at one
+line per two cycles, 64 slots against about 35 needed, the pin counts on the
+west and north edges, M6 track use over the slices, hold from the top to
+slice 0 at the fast corner, and the IR split.

@@ -1,0 +1,691 @@
+=====================
+Ulysses-DIR interface
+=====================
+
+Seen from its ports, Ulysses-DIR takes requests from the router, answers each
+with exactly one response, and sends a PURGE to a node whose line it had to
+evict. It reads lines from the DRAM controller for responses that carry data.
+A slow control port on its own clock gives configuration, status and error
+counts. What the directory does with each request is given in "Ulysses-DIR
+specification", section "Requests and their outcome", and this document gives
+what verification needs at the ports.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 11 57
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 1.111 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - main reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - control clock, 10 ns, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - control reset, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - clk
+     - a request is offered
+   * - ``req_ready``
+     - out
+     - 1
+     - clk
+     - the block takes a request
+   * - ``req_data``
+     - in
+     - 96
+     - clk
+     - request header
+   * - ``rsp_valid``
+     - out
+     - 1
+     - clk
+     - a response transfer is offered
+   * - ``rsp_ready``
+     - in
+     - 1
+     - clk
+     - the router takes it
+   * - ``rsp_hdr``
+     - out
+     - 96
+     - clk
+     - response header
+   * - ``rsp_data``
+     - out
+     - 256
+     - clk
+     - data beat, valid when ``rsp_hdr`` bit 68 is set
+   * - ``mem_req_valid``
+     - out
+     - 1
+     - clk
+     - a DRAM read is offered
+   * - ``mem_req_ready``
+     - in
+     - 1
+     - clk
+     - the DRAM controller takes it
+   * - ``mem_req_addr``
+     - out
+     - 32
+     - clk
+     - line address (byte address bits 37:6)
+   * - ``mem_req_id``
+     - out
+     - 6
+     - clk
+     - data-buffer slot of the read
+   * - ``mem_rsp_valid``
+     - in
+     - 1
+     - clk
+     - a beat is delivered (no ready)
+   * - ``mem_rsp_id``
+     - in
+     - 6
+     - clk
+     - slot of the beat
+   * - ``mem_rsp_beat``
+     - in
+     - 1
+     - clk
+     - beat number
+   * - ``mem_rsp_data``
+     - in
+     - 256
+     - clk
+     - beat data
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg_clk
+     - access request, four-phase
+   * - ``cfg_write``
+     - in
+     - 1
+     - cfg_clk
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 8
+     - cfg_clk
+     - register byte address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - access acknowledge, four-phase
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in function and 1 in shift mode, where it opens every clock gate
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 0 in function, 1 to shift
+   * - ``scan_in``
+     - in
+     - 21
+     - see below
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 21
+     - see below
+     - scan chain outputs, tied low in the RTL
+
+Every output comes from a register, through at most an AND with the
+domain's internal reset, so no output depends on an input in the same cycle.
+The timing budgets of the ports are in "Ulysses-DIR specification", section
+"Timing budgets".
+
+Transfers
+=========
+
+On ``req_*``, ``rsp_*`` and ``mem_req_*`` a transfer takes place at each
+rising edge of ``clk`` at which valid and ready are both high. The block holds
+``rsp_valid`` with ``rsp_hdr`` and ``rsp_data``, and ``mem_req_valid`` with
+its address and id, unchanged until the transfer, except that a reset drops
+valid. The block needs nothing more of ``req_valid`` and ``req_data`` than
+the transfer rule, so the router may withdraw a request that has not been
+taken. ``mem_rsp_*`` has no ready, and the block takes every beat.
+
+Requests
+========
+
+==========  ==========  =====================================================
+Bits        Field       Meaning
+==========  ==========  =====================================================
+37:0        address     byte address, whose bits 5:0 are ignored
+40:38       opcode      see below
+48:41       node        requester
+58:49       tag         returned in the response
+95:59                   ignored
+==========  ==========  =====================================================
+
+=======  ==============================================
+Opcode   Request
+=======  ==============================================
+0        READ_SHARED
+1        READ_OWNED
+2        LOAD_LINKED
+3        STORE_COND
+4        WRITEBACK
+5        PURGE_DONE
+6, 7     unknown, answered with ERROR code 2
+=======  ==============================================
+
+Address bits 7:6 select the slice, bits 15:8 the set and bits 37:16 are the
+directory tag.
+
+Responses
+=========
+
+==========  ==========  =====================================================
+Bits        Field       Meaning
+==========  ==========  =====================================================
+37:0        address     line address, bits 5:0 zero
+41:38       kind        see below
+49:42       node        destination: the requester, or the purged head for
+                        PURGE
+59:50       tag         the request's tag, 0 for PURGE
+67:60       head        old head, purged head or error code, as the kind
+                        says, else 0
+68          data        1 on both transfers of a data response, else 0
+69          beat        beat number of a data transfer, else 0
+95:70                   zero
+==========  ==========  =====================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 48 20 10
+
+   * - Kind
+     - Name
+     - Meaning
+     - Head field
+     - Transfers
+   * - 0
+     - DATA
+     - memory data, no old head
+     - 0
+     - 2
+   * - 1
+     - DATA_HEAD
+     - memory data and the old head
+     - old head
+     - 2
+   * - 2
+     - HEAD
+     - old head only, memory is stale
+     - old head
+     - 1
+   * - 3
+     - SC_OK
+     - the conditional store succeeded
+     - old head
+     - 1
+   * - 4
+     - SC_FAIL
+     - the conditional store failed, nothing changed
+     - 0
+     - 1
+   * - 5
+     - WB_ACK
+     - the writeback freed the entry
+     - 0
+     - 1
+   * - 6
+     - WB_STALE
+     - the writeback is acknowledged, nothing changed
+     - 0
+     - 1
+   * - 7
+     - RETRY
+     - nothing changed, send the request again later
+     - 0
+     - 1
+   * - 8
+     - PURGE
+     - purge the sharing list of this line, then answer PURGE_DONE
+     - purged head
+     - 1
+   * - 9
+     - DONE_ACK
+     - PURGE_DONE freed its busy entry
+     - 0
+     - 1
+   * - 10
+     - ERROR
+     - the request failed, nothing changed
+     - 1 parity, 2 protocol
+     - 1
+
+Kinds 11 to 15 are never sent. A data response is two consecutive transfers
+on ``rsp_*``, beat 0 and then beat 1, with no other transfer between them.
+Both carry the same header except bit 69, and ``rsp_data`` holds the beat
+that the DRAM controller returned with the same beat number. A header-only
+response is one transfer with bits 68 and 69 zero, and ``rsp_data`` is then
+don't-care.
+
+For example, node 7 sends READ_SHARED with tag ``0x015`` for byte address
+``0x12_3456_7A40`` (slice 1, set ``0x7A``), which node 3 holds as FRESH.
+
+=======================  ==================================
+Transfer                 Value
+=======================  ==================================
+``req_data``             ``0x0000_0000_002A_0E12_3456_7A40``
+``mem_req_addr``         ``0x48D1_59E9``
+``rsp_hdr``, beat 0      ``0x0000_0010_3054_1C52_3456_7A40``
+``rsp_hdr``, beat 1      ``0x0000_0030_3054_1C52_3456_7A40``
+=======================  ==================================
+
+Had node 3 held the line as GONE, the answer would be the single header
+``0x0000_0000_3054_1C92_3456_7A40`` (HEAD, old head 3).
+
+Order of responses
+==================
+
+Header-only responses from one slice, purges included, leave in the order the
+slice produced them, which is the order their requests were accepted. A
+PURGE is produced right after the response of the request that caused it.
+Every other order is free: responses of different slices, data responses
+against header-only ones, and data responses among themselves, since each
+waits for its own DRAM read. A PURGE can therefore leave before the DATA
+response that it follows. While ``rsp_ready`` stays high and the slot
+limit is not 0, neither header-only responses nor lines wait forever.
+
+DRAM port
+=========
+
+The block sends one read on ``mem_req_*`` for every data response, with the
+line address and the response's slot (0 to 63) as id. A slot has at most one
+read outstanding, and its id is sent again only after both beats of its
+previous read have arrived. ``mem_req_ready`` may be low at any time, and the
+reads then wait in order.
+
+The DRAM controller answers each read with exactly two beats, one with
+``mem_rsp_beat`` = 0 and one with 1, in either order, in any cycle after the
+edge at which the read was transferred, and freely interleaved with other
+slots' beats. A beat is one cycle with ``mem_rsp_valid`` high and its slot on
+``mem_rsp_id``. There is no bound on the latency, and the block keeps one
+line per two cycles up to a latency of about 120 cycles. A beat for a slot
+with no read outstanding, or a third beat, is outside the protocol and its
+outcome is not defined.
+
+The controller must be reset with ``rst_n``. After ``rst_n`` rises it must
+deliver no beat for a read that it accepted before ``rst_n`` fell. Beats that
+arrive while the block is in reset or initializing are dropped.
+
+Control port
+============
+
+An access is a four-phase handshake on ``cfg_clk``.
+
+1. The host sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` no later than
+   the edge at which it raises ``cfg_req``, and holds them until it has seen
+   ``cfg_ack`` high.
+2. The block raises ``cfg_ack``. After a read, ``cfg_rdata`` is valid from
+   then until ``cfg_ack`` falls. After a write it is don't-care.
+3. The host drops ``cfg_req``.
+4. The block drops ``cfg_ack``. The host starts the next access only after it
+   has seen ``cfg_ack`` low.
+
+While both domains are out of reset and the slices are initialized,
+``cfg_ack`` rises within 8 ``cfg_clk`` cycles of ``cfg_req`` rising, and
+falls within 8 cycles of ``cfg_req`` falling. ``cfg_addr`` is a byte address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 16 14 40
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - read only
+     - 0x554C0001
+     -
+   * - 0x04
+     - CONTROL
+     - read, write
+     - 0x40
+     - [6:0] slot limit. A data response takes a slot only while fewer than
+       this many are in use. 0 holds every data response, and values above
+       64 act as 64.
+   * - 0x08
+     - STATUS
+     - read only
+     -
+     - [3:0] slice s initialized, [4] request port open, [14:8] slots in use
+   * - 0x0C
+     - INJECT
+     - write only, reads 0
+     -
+     - writing 1 to bit s gives the next directory write of slice s bad
+       parity
+   * - 0x10 + 4s
+     - PARITY_ERRORS[s]
+     - read, any write clears
+     - 0
+     - [15:0] parity errors of slice s, saturating at 0xFFFF
+   * - 0x20 + 4s
+     - PROTOCOL_ERRORS[s]
+     - read, any write clears
+     - 0
+     - [15:0] protocol errors of slice s, saturating at 0xFFFF
+
+Bits not listed read 0. Other addresses read 0 and ignore writes, and so do
+writes to ID and STATUS. The registers are in the ``clk`` domain and are reset
+by ``rst_n`` only. Since the port answers only once every slice is
+initialized, a read of STATUS always finds bits 4:0 set. The next directory
+write after an INJECT is the next write made by a request, as listed in
+"Ulysses-DIR specification", section "Requests and their outcome". Several
+INJECT writes before that write still spoil only that one word.
+
+Resets
+======
+
+Each domain's internal reset asserts at the second edge of its clock after
+the pin falls and ends within 20 cycles after the pin rises. The exact timing
+and the minimum pulse width are given in "Ulysses-DIR specification", section
+"Resets". At the ports this gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 45 33
+
+   * - Port
+     - Main reset (``rst_n``)
+     - Control reset (``cfg_rst_n``)
+   * - ``req_ready``
+     - Falls at the second edge after ``rst_n`` falls and stays low until
+       all four slices are initialized. Requests taken at the first two
+       edges are lost.
+     - unaffected
+   * - ``rsp_valid``
+     - Low over the same span. Responses not yet completed are lost, the
+       second beat of a started line too.
+     - unaffected
+   * - ``mem_req_valid``
+     - Low over the same span. Reads not yet taken are dropped.
+     - unaffected
+   * - ``mem_rsp_*``
+     - Beats are dropped over the same span.
+     - unaffected
+   * - ``cfg_ack``
+     - Low until all four slices are initialized. A pending access waits and
+       completes afterwards, on the reset register values.
+     - Falls at the second ``cfg_clk`` edge after ``cfg_rst_n`` falls and
+       stays low until the internal reset ends. The access in progress is
+       dropped.
+   * - ``cfg_rdata``
+     - don't-care while ``cfg_ack`` is low
+     - don't-care while ``cfg_ack`` is low
+   * - ``scan_out``
+     - tied low in the RTL
+     - tied low in the RTL
+
+Inputs are ignored while their port is held off. A request, beat or access
+offered in the first cycle after a port opens again is taken as usual. A
+``cfg_req`` that is high when the control reset ends starts a new access.
+
+Where requests meet
+===================
+
+Within one slice the directory handles requests one at a time, in the order
+in which ``req_*`` accepted them, and each sees the effect of every earlier
+one. Requests of different slices concern different lines and are
+independent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Two requests to one line, from two nodes or one
+     - Handled in acceptance order. The second sees the first's update, so
+       a second READ_SHARED gets the first requester as its old head.
+   * - Back-to-back requests to one set
+     - As if handled one by one. The pipeline's bypass hides the pending
+       write and shows nothing at the ports.
+   * - A request to a line in the busy table
+     - RETRY. WRITEBACK gets WB_STALE, PURGE_DONE from the purged head gets
+       DONE_ACK, PURGE_DONE from any other node gets ERROR code 2.
+   * - PURGE_DONE against a new request for that line
+     - Acceptance order decides. Requests accepted before the PURGE_DONE get
+       RETRY, those after it find the line HOME.
+   * - A second PURGE_DONE for one entry
+     - ERROR code 2.
+   * - WRITEBACK from the head racing the eviction of its line
+     - Accepted before the eviction, it gets WB_ACK and no PURGE follows for
+       that line. Accepted after, it gets WB_STALE and the PURGE follows.
+   * - WRITEBACK against a prepend by another node
+     - Acceptance order decides. After the prepend the writer is no longer
+       head and gets WB_STALE. Before it, the entry is freed and the prepend
+       allocates with DATA.
+   * - WRITEBACK from a node that is not the head, or to a HOME or FRESH line
+     - WB_STALE.
+   * - STORE_COND from two nodes holding reservations
+     - The first accepted gets SC_OK, the other SC_FAIL.
+   * - STORE_COND from a node that holds a reservation but is no longer head
+     - SC_OK with the current head as old head, and the node becomes head.
+   * - STORE_COND against READ_OWNED, a freeing WRITEBACK or the eviction of
+       its line
+     - The one accepted first takes effect. A STORE_COND after any of these
+       fails, after RETRY while the line is busy.
+   * - LOAD_LINKED from several nodes
+     - Each becomes head in turn and each holds a reservation. The first
+       STORE_COND accepted from one of them wins. A LOAD_LINKED answered
+       with RETRY or ERROR enters no reservation.
+   * - LOAD_LINKED by a node that holds a reservation on another line
+     - The older reservation is dropped.
+   * - Reservation capacity (more than 8 nodes in one slice)
+     - The entry at the round-robin pointer is replaced, and that node's
+       STORE_COND fails.
+   * - Busy table full
+     - A miss that needs a victim gets RETRY and the victim pointer stays.
+       Hits and misses with a free way go ahead.
+   * - Requests queued behind an eviction of their line
+     - RETRY.
+   * - Parity error on a set whose line is busy
+     - ERROR code 1, since parity is checked first.
+   * - Slot pool exhausted or slot limit reached
+     - The data response waits at the head of its slice's return FIFO and
+       holds back that slice's later responses. Other slices go on. Once the
+       slice's credits run out, the in-order ingress stops at the next
+       request for it, and ``req_ready`` falls when the skid buffer is full.
+       Nothing is lost.
+   * - ``mem_req_ready`` low
+     - Reads wait in order, and their slots stay in use.
+   * - Two beats of different slots interleaved on ``mem_rsp_*``
+     - Allowed. Each line leaves once both its beats are in, in a free
+       order.
+   * - Beat 1 of a slot before beat 0
+     - Allowed. The line still leaves beat 0 first.
+   * - Responses of different slices
+     - Order free.
+   * - Header-only against data responses
+     - Order free. Header-only responses of one slice keep their order.
+   * - ``rsp_ready`` low
+     - Everything waits and nothing is dropped. ``req_ready`` falls once
+       credits run out.
+   * - Control access during a main reset
+     - ``cfg_ack`` waits until the slices are initialized, then the access
+       completes on the reset values. A write done just before the reset and
+       not yet acknowledged may be done again after it.
+   * - Control access during a control reset
+     - Dropped without acknowledge. A write that had reached the main domain
+       may take effect.
+   * - A clearing write to an error counter in the same cycle as an error
+     - Order free. The counter reads 0 or 1 afterwards.
+   * - A request in the first cycle after ``req_ready`` rises
+     - Taken as usual.
+
+Node rules
+==========
+
+The nodes and the router must keep these rules, on which the outcomes above
+rely.
+
+1. A node with a response outstanding for a line holds any purge or forwarded
+   request for that line until the response has arrived.
+2. A head sends WRITEBACK or PURGE_DONE only after every successor in its
+   list has been purged and its dirty data, if any, is ordered at the DRAM
+   controller ahead of later reads.
+3. The router drains ``rsp_*`` without waiting for ``req_*`` (``rsp_ready``
+   never depends on a request being accepted), with room for 4 x
+   ``BUSY_DEPTH`` purges per directory.
+4. A node answers RETRY by sending the request again later.
+
+Slice ports
+===========
+
+The slice ``ulysses_slice`` has one parameter, ``BUSY_DEPTH`` (32, allowed 16
+to 48). All its ports are on ``clk``. Every input is captured by a register
+at the port and every output comes straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 7 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's registered copy of its
+       internal reset
+   * - ``bus_req_valid``
+     - in
+     - 1
+     - a request for this slice on ``bus_req_data``
+   * - ``bus_req_data``
+     - in
+     - 53
+     - request payload, shared by the four slices
+   * - ``bus_req_credit``
+     - out
+     - 1
+     - one-cycle pulse for each request taken out of the request FIFO
+   * - ``bus_ret_valid``
+     - out
+     - 1
+     - a response or purge on ``bus_ret_data``
+   * - ``bus_ret_data``
+     - out
+     - 62
+     - return payload
+   * - ``bus_ret_credit``
+     - in
+     - 1
+     - one-cycle pulse for each entry popped from the top's return FIFO
+   * - ``slice_init_done``
+     - out
+     - 1
+     - low in reset and during the init sweep, then high
+   * - ``slice_parity_error``
+     - out
+     - 1
+     - one-cycle pulse for each ERROR with code 1
+   * - ``slice_protocol_error``
+     - out
+     - 1
+     - one-cycle pulse for each ERROR with code 2
+   * - ``slice_inject_parity``
+     - in
+     - 1
+     - one-cycle pulse that arms parity injection
+   * - ``test_mode``
+     - in
+     - 1
+     - forces every clock gate open
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the slice's four chains, tied low in the RTL
+
+The request bus payload is 53 bits and the return bus payload 62 bits.
+
+======  ======  ==============================
+Bits    Field   Request bus
+======  ======  ==============================
+31:0    line    request address bits 37:6
+34:32   opcode
+42:35   node    requester
+52:43   tag
+======  ======  ==============================
+
+======  ======  ==============================
+Bits    Field   Return bus
+======  ======  ==============================
+31:0    line    line address bits 37:6
+35:32   kind
+43:36   node    destination
+53:44   tag
+61:54   head    as in ``rsp_hdr``
+======  ======  ==============================
+
+The top starts with eight request credits for each slice and the slice with
+six return credits. The top sends a request only with a credit and the slice
+a return entry only with a credit, so neither FIFO can overflow. The return
+bus carries DATA and DATA_HEAD as one entry each, and the top adds the data.
+After a main reset, the top counts a slice's credit pulses and believes its
+``slice_init_done`` only once it has seen ``slice_init_done`` low.
+
+Test ports
+==========
+
+In function mode ``test_mode`` and ``scan_en`` are low. In shift mode both
+are high and both clocks run at 10 ns. ``scan_in`` and ``scan_out`` bits 3:0
+are the top's four ``clk`` chains, bit 4 its ``cfg_clk`` chain, and bit
+5 + 4s + c is chain c of slice s. The chains are stitched after placement,
+so the RTL ties ``scan_out`` low.

@@ -1,0 +1,683 @@
+=========================
+Ulysses-DIR specification
+=========================
+
+The design
+==========
+
+Ulysses-DIR is the home directory of one memory channel of the NUMA memory
+node chip. For every line of its channel that some node caches, it keeps the
+line's state and the node at the head of the line's sharing list. A request
+makes its sender the new head and tells it who the old head was. When memory
+is current the response also carries the line, and when it is not the old head
+alone goes back, so the new head fetches the data from it. The block is built
+in ASAP7 for 0.9 GHz as a top level, ``ulysses_dir``, and four copies of one
+hardened slice, ``ulysses_slice`` (instances ``u_slice0`` to ``u_slice3``).
+The requirements are the Ulysses-DIR block implementation specification. The
+ports, message formats and registers are given bit by bit in "Ulysses-DIR
+interface".
+
+A request enters on ``req_*`` at the west edge. The ingress decodes its slice
+from address bits 7:6 and, once that slice has a credit, launches it on the
+request bus that runs east over the strip. The slice queues the request, reads
+its set in all four ways, decides, writes back the entry if it changed, and
+sends one response on its own return bus. The merge at the top collects the
+four return buses. A header-only response goes straight to the egress. A
+response that carries data first takes one of 64 data-buffer slots, sends a
+read for the line to the DRAM controller with the slot number as its id and
+parks its header. When both beats of the line are in, the egress sends the
+header with beat 0 and then with beat 1 on ``rsp_*``. Every request gets
+exactly one response. An eviction adds a PURGE to the evicted line's head.
+
+Take line X at byte address ``0x12_3456_7A40``, which falls in slice 1, set
+``0x7A``, with directory tag ``0x123456``. Node 3 read it earlier with
+READ_SHARED, so slice 1 holds X as FRESH with head 3. Node 7 now sends
+READ_SHARED for X. Slice 1 finds the hit, writes head 7 and keeps the line
+FRESH, and answers DATA_HEAD with old head 3. The merge gives the response a
+slot, asks the DRAM controller for line ``0x48D1_59E9``, and sends both beats
+to node 7 once they are back. Node 7 is now the head, node 3 is next in its
+list, and both hold clean copies.
+
+Had node 3 taken X with READ_OWNED, the entry would be GONE with head 3 and
+memory would be stale. Node 7's READ_SHARED then writes head 7, leaves the line
+GONE and gets a header-only HEAD response with old head 3, eight cycles after
+the request was accepted. Node 7 gets the data from node 3 by a forwarded
+request, which the directory never sees.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Job
+   * - ``request_ingress``
+     - registered ``req_ready``, two-entry skid buffer, slice decode, eight
+       request credits per slice
+   * - ``bus_station``
+     - launch register at the east edge of the top region, one valid per
+       slice and a shared payload
+   * - ``response_merge``
+     - four return FIFOs of six entries, round-robin pick, header-only
+       responses to the egress, slots, DRAM reads and the header table for
+       data responses
+   * - ``data_buffer``
+     - 64 slots in two ``sram_64x256`` banks, fill and drain
+   * - ``memory_port``
+     - read queue on ``mem_req_*``, beats from ``mem_rsp_*``
+   * - ``response_egress``
+     - output registers of ``rsp_*``
+   * - ``config_bridge``, ``config_regs``
+     - control port crossing, registers and error counters
+   * - ``slice_ingress``
+     - input station, eight-entry request FIFO, credit return
+   * - ``slice_pipeline``
+     - slot control, set read, bypass, decision, write, response
+   * - ``busy_table``, ``reservation_table``
+     - lines awaiting PURGE_DONE, LL reservations
+   * - ``slice_init``
+     - writes HOME into every set after reset
+   * - ``slice_egress``
+     - output FIFO, output station, return credits
+   * - ``sram_256x34``, ``sram_64x256``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync``
+     - wrappers for the SRAM macros, the clock gate cell, two-flop
+       synchronizers and reset synchronizers
+
+The directory entry
+===================
+
+A request carries a 38-bit byte address, and the line is bits 37:6. Bits 7:6
+pick the slice, so consecutive lines go to consecutive slices. Bits 15:8 pick
+one of 256 sets, and bits 37:16 are the 22-bit directory tag. Each slice is 4-way
+set associative with one ``sram_256x34`` per way, and an entry is one 34-bit
+word.
+
+=========  ======  ==========================================================
+Bits       Field   Meaning
+=========  ======  ==========================================================
+21:0       tag     address bits 37:16
+23:22      state   0 HOME (free way), 1 FRESH, 2 GONE, 3 is never written
+31:24      head    node at the head of the sharing list
+32         res     a LOAD_LINKED reached the line since its last write
+33         parity  even parity over bits 32:0
+=========  ======  ==========================================================
+
+A line with no entry is HOME. A freed entry is written as all zeros, which has
+good parity. A lookup hits a way whose state is not HOME and whose tag equals
+the request's.
+
+Requests and their outcome
+==========================
+
+The slice decides in its C stage. For a request on line X from node N the
+first rule that applies wins:
+
+1. Opcode 6 or 7 gets ERROR with code 2 (protocol) and changes nothing.
+2. PURGE_DONE frees the busy-table entry that holds (X, N) and gets DONE_ACK.
+   Without such an entry it gets ERROR with code 2. PURGE_DONE never reads the
+   set, so it is not checked for parity.
+3. If any way of the set, after the bypass, has bad parity or state 3, the
+   request gets ERROR with code 1 (parity) and nothing changes.
+4. If X is in the busy table, WRITEBACK gets WB_STALE and every other opcode
+   gets RETRY. Nothing changes.
+5. Otherwise the directory lookup decides, as in the table below.
+
+A protocol or parity error also sends a one-cycle pulse to the top, which
+counts it. In the table, "old" is the entry's head before the request and
+"removed" means that every reservation-table entry for X is dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Opcode
+     - Miss (HOME)
+     - FRESH hit
+     - GONE hit
+   * - READ_SHARED (0)
+     - DATA. Allocate FRESH, head N, res 0.
+     - DATA_HEAD(old). Head N.
+     - HEAD(old). Head N.
+   * - READ_OWNED (1)
+     - DATA. Allocate GONE, head N, res 0.
+     - DATA_HEAD(old). GONE, head N, res 0, removed.
+     - HEAD(old). Head N, res 0, removed.
+   * - LOAD_LINKED (2)
+     - DATA. Allocate FRESH, head N, res 1. Enter (X, N).
+     - DATA_HEAD(old). Head N, res 1. Enter (X, N).
+     - HEAD(old). Head N, res 1. Enter (X, N).
+   * - STORE_COND (3)
+     - SC_FAIL.
+     - If res is 1 and the table holds (X, N): SC_OK(old), GONE, head N,
+       res 0, removed. Otherwise SC_FAIL.
+     - As for FRESH.
+   * - WRITEBACK (4)
+     - WB_STALE.
+     - WB_STALE.
+     - From the head: WB_ACK, entry freed (HOME), removed. From any other
+       node: WB_STALE.
+
+READ_SHARED keeps the res bit on a hit. SC_OK carries N itself as old head
+when N was already the head. A request writes its way only when the entry
+changes (allocation, head, state, res bit or freeing). RETRY, WB_STALE,
+SC_FAIL, ERROR and DONE_ACK never write, and neither does a hit that leaves
+every field as it was, such as READ_SHARED from the current head.
+
+Reservations and conditional stores
+===================================
+
+We follow the conditional-store rule of TSAR wiki page "Atomic Operations",
+section 2. Each slice keeps a reservation table of ``RES_DEPTH`` = 8 entries
+in flops, each a slice line (address bits 37:8) and a node. A LOAD_LINKED by N
+on X that is answered with data or a head (not RETRY or ERROR) enters (X, N).
+If N already has an entry, for any line, that entry is overwritten, because a
+node holds one reservation at a time. Otherwise the lowest free entry is used,
+and with none free, the entry at a 3-bit round-robin pointer (reset 0,
+advancing on each such replacement). All entries for X are removed by
+READ_OWNED on X, a successful STORE_COND on X, a WRITEBACK that frees X and the
+eviction of X.
+
+A STORE_COND succeeds only when the entry's res bit is set and the table
+still holds (X, N). The first STORE_COND to reach the slice from a node with a
+live reservation therefore wins, and any write to the line ends every
+reservation on it. A LOAD_LINKED from another node no longer cancels a
+reservation. The first plan kept a single reservation with the head, so two
+nodes spinning on one lock took it from each other with every LOAD_LINKED and
+neither STORE_COND could ever succeed.
+
+Two false conflicts are accepted. A reservation covers the whole line, so a
+store to another word of the line ends it. A ninth node's LOAD_LINKED in one
+slice replaces another node's entry, whose STORE_COND then fails. Both only
+cost the loser a retry of its LL/SC loop.
+
+For example, with nodes 1, 2 and 3 on one line: LL1, LL2, SC2 succeeds, LL3,
+SC1 fails, because SC2 removed every entry for the line. With LL1, LL2, SC1
+succeeds and SC2 fails.
+
+Eviction and the busy table
+===========================
+
+A miss that allocates (READ_SHARED, READ_OWNED, LOAD_LINKED) takes the
+lowest-numbered way in HOME state. When all four ways are in use, the victim
+is the way named by the slice's 2-bit victim pointer, which resets to 0 and
+advances by one on every eviction in that slice, so the reference model can
+predict it. The victim's line and head go into the busy table, the
+reservations on the victim's line are removed, the new entry overwrites the
+victim's way, and a PURGE to the victim's head follows the requester's
+response in the slice's output order.
+
+The busy table holds ``BUSY_DEPTH`` entries of line and purged head, with a
+CAM lookup. 32 entries are planned, and anything from 16 to 48 is accepted
+once trial synthesis has shown its size. If the busy table is full, a miss
+that needs a victim gets RETRY and nothing changes, the victim pointer
+included. A hit, or a miss that finds a free way, goes ahead as usual.
+
+Once the PURGE has reached the head, the head purges its list and answers
+PURGE_DONE, which frees the entry. Until then every request to the line gets
+RETRY, except WRITEBACK, which gets WB_STALE.
+
+Parity errors
+=============
+
+Every word read is checked in all four ways after the bypass. A word with odd
+parity, or with state 3, makes the request an ERROR with code 1. The set is
+left unchanged and the slice's parity counter in the control registers counts
+the error. We never write over a bad word, because its tag and head cannot be
+trusted. The bad word therefore stays until the next main reset rewrites the
+directory, and every later request that reads the set gets ERROR too. PURGE_DONE and
+unknown opcodes do not read the set.
+
+A parity error can be injected for test. A pulse on ``slice_inject_parity``
+arms a flag in the slice, and the next directory write made by a request (not
+by the init sweep) is written with its parity bit inverted. The bypass
+forwards the same word, so a request right behind it to the same set also
+sees the error.
+
+Races and node rules
+====================
+
+The directory answers requests one at a time in each slice, in the order the
+ingress accepted them. Responses that carry data wait for DRAM, though, and
+the nodes talk to each other directly, so messages about one line can pass
+each other outside the block. The nodes and the router keep four rules,
+listed in "Ulysses-DIR interface", section "Node rules", and the messages
+model and the pipeline model in "Protocol models" settle the races below.
+
+A purge can overtake the new head's data. Node 7 allocates X with READ_OWNED
+and waits for DATA, and node 9 then allocates another line of the same full
+set, which evicts X when the victim pointer names its way. The PURGE to node 7 is header-only and can reach it
+before its DATA. Rule 1 makes a node with a response outstanding for a line
+hold any purge or forwarded request for that line until the response has
+arrived.
+
+A forwarded request can overtake data in the same way. With node 7's DATA
+still on its way, node 9's READ_SHARED gets HEAD with old head 7 after eight
+cycles and forwards its request to node 7, which holds it under rule 1.
+
+A writeback can race a purge. If the head's WRITEBACK is accepted before the
+eviction, it gets WB_ACK and frees the way, so the eviction takes that way
+instead and sends no purge for X. If it comes after, it gets WB_STALE, and
+the head answers the PURGE that is on its way with PURGE_DONE. Rule 2 lets a
+head send WRITEBACK or PURGE_DONE only once every successor has been purged
+and its dirty data is ordered at the DRAM controller ahead of later reads, so
+a line never goes HOME while copies remain, and the next DATA is current.
+
+A writeback can race a new head. A prepend accepted before the WRITEBACK makes
+the writer a successor, so its WRITEBACK gets WB_STALE and the entry keeps the
+new head. A prepend accepted after it finds HOME and gets DATA from memory,
+which rule 2 has made current.
+
+PURGE_DONE can meet a new request for the same line. Requests accepted before
+the PURGE_DONE get RETRY, and those accepted after it find the line HOME and
+allocate. A node answers RETRY by sending the request again later (rule 4).
+
+Purges and responses share ``rsp_*``, while PURGE_DONE comes back on
+``req_*``. If the router held responses until a request was taken, a full
+request path and a full response path could wait on each other. Rule 3 has
+the router drain ``rsp_*`` without waiting for ``req_*``, with room for
+4 x ``BUSY_DEPTH`` purges per directory, which is every purge that can be
+outstanding.
+
+The slice pipeline
+==================
+
+Each slice reads a request's set at edge t and has the new entry in the way
+at t+3.
+
+=====  =====  ================================================================
+Stage  Edge   Work
+=====  =====  ================================================================
+R      t      the request FIFO's head addresses all four ways
+Q      t+1    read data registered
+C      t+2    bypass, parity, tag compare, busy and reservation lookup,
+              victim, next state and response, registered in the write and
+              response registers
+W      t+3    the chosen way is written, the response enters the output FIFO
+=====  =====  ================================================================
+
+The way SRAMs are single port, so reads and writes share slots. A read may
+start only at an edge that holds no write and that follows an edge with no
+read. Reads are therefore at least two cycles apart, at most one write is ever
+pending, and an idle slice still reads at once. Three requests A, B and C to
+one set, arriving back to back at an idle slice, move as follows.
+
+=======  ====  ====  ====  ====  ====  ====  ====  ====
+Request  0     1     2     3     4     5     6     7
+=======  ====  ====  ====  ====  ====  ====  ====  ====
+A        R     Q     C     W
+B                    R     Q     C     W
+C                                R     Q     C     W
+=======  ====  ====  ====  ====  ====  ====  ====  ====
+
+B cannot read at 1, which follows a read, and C cannot read at 3, which holds
+A's write. B reads at 2, one edge before A's write lands, so its C stage takes
+the entry from the write register, which still holds A's result until edge 4.
+C takes B's result the same way. The bypass is a set match against the single
+pending write, and it forwards exactly the word being written, parity
+included. Busy-table and reservation-table changes made at t+2 are visible to
+the next request's C stage.
+
+The path from the read-data register through the bypass, parity, compare and
+next state to the write register is one cycle by design and is the slice's
+critical path. We close it by logic structure (one-hot way select, with the
+set match and the busy and reservation lookups computed from stage registers
+ahead of the data), never by adding a stage.
+
+The request FIFO holds eight entries and passes a request straight through
+when it is empty. The output FIFO also passes through when empty, and the
+response register can load the output station directly. After reset,
+``slice_init`` writes HOME into all 256 sets of the four ways, using write
+slots, and then raises ``slice_init_done``. No request is read before that.
+
+Credits and buffers
+===================
+
+The ingress is in order behind a registered ``req_ready`` and a two-entry
+skid buffer, so a slice without credit stalls every request behind it.
+Each slice gives the top eight request credits, one per entry of its request
+FIFO. A credit comes back when the slice pops the request for its R stage.
+
+=====================================  ==========  ==================
+Step                                   Edge        With second station
+=====================================  ==========  ==================
+launch on the request bus              1           1
+caught at the slice port               2           3
+popped for R, credit register loaded   3           4
+credit caught at the top               4           6
+credit used for the next launch        5           7
+=====================================  ==========  ==================
+
+The credit loop is four cycles, or six with a second station on each bus. At
+one request per two cycles, six cycles hold three credits. The hardest
+traffic that the throughput target allows sends a slice four requests in four
+cycles. With second stations, when the fourth of these is launched the slice
+has taken only the first, so five credits are out, four from this group and
+the last of the group before. Eight credits leave three to spare. Four credits, as first
+planned, gave 0.86 requests per cycle on such traffic with second stations.
+
+Six return credits cover the return loop the same way. It is four cycles, or
+six with second stations, and a slice may send one response per cycle
+around it, as it does when an eviction puts a response and a purge into its
+output FIFO together. The merge's return FIFOs hold six entries and send a
+credit back on each pop.
+
+A data-buffer slot is held from the DRAM read until both beats have left on
+``rsp_*``. At one line per two cycles and a DRAM latency of 64 cycles, 32
+slots are in flight, and the fill and drain add a few, about 35 in all. The
+64 slots in two ``sram_64x256`` banks (beat 0 in bank 0, beat 1 in bank 1)
+keep the full rate up to a DRAM latency of about 120 cycles. ``CONTROL``'s
+slot limit can lower the number in use. Each bank sees one fill write and one
+drain read per line, which at one line per two cycles fills it. Fill has
+priority over drain on a bank, since ``mem_rsp_*`` has no ready, so a drain
+slips by one cycle at most and a line still leaves every two cycles.
+
+Latency and throughput
+======================
+
+A READ_SHARED to a GONE line, with no contention, moves as follows.
+
+=====  ======================================================
+Edge   Event
+=====  ======================================================
+0      accepted on ``req_*`` (valid and ready high)
+1      launched on the request bus
+2      caught at the slice port
+3      R, set read
+4      Q, read data registered
+5      C, response registered
+6      launched on the return bus
+7      caught at the merge
+8      ``rsp_*`` registers loaded, ``rsp_valid`` high after this edge
+=====  ======================================================
+
+That is 8 cycles against the specification's limit of 11. It relies on every
+FIFO on the way passing straight through when empty and on the response
+register loading the output station. It is the same for every slice, because
+each bus crosses the strip from register to register in one cycle for all
+four slices. If flat timing needs second stations, every slice's path gets
+them, so latency stays equal, at 10 with one more station on each bus.
+
+The west port takes one request per cycle while no slice is offered more than
+one request per two cycles, counted over groups of up to four requests.
+Lines leave at one per two cycles, which is all of ``rsp_*`` when every
+response carries data.
+
+The testbench measures these as follows. The workload run makes every line
+GONE, then offers a request every cycle with ``rsp_ready`` high, four to slice
+0 and four to slice 1 in turn, and prints ``FIGURE req_per_kcycle N``, where N
+is the number of requests accepted in 4,000 consecutive cycles divided by 4.
+It then spreads traffic over all four slices for the power activity, and
+prints ``FIGURE lines_per_kcycle N``, the same measure for lines completed on
+``rsp_*``, with requests to HOME and FRESH lines over the four slices and the
+DRAM model answering in 40 cycles. The latency run prints
+``FIGURE gone_latency_max N`` and ``FIGURE gone_latency_spread N`` (largest
+minus smallest over the four slices). Latency is counted as the edge at which
+``rsp_valid`` is first seen high, less the edge of acceptance, less one. The
+goals are at least 1,000 and 500 per 1,000 cycles, at most 11 cycles, and a
+spread of 0.
+
+Resets
+======
+
+``rst_n`` resets the main domain and ``cfg_rst_n`` the control domain. Both
+are active low and asynchronous at the pins, and each domain can be reset
+while the other runs. Each pin feeds a ``reset_sync`` in its own domain. A
+catch flop (``DFFASRHQNx1_ASAP7_75t_R``), set asynchronously by the pin,
+records the fall however short the pulse, and its output passes through two
+plain flops of the domain's clock. The internal reset is a register output, so
+it asserts and deasserts only at clock edges and no asynchronous edge reaches
+a port or the logic. The catch and synchronizer flops stay out of the scan
+chains. All other logic uses synchronous reset, because ASAP7's scan flops
+have no reset pin.
+
+The internal reset asserts at the second edge after the pin falls (the third
+in silicon when the fall lands in the first plain flop's setup window). It
+lasts at least 16 cycles and as long as the pin is low, and ends within 20
+cycles after the pin rises. Any low pulse that the catch flop accepts is a
+full reset. The kit's slow-corner Liberty (RVT, 0.63 V, 100 C) gives the
+minimum low pulse on RESETN as follows, so ``rst_n`` and ``cfg_rst_n`` must
+stay low at least that long at the catch flop.
+
+==========================  =====  =====  =====  =====  =====  =====  =====
+Transition at RESETN (ps)   5      10     20     40     80     160    320
+Minimum pulse (ps)          37     39     43     50     81     161    321
+==========================  =====  =====  =====  =====  =====  =====  =====
+
+The figures are the larger of the two clock states (34.9 ps with the clock
+high against 36.9 ps low at 5 ps). In practice the pin's own transition sets
+the limit, and any reset pulse wider than 0.35 ns with edges under 320 ps is
+taken.
+
+``req_ready``, ``rsp_valid`` and ``mem_req_valid`` are ANDed at the port with
+the main domain's internal reset, and ``cfg_ack`` with the control domain's,
+so no transfer completes while the logic behind the port is in reset and the
+neighbours see changes only after clock edges. Clock-gate enables include
+their domain's synchronous reset, so gated valid bits and pointers are
+cleared too.
+
+Main reset
+----------
+
+The top registers the internal reset again near each slice, and each slice
+registers it once more at its port, so the slices enter and leave reset two
+cycles after the top. A short pulse could otherwise reset the top and the
+slices at different times and let a stale credit or ``slice_init_done`` cross
+into a freshly reset top. The top therefore trusts a slice's credits and
+``slice_init_done`` only after it has seen that slice's ``slice_init_done``
+low after the reset. Until all four slices have finished their init sweep,
+``req_ready``, ``rsp_valid`` and ``mem_req_valid`` stay low, returned DRAM
+beats are dropped and ``cfg_ack`` stays low.
+
+Every request not answered before a main reset is lost, and so is the second
+beat of a line whose first beat had left. The DRAM controller must be reset
+with ``rst_n``. After ``rst_n`` rises it must deliver no beat for a read that
+it accepted before ``rst_n`` fell, because the slot may by then belong to a
+new read.
+
+Control reset
+-------------
+
+A reset of the control domain alone drops the transfer in progress, with ``cfg_ack``
+low, and leaves the main domain and its registers running. A write that had
+reached the main domain before the reset may take effect without an
+acknowledge, and a read that the main side had begun completes there and is
+discarded. After the reset, ``config_bridge`` waits until the main side's
+acknowledge has fallen before it forwards the next access, so that an old
+acknowledge is never taken for a new one.
+
+Control registers
+=================
+
+The control port is a four-phase request/acknowledge port on ``cfg_clk``.
+Its request crosses into ``clk`` through a two-flop ``sync_cell``, and the
+address and write data are held stable by the protocol, so they cross as
+qualified data. The acknowledge comes back the same way. The registers live
+in the ``clk`` domain: an ID, ``CONTROL`` with the data-buffer slot limit,
+``STATUS`` with the slices' init state and the slots in use, ``INJECT`` for
+parity injection, and a saturating parity and protocol error counter for each
+slice. The map is in "Ulysses-DIR interface", section "Control port".
+
+Clocks, modes and test
+======================
+
+=========  ========  =====================================================
+Clock      Period    Drives
+=========  ========  =====================================================
+clk        1.111 ns  everything but the ``cfg_clk`` side of the bridge
+cfg_clk    10 ns     ``config_bridge`` cfg side and its ``reset_sync``,
+                     asynchronous to ``clk``
+=========  ========  =====================================================
+
+There are two modes. In ``func`` both clocks run at their periods with
+``scan_en`` and ``test_mode`` low. In ``shift`` both clocks run at 10 ns with
+``scan_en`` and ``test_mode`` high. The only crossings are the two resets and
+the control port.
+
+Every flop but those of the reset synchronizers is a scan flop. Chains are
+stitched by location after the first global placement, one clock per chain:
+four per slice, and at the top four ``clk`` chains and one ``cfg_clk`` chain.
+The top's ``scan_in`` and ``scan_out`` bits 3:0 are its ``clk`` chains, bit 4
+its ``cfg_clk`` chain, and bit 5 + 4s + c is chain c of slice s. No chain ends
+on a synchronizer's first flop. ASAP7's scan flop has only an inverted output,
+so a chain inverts at every stage, and the shift test accounts for it.
+
+Clock gates are ``clock_gate`` instances (``ICGx1_ASAP7_75t_R``) whose test
+enable is ``test_mode``, so every gate passes the clock in shift mode. They
+sit on the busy table, the header table, the FIFOs and the pipeline
+registers.
+
+Floorplan
+=========
+
+The block is a strip between the DRAM controller to the north and the
+neighbouring channel's controller to the south. The top region is at the west
+end and the four slices lie in a row to the east, all in R0 with their pins
+on their west edges.
+
+The first outline comes from these estimates. Each slice holds four
+``sram_256x34`` of 8.93 x 42.0 um (375 um² each) and about
+2,800 um² of cells after scan and repair. The top holds two
+``sram_64x256`` of 33.25 x 46.8 um (1,556 um² each) and also about
+2,800 um² of cells. Utilization is standard-cell area (taps, clock
+and repair buffers included, fill and decap left out) over core area less
+macro footprints, and it is 54% in each slice and in the top region.
+
+===========  ============  ======  =====  ===============
+Region       Cells / 0.54  Macros  Core   Width at 80 um
+===========  ============  ======  =====  ===============
+slice        5,185         1,500   6,685  83.6, so 84 um
+top region   5,185         3,112   8,297  103.7, so 104 um
+===========  ============  ======  =====  ===============
+
+Areas are in um².
+
+With four channels of 10 um the strip is 104 + 4 x 84 + 4 x 10 = 480 um by
+80 um, a ratio of 6.0 to 1. The height is snapped to whole rows. Sign-off's
+own utilization counts macros as cells and reads 64% for such a slice and 71%
+for the top region, so our floorplan check measures the figure above and the
+README gives both. The final outline is set from measured cell area at RTL
+freeze.
+
+===================  ==============  ==========================================
+Region               x (um)          Content
+===================  ==============  ==========================================
+top region           0 to 104        ingress and egress along the west edge,
+                                     data-buffer banks along the north edge,
+                                     merge and request launch on the east side
+channel 0            104 to 114      bus repeaters, clock buffers
+``u_slice0``         114 to 198
+channel 1            198 to 208      bus repeaters, clock buffers
+``u_slice1``         208 to 292
+channel 2            292 to 302      bus repeaters, clock buffers
+``u_slice2``         302 to 386
+channel 3            386 to 396      bus repeaters, clock buffers
+``u_slice3``         396 to 480
+===================  ==============  ==========================================
+
+The way SRAMs have all their pins on their west edge, on M4. In each slice
+they sit in a row along the south edge as two back-to-back pairs, the west
+one of each pair in R0 and the east one in MY, so every pin edge faces a
+column of logic. The pipeline fills the band north of them. Each SRAM input
+needs about 50 ps of hold delay at every corner, some five buffers, so the
+columns facing the pin edges keep room for them.
+
+In the top region the two banks sit along the north edge under the DRAM pins,
+bank 0 in MY at the west and bank 1 in R0 at the east, so that their pins face
+a shared column between them that holds the fill and drain logic. The header
+table, the merge and the request launch lie south and east of them, and the
+ingress and egress along the west edge.
+
+The west edge carries ``rsp_*``, ``req_*``, ``cfg_*``, the clocks, resets and
+test pins, about 575 pins, in the order that our pin-order file gives the
+router. The DRAM pins (about 300) take the north edge between x = 5 and
+100 um, within its west third. The south and east edges carry no signal pins.
+
+Slices route and place pins on M1 to M5, with their signal pins on M4. The
+top routes signals on M1 to M7, but over the slices it has only M6, for the
+east-west buses, and M7. Its repeaters, clock buffers and any extra stations
+stand in the channel rows, which get their own taps. The request bus (53
+payload bits and a valid per slice), the four return buses (62 bits with
+valid and credit), credits, error pulses, scan and the clock trunk run on
+M6. About 300 wires cross slice 0, a quarter of its 1,250 M6 tracks. Each
+slice has about 135 pins on its west edge. The bus plan gives each bus's
+stations, layer, repeaters and each segment's slack from the flat run.
+
+Power grid and IR drop
+======================
+
+A slice's grid has M1 and M2 rails and M5 straps, which are its power pins and
+also cross the SRAMs' M4 supply pins. The top region and the channels use the
+same rails and M5 straps. The top adds M6 and M7 straps over the whole strip
+and an M8 and M9 mesh, and its power pins are on M9.
+
+The specification's limit of 3% static drop per rail is shared between the
+levels, because their drops add: 1.5% for the top and 1.5% for a slice. The
+SRAMs are taken at 3 mW for each ``sram_256x34`` and 6 mW for each
+``sram_64x256``, so 12 mW of SRAM power in each slice and 12 mW in the top
+region. A slice's current reaches it through the top's M6 to M9, so the top's
+analysis must carry each slice's full power, cells and SRAMs, at the slice's
+M5 pins. An analysis of the top alone would check its 1.5% against a fraction
+of the real current.
+
+Timing budgets
+==============
+
+The router ports have 445 ps outside the block, which leaves 1,111 - 445 - 33
+= 633 ps inside. The DRAM port has 500 ps outside and 578 ps inside, and the
+control port 4.5 ns outside and 5.47 ns inside. Inputs go to a register near
+the pin, and outputs come from registers through at most the reset AND.
+
+A slice is budgeted by one set of constraints that holds in all four
+placements. Inputs are captured at the port and outputs come straight from
+flops, so the first budget gives 70% of the period outside the slice and 30%
+inside, and the flat run checks it.
+
+====================================  =========
+Item                                  ps
+====================================  =========
+period                                1,111
+input and output delay in the SDC     778 (70%)
+left inside the slice                 333 (30%)
+uncertainty                           33
+inside the slice, after uncertainty   300
+outside the slice, after uncertainty  745
+====================================  =========
+
+The longest crossing, from the launch register at x = 100 um to slice 3's
+port at x = 396 um, was first estimated at about 530 ps at the slow corner
+with uncertainty and OCV, well within the 778 ps outside share. The minimum input and output
+delays are 0 ps on every port. The top's clock tree reaches each slice's
+``clk`` pin early by the slice's internal insertion delay, taken from its
+Liberty view, so that the flops on both sides of a slice port are clocked
+together.
+
+Targets
+=======
+
+=====================  ==========================================================
+Item                   Target
+=====================  ==========================================================
+main clock             0.9 GHz (1,111 ps) at SS, 0.63 V, 100 C, with 5% OCV,
+                       and hold also at FF
+uncertainty            setup 33 ps, hold 8 ps
+control clock          100 MHz, asynchronous
+modes                  functional, and scan shift at 100 MHz, with full scan
+                       and clock gating
+input, output delay    router port 445 ps, DRAM port 500 ps, control port 45%
+                       of its period
+utilization            54% per partition
+channels               at most 10 um
+layers                 slices M1 to M5, top to M7, M8 and M9 for power
+Vt                     LVT free, SLVT at most 28% of cells
+static IR drop         3% per rail (1.5% top, 1.5% slice), with 3 mW per
+                       256x34 and 6 mW per 64x256
+throughput             one request per cycle over two or more slices, one line
+                       per two cycles
+GONE latency           at most 11 cycles, the same for every slice
+size                   about 103,000 cells (22,000 per slice, 15,000 top) and
+                       18 SRAMs
+busy table             32 entries planned, 16 to 48 accepted
+=====================  ==========================================================
