@@ -1,0 +1,908 @@
+-- Ulysses-DIR messages between one slice, the router and two nodes
+
+const
+  NODE_COUNT: 2;
+  LINE_COUNT: 2;
+  REQUEST_SLOTS: 2;
+  HEADER_SLOTS: 2;
+  DATA_SLOTS: 2;
+  LINK_SLOTS: 4;
+
+  -- Node and router rules. Each is switched off in one variant to show
+  -- the failure it prevents; the checked configuration has all of them.
+  HOLD_RULE: true;
+  PURGE_FIRST_RULE: true;
+  DRAM_FIRST_RULE: true;
+  DRAIN_RULE: true;
+  PURGE_ROOM_RULE: true;
+
+type
+  Node: scalarset(NODE_COUNT);
+  Line: scalarset(LINE_COUNT);
+
+  Opcode: enum { READ_SHARED, READ_OWNED, LOAD_LINKED, STORE_COND,
+                 WRITEBACK, PURGE_DONE };
+
+  Kind: enum { DATA, DATA_HEAD, HEAD, SC_OK, SC_FAIL, WB_ACK, WB_STALE,
+               RETRY, PURGE, DONE_ACK };
+
+  LineState: enum { HOME, FRESH, GONE };
+
+  Entry: record
+    state: LineState;
+    tag: Line;
+    head: Node;
+    reserved: boolean;
+  end;
+
+  BusyEntry: record
+    valid: boolean;
+    line: Line;
+    head: Node;
+  end;
+
+  Reservation: record
+    valid: boolean;
+    line: Line;
+  end;
+
+  Request: record
+    op: Opcode;
+    line: Line;
+    node: Node;
+  end;
+
+  Response: record
+    kind: Kind;
+    line: Line;
+    node: Node;
+    old: Node;
+    current: boolean;
+  end;
+
+  -- messages between the two nodes, always to the other one
+  LinkKind: enum { FORWARD_SHARED, FORWARD_OWNED, FORWARD_DATA,
+                   INVALIDATE, INVALIDATE_ACK };
+
+  LinkMessage: record
+    kind: LinkKind;
+    line: Line;
+    current: boolean;
+    owner: boolean;
+  end;
+
+  Link: record
+    count: 0..LINK_SLOTS;
+    slots: array [0..LINK_SLOTS-1] of LinkMessage;
+  end;
+
+  NodeState: enum {
+    IDLE,
+    WAIT_READ, WAIT_OWNED, WAIT_SC, WAIT_WB, WAIT_PD,
+    WAIT_OLD_SHARED, WAIT_OLD_OWNED,
+    SHARED, EXCLUSIVE,
+    PURGING_EXCLUSIVE, PURGING_PD, PURGING_WB,
+    SEND_PD, SEND_WB
+  };
+
+  Forward: enum { NO_FORWARD, HELD_SHARED, HELD_OWNED };
+
+  NodeLine: record
+    state: NodeState;
+    owner: boolean;
+    next: boolean;
+    current: boolean;
+    reserved: boolean;
+    purge: boolean;
+    forward: Forward;
+    invalidate: boolean;
+    purge_done_sent: boolean;
+  end;
+
+var
+  directory: Entry;
+  busy: BusyEntry;
+  reservations: array [Node] of Reservation;
+
+  requests: array [0..REQUEST_SLOTS-1] of Request;
+  request_count: 0..REQUEST_SLOTS;
+  headers: array [0..HEADER_SLOTS-1] of Response;
+  header_count: 0..HEADER_SLOTS;
+  data: array [0..DATA_SLOTS-1] of Response;
+  data_count: 0..DATA_SLOTS;
+  links: array [Node] of Link;
+
+  nodes: array [Node] of array [Line] of NodeLine;
+
+  -- ghost state: memory holds the last written value, live reservations
+  memory_current: array [Line] of boolean;
+  live_reservation: array [Node] of array [Line] of boolean;
+
+-- state groups
+
+function holds_copy(state: NodeState): boolean;
+begin
+  return state = SHARED | state = EXCLUSIVE | state = WAIT_SC
+       | state = PURGING_EXCLUSIVE | state = PURGING_PD | state = PURGING_WB
+       | state = SEND_PD | state = SEND_WB | state = WAIT_WB;
+end;
+
+function readable(state: NodeState): boolean;
+begin
+  return state = SHARED | state = EXCLUSIVE | state = WAIT_SC
+       | state = PURGING_EXCLUSIVE;
+end;
+
+function awaiting_slice(state: NodeState): boolean;
+begin
+  return state = WAIT_READ | state = WAIT_OWNED | state = WAIT_SC
+       | state = WAIT_WB | state = WAIT_PD;
+end;
+
+function other(n: Node): Node;
+var result: Node;
+begin
+  for m: Node do
+    if m != n then result := m; end;
+  end;
+  return result;
+end;
+
+function tracked(x: Line): boolean;
+begin
+  return (directory.state != HOME & directory.tag = x)
+       | (busy.valid & busy.line = x);
+end;
+
+-- channels
+
+procedure send_request(op: Opcode; x: Line; n: Node);
+begin
+  assert request_count < REQUEST_SLOTS "request channel overflow";
+  requests[request_count].op := op;
+  requests[request_count].line := x;
+  requests[request_count].node := n;
+  request_count := request_count + 1;
+end;
+
+procedure pop_request();
+begin
+  for i := 0 to REQUEST_SLOTS - 2 do
+    if i + 1 < request_count then requests[i] := requests[i + 1]; end;
+  end;
+  request_count := request_count - 1;
+  undefine requests[request_count];
+end;
+
+procedure pop_header();
+begin
+  for i := 0 to HEADER_SLOTS - 2 do
+    if i + 1 < header_count then headers[i] := headers[i + 1]; end;
+  end;
+  header_count := header_count - 1;
+  undefine headers[header_count];
+end;
+
+procedure remove_data(index: 0..DATA_SLOTS-1);
+begin
+  for i := 0 to DATA_SLOTS - 2 do
+    if i >= index & i + 1 < data_count then data[i] := data[i + 1]; end;
+  end;
+  data_count := data_count - 1;
+  undefine data[data_count];
+end;
+
+procedure send_link(n: Node; kind: LinkKind; x: Line);
+var target: Node;
+begin
+  target := other(n);
+  assert links[target].count < LINK_SLOTS "link overflow";
+  links[target].slots[links[target].count].kind := kind;
+  links[target].slots[links[target].count].line := x;
+  links[target].count := links[target].count + 1;
+end;
+
+procedure send_data(n: Node; x: Line; owner: boolean);
+var target: Node;
+begin
+  target := other(n);
+  assert links[target].count < LINK_SLOTS "link overflow";
+  links[target].slots[links[target].count].kind := FORWARD_DATA;
+  links[target].slots[links[target].count].line := x;
+  links[target].slots[links[target].count].current := nodes[n][x].current;
+  links[target].slots[links[target].count].owner := owner;
+  links[target].count := links[target].count + 1;
+end;
+
+procedure remove_link(target: Node; index: 0..LINK_SLOTS-1);
+begin
+  for i := 0 to LINK_SLOTS - 2 do
+    if i >= index & i + 1 < links[target].count then
+      links[target].slots[i] := links[target].slots[i + 1];
+    end;
+  end;
+  links[target].count := links[target].count - 1;
+  undefine links[target].slots[links[target].count];
+end;
+
+-- node line helpers
+
+procedure drop_line(n: Node; x: Line);
+begin
+  nodes[n][x].state := IDLE;
+  undefine nodes[n][x].owner;
+  undefine nodes[n][x].next;
+  undefine nodes[n][x].current;
+  undefine nodes[n][x].reserved;
+end;
+
+procedure write_memory(n: Node; x: Line);
+begin
+  assert nodes[n][x].current "stale data written to DRAM";
+  memory_current[x] := nodes[n][x].current;
+end;
+
+-- A store makes every other copy of the line stale, in nodes, in flight
+-- and in memory, so any later use of one of them is caught.
+procedure store(n: Node; x: Line);
+begin
+  memory_current[x] := false;
+  for m: Node do
+    if m != n & !isundefined(nodes[m][x].current) then
+      nodes[m][x].current := false;
+    end;
+    for i := 0 to LINK_SLOTS - 1 do
+      if i < links[m].count then
+        if links[m].slots[i].kind = FORWARD_DATA & links[m].slots[i].line = x then
+          links[m].slots[i].current := false;
+        end;
+      end;
+    end;
+  end;
+  for i := 0 to DATA_SLOTS - 1 do
+    if i < data_count then
+      if data[i].line = x then data[i].current := false; end;
+    end;
+  end;
+end;
+
+procedure clear_reservations(var table: array [Node] of Reservation; x: Line);
+begin
+  for m: Node do
+    if table[m].valid then
+      if table[m].line = x then
+        table[m].valid := false;
+        undefine table[m].line;
+      end;
+    end;
+    live_reservation[m][x] := false;
+  end;
+end;
+
+-- slice decision, section 3 of the decision table, one way and one set
+
+rule "slice takes a request"
+  request_count > 0
+==>
+var
+  request: Request;
+  entry: Entry;
+  next_busy: BusyEntry;
+  table: array [Node] of Reservation;
+  reply: Response;
+  purge: Response;
+  has_purge: boolean;
+  hit: boolean;
+  header_need: 0..2;
+  data_need: 0..1;
+  saved_live: array [Node] of array [Line] of boolean;
+begin
+  request := requests[0];
+  entry := directory;
+  next_busy := busy;
+  table := reservations;
+  saved_live := live_reservation;
+  undefine reply;
+  undefine purge;
+  has_purge := false;
+  reply.line := request.line;
+  reply.node := request.node;
+  hit := directory.state != HOME;
+  if hit then hit := directory.tag = request.line; end;
+
+  if request.op = PURGE_DONE then
+    if busy.valid & busy.line = request.line & busy.head = request.node then
+      next_busy.valid := false;
+      undefine next_busy.line;
+      undefine next_busy.head;
+      reply.kind := DONE_ACK;
+    else
+      error "PURGE_DONE with no busy entry (protocol error)";
+    end;
+
+  elsif busy.valid & busy.line = request.line then
+    if request.op = WRITEBACK then
+      reply.kind := WB_STALE;
+    else
+      reply.kind := RETRY;
+    end;
+
+  else
+    switch request.op
+    case READ_SHARED, LOAD_LINKED, READ_OWNED:
+      if hit then
+        reply.old := entry.head;
+        if entry.state = FRESH then
+          reply.kind := DATA_HEAD;
+          reply.current := memory_current[request.line];
+        else
+          reply.kind := HEAD;
+        end;
+        entry.head := request.node;
+        if request.op = READ_OWNED then
+          entry.state := GONE;
+          entry.reserved := false;
+          clear_reservations(table, request.line);
+        elsif request.op = LOAD_LINKED then
+          entry.reserved := true;
+        end;
+      else
+        if entry.state != HOME & busy.valid then
+          reply.kind := RETRY;
+        else
+          if entry.state != HOME then
+            next_busy.valid := true;
+            next_busy.line := entry.tag;
+            next_busy.head := entry.head;
+            clear_reservations(table, entry.tag);
+            has_purge := true;
+            purge.kind := PURGE;
+            purge.line := entry.tag;
+            purge.node := entry.head;
+          end;
+          entry.tag := request.line;
+          entry.head := request.node;
+          entry.reserved := request.op = LOAD_LINKED;
+          if request.op = READ_OWNED then
+            entry.state := GONE;
+          else
+            entry.state := FRESH;
+          end;
+          reply.kind := DATA;
+          reply.current := memory_current[request.line];
+        end;
+      end;
+      if request.op = LOAD_LINKED & reply.kind != RETRY then
+        table[request.node].valid := true;
+        table[request.node].line := request.line;
+        for x: Line do
+          live_reservation[request.node][x] := x = request.line;
+        end;
+      end;
+
+    case STORE_COND:
+      if hit & entry.reserved & table[request.node].valid
+         & table[request.node].line = request.line then
+        assert live_reservation[request.node][request.line]
+          "STORE_COND won without a live reservation";
+        reply.kind := SC_OK;
+        reply.old := entry.head;
+        entry.state := GONE;
+        entry.head := request.node;
+        entry.reserved := false;
+        clear_reservations(table, request.line);
+      else
+        assert !live_reservation[request.node][request.line]
+          "STORE_COND failed with a live reservation";
+        reply.kind := SC_FAIL;
+      end;
+
+    case WRITEBACK:
+      if hit & entry.state = GONE & entry.head = request.node then
+        entry.state := HOME;
+        undefine entry.tag;
+        undefine entry.head;
+        entry.reserved := false;
+        clear_reservations(table, request.line);
+        reply.kind := WB_ACK;
+      else
+        reply.kind := WB_STALE;
+      end;
+    end;
+  end;
+
+  -- output room: the slice stalls while the return path is full
+  header_need := 0;
+  data_need := 0;
+  if reply.kind = DATA | reply.kind = DATA_HEAD then
+    data_need := 1;
+  else
+    header_need := 1;
+  end;
+  if has_purge then header_need := header_need + 1; end;
+
+  if header_count + header_need <= HEADER_SLOTS
+     & data_count + data_need <= DATA_SLOTS then
+    directory := entry;
+    busy := next_busy;
+    reservations := table;
+    pop_request();
+    if data_need = 1 then
+      data[data_count] := reply;
+      data_count := data_count + 1;
+    else
+      headers[header_count] := reply;
+      header_count := header_count + 1;
+    end;
+    if has_purge then
+      headers[header_count] := purge;
+      header_count := header_count + 1;
+    end;
+  else
+    live_reservation := saved_live;
+  end;
+end;
+
+-- node requests
+
+ruleset n: Node; x: Line do
+
+  rule "read shared"
+    nodes[n][x].state = IDLE & request_count < REQUEST_SLOTS
+  ==>
+  begin
+    send_request(READ_SHARED, x, n);
+    nodes[n][x].state := WAIT_READ;
+    nodes[n][x].reserved := false;
+  end;
+
+  rule "load linked"
+    nodes[n][x].state = IDLE & request_count < REQUEST_SLOTS
+  ==>
+  begin
+    send_request(LOAD_LINKED, x, n);
+    nodes[n][x].state := WAIT_READ;
+    nodes[n][x].reserved := true;
+  end;
+
+  rule "read owned"
+    nodes[n][x].state = IDLE & request_count < REQUEST_SLOTS
+  ==>
+  begin
+    send_request(READ_OWNED, x, n);
+    nodes[n][x].state := WAIT_OWNED;
+    nodes[n][x].reserved := false;
+  end;
+
+  rule "store conditional"
+    nodes[n][x].state = SHARED & request_count < REQUEST_SLOTS
+    & nodes[n][x].reserved
+  ==>
+  begin
+    send_request(STORE_COND, x, n);
+    nodes[n][x].state := WAIT_SC;
+  end;
+
+  rule "store"
+    nodes[n][x].state = EXCLUSIVE & memory_current[x]
+  ==>
+  begin
+    store(n, x);
+  end;
+
+  -- Only the owner writes back. A sharer stays in the list until purged.
+  rule "writeback"
+    (nodes[n][x].state = SHARED | nodes[n][x].state = EXCLUSIVE)
+    & nodes[n][x].owner
+  ==>
+  begin
+    if nodes[n][x].next & PURGE_FIRST_RULE then
+      send_link(n, INVALIDATE, x);
+      nodes[n][x].state := PURGING_WB;
+    else
+      nodes[n][x].state := SEND_WB;
+    end;
+  end;
+
+  rule "send writeback"
+    nodes[n][x].state = SEND_WB & request_count < REQUEST_SLOTS
+  ==>
+  begin
+    if DRAM_FIRST_RULE then
+      write_memory(n, x);
+      nodes[n][x].owner := false;
+    end;
+    nodes[n][x].next := false;
+    send_request(WRITEBACK, x, n);
+    nodes[n][x].state := WAIT_WB;
+  end;
+
+  -- held messages, served once nothing is outstanding for the line
+
+  rule "serve purge"
+    nodes[n][x].purge
+    & (nodes[n][x].state = SHARED | nodes[n][x].state = EXCLUSIVE)
+  ==>
+  begin
+    nodes[n][x].purge := false;
+    nodes[n][x].reserved := false;
+    if nodes[n][x].next & PURGE_FIRST_RULE then
+      send_link(n, INVALIDATE, x);
+      nodes[n][x].state := PURGING_PD;
+    else
+      nodes[n][x].state := SEND_PD;
+    end;
+  end;
+
+  rule "send purge done"
+    nodes[n][x].state = SEND_PD & request_count < REQUEST_SLOTS
+  ==>
+  begin
+    if nodes[n][x].owner & DRAM_FIRST_RULE then
+      write_memory(n, x);
+      nodes[n][x].owner := false;
+    end;
+    send_request(PURGE_DONE, x, n);
+    nodes[n][x].state := WAIT_PD;
+  end;
+
+  -- A node that ignores the hold rule answers a purge before its data
+  -- has arrived, since it has nothing to give back yet.
+  rule "answer purge early"
+    !HOLD_RULE & nodes[n][x].purge & request_count < REQUEST_SLOTS
+    & (nodes[n][x].state = WAIT_READ | nodes[n][x].state = WAIT_OWNED)
+  ==>
+  begin
+    nodes[n][x].purge := false;
+    nodes[n][x].purge_done_sent := true;
+    send_request(PURGE_DONE, x, n);
+  end;
+
+  rule "serve forward"
+    nodes[n][x].forward != NO_FORWARD
+    & (nodes[n][x].state = SHARED | nodes[n][x].state = EXCLUSIVE)
+  ==>
+  begin
+    assert !nodes[n][x].next "forwarded request to a node with a successor";
+    send_data(n, x, true);
+    if nodes[n][x].forward = HELD_SHARED then
+      nodes[n][x].state := SHARED;
+      nodes[n][x].owner := false;
+    else
+      drop_line(n, x);
+    end;
+    nodes[n][x].forward := NO_FORWARD;
+  end;
+
+  -- A STORE_COND winner that is not the head purges the nodes that were
+  -- prepended after its reservation. One of them may still wait for this
+  -- node's data and hold the invalidate until then, so the forward is
+  -- served now, without ownership.
+  rule "serve forward while purging"
+    nodes[n][x].forward = HELD_SHARED & nodes[n][x].state = PURGING_EXCLUSIVE
+  ==>
+  begin
+    send_data(n, x, false);
+    nodes[n][x].forward := NO_FORWARD;
+  end;
+
+  rule "serve invalidate"
+    nodes[n][x].invalidate & nodes[n][x].state = SHARED
+  ==>
+  begin
+    nodes[n][x].invalidate := false;
+    send_link(n, INVALIDATE_ACK, x);
+    drop_line(n, x);
+  end;
+
+  -- The winner's old place in the list is purged by the node ahead of it,
+  -- which still took itself for the owner. The winner has left that place,
+  -- so it acknowledges and keeps its line.
+  rule "acknowledge invalidate while purging"
+    nodes[n][x].invalidate & nodes[n][x].state = PURGING_EXCLUSIVE
+  ==>
+  begin
+    nodes[n][x].invalidate := false;
+    send_link(n, INVALIDATE_ACK, x);
+  end;
+
+end;
+
+-- header-only responses, in slice order
+
+function purge_blocked(): boolean;
+var r: Response;
+begin
+  if PURGE_ROOM_RULE | header_count = 0 then return false; end;
+  r := headers[0];
+  if r.kind != PURGE then return false; end;
+  return !(nodes[r.node][r.line].state = SHARED
+           | nodes[r.node][r.line].state = EXCLUSIVE);
+end;
+
+function router_open(): boolean;
+begin
+  return (DRAIN_RULE | request_count < REQUEST_SLOTS) & !purge_blocked();
+end;
+
+rule "deliver header"
+  header_count > 0 & router_open()
+==>
+var
+  r: Response;
+  n: Node;
+  x: Line;
+  state: NodeState;
+begin
+  r := headers[0];
+  n := r.node;
+  x := r.line;
+  state := nodes[n][x].state;
+  pop_header();
+
+  switch r.kind
+  case PURGE:
+    assert !nodes[n][x].purge "second purge for one line";
+    if state = IDLE | state = WAIT_PD | state = PURGING_PD | state = SEND_PD then
+      error "PURGE to a node that holds no list position";
+    end;
+    nodes[n][x].purge := true;
+
+  case HEAD:
+    assert r.old != n "requester named as its own old head";
+    if state = WAIT_READ then
+      send_link(n, FORWARD_SHARED, x);
+      nodes[n][x].state := WAIT_OLD_SHARED;
+    elsif state = WAIT_OWNED then
+      send_link(n, FORWARD_OWNED, x);
+      nodes[n][x].state := WAIT_OLD_OWNED;
+    else
+      error "HEAD with no prepend outstanding";
+    end;
+
+  case SC_OK:
+    assert state = WAIT_SC "SC_OK with no STORE_COND outstanding";
+    nodes[n][x].owner := true;
+    nodes[n][x].reserved := false;
+    if r.old != n | nodes[n][x].next then
+      send_link(n, INVALIDATE, x);
+      nodes[n][x].state := PURGING_EXCLUSIVE;
+    else
+      nodes[n][x].state := EXCLUSIVE;
+    end;
+
+  case SC_FAIL:
+    assert state = WAIT_SC "SC_FAIL with no STORE_COND outstanding";
+    nodes[n][x].state := SHARED;
+    nodes[n][x].reserved := false;
+
+  case WB_ACK:
+    assert state = WAIT_WB "WB_ACK with no WRITEBACK outstanding";
+    if !DRAM_FIRST_RULE then write_memory(n, x); end;
+    drop_line(n, x);
+
+  case WB_STALE:
+    assert state = WAIT_WB "WB_STALE with no WRITEBACK outstanding";
+    if !DRAM_FIRST_RULE then
+      write_memory(n, x);
+      nodes[n][x].owner := false;
+    end;
+    nodes[n][x].state := SHARED;
+
+  case RETRY:
+    if state = WAIT_READ | state = WAIT_OWNED then
+      drop_line(n, x);
+    elsif state = WAIT_SC then
+      nodes[n][x].state := SHARED;
+    else
+      error "RETRY with no request outstanding";
+    end;
+
+  case DONE_ACK:
+    if state = WAIT_PD then
+      if !DRAM_FIRST_RULE & nodes[n][x].owner then write_memory(n, x); end;
+      drop_line(n, x);
+    elsif nodes[n][x].purge_done_sent then
+      nodes[n][x].purge_done_sent := false;
+    else
+      error "DONE_ACK with no PURGE_DONE outstanding";
+    end;
+
+  else
+    error "data kind on the header path";
+  end;
+end;
+
+-- data responses, any order
+
+ruleset i: 0..DATA_SLOTS-1 do
+  rule "deliver data"
+    i < data_count & router_open()
+  ==>
+  var
+    r: Response;
+    n: Node;
+    x: Line;
+  begin
+    r := data[i];
+    n := r.node;
+    x := r.line;
+    remove_data(i);
+    assert r.current "memory data is not the last written value";
+
+    nodes[n][x].current := true;
+    if nodes[n][x].state = WAIT_READ then
+      nodes[n][x].owner := false;
+      nodes[n][x].state := SHARED;
+    elsif nodes[n][x].state = WAIT_OWNED then
+      nodes[n][x].owner := true;
+      nodes[n][x].state := EXCLUSIVE;
+    else
+      error "data with no prepend outstanding";
+    end;
+
+    if r.kind = DATA_HEAD then
+      assert r.old != n "requester named as its own old head";
+      if nodes[n][x].state = EXCLUSIVE then
+        send_link(n, INVALIDATE, x);
+        nodes[n][x].state := PURGING_EXCLUSIVE;
+      end;
+      nodes[n][x].next := nodes[n][x].state = SHARED;
+    else
+      nodes[n][x].next := false;
+    end;
+  end;
+end;
+
+-- node to node, in order between the two nodes
+
+ruleset target: Node do
+  rule "deliver link"
+    links[target].count > 0
+  ==>
+  var
+    m: LinkMessage;
+    x: Line;
+    state: NodeState;
+  begin
+    m := links[target].slots[0];
+    x := m.line;
+    state := nodes[target][x].state;
+    remove_link(target, 0);
+
+    switch m.kind
+    case FORWARD_SHARED, FORWARD_OWNED:
+      assert nodes[target][x].forward = NO_FORWARD "second forwarded request";
+
+      if state = IDLE | state = WAIT_PD | state = PURGING_PD | state = SEND_PD then
+        error "forwarded request to a node that holds no data";
+      end;
+      if m.kind = FORWARD_SHARED then
+        nodes[target][x].forward := HELD_SHARED;
+      else
+        nodes[target][x].forward := HELD_OWNED;
+      end;
+
+    case FORWARD_DATA:
+      assert m.current "forwarded data is not the last written value";
+      nodes[target][x].current := true;
+      nodes[target][x].owner := m.owner;
+      if state = WAIT_OLD_SHARED then
+        nodes[target][x].state := SHARED;
+        nodes[target][x].next := true;
+      elsif state = WAIT_OLD_OWNED then
+        nodes[target][x].state := EXCLUSIVE;
+        nodes[target][x].next := false;
+      else
+        error "forwarded data with no forward outstanding";
+      end;
+
+    case INVALIDATE:
+      assert !nodes[target][x].invalidate "second invalidate";
+
+      if !(state = SHARED | state = WAIT_READ | state = WAIT_OWNED
+           | state = WAIT_SC | state = WAIT_WB | state = PURGING_WB
+           | state = SEND_WB | state = WAIT_OLD_SHARED
+           | state = PURGING_EXCLUSIVE) then
+        error "invalidate in a state that cannot take it";
+      end;
+      nodes[target][x].invalidate := true;
+
+    case INVALIDATE_ACK:
+      nodes[target][x].next := false;
+      if state = PURGING_EXCLUSIVE then
+        nodes[target][x].state := EXCLUSIVE;
+      elsif state = PURGING_PD then
+        nodes[target][x].state := SEND_PD;
+      elsif state = PURGING_WB then
+        nodes[target][x].state := SEND_WB;
+      else
+        error "invalidate acknowledge with no purge outstanding";
+      end;
+    end;
+  end;
+end;
+
+startstate "reset"
+begin
+  undefine directory;
+  directory.state := HOME;
+  directory.reserved := false;
+  undefine busy;
+  busy.valid := false;
+  for n: Node do
+    undefine reservations[n];
+    reservations[n].valid := false;
+  end;
+
+  undefine requests;
+  request_count := 0;
+  undefine headers;
+  header_count := 0;
+  undefine data;
+  data_count := 0;
+  for n: Node do
+    undefine links[n].slots;
+    links[n].count := 0;
+  end;
+
+  for n: Node do
+    for x: Line do
+      undefine nodes[n][x];
+      nodes[n][x].state := IDLE;
+      nodes[n][x].purge := false;
+      nodes[n][x].forward := NO_FORWARD;
+      nodes[n][x].invalidate := false;
+      nodes[n][x].purge_done_sent := false;
+      live_reservation[n][x] := false;
+    end;
+  end;
+  for x: Line do
+    memory_current[x] := true;
+  end;
+end;
+
+-- ownership
+
+invariant "at most one exclusive copy, and no other copy beside it"
+  forall x: Line do forall n: Node do
+    nodes[n][x].state = EXCLUSIVE ->
+      forall m: Node do m = n | !readable(nodes[m][x].state) endforall
+  endforall endforall;
+
+invariant "no copy that the directory does not track"
+  forall x: Line do forall n: Node do
+    readable(nodes[n][x].state) -> tracked(x)
+  endforall endforall;
+
+invariant "busy line is not in the way"
+  busy.valid & directory.state != HOME -> busy.line != directory.tag;
+
+-- data
+
+invariant "every readable copy holds the last written value"
+  forall x: Line do forall n: Node do
+    readable(nodes[n][x].state) -> nodes[n][x].current
+  endforall endforall;
+
+invariant "memory is current when no node owns the line"
+  forall x: Line do
+    (forall n: Node do !(holds_copy(nodes[n][x].state) & nodes[n][x].owner) endforall
+     & forall n: Node do nodes[n][x].state != WAIT_OLD_SHARED
+                       & nodes[n][x].state != WAIT_OLD_OWNED endforall
+     & forall n: Node do forall i: 0..LINK_SLOTS-1 do
+         i < links[n].count -> !(links[n].slots[i].kind = FORWARD_DATA
+                                 & links[n].slots[i].line = x) endforall endforall)
+    -> memory_current[x]
+  endforall;
+
+-- deadlock is checked by the verifier; this adds that no state is a trap
+liveness "the system can always drain"
+  request_count = 0 & header_count = 0 & data_count = 0
+  & forall n: Node do links[n].count = 0 endforall
+  & forall n: Node do forall x: Line do
+      (nodes[n][x].state = IDLE | nodes[n][x].state = SHARED
+       | nodes[n][x].state = EXCLUSIVE)
+      & !nodes[n][x].purge & nodes[n][x].forward = NO_FORWARD
+      & !nodes[n][x].invalidate
+    endforall endforall;

@@ -1,0 +1,74 @@
+# Protocol models (make model, outside CI)
+
+BUILD ?= build
+MODEL_BUILD := $(BUILD)/model
+MODEL_THREADS ?= 2
+MODEL_TIME_LIMIT ?= 300
+
+MODEL_RUNS := messages messages_hold messages_purge_first messages_dram_first \
+  messages_drain messages_purge_room \
+  pipeline pipeline_keep pipeline_any_free_slot pipeline_bypass_until_write
+MODEL_LOGS := $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
+
+.PHONY: model model-tool
+model: $(MODEL_LOGS)
+	@printf '%-30s %12s %8s  %s\n' run states seconds result
+	@for log in $(MODEL_LOGS); do \
+	  printf '%-30s %12s %8s  %s\n' "$$(basename $$log .log)" \
+	    "$$(sed -n 's/^\t*\([0-9]*\) states,.*/\1/p' $$log | tail -1)" \
+	    "$$(sed -n 's/^seconds //p' $$log)" \
+	    "$$(sed -n 's/^result //p' $$log)"; \
+	done
+
+model-tool:
+	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+
+$(MODEL_BUILD):
+	mkdir -p $@
+
+# $(1) name, $(2) model, $(3) constant=value, $(4) expected message
+define model_rule
+$(MODEL_BUILD)/$(1).log: model/$(2).m model/model.mk | $(MODEL_BUILD) model-tool
+	@rm -f $$@
+	@cp model/$(2).m $(MODEL_BUILD)/$(1).m
+	@if [ -n "$(3)" ]; then \
+	  constant=$(firstword $(subst =, ,$(3))); \
+	  value=$(lastword $(subst =, ,$(3))); \
+	  grep -q "^  $$$$constant: " $(MODEL_BUILD)/$(1).m || { echo "$(1): no constant $$$$constant"; exit 1; }; \
+	  sed -i "s/^  $$$$constant: .*;/  $$$$constant: $$$$value;/" $(MODEL_BUILD)/$(1).m; \
+	fi
+	rumur --threads $(if $(4),1,$(MODEL_THREADS)) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	cc -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	@start=$$$$(date +%s); \
+	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$(1) > $$@.run 2>&1; status=$$$$?; \
+	echo "seconds $$$$(( $$$$(date +%s) - start ))" >> $$@.run; \
+	if [ $$$$status -eq 124 ]; then \
+	  echo "$(1): over $(MODEL_TIME_LIMIT) s"; exit 1; \
+	elif [ -z "$(4)" ]; then \
+	  if [ $$$$status -ne 0 ] || ! grep -q "No error found" $$@.run; then \
+	    grep -A3 "error trace for" $$@.run; echo "$(1): FAILED, trace in $$@.run"; exit 1; \
+	  fi; \
+	  echo "result pass" >> $$@.run; \
+	else \
+	  if [ $$$$status -eq 0 ] || ! grep -A3 "error trace for" $$@.run | grep -q "$(4)"; then \
+	    echo "$(1): expected \"$(4)\" was not found"; exit 1; \
+	  fi; \
+	  echo "result fails as expected ($(4))" >> $$@.run; \
+	fi
+	@mv $$@.run $$@
+endef
+
+# A run with an expected message passes only if the verifier stops on that
+# message, so each variant shows that the model still sees the fault that
+# its rule guards against. Variants run on one thread, because the search
+# is then breadth first and stops on the shortest trace every time.
+$(eval $(call model_rule,messages,messages,,))
+$(eval $(call model_rule,messages_hold,messages,HOLD_RULE=false,no copy that the directory does not track))
+$(eval $(call model_rule,messages_purge_first,messages,PURGE_FIRST_RULE=false,no copy that the directory does not track))
+$(eval $(call model_rule,messages_dram_first,messages,DRAM_FIRST_RULE=false,memory is current when no node owns the line))
+$(eval $(call model_rule,messages_drain,messages,DRAIN_RULE=false,deadlock))
+$(eval $(call model_rule,messages_purge_room,messages,PURGE_ROOM_RULE=false,deadlock))
+$(eval $(call model_rule,pipeline,pipeline,,))
+$(eval $(call model_rule,pipeline_keep,pipeline,KEEP_WRITE_REGISTER=true,))
+$(eval $(call model_rule,pipeline_any_free_slot,pipeline,ANY_FREE_SLOT=true,differs from the reference))
+$(eval $(call model_rule,pipeline_bypass_until_write,pipeline,BYPASS_UNTIL_WRITE=true,differs from the reference))
