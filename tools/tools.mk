@@ -1,0 +1,93 @@
+# Tools and their command lines
+#
+# synthesis     gatesyn
+# layout        laypnr (OpenROAD's commands)
+# simulation    poppy
+# equivalence   eqcheck
+# pictures      openroad
+THREADS ?= 4
+
+SYNTH_SCRIPT = tools/synth.tcl
+
+# $(call synthesize,TOP,RESULTS,SOURCES,SDC,PARAMETERS,BLACKBOXES)
+define synthesize
+	@mkdir -p $(2)
+	@echo "synthesis $(1)"
+	@SYNTH_TOP='$(1)' SYNTH_RESULTS='$(2)' SYNTH_SOURCES='$(3)' SYNTH_SDC='$(4)' \
+	SYNTH_PARAMETERS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_LIBS='$(FLOW_LIBS)' \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) \
+	gatesyn $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(2)/synth.log
+endef
+
+# $(call layout,BLOCK,STAGE): one stage script of flow/stages in a fresh session
+define layout
+	@mkdir -p $(BUILD)/$(1)
+	@echo "layout $(1) $(2)"
+	@FLOW_BLOCK=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_KIT=$(FLOW_KIT) \
+	FLOW_TECH_LEF='$(FLOW_TECH_LEF)' FLOW_LEFS='$(FLOW_LEFS)' FLOW_LIBS='$(FLOW_LIBS)' \
+	laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(2).log flow/stages/$(2).tcl \
+	> /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+
+# $(call picture,DEF,PNG): a layout picture from a DEF
+define picture
+	@echo "picture $(2)"
+	@FLOW_TECH_LEF='$(FLOW_TECH_LEF)' FLOW_LEFS='$(FLOW_LEFS)' PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui scripts/picture.tcl \
+	> $(dir $(2))picture.log 2>&1 || { tail -20 $(dir $(2))picture.log; exit 1; }
+	@test -s $(2) || { grep -i "warning\|error" $(dir $(2))picture.log; exit 1; }
+endef
+
+# $(call floorplan_check,BLOCK,DEF[,CASE]): the project's floorplan and scan check
+define floorplan_check
+	FLOW_BLOCK=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_KIT=$(FLOW_KIT) \
+	FLOW_TECH_LEF='$(FLOW_TECH_LEF)' FLOW_LEFS='$(FLOW_LEFS)' CHECK_DEF=$(2) CHECK_CASE='$(3)' \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+# $(call equivalence,TOP,SOURCES,NETLIST,STAGES,FOLDER,PARAMETERS,CLOCKS)
+# The scan outputs are tied low in the RTL and driven by the chains in the
+# layout, so both sides lose them, and scan_en is held low.
+define equivalence
+	@echo "equivalence $(1) $(3)"
+	@rm -rf $(5) && mkdir -p $(5)/in
+	@gatesyn ref --top $(1) $(foreach lib,$(FLOW_LIBS),--lib $(lib)) $(foreach parameter,$(6),-G $(parameter)) \
+		--remove-port scan_out --findings $(5)/in/reference.findings -o $(5)/in/reference.v $(2) \
+		> $(5)/reference.log 2>&1 || { tail -20 $(5)/reference.log; exit 1; }
+	@perl -0pe 's/(module \w+ \([^;]*?)\s*,\s*scan_out\)/$$1)/; s/\boutput (\[\d+:\d+\] )?scan_out;/wire $$1scan_out;/' \
+		$(3) > $(5)/in/netlist.v
+	@cp -r $(4) $(5)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(FLOW_LIBS)))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(7)))]"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 1200"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(5)/job.yaml
+	@cd "$$(realpath $(5))" && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	@tail -3 $(5)/run.log
+	@touch $(5)/pass
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+slice-eqcheck: slice-equivalence
+
+# tools that the project needs and that no package provides here
+TOOLS_REQUIRED = signoff gatesyn laypnr eqcheck poppy verilator openroad
+.PHONY: tools-check
+tools-check:
+	@for command in $(TOOLS_REQUIRED); do \
+		command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
