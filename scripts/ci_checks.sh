@@ -32,13 +32,13 @@ step top_function signoff run signoff/ulysses_dir.toml -j "$jobs" --only lock,de
 
 # slice through global placement, equivalence, floorplan targets
 step slice_global_place make slice-gpl
-step slice_equivalence make slice-eqcheck
+step slice_equivalence make slice-equivalence
 step floorplan_check make floorplan-check
 
 # constraints of every level before routing
-step slice_early signoff run signoff/ulysses_slice.toml -j "$jobs" --early build/ulysses_slice/place/gpl.def --out build/ci/slice_early
-step top_synthesis make top-synth
-step top_early signoff run signoff/ulysses_dir.toml -j "$jobs" --early build/ulysses_dir/synth/synth.v --out build/ci/top_early
+step slice_early signoff run signoff/ulysses_slice.toml -j "$jobs" --early build/ulysses_slice/4_gpl.def --out build/ci/slice_early
+step top_synthesis make dir-synth
+step top_early signoff run signoff/ulysses_dir.toml -j "$jobs" --early build/ulysses_dir/synth.v --out build/ci/top_early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "CI: failed:$failures"; exit 1; }

@@ -1,0 +1,45 @@
+# ulysses_slice, functional mode and the layout flow (ps, fF)
+set period 1111
+
+# main clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The way SRAMs have a typical view only, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x34]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
+
+# port electrical
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 4 $outputs
+
+# Port budget, the same for all four placements. The top gets 70% of the
+# period and the slice 30%: every input is caught by a flop at the port
+# and every output comes straight from a flop.
+source /opt/signoff/sdc.tcl
+set outside [expr {0.7 * $period}]
+set at_clk [at_mean_arrival clk]
+
+# request bus, return bus, status and control
+set_input_delay {*}$at_clk -max $outside $inputs
+set_input_delay {*}$at_clk -min 0 $inputs
+set_output_delay {*}$at_clk -max $outside $outputs
+set_output_delay {*}$at_clk -min 0 $outputs
+
+# scan_en and test_mode stay free here, so the flow also times the shift
+# paths and repairs their hold; the shift mode holds them at 1.
+# Both change only while the clocks run at the 10 ns of the shift mode, so
+# their paths get nine functional periods for setup and keep the hold check
+# at the launch edge.
+set test_inputs [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 9 -from $test_inputs
+set_multicycle_path -hold 8 -from $test_inputs
