@@ -10,6 +10,7 @@ include tools/sim.mk
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/top.mk
 
 clean:
 	rm -rf $(BUILD)/*

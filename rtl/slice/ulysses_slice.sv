@@ -1,7 +1,7 @@
 module ulysses_slice
   import ulysses_pkg::*;
 #(
-  parameter int BUSY_DEPTH = 32
+  parameter int BUSY_DEPTH = 48
 ) (
   input  logic                clk,
   input  logic                rst_n,
