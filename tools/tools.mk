@@ -20,13 +20,14 @@ define synthesize
 	@grep -h "FLOW-040\|PROOF-001" $(2)/synth.log
 endef
 
-# $(call layout,BLOCK,STAGE): one stage script of flow/stages in a fresh session
+# $(call layout,BLOCK,STAGE[,SCRIPT]): one stage script in a fresh session,
+# flow/stages/STAGE.tcl unless SCRIPT names another
 define layout
 	@mkdir -p $(BUILD)/$(1)
 	@echo "layout $(1) $(2)"
 	@FLOW_BLOCK=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_KIT=$(FLOW_KIT) \
 	FLOW_TECH_LEF='$(FLOW_TECH_LEF)' FLOW_LEFS='$(FLOW_LEFS)' FLOW_LIBS='$(FLOW_LIBS)' \
-	laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(2).log flow/stages/$(2).tcl \
+	laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(2).log $(or $(3),flow/stages/$(2).tcl) \
 	> /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
