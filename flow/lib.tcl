@@ -16,24 +16,50 @@ set kit(dont_use)    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQ
 set kit(plain_flop) {^DFFHQNx([123])_ASAP7_75t_([RLS]+)$}
 set kit(scan_flop)  {SDFHx%s_ASAP7_75t_%s}
 
+# With FLOW_FAST_LIBS set, the session holds two corners: slow for setup
+# and fast for hold. The macros' views serve both.
 proc read_kit {} {
     read_lef $::env(FLOW_TECH_LEF)
     foreach lef $::env(FLOW_LEFS) {
         read_lef $lef
     }
+    if {![info exists ::env(FLOW_FAST_LIBS)] || $::env(FLOW_FAST_LIBS) eq ""} {
+        foreach lib $::env(FLOW_LIBS) {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners slow fast
     foreach lib $::env(FLOW_LIBS) {
-        read_liberty $lib
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FLOW_FAST_LIBS) {
+        read_liberty -corner fast $lib
     }
 }
 
 # Constraints are read with every warning counted as an error, so a name
-# that matches nothing stops the flow.
-proc read_constraints {sdc} {
+# that matches nothing stops the flow. Reading a mode over another one
+# defines the clock anew, which is the one warning that may pass then.
+proc read_constraints {sdc {allowed {}}} {
     tee -variable messages [list read_sdc $sdc]
-    set warnings [regexp -all -line {^\[WARNING [A-Z]+-[0-9]+\]} $messages]
+    set warnings 0
+    foreach {- id} [regexp -all -inline -line {^\[WARNING ([A-Z]+-[0-9]+)\]} $messages] {
+        if {$id ni $allowed} {
+            incr warnings
+        }
+    }
     if {$warnings} {
         error "$sdc: $warnings warnings, each counted as an error"
     }
+}
+
+# A mode's constraints over a built clock tree. The port budgets then count
+# from the tree's mean arrival, which at_mean_arrival finds.
+proc read_mode {sdc} {
+    set ::clock_tree_built 1
+    read_constraints $sdc {STA-9735}
+    set_propagated_clock [all_clocks]
 }
 
 proc check_constraints {} {
@@ -42,11 +68,15 @@ proc check_constraints {} {
     }
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {tree 0}} {
     global design flow
     read_kit
     read_db $flow(results)/$stage.odb
-    read_constraints $design(sdc)
+    if {$tree} {
+        read_mode $design(sdc)
+    } else {
+        read_constraints $design(sdc)
+    }
     source $flow(kit)/setRC.tcl
     set_dont_use $::kit(dont_use)
 }
@@ -60,17 +90,23 @@ proc save_stage {stage {netlist 0}} {
     }
 }
 
-proc report_stage {stage} {
+proc report_stage {stage {mode ""}} {
     global flow
-    set file $flow(results)/$stage.timing.txt
+    set name [expr {$mode eq "" ? $stage : "$stage.$mode"}]
+    set file $flow(results)/$name.timing.txt
     report_worst_slack -max -digits 1 > $file
     report_tns -digits 1 >> $file
     report_worst_slack -min -digits 1 >> $file
+    report_tns -min -digits 1 >> $file
     report_checks -path_delay max -group_path_count 10 -format end >> $file
+    report_checks -path_delay min -group_path_count 10 -format end >> $file
     report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $file
+    report_checks -path_delay min -group_path_count 2 -fields {fanout cap slew} -digits 1 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     report_design_area >> $file
-    puts "$stage: worst setup slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
+    puts [format "%s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $name \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] \
+        [sta::worst_slack -min] [sta::total_negative_slack -min]]
 }
 
 # Every supply pin of every instance sits on a supply net.
@@ -184,7 +220,7 @@ proc place_ordered_pins {file layers} {
             set to [expr {$length - 1.0}]
         }
         set layer [dict get $layers $edge]
-        set step [expr {($to - $from) / max(1, [llength $pins])}]
+        set step [expr {double($to - $from) / max(1, [llength $pins])}]
         set at [expr {$from + $step / 2}]
         foreach pin $pins {
             if {[$block findBTerm $pin] eq "NULL"} {
@@ -251,10 +287,10 @@ proc output_net {inst pin} {
     return $net
 }
 
-# Each plain flop becomes its scan twin under the same name. SI loops back to
-# the flop's own output until the chains are stitched, so the placer sees no
-# scan wiring yet.
-proc swap_scan_flops {} {
+# Each plain flop becomes its scan twin under the same name, but for those
+# whose names match keep. SI loops back to the flop's own output until the
+# chains are stitched, so the placer sees no scan wiring yet.
+proc swap_scan_flops {{keep {}}} {
     global kit
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -262,6 +298,7 @@ proc swap_scan_flops {} {
     set count 0
     foreach inst [$block getInsts] {
         if {![regexp $kit(plain_flop) [[$inst getMaster] getName] -> drive flavor]} continue
+        if {$keep ne "" && [regexp $keep [$inst getName]]} continue
         set twin [$db findMaster [format $kit(scan_flop) $drive $flavor]]
         set name [$inst getName]
         set nets [dict create QN [output_net $inst QN]]

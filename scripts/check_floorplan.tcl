@@ -20,7 +20,7 @@ set targets {
         supply_layer M9
         edges {west {} north {5 100}}
         macro_edge north
-        macro_orients {R0 R0}
+        macro_orients {MY R0}
         macro_pairs {}
         chains {clk 4 cfg_clk 1}
     }
@@ -75,19 +75,23 @@ foreach inst [$block getInsts] {
 }
 
 # utilization: cells with taps, clock and repair buffers, without fill and
-# decap, over the core less the macros
+# decap, over the core less the macros. At the top only its own region, west
+# of channel 0, counts.
+set east [expr {[info exists design(top_width)] ? round($design(top_width) * $unit) : [$core xMax]}]
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
     if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    if {[lindex [centre $inst] 0] >= $east} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set macro_area 0.0
 foreach inst $macros {
     set box [$inst getBBox]
+    if {[$box xMax] > $east} continue
     set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
 }
-set core_area [expr {double([$core dx]) * [$core dy]}]
+set core_area [expr {double($east - [$core xMin]) * [$core dy]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set limit [dict get $target utilization]
 verdict utilization [expr {$utilization <= $limit && $design(utilization) <= $limit}] \
@@ -211,8 +215,15 @@ proc chain_successors {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
                 lappend found [list flop $inst]
+            } elseif {[$inst isBlock] && [regexp {^scan_in(\[[0-9]+\])$} $pin -> bit]} {
+                # a hardened block's own chain, which its own check covers
+                set out [[$inst findITerm "scan_out$bit"] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
             } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 set out [[$inst getFirstOutput] getNet]
                 if {$out ne "NULL"} {
@@ -253,6 +264,10 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     if {$end ne "scan_out\[$chain\]"} {
         lappend faults "chain $chain ends at $end"
     }
+    if {![llength $flops]} {
+        puts "chain $chain: through a hardened block"
+        continue
+    }
     set clocks [lsort -unique [lmap flop $flops { clock_root [$flop findITerm CLK] }]]
     if {[llength $clocks] != 1} {
         lappend faults "chain $chain has clocks $clocks"
@@ -271,6 +286,7 @@ foreach inst $cells {
     if {[string match SDF* $master]} {
         incr scan_flops
     } elseif {[regexp {^DFF} $master] && ![regexp {^DFFASRHQN} $master]} {
+        if {[info exists design(scan_exclude)] && [regexp $design(scan_exclude) [$inst getName]]} continue
         lappend plain_flops [$inst getName]
     }
 }
@@ -294,7 +310,13 @@ set supply [level [dict get $target supply_layer]]
 if {[level $design(max_layer)] > $top} {
     lappend faults "the flow routes up to $design(max_layer)"
 }
-foreach pair [concat $design(connects) $design(macro_connects)] {
+set connects {}
+foreach name {connects macro_connects} {
+    if {[info exists design($name)]} {
+        set connects [concat $connects $design($name)]
+    }
+}
+foreach pair $connects {
     if {[level [lindex $pair 1]] > $supply} {
         lappend faults "the grid reaches [lindex $pair 1]"
     }
