@@ -24,6 +24,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -74,17 +75,19 @@ set_input_delay {*}$at_cfg -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$at_cfg -max $control_budget [get_ports {scan_out[4]}]
 set_output_delay {*}$at_cfg -min 0 [get_ports {scan_out[4]}]
 
-# scan_en and test_mode stay free here, so the flow also times the shift
-# paths and repairs their hold; the shift mode holds them at 1.
-# Both change only while the clocks run at the 10 ns of the shift mode, so
-# their paths get nine functional periods for setup and keep the hold check
-# at the launch edge.
-set_multicycle_path -setup 9 -from $test_inputs
-set_multicycle_path -hold 8 -from $test_inputs
+# Functional mode holds the scan enable low, so no flop takes its scan
+# input. The shift mode holds it high in its own constraints.
+set_case_analysis 0 [get_ports scan_en]
+
+# Functional mode holds test mode low, so every clock gate follows its
+# enable.
+set_case_analysis 0 [get_ports test_mode]
 
 # The main reset is asserted asynchronously at the pin and reaches only the
 # catch flop of its reset synchronizer. Its deassertion is bounded by one
 # clk period and has no hold check.
+set_input_delay {*}$at_clk -max 445 [get_ports rst_n]
+set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -7,8 +7,10 @@ create_clock -name cfg_clk -period $period [get_ports cfg_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift
+# Shift mode holds the scan enable high, so every flop shifts its chain.
 set_case_analysis 1 [get_ports scan_en]
+
+# Test mode holds every clock gate open during shift.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -23,6 +25,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
 set_load 4 [all_outputs]
 
 # The tester drives and samples every port with 45% of the period outside,

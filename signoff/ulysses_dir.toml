@@ -4,7 +4,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/ulysses_dir/synth/synth.v"
+synth = "build/ulysses_dir/synth.v"
 def = "build/ulysses_dir/final/final.def"
 gds = "build/ulysses_dir/final/final.gds"
 
@@ -30,12 +30,31 @@ lef = "build/ulysses_slice/views/ulysses_slice.lef"
 gds = "build/ulysses_slice/final/final.gds"
 lib = { slow = "build/ulysses_slice/views/ulysses_slice_SS.lib", fast = "build/ulysses_slice/views/ulysses_slice_FF.lib", typical = "build/ulysses_slice/views/ulysses_slice_TT.lib" }
 
-# drivers and loads of the neighbours, all ports
+# drivers and loads of the neighbours, every port and both modes
 [[timing.port]]
-name = ["req_*", "rsp_*", "mem_*", "cfg_*"]
-modes = ["func"]
+name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# the main reset pin, asynchronous, budgeted like the router port it sits with
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+
+# test ports: the tester's budget, 40% of the clock that times each chain
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# scan shift at 10 ns: the tester takes 45% of the period on every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
