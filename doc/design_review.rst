@@ -38,8 +38,8 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
      - A success, and every write to the line, removes all reservations on
        it. The first fix tied the reservation to the head, which DR-11
        showed to livelock, and the reservation table replaced it.
-     - llsc run (LL1 LL2 SC2 wins, LL3, SC1 fails, and LL1 LL2 SC1 wins,
-       SC2 fails)
+     - messages model (LL/SC property), llsc run (LL1 LL2 SC2 wins, LL3,
+       SC1 fails, and LL1 LL2 SC1 wins, SC2 fails)
    * - DR-3
      - A purge sent for an eviction right behind an allocation reached the
        new head before its data. The node answered PURGE_DONE, the line went
@@ -47,10 +47,11 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
        recorded. A model of two nodes and one line could never evict.
      - high
      - Node rule 1 makes a node hold a purge or forwarded request for a
-       line until its own response for that line has arrived. The messages model
-       has two lines in one set of one way and lets data be overtaken.
-     - messages model and its counterexamples, eviction run (eviction right
-       after allocation, slow DRAM)
+       line until its own response for that line has arrived. The messages
+       model has two lines in one set of one way and lets data be overtaken.
+     - messages model (``HOLD_RULE`` variant), eviction run (eviction right
+       after allocation, slow DRAM). The run shows the PURGE passing the data
+       at the ports. The node's part is covered by the model alone.
    * - DR-4
      - ``req_ready`` came from a flop with synchronous reset and stayed high
        for one edge after reset asserted. The router handed over a request
@@ -60,8 +61,9 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
      - The handshake outputs are ANDed at the port with their domain's
        internal reset, in the form that DR-14 settled. The reset
        synchronizers stay out of the scan chains.
-     - main_reset and control_reset runs (reset with valid high, an access
-       in the first cycle after each reset)
+     - main_reset and control_reset runs (reset with valid high, no
+       handshake while in reset, an access in the first cycle after each
+       reset)
    * - DR-5
      - The blanket rule "a busy line gets RETRY" caught PURGE_DONE, which
        only ever comes for a busy line, so no entry was freed. A head's
@@ -90,7 +92,9 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
      - The internal reset lasts at least 16 cycles. The top trusts a
        slice's credits and init-done only after it has seen init-done low.
        The minimum reset pulse is specified.
-     - main_reset run (pulse shorter than a clock period, mid-traffic)
+     - main_reset run (pulse shorter than a clock period, mid-traffic).
+       Only in part: every run starts with a power-up reset of 25 cycles in
+       four-state simulation, so the 20-cycle minimum itself is not tested.
    * - DR-8
      - With four request credits behind the in-order ingress, random
        four-slice traffic gave 957 to 997 requests per 1,000 cycles, and A4
@@ -98,7 +102,9 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
      - medium
      - Eight request credits and an eight-entry request FIFO in each slice,
        six return credits. Throughput is measured on A4 B4 traffic.
-     - workload run (``req_per_kcycle``)
+     - workload run (``req_per_kcycle``). Only in part: the RTL has one
+       station on each bus, so the case with second stations rests on the
+       credit arithmetic of the specification.
    * - DR-9
      - The slice's output FIFO and output station made the GONE latency 9,
        not 8, and 11 with second stations. Without FIFO pass-through it was
@@ -106,7 +112,8 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
      - medium
      - Every FIFO on the path passes through when empty, and the response
        register loads the output station directly.
-     - latency run (``gone_latency_max``, ``gone_latency_spread``)
+     - latency run (``gone_latency_max``, ``gone_latency_spread``). Only in
+       part: the latency with second stations is not simulated.
    * - DR-10
      - The plan's 54% utilization (cells over core less macros) reads 64%
        in sign-off's figure, which counts macros as cells, so the README
@@ -115,7 +122,8 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
      - The target is defined as cell area over core less macro footprints,
        our floorplan check measures it, and the README gives sign-off's
        figure beside it.
-     - CI floorplan check, README table
+     - floorplan check (CI), which measures this utilization, beside
+       sign-off's figure
    * - DR-11
      - Two nodes spin on one lock with the head's reservation. A LL, B LL
        takes the reservation, A SC fails, A LL takes it back, B SC fails,
@@ -124,7 +132,7 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
      - A reservation table of eight (line, node) entries per slice. A
        LOAD_LINKED from another node no longer cancels a reservation, so
        the first STORE_COND to arrive wins.
-     - llsc run, random run
+     - messages model (LL/SC property), llsc run, random run
    * - DR-12
      - A head with successors sends WRITEBACK. The entry is freed while the
        successors still hold copies that nothing records, and a later
@@ -133,7 +141,10 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
      - Node rule 2 lets a head send WRITEBACK or PURGE_DONE only after its
        successors are purged and its dirty data is ordered at the DRAM
        controller.
-     - messages model, eviction run
+     - messages model (``PURGE_FIRST_RULE`` and ``DRAM_FIRST_RULE``
+       variants). Only in part at the ports: the hazards run checks the
+       directory's side of these traces, but the bench cannot see a node's
+       successors or its writes to DRAM.
    * - DR-13
      - The router holds ``rsp_*`` until it can hand over a request, while
        ``req_ready`` is low because the slices' credits wait on responses
@@ -142,7 +153,8 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
      - high
      - Node rule 3 makes the router drain ``rsp_*`` without waiting for
        ``req_*``, with room for 4 x ``BUSY_DEPTH`` purges.
-     - messages model with finite channels, backpressure run
+     - messages model (``DRAIN_RULE`` and ``PURGE_ROOM_RULE`` variants),
+       backpressure run (responses drain while the request port is full)
    * - DR-14
      - The fix of DR-4 ANDed the handshake outputs with the reset as it fell
        at the pin, so ``req_ready`` could fall between clock edges, inside
@@ -153,7 +165,9 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
        set and passes it through two plain flops, so the internal reset
        asserts only at clock edges, and the handshake outputs are ANDed with
        that register output.
-     - main_reset and control_reset runs
+     - main_reset and control_reset runs, and the crossings check at
+       sign-off, which allows the raw resets to reach only their
+       synchronizers
    * - DR-15
      - The top's IR-drop analysis took the top's own cells and SRAMs only.
        The slices draw their current through the top's M6 to M9, so the

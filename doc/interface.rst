@@ -326,8 +326,16 @@ PURGE is produced right after the response of the request that caused it.
 Every other order is free: responses of different slices, data responses
 against header-only ones, and data responses among themselves, since each
 waits for its own DRAM read. A PURGE can therefore leave before the DATA
-response that it follows. While ``rsp_ready`` stays high and the slot
-limit is not 0, neither header-only responses nor lines wait forever.
+response that it follows.
+
+The two beats of a line leave back to back, so at the ``rsp_*`` registers a
+drained line has priority over a header-only response. A header-only response
+leaves at the first load of the registers at which no line is offered. If no
+further data response takes a slot meanwhile, it waits at most for the lines
+of the slots in use when it reached the egress, two transfers each, which is
+128 transfers with all 64 slots in use. Data responses that keep taking slots
+while lines leave at the full rate of one per two cycles can hold it back
+longer. Lines never wait for header-only responses.
 
 DRAM port
 =========
@@ -344,8 +352,13 @@ edge at which the read was transferred, and freely interleaved with other
 slots' beats. A beat is one cycle with ``mem_rsp_valid`` high and its slot on
 ``mem_rsp_id``. There is no bound on the latency, and the block keeps one
 line per two cycles up to a latency of about 120 cycles. A beat for a slot
-with no read outstanding, or a third beat, is outside the protocol and its
-outcome is not defined.
+that is not in use is written to its bank and otherwise ignored. A third beat
+for a slot in use is outside the protocol, and its outcome is not defined.
+
+A slot is in use from the edge at which the merge gives it to a data response
+until the edge at which the line's second beat is loaded into the ``rsp_*``
+registers, which is the edge at which its first beat is transferred.
+``STATUS`` bits 14:8 count the slots in use.
 
 The controller must be reset with ``rst_n``. After ``rst_n`` rises it must
 deliver no beat for a read that it accepted before ``rst_n`` fell. Beats that
@@ -359,8 +372,9 @@ An access is a four-phase handshake on ``cfg_clk``.
 1. The host sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` no later than
    the edge at which it raises ``cfg_req``, and holds them until it has seen
    ``cfg_ack`` high.
-2. The block raises ``cfg_ack``. After a read, ``cfg_rdata`` is valid from
-   then until ``cfg_ack`` falls. After a write it is don't-care.
+2. The block raises ``cfg_ack``, and only while ``cfg_req`` is still high.
+   After a read, ``cfg_rdata`` is valid from then until ``cfg_ack`` falls.
+   After a write it is don't-care.
 3. The host drops ``cfg_req``.
 4. The block drops ``cfg_ack``. The host starts the next access only after it
    has seen ``cfg_ack`` low.
@@ -394,7 +408,8 @@ falls within 8 cycles of ``cfg_req`` falling. ``cfg_addr`` is a byte address.
      - STATUS
      - read only
      -
-     - [3:0] slice s initialized, [4] request port open, [14:8] slots in use
+     - [3:0] slice s initialized, [4] 1 once all four slices have finished
+       their init sweep, [14:8] slots in use
    * - 0x0C
      - INJECT
      - write only, reads 0
@@ -424,9 +439,9 @@ Resets
 ======
 
 Each domain's internal reset asserts at the second edge of its clock after
-the pin falls and ends within 20 cycles after the pin rises. The exact timing
-and the minimum pulse width are given in "Ulysses-DIR specification", section
-"Resets". At the ports this gives the following.
+the pin falls and ends within 20 cycles after the pin rises. The exact
+timing and the minimum pulse widths, in operation and at power-up, are given
+in "Ulysses-DIR specification", section "Resets". At the ports this gives the following.
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +571,7 @@ independent.
      - Dropped without acknowledge. A write that had reached the main domain
        may take effect.
    * - A clearing write to an error counter in the same cycle as an error
-     - Order free. The counter reads 0 or 1 afterwards.
+     - The error is counted after the clear, so the counter reads 1.
    * - A request in the first cycle after ``req_ready`` rises
      - Taken as usual.
 
@@ -564,24 +579,48 @@ Node rules
 ==========
 
 The nodes and the router must keep these rules, on which the outcomes above
-rely.
+rely. "Ulysses-DIR specification", section "Races and node rules", explains
+the races behind them, and "Protocol models" gives the traces that the
+models found without them.
 
-1. A node with a response outstanding for a line holds any purge or forwarded
-   request for that line until the response has arrived.
-2. A head sends WRITEBACK or PURGE_DONE only after every successor in its
-   list has been purged and its dirty data, if any, is ordered at the DRAM
-   controller ahead of later reads.
+1. A node with a response outstanding for a line holds any PURGE or forwarded
+   request for that line until the response has arrived. Waiting for the
+   data of its own forwarded request counts as a response outstanding.
+2. Only the owner of a line (the node that took it with READ_OWNED or a
+   successful STORE_COND, or was handed ownership with forwarded data) sends
+   WRITEBACK. A head sends WRITEBACK or PURGE_DONE only after every successor
+   in its list has been purged and its dirty data, if any, is ordered at the
+   DRAM controller ahead of later reads. A node that gets WB_STALE stays in
+   the list with a clean copy, because a forward, an invalidate or a PURGE
+   for it is on its way.
 3. The router drains ``rsp_*`` without waiting for ``req_*`` (``rsp_ready``
    never depends on a request being accepted), with room for 4 x
-   ``BUSY_DEPTH`` purges per directory.
+   ``BUSY_DEPTH`` = 192 purges per directory.
 4. A node answers RETRY by sending the request again later.
+5. Messages from one node to another (forwarded requests and data,
+   invalidates and their acknowledges) arrive in the order in which they
+   were sent.
+6. A node whose STORE_COND succeeded while it was not the head invalidates
+   the old list before it stores. Meanwhile it answers a forwarded read that
+   it holds at once, with the data but without ownership, and the node that
+   sent that forward holds the winner's invalidate until the data has
+   arrived, then leaves the list. An invalidate that reaches the winner from
+   the node ahead of its old place is acknowledged, and the winner keeps its
+   copy.
+7. A node that is already in the list may send LOAD_LINKED, for example
+   after its reservation was lost to the replacement pointer. The slice
+   takes it as any prepend. A node that is still the head gets itself back
+   as old head, and its list does not change. Otherwise the node becomes
+   head while it also keeps its old place, and its list manager handles both
+   places.
 
 Slice ports
 ===========
 
-The slice ``ulysses_slice`` has one parameter, ``BUSY_DEPTH`` (32, allowed 16
-to 48). All its ports are on ``clk``. Every input is captured by a register
-at the port and every output comes straight from a flop.
+The slice ``ulysses_slice`` has one parameter, ``BUSY_DEPTH``, which is 48
+(the specification allows 16 to 48). All its ports are on ``clk``. Every
+input is captured by a register at the port and every output comes straight
+from a flop.
 
 .. list-table::
    :header-rows: 1

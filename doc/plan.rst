@@ -91,9 +91,9 @@ The directory entry
 
 A request carries a 38-bit byte address, and the line is bits 37:6. Bits 7:6
 pick the slice, so consecutive lines go to consecutive slices. Bits 15:8 pick
-one of 256 sets, and bits 37:16 are the 22-bit directory tag. Each slice is 4-way
-set associative with one ``sram_256x34`` per way, and an entry is one 34-bit
-word.
+one of 256 sets, and bits 37:16 are the 22-bit directory tag. Each slice is
+4-way set associative with one ``sram_256x34`` per way, and an entry is one
+34-bit word.
 
 =========  ======  ==========================================================
 Bits       Field   Meaning
@@ -178,7 +178,9 @@ node holds one reservation at a time. Otherwise the lowest free entry is used,
 and with none free, the entry at a 3-bit round-robin pointer (reset 0,
 advancing on each such replacement). All entries for X are removed by
 READ_OWNED on X, a successful STORE_COND on X, a WRITEBACK that frees X and the
-eviction of X.
+eviction of X. When a LOAD_LINKED evicts, the victim line's entries are
+removed before (X, N) is entered, so (X, N) can take one of them rather than
+replace a live reservation at the pointer.
 
 A STORE_COND succeeds only when the entry's res bit is set and the table
 still holds (X, N). The first STORE_COND to reach the slice from a node with a
@@ -191,7 +193,8 @@ neither STORE_COND could ever succeed.
 Two false conflicts are accepted. A reservation covers the whole line, so a
 store to another word of the line ends it. A ninth node's LOAD_LINKED in one
 slice replaces another node's entry, whose STORE_COND then fails. Both only
-cost the loser a retry of its LL/SC loop.
+cost the loser a retry of its LL/SC loop, which node rule 7 allows even while
+it keeps its copy.
 
 For example, with nodes 1, 2 and 3 on one line: LL1, LL2, SC2 succeeds, LL3,
 SC1 fails, because SC2 removed every entry for the line. With LL1, LL2, SC1
@@ -210,10 +213,10 @@ victim's way, and a PURGE to the victim's head follows the requester's
 response in the slice's output order.
 
 The busy table holds ``BUSY_DEPTH`` entries of line and purged head, with a
-CAM lookup. 32 entries are planned, and anything from 16 to 48 is accepted
-once trial synthesis has shown its size. If the busy table is full, a miss
-that needs a victim gets RETRY and nothing changes, the victim pointer
-included. A hit, or a miss that finds a free way, goes ahead as usual.
+CAM lookup. ``BUSY_DEPTH`` is 48, set from trial synthesis (see
+"Floorplan"). If the busy table is full, a miss that needs a victim gets
+RETRY and nothing changes, the victim pointer included. A hit, or a miss that
+finds a free way, goes ahead as usual.
 
 Once the PURGE has reached the head, the head purges its list and answers
 PURGE_DONE, which frees the entry. Until then every request to the line gets
@@ -227,8 +230,8 @@ parity, or with state 3, makes the request an ERROR with code 1. The set is
 left unchanged and the slice's parity counter in the control registers counts
 the error. We never write over a bad word, because its tag and head cannot be
 trusted. The bad word therefore stays until the next main reset rewrites the
-directory, and every later request that reads the set gets ERROR too. PURGE_DONE and
-unknown opcodes do not read the set.
+directory, and every later request that reads the set gets ERROR too.
+PURGE_DONE and unknown opcodes do not read the set.
 
 A parity error can be injected for test. A pulse on ``slice_inject_parity``
 arms a flag in the slice, and the next directory write made by a request (not
@@ -242,32 +245,37 @@ Races and node rules
 The directory answers requests one at a time in each slice, in the order the
 ingress accepted them. Responses that carry data wait for DRAM, though, and
 the nodes talk to each other directly, so messages about one line can pass
-each other outside the block. The nodes and the router keep four rules,
-listed in "Ulysses-DIR interface", section "Node rules", and the messages
-model and the pipeline model in "Protocol models" settle the races below.
+each other outside the block. The nodes and the router keep seven rules,
+listed in "Ulysses-DIR interface", section "Node rules". The messages model
+and the pipeline model in "Protocol models" settle the races below, and its
+section "Counterexamples" gives the traces behind rules 1, 2, 3, 5 and 6.
 
 A purge can overtake the new head's data. Node 7 allocates X with READ_OWNED
 and waits for DATA, and node 9 then allocates another line of the same full
-set, which evicts X when the victim pointer names its way. The PURGE to node 7 is header-only and can reach it
-before its DATA. Rule 1 makes a node with a response outstanding for a line
-hold any purge or forwarded request for that line until the response has
-arrived.
+set, which evicts X when the victim pointer names its way. The PURGE to node
+7 is header-only and can reach it before its DATA, so node 7 holds it until
+the DATA has arrived (rule 1).
 
 A forwarded request can overtake data in the same way. With node 7's DATA
 still on its way, node 9's READ_SHARED gets HEAD with old head 7 after eight
-cycles and forwards its request to node 7, which holds it under rule 1.
+cycles and forwards its request to node 7, which holds it under rule 1. Node
+9 in turn waits for data from node 7, and a PURGE that reaches node 9 then
+must wait too, because a purged head without its data has nothing to write
+back, and a line that node 7 had made dirty would be lost.
 
 A writeback can race a purge. If the head's WRITEBACK is accepted before the
 eviction, it gets WB_ACK and frees the way, so the eviction takes that way
 instead and sends no purge for X. If it comes after, it gets WB_STALE, and
-the head answers the PURGE that is on its way with PURGE_DONE. Rule 2 lets a
-head send WRITEBACK or PURGE_DONE only once every successor has been purged
-and its dirty data is ordered at the DRAM controller ahead of later reads, so
-a line never goes HOME while copies remain, and the next DATA is current.
+the head answers the PURGE that is on its way with PURGE_DONE. Rule 2 puts
+the purge of a head's successors and the write of its dirty data ahead of its
+WRITEBACK or PURGE_DONE, so a line never goes HOME while copies remain, and
+the next DATA is current.
 
 A writeback can race a new head. A prepend accepted before the WRITEBACK makes
 the writer a successor, so its WRITEBACK gets WB_STALE and the entry keeps the
-new head. A prepend accepted after it finds HOME and gets DATA from memory,
+new head. The writer then stays in the list with a clean copy, because the
+new head's forward, an invalidate or a PURGE is already on its way to it. A
+prepend accepted after the WRITEBACK finds HOME and gets DATA from memory,
 which rule 2 has made current.
 
 PURGE_DONE can meet a new request for the same line. Requests accepted before
@@ -277,9 +285,35 @@ allocate. A node answers RETRY by sending the request again later (rule 4).
 Purges and responses share ``rsp_*``, while PURGE_DONE comes back on
 ``req_*``. If the router held responses until a request was taken, a full
 request path and a full response path could wait on each other. Rule 3 has
-the router drain ``rsp_*`` without waiting for ``req_*``, with room for
-4 x ``BUSY_DEPTH`` purges per directory, which is every purge that can be
-outstanding.
+the router drain ``rsp_*`` without waiting for ``req_*``, with room for every
+purge that can be outstanding.
+
+A node can leave a list and join it again while an older message is still
+on the way. Node 0 wins READ_OWNED over node 1 and invalidates it. Node 1
+acknowledges, joins again behind node 0 and forwards its request to node 0.
+If the forward overtook the acknowledge, node 0 would serve it as a forward
+from the old list, and both nodes would end up holding the line exclusive.
+Rule 5 keeps messages between two nodes in order.
+
+A STORE_COND can win from behind the head, since the reservation no longer
+belongs to the head. The winner becomes head and must invalidate the old
+list, which still holds its own old place, before it stores. On the way it
+can meet a forward that it holds, or an invalidate from a node that had just
+taken ownership ahead of it. The models found an unexpected invalidate and a
+deadlock there, and rule 6 says how the winner answers both.
+
+A node can also lose its reservation to the replacement pointer while it
+keeps its copy, and its STORE_COND then fails. To try again it needs a new
+reservation. We accept a LOAD_LINKED from a node that is already in the list
+like any prepend, which is what the decision table does anyway, and leave the
+double membership to the node's list manager (rule 7). The directory records
+only the head, so it cannot tell a list member from a newcomer. Asking the
+node to drop its copy first would not work either, because a sharer has no
+message to leave the list with (only the owner writes back), and it could
+then never take a reservation again. A node that is still the head gets
+itself back as old head, and its list does not change. The messages model
+lets a node send LOAD_LINKED only when it holds no place in the list, so it
+does not check this case.
 
 The slice pipeline
 ==================
@@ -327,10 +361,13 @@ set match and the busy and reservation lookups computed from stage registers
 ahead of the data), never by adding a stage.
 
 The request FIFO holds eight entries and passes a request straight through
-when it is empty. The output FIFO also passes through when empty, and the
-response register can load the output station directly. After reset,
-``slice_init`` writes HOME into all 256 sets of the four ways, using write
-slots, and then raises ``slice_init_done``. No request is read before that.
+when it is empty. The output FIFO holds six entries and also passes through
+when empty, and the response register can load the output station directly.
+A read also waits until the output FIFO has room for its response and a
+possible purge, counting every result still in the pipeline, so nothing in
+flight ever has to stop. After reset, ``slice_init`` writes HOME into all 256
+sets of the four ways, using write slots, and then raises
+``slice_init_done``. No request is read before that.
 
 Credits and buffers
 ===================
@@ -355,8 +392,9 @@ one request per two cycles, six cycles hold three credits. The hardest
 traffic that the throughput target allows sends a slice four requests in four
 cycles. With second stations, when the fourth of these is launched the slice
 has taken only the first, so five credits are out, four from this group and
-the last of the group before. Eight credits leave three to spare. Four credits, as first
-planned, gave 0.86 requests per cycle on such traffic with second stations.
+the last of the group before. Eight credits leave three to spare. Four
+credits, as first planned, gave 0.86 requests per cycle on such traffic with
+second stations.
 
 Six return credits cover the return loop the same way. It is four cycles, or
 six with second stations, and a slice may send one response per cycle
@@ -364,7 +402,7 @@ around it, as it does when an eviction puts a response and a purge into its
 output FIFO together. The merge's return FIFOs hold six entries and send a
 credit back on each pop.
 
-A data-buffer slot is held from the DRAM read until both beats have left on
+A data-buffer slot is held while its line is read from DRAM and sent on
 ``rsp_*``. At one line per two cycles and a DRAM latency of 64 cycles, 32
 slots are in flight, and the fill and drain add a few, about 35 in all. The
 64 slots in two ``sram_64x256`` banks (beat 0 in bank 0, beat 1 in bank 1)
@@ -436,20 +474,27 @@ have no reset pin.
 The internal reset asserts at the second edge after the pin falls (the third
 in silicon when the fall lands in the first plain flop's setup window). It
 lasts at least 16 cycles and as long as the pin is low, and ends within 20
-cycles after the pin rises. Any low pulse that the catch flop accepts is a
-full reset. The kit's slow-corner Liberty (RVT, 0.63 V, 100 C) gives the
-minimum low pulse on RESETN as follows, so ``rst_n`` and ``cfg_rst_n`` must
-stay low at least that long at the catch flop.
+cycles after the pin rises. During operation, any low pulse that the catch
+flop accepts is caught and stretched in this way. The pin drives the catch
+flop's SETN, and the kit's slow-corner Liberty (RVT, 0.63 V, 100 C) gives its
+minimum low pulse as follows, so ``rst_n`` and ``cfg_rst_n`` must stay low at
+least that long at the catch flop.
 
 ==========================  =====  =====  =====  =====  =====  =====  =====
-Transition at RESETN (ps)   5      10     20     40     80     160    320
-Minimum pulse (ps)          37     39     43     50     81     161    321
+Transition at SETN (ps)     5      10     20     40     80     160    320
+Minimum pulse (ps)          52     52     55     63     81     161    321
 ==========================  =====  =====  =====  =====  =====  =====  =====
 
-The figures are the larger of the two clock states (34.9 ps with the clock
-high against 36.9 ps low at 5 ps). In practice the pin's own transition sets
+The figures are the larger of the two clock states (52.3 ps with the clock
+high against 39.6 ps low at 5 ps). In practice the pin's own transition sets
 the limit, and any reset pulse wider than 0.35 ns with edges under 320 ps is
 taken.
+
+Power-up needs more. The hold register of ``reset_sync`` is a 14-bit shift
+register that starts unknown, and it needs 14 cycles of its own clock with
+the internal reset asserted before it can time the 16 cycles. Each reset pin
+must therefore be held low for at least 20 cycles of its running clock at
+power-up, which is 22.2 ns for ``rst_n`` and 200 ns for ``cfg_rst_n``.
 
 ``req_ready``, ``rsp_valid`` and ``mem_req_valid`` are ANDed at the port with
 the main domain's internal reset, and ``cfg_ack`` with the control domain's,
@@ -480,13 +525,13 @@ new read.
 Control reset
 -------------
 
-A reset of the control domain alone drops the transfer in progress, with ``cfg_ack``
-low, and leaves the main domain and its registers running. A write that had
-reached the main domain before the reset may take effect without an
-acknowledge, and a read that the main side had begun completes there and is
-discarded. After the reset, ``config_bridge`` waits until the main side's
-acknowledge has fallen before it forwards the next access, so that an old
-acknowledge is never taken for a new one.
+A reset of the control domain alone drops the transfer in progress, with
+``cfg_ack`` low, and leaves the main domain and its registers running. A
+write that had reached the main domain before the reset may take effect
+without an acknowledge, and a read that the main side had begun completes
+there and is discarded. After the reset, ``config_bridge`` waits until the
+main side's acknowledge has fallen before it forwards the next access, so
+that an old acknowledge is never taken for a new one.
 
 Control registers
 =================
@@ -537,13 +582,17 @@ neighbouring channel's controller to the south. The top region is at the west
 end and the four slices lie in a row to the east, all in R0 with their pins
 on their west edges.
 
-The first outline comes from these estimates. Each slice holds four
-``sram_256x34`` of 8.93 x 42.0 um (375 um² each) and about
-2,800 um² of cells after scan and repair. The top holds two
+Utilization is standard-cell area (taps, clock and repair buffers included,
+fill and decap left out) over core area less macro footprints, and it is 54%
+in each slice and in the top region. Sign-off's own utilization counts macros
+as cells and reads higher for the same outline, so our floorplan check
+measures the figure defined here and the README gives both.
+
+The first outline came from the estimates. Each slice holds four
+``sram_256x34`` of 8.93 x 42.0 um (375 um² each) and was taken at
+about 2,800 um² of cells after scan and repair. The top holds two
 ``sram_64x256`` of 33.25 x 46.8 um (1,556 um² each) and also about
-2,800 um² of cells. Utilization is standard-cell area (taps, clock
-and repair buffers included, fill and decap left out) over core area less
-macro footprints, and it is 54% in each slice and in the top region.
+2,800 um² of cells.
 
 ===========  ============  ======  =====  ===============
 Region       Cells / 0.54  Macros  Core   Width at 80 um
@@ -552,30 +601,59 @@ slice        5,185         1,500   6,685  83.6, so 84 um
 top region   5,185         3,112   8,297  103.7, so 104 um
 ===========  ============  ======  =====  ===============
 
-Areas are in um².
+Areas are in um². With four channels of 10 um this made the strip 104 +
+4 x 84 + 4 x 10 = 480 um by 80 um, a ratio of 6.0 to 1.
 
-With four channels of 10 um the strip is 104 + 4 x 84 + 4 x 10 = 480 um by
-80 um, a ratio of 6.0 to 1. The height is snapped to whole rows. Sign-off's
-own utilization counts macros as cells and reads 64% for such a slice and 71%
-for the top region, so our floorplan check measures the figure above and the
-README gives both. The final outline is set from measured cell area at RTL
-freeze.
+Trial synthesis then gave these cell counts.
 
-===================  ==============  ==========================================
-Region               x (um)          Content
-===================  ==============  ==========================================
-top region           0 to 104        ingress and egress along the west edge,
-                                     data-buffer banks along the north edge,
-                                     merge and request launch on the east side
-channel 0            104 to 114      bus repeaters, clock buffers
-``u_slice0``         114 to 198
-channel 1            198 to 208      bus repeaters, clock buffers
-``u_slice1``         208 to 292
-channel 2            292 to 302      bus repeaters, clock buffers
-``u_slice2``         302 to 386
-channel 3            386 to 396      bus repeaters, clock buffers
-``u_slice3``         396 to 480
-===================  ==============  ==========================================
+=================  ========  =========
+Level              Estimate  Synthesis
+=================  ========  =========
+slice, depth 16    22,000    6,100
+slice, depth 32    22,000    7,800
+slice, depth 48    22,000    9,600
+top                15,000    14,900
+=================  ========  =========
+
+The slice comes out well under its estimate at every allowed busy-table
+depth. We take ``BUSY_DEPTH`` = 48, the allowed depth nearest the estimate,
+and add nothing to reach it. The top is close to its estimate.
+
+The slice outline now follows from its measured area at depth 48.
+
+=========================================  =====
+Item                                       um²
+=========================================  =====
+logic from synthesis, SRAMs left out       1,733
+scan flops in place of plain flops         257
+taps, clock tree and repair (15%)          299
+cells                                      2,289
+core less macros, at 54%                   4,238
+SRAM footprint, 4 x 8.93 x 42.0 um         1,500
+core                                       5,738
+=========================================  =====
+
+At the strip's height of 296 rows (79.92 um) that is 71.82 um, or 1,330
+sites, so each slice is 71.82 x 79.92 um. Sign-off's utilization for it is
+about 66%.
+The final strip length is set from the top's measured area, once the top's
+outline is fixed.
+
+===================  ==========  ==========================================
+Region               Width (um)  Content
+===================  ==========  ==========================================
+top region           from area   ingress and egress along the west edge,
+                                 data-buffer banks along the north edge,
+                                 merge and request launch on the east side
+channel 0            up to 10    bus repeaters, clock buffers
+``u_slice0``         71.82
+channel 1            up to 10    bus repeaters, clock buffers
+``u_slice1``         71.82
+channel 2            up to 10    bus repeaters, clock buffers
+``u_slice2``         71.82
+channel 3            up to 10    bus repeaters, clock buffers
+``u_slice3``         71.82
+===================  ==========  ==========================================
 
 The way SRAMs have all their pins on their west edge, on M4. In each slice
 they sit in a row along the south edge as two back-to-back pairs, the west
@@ -646,11 +724,12 @@ inside the slice, after uncertainty   300
 outside the slice, after uncertainty  745
 ====================================  =========
 
-The longest crossing, from the launch register at x = 100 um to slice 3's
-port at x = 396 um, was first estimated at about 530 ps at the slow corner
-with uncertainty and OCV, well within the 778 ps outside share. The minimum input and output
-delays are 0 ps on every port. The top's clock tree reaches each slice's
-``clk`` pin early by the slice's internal insertion delay, taken from its
+In the first outline the longest crossing, from the launch register at
+x = 100 um to slice 3's port at x = 396 um, was estimated at about 530 ps at
+the slow corner with uncertainty and OCV, well within the 778 ps outside
+share. The minimum input and output delays are 0 ps on every port. The top's
+clock tree reaches each slice's ``clk`` pin early by the slice's internal
+insertion delay, taken from its
 Liberty view, so that the flops on both sides of a slice port are clocked
 together.
 
@@ -679,5 +758,5 @@ throughput             one request per cycle over two or more slices, one line
 GONE latency           at most 11 cycles, the same for every slice
 size                   about 103,000 cells (22,000 per slice, 15,000 top) and
                        18 SRAMs
-busy table             32 entries planned, 16 to 48 accepted
+busy table             16 to 48 entries accepted
 =====================  ==========================================================
