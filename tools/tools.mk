@@ -92,3 +92,23 @@ tools-check:
 	@for command in $(TOOLS_REQUIRED); do \
 		command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
 	done
+
+# $(call timing_session,SCRIPT,LOG): one of the project's timing or parasitics
+# scripts in a fresh session of the router; prints its PASS and FAIL lines
+define timing_session
+	@mkdir -p $(dir $(2))
+	@echo "timing session $(1)"
+	@FLOW_BLOCK=checks FLOW_RESULTS=$(dir $(2)) FLOW_KIT=$(FLOW_KIT) FLOW_TECH_LEF='$(FLOW_TECH_LEF)' \
+	FLOW_LEFS='$(FLOW_LEFS)' FLOW_LIBS='$(FLOW_LIBS)' \
+	laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1; status=$$?; \
+	grep -h "^PASS\|^FAIL" $(2); \
+	[ $$status -eq 0 ] || { grep -h "^Error\|ERROR" $(2) | tail -5; echo "see $(2)"; exit 1; }
+endef
+
+# $(call targets_check,CASE): the project's target check in OpenROAD, which
+# brings the Tcl JSON package that the sign-off reports need
+define targets_check
+	FLOW_BLOCK=checks FLOW_RESULTS=$(BUILD)/checks FLOW_KIT=$(FLOW_KIT) FLOW_TECH_LEF='$(FLOW_TECH_LEF)' \
+	FLOW_LEFS='$(FLOW_LEFS)' CHECK_CASE='$(1)' \
+	openroad -no_init -no_splash -exit scripts/check_targets.tcl
+endef
