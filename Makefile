@@ -11,6 +11,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,139 @@
+# The project's own checks across both levels: flat timing and the targets
+# that sign-off does not measure
+
+# The bad-input targets run make again with this file named, so a second
+# reading is skipped.
+ifndef FLAT_CHECKS_READ
+FLAT_CHECKS_READ = 1
+CHECKS = $(BUILD)/checks
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f flow/checks.mk
+
+# Inputs are the final netlists and SPEFs of both levels. Before they exist,
+# FLAT_INPUTS=placed times the placed netlists on wire estimates, with ideal
+# clocks, and every report says so.
+FLAT_INPUTS ?= final
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_SDC_func = constraints/ulysses_dir.sdc
+FLAT_SDC_shift = constraints/ulysses_dir_shift.sdc
+
+FLAT_TOP_NETLIST_final ?= $(DIR)/final/final.v
+FLAT_TOP_SPEF_final ?= $(DIR)/final/final.spef
+FLAT_SLICE_NETLIST_final ?= $(SLICE)/views/ulysses_slice.v
+FLAT_SLICE_SPEF_final ?= $(SLICE)/views/ulysses_slice.spef
+FLAT_CLOCKS_final = propagated
+
+FLAT_TOP_NETLIST_placed = $(DIR)/5_place.v
+FLAT_TOP_SPEF_placed = $(CHECKS)/placed/ulysses_dir.spef
+FLAT_SLICE_NETLIST_placed = $(SLICE)/5_place.v
+FLAT_SLICE_SPEF_placed = $(CHECKS)/placed/ulysses_slice.spef
+FLAT_CLOCKS_placed = ideal
+
+FLAT_RESULTS = $(CHECKS)/flat/$(FLAT_INPUTS)
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode).$(corner)))
+FLAT_FIGURES = $(foreach run,$(FLAT_RUNS),$(FLAT_RESULTS)/$(run)/figures.txt)
+
+# Placed stand-in parasitics. They are estimated afresh on every call and
+# name no other level's file as a prerequisite, so these checks never start
+# a layout stage of their own.
+$(CHECKS)/placed/ulysses_slice.spef: scripts/placed_parasitics.tcl FORCE
+	$(call timing_session,scripts/placed_parasitics.tcl,$(CHECKS)/placed/ulysses_slice.log)
+
+$(CHECKS)/placed/ulysses_slice.spef: private export PARASITICS_DB := $(SLICE)/5_place.odb
+$(CHECKS)/placed/ulysses_slice.spef: private export PARASITICS_SPEF := $(CHECKS)/placed/ulysses_slice.spef
+
+$(CHECKS)/placed/ulysses_dir.spef: scripts/placed_parasitics.tcl FORCE
+	$(call timing_session,scripts/placed_parasitics.tcl,$(CHECKS)/placed/ulysses_dir.log)
+
+$(CHECKS)/placed/ulysses_dir.spef: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+$(CHECKS)/placed/ulysses_dir.spef: private FLOW_LIBS := $(FLOW_LIBS) $(SLICE_LIB_SLOW)
+$(CHECKS)/placed/ulysses_dir.spef: private export PARASITICS_DB := $(DIR)/5_place.odb
+$(CHECKS)/placed/ulysses_dir.spef: private export PARASITICS_SPEF := $(CHECKS)/placed/ulysses_dir.spef
+
+FLAT_PLACED_SPEFS = $(CHECKS)/placed/ulysses_dir.spef $(CHECKS)/placed/ulysses_slice.spef
+
+# $(call flat_session,MODE,CORNER): one mode at one corner, with that
+# corner's libraries alone. The slice is linked from its netlist, so no
+# Liberty view of it is read. Final inputs are not prerequisites, so that a
+# missing one is reported by the script as a failure.
+define flat_session
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: scripts/flat_timing.tcl $(if $(filter placed,$(FLAT_INPUTS)),$(FLAT_PLACED_SPEFS)) FORCE
+	$$(call timing_session,scripts/flat_timing.tcl,$(FLAT_RESULTS)/$(1).$(2)/session.log)
+
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private FLOW_LIBS := $(subst _SS_,_$(2)_,$(FLOW_LIBS))
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_MODE := $(1)
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_CORNER := $(2)
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_SDC := $(FLAT_SDC_$(1))
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_INPUTS := $(FLAT_INPUTS)
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_CLOCKS := $(FLAT_CLOCKS_$(FLAT_INPUTS))
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_OUTPUT := $(FLAT_RESULTS)/$(1).$(2)
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_TOP_NETLIST := $(FLAT_TOP_NETLIST_$(FLAT_INPUTS))
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_TOP_SPEF := $(FLAT_TOP_SPEF_$(FLAT_INPUTS))
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_SLICE_NETLIST := $(FLAT_SLICE_NETLIST_$(FLAT_INPUTS))
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_SLICE_SPEF := $(FLAT_SLICE_SPEF_$(FLAT_INPUTS))
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(FLAT_FIGURES)
+	@echo "flat timing on $(FLAT_INPUTS) inputs ($(FLAT_CLOCKS_$(FLAT_INPUTS)) clocks):"
+	@grep -h "^verdict" $^ | cut -d' ' -f2-
+	@! grep -q "^verdict FAIL" $^
+
+# Two bad inputs, each of which must stop the run: a slice SPEF that covers
+# one net, and a top SPEF that is not there.
+FLAT_BAD = $(CHECKS)/flat_bad
+flat-timing-bad: $(FLAT_PLACED_SPEFS)
+	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
+	@! $(CHECKS_MAKE) $(FLAT_BAD)/partial/func.SS/figures.txt FLAT_INPUTS=placed \
+		FLAT_RESULTS=$(FLAT_BAD)/partial FLAT_SLICE_SPEF_placed=tests/cases/flat_timing_partial.spef \
+		> $(FLAT_BAD)/partial.log 2>&1
+	@grep "^FAIL parasitics" $(FLAT_BAD)/partial.log
+	@! $(CHECKS_MAKE) $(FLAT_BAD)/missing/func.SS/figures.txt FLAT_INPUTS=placed \
+		FLAT_RESULTS=$(FLAT_BAD)/missing FLAT_TOP_SPEF_placed=$(FLAT_BAD)/missing/ulysses_dir.spef \
+		> $(FLAT_BAD)/missing.log 2>&1
+	@grep "^FAIL inputs" $(FLAT_BAD)/missing.log
+	@echo "flat timing failed on both bad inputs, as it must"
+
+# Targets that sign-off does not measure, on the same inputs as flat timing
+CHECK_TOP_DEF_final ?= $(DIR)/final/final.def
+CHECK_SLICE_DEF_final ?= $(SLICE)/final/final.def
+CHECK_TOP_DEF_placed = $(DIR)/5_place.def
+CHECK_SLICE_DEF_placed = $(SLICE)/5_place.def
+CHECK_SIGNOFF_REPORTS ?= $(BUILD)/signoff/*/report.json
+
+.PHONY: check-targets check-targets-bad
+check-targets: private export CHECK_INPUTS := $(FLAT_INPUTS)
+check-targets: private export CHECK_TOP_DEF := $(CHECK_TOP_DEF_$(FLAT_INPUTS))
+check-targets: private export CHECK_SLICE_DEF := $(CHECK_SLICE_DEF_$(FLAT_INPUTS))
+check-targets: private export CHECK_SLICE_LEF := $(SLICE_LEF)
+check-targets: private export CHECK_SIGNOFF_REPORTS := $(CHECK_SIGNOFF_REPORTS)
+check-targets: private export CHECK_FLAT := $(FLAT_RESULTS)
+check-targets: $(FLAT_FIGURES)
+	@$(call targets_check,)
+
+# The bad case spoils both placed layouts (a wide channel, a crowded slice,
+# SLVT cells) and reads sign-off reports and a flat run written to fail.
+TARGETS_BAD = $(CHECKS)/targets_bad
+check-targets-bad: private export CHECK_INPUTS := placed, spoiled by tests/cases/targets_bad.tcl
+check-targets-bad: private export CHECK_TOP_DEF := $(CHECK_TOP_DEF_placed)
+check-targets-bad: private export CHECK_SLICE_DEF := $(CHECK_SLICE_DEF_placed)
+check-targets-bad: private export CHECK_SLICE_LEF := $(SLICE_LEF)
+check-targets-bad: private export CHECK_SIGNOFF_REPORTS := tests/cases/targets_bad_signoff/*.json
+check-targets-bad: private export CHECK_FLAT := tests/cases/targets_bad_flat
+check-targets-bad:
+	@mkdir -p $(TARGETS_BAD)
+	@! $(call targets_check,tests/cases/targets_bad.tcl) > $(TARGETS_BAD)/check.log 2>&1
+	@grep "^FAIL" $(TARGETS_BAD)/check.log
+	@for item in utilization_slice utilization_top channels slvt_slice slvt_overall ir_slice ir_sum \
+		clock_skew_SS clock_insertion_FF; do \
+		grep -q "^FAIL $$item:" $(TARGETS_BAD)/check.log || { echo "the check missed the bad $$item"; exit 1; }; \
+	done
+	@echo "the target check failed on every spoiled item, as it must"
+
+# The bus plan's tables, from the flat run of the same inputs
+.PHONY: bus-plan
+bus-plan: $(FLAT_FIGURES)
+	python3 scripts/bus_plan_tables.py $(FLAT_RESULTS) doc/bus_plan.rst
+endif

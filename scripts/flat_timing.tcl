@@ -1,0 +1,360 @@
+# Flat timing of ulysses_dir with its four slices linked as modules
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set inputs $::env(FLAT_INPUTS)
+set results $::env(FLAT_OUTPUT)
+file mkdir $results
+
+# inputs
+# A missing file stops the run here, so the check can never pass without
+# both levels' netlists and parasitics.
+set files [dict create \
+    top_netlist $::env(FLAT_TOP_NETLIST) slice_netlist $::env(FLAT_SLICE_NETLIST) \
+    top_spef $::env(FLAT_TOP_SPEF) slice_spef $::env(FLAT_SLICE_SPEF) sdc $::env(FLAT_SDC)]
+set missing {}
+dict for {role file} $files {
+    if {![file isfile $file] || [file size $file] == 0} {
+        lappend missing "$role ($file)"
+    }
+}
+if {[llength $missing]} {
+    puts "FAIL inputs: missing [join $missing {, }]"
+    exit 1
+}
+
+foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+}
+read_verilog [dict get $files slice_netlist]
+read_verilog [dict get $files top_netlist]
+link_design -hier ulysses_dir
+
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ulysses_slice" *] { get_full_name $cell }]]
+if {[llength $slices] != 4} {
+    puts "FAIL inputs: [llength $slices] instances of ulysses_slice, not 4"
+    exit 1
+}
+foreach slice $slices {
+    if {![get_property [get_cells $slice] is_hierarchical]} {
+        puts "FAIL inputs: $slice is linked as a library cell, not from the slice netlist"
+        exit 1
+    }
+}
+
+# parasitics
+foreach slice $slices {
+    read_spef -path $slice [dict get $files slice_spef]
+}
+read_spef [dict get $files top_spef]
+
+# A driver without parasitics is allowed only where its net reaches no other
+# pin, such as an unused input bit or a spare output of an adder cell, or
+# where it carries a constant: the wire estimates leave out tie cells and
+# the buffers behind them.
+proc is_tie {cell} {
+    string match TIE* [get_property $cell ref_name]
+}
+
+proc is_constant {pin} {
+    if {![llength [get_pins -quiet $pin]]} {
+        return 0
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[is_tie $cell]} {
+        return 1
+    }
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+            if {![get_property $other is_hierarchical] && ![is_tie [get_cells -of_objects $other]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set object [get_ports -quiet $name]
+    if {![llength $object]} {
+        set object [get_pins -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {![llength $net]} continue
+    set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    if {$others > 0 && ![is_constant $name]} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated]} {
+    puts "FAIL parasitics: [llength $unannotated] loaded nets have no parasitics, such as [lrange $unannotated 0 4]"
+    exit 1
+}
+
+# constraints
+# With a built tree the port budgets count from the mean clock arrival, as at
+# sign-off. Before the tree the clocks stay ideal.
+set clocks $::env(FLAT_CLOCKS)
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+read_sdc [dict get $files sdc]
+if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+
+proc figure {args} {
+    puts $::figures [join $args " "]
+}
+proc ps {value} {
+    format %.1f $value
+}
+
+set figures [open $results/figures.txt w]
+set report [open $results/report.txt w]
+figure inputs $inputs
+figure clocks $clocks
+figure mode $mode
+figure corner $corner
+dict for {role file} $files {
+    figure file $role $file
+}
+
+puts $report "Flat timing of ulysses_dir, mode $mode, corner $corner"
+puts $report "Inputs: $inputs, clocks $clocks"
+dict for {role file} $files {
+    puts $report [format "  %-14s %s" $role $file]
+}
+
+# whole design
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+figure setup_wns [ps $setup_wns]
+figure setup_tns [ps $setup_tns]
+figure hold_wns [ps $hold_wns]
+figure hold_tns [ps $hold_tns]
+puts $report "\nSetup WNS [ps $setup_wns] ps, TNS [ps $setup_tns] ps"
+puts $report "Hold WNS [ps $hold_wns] ps, TNS [ps $hold_tns] ps"
+
+# clk arrival at every register, midway between early and late; none with
+# ideal clocks
+set arrival [dict create]
+set registers [expr {$clocks eq "propagated" ? [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] : {}}]
+foreach pin $registers {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    # A register that the clock does not reach reports an endless arrival.
+    if {$late eq "" || $early eq "" || abs($late) > 1e6} continue
+    dict set arrival [get_full_name $pin] [expr {($late + $early) / 2.0}]
+}
+
+# clk arrival at the clock pin of the cell behind a path's start or end,
+# which may also be a clock gate
+proc clock_arrival {pin} {
+    if {$::clocks ne "propagated" || [get_property $pin is_port]} {
+        return ""
+    }
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $other name] eq "CLK"} {
+            set late [get_property $other arrival_max_rise]
+            set early [get_property $other arrival_min_rise]
+            return [expr {($late + $early) / 2.0}]
+        }
+    }
+    return ""
+}
+
+proc worst_path {through delay} {
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay $delay -through $through -group_path_count 1] {
+        if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+            set worst $path_end
+        }
+    }
+    return $worst
+}
+
+proc is_repeater {cell} {
+    set lib_cell [get_lib_cells -quiet -of_objects $cell]
+    expr {[llength $lib_cell] && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}
+}
+
+# Walks the top's nets away from a slice pin through buffers and inverters
+# and returns the repeaters met, with the longest chain.
+proc repeaters {pin direction} {
+    set found {}
+    set depth 0
+    set front [list [list $pin 0]]
+    while {[llength $front]} {
+        set front [lassign $front item]
+        lassign $item from level
+        set depth [expr {max($depth, $level)}]
+        foreach net [get_nets -quiet -of_objects $from] {
+            foreach other [get_pins -quiet -of_objects $net] {
+                if {[get_property $other is_hierarchical]} continue
+                set want [expr {$direction eq "in" ? "output" : "input"}]
+                if {[get_property $other direction] ne $want} continue
+                set cell [get_cells -of_objects $other]
+                if {![is_repeater $cell]} continue
+                set name [get_full_name $cell]
+                if {[dict exists $found $name]} continue
+                dict set found $name [get_property $cell ref_name]
+                set next [get_pins -of_objects $cell -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]"]
+                lappend front [list $next [expr {$level + 1}]]
+            }
+        }
+    }
+    list $found $depth
+}
+
+proc cell_counts {found} {
+    set counts [dict create]
+    dict for {name master} $found {
+        regsub {_ASAP7_75t_} $master {_} master
+        dict incr counts $master
+    }
+    set words {}
+    foreach master [lsort [dict keys $counts]] {
+        lappend words "$master:[dict get $counts $master]"
+    }
+    join $words ,
+}
+
+# bus segments, each a set of slice pins and the direction seen from the slice
+set segments {
+    request   in  {bus_req_valid bus_req_data[*]}
+    return    out {bus_ret_valid bus_ret_data[*]}
+    credit    out {bus_req_credit}
+    ret_credit in {bus_ret_credit}
+    error     out {slice_parity_error slice_protocol_error}
+    init_done out {slice_init_done}
+    inject    in  {slice_inject_parity}
+    reset     in  {rst_n}
+    scan_in   in  {scan_in[*]}
+    scan_out  out {scan_out[*]}
+    clock     in  {clk}
+}
+
+puts $report "\nBus segments: worst paths through each slice's pins (ps)"
+puts $report [format "%-10s %-9s %8s %8s %6s %5s  %-24s %s" segment slice setup hold skew rep cells "worst setup path"]
+foreach {segment direction patterns} $segments {
+    set union [dict create]
+    foreach slice $slices {
+        set pins [get_pins -quiet [lmap pattern $patterns { string cat $slice/ $pattern }]]
+        if {![llength $pins]} {
+            error "$slice has no pin $patterns"
+        }
+        set found [dict create]
+        set depth 0
+        foreach pin $pins {
+            lassign [repeaters $pin $direction] more chain
+            set found [dict merge $found $more]
+            set depth [expr {max($depth, $chain)}]
+        }
+        set union [dict merge $union $found]
+
+        # The trunk's late arrival at the slice's clock pin
+        if {$segment eq "clock"} {
+            set at none
+            if {$clocks eq "propagated" && ![catch {get_property $pins arrival_max_rise} late] && $late ne ""} {
+                set at [ps $late]
+            }
+            figure segment $segment $slice arrival $at repeaters [dict size $found] depth $depth cells [cell_counts $found]
+            puts $report [format "%-10s %-9s %8s %8s %6s %5d  %-24s %s" $segment $slice $at - - [dict size $found] \
+                [cell_counts $found] "late arrival at $slice/clk"]
+            continue
+        }
+        set setup [worst_path $pins max]
+        set hold [worst_path $pins min]
+        set setup_slack [expr {$setup eq "" ? "none" : [ps [get_property $setup slack]]}]
+        set hold_slack [expr {$hold eq "" ? "none" : [ps [get_property $hold slack]]}]
+        set skew none
+        set path none
+        if {$setup ne ""} {
+            set start [get_full_name [get_property $setup startpoint]]
+            set end [get_full_name [get_property $setup endpoint]]
+            set path "$start -> $end"
+            set launch [clock_arrival [get_property $setup startpoint]]
+            set capture [clock_arrival [get_property $setup endpoint]]
+            if {$launch ne "" && $capture ne ""} {
+                set skew [ps [expr {$capture - $launch}]]
+            }
+        }
+        figure segment $segment $slice setup $setup_slack hold $hold_slack skew $skew \
+            repeaters [dict size $found] depth $depth cells [cell_counts $found]
+        puts $report [format "%-10s %-9s %8s %8s %6s %5d  %-24s %s" $segment $slice $setup_slack $hold_slack \
+            $skew [dict size $found] [cell_counts $found] $path]
+    }
+    figure segment $segment all repeaters [dict size $union] cells [cell_counts $union]
+}
+
+# clock arrival by level
+set levels [dict create]
+dict for {pin time} $arrival {
+    set level top
+    foreach slice $slices {
+        if {[string match $slice/* $pin]} {
+            set level $slice
+        }
+    }
+    dict lappend levels $level $time
+    if {$level eq "top" && [string match u_station.* $pin]} {
+        dict lappend levels station $time
+    }
+}
+puts $report "\nclk arrival at registers, midway between early and late (ps)"
+if {$clocks ne "propagated"} {
+    puts $report "None: the clocks are ideal in these inputs."
+}
+puts $report [format "%-9s %9s %8s %8s %8s %8s" level registers min mean max spread]
+foreach level [concat top station $slices] {
+    if {![dict exists $levels $level]} {
+        figure clock $level registers 0
+        continue
+    }
+    set times [dict get $levels $level]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    figure clock $level registers [llength $times] min [ps $low] mean [ps $mean] max [ps $high]
+    puts $report [format "%-9s %9d %8s %8s %8s %8s" $level [llength $times] [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]]]
+}
+
+# worst paths in full
+close $report
+foreach delay {max min} {
+    report_checks -path_delay $delay -group_path_count 3 -format end >> $results/report.txt
+    report_checks -path_delay $delay -fields {cap slew fanout} -digits 1 >> $results/report.txt
+}
+set report [open $results/report.txt a]
+puts $report "\nWorst setup and hold path of each segment into or out of the farthest slice"
+foreach {segment direction patterns} $segments {
+    if {$segment eq "clock"} continue
+    set pins [get_pins -quiet [lmap pattern $patterns { string cat [lindex $slices end]/ $pattern }]]
+    foreach delay {max min} {
+        set path_end [worst_path $pins $delay]
+        if {$path_end eq ""} continue
+        puts $report "\n$segment, [expr {$delay eq "max" ? "setup" : "hold"}]"
+        close $report
+        report_checks -path_delay $delay -through $pins -fields {cap slew fanout} -digits 1 \
+            >> $results/report.txt
+        set report [open $results/report.txt a]
+    }
+}
+close $report
+
+# verdict
+set verdicts {}
+foreach {name value} [list setup $setup_wns hold $hold_wns] {
+    set word [expr {$value >= 0 ? "PASS" : "FAIL"}]
+    lappend verdicts "$word ${name}_$mode.$corner: WNS [ps $value] ps ($inputs inputs, $clocks clocks)"
+}
+foreach line $verdicts {
+    puts $line
+    figure verdict {*}$line
+}
+close $figures
+puts "flat timing $mode $corner on $inputs inputs: $results/report.txt"
