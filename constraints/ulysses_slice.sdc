@@ -6,6 +6,12 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Functional mode holds both test inputs low: scan_en selects D at every
+# scan flop, and test_mode leaves each clock gate to its own enable. The
+# shift mode has its own constraints, with both held at 1.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -20,6 +26,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 4 $outputs
 
 # Port budget, the same for all four placements. The top gets 70% of the
@@ -34,12 +41,3 @@ set_input_delay {*}$at_clk -max $outside $inputs
 set_input_delay {*}$at_clk -min 0 $inputs
 set_output_delay {*}$at_clk -max $outside $outputs
 set_output_delay {*}$at_clk -min 0 $outputs
-
-# scan_en and test_mode stay free here, so the flow also times the shift
-# paths and repairs their hold; the shift mode holds them at 1.
-# Both change only while the clocks run at the 10 ns of the shift mode, so
-# their paths get nine functional periods for setup and keep the hold check
-# at the launch edge.
-set test_inputs [get_ports {scan_en test_mode}]
-set_multicycle_path -setup 9 -from $test_inputs
-set_multicycle_path -hold 8 -from $test_inputs

@@ -6,8 +6,10 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift
+# Shift mode holds the scan enable high, so every flop shifts its chain.
 set_case_analysis 1 [get_ports scan_en]
+
+# Test mode holds every clock gate open during shift.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -24,6 +26,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 4 $outputs
 
 # port budget, shared as in the functional mode
