@@ -20,3 +20,10 @@ endef
 define sim_run_binary
 $(1)/V$(2) $(3) > $(4) 2>&1 < /dev/null
 endef
+
+# $(call sim_netlist_run,FILELIST,TOP,DEFINES,PLUSARGS,LOG): a netlist with the
+# kit's cell models, four states, timing checks off
+define sim_netlist_run
+poppy sim -f $(1) --top $(2) $(foreach define,$(3),-D $(define)) -nospecify --timescale 1ns/1ps \
+	--seed 1 --threads 1 --build-threads $(SIM_THREADS) $(4) > $(5) 2>&1 < /dev/null
+endef
