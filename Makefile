@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/sim.mk
 include model/model.mk
 include tb/bench.mk
+include tb/checks.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk

@@ -152,6 +152,7 @@ module ulysses_tb;
   bit          junk_enable = 0;
   bit          random_gaps = 1;
   int          next_tag = 0;
+  int          filler_tag = 'h100;
   request_t    sent_by_tag [logic [TAG_W-1:0]];
 
   // counters and measurements
@@ -195,6 +196,7 @@ module ulysses_tb;
   int          dram_latency_min = 40;
   int          dram_latency_max = 40;
   int          dram_beat_gap = 0;
+  int          dram_beat_gap_min = 0;
   int          dram_beat_order = 0;    // 0: beat 0 first, 1: beat 1 first, 2: either
   int          reads_pending = 0;
   int          slot_check_limit = -1;
@@ -276,6 +278,8 @@ module ulysses_tb;
                                s_req_ready, s_rsp_valid, s_mem_req_valid));
       if (s_rsp_valid === 1'b1 && $isunknown(s_rsp_hdr))
         report_error($sformatf("rsp_hdr unknown while rsp_valid: %h", s_rsp_hdr));
+      if (s_rsp_valid === 1'b1 && s_rsp_hdr[RS_DATA_BIT] === 1'b1 && $isunknown(s_rsp_data))
+        report_error("rsp_data unknown in a data transfer");
       if (s_mem_req_valid === 1'b1 && $isunknown({s_mem_req_addr, s_mem_req_id}))
         report_error("mem_req_addr or mem_req_id unknown while mem_req_valid");
     end
@@ -402,7 +406,7 @@ module ulysses_tb;
         endcase
         second_beat = first_beat;
         second_beat.beat = ~first_beat.beat;
-        second_beat.due = first_beat.due + 1 + $urandom_range(dram_beat_gap);
+        second_beat.due = first_beat.due + 1 + $urandom_range(dram_beat_gap, dram_beat_gap_min);
         dram_beats.push_back(first_beat);
         dram_beats.push_back(second_beat);
         dram_slot_beats[s_mem_req_id] = 2;
@@ -534,6 +538,8 @@ module ulysses_tb;
     cfg_cycle++;
     if (cfg_cycle >= 3 && $isunknown(s_cfg_ack))
       report_error("cfg_ack unknown");
+    if (s_cfg_ack === 1'b1 && cfg_req && !cfg_write && $isunknown(s_cfg_rdata))
+      report_error($sformatf("cfg_rdata unknown after a read of %h", cfg_addr));
     if (cfg_reset_window && cfg_cycle >= cfg_reset_fall + 3) begin
       strict_end = cfg_reset_fall + 17;
       if (cfg_rst_n && cfg_reset_rise + 2 > strict_end)
@@ -689,6 +695,7 @@ module ulysses_tb;
     dram_latency_min = 20;
     dram_latency_max = 20;
     dram_beat_gap = 0;
+    dram_beat_gap_min = 0;
     dram_beat_order = 0;
     offer_percent = 100;
     resend_retry = 0;
@@ -698,18 +705,31 @@ module ulysses_tb;
   endtask
 
   // Both pins fall after time zero, so asynchronous set and clear see an edge
-  // even from a random start. Power-up resets are held for 25 cycles of each
-  // clock: a shorter one from an unknown state left the control domain's
-  // reset unknown in four-state simulation.
+  // even from a random start. The design's runs hold both pins low for 25
+  // cfg_clk cycles. With +reset_cycles=N each pin is held low for N cycles of
+  // its own clock instead, which the four-state run uses to test the
+  // specification's minimum. From an unknown start 12 was the shortest that
+  // left no output unknown, in either domain.
   task automatic start_reset();
+    int low_cycles;
+    int cfg_low_cycles;
     #0.2;
     cfg_rst_n = 1'b0;
     rst_n = 1'b0;
-    #253.1;
-    cfg_rst_n = 1'b1;
-    wait_cycles(20);
-    #0.37;
-    rst_n = 1'b1;
+    if ($value$plusargs("reset_cycles=%d", low_cycles)) begin
+      cfg_low_cycles = low_cycles;
+      void'($value$plusargs("cfg_reset_cycles=%d", cfg_low_cycles));
+      fork
+        #(low_cycles * period_ns) rst_n = 1'b1;
+        #(cfg_low_cycles * 10.0) cfg_rst_n = 1'b1;
+      join
+    end else begin
+      #253.1;
+      cfg_rst_n = 1'b1;
+      wait_cycles(20);
+      #0.37;
+      rst_n = 1'b1;
+    end
     wait_ready();
   endtask
 
@@ -996,6 +1016,54 @@ module ulysses_tb;
       send(OP_READ_SHARED, line_address(s, set, first_tag + w), first_node + w, RSP_DATA);
   endtask
 
+  task automatic drain_busy_table(int s);
+    for (int b = 0; b < BUSY_DEPTH; b++)
+      if (busy_valid[s][b])
+        send(OP_PURGE_DONE, {busy_line[s][b], 6'd0}, int'(busy_head[s][b]), RSP_DONE_ACK);
+    wait_quiet();
+    if (busy_count(s) != 0)
+      report_error($sformatf("slice %0d: busy table not drained", s));
+  endtask
+
+  // Every entry is filled, freed and then filled once more, so an entry that
+  // cannot be allocated or freed shows as a RETRY too early or too late.
+  task automatic fill_busy_table(int s, int set);
+    logic [ADDR_W-1:0] lines [BUSY_DEPTH];
+    int heads [BUSY_DEPTH];
+
+    fill_set(s, set, 1, 40);
+    wait_quiet();
+    for (int b = 0; b < BUSY_DEPTH; b++) begin
+      lines[b] = next_victim(s, set);
+      heads[b] = int'(line_head(lines[b]));
+      send(OP_READ_SHARED, line_address(s, set, 100 + b), 50 + (b % 8), RSP_DATA);
+      wait_quiet();
+      send(OP_READ_SHARED, lines[b], 49, RSP_RETRY);
+    end
+    wait_quiet();
+    if (busy_count(s) != BUSY_DEPTH)
+      report_error($sformatf("reference busy table holds %0d entries", busy_count(s)));
+
+    // a full table holds back only the misses that need a victim
+    send(OP_READ_SHARED, line_address(s, set, 200), 60, RSP_RETRY);
+    send(OP_LOAD_LINKED, line_address(s, set + 1, 1), 60, RSP_DATA);
+    send(OP_READ_OWNED, line_address(s, set, 100 + BUSY_DEPTH - 1), 61, RSP_DATA_HEAD);
+    send(OP_READ_SHARED, lines[0], 61, RSP_RETRY);
+    wait_quiet();
+    send(OP_PURGE_DONE, lines[0], heads[0], RSP_DONE_ACK);
+    send(OP_READ_SHARED, line_address(s, set, 200), 60, RSP_DATA);
+    send(OP_READ_SHARED, line_address(s, set, 201), 60, RSP_RETRY);
+    wait_quiet();
+    drain_busy_table(s);
+
+    // every entry again, from the lines just freed
+    for (int b = 0; b < BUSY_DEPTH; b++)
+      send(OP_READ_SHARED, lines[b], 62, RSP_DATA);
+    send(OP_READ_SHARED, line_address(s, set, 202), 60, RSP_RETRY);
+    wait_quiet();
+    drain_busy_table(s);
+  endtask
+
   task automatic run_eviction();
     logic [ADDR_W-1:0] victim, owned;
     int tag;
@@ -1081,37 +1149,75 @@ module ulysses_tb;
     dram_latency_min = 5;
     dram_latency_max = 25;
 
-    // busy table full in slice 3
-    fill_set(3, 9, 1, 40);
-    wait_quiet();
-    for (int b = 0; b < BUSY_DEPTH; b++)
-      send(OP_READ_SHARED, line_address(3, 9, 100 + b), 50 + (b % 8), RSP_DATA);
-    wait_quiet();
-    if (busy_count(3) != BUSY_DEPTH)
-      report_error($sformatf("reference busy table holds %0d entries", busy_count(3)));
-    send(OP_READ_SHARED, line_address(3, 9, 200), 60, RSP_RETRY);
-    send(OP_LOAD_LINKED, line_address(3, 10, 1), 60, RSP_DATA);
-    send(OP_READ_OWNED, line_address(3, 9, 100 + BUSY_DEPTH - 1), 61, RSP_DATA_HEAD);
-    send(OP_READ_SHARED, line_address(3, 9, 1), 61, RSP_RETRY);
-    wait_quiet();
-    victim = line_address(3, 9, 1);
-    send(OP_PURGE_DONE, victim, 40, RSP_DONE_ACK);
-    send(OP_READ_SHARED, line_address(3, 9, 200), 60, RSP_DATA);
-    send(OP_READ_SHARED, line_address(3, 9, 201), 60, RSP_RETRY);
-    wait_quiet();
+    // busy table full, in every slice
+    for (int s = 0; s < SLICES; s++)
+      fill_busy_table(s, 9);
+  endtask
 
-    // drain the busy table
-    for (int b = 0; b < BUSY_DEPTH; b++)
-      if (busy_valid[3][b])
-        send(OP_PURGE_DONE, {busy_line[3][b], 6'd0}, int'(busy_head[3][b]), RSP_DONE_ACK);
+  // Node 5's reservation on the line sits in table entry `entry`, behind LLs
+  // of other nodes elsewhere. Misses in its set then evict the line, node 7's
+  // LL sets the line's res bit again, and node 5's reservation must have gone
+  // with the eviction.
+  task automatic evict_reservation(int s, int set, logic [DIR_TAG_W-1:0] tag, int entry);
+    logic [ADDR_W-1:0] line;
+
+    line = line_address(s, set, tag);
+    for (int k = 0; k < entry; k++)
+      send(OP_LOAD_LINKED, line_address(s, 100 + k, 1), 30 + k, NO_CHECK);
+    send(OP_LOAD_LINKED, line, 5, RSP_DATA);
     wait_quiet();
-    if (busy_count(3) != 0)
-      report_error("busy table not drained");
+    while (free_ways(s, set) > 0 || next_victim(s, set) != line) begin
+      send(OP_READ_SHARED, line_address(s, set, filler_tag), 6, RSP_DATA);
+      filler_tag++;
+      wait_quiet();
+    end
+    send(OP_READ_SHARED, line_address(s, set, filler_tag), 6, RSP_DATA);
+    filler_tag++;
+    wait_quiet();
+    send(OP_PURGE_DONE, line, 5, RSP_DONE_ACK);
+    send(OP_LOAD_LINKED, line, 7, RSP_DATA);
+    send(OP_STORE_COND, line, 5, RSP_SC_FAIL);
+    send(OP_STORE_COND, line, 7, RSP_SC_OK);
+    for (int k = 0; k < entry; k++)
+      send(OP_STORE_COND, line_address(s, 100 + k, 1), 30 + k, RSP_SC_OK);
+    send(OP_WRITEBACK, line, 7, RSP_WB_ACK);
+    wait_quiet();
+    drain_busy_table(s);
+  endtask
+
+  // Nine nodes fill all eight entries and replace the one under the pointer,
+  // then every node tries its store. Fifteen more nodes then take the pointer
+  // round to 0 again, so later tests find the table as after reset.
+  task automatic reservation_sweep(int s, int first_set);
+    for (int n = 1; n <= 9; n++)
+      send(OP_LOAD_LINKED, line_address(s, first_set + n, 1), n, RSP_DATA);
+    for (int n = 1; n <= 9; n++)
+      send(OP_STORE_COND, line_address(s, first_set + n, 1), n, (n == 1) ? RSP_SC_FAIL : RSP_SC_OK);
+    wait_quiet();
+    for (int n = 10; n <= 24; n++)
+      send(OP_LOAD_LINKED, line_address(s, first_set + n, 1), n, RSP_DATA);
+    for (int n = 10; n <= 24; n++)
+      send(OP_STORE_COND, line_address(s, first_set + n, 1), n, (n >= 11 && n <= 17) ? RSP_SC_FAIL : RSP_SC_OK);
+    wait_quiet();
   endtask
 
   // LL and SC
   task automatic run_llsc();
     logic [ADDR_W-1:0] line;
+
+    // Sets 0 and 255 with tags of all zeros and all ones put every bit of
+    // the victim's line both ways. The sweep follows the first round at once,
+    // because the LL that evicted must have left the replacement pointer at
+    // 0 and node 1 is then the first to lose its entry. A pointer that moved
+    // on all 16 rounds would be back at 0.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int entry = 0; entry < RES_DEPTH; entry++) begin
+        evict_reservation(s, 255, 22'h3F_FFFF, entry);
+        if (entry == 0)
+          reservation_sweep(s, 160);
+        evict_reservation(s, 0, 22'h0, entry);
+      end
+    end
 
     // LL1 LL2 SC2 wins, LL3, SC1 fails
     line = line_address(1, 50, 1);
@@ -1192,16 +1298,8 @@ module ulysses_tb;
     send(OP_STORE_COND, line_address(2, 61, 1), 10, RSP_SC_OK);
     wait_quiet();
 
-    // eviction ends the reservation
-    line = line_address(3, 70, 1);
-    send(OP_LOAD_LINKED, line, 5, RSP_DATA);
-    for (int t = 2; t <= 5; t++)
-      send(OP_READ_SHARED, line_address(3, 70, t), 6, RSP_DATA);
-    wait_quiet();
-    send(OP_PURGE_DONE, line, 5, RSP_DONE_ACK);
-    send(OP_READ_SHARED, line, 5, RSP_DATA);
-    send(OP_STORE_COND, line, 5, RSP_SC_FAIL);
-    wait_quiet();
+    // eviction ends the reservation, with other reservations in the table
+    evict_reservation(3, 70, 22'h1, 3);
   endtask
 
   // backpressure on both output ports and the slot limit
@@ -1319,6 +1417,28 @@ module ulysses_tb;
     slot_check_limit = -1;
     cfg_write_reg(CFG_CONTROL, 32'h40);
     cfg_expect(CFG_STATUS, 32'h7F1F, 32'h001F);
+
+    // Every slot in use, with one beat of each line 31 cycles behind the
+    // other. Requests are spaced so that the DRAM model never falls behind
+    // and the drain is idle when a line's first beat arrives, so a line
+    // taken as complete too early leaves with a stale beat.
+    dram_latency_min = 300;
+    dram_latency_max = 300;
+    dram_beat_gap_min = 30;
+    dram_beat_gap = 30;
+    slot_check_limit = 64;
+    for (int order = 0; order < 2; order++) begin
+      dram_beat_order = order;
+      for (int i = 0; i < 72; i++)
+        send(OP_READ_SHARED, line_address(i % 4, 20 + i / 4, 22'h88 + order), 1 + i % 6, RSP_DATA, 2);
+      wait_cycles(240);
+      cfg_read(CFG_STATUS, status);
+      if (status[14:8] != 7'd64)
+        report_error($sformatf("STATUS shows %0d slots in use, 64 expected", status[14:8]));
+      wait_quiet();
+    end
+    slot_check_limit = -1;
+    dram_beat_gap_min = 0;
   endtask
 
   // control registers
@@ -1584,6 +1704,51 @@ module ulysses_tb;
     end
   endtask
 
+  // Four-state run: every kind of traffic after the power-up reset, a main
+  // reset in mid-traffic, a pulse shorter than a clock period and a control
+  // reset in mid-access. The port checks report any unknown output.
+  task automatic run_xcheck();
+    logic [31:0] rdata;
+
+    rsp_ready_percent = 80;
+    dram_latency_min = 5;
+    dram_latency_max = 40;
+    dram_beat_order = 2;
+    resend_retry = 1;
+    answer_purges = 1;
+    for (int i = 0; i < 200; i++)
+      random_request(random_line(2, 6), 8);
+    cfg_read(CFG_STATUS, rdata);
+    cfg_read(CFG_PARITY0, rdata);
+    wait_quiet();
+
+    for (int i = 0; i < 200; i++)
+      random_request(random_line(2, 6), 8);
+    wait_cycles(100);
+    main_reset_pulse(30.0);
+    wait_ready();
+    for (int i = 0; i < 100; i++)
+      random_request(random_line(2, 6), 8);
+    wait_cycles(60);
+    main_reset_pulse(0.4);
+    wait_cycles(4);
+    wait_ready();
+    wait_quiet();
+
+    @(posedge cfg_clk);
+    #1.0;
+    cfg_req = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = CFG_ID;
+    @(posedge cfg_clk);
+    cfg_reset_pulse(47.0);
+    cfg_expect(CFG_CONTROL, 32'hFFFF_FFFF, 32'h40);
+    for (int i = 0; i < 100; i++)
+      random_request(random_line(2, 6), 8);
+    wait_quiet();
+    $display("bench: four-state run checked %0d clk and %0d cfg_clk cycles", cycle, cfg_cycle);
+  endtask
+
   // constrained random mix
   task automatic run_random();
     rsp_ready_percent = 85;
@@ -1640,6 +1805,7 @@ module ulysses_tb;
       "control_reset": run_control_reset();
       "errors":        run_errors();
       "random":        run_random();
+      "xcheck":        run_xcheck();
       default:         report_error($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();

@@ -1,12 +1,10 @@
 #!/usr/bin/env tclsh
 # Broken copies of a placed netlist for the scan check
-#
 # usage: tclsh tests/cases/scan_bad.tcl cut|hold NETLIST COPY
-#
-# cut   ties the scan input of the 1000th scan flop low, which cuts its chain
-# hold  ties the scan enable of the 2000th scan flop low, so that flop loads
-#       its functional input while the chain shifts
 
+# A cut ties the scan input of one flop low. A hold ties its scan enable low,
+# so the flop loads its functional input while the chain shifts and the chain
+# still traces as whole.
 lassign $argv fault source target
 switch -- $fault {
     cut {
