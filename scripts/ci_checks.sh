@@ -34,6 +34,10 @@ step top_function signoff run signoff/ulysses_dir.toml -j "$jobs" --only lock,de
 step slice_global_place make slice-gpl
 step slice_equivalence make slice-equivalence
 step floorplan_check make floorplan-check
+step slice_scan_shift make scan-check-slice
+
+# no control output unknown after reset, four-state
+step four_state_reset make xcheck
 
 # constraints of every level before routing
 step slice_early signoff run signoff/ulysses_slice.toml -j "$jobs" --early build/ulysses_slice/4_gpl.def --out build/ci/slice_early
