@@ -31,6 +31,16 @@ define layout
 	> /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
+# $(call stream,DATABASE,GDS,CELLS,EMPTY): the GDS of a routed database, with
+# the cells' layouts from the kit; EMPTY names the cells that have none
+define stream
+	@echo "stream $(2)"
+	@FLOW_TECH_LEF='$(FLOW_TECH_LEF)' FLOW_LEFS='$(FLOW_LEFS)' STREAM_DATABASE=$(1) STREAM_GDS=$(2) \
+	STREAM_TECH=$(FLOW_KIT)/KLayout/asap7.lyt STREAM_CELLS='$(3)' STREAM_EMPTY='$(4)' \
+	laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(dir $(2))stream.log tools/stream.tcl \
+	> /dev/null 2>&1 || { tail -30 $(dir $(2))stream.log; exit 1; }
+endef
+
 # $(call picture,DEF,PNG): a layout picture from a DEF
 define picture
 	@echo "picture $(2)"
