@@ -69,8 +69,96 @@ $(SLICE)/4_gpl.odb: $(call hashes,$(SLICE)/3_pdn.odb flow/stages/gpl.tcl $(SLICE
 $(SLICE)/5_place.odb: $(call hashes,$(SLICE)/4_gpl.odb flow/stages/place.tcl $(SLICE_SETUP))
 	$(call layout,ulysses_slice,place)
 
-$(SLICE)/6_cts.odb: $(call hashes,$(SLICE)/5_place.odb flow/stages/cts.tcl flow/ulysses_slice/clock.tcl $(SLICE_SETUP))
+# From the clock tree on, sessions hold the slow and the fast corner, and
+# timing repair also reads the shift mode.
+SLICE_TREE_SETUP = $(SLICE_SETUP) constraints/ulysses_slice_shift.sdc
+SLICE_TREE_STAGES = $(addprefix $(SLICE)/,6_cts.odb 7_grt.odb 8_route.odb final/final.odb)
+$(SLICE_TREE_STAGES): private export FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
+
+$(SLICE)/6_cts.odb: $(call hashes,$(SLICE)/5_place.odb flow/stages/cts.tcl flow/ulysses_slice/clock.tcl $(SLICE_TREE_SETUP))
 	$(call layout,ulysses_slice,cts)
+
+$(SLICE)/7_grt.odb: $(call hashes,$(SLICE)/6_cts.odb flow/stages/grt.tcl $(SLICE_TREE_SETUP))
+	$(call layout,ulysses_slice,grt)
+
+$(SLICE)/8_route.odb: $(call hashes,$(SLICE)/7_grt.odb flow/stages/route.tcl $(SLICE_TREE_SETUP))
+	$(call layout,ulysses_slice,route)
+
+# Final database, DEF, netlist and SPEF, then the GDS. The kit has no layout
+# of the SRAMs, so their cells stay empty there.
+FLOW_GDS = $(foreach vt,$(FLOW_VTS),$(FLOW_KIT)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+$(SLICE)/final/final.odb: $(call hashes,$(SLICE)/8_route.odb flow/stages/final.tcl $(SLICE_TREE_SETUP))
+	$(call layout,ulysses_slice,final)
+	$(call stream,$(SLICE)/final/final.odb,$(SLICE)/final/final.gds,$(FLOW_GDS),fakeram7_.*)
+
+# $(call slice_corner,MODE,CORNER,PREVIOUS): final timing of a mode at one
+# corner, with that corner's libraries alone. Sessions share a log, so they
+# run one after another.
+define slice_corner
+$(SLICE)/final.$(1).$(2).timing.txt: $(call hashes,$(SLICE)/final/final.odb flow/stages/report.tcl $(SLICE_TREE_SETUP)) $(3)
+	$$(call layout,ulysses_slice,report)
+	@cp $(SLICE)/report.log $(SLICE)/final.$(1).$(2).log
+
+$(SLICE)/final.$(1).$(2).timing.txt: private FLOW_LIBS := $(subst _SS_,_$(2)_,$(FLOW_LIBS))
+$(SLICE)/final.$(1).$(2).timing.txt: private export FLOW_MODE := $(1)
+$(SLICE)/final.$(1).$(2).timing.txt: private export FLOW_CORNER := $(2)
+endef
+
+$(eval $(call slice_corner,func,SS,))
+$(eval $(call slice_corner,func,FF,$(SLICE)/final.func.SS.timing.txt))
+$(eval $(call slice_corner,shift,SS,$(SLICE)/final.func.FF.timing.txt))
+$(eval $(call slice_corner,shift,FF,$(SLICE)/final.shift.SS.timing.txt))
+SLICE_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(SLICE)/final.$(mode).$(corner).timing.txt))
+
+# Hand-off views. They are made under final/views and copied to views/,
+# where the level above reads them under fixed names.
+SLICE_FINAL_VIEWS = $(SLICE)/final/views
+SLICE_VIEW_SDC = $(SLICE_FINAL_VIEWS)/ulysses_slice.sdc
+
+$(SLICE_VIEW_SDC): $(SLICE_SDC)
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# The timing views are written without the ports' driving cell, which would
+# otherwise be counted into every arc.
+$(SLICE_FINAL_VIEWS)/timing.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(SLICE_FINAL_VIEWS)/ulysses_slice.lef: $(call hashes,$(SLICE)/final/final.odb flow/stages/abstract.tcl)
+	@mkdir -p $(@D)
+	$(call layout,ulysses_slice,abstract)
+
+$(SLICE_FINAL_VIEWS)/ulysses_slice.lef: private export VIEW_OUTPUT := $(SLICE_FINAL_VIEWS)/ulysses_slice.lef
+
+# $(call slice_liberty,CORNER,PREVIOUS)
+define slice_liberty
+$(SLICE_FINAL_VIEWS)/ulysses_slice_$(1).lib: $(call hashes,$(SLICE)/final/final.odb flow/stages/liberty.tcl $(SLICE_SETUP)) \
+		$(SLICE_FINAL_VIEWS)/timing.sdc $(2)
+	$$(call layout,ulysses_slice,liberty)
+	@cp $(SLICE)/liberty.log $(SLICE_FINAL_VIEWS)/ulysses_slice_$(1).log
+
+$(SLICE_FINAL_VIEWS)/ulysses_slice_$(1).lib: private FLOW_LIBS := $(subst _SS_,_$(1)_,$(FLOW_LIBS))
+$(SLICE_FINAL_VIEWS)/ulysses_slice_$(1).lib: private export VIEW_CORNER := $(1)
+$(SLICE_FINAL_VIEWS)/ulysses_slice_$(1).lib: private export VIEW_SDC := $(SLICE_FINAL_VIEWS)/timing.sdc
+$(SLICE_FINAL_VIEWS)/ulysses_slice_$(1).lib: private export VIEW_OUTPUT := $(SLICE_FINAL_VIEWS)/ulysses_slice_$(1).lib
+endef
+
+$(eval $(call slice_liberty,SS,))
+$(eval $(call slice_liberty,FF,$(SLICE_FINAL_VIEWS)/ulysses_slice_SS.lib))
+$(eval $(call slice_liberty,TT,$(SLICE_FINAL_VIEWS)/ulysses_slice_FF.lib))
+
+SLICE_VIEW_FILES = ulysses_slice.lef ulysses_slice_SS.lib ulysses_slice_FF.lib ulysses_slice_TT.lib ulysses_slice.sdc
+$(SLICE)/views/final.done: $(addprefix $(SLICE_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) $(SLICE)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(addprefix $(SLICE_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) $(@D)
+	cp $(SLICE)/final/final.v $(@D)/ulysses_slice.v
+	cp $(SLICE)/final/final.spef $(@D)/ulysses_slice.spef
+	@touch $@
+
+$(SLICE)/ulysses_slice.png: $(SLICE)/final/final.odb
+	$(call picture,$(SLICE)/final/final.def,$@)
 
 # The netlist of global placement, with scan stitched, against the RTL
 $(SLICE)/equivalence/pass: $(call hashes,$(SLICE)/4_gpl.odb $(SLICE_RTL))
@@ -80,6 +168,7 @@ $(SLICE)/5_place.png: $(SLICE)/5_place.odb
 	$(call picture,$(SLICE)/5_place.def,$@)
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-cts slice-equivalence slice-picture
+.PHONY: slice-grt slice-route slice-final slice-reports slice-views slice-final-picture
 .PHONY: floorplan-check floorplan-check-bad slice-ci
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -87,11 +176,22 @@ slice-pdn: $(SLICE)/3_pdn.odb
 slice-gpl: $(SLICE)/4_gpl.odb
 slice-place: $(SLICE)/5_place.odb
 slice-cts: $(SLICE)/6_cts.odb
+slice-grt: $(SLICE)/7_grt.odb
+slice-route: $(SLICE)/8_route.odb
+slice-final: $(SLICE)/final/final.odb
+slice-reports: $(SLICE_REPORTS)
+slice-views: $(SLICE)/views/final.done
 slice-equivalence: $(SLICE)/equivalence/pass
 slice-picture: $(SLICE)/5_place.png
+slice-final-picture: $(SLICE)/ulysses_slice.png
 
 floorplan-check: $(SLICE)/5_place.odb
 	@$(call floorplan_check,ulysses_slice,$(SLICE)/5_place.def)
+
+# The same targets on the routed slice, after the tree and repair buffers
+.PHONY: floorplan-check-final
+floorplan-check-final: $(SLICE)/final/final.odb
+	@$(call floorplan_check,ulysses_slice,$(SLICE)/final/final.def)
 
 # The check must reject a placed slice with a pin moved, a macro turned,
 # a cell in a halo, a broken chain and a layer too many, each by name.

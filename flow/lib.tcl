@@ -11,6 +11,13 @@ set kit(scan_buffer) BUFx2_ASAP7_75t_R
 set kit(rail_width)  0.018
 set kit(dont_use)    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 
+# The hold buffers fall under the kit's bar on *xp* cells, which is meant
+# for pin-dense logic. Stages that open a built tree free them, since they
+# give more delay for their area than BUFx2. The tree stage itself keeps
+# BUFx2: with HB cells there too, two hold buffers broke the slow
+# corner's slew limit at sign-off (0.33 ns for 0.32).
+set kit(hold_buffers) {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
 # Plain rising-edge flops and their scan twins. SDFH has the same QN as
 # DFFHQN when SE is low.
 set kit(plain_flop) {^DFFHQNx([123])_ASAP7_75t_([RLS]+)$}
@@ -55,10 +62,12 @@ proc read_constraints {sdc {allowed {}}} {
 }
 
 # A mode's constraints over a built clock tree. The port budgets then count
-# from the tree's mean arrival, which at_mean_arrival finds.
+# from the tree's mean arrival, which at_mean_arrival finds by timing the
+# tree. That first timing also tells of arcs that the fast libraries have
+# beyond the slow ones (STA-1122), which are not the constraints' fault.
 proc read_mode {sdc} {
     set ::clock_tree_built 1
-    read_constraints $sdc {STA-9735}
+    read_constraints $sdc {STA-9735 STA-1122}
     set_propagated_clock [all_clocks]
 }
 
@@ -79,6 +88,9 @@ proc open_stage {stage {tree 0}} {
     }
     source $flow(kit)/setRC.tcl
     set_dont_use $::kit(dont_use)
+    if {$tree} {
+        unset_dont_use [get_lib_cells $::kit(hold_buffers)]
+    }
 }
 
 proc save_stage {stage {netlist 0}} {

@@ -1,6 +1,7 @@
 # ulysses_slice settings
 set design(top) ulysses_slice
 set design(sdc) constraints/ulysses_slice.sdc
+set design(shift_sdc) constraints/ulysses_slice_shift.sdc
 
 # Outline, at BUSY_DEPTH 48. Synthesis gives 1,733 um2 of logic (3,195 um2
 # less 1,462 of SRAM in Liberty). Swapping 3,527 flops to scan adds 257 um2,
@@ -42,3 +43,22 @@ set design(clock_max_skew) 30
 # scan
 set design(scan_chains) {clk {0 1 2 3}}
 set design(sync_first_stage) {}
+
+# timing repair, against the slow corner for setup and the fast one for hold
+set design(setup_margin) 20
+set design(hold_margin) 10
+
+# routing
+set design(clock_layers) M4-M5
+# The way SRAMs' pins are on M4, and their wires turn north at the macros'
+# top corners. Any cut of M4 capacity, or of M2 beyond 0.3, overflowed the
+# horizontal edges at those corners at global route, so M4 keeps all its
+# tracks.
+set design(layer_adjustments) {M2 0.3 M3 0.1 M4 0 M5 0.1}
+# Fill of both flavours, since each row's implant follows its neighbours.
+set design(fillers) {}
+foreach flavor {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend design(fillers) ${cell}_ASAP7_75t_$flavor
+    }
+}

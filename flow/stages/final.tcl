@@ -1,0 +1,17 @@
+# Extraction, final database, netlist and parasitics
+source flow/lib.tcl
+source flow/$flow(block)/setup.tcl
+open_stage 8_route 1
+
+set final $flow(results)/final
+file mkdir $final
+extract_parasitics -ext_model_file $flow(kit)/rcx_patterns.rules
+write_spef $final/final.spef
+read_spef $final/final.spef
+report_stage 9_final
+report_paths 9_final
+
+write_db $final/final.odb
+write_def $final/final.def
+write_verilog -remove_cells [concat [list $kit(tap)] $design(fillers)] $final/final.v
+write_sdc $final/final.sdc

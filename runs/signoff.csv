@@ -1,0 +1,18 @@
+name,figure,value
+ulysses_slice,bench_cycles,12116
+ulysses_slice,bench_gone_latency_max,8
+ulysses_slice,bench_gone_latency_spread,0
+ulysses_slice,bench_lines_per_kcycle,500
+ulysses_slice,bench_req_per_kcycle,1000
+ulysses_slice,cell_area_um2,2239.23
+ulysses_slice,core_area_um2,5739.85
+ulysses_slice,die_area_um2,5739.85
+ulysses_slice,excepted_endpoints,0
+ulysses_slice,exceptions,4
+ulysses_slice,hold_slack_ns,0.01086
+ulysses_slice,period_ns,1.111
+ulysses_slice,power_mw,23.3688
+ulysses_slice,setup_slack_ns,0.048116
+ulysses_slice,synth_cells,9492
+ulysses_slice,timed_endpoints,14724
+ulysses_slice,wire_length_um,89378.8
