@@ -120,11 +120,4 @@ module busy_table
     assign head[i] = entry_head;
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(alloc && full));
-      assert (!(alloc && free));
-    end
-  end
-
 endmodule

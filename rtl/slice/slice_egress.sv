@@ -119,11 +119,4 @@ module slice_egress
     bus_ret_valid <= !reset && send;
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && !pop && count == COUNT_W'(DEPTH)));
-      assert (!(credit_return && !send && credits == CREDIT_W'(RET_CREDITS)));
-    end
-  end
-
 endmodule

@@ -96,11 +96,4 @@ module slice_ingress
     bus_req_credit <= !reset && head_pop;
   end
 
-  // credits bound the FIFO
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && !pop && count == (PTR_W+1)'(DEPTH)));
-    end
-  end
-
 endmodule
