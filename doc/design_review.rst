@@ -162,7 +162,7 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
        whether a request was taken.
      - medium
      - ``reset_sync`` catches the pin's fall in a flop with asynchronous
-       set and passes it through two plain flops, so the internal reset
+       set and passes it through one plain flop and a hold counter, so the internal reset
        asserts only at clock edges, and the handshake outputs are ANDed with
        that register output.
      - main_reset and control_reset runs, and the crossings check at

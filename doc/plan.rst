@@ -464,17 +464,19 @@ Resets
 are active low and asynchronous at the pins, and each domain can be reset
 while the other runs. Each pin feeds a ``reset_sync`` in its own domain. A
 catch flop (``DFFASRHQNx1_ASAP7_75t_R``), set asynchronously by the pin,
-records the fall however short the pulse, and its output passes through two
-plain flops of the domain's clock. The internal reset is a register output, so
-it asserts and deasserts only at clock edges and no asynchronous edge reaches
-a port or the logic. The catch and synchronizer flops stay out of the scan
-chains. All other logic uses synchronous reset, because ASAP7's scan flops
+records the fall however short the pulse and lets go at the first clock edge
+after the pin rises. One plain flop takes its output into the domain, and
+that flop alone is fed by the catch, as a synchronizer's first stage must be.
+A 5-bit counter behind it holds the reset, and the internal reset is a
+register output, so it asserts and deasserts only at clock edges and no
+asynchronous edge reaches a port or the logic. The flops of ``reset_sync``
+stay out of the scan chains. All other logic uses synchronous reset, because ASAP7's scan flops
 have no reset pin.
 
 The internal reset asserts at the second edge after the pin falls (the third
 in silicon when the fall lands in the first plain flop's setup window). It
-lasts at least 16 cycles and as long as the pin is low, and ends within 20
-cycles after the pin rises. During operation, any low pulse that the catch
+lasts at least 16 cycles (17 in this design) and as long as the pin is
+low, and ends within 20 cycles after the pin rises. During operation, any low pulse that the catch
 flop accepts is caught and stretched in this way. The pin drives the catch
 flop's SETN, and the kit's slow-corner Liberty (RVT, 0.63 V, 100 C) gives its
 minimum low pulse as follows, so ``rst_n`` and ``cfg_rst_n`` must stay low at
@@ -490,11 +492,13 @@ high against 39.6 ps low at 5 ps). In practice the pin's own transition sets
 the limit, and any reset pulse wider than 0.35 ns with edges under 320 ps is
 taken.
 
-Power-up needs more. The hold register of ``reset_sync`` is a 14-bit shift
-register that starts unknown, and it needs 14 cycles of its own clock with
-the internal reset asserted before it can time the 16 cycles. Each reset pin
-must therefore be held low for at least 20 cycles of its running clock at
-power-up, which is 22.2 ns for ``rst_n`` and 200 ns for ``cfg_rst_n``.
+Power-up needs a little more. The hold counter starts unknown and is
+cleared by the first cycle in which the synchronizer flop holds the caught
+fall, so the internal reset is known two edges after the pin falls. We still
+ask that each reset pin be held low for at least 20 cycles of its running
+clock at power-up, which is 22.2 ns for ``rst_n`` and 200 ns for
+``cfg_rst_n``, so that every register with a synchronous reset sees it for
+several cycles. The four-state check (``make xcheck``) runs with that width.
 
 ``req_ready``, ``rsp_valid`` and ``mem_req_valid`` are ANDed at the port with
 the main domain's internal reset, and ``cfg_ack`` with the control domain's,
