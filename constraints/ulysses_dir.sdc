@@ -84,11 +84,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # The main reset is asserted asynchronously at the pin and reaches only the
-# catch flop of its reset synchronizer. Its deassertion is bounded by one
-# clk period and has no hold check.
+# catch flop of its reset synchronizer, with no hold check. Its input delay
+# counts from the registers' mean clock arrival, which stays in the arrival
+# under -ignore_clock_latency. The tree's latency at SS is near 0.6 ns, so
+# the deassertion is bounded by two clk periods, one for the pin and one
+# for the tree.
 set_input_delay {*}$at_clk -max 445 [get_ports rst_n]
 set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The control port crosses through two-flop synchronizers with address and

@@ -1,4 +1,4 @@
-# ulysses_dir layout: slice views, floorplan, power grid and placement
+# ulysses_dir layout: slice views, floorplan to GDS, final timing and hand-off views
 
 # slice views
 SLICE_VIEWS = $(SLICE)/views
@@ -9,6 +9,12 @@ SLICE_CORNERS = SS FF TT
 SLICE_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/ulysses_slice_$(corner).lib)
 SLICE_LIB_SLOW = $(SLICE_VIEWS)/ulysses_slice_SS.lib
 FLOW_SLOW_LIBS := $(FLOW_LIBS)
+
+# Once the slice's own hand-off views stand in views/ (final.done), the top
+# is built on them. Until then the top makes abstracts of the placed slice
+# there itself.
+SLICE_FINAL_VIEWS_DONE = $(wildcard $(SLICE_VIEWS)/final.done)
+ifeq ($(SLICE_FINAL_VIEWS_DONE),)
 
 # The timing views come from the slice's constraints without the driving
 # cell, which would otherwise be counted into every arc of the model.
@@ -43,6 +49,8 @@ endef
 $(eval $(call slice_timing_view,SS,))
 $(eval $(call slice_timing_view,FF,$(SLICE_VIEWS)/ulysses_slice_SS.lib))
 $(eval $(call slice_timing_view,TT,$(SLICE_VIEWS)/ulysses_slice_FF.lib))
+
+endif
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_LEF) $(SLICE_LIBS)
@@ -93,3 +101,123 @@ top-floorplan-check: $(DIR)/5_place.odb
 	$(call floorplan_check,ulysses_dir,$(DIR)/5_place.def)
 
 top-floorplan-check: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+
+# From the clock tree on, sessions hold the slow and the fast corner, each
+# with the slice's view of that corner, and timing repair also reads the
+# shift mode.
+DIR_SHIFT_SDC = constraints/ulysses_dir_shift.sdc
+SLICE_LIB_FAST = $(SLICE_VIEWS)/ulysses_slice_FF.lib
+DIR_TREE_SETUP = $(DIR_SETUP) $(DIR_SHIFT_SDC) $(SLICE_LIB_FAST) flow/ulysses_dir/common.tcl
+DIR_TREE_STAGES = $(addprefix $(DIR)/,6_cts.odb 7_grt.odb 8_route.odb 8_eco.odb final/final.odb)
+$(DIR_TREE_STAGES): private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+$(DIR_TREE_STAGES): private FLOW_LIBS := $(FLOW_LIBS) $(SLICE_LIB_SLOW)
+$(DIR_TREE_STAGES): private export FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS)) $(SLICE_LIB_FAST)
+
+$(DIR)/6_cts.odb: $(call hashes,$(DIR)/5_place.odb flow/ulysses_dir/cts.tcl flow/ulysses_dir/clock.tcl \
+		$(DIR_TREE_SETUP))
+	$(call layout,ulysses_dir,../ulysses_dir/cts)
+
+$(DIR)/7_grt.odb: $(call hashes,$(DIR)/6_cts.odb flow/ulysses_dir/grt.tcl flow/ulysses_dir/repeaters.tcl $(DIR_TREE_SETUP))
+	$(call layout,ulysses_dir,../ulysses_dir/grt)
+
+$(DIR)/8_route.odb: $(call hashes,$(DIR)/7_grt.odb flow/ulysses_dir/route.tcl $(DIR_TREE_SETUP))
+	$(call layout,ulysses_dir,../ulysses_dir/route)
+
+# hold and setup mended on the routed design's own extraction
+$(DIR)/8_eco.odb: $(call hashes,$(DIR)/8_route.odb flow/ulysses_dir/eco.tcl $(DIR_TREE_SETUP))
+	$(call layout,ulysses_dir,../ulysses_dir/eco)
+
+# final database, DEF, netlist, SPEF and GDS, with the slice's own GDS
+SLICE_GDS = $(SLICE)/final/final.gds
+$(DIR)/final/final.odb: $(call hashes,$(DIR)/8_eco.odb flow/ulysses_dir/final.tcl $(SLICE_GDS) \
+		$(DIR_TREE_SETUP))
+	$(call layout,ulysses_dir,../ulysses_dir/final)
+
+$(DIR)/final/final.odb: private export FLOW_GDS := $(FLOW_GDS)
+$(DIR)/final/final.odb: private export SLICE_GDS := $(SLICE_GDS)
+
+# $(call dir_corner,MODE,CORNER,PREVIOUS): final timing of a mode at one
+# corner, with that corner's libraries alone. Sessions share a log, so they
+# run one after another.
+define dir_corner
+$(DIR)/final.$(1).$(2).timing.txt: $(call hashes,$(DIR)/final/final.odb flow/ulysses_dir/timing.tcl \
+		$(DIR_TREE_SETUP) $(SLICE_VIEWS)/ulysses_slice_$(2).lib) $(3)
+	$$(call layout,ulysses_dir,../ulysses_dir/timing)
+	@cp $(DIR)/timing.log $(DIR)/final.$(1).$(2).log
+
+$(DIR)/final.$(1).$(2).timing.txt: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+$(DIR)/final.$(1).$(2).timing.txt: private FLOW_LIBS := $(subst _SS_,_$(2)_,$(FLOW_LIBS)) \
+	$(SLICE_VIEWS)/ulysses_slice_$(2).lib
+$(DIR)/final.$(1).$(2).timing.txt: private export FLOW_MODE := $(1)
+$(DIR)/final.$(1).$(2).timing.txt: private export FLOW_CORNER := $(2)
+endef
+
+$(eval $(call dir_corner,func,SS,))
+$(eval $(call dir_corner,func,FF,$(DIR)/final.func.SS.timing.txt))
+$(eval $(call dir_corner,shift,SS,$(DIR)/final.func.FF.timing.txt))
+$(eval $(call dir_corner,shift,FF,$(DIR)/final.shift.SS.timing.txt))
+DIR_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(DIR)/final.$(mode).$(corner).timing.txt))
+
+# hand-off views under views/
+DIR_VIEWS = $(DIR)/views
+DIR_VIEW_FILES = $(addprefix $(DIR_VIEWS)/ulysses_dir,.lef _SS.lib _FF.lib _TT.lib .v .spef .sdc)
+
+$(DIR_VIEWS)/ulysses_dir.sdc: $(DIR_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing views are written without the ports' driving cell, which would
+# otherwise be counted into every arc.
+$(DIR_VIEWS)/timing.sdc: $(DIR_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(DIR_VIEWS)/ulysses_dir.lef: $(call hashes,$(DIR)/final/final.odb flow/ulysses_dir/abstract.tcl)
+	@mkdir -p $(@D)
+	$(call layout,ulysses_dir,../ulysses_dir/abstract)
+
+$(DIR_VIEWS)/ulysses_dir.lef: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+$(DIR_VIEWS)/ulysses_dir.lef: private export VIEW_OUTPUT := $(DIR_VIEWS)/ulysses_dir.lef
+
+# $(call dir_liberty,CORNER,PREVIOUS)
+define dir_liberty
+$(DIR_VIEWS)/ulysses_dir_$(1).lib: $(call hashes,$(DIR)/final/final.odb flow/ulysses_dir/liberty.tcl \
+		$(DIR_SETUP) $(SLICE_VIEWS)/ulysses_slice_$(1).lib) $(DIR_VIEWS)/timing.sdc $(2)
+	$$(call layout,ulysses_dir,../ulysses_dir/liberty)
+	@cp $(DIR)/liberty.log $(DIR_VIEWS)/ulysses_dir_$(1).log
+
+$(DIR_VIEWS)/ulysses_dir_$(1).lib: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+$(DIR_VIEWS)/ulysses_dir_$(1).lib: private FLOW_LIBS := $(subst _SS_,_$(1)_,$(FLOW_LIBS)) \
+	$(SLICE_VIEWS)/ulysses_slice_$(1).lib
+$(DIR_VIEWS)/ulysses_dir_$(1).lib: private export VIEW_CORNER := $(1)
+$(DIR_VIEWS)/ulysses_dir_$(1).lib: private export VIEW_SDC := $(DIR_VIEWS)/timing.sdc
+$(DIR_VIEWS)/ulysses_dir_$(1).lib: private export VIEW_OUTPUT := $(DIR_VIEWS)/ulysses_dir_$(1).lib
+endef
+
+$(eval $(call dir_liberty,SS,))
+$(eval $(call dir_liberty,FF,$(DIR_VIEWS)/ulysses_dir_SS.lib))
+$(eval $(call dir_liberty,TT,$(DIR_VIEWS)/ulysses_dir_FF.lib))
+
+$(DIR_VIEWS)/ulysses_dir.v: $(DIR)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(DIR)/final/final.v $@
+
+$(DIR_VIEWS)/ulysses_dir.spef: $(DIR)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(DIR)/final/final.spef $@
+
+$(DIR)/ulysses_dir.png: $(DIR)/final/final.odb
+	$(call picture,$(DIR)/final/final.def,$@)
+
+$(DIR)/ulysses_dir.png: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+
+.PHONY: top-cts top-grt top-route top-eco top-final top-reports top-views top-final-picture
+top-cts: $(DIR)/6_cts.odb
+top-grt: $(DIR)/7_grt.odb
+top-route: $(DIR)/8_route.odb
+top-eco: $(DIR)/8_eco.odb
+top-final: $(DIR)/final/final.odb
+top-reports: $(DIR_REPORTS)
+top-views: $(DIR_VIEW_FILES)
+top-final-picture: $(DIR)/ulysses_dir.png

@@ -15,3 +15,20 @@ slice-final-5,slice_signoff_2.rst,final,45.9,0.0,11.5,0,0,3770,53.5
 signoff-3,slice_signoff_2.rst,sign-off (stopped after electrical failed),45.9,0.0,11.5,,0,,53.5
 slice-final-6,slice_signoff_2.rst,final (same checksums as slice-final-4),44.1,0.0,11.6,0,0,3780,53.8
 signoff-4,slice_signoff_2.rst,sign-off (SIGNOFF PASS),48.1,0.0,10.9,,0,,53.8
+top-place-1,top_clock_and_route.rst,5_place (placed slice views),50.1,0.0,-39.2,,,,50.4
+top-cts-1,top_clock_and_route.rst,6_cts,14.8,0.0,6.7,,,,55.0
+top-cts-2,top_clock_and_route.rst,6_cts (session ended in repair_design),,,,,,,
+top-cts-3,top_clock_and_route.rst,6_cts,23.9,0.0,5.8,,,,54.2
+top-grt-1,top_clock_and_route.rst,7_grt,-14.6,-28.5,4.4,0,,,58.2
+top-grt-2,top_clock_and_route.rst,7_grt,-39.1,-39.1,-0.1,0,,,53.2
+top-grt-3,top_clock_and_route.rst,7_grt,41.6,0.0,3.5,0,,,55.4
+top-cts-4,top_clock_and_route.rst,6_cts,14.9,0.0,0.3,,,,52.6
+top-grt-4,top_clock_and_route.rst,7_grt,28.9,0.0,4.9,0,,,53.7
+top-route-1,top_clock_and_route.rst,8_route (failed in fill),,,,,,,
+top-route-2,top_clock_and_route.rst,8_route,36.4,0.0,-0.2,0,0,,53.7
+top-eco-1,top_clock_and_route.rst,8_eco (not kept),36.2,0.0,9.7,,0,,
+top-eco-2,top_clock_and_route.rst,8_eco,36.4,0.0,2.1,,0,,53.7
+top-final-1,top_clock_and_route.rst,final,36.4,0.0,2.1,0,0,30626,53.7
+top-signoff-1,top_signoff_1.rst,sign-off (on top-final-1),50.8,0.0,1.2,,0,,53.7
+top-final-2,top_signoff_1.rst,final,12.0,0.0,2.6,0,0,30595,53.2
+top-signoff-2,top_signoff_1.rst,sign-off (on top-final-2),20.1,0.0,1.2,,0,,53.2

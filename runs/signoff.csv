@@ -1,4 +1,22 @@
 name,figure,value
+ulysses_dir,bench_cycles,12132
+ulysses_dir,bench_gone_latency_max,8
+ulysses_dir,bench_gone_latency_spread,0
+ulysses_dir,bench_lines_per_kcycle,500
+ulysses_dir,bench_req_per_kcycle,1000
+ulysses_dir,cell_area_um2,4421.85
+ulysses_dir,core_area_um2,31081.5
+ulysses_dir,die_area_um2,36985.4
+ulysses_dir,excepted_endpoints,788
+ulysses_dir,exceptions,16
+ulysses_dir,hold_slack_ns,0.001201
+ulysses_dir,max_delays_ns,13.333
+ulysses_dir,period_ns,1.111
+ulysses_dir,power_mw,115.11
+ulysses_dir,setup_slack_ns,0.020086
+ulysses_dir,synth_cells,14840
+ulysses_dir,timed_endpoints,31814
+ulysses_dir,wire_length_um,268313
 ulysses_slice,bench_cycles,12116
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0

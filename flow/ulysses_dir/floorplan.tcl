@@ -132,8 +132,12 @@ foreach inst [$block getInsts] {
     incr restored
 }
 puts "scan: $restored reset synchronizer flops kept out of the chains"
-if {$restored != 4} {
-    error "expected the 4 flops of the two reset synchronizers, found $restored"
+set scanned [lmap inst [$block getInsts] {
+    expr {[regexp $design(scan_exclude) [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] ?
+        [$inst getName] : [continue]}
+}]
+if {$restored == 0 || [llength $scanned]} {
+    error "the reset synchronizers keep [llength $scanned] scan flops, such as [lrange $scanned 0 2]"
 }
 
 save_stage 2_floorplan

@@ -11,14 +11,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # M5 is the slices' own layer, so its straps stop at their keep-outs; M6
 # and up run over the whole strip. The supply pins are the M9 straps.
+# Each slice draws about 33 mA through the straps above it, so M7 takes its
+# widest strap (0.544 um, the largest in its width table) at half the
+# pitch of a plain grid, and M8 and M9, which carry no signals, stand
+# 2.0 um wide (their widest) every 10 um.
 define_pdn_grid -name core -voltage_domains CORE -pins $design(grid_pins)
 add_pdn_stripe -grid core -layer M1 -width $kit(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $kit(rail_width) -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 12.96 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 6.48 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 2.5
 
 # Vias above M5 get a wider cut pitch than the default arrays, which break
 # the V6 spacing rule and the spacing of the M8 to M9 cuts.
