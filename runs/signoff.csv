@@ -17,7 +17,7 @@ ulysses_dir,setup_slack_ns,0.020086
 ulysses_dir,synth_cells,14840
 ulysses_dir,timed_endpoints,31814
 ulysses_dir,wire_length_um,268313
-ulysses_slice,bench_cycles,12116
+ulysses_slice,bench_cycles,12132
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0
 ulysses_slice,bench_lines_per_kcycle,500
@@ -29,7 +29,7 @@ ulysses_slice,excepted_endpoints,0
 ulysses_slice,exceptions,4
 ulysses_slice,hold_slack_ns,0.01086
 ulysses_slice,period_ns,1.111
-ulysses_slice,power_mw,23.3688
+ulysses_slice,power_mw,23.3766
 ulysses_slice,setup_slack_ns,0.048116
 ulysses_slice,synth_cells,9492
 ulysses_slice,timed_endpoints,14724
