@@ -43,6 +43,12 @@ scan-check-slice:
 scan-check-top:
 	$(call scan_check,ulysses_dir,$(SCAN_TOP_DIR),SCAN_TOP,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))
 
+# the same on the routed netlists of both levels
+.PHONY: scan-check-final
+scan-check-final:
+	$(call scan_check,ulysses_slice,$(CHECK_DIR)/scan_slice_final,,$(BUILD)/ulysses_slice/views/ulysses_slice.v)
+	$(call scan_check,ulysses_dir,$(CHECK_DIR)/scan_top_final,SCAN_TOP,$(BUILD)/ulysses_dir/final/final.v $(BUILD)/ulysses_slice/views/ulysses_slice.v)
+
 # The check must reject a slice netlist with a chain cut, which its tracing
 # finds, and one with a flop whose scan enable is tied low, which only the
 # shift simulation finds.

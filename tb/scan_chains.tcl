@@ -40,6 +40,14 @@ proc read_netlists {files} {
             if {[regexp {^input\s+\[(\d+):0\]\s+scan_in$} $statement -> msb]} {
                 dict set widths $module [expr {$msb + 1}]
             }
+            # a routed netlist joins ports to nets by assignments, taken as buffers
+            if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
+                set instance "$module/assign:$target"
+                dict set cells $instance BUF_assign
+                connect $module $instance A $source
+                connect $module $instance Y $target
+                continue
+            }
             if {[regexp {^(input|output|inout|wire|reg|assign|supply[01]|tri)\M} $statement]} continue
             if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> cell name connections]} continue
             set name [string trimleft $name \\]
