@@ -1,4 +1,6 @@
 run,record,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow (gcell edges),router DRC,cell and macro area (um2),utilization (%)
+slice-place-1,slice_placement.rst,5_place (BUSY_DEPTH 32; 62.1 um wide),79.5,0.0,-7.9,,,,49.6
+slice-place-2,slice_placement.rst,5_place (BUSY_DEPTH 48; 71.8 um wide),34.1,0.0,10.1,,,,49.2
 slice-tree-1,slice_tree_and_modes.rst,6_cts,29.7,0.0,10.0,,,3672,
 slice-grt-1,slice_tree_and_modes.rst,7_grt (failed in SDC read),,,,,,,
 slice-grt-2,slice_global_route.rst,7_grt,50.1,0.0,12.2,56,,3804,
@@ -32,3 +34,6 @@ top-final-1,top_clock_and_route.rst,final,36.4,0.0,2.1,0,0,30626,53.7
 top-signoff-1,top_signoff_1.rst,sign-off (on top-final-1),50.8,0.0,1.2,,0,,53.7
 top-final-2,top_signoff_1.rst,final,12.0,0.0,2.6,0,0,30595,53.2
 top-signoff-2,top_signoff_1.rst,sign-off (on top-final-2),20.1,0.0,1.2,,0,,53.2
+top-eco-3,top_flat_hold.rst,8_eco with 5 ps hold margin (not kept),14.6,0.0,5.0,,0,,
+top-eco-4,top_flat_hold.rst,8_eco with 10 ps hold margin (not kept),14.5,0.0,9.9,,0,,
+flat-final-1,top_flat_hold.rst,flat timing of both levels on top-final-2,28.9,0.0,-1.9,,,,
