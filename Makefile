@@ -2,7 +2,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all model bench synth place views signoff ci clean
+.PHONY: all model bench views signoff ci clean
 all: views
 
 include tools/tools.mk
@@ -13,6 +13,19 @@ include tb/checks.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
+
+# hand-off views of both levels: the slice's final views first, since the
+# top's layout takes them
+views:
+	$(MAKE) slice-final slice-views
+	$(MAKE) top-final top-views
+
+# every level from the checkout to GDS, the sign-off command on each, then
+# the project's own checks of both levels together
+signoff: views
+	signoff run signoff/ulysses_slice.toml
+	signoff run signoff/ulysses_dir.toml
+	$(MAKE) flat-timing check-targets scan-check-final xcheck
 
 clean:
 	rm -rf $(BUILD)/*

@@ -640,8 +640,27 @@ core                                       5,738
 At the strip's height of 296 rows (79.92 um) that is 71.82 um, or 1,330
 sites, so each slice is 71.82 x 79.92 um. Sign-off's utilization for it is
 about 66%.
-The final strip length is set from the top's measured area, once the top's
-outline is fixed.
+
+The top region follows from its own measured area in the same way. Placed
+and repaired, its cells took 3,815 um², and the clock tree, its delay
+cells and hold repair in both modes add about 350 um² more, most of it hold
+buffers on the scan chains of the header table. At 54% those 4,200 um² need
+7,780 um² beside the banks' 3,112 um², which is 136.3 um at the strip's
+height. The routed region reads 53.2%. The slices
+stand on a 0.432 um grid (a common multiple of the site width and the M3
+and M5 pitches), which makes each channel 9.83 um.
+
+At RTL freeze the outline is therefore as follows, with the routed
+standard-cell area from the final layouts (runs slice-final-4 and
+top-final-2).
+
+==================  ==================  ==============  ===========
+Level               Outline (um)        Area (um²)      Utilization
+==================  ==================  ==============  ===========
+``ulysses_slice``   71.82 x 79.92       5,740           53.8%
+top region          136.3 x 79.92       10,893          53.2%
+``ulysses_dir``     462.78 x 79.92      36,985          ratio 5.8:1
+==================  ==================  ==============  ===========
 
 ===================  ==========  ==========================================
 Region               Width (um)  Content
