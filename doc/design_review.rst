@@ -185,6 +185,112 @@ the revised plan, and its six cases are DR-11 to DR-16 below.
        the error is counted in ``PARITY_ERRORS``.
      - errors run
 
+A third round, on the same terms, reviewed the parts of the architecture
+that changed after the second: the reservation table, the reset
+synchronizer and the node rules taken from the protocol models. Its
+reviewers had no part in those changes and had only the requirements and
+the plan. Its eight cases are DR-17 to DR-24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - A plain store by an owner never reached the home, so reservations
+       outlived it. With X GONE at node 0, node 1's LL enters (X, 1) and
+       takes data and ownership from node 0, node 2's READ_SHARED takes them
+       from node 1, and node 2 invalidates both and stores. Node 1's
+       STORE_COND, still on its way, then gets SC_OK and the store is lost.
+     - high
+     - Node rule 8 lets a node store only while it is the head with no
+       successors, after its own READ_OWNED or SC_OK. A head with
+       successors sends READ_OWNED first, which removes every reservation
+       on the line.
+     - The rule only. The messages model does not model plain stores yet,
+       so nothing checks it (open).
+   * - DR-18
+     - Rule 7 with rule 1 deadlocked. N is the GONE head of X. H sends
+       LOAD_LINKED, gets HEAD(N) and forwards to N. Before that forward
+       arrives N, still in the list, sends LOAD_LINKED, gets HEAD(H) and
+       forwards to H. Each holds the other's forward under rule 1.
+     - high
+     - A rejoining node takes the exemption of rule 6. It answers a held
+       forward at once from its copy at its old place, without ownership,
+       and its own forward only links it into the list.
+     - The rule only. The messages model never sends LOAD_LINKED from a
+       list member, so nothing checks it (open).
+   * - DR-19
+     - Nine or more LL contenders in one slice can livelock through the
+       round-robin replacement of the eight-entry reservation table, since
+       each LL can evict the entry of the next node to store.
+     - medium
+     - Not fixed in this round. The fix is an RTL change: an LL that finds
+       the table full and already holding an entry for its own line enters
+       nothing, so a holder of that line still wins. The specification
+       states the present limit, that progress is not guaranteed with more
+       than eight nodes reserving lines of one slice at once.
+     - Nothing yet (open). A nine-contender test comes with the RTL fix.
+   * - DR-20
+     - The catch flop lets go at the first edge after the pin rises whether
+       or not the synchronizer flop has taken its output. A pulse that falls
+       and rises between two edges and ends inside the synchronizer's setup
+       window can be lost.
+     - medium
+     - The minimum reset pulse in operation is 0.35 ns, with edges under
+       320 ps. That covers the catch's SETN-to-QN delay plus the
+       synchronizer's setup, well under 0.35 ns at the slow corner. Shorter
+       pulses are not guaranteed to be taken.
+     - main_reset run (a pulse of 0.4 ns, shorter than a clock period). RTL
+       simulation has no setup window, so the margin itself rests on the
+       library figures.
+   * - DR-21
+     - A control reset early in a four-phase write can let the main side
+       sample ``cfg_addr`` and ``cfg_wdata`` while the host resets its pins,
+       so a wrong value can be written (for example a slot limit of 0 in
+       ``CONTROL``).
+     - medium
+     - The host holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable
+       from raising ``cfg_req`` until ``cfg_ack`` has fallen, also across a
+       control reset. Registering the fields in the bridge when it forwards
+       them is left for a later RTL change (open).
+     - The rule only. No run changes the fields during a control reset
+       (open).
+   * - DR-22
+     - The interface said that the internal reset asserts at the second
+       edge. In silicon it can be the third, and ``mem_req_valid`` stays
+       high until then, so the controller can accept a read after
+       ``rst_n`` fell.
+     - low
+     - The interface says "second or third edge", and the DRAM rule asks
+       for no beat for any read accepted before ``rst_n`` rose.
+     - main_reset run for the second edge, with the bench's DRAM model
+       dropping every read accepted up to it. The third edge is not
+       simulated.
+   * - DR-23
+     - The interface said that a LOAD_LINKED drops the node's reservation on
+       another line. That holds only within one slice, since each slice has
+       its own table.
+     - low
+     - The interface says "another line of the same slice".
+     - llsc run (a reservation moves with the node's latest LL in one
+       slice), random run against a reference with one table per slice
+   * - DR-24
+     - A purged head spinning on its busy line keeps its PURGE held under
+       rule 1, because its resent request is always outstanding, while rule
+       4 makes it resend. The PURGE is never answered and the line stays
+       busy.
+     - low
+     - Rule 4 has a node that holds a PURGE for the line answer it before
+       it resends.
+     - The rule only. The liveness property of the messages model asks
+       only that an idle state stays reachable, so it does not rule out a
+       node that keeps resending (open).
+
 The models are described in "Protocol models". The first round also checked
 and found sound the address split and the 34-bit entry, the SRAM footprints,
 the 480 x 80 um outline under our definition of utilization, the one-cycle

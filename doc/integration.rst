@@ -124,16 +124,16 @@ Resets
 are active low and asynchronous at the pins, and each domain can be reset
 while the other runs. Each pin is caught by a flop with asynchronous set and
 synchronized in its domain, so the chip needs no reset synchronizer for the
-block. The internal reset asserts at the second clock edge after the pin
-falls and ends within 20 cycles after the pin rises.
+block. The internal reset asserts at the second or third clock edge after
+the pin falls and ends within 20 cycles after the pin rises.
 
 At power-up each reset pin must be held low for at least 20 cycles of its
 clock, with the clock running, which is 22.2 ns for ``rst_n`` and 200 ns for
-``cfg_rst_n``. In operation any low pulse that meets the catch flop's
-minimum width is caught and stretched to at least 16 cycles. That width is
-tabulated against the pin's transition in "Ulysses-DIR specification",
-section "Resets". In practice any pulse wider than 0.35 ns with edges under
-320 ps is taken.
+``cfg_rst_n``. In operation a reset pulse must be at least 0.35 ns wide,
+with edges under 320 ps, and it is then caught and stretched to at least
+16 cycles. "Ulysses-DIR specification", section "Resets", gives the catch
+flop's own minimum against the pin's transition and why the stated minimum
+is wider.
 
 No port accepts a transfer while the logic behind it is in reset. After a
 main reset each slice writes HOME into all 256 sets, one set per cycle, and
@@ -203,7 +203,7 @@ functional constraints hold no other timing exception.
 Rules the chip must keep
 ========================
 
-The block relies on seven rules kept by the nodes and the router, listed in
+The block relies on eight rules kept by the nodes and the router, listed in
 "Ulysses-DIR interface", section "Node rules", with the races behind them in
 "Ulysses-DIR specification", section "Races and node rules". The block's
 testbench cannot see the nodes, so the nodes' side of these rules is checked

@@ -361,7 +361,7 @@ registers, which is the edge at which its first beat is transferred.
 ``STATUS`` bits 14:8 count the slots in use.
 
 The controller must be reset with ``rst_n``. After ``rst_n`` rises it must
-deliver no beat for a read that it accepted before ``rst_n`` fell. Beats that
+deliver no beat for any read accepted before ``rst_n`` rose. Beats that
 arrive while the block is in reset or initializing are dropped.
 
 Control port
@@ -370,8 +370,9 @@ Control port
 An access is a four-phase handshake on ``cfg_clk``.
 
 1. The host sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` no later than
-   the edge at which it raises ``cfg_req``, and holds them until it has seen
-   ``cfg_ack`` high.
+   the edge at which it raises ``cfg_req``, and holds them stable from then
+   until ``cfg_ack`` has fallen in step 4. A control reset in between does
+   not release them, because the main side can still be sampling them.
 2. The block raises ``cfg_ack``, and only while ``cfg_req`` is still high.
    After a read, ``cfg_rdata`` is valid from then until ``cfg_ack`` falls.
    After a write it is don't-care.
@@ -438,10 +439,12 @@ INJECT writes before that write still spoil only that one word.
 Resets
 ======
 
-Each domain's internal reset asserts at the second edge of its clock after
-the pin falls and ends within 20 cycles after the pin rises. The exact
-timing and the minimum pulse widths, in operation and at power-up, are given
-in "Ulysses-DIR specification", section "Resets". At the ports this gives the following.
+Each domain's internal reset asserts at the second or third edge of its
+clock after the pin falls and ends within 20 cycles after the pin rises. In
+operation a reset pulse must be at least 0.35 ns low, with edges under
+320 ps, and a shorter pulse is not guaranteed to be taken. The exact timing
+and the width needed at power-up are given in "Ulysses-DIR specification",
+section "Resets". At the ports this gives the following.
 
 .. list-table::
    :header-rows: 1
@@ -451,9 +454,9 @@ in "Ulysses-DIR specification", section "Resets". At the ports this gives the fo
      - Main reset (``rst_n``)
      - Control reset (``cfg_rst_n``)
    * - ``req_ready``
-     - Falls at the second edge after ``rst_n`` falls and stays low until
-       all four slices are initialized. Requests taken at the first two
-       edges are lost.
+     - Falls at the second or third edge after ``rst_n`` falls and stays
+       low until all four slices are initialized. Requests taken after
+       ``rst_n`` fell, up to and including that edge, are lost.
      - unaffected
    * - ``rsp_valid``
      - Low over the same span. Responses not yet completed are lost, the
@@ -468,9 +471,9 @@ in "Ulysses-DIR specification", section "Resets". At the ports this gives the fo
    * - ``cfg_ack``
      - Low until all four slices are initialized. A pending access waits and
        completes afterwards, on the reset register values.
-     - Falls at the second ``cfg_clk`` edge after ``cfg_rst_n`` falls and
-       stays low until the internal reset ends. The access in progress is
-       dropped.
+     - Falls at the second or third ``cfg_clk`` edge after ``cfg_rst_n``
+       falls and stays low until the internal reset ends. The access in
+       progress is dropped.
    * - ``cfg_rdata``
      - don't-care while ``cfg_ack`` is low
      - don't-care while ``cfg_ack`` is low
@@ -531,8 +534,10 @@ independent.
      - Each becomes head in turn and each holds a reservation. The first
        STORE_COND accepted from one of them wins. A LOAD_LINKED answered
        with RETRY or ERROR enters no reservation.
-   * - LOAD_LINKED by a node that holds a reservation on another line
-     - The older reservation is dropped.
+   * - LOAD_LINKED by a node that holds a reservation on another line of
+       the same slice
+     - The older reservation is dropped. A reservation in another slice is
+       kept.
    * - Reservation capacity (more than 8 nodes in one slice)
      - The entry at the round-robin pointer is replaced, and that node's
        STORE_COND fails.
@@ -569,7 +574,8 @@ independent.
        not yet acknowledged may be done again after it.
    * - Control access during a control reset
      - Dropped without acknowledge. A write that had reached the main domain
-       may take effect.
+       may take effect, with the fields that the host holds stable across
+       the reset.
    * - A clearing write to an error counter in the same cycle as an error
      - The error is counted after the clear, so the counter reads 1.
    * - A request in the first cycle after ``req_ready`` rises
@@ -596,7 +602,8 @@ models found without them.
 3. The router drains ``rsp_*`` without waiting for ``req_*`` (``rsp_ready``
    never depends on a request being accepted), with room for 4 x
    ``BUSY_DEPTH`` = 192 purges per directory.
-4. A node answers RETRY by sending the request again later.
+4. A node answers RETRY by sending the request again later. If it holds a
+   PURGE for the line, it answers the PURGE before it resends.
 5. Messages from one node to another (forwarded requests and data,
    invalidates and their acknowledges) arrive in the order in which they
    were sent.
@@ -612,7 +619,14 @@ models found without them.
    takes it as any prepend. A node that is still the head gets itself back
    as old head, and its list does not change. Otherwise the node becomes
    head while it also keeps its old place, and its list manager handles both
-   places.
+   places. Like the winner in rule 6, such a node does not hold a forward
+   for the line under rule 1. It answers it at once from its copy at its old
+   place, without ownership, and its own forward only links it into the
+   list.
+8. A node stores to a line only while it is the head with no successors,
+   after its own READ_OWNED or SC_OK for the line. Ownership handed over
+   with forwarded data is not enough. A head with successors sends
+   READ_OWNED first, which removes every reservation on the line.
 
 Slice ports
 ===========

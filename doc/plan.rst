@@ -173,10 +173,10 @@ We follow the conditional-store rule of TSAR wiki page "Atomic Operations",
 section 2. Each slice keeps a reservation table of ``RES_DEPTH`` = 8 entries
 in flops, each a slice line (address bits 37:8) and a node. A LOAD_LINKED by N
 on X that is answered with data or a head (not RETRY or ERROR) enters (X, N).
-If N already has an entry, for any line, that entry is overwritten, because a
-node holds one reservation at a time. Otherwise the lowest free entry is used,
-and with none free, the entry at a 3-bit round-robin pointer (reset 0,
-advancing on each such replacement). All entries for X are removed by
+If N already has an entry, for any line of the slice, that entry is
+overwritten, because a node holds one reservation at a time in each slice.
+Otherwise the lowest free entry is used, and with none free, the entry at a
+3-bit round-robin pointer (reset 0, advancing on each such replacement). All entries for X are removed by
 READ_OWNED on X, a successful STORE_COND on X, a WRITEBACK that frees X and the
 eviction of X. When a LOAD_LINKED evicts, the victim line's entries are
 removed before (X, N) is entered, so (X, N) can take one of them rather than
@@ -185,16 +185,23 @@ replace a live reservation at the pointer.
 A STORE_COND succeeds only when the entry's res bit is set and the table
 still holds (X, N). The first STORE_COND to reach the slice from a node with a
 live reservation therefore wins, and any write to the line ends every
-reservation on it. A LOAD_LINKED from another node no longer cancels a
-reservation. The first plan kept a single reservation with the head, so two
+reservation on it. The slice sees every write, because a node stores only
+after its own READ_OWNED or SC_OK (node rule 8). A LOAD_LINKED from another
+node no longer cancels a reservation. The first plan kept a single reservation with the head, so two
 nodes spinning on one lock took it from each other with every LOAD_LINKED and
 neither STORE_COND could ever succeed.
 
 Two false conflicts are accepted. A reservation covers the whole line, so a
 store to another word of the line ends it. A ninth node's LOAD_LINKED in one
-slice replaces another node's entry, whose STORE_COND then fails. Both only
-cost the loser a retry of its LL/SC loop, which node rule 7 allows even while
-it keeps its copy.
+slice replaces another node's entry, whose STORE_COND then fails. The loser
+retries its LL/SC loop, which node rule 7 allows even while it keeps its copy.
+
+The second conflict puts no bound on those retries. With more than eight
+nodes reserving lines of one slice at once, progress is not guaranteed. Each
+LOAD_LINKED can replace, at the round-robin pointer, the entry of the node
+whose STORE_COND comes next, so every conditional store can keep failing.
+The present RTL has this limit, and "Ulysses-DIR design review" gives the
+planned fix under DR-19.
 
 For example, with nodes 1, 2 and 3 on one line: LL1, LL2, SC2 succeeds, LL3,
 SC1 fails, because SC2 removed every entry for the line. With LL1, LL2, SC1
@@ -245,7 +252,7 @@ Races and node rules
 The directory answers requests one at a time in each slice, in the order the
 ingress accepted them. Responses that carry data wait for DRAM, though, and
 the nodes talk to each other directly, so messages about one line can pass
-each other outside the block. The nodes and the router keep seven rules,
+each other outside the block. The nodes and the router keep eight rules,
 listed in "Ulysses-DIR interface", section "Node rules". The messages model
 and the pipeline model in "Protocol models" settle the races below, and its
 section "Counterexamples" gives the traces behind rules 1, 2, 3, 5 and 6.
@@ -281,6 +288,11 @@ which rule 2 has made current.
 PURGE_DONE can meet a new request for the same line. Requests accepted before
 the PURGE_DONE get RETRY, and those accepted after it find the line HOME and
 allocate. A node answers RETRY by sending the request again later (rule 4).
+A purged head can meet its own busy line this way. It holds the PURGE under
+rule 1 while its request is out, and if it resent at once after every RETRY
+it would never answer the PURGE, and the line would stay busy. Rule 4
+therefore has a node answer a PURGE that it holds for the line before it
+resends.
 
 Purges and responses share ``rsp_*``, while PURGE_DONE comes back on
 ``req_*``. If the router held responses until a request was taken, a full
@@ -314,6 +326,28 @@ then never take a reservation again. A node that is still the head gets
 itself back as old head, and its list does not change. The messages model
 lets a node send LOAD_LINKED only when it holds no place in the list, so it
 does not check this case.
+
+Such a rejoining node can meet the node just ahead of it. Say N is the GONE
+head of X, and H sends LOAD_LINKED, gets HEAD(N) and forwards its request to
+N. Before that forward arrives, N, still in the list, sends LOAD_LINKED under
+rule 7, gets HEAD(H) and forwards to H. Under rule 1 each would hold the
+other's forward until its own data arrived, and neither would move. A
+rejoining node therefore takes the same exemption as the STORE_COND winner
+of rule 6. It answers a held forward at once from its copy at its old place,
+without ownership, and its own forward only links it into the list, so it
+waits for no data. This case is not in the messages model either.
+
+Every store must reach the home, or reservations outlive it. Say node 0 holds
+X as GONE head after READ_OWNED. Node 1's LOAD_LINKED gets HEAD(0) and enters
+(X, 1), and node 1 takes the data and ownership from node 0. Node 2's
+READ_SHARED then gets HEAD(1) and removes nothing, and node 2 takes the data
+and ownership from node 1. If node 2 could now invalidate nodes 1 and 0 and
+store locally, node 1's STORE_COND, still on its way, would get SC_OK and
+node 2's value would be lost. Rule 8 lets a node store only while it is the
+head with no successors, after its own READ_OWNED or SC_OK. A head with
+successors sends READ_OWNED first, which removes every reservation on the
+line. The messages model does not model plain stores, so it does not check
+this rule.
 
 The slice pipeline
 ==================
@@ -476,11 +510,10 @@ have no reset pin.
 The internal reset asserts at the second edge after the pin falls (the third
 in silicon when the fall lands in the first plain flop's setup window). It
 lasts at least 16 cycles (17 in this design) and as long as the pin is
-low, and ends within 20 cycles after the pin rises. During operation, any low pulse that the catch
-flop accepts is caught and stretched in this way. The pin drives the catch
-flop's SETN, and the kit's slow-corner Liberty (RVT, 0.63 V, 100 C) gives its
-minimum low pulse as follows, so ``rst_n`` and ``cfg_rst_n`` must stay low at
-least that long at the catch flop.
+low, and ends within 20 cycles after the pin rises. During operation, a low
+pulse of at least the minimum given below is caught and stretched in this
+way. The pin drives the catch flop's SETN, and the kit's slow-corner Liberty
+(RVT, 0.63 V, 100 C) gives the catch flop's own minimum low pulse as follows.
 
 ==========================  =====  =====  =====  =====  =====  =====  =====
 Transition at SETN (ps)     5      10     20     40     80     160    320
@@ -488,9 +521,18 @@ Minimum pulse (ps)          52     52     55     63     81     161    321
 ==========================  =====  =====  =====  =====  =====  =====  =====
 
 The figures are the larger of the two clock states (52.3 ps with the clock
-high against 39.6 ps low at 5 ps). In practice the pin's own transition sets
-the limit, and any reset pulse wider than 0.35 ns with edges under 320 ps is
-taken.
+high against 39.6 ps low at 5 ps).
+
+The catch flop's limit is not enough on its own. The catch lets go at the
+first edge after the pin rises whether or not the synchronizer flop has taken
+its output. A pulse that falls and rises between two edges is therefore lost
+if the catch's output changes inside the synchronizer flop's setup window
+before that edge, which happens when the pulse is shorter than the catch's
+SETN-to-QN delay plus the synchronizer flop's setup time. Both together are
+well under 0.35 ns at the slow corner. The minimum reset pulse in operation
+is therefore 0.35 ns on ``rst_n`` and ``cfg_rst_n``, with edges under 320 ps,
+which covers the table above as well. A shorter pulse is not guaranteed to
+be taken.
 
 Power-up needs a little more. The hold counter starts unknown and is
 cleared by the first cycle in which the synchronizer flop holds the caught
@@ -522,9 +564,11 @@ beats are dropped and ``cfg_ack`` stays low.
 
 Every request not answered before a main reset is lost, and so is the second
 beat of a line whose first beat had left. The DRAM controller must be reset
-with ``rst_n``. After ``rst_n`` rises it must deliver no beat for a read that
-it accepted before ``rst_n`` fell, because the slot may by then belong to a
-new read.
+with ``rst_n``. After ``rst_n`` rises it must deliver no beat for any read
+accepted before ``rst_n`` rose, because the slot may by then belong to a new
+read. Note that reads can still be accepted after the pin falls, since
+``mem_req_valid`` stays high until the internal reset asserts at the second
+or third edge.
 
 Control reset
 -------------
@@ -536,6 +580,15 @@ without an acknowledge, and a read that the main side had begun completes
 there and is discarded. After the reset, ``config_bridge`` waits until the
 main side's acknowledge has fallen before it forwards the next access, so
 that an old acknowledge is never taken for a new one.
+
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` cross as qualified data, and
+the bridge does not register them in the ``clk`` domain when it forwards an
+access. If a control reset early in a write also reset the host's pins, the
+main side could sample the changing fields and write a wrong value, such as
+a slot limit of 0 in ``CONTROL``. The host must therefore hold the three
+fields stable across a control reset, as "Ulysses-DIR interface", section
+"Control port", requires. Registering them in the bridge is left for a later
+RTL change.
 
 Control registers
 =================
