@@ -12,7 +12,7 @@ ulysses_dir,exceptions,16
 ulysses_dir,hold_slack_ns,0.001201
 ulysses_dir,max_delays_ns,13.333
 ulysses_dir,period_ns,1.111
-ulysses_dir,power_mw,115.11
+ulysses_dir,power_mw,115.141
 ulysses_dir,setup_slack_ns,0.020086
 ulysses_dir,synth_cells,14840
 ulysses_dir,timed_endpoints,31814

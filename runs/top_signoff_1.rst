@@ -114,3 +114,19 @@ figures.
 ``crossings``, ``gatesim``, ``structure`` and ``electrical`` passed. The
 DRC deck ran on 76 of the die's 376 windows, and no rule beyond the stock
 blocks' was broken there.
+
+Third run
+---------
+
+After the slice's whole run was made again on the same RTL (slice-signoff-5,
+SIGNOFF PASS), the third whole run of the top (top-signoff-3) read the
+layout of top-final-2 again. Everything passed but the static IR drop,
+which stays listed::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN ulysses_dir (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures equal those of top-signoff-2 (setup +20.1 ps, hold +1.2 ps, IR
+1.65% and 1.82%). The project's target check on the same layouts then
+failed the clock alignment across the levels at SS (slices 16 to 71 ps
+early against the bus station), which is listed with its cause.
