@@ -34,11 +34,8 @@ and the design and its budgets in "Ulysses-DIR specification".
 Outline and pins
 ================
 
-The figures below are those of the placed top (``make top-place``) with the
-top region widened to 136.3 um, as in run top-cts-3 and later (run record
-"Top: clock tree, routing and the routed ECO"). The top's routing and views
-are still being finished, so the figures are final only once the top is
-signed off, and the top's LEF view is then the reference.
+The figures below are those of the routed top (top-final-2), whose LEF
+view is the reference.
 
 ==========================  ===========================================
 Item                        Value
@@ -110,9 +107,9 @@ skew and 28.4 ps of skew at its port registers. Its timing view gives its
 internal tree as 246 ps at SS and 154 ps at FF. The top's tree reaches each
 slice's ``clk`` pin early by that much, through a separate trunk on M6.
 
-The top's insertion delay and skew are not final yet. In run top-cts-4 the
-top's registers had a mean clock arrival of 560 ps at SS from the ``clk``
-pin, and every slice pin was within 6 ps of its aim. ``make top-reports``
+At sign-off the top's registers have a mean clock arrival of 577 ps at SS
+from the ``clk`` pin, with 34.3 ps of skew and 12.8 ps of skew at its port
+registers. ``make top-reports``
 writes the final figures for each mode and corner next to the final timing
 reports, and the top's Liberty views are written with propagated clocks, so
 their arcs include the tree.
@@ -362,56 +359,44 @@ section "Steps".
 Sign-off
 ========
 
-The slice has passed sign-off (SIGNOFF PASS, sign-off command 1.6d, at commit
-778fa23). Five checks do not apply to it (frozen, rebuilt, levels, faults,
-and antenna, since the kit has no antenna rules), and all others passed.
+The slice has passed sign-off (SIGNOFF PASS, sign-off command 1.6d, run
+slice-signoff-5 on the RTL frozen at commit 7dc3de8). Five checks do not
+apply to it (frozen, rebuilt, levels, faults, and antenna, since the kit has
+no antenna rules), and all others passed. The top's last whole run
+(top-signoff-3) reads SIGNOFF OPEN: every check passes but the static IR
+drop, which stands in ``signoff/pending`` with its figure.
 
-============================  ==================
-Figure                        Slice
-============================  ==================
-setup slack                   48.1 ps
-hold slack                    10.9 ps
-power                         23.37 mW
-static IR drop                0.21%
-utilization (sign-off's)      65.85%
-placed cells                  12,143
-routing violations            0
-requests per 1,000 cycles     1,000
-lines per 1,000 cycles        500
-GONE latency, max and spread  8 and 0 cycles
-============================  ==================
+============================  ==================  ==================
+Figure                        Slice               Top
+============================  ==================  ==================
+setup slack                   48.1 ps             20.1 ps
+hold slack                    10.9 ps             1.2 ps
+power                         23.37 mW            115.1 mW
+static IR drop                0.21%               1.65% VDD, 1.82% VSS
+utilization (sign-off's)      65.85%              98.4%
+routing violations            0                   0
+============================  ==================  ==================
 
-The checks that passed are lock, design, bench, coverage, mutants, gatesim,
-size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-constrained, exceptions, goals and record. Utilization as the plan defines
-it, cells over core less the SRAM footprints, is 53.8%.
+Utilization as the plan defines it, cells over core less the macro
+footprints, is 53.8% in the slice and 53.2% in the top region. The bench
+gives 1,000 requests and 500 lines per 1,000 cycles and a GONE latency of
+8 cycles on every slice.
 
-The top is not signed off, and nothing is listed yet in ``signoff/pending``.
-The layout flow reads the following on its extraction, one session for each
-mode and corner, after the routed ECO (run record "Top: clock tree, routing
-and the routed ECO"). These are not sign-off figures.
+The project's own checks on the final layouts:
 
-=============  =======  =======  ========  ========
-Slack (ps)     func SS  func FF  shift SS  shift FF
-=============  =======  =======  ========  ========
-setup          36.4     286.6    4,911.2   5,171.4
-hold           3.6      2.1      3.6       2.1
-=============  =======  =======  ========  ========
-
-These items are open:
-
-* The top's sign-off run (``signoff run signoff/ulysses_dir.toml``) has no
-  result yet.
-* Flat timing across both levels on the final netlists and SPEFs
-  (``make flat-timing``) and the target check on them
-  (``make check-targets``) have not been run.
-* The bus plan's tables still come from placed netlists with ideal clocks,
-  on an earlier placement of the top with a 460.2 um strip. Its layers are
-  the plan's until the routed top is read.
-* The scan check has not been run on the routed netlists.
-* ``make views`` and ``make signoff`` have no recipe yet, so the views are
-  built by the targets above.
+* Flat timing of both levels with extracted parasitics (``make
+  flat-timing``) meets setup (+28.9 ps at SS) and misses hold by 1.9 ps at
+  FF at two top endpoints that the top's own sign-off reads met. The cause
+  is the reference of the port budgets in a flat run (run record "Top: flat
+  hold after routing").
+* The target check (``make check-targets``) passes utilization, channels
+  and the SLVT share, and the IR drop summed over both levels (2.03%
+  against 3%). It fails the top's own IR drop and the clock alignment across
+  the levels at SS, where the slices' registers arrive 16 to 71 ps before
+  the bus station's.
+* The scan shift through all 21 chains of the routed netlists (``make
+  scan-check-final``) and the four-state reset check (``make xcheck``)
+  pass.
 
 Model limits
 ============
