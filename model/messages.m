@@ -225,7 +225,7 @@ begin
   undefine links[target].slots[links[target].count];
 end;
 
--- node line helpers
+-- node line procedures
 
 procedure drop_line(n: Node; x: Line);
 begin

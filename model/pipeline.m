@@ -107,7 +107,7 @@ var
   reference: Directory;
   reference_tables: Tables;
 
--- helpers
+-- shared procedures
 
 procedure clear_entry(var e: Entry);
 begin
