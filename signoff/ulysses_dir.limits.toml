@@ -71,3 +71,9 @@ max = 11
 [[goal]]
 figure = "bench_gone_latency_spread"
 max = 0
+
+# outline at RTL freeze: the strip of 462.78 x 79.92 um that 54% utilization
+# per partition gives, with four slices and channels of 9.83 um
+[[goal]]
+figure = "die_area_um2"
+max = 36990

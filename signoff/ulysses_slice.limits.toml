@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.033]
 [[goal]]
 figure = "macro_area_um2"
 min = 1500
+
+# outline at RTL freeze: 71.82 x 79.92 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5740
