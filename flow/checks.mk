@@ -23,6 +23,14 @@ FLAT_SLICE_NETLIST_final ?= $(SLICE)/views/ulysses_slice.v
 FLAT_SLICE_SPEF_final ?= $(SLICE)/views/ulysses_slice.spef
 FLAT_CLOCKS_final = propagated
 
+# The top's flat ECO stage reads a flat run on its ECO stage's netlist and
+# extraction.
+FLAT_TOP_NETLIST_eco = $(DIR)/8_eco.v
+FLAT_TOP_SPEF_eco = $(DIR)/8_eco.spef
+FLAT_SLICE_NETLIST_eco = $(FLAT_SLICE_NETLIST_final)
+FLAT_SLICE_SPEF_eco = $(FLAT_SLICE_SPEF_final)
+FLAT_CLOCKS_eco = propagated
+
 FLAT_TOP_NETLIST_placed = $(DIR)/5_place.v
 FLAT_TOP_SPEF_placed = $(CHECKS)/placed/ulysses_dir.spef
 FLAT_SLICE_NETLIST_placed = $(SLICE)/5_place.v
@@ -75,7 +83,9 @@ endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-figures flat-timing-bad
+flat-figures: $(FLAT_FIGURES)
+
 flat-timing: $(FLAT_FIGURES)
 	@echo "flat timing on $(FLAT_INPUTS) inputs ($(FLAT_CLOCKS_$(FLAT_INPUTS)) clocks):"
 	@grep -h "^verdict" $^ | cut -d' ' -f2-

@@ -149,7 +149,24 @@ $(eval $(call slice_liberty,SS,))
 $(eval $(call slice_liberty,FF,$(SLICE_FINAL_VIEWS)/ulysses_slice_SS.lib))
 $(eval $(call slice_liberty,TT,$(SLICE_FINAL_VIEWS)/ulysses_slice_FF.lib))
 
-SLICE_VIEW_FILES = ulysses_slice.lef ulysses_slice_SS.lib ulysses_slice_FF.lib ulysses_slice_TT.lib ulysses_slice.sdc
+# $(call slice_insertion,CORNER,PREVIOUS): the clk pin's insertion delay
+# against its slew, from the routed slice's own extraction
+define slice_insertion
+$(SLICE_FINAL_VIEWS)/ulysses_slice_clock_$(1).txt: $(call hashes,$(SLICE)/final/final.odb flow/stages/insertion.tcl $(SLICE_SETUP)) \
+		$(SLICE_FINAL_VIEWS)/timing.sdc $(2)
+	$$(call layout,ulysses_slice,insertion)
+
+$(SLICE_FINAL_VIEWS)/ulysses_slice_clock_$(1).txt: private FLOW_LIBS := $(subst _SS_,_$(1)_,$(FLOW_LIBS))
+$(SLICE_FINAL_VIEWS)/ulysses_slice_clock_$(1).txt: private export VIEW_CORNER := $(1)
+$(SLICE_FINAL_VIEWS)/ulysses_slice_clock_$(1).txt: private export VIEW_SDC := $(SLICE_FINAL_VIEWS)/timing.sdc
+$(SLICE_FINAL_VIEWS)/ulysses_slice_clock_$(1).txt: private export VIEW_OUTPUT := $(SLICE_FINAL_VIEWS)/ulysses_slice_clock_$(1).txt
+endef
+
+$(eval $(call slice_insertion,SS,$(SLICE_FINAL_VIEWS)/ulysses_slice_TT.lib))
+$(eval $(call slice_insertion,FF,$(SLICE_FINAL_VIEWS)/ulysses_slice_clock_SS.txt))
+
+SLICE_VIEW_FILES = ulysses_slice.lef ulysses_slice_SS.lib ulysses_slice_FF.lib ulysses_slice_TT.lib ulysses_slice.sdc \
+	ulysses_slice_clock_SS.txt ulysses_slice_clock_FF.txt
 $(SLICE)/views/final.done: $(addprefix $(SLICE_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) $(SLICE)/final/final.odb
 	@mkdir -p $(@D)
 	cp $(addprefix $(SLICE_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) $(@D)

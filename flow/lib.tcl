@@ -98,7 +98,11 @@ proc save_stage {stage {netlist 0}} {
     write_db $flow(results)/$stage.odb
     write_def $flow(results)/$stage.def
     if {$netlist} {
-        write_verilog -remove_cells [list $::kit(tap)] $flow(results)/$stage.v
+        set physical [list $::kit(tap)]
+        if {[info exists ::design(fillers)]} {
+            lappend physical {*}$::design(fillers)
+        }
+        write_verilog -remove_cells $physical $flow(results)/$stage.v
     }
 }
 

@@ -1,20 +1,22 @@
 # ulysses_dir layout: slice views, floorplan to GDS, final timing and hand-off views
 
 # slice views
-SLICE_VIEWS = $(SLICE)/views
-SLICE_VIEW_STAGE ?= 5_place
-SLICE_VIEW_SOURCE = $(SLICE)/$(SLICE_VIEW_STAGE).odb
-SLICE_LEF = $(SLICE_VIEWS)/ulysses_slice.lef
+# The top is built on the slice's final hand-off views, which slice-views
+# copies to views/, so a top stage first builds the slice to its views. CI
+# takes the top only through placement, on abstracts of the placed slice
+# (SLICE_VIEW_KIND = placed), which stand in a folder of their own. Either
+# way a stage is redone when the views' content changes.
+SLICE_VIEW_KIND ?= final
 SLICE_CORNERS = SS FF TT
-SLICE_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/ulysses_slice_$(corner).lib)
-SLICE_LIB_SLOW = $(SLICE_VIEWS)/ulysses_slice_SS.lib
 FLOW_SLOW_LIBS := $(FLOW_LIBS)
 
-# Once the slice's own hand-off views stand in views/ (final.done), the top
-# is built on them. Until then the top makes abstracts of the placed slice
-# there itself.
-SLICE_FINAL_VIEWS_DONE = $(wildcard $(SLICE_VIEWS)/final.done)
-ifeq ($(SLICE_FINAL_VIEWS_DONE),)
+ifeq ($(SLICE_VIEW_KIND),final)
+SLICE_VIEWS = $(SLICE)/views
+$(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES) ulysses_slice.v ulysses_slice.spef): $(SLICE_VIEWS)/final.done ;
+
+else ifeq ($(SLICE_VIEW_KIND),placed)
+SLICE_VIEWS = $(SLICE)/abstract
+SLICE_VIEW_SOURCE = $(SLICE)/5_place.odb
 
 # The timing views come from the slice's constraints without the driving
 # cell, which would otherwise be counted into every arc of the model.
@@ -23,12 +25,12 @@ $(SLICE_VIEWS)/abstract.sdc: $(SLICE_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-$(SLICE_LEF): $(call hashes,$(SLICE_VIEW_SOURCE) flow/ulysses_dir/slice_lef.tcl)
+$(SLICE_VIEWS)/ulysses_slice.lef: $(call hashes,$(SLICE_VIEW_SOURCE) flow/ulysses_dir/slice_lef.tcl)
 	@mkdir -p $(@D) $(DIR)
 	$(call layout,ulysses_slice,../ulysses_dir/slice_lef)
 
-$(SLICE_LEF): private export VIEW_SOURCE := $(SLICE_VIEW_SOURCE)
-$(SLICE_LEF): private export VIEW_OUTPUT := $(SLICE_LEF)
+$(SLICE_VIEWS)/ulysses_slice.lef: private export VIEW_SOURCE := $(SLICE_VIEW_SOURCE)
+$(SLICE_VIEWS)/ulysses_slice.lef: private export VIEW_OUTPUT := $(SLICE_VIEWS)/ulysses_slice.lef
 
 # $(call slice_timing_view,CORNER,PREVIOUS): one corner's libraries alone in
 # a session. The corners run one after another, since they share a log.
@@ -50,7 +52,19 @@ $(eval $(call slice_timing_view,SS,))
 $(eval $(call slice_timing_view,FF,$(SLICE_VIEWS)/ulysses_slice_SS.lib))
 $(eval $(call slice_timing_view,TT,$(SLICE_VIEWS)/ulysses_slice_FF.lib))
 
+# The placed slice has no clock tree, so the top's tree has nothing to aim
+# at on these views.
+$(SLICE_VIEWS)/ulysses_slice_clock_%.txt:
+	@echo "the top's clock tree needs the slice's final views (SLICE_VIEW_KIND = final)"; exit 1
+
+else
+$(error SLICE_VIEW_KIND is final or placed, not $(SLICE_VIEW_KIND))
 endif
+
+SLICE_LEF = $(SLICE_VIEWS)/ulysses_slice.lef
+SLICE_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/ulysses_slice_$(corner).lib)
+SLICE_LIB_SLOW = $(SLICE_VIEWS)/ulysses_slice_SS.lib
+SLICE_CLOCK = $(foreach corner,SS FF,$(SLICE_VIEWS)/ulysses_slice_clock_$(corner).txt)
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_LEF) $(SLICE_LIBS)
@@ -107,11 +121,13 @@ top-floorplan-check: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
 # shift mode.
 DIR_SHIFT_SDC = constraints/ulysses_dir_shift.sdc
 SLICE_LIB_FAST = $(SLICE_VIEWS)/ulysses_slice_FF.lib
-DIR_TREE_SETUP = $(DIR_SETUP) $(DIR_SHIFT_SDC) $(SLICE_LIB_FAST) flow/ulysses_dir/common.tcl
-DIR_TREE_STAGES = $(addprefix $(DIR)/,6_cts.odb 7_grt.odb 8_route.odb 8_eco.odb final/final.odb)
+DIR_TREE_SETUP = $(DIR_SETUP) $(DIR_SHIFT_SDC) $(SLICE_LIB_FAST) $(SLICE_CLOCK) flow/ulysses_dir/common.tcl \
+	flow/ulysses_dir/clock_aim.tcl tools/layout_hooks.tcl
+DIR_TREE_STAGES = $(addprefix $(DIR)/,6_cts.odb 7_grt.odb 8_route.odb 8_eco.odb 8_flat.odb final/final.odb)
 $(DIR_TREE_STAGES): private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
 $(DIR_TREE_STAGES): private FLOW_LIBS := $(FLOW_LIBS) $(SLICE_LIB_SLOW)
 $(DIR_TREE_STAGES): private export FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS)) $(SLICE_LIB_FAST)
+$(DIR_TREE_STAGES): private export FLOW_SLICE_CLOCK := $(SLICE_CLOCK)
 
 $(DIR)/6_cts.odb: $(call hashes,$(DIR)/5_place.odb flow/ulysses_dir/cts.tcl flow/ulysses_dir/clock.tcl \
 		$(DIR_TREE_SETUP))
@@ -127,14 +143,24 @@ $(DIR)/8_route.odb: $(call hashes,$(DIR)/7_grt.odb flow/ulysses_dir/route.tcl $(
 $(DIR)/8_eco.odb: $(call hashes,$(DIR)/8_route.odb flow/ulysses_dir/eco.tcl $(DIR_TREE_SETUP))
 	$(call layout,ulysses_dir,../ulysses_dir/eco)
 
-# final database, DEF, netlist, SPEF and GDS, with the slice's own GDS
+# Hold ends that the flat run of both levels finds within 2 ps on the ECO
+# stage's netlist and extraction get a buffer each. The flat run starts the
+# port budgets from another reference than the top's own timing, and sees
+# the slices' own paths and parasitics.
+FLAT_ECO_FIGURES = $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/flat/eco/$(mode).$(corner)/figures.txt))
+$(DIR)/8_flat.odb: $(call hashes,$(DIR)/8_eco.odb flow/ulysses_dir/flat_eco.tcl scripts/flat_timing.tcl \
+		$(SLICE_VIEWS)/ulysses_slice.v $(SLICE_VIEWS)/ulysses_slice.spef $(DIR_TREE_SETUP))
+	$(CHECKS_MAKE) flat-figures FLAT_INPUTS=eco
+	$(call layout,ulysses_dir,../ulysses_dir/flat_eco)
+
+$(DIR)/8_flat.odb: private export FLAT_ECO_RUNS = $(FLAT_ECO_FIGURES)
+
+# final database, DEF, netlist and SPEF, then the GDS with the slice's own
 SLICE_GDS = $(SLICE)/final/final.gds
-$(DIR)/final/final.odb: $(call hashes,$(DIR)/8_eco.odb flow/ulysses_dir/final.tcl $(SLICE_GDS) \
+$(DIR)/final/final.odb: $(call hashes,$(DIR)/8_flat.odb flow/ulysses_dir/final.tcl $(SLICE_GDS) \
 		$(DIR_TREE_SETUP))
 	$(call layout,ulysses_dir,../ulysses_dir/final)
-
-$(DIR)/final/final.odb: private export FLOW_GDS := $(FLOW_GDS)
-$(DIR)/final/final.odb: private export SLICE_GDS := $(SLICE_GDS)
+	$(call stream,$(DIR)/final/final.odb,$(DIR)/final/final.gds,$(FLOW_GDS) $(SLICE_GDS),fakeram7_.*)
 
 # $(call dir_corner,MODE,CORNER,PREVIOUS): final timing of a mode at one
 # corner, with that corner's libraries alone. Sessions share a log, so they
@@ -212,11 +238,12 @@ $(DIR)/ulysses_dir.png: $(DIR)/final/final.odb
 
 $(DIR)/ulysses_dir.png: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-reports top-views top-final-picture
+.PHONY: top-cts top-grt top-route top-eco top-flat-eco top-final top-reports top-views top-final-picture
 top-cts: $(DIR)/6_cts.odb
 top-grt: $(DIR)/7_grt.odb
 top-route: $(DIR)/8_route.odb
 top-eco: $(DIR)/8_eco.odb
+top-flat-eco: $(DIR)/8_flat.odb
 top-final: $(DIR)/final/final.odb
 top-reports: $(DIR_REPORTS)
 top-views: $(DIR_VIEW_FILES)

@@ -43,8 +43,8 @@ step four_state_reset make xcheck
 step slice_early signoff run signoff/ulysses_slice.toml -j "$jobs" --early build/ulysses_slice/4_gpl.def --out build/ci/slice_early
 
 # the top on the slice's placed views, through placement
-step top_place make slice-abstract top-place
-step top_floorplan_check make top-floorplan-check
+step top_place make SLICE_VIEW_KIND=placed slice-abstract top-place
+step top_floorplan_check make SLICE_VIEW_KIND=placed top-floorplan-check
 step top_early signoff run signoff/ulysses_dir.toml -j "$jobs" --early build/ulysses_dir/5_place.def --out build/ci/top_early
 
 echo "$passed passed, $failed failed"

@@ -139,6 +139,13 @@ figure hold_tns [ps $hold_tns]
 puts $report "\nSetup WNS [ps $setup_wns] ps, TNS [ps $setup_tns] ps"
 puts $report "Hold WNS [ps $hold_wns] ps, TNS [ps $hold_tns] ps"
 
+# Hold ends within 2 ps, which the top's flat ECO stage buffers when it
+# runs on these figures
+foreach path [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 500 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    figure hold_end [get_full_name $end] [ps [get_property $path slack]]
+}
+
 # clk arrival at every register, midway between early and late; none with
 # ideal clocks
 set arrival [dict create]
@@ -321,6 +328,21 @@ foreach level [concat top station $slices] {
     set high [tcl::mathfunc::max {*}$times]
     figure clock $level registers [llength $times] min [ps $low] mean [ps $mean] max [ps $high]
     puts $report [format "%-9s %9d %8s %8s %8s %8s" $level [llength $times] [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]]]
+}
+
+# The port budgets count from the mean arrival over every register that the
+# timer sees. Here that takes in the slices' registers, which the top's own
+# sign-off leaves out, since it times the slices as blocks.
+if {$clocks eq "propagated"} {
+    set all [dict values $arrival]
+    set own [expr {[dict exists $levels top] ? [dict get $levels top] : {}}]
+    if {[llength $all] && [llength $own]} {
+        set over_all [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+        set over_own [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+        figure reference all [ps $over_all] top [ps $over_own] shift [ps [expr {$over_all - $over_own}]]
+        puts $report [format "\nport budget reference: mean over all registers %s ps, over the top's own %s ps (%+.1f ps)" \
+            [ps $over_all] [ps $over_own] [expr {$over_all - $over_own}]]
+    }
 }
 
 # worst paths in full

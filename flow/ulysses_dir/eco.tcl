@@ -39,6 +39,43 @@ proc hold_misses {margin} {
 
 global_route -start_incremental
 
+# slice clock pins
+# Estimates price the trunk's long wires higher than extraction does, so the
+# slices come out early on the routed design. Each gets delay cells beside
+# its pin again, chosen on estimates but counted from its offset on the
+# extraction, which the correction carries.
+source flow/ulysses_dir/clock_aim.tcl
+source tools/layout_hooks.tcl
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $design(slice)} {
+        lappend slices [$inst getName]
+    }
+}
+set slices [lsort -dictionary $slices]
+set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+set extracted {}
+foreach slice $slices {
+    foreach {scene mean} $means {
+        dict set extracted $slice $scene [pin_arrival $slice/clk $scene]
+    }
+    puts "8_eco: $slice on the extraction [clock_offsets $slice $means]"
+}
+estimate_parasitics -placement
+set clock_correction {}
+foreach slice $slices {
+    foreach {scene mean} $means {
+        dict set clock_correction $slice $scene [expr {[dict get $extracted $slice $scene] - [pin_arrival $slice/clk $scene]}]
+    }
+}
+foreach slice $slices {
+    aim_clock_pin $slice $means $design(slice_clock_tolerance) {estimate_parasitics -placement}
+}
+unset clock_correction
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow(results)/8_eco.before.spef
+}
+
 # port buffers
 # A port that meets a gate or a flop's asynchronous set or reset directly
 # gets a buffer at its pin. Ports on buffers, inverters, the data pins of
@@ -135,7 +172,7 @@ detailed_route -check_only -output_drc $flow(results)/8_eco.drc.rpt
 set channel [open $flow(results)/8_eco.drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
-puts "8_eco: $markers router violations, [check_wiring] wiring faults"
+puts "8_eco: $markers router violations, [wiring_faults] wiring faults"
 check_grid
 
 extract_parasitics -ext_model_file $flow(kit)/rcx_patterns.rules
@@ -144,4 +181,8 @@ foreach corner {slow fast} {
     read_spef -corner $corner $flow(results)/8_eco.spef
 }
 report_stage 8_eco
+set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+foreach slice $slices {
+    puts "8_eco: $slice after routing [clock_offsets $slice $means]"
+}
 save_stage 8_eco 1

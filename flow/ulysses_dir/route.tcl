@@ -18,7 +18,8 @@ detailed_route -check_only -output_drc $flow(results)/8_route.drc.rpt
 set channel [open $flow(results)/8_route.drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
-set faults [check_wiring]
+source tools/layout_hooks.tcl
+set faults [wiring_faults]
 puts "8_route: $markers router violations, $antennas antenna violations, $faults wiring faults"
 check_grid
 

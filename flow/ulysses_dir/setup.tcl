@@ -57,16 +57,18 @@ set design(sync_first_stage) {\.sync_meta\$}
 
 # clock tree
 # The register tree is balanced to within 30 ps, which is the port skew
-# that sign-off allows on ASAP7. A macro may stand off its aim by 15 ps.
+# that sign-off allows on ASAP7. A bank may stand off its aim by 15 ps, and
+# a slice's registers the top's by 15 ps at both corners. The trunk's wire,
+# unlike its cells, is as slow at the fast corner as at the slow one, which
+# leaves about 24 ps between the two corners' offsets.
 set design(clock_root_buffer) BUFx16f_ASAP7_75t_R
 set design(clock_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set design(clock_trunk_buffer) BUFx16f_ASAP7_75t_R
-set design(slice_trunk_stops) {0 2}
 set design(clock_root_delay) BUFx4_ASAP7_75t_R
 set design(clock_delay_cells) {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set design(clock_max_skew) 30
 set design(macro_clock_tolerance) 15
-set design(slice_clock_slew) 20
+set design(slice_clock_tolerance) 15
 set design(bank_clock_lead) 50
 set design(bank_clock_buffer) BUFx4_ASAP7_75t_R
 set design(bank_clock_reach) 120
