@@ -39,3 +39,9 @@ top-eco-4,top_flat_hold.rst,8_eco with 10 ps hold margin (not kept),14.5,0.0,9.9
 flat-final-1,top_flat_hold.rst,flat timing of both levels on top-final-2,28.9,0.0,-1.9,,,,
 slice-signoff-5,slice_signoff_2.rst,sign-off on the frozen RTL (SIGNOFF PASS),48.1,0.0,10.9,,0,,53.8
 top-signoff-3,top_signoff_1.rst,sign-off on top-final-2 (SIGNOFF OPEN: ir pending),20.1,0.0,1.2,,0,,53.2
+top-cts-5,top_clock_alignment.rst,6_cts (balanced trunk; plain estimates; not kept),13.2,0.0,4.4,,,,52.4
+top-cts-6,top_clock_alignment.rst,6_cts (balanced trunk; estimates from the extraction rules),30.8,0.0,2.4,,,,50.8
+top-grt-5,top_clock_alignment.rst,7_grt (estimates from the rules at global route too; not kept),24.0,0.0,2.0,0,,,50.8
+top-final-3,top_clock_alignment.rst,final (8_eco aims the slices on extraction; 8_flat buffers 24 flat hold ends),22.5,0.0,2.2,0,0,,51.8
+flat-final-2,top_flat_hold.rst,flat timing of both levels on top-final-3 (all pass),37.7,0.0,2.0,,,,
+top-check-1,top_clock_alignment.rst,sign-off slack and electrical on top-final-3 (pass),30.7,0.0,1.6,,,,51.8
