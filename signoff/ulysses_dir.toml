@@ -83,61 +83,153 @@ reason = "address, write data and read result are held by the four-phase handsha
 # Power comes from the top's workload run. The strip is fed by two rows of
 # bumps (y = 20 and 60 um) on a 40 um pitch, the rails alternating along
 # each row and from row to row, each bump centred on an M9 strap of its net.
-# A bump's 16 um pad covers that strap for 16 um, so each bump is five
-# points on it. One row on the same pitch read 3.8%, and feeding every M9
-# strap would show a drop that no package gives.
+# M9 straps stand every 5 um, so a bump's 16 um pad lands on three straps
+# of its net (two at the west edge) and covers each for 16 um. A bump is
+# therefore five points on each of those straps. One row on the same pitch
+# read 3.8%, and feeding every M9 strap would show a drop that no package
+# gives.
 [power]
 mode = "func"
 workload = "+test=workload"
 sources.VDD = [
     ["M9", 5.500, 12.000], ["M9", 5.500, 16.000], ["M9", 5.500, 20.000], ["M9", 5.500, 24.000], ["M9", 5.500, 28.000],
+    ["M9", 10.500, 12.000], ["M9", 10.500, 16.000], ["M9", 10.500, 20.000], ["M9", 10.500, 24.000], ["M9", 10.500, 28.000],
+    ["M9", 40.500, 12.000], ["M9", 40.500, 16.000], ["M9", 40.500, 20.000], ["M9", 40.500, 24.000], ["M9", 40.500, 28.000],
     ["M9", 45.500, 12.000], ["M9", 45.500, 16.000], ["M9", 45.500, 20.000], ["M9", 45.500, 24.000], ["M9", 45.500, 28.000],
+    ["M9", 50.500, 12.000], ["M9", 50.500, 16.000], ["M9", 50.500, 20.000], ["M9", 50.500, 24.000], ["M9", 50.500, 28.000],
+    ["M9", 80.500, 12.000], ["M9", 80.500, 16.000], ["M9", 80.500, 20.000], ["M9", 80.500, 24.000], ["M9", 80.500, 28.000],
     ["M9", 85.500, 12.000], ["M9", 85.500, 16.000], ["M9", 85.500, 20.000], ["M9", 85.500, 24.000], ["M9", 85.500, 28.000],
+    ["M9", 90.500, 12.000], ["M9", 90.500, 16.000], ["M9", 90.500, 20.000], ["M9", 90.500, 24.000], ["M9", 90.500, 28.000],
+    ["M9", 120.500, 12.000], ["M9", 120.500, 16.000], ["M9", 120.500, 20.000], ["M9", 120.500, 24.000], ["M9", 120.500, 28.000],
     ["M9", 125.500, 12.000], ["M9", 125.500, 16.000], ["M9", 125.500, 20.000], ["M9", 125.500, 24.000], ["M9", 125.500, 28.000],
+    ["M9", 130.500, 12.000], ["M9", 130.500, 16.000], ["M9", 130.500, 20.000], ["M9", 130.500, 24.000], ["M9", 130.500, 28.000],
+    ["M9", 160.500, 12.000], ["M9", 160.500, 16.000], ["M9", 160.500, 20.000], ["M9", 160.500, 24.000], ["M9", 160.500, 28.000],
     ["M9", 165.500, 12.000], ["M9", 165.500, 16.000], ["M9", 165.500, 20.000], ["M9", 165.500, 24.000], ["M9", 165.500, 28.000],
+    ["M9", 170.500, 12.000], ["M9", 170.500, 16.000], ["M9", 170.500, 20.000], ["M9", 170.500, 24.000], ["M9", 170.500, 28.000],
+    ["M9", 200.500, 12.000], ["M9", 200.500, 16.000], ["M9", 200.500, 20.000], ["M9", 200.500, 24.000], ["M9", 200.500, 28.000],
     ["M9", 205.500, 12.000], ["M9", 205.500, 16.000], ["M9", 205.500, 20.000], ["M9", 205.500, 24.000], ["M9", 205.500, 28.000],
+    ["M9", 210.500, 12.000], ["M9", 210.500, 16.000], ["M9", 210.500, 20.000], ["M9", 210.500, 24.000], ["M9", 210.500, 28.000],
+    ["M9", 240.500, 12.000], ["M9", 240.500, 16.000], ["M9", 240.500, 20.000], ["M9", 240.500, 24.000], ["M9", 240.500, 28.000],
     ["M9", 245.500, 12.000], ["M9", 245.500, 16.000], ["M9", 245.500, 20.000], ["M9", 245.500, 24.000], ["M9", 245.500, 28.000],
+    ["M9", 250.500, 12.000], ["M9", 250.500, 16.000], ["M9", 250.500, 20.000], ["M9", 250.500, 24.000], ["M9", 250.500, 28.000],
+    ["M9", 280.500, 12.000], ["M9", 280.500, 16.000], ["M9", 280.500, 20.000], ["M9", 280.500, 24.000], ["M9", 280.500, 28.000],
     ["M9", 285.500, 12.000], ["M9", 285.500, 16.000], ["M9", 285.500, 20.000], ["M9", 285.500, 24.000], ["M9", 285.500, 28.000],
+    ["M9", 290.500, 12.000], ["M9", 290.500, 16.000], ["M9", 290.500, 20.000], ["M9", 290.500, 24.000], ["M9", 290.500, 28.000],
+    ["M9", 320.500, 12.000], ["M9", 320.500, 16.000], ["M9", 320.500, 20.000], ["M9", 320.500, 24.000], ["M9", 320.500, 28.000],
     ["M9", 325.500, 12.000], ["M9", 325.500, 16.000], ["M9", 325.500, 20.000], ["M9", 325.500, 24.000], ["M9", 325.500, 28.000],
+    ["M9", 330.500, 12.000], ["M9", 330.500, 16.000], ["M9", 330.500, 20.000], ["M9", 330.500, 24.000], ["M9", 330.500, 28.000],
+    ["M9", 360.500, 12.000], ["M9", 360.500, 16.000], ["M9", 360.500, 20.000], ["M9", 360.500, 24.000], ["M9", 360.500, 28.000],
     ["M9", 365.500, 12.000], ["M9", 365.500, 16.000], ["M9", 365.500, 20.000], ["M9", 365.500, 24.000], ["M9", 365.500, 28.000],
+    ["M9", 370.500, 12.000], ["M9", 370.500, 16.000], ["M9", 370.500, 20.000], ["M9", 370.500, 24.000], ["M9", 370.500, 28.000],
+    ["M9", 400.500, 12.000], ["M9", 400.500, 16.000], ["M9", 400.500, 20.000], ["M9", 400.500, 24.000], ["M9", 400.500, 28.000],
     ["M9", 405.500, 12.000], ["M9", 405.500, 16.000], ["M9", 405.500, 20.000], ["M9", 405.500, 24.000], ["M9", 405.500, 28.000],
+    ["M9", 410.500, 12.000], ["M9", 410.500, 16.000], ["M9", 410.500, 20.000], ["M9", 410.500, 24.000], ["M9", 410.500, 28.000],
+    ["M9", 440.500, 12.000], ["M9", 440.500, 16.000], ["M9", 440.500, 20.000], ["M9", 440.500, 24.000], ["M9", 440.500, 28.000],
     ["M9", 445.500, 12.000], ["M9", 445.500, 16.000], ["M9", 445.500, 20.000], ["M9", 445.500, 24.000], ["M9", 445.500, 28.000],
+    ["M9", 450.500, 12.000], ["M9", 450.500, 16.000], ["M9", 450.500, 20.000], ["M9", 450.500, 24.000], ["M9", 450.500, 28.000],
+    ["M9", 20.500, 52.000], ["M9", 20.500, 56.000], ["M9", 20.500, 60.000], ["M9", 20.500, 64.000], ["M9", 20.500, 68.000],
     ["M9", 25.500, 52.000], ["M9", 25.500, 56.000], ["M9", 25.500, 60.000], ["M9", 25.500, 64.000], ["M9", 25.500, 68.000],
+    ["M9", 30.500, 52.000], ["M9", 30.500, 56.000], ["M9", 30.500, 60.000], ["M9", 30.500, 64.000], ["M9", 30.500, 68.000],
+    ["M9", 60.500, 52.000], ["M9", 60.500, 56.000], ["M9", 60.500, 60.000], ["M9", 60.500, 64.000], ["M9", 60.500, 68.000],
     ["M9", 65.500, 52.000], ["M9", 65.500, 56.000], ["M9", 65.500, 60.000], ["M9", 65.500, 64.000], ["M9", 65.500, 68.000],
+    ["M9", 70.500, 52.000], ["M9", 70.500, 56.000], ["M9", 70.500, 60.000], ["M9", 70.500, 64.000], ["M9", 70.500, 68.000],
+    ["M9", 100.500, 52.000], ["M9", 100.500, 56.000], ["M9", 100.500, 60.000], ["M9", 100.500, 64.000], ["M9", 100.500, 68.000],
     ["M9", 105.500, 52.000], ["M9", 105.500, 56.000], ["M9", 105.500, 60.000], ["M9", 105.500, 64.000], ["M9", 105.500, 68.000],
+    ["M9", 110.500, 52.000], ["M9", 110.500, 56.000], ["M9", 110.500, 60.000], ["M9", 110.500, 64.000], ["M9", 110.500, 68.000],
+    ["M9", 140.500, 52.000], ["M9", 140.500, 56.000], ["M9", 140.500, 60.000], ["M9", 140.500, 64.000], ["M9", 140.500, 68.000],
     ["M9", 145.500, 52.000], ["M9", 145.500, 56.000], ["M9", 145.500, 60.000], ["M9", 145.500, 64.000], ["M9", 145.500, 68.000],
+    ["M9", 150.500, 52.000], ["M9", 150.500, 56.000], ["M9", 150.500, 60.000], ["M9", 150.500, 64.000], ["M9", 150.500, 68.000],
+    ["M9", 180.500, 52.000], ["M9", 180.500, 56.000], ["M9", 180.500, 60.000], ["M9", 180.500, 64.000], ["M9", 180.500, 68.000],
     ["M9", 185.500, 52.000], ["M9", 185.500, 56.000], ["M9", 185.500, 60.000], ["M9", 185.500, 64.000], ["M9", 185.500, 68.000],
+    ["M9", 190.500, 52.000], ["M9", 190.500, 56.000], ["M9", 190.500, 60.000], ["M9", 190.500, 64.000], ["M9", 190.500, 68.000],
+    ["M9", 220.500, 52.000], ["M9", 220.500, 56.000], ["M9", 220.500, 60.000], ["M9", 220.500, 64.000], ["M9", 220.500, 68.000],
     ["M9", 225.500, 52.000], ["M9", 225.500, 56.000], ["M9", 225.500, 60.000], ["M9", 225.500, 64.000], ["M9", 225.500, 68.000],
+    ["M9", 230.500, 52.000], ["M9", 230.500, 56.000], ["M9", 230.500, 60.000], ["M9", 230.500, 64.000], ["M9", 230.500, 68.000],
+    ["M9", 260.500, 52.000], ["M9", 260.500, 56.000], ["M9", 260.500, 60.000], ["M9", 260.500, 64.000], ["M9", 260.500, 68.000],
     ["M9", 265.500, 52.000], ["M9", 265.500, 56.000], ["M9", 265.500, 60.000], ["M9", 265.500, 64.000], ["M9", 265.500, 68.000],
+    ["M9", 270.500, 52.000], ["M9", 270.500, 56.000], ["M9", 270.500, 60.000], ["M9", 270.500, 64.000], ["M9", 270.500, 68.000],
+    ["M9", 300.500, 52.000], ["M9", 300.500, 56.000], ["M9", 300.500, 60.000], ["M9", 300.500, 64.000], ["M9", 300.500, 68.000],
     ["M9", 305.500, 52.000], ["M9", 305.500, 56.000], ["M9", 305.500, 60.000], ["M9", 305.500, 64.000], ["M9", 305.500, 68.000],
+    ["M9", 310.500, 52.000], ["M9", 310.500, 56.000], ["M9", 310.500, 60.000], ["M9", 310.500, 64.000], ["M9", 310.500, 68.000],
+    ["M9", 340.500, 52.000], ["M9", 340.500, 56.000], ["M9", 340.500, 60.000], ["M9", 340.500, 64.000], ["M9", 340.500, 68.000],
     ["M9", 345.500, 52.000], ["M9", 345.500, 56.000], ["M9", 345.500, 60.000], ["M9", 345.500, 64.000], ["M9", 345.500, 68.000],
+    ["M9", 350.500, 52.000], ["M9", 350.500, 56.000], ["M9", 350.500, 60.000], ["M9", 350.500, 64.000], ["M9", 350.500, 68.000],
+    ["M9", 380.500, 52.000], ["M9", 380.500, 56.000], ["M9", 380.500, 60.000], ["M9", 380.500, 64.000], ["M9", 380.500, 68.000],
     ["M9", 385.500, 52.000], ["M9", 385.500, 56.000], ["M9", 385.500, 60.000], ["M9", 385.500, 64.000], ["M9", 385.500, 68.000],
-    ["M9", 425.500, 52.000], ["M9", 425.500, 56.000], ["M9", 425.500, 60.000], ["M9", 425.500, 64.000], ["M9", 425.500, 68.000]
+    ["M9", 390.500, 52.000], ["M9", 390.500, 56.000], ["M9", 390.500, 60.000], ["M9", 390.500, 64.000], ["M9", 390.500, 68.000],
+    ["M9", 420.500, 52.000], ["M9", 420.500, 56.000], ["M9", 420.500, 60.000], ["M9", 420.500, 64.000], ["M9", 420.500, 68.000],
+    ["M9", 425.500, 52.000], ["M9", 425.500, 56.000], ["M9", 425.500, 60.000], ["M9", 425.500, 64.000], ["M9", 425.500, 68.000],
+    ["M9", 430.500, 52.000], ["M9", 430.500, 56.000], ["M9", 430.500, 60.000], ["M9", 430.500, 64.000], ["M9", 430.500, 68.000]
 ]
 sources.VSS = [
-    ["M9", 22.500, 12.000], ["M9", 22.500, 16.000], ["M9", 22.500, 20.000], ["M9", 22.500, 24.000], ["M9", 22.500, 28.000],
-    ["M9", 62.500, 12.000], ["M9", 62.500, 16.000], ["M9", 62.500, 20.000], ["M9", 62.500, 24.000], ["M9", 62.500, 28.000],
-    ["M9", 102.500, 12.000], ["M9", 102.500, 16.000], ["M9", 102.500, 20.000], ["M9", 102.500, 24.000], ["M9", 102.500, 28.000],
-    ["M9", 142.500, 12.000], ["M9", 142.500, 16.000], ["M9", 142.500, 20.000], ["M9", 142.500, 24.000], ["M9", 142.500, 28.000],
-    ["M9", 182.500, 12.000], ["M9", 182.500, 16.000], ["M9", 182.500, 20.000], ["M9", 182.500, 24.000], ["M9", 182.500, 28.000],
-    ["M9", 222.500, 12.000], ["M9", 222.500, 16.000], ["M9", 222.500, 20.000], ["M9", 222.500, 24.000], ["M9", 222.500, 28.000],
-    ["M9", 262.500, 12.000], ["M9", 262.500, 16.000], ["M9", 262.500, 20.000], ["M9", 262.500, 24.000], ["M9", 262.500, 28.000],
-    ["M9", 302.500, 12.000], ["M9", 302.500, 16.000], ["M9", 302.500, 20.000], ["M9", 302.500, 24.000], ["M9", 302.500, 28.000],
-    ["M9", 342.500, 12.000], ["M9", 342.500, 16.000], ["M9", 342.500, 20.000], ["M9", 342.500, 24.000], ["M9", 342.500, 28.000],
-    ["M9", 382.500, 12.000], ["M9", 382.500, 16.000], ["M9", 382.500, 20.000], ["M9", 382.500, 24.000], ["M9", 382.500, 28.000],
-    ["M9", 422.500, 12.000], ["M9", 422.500, 16.000], ["M9", 422.500, 20.000], ["M9", 422.500, 24.000], ["M9", 422.500, 28.000],
-    ["M9", 2.500, 52.000], ["M9", 2.500, 56.000], ["M9", 2.500, 60.000], ["M9", 2.500, 64.000], ["M9", 2.500, 68.000],
-    ["M9", 42.500, 52.000], ["M9", 42.500, 56.000], ["M9", 42.500, 60.000], ["M9", 42.500, 64.000], ["M9", 42.500, 68.000],
-    ["M9", 82.500, 52.000], ["M9", 82.500, 56.000], ["M9", 82.500, 60.000], ["M9", 82.500, 64.000], ["M9", 82.500, 68.000],
-    ["M9", 122.500, 52.000], ["M9", 122.500, 56.000], ["M9", 122.500, 60.000], ["M9", 122.500, 64.000], ["M9", 122.500, 68.000],
-    ["M9", 162.500, 52.000], ["M9", 162.500, 56.000], ["M9", 162.500, 60.000], ["M9", 162.500, 64.000], ["M9", 162.500, 68.000],
-    ["M9", 202.500, 52.000], ["M9", 202.500, 56.000], ["M9", 202.500, 60.000], ["M9", 202.500, 64.000], ["M9", 202.500, 68.000],
-    ["M9", 242.500, 52.000], ["M9", 242.500, 56.000], ["M9", 242.500, 60.000], ["M9", 242.500, 64.000], ["M9", 242.500, 68.000],
-    ["M9", 282.500, 52.000], ["M9", 282.500, 56.000], ["M9", 282.500, 60.000], ["M9", 282.500, 64.000], ["M9", 282.500, 68.000],
-    ["M9", 322.500, 52.000], ["M9", 322.500, 56.000], ["M9", 322.500, 60.000], ["M9", 322.500, 64.000], ["M9", 322.500, 68.000],
-    ["M9", 362.500, 52.000], ["M9", 362.500, 56.000], ["M9", 362.500, 60.000], ["M9", 362.500, 64.000], ["M9", 362.500, 68.000],
-    ["M9", 402.500, 52.000], ["M9", 402.500, 56.000], ["M9", 402.500, 60.000], ["M9", 402.500, 64.000], ["M9", 402.500, 68.000],
-    ["M9", 442.500, 52.000], ["M9", 442.500, 56.000], ["M9", 442.500, 60.000], ["M9", 442.500, 64.000], ["M9", 442.500, 68.000]
+    ["M9", 18.000, 12.000], ["M9", 18.000, 16.000], ["M9", 18.000, 20.000], ["M9", 18.000, 24.000], ["M9", 18.000, 28.000],
+    ["M9", 23.000, 12.000], ["M9", 23.000, 16.000], ["M9", 23.000, 20.000], ["M9", 23.000, 24.000], ["M9", 23.000, 28.000],
+    ["M9", 28.000, 12.000], ["M9", 28.000, 16.000], ["M9", 28.000, 20.000], ["M9", 28.000, 24.000], ["M9", 28.000, 28.000],
+    ["M9", 58.000, 12.000], ["M9", 58.000, 16.000], ["M9", 58.000, 20.000], ["M9", 58.000, 24.000], ["M9", 58.000, 28.000],
+    ["M9", 63.000, 12.000], ["M9", 63.000, 16.000], ["M9", 63.000, 20.000], ["M9", 63.000, 24.000], ["M9", 63.000, 28.000],
+    ["M9", 68.000, 12.000], ["M9", 68.000, 16.000], ["M9", 68.000, 20.000], ["M9", 68.000, 24.000], ["M9", 68.000, 28.000],
+    ["M9", 98.000, 12.000], ["M9", 98.000, 16.000], ["M9", 98.000, 20.000], ["M9", 98.000, 24.000], ["M9", 98.000, 28.000],
+    ["M9", 103.000, 12.000], ["M9", 103.000, 16.000], ["M9", 103.000, 20.000], ["M9", 103.000, 24.000], ["M9", 103.000, 28.000],
+    ["M9", 108.000, 12.000], ["M9", 108.000, 16.000], ["M9", 108.000, 20.000], ["M9", 108.000, 24.000], ["M9", 108.000, 28.000],
+    ["M9", 138.000, 12.000], ["M9", 138.000, 16.000], ["M9", 138.000, 20.000], ["M9", 138.000, 24.000], ["M9", 138.000, 28.000],
+    ["M9", 143.000, 12.000], ["M9", 143.000, 16.000], ["M9", 143.000, 20.000], ["M9", 143.000, 24.000], ["M9", 143.000, 28.000],
+    ["M9", 148.000, 12.000], ["M9", 148.000, 16.000], ["M9", 148.000, 20.000], ["M9", 148.000, 24.000], ["M9", 148.000, 28.000],
+    ["M9", 178.000, 12.000], ["M9", 178.000, 16.000], ["M9", 178.000, 20.000], ["M9", 178.000, 24.000], ["M9", 178.000, 28.000],
+    ["M9", 183.000, 12.000], ["M9", 183.000, 16.000], ["M9", 183.000, 20.000], ["M9", 183.000, 24.000], ["M9", 183.000, 28.000],
+    ["M9", 188.000, 12.000], ["M9", 188.000, 16.000], ["M9", 188.000, 20.000], ["M9", 188.000, 24.000], ["M9", 188.000, 28.000],
+    ["M9", 218.000, 12.000], ["M9", 218.000, 16.000], ["M9", 218.000, 20.000], ["M9", 218.000, 24.000], ["M9", 218.000, 28.000],
+    ["M9", 223.000, 12.000], ["M9", 223.000, 16.000], ["M9", 223.000, 20.000], ["M9", 223.000, 24.000], ["M9", 223.000, 28.000],
+    ["M9", 228.000, 12.000], ["M9", 228.000, 16.000], ["M9", 228.000, 20.000], ["M9", 228.000, 24.000], ["M9", 228.000, 28.000],
+    ["M9", 258.000, 12.000], ["M9", 258.000, 16.000], ["M9", 258.000, 20.000], ["M9", 258.000, 24.000], ["M9", 258.000, 28.000],
+    ["M9", 263.000, 12.000], ["M9", 263.000, 16.000], ["M9", 263.000, 20.000], ["M9", 263.000, 24.000], ["M9", 263.000, 28.000],
+    ["M9", 268.000, 12.000], ["M9", 268.000, 16.000], ["M9", 268.000, 20.000], ["M9", 268.000, 24.000], ["M9", 268.000, 28.000],
+    ["M9", 298.000, 12.000], ["M9", 298.000, 16.000], ["M9", 298.000, 20.000], ["M9", 298.000, 24.000], ["M9", 298.000, 28.000],
+    ["M9", 303.000, 12.000], ["M9", 303.000, 16.000], ["M9", 303.000, 20.000], ["M9", 303.000, 24.000], ["M9", 303.000, 28.000],
+    ["M9", 308.000, 12.000], ["M9", 308.000, 16.000], ["M9", 308.000, 20.000], ["M9", 308.000, 24.000], ["M9", 308.000, 28.000],
+    ["M9", 338.000, 12.000], ["M9", 338.000, 16.000], ["M9", 338.000, 20.000], ["M9", 338.000, 24.000], ["M9", 338.000, 28.000],
+    ["M9", 343.000, 12.000], ["M9", 343.000, 16.000], ["M9", 343.000, 20.000], ["M9", 343.000, 24.000], ["M9", 343.000, 28.000],
+    ["M9", 348.000, 12.000], ["M9", 348.000, 16.000], ["M9", 348.000, 20.000], ["M9", 348.000, 24.000], ["M9", 348.000, 28.000],
+    ["M9", 378.000, 12.000], ["M9", 378.000, 16.000], ["M9", 378.000, 20.000], ["M9", 378.000, 24.000], ["M9", 378.000, 28.000],
+    ["M9", 383.000, 12.000], ["M9", 383.000, 16.000], ["M9", 383.000, 20.000], ["M9", 383.000, 24.000], ["M9", 383.000, 28.000],
+    ["M9", 388.000, 12.000], ["M9", 388.000, 16.000], ["M9", 388.000, 20.000], ["M9", 388.000, 24.000], ["M9", 388.000, 28.000],
+    ["M9", 418.000, 12.000], ["M9", 418.000, 16.000], ["M9", 418.000, 20.000], ["M9", 418.000, 24.000], ["M9", 418.000, 28.000],
+    ["M9", 423.000, 12.000], ["M9", 423.000, 16.000], ["M9", 423.000, 20.000], ["M9", 423.000, 24.000], ["M9", 423.000, 28.000],
+    ["M9", 428.000, 12.000], ["M9", 428.000, 16.000], ["M9", 428.000, 20.000], ["M9", 428.000, 24.000], ["M9", 428.000, 28.000],
+    ["M9", 3.000, 52.000], ["M9", 3.000, 56.000], ["M9", 3.000, 60.000], ["M9", 3.000, 64.000], ["M9", 3.000, 68.000],
+    ["M9", 8.000, 52.000], ["M9", 8.000, 56.000], ["M9", 8.000, 60.000], ["M9", 8.000, 64.000], ["M9", 8.000, 68.000],
+    ["M9", 38.000, 52.000], ["M9", 38.000, 56.000], ["M9", 38.000, 60.000], ["M9", 38.000, 64.000], ["M9", 38.000, 68.000],
+    ["M9", 43.000, 52.000], ["M9", 43.000, 56.000], ["M9", 43.000, 60.000], ["M9", 43.000, 64.000], ["M9", 43.000, 68.000],
+    ["M9", 48.000, 52.000], ["M9", 48.000, 56.000], ["M9", 48.000, 60.000], ["M9", 48.000, 64.000], ["M9", 48.000, 68.000],
+    ["M9", 78.000, 52.000], ["M9", 78.000, 56.000], ["M9", 78.000, 60.000], ["M9", 78.000, 64.000], ["M9", 78.000, 68.000],
+    ["M9", 83.000, 52.000], ["M9", 83.000, 56.000], ["M9", 83.000, 60.000], ["M9", 83.000, 64.000], ["M9", 83.000, 68.000],
+    ["M9", 88.000, 52.000], ["M9", 88.000, 56.000], ["M9", 88.000, 60.000], ["M9", 88.000, 64.000], ["M9", 88.000, 68.000],
+    ["M9", 118.000, 52.000], ["M9", 118.000, 56.000], ["M9", 118.000, 60.000], ["M9", 118.000, 64.000], ["M9", 118.000, 68.000],
+    ["M9", 123.000, 52.000], ["M9", 123.000, 56.000], ["M9", 123.000, 60.000], ["M9", 123.000, 64.000], ["M9", 123.000, 68.000],
+    ["M9", 128.000, 52.000], ["M9", 128.000, 56.000], ["M9", 128.000, 60.000], ["M9", 128.000, 64.000], ["M9", 128.000, 68.000],
+    ["M9", 158.000, 52.000], ["M9", 158.000, 56.000], ["M9", 158.000, 60.000], ["M9", 158.000, 64.000], ["M9", 158.000, 68.000],
+    ["M9", 163.000, 52.000], ["M9", 163.000, 56.000], ["M9", 163.000, 60.000], ["M9", 163.000, 64.000], ["M9", 163.000, 68.000],
+    ["M9", 168.000, 52.000], ["M9", 168.000, 56.000], ["M9", 168.000, 60.000], ["M9", 168.000, 64.000], ["M9", 168.000, 68.000],
+    ["M9", 198.000, 52.000], ["M9", 198.000, 56.000], ["M9", 198.000, 60.000], ["M9", 198.000, 64.000], ["M9", 198.000, 68.000],
+    ["M9", 203.000, 52.000], ["M9", 203.000, 56.000], ["M9", 203.000, 60.000], ["M9", 203.000, 64.000], ["M9", 203.000, 68.000],
+    ["M9", 208.000, 52.000], ["M9", 208.000, 56.000], ["M9", 208.000, 60.000], ["M9", 208.000, 64.000], ["M9", 208.000, 68.000],
+    ["M9", 238.000, 52.000], ["M9", 238.000, 56.000], ["M9", 238.000, 60.000], ["M9", 238.000, 64.000], ["M9", 238.000, 68.000],
+    ["M9", 243.000, 52.000], ["M9", 243.000, 56.000], ["M9", 243.000, 60.000], ["M9", 243.000, 64.000], ["M9", 243.000, 68.000],
+    ["M9", 248.000, 52.000], ["M9", 248.000, 56.000], ["M9", 248.000, 60.000], ["M9", 248.000, 64.000], ["M9", 248.000, 68.000],
+    ["M9", 278.000, 52.000], ["M9", 278.000, 56.000], ["M9", 278.000, 60.000], ["M9", 278.000, 64.000], ["M9", 278.000, 68.000],
+    ["M9", 283.000, 52.000], ["M9", 283.000, 56.000], ["M9", 283.000, 60.000], ["M9", 283.000, 64.000], ["M9", 283.000, 68.000],
+    ["M9", 288.000, 52.000], ["M9", 288.000, 56.000], ["M9", 288.000, 60.000], ["M9", 288.000, 64.000], ["M9", 288.000, 68.000],
+    ["M9", 318.000, 52.000], ["M9", 318.000, 56.000], ["M9", 318.000, 60.000], ["M9", 318.000, 64.000], ["M9", 318.000, 68.000],
+    ["M9", 323.000, 52.000], ["M9", 323.000, 56.000], ["M9", 323.000, 60.000], ["M9", 323.000, 64.000], ["M9", 323.000, 68.000],
+    ["M9", 328.000, 52.000], ["M9", 328.000, 56.000], ["M9", 328.000, 60.000], ["M9", 328.000, 64.000], ["M9", 328.000, 68.000],
+    ["M9", 358.000, 52.000], ["M9", 358.000, 56.000], ["M9", 358.000, 60.000], ["M9", 358.000, 64.000], ["M9", 358.000, 68.000],
+    ["M9", 363.000, 52.000], ["M9", 363.000, 56.000], ["M9", 363.000, 60.000], ["M9", 363.000, 64.000], ["M9", 363.000, 68.000],
+    ["M9", 368.000, 52.000], ["M9", 368.000, 56.000], ["M9", 368.000, 60.000], ["M9", 368.000, 64.000], ["M9", 368.000, 68.000],
+    ["M9", 398.000, 52.000], ["M9", 398.000, 56.000], ["M9", 398.000, 60.000], ["M9", 398.000, 64.000], ["M9", 398.000, 68.000],
+    ["M9", 403.000, 52.000], ["M9", 403.000, 56.000], ["M9", 403.000, 60.000], ["M9", 403.000, 64.000], ["M9", 403.000, 68.000],
+    ["M9", 408.000, 52.000], ["M9", 408.000, 56.000], ["M9", 408.000, 60.000], ["M9", 408.000, 64.000], ["M9", 408.000, 68.000],
+    ["M9", 438.000, 52.000], ["M9", 438.000, 56.000], ["M9", 438.000, 60.000], ["M9", 438.000, 64.000], ["M9", 438.000, 68.000],
+    ["M9", 443.000, 52.000], ["M9", 443.000, 56.000], ["M9", 443.000, 60.000], ["M9", 443.000, 64.000], ["M9", 443.000, 68.000],
+    ["M9", 448.000, 52.000], ["M9", 448.000, 56.000], ["M9", 448.000, 60.000], ["M9", 448.000, 64.000], ["M9", 448.000, 68.000]
 ]
 
 # The response header's line offset (bits 5:0) and its top bits (95:70) are
