@@ -268,19 +268,21 @@ Layer  Width     Pitch     Use
 =====  ========  ========  ==========================================
 M1/M2  rail      row       standard-cell rails
 M5     0.12 um   2.976 um  straps, the slices' supply pins
-M6     0.288 um  5.4 um    straps over the strip, fed to the slices' M5
-M7     0.544 um  12.96 um  straps over the strip
-M8     1.6 um    20 um     mesh
-M9     1.6 um    20 um     mesh and the block's supply pins, full height
+M6     0.288 um  5.4 um    straps over the strip, fed to the slices' M5,
+                           at 2.7 um over each slice
+M7     0.544 um  6.48 um   straps over the strip
+M8     1.5 um    5 um      mesh
+M9     1.5 um    5 um      mesh and the block's supply pins, full height
 =====  ========  ========  ==========================================
 
 The specification's limit of 3% static IR drop per rail is split between the
 levels, because their drops add: 1.5% for the top and 1.5% for a slice. The
 top's analysis carries each slice's full power at the slice's supply pins.
-It feeds the grid from one row of bumps along the middle of the strip
-(y = 40 um), with each rail's bumps 40 um apart and alternating with the
-other rail's. The chip must feed the M9 straps at least that densely, or the
-top's share of the drop no longer holds.
+It feeds the grid from two rows of bumps (y = 20 and 60 um), with each
+rail's bumps 40 um apart along a row and the rails alternating along each
+row and from row to row. Each bump's 16 um pad lands on the two or three M9
+straps of its net beneath it. The chip must feed the M9 straps at least
+that densely, or the top's share of the drop no longer holds.
 
 The slice's power and IR drop at sign-off are given under "Sign-off" below,
 with power taken from ``u_slice0`` in the testbench's workload run. The top
