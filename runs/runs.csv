@@ -39,3 +39,6 @@ top-eco-4,top_flat_hold.rst,8_eco with 10 ps hold margin (not kept),14.5,0.0,9.9
 flat-final-1,top_flat_hold.rst,flat timing of both levels on top-final-2,28.9,0.0,-1.9,,,,
 slice-signoff-5,slice_signoff_2.rst,sign-off on the frozen RTL (SIGNOFF PASS),48.1,0.0,10.9,,0,,53.8
 top-signoff-3,top_signoff_1.rst,sign-off on top-final-2 (SIGNOFF OPEN: ir pending),20.1,0.0,1.2,,0,,53.2
+top-final-3,top_ir_drop.rst,final (denser M6 over the slices and M8/M9 mesh),28.4,0.0,3.0,0,0,30560,52.7
+top-ir-1,top_ir_drop.rst,sign-off ir then slack and electrical then drc (on top-final-3),34.5,0.0,1.3,,0,,52.7
+flat-final-2,top_ir_drop.rst,flat timing of both levels on top-final-3,43.8,0.0,-6.7,,,,
