@@ -22,9 +22,13 @@ views:
 
 # every level from the checkout to GDS, the sign-off command on each, then
 # the project's own checks of both levels together
+# SIGNOFF_FLAGS takes --record after a change that moves the figures, or
+# --release for the release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 signoff: views
-	signoff run signoff/ulysses_slice.toml
-	signoff run signoff/ulysses_dir.toml
+	signoff run signoff/ulysses_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ulysses_dir.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing check-targets scan-check-final xcheck
 
 clean:
