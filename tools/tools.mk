@@ -57,16 +57,22 @@ define floorplan_check
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 endef
 
-# $(call equivalence,TOP,SOURCES,NETLIST,STAGES,FOLDER,PARAMETERS,CLOCKS)
+# $(call equivalence,TOP,SOURCES,NETLIST,STAGES,FOLDER,PARAMETERS,CLOCKS[,BLACKBOXES[,RESETS]])
 # The scan outputs are tied low in the RTL and driven by the chains in the
-# layout, so both sides lose them, and scan_en is held low.
+# layout, so both sides lose them, and scan_en is held low. With two clocks
+# the pulse and crossing guards are off, as eqcheck asks, so the crossings
+# are left to sign-off's own check. RESETS names active-low reset inputs,
+# held low for the first RESET_TICKS ticks, for a candidate whose registers
+# do not pair with the reference's by name.
+RESET_TICKS ?= 4
 define equivalence
 	@echo "equivalence $(1) $(3)"
 	@rm -rf $(5) && mkdir -p $(5)/in
 	@gatesyn ref --top $(1) $(foreach lib,$(FLOW_LIBS),--lib $(lib)) $(foreach parameter,$(6),-G $(parameter)) \
+		$(foreach box,$(8),--blackbox $(box)) \
 		--remove-port scan_out --findings $(5)/in/reference.findings -o $(5)/in/reference.v $(2) \
 		> $(5)/reference.log 2>&1 || { tail -20 $(5)/reference.log; exit 1; }
-	@perl -0pe 's/(module \w+ \([^;]*?)\s*,\s*scan_out\)/$$1)/; s/\boutput (\[\d+:\d+\] )?scan_out;/wire $$1scan_out;/' \
+	@perl -0pe 's/(module \w+\s*\([^;]*?)\s*,\s*scan_out\)/$$1)/; s/\boutput (\[\d+:\d+\] )?scan_out;/wire $$1scan_out;/' \
 		$(3) > $(5)/in/netlist.v
 	@cp -r $(4) $(5)/in/stages
 	@{ echo "input_paths:"; \
@@ -79,7 +85,10 @@ define equivalence
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(7)))]"; \
+	   $(if $(word 2,$(7)),echo "control_rule: off";) \
 	   echo "constants: {scan_en: 0}"; \
+	   $(if $(9),echo "reset: {$(subst ;, ,$(subst $(space),$(comma)$(space),$(foreach reset,$(9),$(reset):;0)))}";) \
+	   $(if $(9),echo "reset_cycles: $(RESET_TICKS)";) \
 	   echo "hints: ['in/stages']"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: 1200"; \
