@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/ulysses_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/pass_fifo.sv",
     "rtl/common/sync_cell.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_256x34.sv",

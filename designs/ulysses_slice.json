@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/ulysses_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/pass_fifo.sv",
     "rtl/common/sram_256x34.sv",
     "rtl/slice/busy_table.sv",
     "rtl/slice/reservation_table.sv",

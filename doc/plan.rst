@@ -81,6 +81,9 @@ Units
      - writes HOME into every set after reset
    * - ``slice_egress``
      - output FIFO, output station, return credits
+   * - ``pass_fifo``
+     - the FIFO of ``slice_ingress``, ``slice_egress``, ``memory_port`` and
+       ``response_egress``, passed through when empty
    * - ``sram_256x34``, ``sram_64x256``, ``clock_gate``, ``sync_cell``,
        ``reset_sync``
      - wrappers for the SRAM macros, the clock gate cell, two-flop

@@ -42,7 +42,7 @@ FLOW_LIBRARY = flow/lib.tcl $(FLOW_HASH)/kit
 # ulysses_slice
 SLICE = $(BUILD)/ulysses_slice
 BUSY_DEPTH ?= 48
-SLICE_RTL ?= rtl/common/ulysses_pkg.sv rtl/common/clock_gate.sv rtl/common/sram_256x34.sv \
+SLICE_RTL ?= rtl/common/ulysses_pkg.sv rtl/common/clock_gate.sv rtl/common/pass_fifo.sv rtl/common/sram_256x34.sv \
 	$(sort $(wildcard rtl/slice/*.sv))
 SLICE_SDC = constraints/ulysses_slice.sdc
 SLICE_SETUP = flow/ulysses_slice/setup.tcl $(SLICE_SDC) $(FLOW_LIBRARY)
@@ -217,3 +217,23 @@ $(DIR)/synth.v: $(call hashes,$(DIR_RTL) $(DIR_SDC) $(SYNTH_SCRIPT) $(FLOW_HASH)
 
 .PHONY: dir-synth
 dir-synth: $(DIR)/synth.v
+
+# The RTL of this checkout against that of another revision, for a change
+# that must keep behaviour: the older RTL is the reference and the netlist
+# synthesized from this checkout is the candidate, at both levels. The top
+# takes the slice as a black box, as in its synthesis.
+RTL_BASE ?= HEAD
+RTL_BASE_DIR = $(BUILD)/rtl_base/rtl
+RTL_BASE_COMMON = $(RTL_BASE_DIR)/common/ulysses_pkg.sv \
+	$$(ls $(RTL_BASE_DIR)/common/*.sv | grep -v /ulysses_pkg.sv)
+RTL_BASE_SLICE = $(RTL_BASE_COMMON) $$(ls $(RTL_BASE_DIR)/slice/*.sv)
+RTL_BASE_DIR_RTL = $(RTL_BASE_COMMON) $$(ls $(RTL_BASE_DIR)/top/*.sv) $(RTL_BASE_DIR)/slice/ulysses_slice.sv
+RTL_EQUIVALENCE = $(BUILD)/rtl_equivalence
+
+.PHONY: rtl-equivalence
+rtl-equivalence: $(SLICE)/synth.v $(DIR)/synth.v
+	@rm -rf $(BUILD)/rtl_base && mkdir -p $(BUILD)/rtl_base
+	@echo "reference RTL of $(RTL_BASE): $$(git rev-parse --short $(RTL_BASE))"
+	@git archive $(RTL_BASE) rtl | tar -x -C $(BUILD)/rtl_base
+	$(call equivalence,ulysses_slice,$(RTL_BASE_SLICE),$(SLICE)/synth.v,$(SLICE)/stages,$(RTL_EQUIVALENCE)/ulysses_slice,BUSY_DEPTH=$(BUSY_DEPTH),clk,,rst_n)
+	$(call equivalence,ulysses_dir,$(RTL_BASE_DIR_RTL),$(DIR)/synth.v,$(DIR)/stages,$(RTL_EQUIVALENCE)/ulysses_dir,,clk cfg_clk,ulysses_slice,rst_n cfg_rst_n)

@@ -39,3 +39,4 @@ top-eco-4,top_flat_hold.rst,8_eco with 10 ps hold margin (not kept),14.5,0.0,9.9
 flat-final-1,top_flat_hold.rst,flat timing of both levels on top-final-2,28.9,0.0,-1.9,,,,
 slice-signoff-5,slice_signoff_2.rst,sign-off on the frozen RTL (SIGNOFF PASS),48.1,0.0,10.9,,0,,53.8
 top-signoff-3,top_signoff_1.rst,sign-off on top-final-2 (SIGNOFF OPEN: ir pending),20.1,0.0,1.2,,0,,53.2
+fifo-refactor-1,fifo_refactor.rst,synthesis of both levels and RTL equivalence with the RTL before,,,,,,,

@@ -20,8 +20,6 @@ module slice_egress
   input  logic                       bus_ret_credit
 );
 
-  localparam int PTR_W = $clog2(DEPTH);
-  localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int CREDIT_W = $clog2(RET_CREDITS + 1);
 
   // credits
@@ -41,65 +39,26 @@ module slice_egress
     end
   end
 
-  // FIFO control
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
-  logic             empty;
-  logic             push;
-  logic             pop;
-
-  assign empty = (count == '0);
-  assign send = (credits != '0) && (in_valid || !empty);
-  assign push = in_valid && !(empty && send);
-  assign pop = send && !empty;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
-      count <= '0;
-    end else begin
-      if (push) begin
-        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + PTR_W'(1);
-      end
-      if (pop) begin
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + PTR_W'(1);
-      end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
-    end
-  end
-
-  // FIFO storage
-  logic [BR_W-1:0] entry [DEPTH];
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((push && write_ptr == PTR_W'(i)) || reset),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [BR_W-1:0] data;
-
-    always_ff @(posedge entry_clk) begin
-      data <= in_data;
-    end
-
-    assign entry[i] = data;
-  end
-
-  // FIFO head; the select is one-hot, so a pointer never reads past the last entry
+  // output FIFO
+  logic            head_valid;
   logic [BR_W-1:0] head_data;
 
-  always_comb begin
-    head_data = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head_data = head_data | (entry[i] & {BR_W{read_ptr == PTR_W'(i)}});
-    end
-  end
+  assign send = (credits != '0) && head_valid;
+
+  pass_fifo #(
+    .WIDTH (BR_W),
+    .DEPTH (DEPTH)
+  ) u_fifo (
+    .clk        (clk),
+    .reset      (reset),
+    .test_mode  (test_mode),
+    .in_valid   (in_valid),
+    .in_data    (in_data),
+    .head_valid (head_valid),
+    .head_data  (head_data),
+    .head_take  (send),
+    .count      (count)
+  );
 
   // output station
   logic station_clk;
@@ -112,7 +71,7 @@ module slice_egress
   );
 
   always_ff @(posedge station_clk) begin
-    bus_ret_data <= empty ? in_data : head_data;
+    bus_ret_data <= head_data;
   end
 
   always_ff @(posedge clk) begin

@@ -18,9 +18,6 @@ module slice_ingress
   input  logic            head_pop
 );
 
-  localparam int DEPTH = REQ_CREDITS;
-  localparam int PTR_W = $clog2(DEPTH);
-
   // port station
   logic            station_valid;
   logic [BQ_W-1:0] station_data;
@@ -41,55 +38,21 @@ module slice_ingress
     station_data <= bus_req_data;
   end
 
-  // FIFO control
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
-  logic [PTR_W:0]   count;
-  logic             empty;
-  logic             push;
-  logic             pop;
-
-  assign empty = (count == '0);
-  assign push = station_valid && !(empty && head_pop);
-  assign pop = head_pop && !empty;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
-      count <= '0;
-    end else begin
-      write_ptr <= write_ptr + PTR_W'(push);
-      read_ptr <= read_ptr + PTR_W'(pop);
-      count <= count + (PTR_W+1)'(push) - (PTR_W+1)'(pop);
-    end
-  end
-
-  // FIFO storage
-  logic [BQ_W-1:0] entry [DEPTH];
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((push && write_ptr == PTR_W'(i)) || reset),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [BQ_W-1:0] data;
-
-    always_ff @(posedge entry_clk) begin
-      data <= station_data;
-    end
-
-    assign entry[i] = data;
-  end
-
-  // head, passed through from the station when empty
-  assign head_valid = station_valid || !empty;
-  assign head_data = empty ? station_data : entry[read_ptr];
+  // request FIFO
+  pass_fifo #(
+    .WIDTH (BQ_W),
+    .DEPTH (REQ_CREDITS)
+  ) u_fifo (
+    .clk        (clk),
+    .reset      (reset),
+    .test_mode  (test_mode),
+    .in_valid   (station_valid),
+    .in_data    (station_data),
+    .head_valid (head_valid),
+    .head_data  (head_data),
+    .head_take  (head_pop),
+    .count      ()
+  );
 
   // credit return
   always_ff @(posedge clk) begin

@@ -35,68 +35,41 @@ module memory_port
   output logic [BEAT_W-1:0]     fill_data
 );
 
-  localparam int DEPTH   = 2;
+  localparam int DEPTH = 2;
   localparam int REQUEST_W = LINE_W + SLOT_W;
 
-  logic [REQUEST_W-1:0] push_entry;
-  logic [REQUEST_W-1:0] entry_data [DEPTH];
+  logic                 load;
+  logic                 head_valid;
   logic [REQUEST_W-1:0] head;
-  logic [1:0]         count_q;
-  logic               write_ptr_q;
-  logic               read_ptr_q;
-  logic               empty;
-  logic               load;
-  logic               write;
-  logic               pop;
-  logic               valid_q;
+  logic [1:0]           count;
+  logic                 valid_q;
   logic [REQUEST_W-1:0] out_q;
-  logic               out_clk;
+  logic                 out_clk;
 
-  assign push_entry    = {push_line, push_slot};
-  assign empty         = count_q == 2'd0;
-  assign request_space = count_q < 2'(DEPTH);
+  // read queue
+  assign load = !valid_q || mem_req_ready;
+  assign request_space = count < 2'(DEPTH);
 
-  // queue entries
-  assign load  = !valid_q || mem_req_ready;
-  assign write = push && !(empty && load);
-  assign pop   = load && !empty;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic               entry_clk;
-    logic [REQUEST_W-1:0] entry_q;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write && write_ptr_q == 1'(i)),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= push_entry;
-    end
-
-    assign entry_data[i] = entry_q;
-  end
-
-  assign head = empty ? push_entry : entry_data[read_ptr_q];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count_q     <= '0;
-      write_ptr_q <= 1'b0;
-      read_ptr_q  <= 1'b0;
-    end else begin
-      count_q     <= count_q + 2'(write) - 2'(pop);
-      write_ptr_q <= write_ptr_q ^ write;
-      read_ptr_q  <= read_ptr_q ^ pop;
-    end
-  end
+  pass_fifo #(
+    .WIDTH                (REQUEST_W),
+    .DEPTH                (DEPTH),
+    .RESET_CLOCKS_ENTRIES (1'b0)
+  ) u_fifo (
+    .clk        (clk),
+    .reset      (!rst_n),
+    .test_mode  (test_mode),
+    .in_valid   (push),
+    .in_data    ({push_line, push_slot}),
+    .head_valid (head_valid),
+    .head_data  (head),
+    .head_take  (load),
+    .count      (count)
+  );
 
   // output stage
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (load && (push || !empty)),
+    .enable      (load && head_valid),
     .test_enable (test_mode),
     .gated_clk   (out_clk)
   );
@@ -109,7 +82,7 @@ module memory_port
     if (!rst_n) begin
       valid_q <= 1'b0;
     end else if (load) begin
-      valid_q <= push || !empty;
+      valid_q <= head_valid;
     end
   end
 

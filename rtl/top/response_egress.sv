@@ -30,16 +30,11 @@ module response_egress
 
   localparam int DEPTH = 2;
 
-  logic [BR_W-1:0]   entry_data [DEPTH];
+  logic              header_valid;
   logic [BR_W-1:0]   queue_head;
-  logic [1:0]        count_q;
-  logic              write_ptr_q;
-  logic              read_ptr_q;
-  logic              empty;
+  logic [1:0]        count;
   logic              load;
   logic              take_header;
-  logic              write;
-  logic              pop;
 
   logic              valid_q;
   logic [BR_W-1:0]   response_q;
@@ -49,49 +44,29 @@ module response_egress
   logic              header_clk;
   logic              data_clk;
 
-  assign empty        = count_q == 2'd0;
-  assign header_space = count_q < 2'(DEPTH);
+  assign header_space = count < 2'(DEPTH);
 
   // output choice
   assign load        = !valid_q || rsp_ready;
   assign line_take   = load && line_valid;
-  assign take_header = load && !line_valid && (header_push || !empty);
+  assign take_header = load && !line_valid && header_valid;
 
   // header queue
-  assign write = header_push && !(empty && take_header);
-  assign pop   = take_header && !empty;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic            entry_clk;
-    logic [BR_W-1:0] entry_q;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write && write_ptr_q == 1'(i)),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= header_response;
-    end
-
-    assign entry_data[i] = entry_q;
-  end
-
-  assign queue_head = empty ? header_response : entry_data[read_ptr_q];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count_q     <= '0;
-      write_ptr_q <= 1'b0;
-      read_ptr_q  <= 1'b0;
-    end else begin
-      count_q     <= count_q + 2'(write) - 2'(pop);
-      write_ptr_q <= write_ptr_q ^ write;
-      read_ptr_q  <= read_ptr_q ^ pop;
-    end
-  end
+  pass_fifo #(
+    .WIDTH                (BR_W),
+    .DEPTH                (DEPTH),
+    .RESET_CLOCKS_ENTRIES (1'b0)
+  ) u_fifo (
+    .clk        (clk),
+    .reset      (!rst_n),
+    .test_mode  (test_mode),
+    .in_valid   (header_push),
+    .in_data    (header_response),
+    .head_valid (header_valid),
+    .head_data  (queue_head),
+    .head_take  (take_header),
+    .count      (count)
+  );
 
   // output registers
   clock_gate u_header_gate (
@@ -122,7 +97,7 @@ module response_egress
     if (!rst_n) begin
       valid_q <= 1'b0;
     end else if (load) begin
-      valid_q <= line_valid || header_push || !empty;
+      valid_q <= line_valid || header_valid;
     end
   end
 
