@@ -96,8 +96,6 @@ Open (each stands in `signoff/pending` with its figure):
   messages model (DR-17, DR-18); the control bridge samples the host's
   address and data pins rather than registering them (DR-21, a host rule
   stands in).
-- The FIFOs of the slice's ingress and egress, and of the top's DRAM port
-  and egress, are written out twice rather than shared as one module.
 
 ## Layout of the repository
 
