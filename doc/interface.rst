@@ -531,16 +531,27 @@ independent.
      - The one accepted first takes effect. A STORE_COND after any of these
        fails, after RETRY while the line is busy.
    * - LOAD_LINKED from several nodes
-     - Each becomes head in turn and each holds a reservation. The first
-       STORE_COND accepted from one of them wins. A LOAD_LINKED answered
-       with RETRY or ERROR enters no reservation.
+     - Each becomes head in turn and each holds a reservation, as far as the
+       slice's table has room (below). The first STORE_COND accepted from
+       one of them wins. A LOAD_LINKED answered with RETRY or ERROR enters no
+       reservation.
    * - LOAD_LINKED by a node that holds a reservation on another line of
        the same slice
      - The older reservation is dropped. A reservation in another slice is
        kept.
    * - Reservation capacity (more than 8 nodes in one slice)
-     - The entry at the round-robin pointer is replaced, and that node's
-       STORE_COND fails.
+     - Each slice has 8 entries, numbered 0 to 7. A node's own entry is
+       overwritten in place, and a node without one takes the lowest free
+       entry. With none free, a LOAD_LINKED enters no reservation if an
+       entry for its own line is in the table, so its STORE_COND fails.
+       Otherwise it replaces the entry at a pointer that is 0 after reset
+       and advances by one, modulo 8, on each replacement only, and the
+       STORE_COND of the replaced node fails. For a LOAD_LINKED that
+       evicts, the entries of the victim's line count as free. The
+       LOAD_LINKED is answered as usual in every case. Some STORE_COND
+       always wins in the end while the contenders keep to at most eight
+       lines of the slice, not with nine or more ("Ulysses-DIR
+       specification", section "Reservations and conditional stores").
    * - Busy table full
      - A miss that needs a victim gets RETRY and the victim pointer stays.
        Hits and misses with a free way go ahead.

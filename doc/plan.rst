@@ -178,12 +178,16 @@ in flops, each a slice line (address bits 37:8) and a node. A LOAD_LINKED by N
 on X that is answered with data or a head (not RETRY or ERROR) enters (X, N).
 If N already has an entry, for any line of the slice, that entry is
 overwritten, because a node holds one reservation at a time in each slice.
-Otherwise the lowest free entry is used, and with none free, the entry at a
-3-bit round-robin pointer (reset 0, advancing on each such replacement). All entries for X are removed by
-READ_OWNED on X, a successful STORE_COND on X, a WRITEBACK that frees X and the
-eviction of X. When a LOAD_LINKED evicts, the victim line's entries are
-removed before (X, N) is entered, so (X, N) can take one of them rather than
-replace a live reservation at the pointer.
+Otherwise the lowest free entry is used. When none is free, the table is
+full for N: if it already holds an entry for X, the LOAD_LINKED enters
+nothing, and if not, (X, N) replaces the entry at a 3-bit round-robin
+pointer. The pointer resets to 0 and advances by one on each such
+replacement only. All entries for X are removed by READ_OWNED on X, a
+successful STORE_COND on X, a WRITEBACK that frees X and the eviction of X.
+When a LOAD_LINKED evicts, the victim line's entries are removed before
+(X, N) is entered, so they count as free, and (X, N) can take one of them
+rather than replace a live reservation at the pointer. The rule for a full
+table applies to the entries that remain.
 
 A STORE_COND succeeds only when the entry's res bit is set and the table
 still holds (X, N). The first STORE_COND to reach the slice from a node with a
@@ -194,21 +198,48 @@ node no longer cancels a reservation. The first plan kept a single reservation w
 nodes spinning on one lock took it from each other with every LOAD_LINKED and
 neither STORE_COND could ever succeed.
 
-Two false conflicts are accepted. A reservation covers the whole line, so a
-store to another word of the line ends it. A ninth node's LOAD_LINKED in one
-slice replaces another node's entry, whose STORE_COND then fails. The loser
-retries its LL/SC loop, which node rule 7 allows even while it keeps its copy.
-
-The second conflict puts no bound on those retries. With more than eight
-nodes reserving lines of one slice at once, progress is not guaranteed. Each
-LOAD_LINKED can replace, at the round-robin pointer, the entry of the node
-whose STORE_COND comes next, so every conditional store can keep failing.
-The present RTL has this limit, and "Ulysses-DIR design review" gives the
-planned fix under DR-19.
-
 For example, with nodes 1, 2 and 3 on one line: LL1, LL2, SC2 succeeds, LL3,
 SC1 fails, because SC2 removed every entry for the line. With LL1, LL2, SC1
 succeeds and SC2 fails.
+
+Two false conflicts are accepted. A reservation covers the whole line, so a
+store to another word of the line ends it. And the table holds eight
+entries, so a ninth node's LOAD_LINKED in one slice either enters nothing,
+when its line already has an entry, or replaces another node's entry at the
+pointer. The STORE_COND of the node left without an entry fails. The loser
+retries its LL/SC loop, which node rule 7 allows even while it keeps its copy.
+
+An entry thus leaves the table only through a write to its line, a later
+LOAD_LINKED of its own node in the slice, or a replacement by a LOAD_LINKED
+for a line that has no entry. Contenders for one line never replace each
+other. Take progress to mean that some contender's STORE_COND succeeds, with
+each contender repeating LL/SC on one line and no other request writing or
+evicting these lines. It is guaranteed in two cases:
+
+- At most eight nodes reserve lines of the slice at once. No LOAD_LINKED
+  then finds the table full, so no entry is replaced.
+- Any number of nodes reserve at most eight different lines of the slice.
+  Each replacement brings in a line that had no entry, so the number of
+  lines with an entry never falls, and it can stay the same for at most
+  seven replacements in a row, because the pointer would otherwise have
+  passed eight entries of eight different lines. After a bounded number of
+  replacements every contended line has an entry and none is replaced any
+  more, so the first STORE_COND from a node with an entry wins.
+
+With nine nodes on X, for example, LL1 to LL8 enter, LL9 enters nothing,
+SC9 fails and SC1 succeeds. The guarantee is for the group, not for each
+node. A node that finds the table full at every LOAD_LINKED can keep
+failing while the others win.
+
+Progress is still not guaranteed when nine or more different lines of one
+slice are contended. Each LOAD_LINKED for a line without an entry then
+replaces, at the pointer, the only entry of another line, and an adversarial
+order can make that the entry of the node whose STORE_COND comes next. With
+nodes 1 to 9 on lines L1 to L9, entries (L1, 1) to (L8, 8) and the pointer
+at (L1, 1), LL9 replaces it and SC1 fails, LL1 replaces (L2, 2) and SC2
+fails, and so on without end. It is also not guaranteed when contenders
+move to other lines, since a node's LOAD_LINKED on another line gives up
+its own entry.
 
 Eviction and the busy table
 ===========================

@@ -35,6 +35,15 @@ reset onwards, with the registers free::
       starts from a reset, no tick of any clock counted: rst_n=0, cfg_rst_n=0, all at
       once; ... control_rule: off
 
+The target was also seen to fail. Run against the refactor's own commit
+after the DR-19 change to the reservation table
+(``make rtl-equivalence RTL_BASE=ff2b2f5``), the slice's job stopped after
+1,053 s without a proof and named the changed logic::
+
+    diagnosis: suspect: u_reservation.keep_sel_q[0]$_DFF_P_ (DFFHQNx1_ASAP7_75t_R) net at its data
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted ... no-proof no relation between
+      the registers was found
+
 Synthesis proved its own steps for both netlists (PROOF-001), and
 ``make slice-equivalence`` proved the new slice's netlist after global
 placement against the new RTL (EQUIVALENT, exit 0). The top's job has

@@ -1,6 +1,7 @@
 // Live LOAD_LINKED reservations of the slice, one (line, node) pair per entry.
 // A node holds at most one entry: its next LOAD_LINKED overwrites it, else it takes the lowest
-// free entry, else the entry under the round-robin pointer. Entries for a line are removed when
+// free entry. With the table full it enters nothing if its line already has an entry, and
+// otherwise takes the entry under the round-robin pointer. Entries for a line are removed when
 // the line is written by READ_OWNED, a successful STORE_COND, a freeing WRITEBACK or an eviction.
 // Lookups run in the Q stage and changes land at the C stage edge, as in the busy table.
 module reservation_table
@@ -55,19 +56,22 @@ module reservation_table
     end
   end
 
-  // entry for a LOAD_LINKED, as the table stands now
+  // Entry for a LOAD_LINKED, as the table stands now. A full table that already holds the
+  // line takes nothing, so contenders for one line cannot replace each other's entries.
   logic [DEPTH-1:0] keep_free;
   logic [DEPTH-1:0] keep_sel;
   logic             keep_replace;
 
   assign keep_free = unused_entry & (~unused_entry + DEPTH'(1));
-  assign keep_replace = !(|node_match) && !(|unused_entry);
+  assign keep_replace = !(|node_match) && !(|unused_entry) && !(|line_match);
 
   always_comb begin
     if (|node_match) begin
       keep_sel = node_match;
     end else if (|unused_entry) begin
       keep_sel = keep_free;
+    end else if (|line_match) begin
+      keep_sel = '0;
     end else begin
       keep_sel = replace_sel;
     end
@@ -76,20 +80,24 @@ module reservation_table
   // entry for a LOAD_LINKED that evicts, chosen after the victim's entries are removed
   logic [DEPTH-1:0] evict_node;
   logic [DEPTH-1:0] evict_unused;
+  logic [DEPTH-1:0] evict_line;
   logic [DEPTH-1:0] evict_free;
   logic [DEPTH-1:0] evict_sel;
   logic             evict_replace;
 
   assign evict_node = node_match & ~victim_match;
   assign evict_unused = unused_entry | victim_match;
+  assign evict_line = line_match & ~victim_match;
   assign evict_free = evict_unused & (~evict_unused + DEPTH'(1));
-  assign evict_replace = !(|evict_node) && !(|evict_unused);
+  assign evict_replace = !(|evict_node) && !(|evict_unused) && !(|evict_line);
 
   always_comb begin
     if (|evict_node) begin
       evict_sel = evict_node;
     end else if (|evict_unused) begin
       evict_sel = evict_free;
+    end else if (|evict_line) begin
+      evict_sel = '0;
     end else begin
       evict_sel = replace_sel;
     end

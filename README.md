@@ -90,10 +90,11 @@ Open (each stands in `signoff/pending` with its figure):
 - Known mutant survivors: two reset-value mutants that change nothing at the
   ports (`u_slice*.u_pipeline.wr_go`, `u_slice*.u_ingress.bus_req_credit`).
 - From the review of the later architecture changes (`doc/design_review.rst`,
-  DR-17 to DR-24): with more than eight nodes reserving lines of one slice
-  at once, the reservation table's round-robin replacement can livelock
-  (DR-19, an RTL change is planned); node rules 7 and 8 are not yet in the
-  messages model (DR-17, DR-18); the control bridge samples the host's
+  DR-17 to DR-24): with nine or more different lines of one slice
+  contended at once, the reservation table's round-robin replacement can
+  still livelock (DR-19 fixed it for up to eight lines, any number of
+  nodes, and its bench runs are still to come); node rules 7 and 8 are not
+  yet in the messages model (DR-17, DR-18); the control bridge samples the host's
   address and data pins rather than registering them (DR-21, a host rule
   stands in).
 
