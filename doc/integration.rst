@@ -216,7 +216,8 @@ deadlock the two paths.
 The DRAM port's protocol (two beats per read in any order, no ready on
 ``mem_rsp_*``, no bound on latency) is given in "Ulysses-DIR interface",
 section "DRAM port", and the control port's four-phase handshake in section
-"Control port".
+"Control port". The host there must drop ``cfg_req`` whenever its reset
+changes the fields of an access that has not been acknowledged.
 
 Test
 ====

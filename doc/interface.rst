@@ -371,8 +371,9 @@ An access is a four-phase handshake on ``cfg_clk``.
 
 1. The host sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` no later than
    the edge at which it raises ``cfg_req``, and holds them stable from then
-   until ``cfg_ack`` has fallen in step 4. A control reset in between does
-   not release them, because the main side can still be sampling them.
+   until ``cfg_ack`` rises. The block registers them at the edge at which
+   it takes the request, which is the first edge with ``cfg_req`` high
+   unless a control reset has just ended (see "Resets").
 2. The block raises ``cfg_ack``, and only while ``cfg_req`` is still high.
    After a read, ``cfg_rdata`` is valid from then until ``cfg_ack`` falls.
    After a write it is don't-care.
@@ -383,6 +384,12 @@ An access is a four-phase handshake on ``cfg_clk``.
 While both domains are out of reset and the slices are initialized,
 ``cfg_ack`` rises within 8 ``cfg_clk`` cycles of ``cfg_req`` rising, and
 falls within 8 cycles of ``cfg_req`` falling. ``cfg_addr`` is a byte address.
+
+A host that is reset drops ``cfg_req`` no later than it changes the fields,
+and may do both at once, asynchronously, even at the edge at which the
+block takes the request. The block passes a request on to the registers
+only if ``cfg_req`` is still high at the next edge, so fields caught during
+the host's reset are never written.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +480,9 @@ section "Resets". At the ports this gives the following.
        completes afterwards, on the reset register values.
      - Falls at the second or third ``cfg_clk`` edge after ``cfg_rst_n``
        falls and stays low until the internal reset ends. The access in
-       progress is dropped.
+       progress is dropped. A write whose ``cfg_req`` was still high at the
+       edge after the one that took it may take effect all the same, with
+       the fields taken at that edge. Any other write has no effect.
    * - ``cfg_rdata``
      - don't-care while ``cfg_ack`` is low
      - don't-care while ``cfg_ack`` is low
@@ -484,6 +493,10 @@ section "Resets". At the ports this gives the following.
 Inputs are ignored while their port is held off. A request, beat or access
 offered in the first cycle after a port opens again is taken as usual. A
 ``cfg_req`` that is high when the control reset ends starts a new access.
+The block takes it at the first edge after the reset, or, if the main side
+had already answered the dropped access, a few edges later, once that
+answer has been withdrawn. Either way the host holds the fields until
+``cfg_ack`` rises.
 
 Where requests meet
 ===================

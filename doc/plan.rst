@@ -615,22 +615,36 @@ there and is discarded. After the reset, ``config_bridge`` waits until the
 main side's acknowledge has fallen before it forwards the next access, so
 that an old acknowledge is never taken for a new one.
 
-``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` cross as qualified data, and
-the bridge does not register them in the ``clk`` domain when it forwards an
-access. If a control reset early in a write also reset the host's pins, the
-main side could sample the changing fields and write a wrong value, such as
-a slot limit of 0 in ``CONTROL``. The host must therefore hold the three
-fields stable across a control reset, as "Ulysses-DIR interface", section
-"Control port", requires. Registering them in the bridge is left for a later
-RTL change.
+A control reset early in a write usually resets the host's pins as well,
+and the host's reset may change ``cfg_addr`` and ``cfg_wdata`` at any
+moment, even at the edge at which the bridge takes them. A value caught
+there, such as a slot limit of 0 in ``CONTROL``, must never be written.
+The bridge therefore registers the three fields on the ``cfg_clk`` side at
+the edge that takes the request, and the main side reads only that copy.
+The request itself crosses one edge later, and only if ``cfg_req`` is
+still high then. A host in reset has dropped ``cfg_req`` by that edge, so
+the fields of that take are never used. A write whose request crossed
+before the reset asserted can still take effect, with the fields the host
+had held. When the reset cut off a request that the main side had not yet
+answered, no acknowledge holds the next take back, and it can come one
+``cfg_clk`` edge after the reset cleared ``request_q``. The main side has
+seen the request fall by then, because its synchronizer follows within
+three ``clk`` edges (3.3 ns), well inside the 10 ns period.
 
 Control registers
 =================
 
 The control port is a four-phase request/acknowledge port on ``cfg_clk``.
-Its request crosses into ``clk`` through a two-flop ``sync_cell``, and the
-address and write data are held stable by the protocol, so they cross as
-qualified data. The acknowledge comes back the same way. The registers live
+At the first edge with ``cfg_req`` high and the bridge idle, the bridge
+takes the request into ``hold_write_q``, ``hold_addr_q`` and
+``hold_wdata_q``. At the next edge, if ``cfg_req`` is still high, it raises
+``request_q``, which crosses into ``clk`` through a two-flop ``sync_cell``.
+The held fields change only while ``request_q`` and its acknowledge are
+low, so they cross as qualified data. The main side makes the access two or
+three ``clk`` edges after ``request_q`` rises, and its acknowledge comes
+back through a second ``sync_cell``. ``cfg_ack`` rises at the fourth edge
+after the take and falls at the fourth edge after ``cfg_req`` falls. The
+registers live
 in the ``clk`` domain: an ID, ``CONTROL`` with the data-buffer slot limit,
 ``STATUS`` with the slices' init state and the slots in use, ``INJECT`` for
 parity injection, and a saturating parity and protocol error counter for each

@@ -1,8 +1,9 @@
-// Control port crossing. A four-phase request from cfg_clk is synchronized into clk, where
-// the held address and write data serve as qualified data for one register access. The
-// acknowledge returns through its own synchronizer, and the read data stays in the clk
-// domain until the request falls. cfg_ack falls only after the clk side has seen the
-// request fall, so a new request never meets the old acknowledge.
+// Control port crossing. The cfg_clk side registers cfg_write, cfg_addr and cfg_wdata at the
+// edge that takes a request, and raises the request towards clk one edge later if cfg_req is
+// still high. The clk side makes one register access from the registered copy, and the
+// acknowledge returns through its own synchronizer with the read data held in the clk domain.
+// cfg_ack falls only after the clk side has seen the request fall, so a new request never
+// meets the old acknowledge.
 module config_bridge (
   input  logic          clk,
   input  logic          rst_n,
@@ -28,6 +29,7 @@ module config_bridge (
 );
 
   // cfg_clk side
+  logic          taken_q;
   logic          request_q;
   logic          ack_q;
   logic          ack_sync;
@@ -47,7 +49,7 @@ module config_bridge (
   logic [31:0]   result_q;
 
   // request and hold
-  assign start = cfg_req && !request_q && !ack_q && !ack_sync;
+  assign start = cfg_req && !taken_q && !request_q && !ack_q && !ack_sync;
 
   // Only a live request is acknowledged. A control reset drops cfg_req at once but acts
   // two edges later, and the transfer it cut off could else be acknowledged in between
@@ -67,12 +69,17 @@ module config_bridge (
     hold_wdata_q <= cfg_wdata;
   end
 
+  // A host reset pulls cfg_req low with the fields, perhaps at the very edge that takes them.
+  // The request therefore crosses only if cfg_req is still high at the next edge, and fields
+  // caught in that reset are never used.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
+      taken_q   <= 1'b0;
       request_q <= 1'b0;
       ack_q     <= 1'b0;
     end else begin
-      if (start) begin
+      taken_q <= start;
+      if (taken_q && cfg_req) begin
         request_q <= 1'b1;
       end else if (ack_q && !cfg_req) begin
         request_q <= 1'b0;

@@ -94,9 +94,9 @@ Open (each stands in `signoff/pending` with its figure):
   contended at once, the reservation table's round-robin replacement can
   still livelock (DR-19 fixed it for up to eight lines, any number of
   nodes, and its bench runs are still to come); node rules 7 and 8 are not
-  yet in the messages model (DR-17, DR-18); the control bridge samples the host's
-  address and data pins rather than registering them (DR-21, a host rule
-  stands in).
+  yet in the messages model (DR-17, DR-18); the control bridge's guard
+  against a host reset at the edge that takes a write (DR-21) has no bench
+  run yet.
 
 ## Layout of the repository
 
