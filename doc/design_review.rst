@@ -229,12 +229,16 @@ the plan. Its eight cases are DR-17 to DR-24.
        round-robin replacement of the eight-entry reservation table, since
        each LL can evict the entry of the next node to store.
      - medium
-     - Not fixed in this round. The fix is an RTL change: an LL that finds
-       the table full and already holding an entry for its own line enters
-       nothing, so a holder of that line still wins. The specification
-       states the present limit, that progress is not guaranteed with more
-       than eight nodes reserving lines of one slice at once.
-     - Nothing yet (open). A nine-contender test comes with the RTL fix.
+     - Fixed in the RTL. A LOAD_LINKED that finds the table full (no free
+       entry and none of its own node, on the plain and the evicting path)
+       and an entry for its own line already there enters nothing, and the
+       pointer stays, so a holder of that line still wins. Progress now
+       holds for any number of nodes on at most eight lines of a slice.
+       With nine or more lines an adversarial order can still livelock,
+       as the specification states.
+     - ``llsc_nine`` (nine LL contenders on one line of one slice) and
+       ``llsc_sixteen`` (16 contenders on lines of one slice, every round
+       lets at least one STORE_COND win), not yet in the bench (open)
    * - DR-20
      - The catch flop lets go at the first edge after the pin rises whether
        or not the synchronizer flop has taken its output. A pulse that falls
@@ -254,12 +258,16 @@ the plan. Its eight cases are DR-17 to DR-24.
        so a wrong value can be written (for example a slot limit of 0 in
        ``CONTROL``).
      - medium
-     - The host holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable
-       from raising ``cfg_req`` until ``cfg_ack`` has fallen, also across a
-       control reset. Registering the fields in the bridge when it forwards
-       them is left for a later RTL change (open).
-     - The rule only. No run changes the fields during a control reset
-       (open).
+     - Fixed in the RTL. The bridge registered the three fields on the
+       ``cfg_clk`` side at the edge that takes the request, and the main
+       side used only that copy, but the request crossed at that same edge,
+       so a host reset landing on it could still pass on a wrong value. The
+       request now crosses one edge later and only if ``cfg_req`` is still
+       high, so fields caught in a host reset are never written. The host
+       holds the fields until ``cfg_ack`` rises and drops ``cfg_req`` when
+       it is reset. ``cfg_ack`` rises one ``cfg_clk`` cycle later.
+     - ``control_reset_fields`` (fields changed during a control reset, no
+       register takes a wrong value), not yet in the bench (open)
    * - DR-22
      - The interface said that the internal reset asserts at the second
        edge. In silicon it can be the third, and ``mem_req_valid`` stays
