@@ -48,3 +48,4 @@ top-grt-5,top_clock_alignment.rst,7_grt (estimates from the rules at global rout
 top-final-3,top_clock_alignment.rst,final (8_eco aims the slices on extraction; 8_flat buffers 24 flat hold ends),22.5,0.0,2.2,0,0,,51.8
 flat-final-2,top_flat_hold.rst,flat timing of both levels on top-final-3 (all pass),37.7,0.0,2.0,,,,
 top-check-1,top_clock_alignment.rst,sign-off slack and electrical on top-final-3 (pass),30.7,0.0,1.6,,,,51.8
+fifo-refactor-1,fifo_refactor.rst,synthesis of both levels and RTL equivalence with the RTL before,,,,,,,
