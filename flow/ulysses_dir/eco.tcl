@@ -112,7 +112,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "8_eco: buffers at [llength $ported] ports: $ported"
 
-repair_timing -setup -setup_margin 0
+# The port buffers cost the DRAM port's paths about 20 ps, and the repair
+# stopped at 0.2 ps without a margin.
+repair_timing -setup -setup_margin 10
 set buffers 0
 foreach mode [list $design(sdc) $design(shift_sdc)] {
     read_mode $mode
