@@ -71,7 +71,8 @@ $(SLICE)/5_place.odb: $(call hashes,$(SLICE)/4_gpl.odb flow/stages/place.tcl $(S
 
 # From the clock tree on, sessions hold the slow and the fast corner, and
 # timing repair also reads the shift mode.
-SLICE_TREE_SETUP = $(SLICE_SETUP) constraints/ulysses_slice_shift.sdc
+SLICE_SHIFT_SDC = constraints/ulysses_slice_shift.sdc
+SLICE_TREE_SETUP = $(SLICE_SETUP) $(SLICE_SHIFT_SDC)
 SLICE_TREE_STAGES = $(addprefix $(SLICE)/,6_cts.odb 7_grt.odb 8_route.odb final/final.odb)
 $(SLICE_TREE_STAGES): private export FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
 
@@ -113,11 +114,15 @@ SLICE_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(SLICE)/final.
 # Hand-off views. They are made under final/views and copied to views/,
 # where the level above reads them under fixed names.
 SLICE_FINAL_VIEWS = $(SLICE)/final/views
-SLICE_VIEW_SDC = $(SLICE_FINAL_VIEWS)/ulysses_slice.sdc
 
-$(SLICE_VIEW_SDC): $(SLICE_SDC)
+# constraints of both modes, as written
+$(SLICE_FINAL_VIEWS)/ulysses_slice.sdc: $(call hashes,$(SLICE_SDC))
 	@mkdir -p $(@D)
-	@cp $< $@
+	cp $(SLICE_SDC) $@
+
+$(SLICE_FINAL_VIEWS)/ulysses_slice_shift.sdc: $(call hashes,$(SLICE_SHIFT_SDC))
+	@mkdir -p $(@D)
+	cp $(SLICE_SHIFT_SDC) $@
 
 # The timing views are written without the ports' driving cell, which would
 # otherwise be counted into every arc.
@@ -165,13 +170,20 @@ endef
 $(eval $(call slice_insertion,SS,$(SLICE_FINAL_VIEWS)/ulysses_slice_TT.lib))
 $(eval $(call slice_insertion,FF,$(SLICE_FINAL_VIEWS)/ulysses_slice_clock_SS.txt))
 
-SLICE_VIEW_FILES = ulysses_slice.lef ulysses_slice_SS.lib ulysses_slice_FF.lib ulysses_slice_TT.lib ulysses_slice.sdc \
-	ulysses_slice_clock_SS.txt ulysses_slice_clock_FF.txt
-$(SLICE)/views/final.done: $(addprefix $(SLICE_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) $(SLICE)/final/final.odb
+# The netlist, parasitics and GDS are the final stage's own, copied under
+# the views' names.
+$(SLICE)/final/final.v $(SLICE)/final/final.spef $(SLICE)/final/final.gds: $(SLICE)/final/final.odb ;
+
+SLICE_VIEW_FILES = ulysses_slice.lef ulysses_slice_SS.lib ulysses_slice_FF.lib ulysses_slice_TT.lib \
+	ulysses_slice.sdc ulysses_slice_shift.sdc ulysses_slice_clock_SS.txt ulysses_slice_clock_FF.txt
+SLICE_FINAL_FILES = ulysses_slice.v ulysses_slice.spef ulysses_slice.gds
+$(SLICE)/views/final.done: $(addprefix $(SLICE_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) \
+		$(call hashes,$(SLICE)/final/final.v $(SLICE)/final/final.spef $(SLICE)/final/final.gds)
 	@mkdir -p $(@D)
 	cp $(addprefix $(SLICE_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) $(@D)
 	cp $(SLICE)/final/final.v $(@D)/ulysses_slice.v
 	cp $(SLICE)/final/final.spef $(@D)/ulysses_slice.spef
+	cp $(SLICE)/final/final.gds $(@D)/ulysses_slice.gds
 	@touch $@
 
 $(SLICE)/ulysses_slice.png: $(SLICE)/final/final.odb

@@ -12,7 +12,7 @@ FLOW_SLOW_LIBS := $(FLOW_LIBS)
 
 ifeq ($(SLICE_VIEW_KIND),final)
 SLICE_VIEWS = $(SLICE)/views
-$(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES) ulysses_slice.v ulysses_slice.spef): $(SLICE_VIEWS)/final.done ;
+$(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES) $(SLICE_FINAL_FILES)): $(SLICE_VIEWS)/final.done ;
 
 else ifeq ($(SLICE_VIEW_KIND),placed)
 SLICE_VIEWS = $(SLICE)/abstract
@@ -186,11 +186,16 @@ DIR_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(DIR)/final.$(mo
 
 # hand-off views under views/
 DIR_VIEWS = $(DIR)/views
-DIR_VIEW_FILES = $(addprefix $(DIR_VIEWS)/ulysses_dir,.lef _SS.lib _FF.lib _TT.lib .v .spef .sdc)
+DIR_VIEW_FILES = $(addprefix $(DIR_VIEWS)/ulysses_dir,.gds .lef _SS.lib _FF.lib _TT.lib .v .spef .sdc _shift.sdc)
 
-$(DIR_VIEWS)/ulysses_dir.sdc: $(DIR_SDC)
+# constraints of both modes, as written
+$(DIR_VIEWS)/ulysses_dir.sdc: $(call hashes,$(DIR_SDC))
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(DIR_SDC) $@
+
+$(DIR_VIEWS)/ulysses_dir_shift.sdc: $(call hashes,$(DIR_SHIFT_SDC))
+	@mkdir -p $(@D)
+	cp $(DIR_SHIFT_SDC) $@
 
 # The timing views are written without the ports' driving cell, which would
 # otherwise be counted into every arc.
@@ -225,13 +230,20 @@ $(eval $(call dir_liberty,SS,))
 $(eval $(call dir_liberty,FF,$(DIR_VIEWS)/ulysses_dir_SS.lib))
 $(eval $(call dir_liberty,TT,$(DIR_VIEWS)/ulysses_dir_FF.lib))
 
-$(DIR_VIEWS)/ulysses_dir.v: $(DIR)/final/final.odb
+# netlist, parasitics and GDS as the final stage wrote them
+$(DIR)/final/final.v $(DIR)/final/final.spef $(DIR)/final/final.gds: $(DIR)/final/final.odb ;
+
+$(DIR_VIEWS)/ulysses_dir.v: $(call hashes,$(DIR)/final/final.v)
 	@mkdir -p $(@D)
 	cp $(DIR)/final/final.v $@
 
-$(DIR_VIEWS)/ulysses_dir.spef: $(DIR)/final/final.odb
+$(DIR_VIEWS)/ulysses_dir.spef: $(call hashes,$(DIR)/final/final.spef)
 	@mkdir -p $(@D)
 	cp $(DIR)/final/final.spef $@
+
+$(DIR_VIEWS)/ulysses_dir.gds: $(call hashes,$(DIR)/final/final.gds)
+	@mkdir -p $(@D)
+	cp $(DIR)/final/final.gds $@
 
 $(DIR)/ulysses_dir.png: $(DIR)/final/final.odb
 	$(call picture,$(DIR)/final/final.def,$@)
