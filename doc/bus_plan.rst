@@ -13,12 +13,15 @@ x = 146.0, 227.7, 309.3 and 391.0 um, each 71.8 um wide, with channels of
 to ``u_slice3`` crosses three slices and four channels, about 255 um from the
 station.
 
-Every bus is registered at both ends, once in the bus station and once at
-the slice's port, and crosses the strip in one cycle from register to
+Every bus to a slice is registered at both ends, once in the bus station and
+once at the slice's port, and crosses the strip in one cycle from register to
 register. Latency is then the same for every slice, and a GONE response takes
 8 cycles, as "Ulysses-DIR specification", section "Latency and throughput"
 derives. The slice's constraints give the top 70% of the period (778 ps) for
-each crossing.
+each crossing. The four return buses meet again in the merge, one cycle after
+the station, and the merge feeds the DRAM request register, the egress and
+the data buffer. The DRAM port's pins are on the north edge between x = 5 and
+100 um, above the top region, so its buses stay in the top region.
 
 Buses
 =====
@@ -48,6 +51,24 @@ valid wire also ends on the gate's enable. The scan wires run from the top's
 ``scan_in`` and ``scan_out`` ports straight to the slices' chains, and the
 tables give their slack in the shift mode, at 10 ns.
 
+The merge and the DRAM port's buses run inside the top region:
+
+=============  ================  ===========================================  ==============================================
+Bus            Wires             From                                         To
+=============  ================  ===========================================  ==============================================
+merge          4 x (62 + 1)      ``u_station`` return registers               ``u_merge`` FIFO entries
+                                                                              (``g_fifo[s].g_entry[e].entry_q``), and
+                                                                              through the pick to ``u_memory.out_q``,
+                                                                              the egress and the data buffer
+DRAM request   1 + 32 + 6 out,   ``u_memory.valid_q``, ``out_q``              ``mem_req_valid``, ``mem_req_addr``,
+               1 in                                                           ``mem_req_id`` pins; ``mem_req_ready`` to
+                                                                              the queue's clock gates and count
+DRAM data      1 + 6 + 1 + 256   ``mem_rsp_*`` pins                           write data and address of the banks
+                                                                              (``u_buffer.u_bank*.u_macro``) with no
+                                                                              register, valid and beat to ``u_buffer``
+                                                                              and ``u_egress`` registers
+=============  ================  ===========================================  ==============================================
+
 The wires of ``u_slice1`` to ``u_slice3`` cross ``u_slice0``, about 290 of
 them with the clock, and fewer cross each slice further east. ``u_slice0``
 has 1,250 M6 tracks, so the buses take about a quarter of them.
@@ -59,11 +80,18 @@ The slices use M1 to M5 and keep the top out of those layers. Over a slice
 the top has M6 for the east-west runs and M7 for turns, and a wire drops to
 the slice's M4 pin in the channel west of it. Repeaters can stand only in the
 top region and in the channel rows, so a wire to ``u_slice3`` has a repeater
-site about every 82 um and none over a slice. The counts in the tables below
-are read from the top's netlist by the flat-timing script. The layers are the
-plan's: the routed top keeps every signal at or below M7 (sign-off's routing
-check), but which layer each bus takes over the slices was not read from the
-routed database.
+site about every 82 um and none over a slice. The tables below give each
+bus's layers from the routed DEF of the top (``scripts/bus_layers.tcl``)
+and its repeaters from the top's netlist, counted by the flat-timing script.
+The far slices' buses run mostly on M6, as planned. The short buses to
+``u_slice0``, the merge and the DRAM port's buses stay mostly on M3 and M4
+in the top region.
+
+Repeater counts take in every buffer and inverter between the two
+registers. On the request bus these include one inverter after each
+launch register, whose scan flop has an inverted output only, and on the
+DRAM data bus most of the 876 are hold buffers in front of the banks' write
+data, which comes from the pins with no register.
 
 Stations
 ========
@@ -77,113 +105,222 @@ return credits already cover the longer credit loop that this would make.
 Each segment's slack
 ====================
 
+The figures come from the flat run flat-final-2 of both levels on the
+current layouts (top-final-3 and slice-final-6), with the final netlists and
+SPEFs and propagated clocks.
+
 .. generated tables begin
 
-The tables below are generated by ``scripts/bus_plan_tables.py`` from the flat
-run in ``build/checks/flat/final`` (``make bus-plan FLAT_INPUTS=final``). It
-read these files, with propagated clocks:
+The tables below are generated by ``scripts/bus_plan_tables.py`` (``make
+bus-plan FLAT_INPUTS=final``) from the flat run in ``build/checks/flat/final``
+and from the routed layers that ``scripts/bus_layers.tcl`` read from the top's
+DEF into ``build/checks/bus/final/layers.txt``. The flat run read these files,
+with propagated clocks:
 
 - top netlist: ``build/ulysses_dir/final/final.v``
 - slice netlist: ``build/ulysses_slice/views/ulysses_slice.v``
 - top SPEF: ``build/ulysses_dir/final/final.spef``
 - slice SPEF: ``build/ulysses_slice/views/ulysses_slice.spef``
-- constraints of the mode: ``constraints/ulysses_dir.sdc``
+- top constraints of the mode: ``constraints/ulysses_dir.sdc``
+- slice constraints of the mode, for its port budgets: ``constraints/ulysses_slice.sdc``
 
 Whole design, in ps:
 
 ===============  =========  =========  ========  ========
 Mode and corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 ===============  =========  =========  ========  ========
-func SS          28.9       0.0        -0.3      -0.3
-func FF          278.7      0.0        -1.9      -3.8
-shift SS         4942.9     0.0        -0.3      -0.3
-shift FF         5167.7     0.0        -1.9      -3.8
+func SS          37.7       0.0        9.1       0.0
+func FF          268.1      0.0        2.0       0.0
+shift SS         4916.4     0.0        9.1       0.0
+shift FF         5157.1     0.0        2.0       0.0
 ===============  =========  =========  ========  ========
 
-Each segment's worst path through the slice's pins, in ps. Setup is from the
-functional mode at SS and hold from the functional mode at FF, except for the
-scan segments, which are timed in the shift mode. Repeaters are the buffers
-and inverters of the top between the slice's pins and the registers of the bus
-station, counted from the top's netlist, with the longest chain of them on one
-wire. Skew is the capture register's clock arrival less the launch register's
-on the setup path.
+Long buses, in the functional mode, slacks in ps. A slice's request and return
+rows time the worst path through that slice's pins, from register to register.
+A merge row times the worst path from that slice's return registers in the bus
+station through the merge, and the DRAM rows the worst path through the DRAM
+port's pins. Layers give the two layers that carry most of the bus's routed
+wire and their share of it. Repeaters are the buffers and inverters on the bus
+in the top, with the longest chain of them on one wire, and the sites count
+them in the top region west of u_slice0 and in the channels west of u_slice1,
+u_slice2 and u_slice3.
 
-==============  ========  ======  =====  ======  =========  =====  =================================================================================================================================================================================================
-Segment         Slice     Setup   Hold   Skew    Repeaters  Chain  Cells
-==============  ========  ======  =====  ======  =========  =====  =================================================================================================================================================================================================
-request bus     u_slice0  610.0   57.7   -122.6  99         4      2 BUFx10 R, 3 BUFx12f R, 12 BUFx2 R, 27 BUFx3 R, 1 BUFx6f R, 54 INVx1 R
-request bus     u_slice1  521.4   100.2  -167.7  198        5      2 BUFx10 R, 1 BUFx12f L, 5 BUFx12f R, 20 BUFx2 R, 57 BUFx3 R, 1 BUFx4f L, 1 BUFx5 L, 2 BUFx6f R, 55 BUFx8 R, 54 INVx1 R
-request bus     u_slice2  323.5   133.9  -57.2   302        10     3 BUFx10 R, 2 BUFx12f L, 5 BUFx12f R, 5 BUFx16f R, 38 BUFx2 R, 2 BUFx3 L, 86 BUFx3 R, 1 BUFx4f L, 1 BUFx4f R, 1 BUFx5 L, 2 BUFx5 R, 4 BUFx6f R, 98 BUFx8 R, 54 INVx1 R
-request bus     u_slice3  220.3   148.1  -66.8   345        12     3 BUFx10 R, 5 BUFx12f L, 13 BUFx12f R, 5 BUFx16f R, 40 BUFx2 R, 3 BUFx3 L, 88 BUFx3 R, 3 BUFx4 L, 1 BUFx4f L, 1 BUFx5 L, 1 BUFx5 R, 5 BUFx6f R, 123 BUFx8 R, 54 INVx1 R
-return bus      u_slice0  665.0   6.3    -99.9   101        2      66 BUFx2 R, 1 BUFx3 R, 34 BUFx4 R
-return bus      u_slice1  616.6   4.6    -55.1   126        3      5 BUFx12f L, 2 BUFx12f R, 8 BUFx16f R, 26 BUFx2 R, 36 BUFx3 R, 1 BUFx4f R, 2 BUFx5 R, 6 BUFx6f R, 39 BUFx8 R, 1 HB4xp67 R
-return bus      u_slice2  547.5   47.6   -57.5   229        7      7 BUFx10 R, 3 BUFx12 R, 4 BUFx12f L, 7 BUFx12f R, 1 BUFx16f R, 30 BUFx2 R, 1 BUFx3 L, 85 BUFx3 R, 2 BUFx5 R, 10 BUFx6f R, 79 BUFx8 R
-return bus      u_slice3  386.2   63.9   71.8    355        12     1 BUFx12 R, 27 BUFx12f L, 13 BUFx12f R, 14 BUFx16f R, 1 BUFx2 L, 70 BUFx2 R, 6 BUFx3 L, 115 BUFx3 R, 1 BUFx4 L, 2 BUFx4f L, 2 BUFx4f R, 7 BUFx5 L, 10 BUFx5 R, 1 BUFx6f L, 7 BUFx6f R, 78 BUFx8 R
-request credit  u_slice0  807.8   9.8    0.8     0          0      none
-request credit  u_slice1  775.6   36.3   54.8    2          2      1 BUFx16f R, 1 BUFx2 R
-request credit  u_slice2  746.1   55.5   57.9    3          3      2 BUFx12f R, 1 BUFx2 R
-request credit  u_slice3  683.7   92.0   65.5    4          4      1 BUFx3 R, 3 BUFx8 R
-return credit   u_slice0  720.6   55.7   -0.8    1          1      1 INVx1 R
-return credit   u_slice1  505.6   144.3  -64.0   3          3      1 BUFx3 R, 1 BUFx8 R, 1 INVx1 R
-return credit   u_slice2  478.0   158.0  -62.6   4          4      1 BUFx3 R, 2 BUFx8 R, 1 INVx1 R
-return credit   u_slice3  455.2   171.4  -72.9   5          5      1 BUFx3 R, 2 BUFx6f L, 1 BUFx8 R, 1 INVx1 L
-error pulses    u_slice0  644.6   73.9   8.1     4          2      4 BUFx3 R
-error pulses    u_slice1  572.8   104.0  54.9    12         7      1 BUFx3 L, 7 BUFx3 R, 4 BUFx8 R
-error pulses    u_slice2  500.4   152.6  52.2    12         6      1 BUFx12f R, 8 BUFx2 R, 3 BUFx6f R
-error pulses    u_slice3  436.6   176.0  62.5    22         11     3 BUFx12f L, 8 BUFx2 L, 5 BUFx3 L, 3 BUFx3 R, 2 BUFx4 L, 1 BUFx4f L
-init-done       u_slice0  628.3   86.3   -12.2   2          2      1 BUFx2 R, 1 BUFx3 R
-init-done       u_slice1  575.1   121.8  33.9    5          5      1 BUFx16f R, 3 BUFx2 R, 1 BUFx3 R
-init-done       u_slice2  579.8   125.1  31.0    5          5      1 BUFx12 R, 3 BUFx2 R, 1 BUFx6f R
-init-done       u_slice3  531.6   151.5  41.2    7          7      1 BUFx12f L, 5 BUFx3 R, 1 BUFx8 R
-inject          u_slice0  560.1   118.8  -5.7    2          2      1 BUFx3 R, 1 INVx2 R
-inject          u_slice1  357.9   213.9  -48.3   8          8      1 BUFx12f L, 4 BUFx3 R, 2 BUFx8 R, 1 INVx1 R
-inject          u_slice2  396.4   193.0  -45.7   5          5      1 BUFx3 L, 1 BUFx3 R, 1 BUFx4f L, 1 BUFx5 L, 1 INVx1 R
-inject          u_slice3  384.0   203.6  -56.2   6          6      1 BUFx3 L, 1 BUFx3 R, 1 BUFx4f L, 1 BUFx5 L, 1 BUFx6f L, 1 INVx1 R
-reset           u_slice0  698.5   65.9   -0.9    1          1      1 INVx1 R
-reset           u_slice1  547.5   126.2  -59.3   3          3      1 BUFx3 R, 1 BUFx8 R, 1 INVx1 R
-reset           u_slice2  433.0   173.8  -56.5   5          5      1 BUFx2 R, 1 BUFx3 R, 2 BUFx8 R, 1 INVx1 R
-reset           u_slice3  555.5   123.3  -45.8   3          3      1 BUFx3 R, 1 BUFx8 R, 1 INVx1 R
-scan in         u_slice0  5076.1  66.4   none    8          2      8 BUFx12f R
-scan in         u_slice1  5007.1  100.2  none    12         3      1 BUFx10 L, 1 BUFx12f L, 6 BUFx12f R, 2 BUFx3 L, 2 BUFx6f L
-scan in         u_slice2  4956.2  119.5  none    16         4      1 BUFx10 L, 1 BUFx10 R, 1 BUFx12 L, 1 BUFx2 L, 1 BUFx3 L, 1 BUFx5 L, 4 BUFx6f L, 1 BUFx6f R, 2 BUFx8 L, 1 BUFx8 R, 2 HB1xp67 L
-scan in         u_slice3  4953.5  125.8  none    20         5      1 BUFx10 L, 12 BUFx12f L, 1 BUFx3 L, 6 BUFx6f L
-scan out        u_slice0  5103.2  89.0   none    8          2      8 BUFx12f R
-scan out        u_slice1  5104.1  82.1   none    12         3      12 BUFx12f R
-scan out        u_slice2  5079.7  119.7  none    16         4      16 BUFx12f R
-scan out        u_slice3  5028.3  135.8  none    20         5      20 BUFx12f R
-==============  ========  ======  =====  ======  =========  =====  =================================================================================================================================================================================================
+============  ========  ==============  =======  =========  ==================  ========  ========  =======  =======
+Bus           Slice     Layers          Wire um  Repeaters  Sites               Setup SS  Setup FF  Hold SS  Hold FF
+============  ========  ==============  =======  =========  ==================  ========  ========  =======  =======
+request bus   u_slice0  M6 40%, M3 23%  1567     102 (3)    102 + 0 + 0 + 0     617.0     867.9     115.7    30.2
+request bus   u_slice1  M6 79%, M3 7%   8091     205 (5)    148 + 57 + 0 + 0    502.6     818.2     173.2    63.1
+request bus   u_slice2  M6 81%, M3 6%   12446    283 (10)   157 + 87 + 39 + 0   282.4     714.7     227.4    86.4
+request bus   u_slice3  M6 84%, M3 5%   15688    323 (12)   158 + 86 + 75 + 4   198.7     664.7     262.8    113.6
+return bus    u_slice0  M4 57%, M3 29%  525      12 (2)     12 + 0 + 0 + 0      661.6     863.1     9.1      8.3
+return bus    u_slice1  M6 71%, M3 9%   6944     123 (4)    54 + 69 + 0 + 0     449.1     765.4     68.4     39.9
+return bus    u_slice2  M6 74%, M4 7%   14167    308 (11)   156 + 86 + 66 + 0   148.4     619.7     139.6    76.3
+return bus    u_slice3  M6 77%, M4 6%   20134    425 (13)   176 + 81 + 88 + 80  237.3     666.1     200.9    103.0
+merge         u_slice0  M4 38%, M3 20%  2134     124 (2)    124 + 0 + 0 + 0     94.2      563.9     69.1     34.7
+merge         u_slice1  M4 38%, M3 23%  2228     129 (3)    129 + 0 + 0 + 0     102.9     570.5     78.1     32.0
+merge         u_slice2  M3 31%, M4 24%  2044     123 (3)    123 + 0 + 0 + 0     122.3     579.9     83.0     37.6
+merge         u_slice3  M3 41%, M4 24%  1415     114 (2)    114 + 0 + 0 + 0     118.7     579.1     72.4     33.0
+DRAM request  -         M6 39%, M3 19%  3778     108 (4)    108 + 0 + 0 + 0     97.3      327.1     55.5     21.0
+DRAM data     -         M6 33%, M5 23%  15480    876 (4)    876 + 0 + 0 + 0     37.7      268.1     51.4     7.8
+============  ========  ==============  =======  =========  ==================  ========  ========  =======  =======
 
-The least setup slack of any bus at SS is 220.3 ps, on the request bus of
-u_slice3, so every crossing fits in one cycle and no second station is needed
+The other wires between the bus station and the slices, slacks in ps, from the
+functional mode except for the scan wires, which are timed in the shift mode:
+
+==============  ========  ==============  =========  ========  ========  =======  =======
+Wire            Slice     Layers          Repeaters  Setup SS  Setup FF  Hold SS  Hold FF
+==============  ========  ==============  =========  ========  ========  =======  =======
+request credit  u_slice0  M4 78%, M2 16%  0 (0)      825.8     936.5     35.9     24.7
+request credit  u_slice1  M6 93%, M5 7%   0 (0)      764.7     913.3     88.0     48.8
+request credit  u_slice2  M6 94%, M3 3%   2 (2)      656.3     859.5     181.0    97.5
+request credit  u_slice3  M6 74%, M3 13%  6 (6)      446.5     764.5     358.3    175.4
+return credit   u_slice0  M3 47%, M2 35%  1 (1)      708.1     913.8     144.3    41.6
+return credit   u_slice1  M6 59%, M4 18%  3 (3)      566.0     844.1     258.4    99.8
+return credit   u_slice2  M6 70%, M3 16%  4 (4)      486.1     809.0     322.2    132.0
+return credit   u_slice3  M6 82%, M3 12%  5 (5)      427.7     778.0     367.8    160.6
+error pulses    u_slice0  M4 33%, M6 31%  2 (1)      671.7     863.4     149.6    85.8
+error pulses    u_slice1  M6 50%, M4 17%  9 (6)      490.6     783.4     234.1    124.3
+error pulses    u_slice2  M6 56%, M4 17%  8 (4)      447.0     759.1     337.9    181.1
+error pulses    u_slice3  M6 65%, M7 12%  24 (14)    148.5     615.8     499.9    258.9
+init-done       u_slice0  M4 34%, M2 26%  1 (1)      673.0     851.6     138.8    92.2
+init-done       u_slice1  M6 51%, M4 20%  5 (5)      462.0     773.1     326.2    161.9
+init-done       u_slice2  M6 74%, M4 12%  3 (3)      541.7     802.8     248.3    133.9
+init-done       u_slice3  M6 67%, M5 17%  8 (8)      308.8     698.4     460.0    231.3
+inject          u_slice0  M4 37%, M2 27%  2 (2)      532.0     828.4     271.9    111.0
+inject          u_slice1  M6 46%, M4 29%  4 (4)      441.1     785.1     353.9    153.1
+inject          u_slice2  M6 70%, M3 9%   5 (5)      365.9     748.6     414.4    182.0
+inject          u_slice3  M6 62%, M4 15%  13 (13)    199.2     660.8     584.3    264.4
+reset           u_slice0  M3 59%, M2 38%  1 (1)      684.3     903.4     169.5    52.2
+reset           u_slice1  M6 91%, M3 6%   2 (2)      623.8     871.8     220.8    79.8
+reset           u_slice2  M6 64%, M3 15%  5 (5)      451.0     792.2     368.9    147.6
+reset           u_slice3  M6 61%, M3 28%  5 (5)      525.5     820.2     312.9    127.7
+scan in         u_slice0  M6 38%, M4 25%  8 (2)      5044.0    5253.1    140.3    63.8
+scan in         u_slice1  M6 66%, M7 19%  12 (3)     5015.5    5232.8    163.8    82.3
+scan in         u_slice2  M6 78%, M7 19%  16 (4)     4922.8    5187.5    212.8    105.0
+scan in         u_slice3  M6 81%, M7 16%  20 (5)     4932.8    5183.9    264.8    137.2
+scan out        u_slice0  M4 48%, M6 32%  8 (2)      5154.2    5289.4    171.7    86.9
+scan out        u_slice1  M6 49%, M4 41%  12 (3)     5084.5    5258.4    214.5    113.9
+scan out        u_slice2  M6 86%, M4 9%   16 (4)     5058.8    5239.8    234.6    134.1
+scan out        u_slice3  M6 96%, M4 2%   20 (5)     4974.8    5218.2    287.2    165.9
+==============  ========  ==============  =========  ========  ========  =======  =======
+
+The least setup slack of any crossing is 148.4 ps, at SS on the return bus of
+u_slice2, so every crossing fits in one cycle and no second station is needed
 on these inputs.
+The least hold slack of any crossing is 8.3 ps, at FF on the return bus of
+u_slice0.
 
 The request bus is one tree for all four slices, so the counts above share its
-trunk. It holds 360 repeaters in all (3 BUFx10 R, 5 BUFx12f L, 13 BUFx12f R, 5
-BUFx16f R, 44 BUFx2 R, 3 BUFx3 L, 91 BUFx3 R, 3 BUFx4 L, 1 BUFx4f L, 1 BUFx4f
-R, 1 BUFx5 L, 2 BUFx5 R, 5 BUFx6f R, 126 BUFx8 R, 57 INVx1 R).
+trunk. It holds 342 repeaters in all (1 BUFx10 R, 4 BUFx2 L, 188 BUFx2 R, 1
+BUFx3 L, 66 BUFx3 R, 1 BUFx5 R, 9 BUFx6f R, 4 BUFx8 R, 1 HB1xp67 L, 10 HB1xp67
+R, 57 INVx1 R).
+
+Slice port budgets. The slice's constraints give every input and output 777.7
+ps outside the slice for setup and 0.0 ps for hold in the functional mode
+(7000.0 ps and 0.0 ps in the shift mode), counted from the mean clock arrival
+at the slice's own registers, and the same set serves all four placements. A
+margin below, in ps, is the part of the budget that the top's side leaves
+unused at that placement. For setup it is the budget's latest arrival less the
+data's arrival at an input pin, or the time by which the top needs an output
+less the latest time the budget lets the slice deliver it. For hold it is the
+data's earliest arrival at an input less the budget's earliest, or the
+earliest time the budget lets an output change less the time until which the
+top needs it held. Each is the least over both corners, with the corner named,
+in the functional mode, or in the shift mode for the scan wires. A negative
+margin means that the slice's own sign-off does not cover that crossing at
+that placement.
+
+Setup margins of the slice port budgets:
+
+==============  =========  =========  =========  =========  ===========
+Wire            u_slice0   u_slice1   u_slice2   u_slice3   Worst slice
+==============  =========  =========  =========  =========  ===========
+request bus     516.1 SS   404.1 SS   174.2 SS   85.1 SS    u_slice3
+return bus      568.8 SS   337.7 SS   26.1 SS    134.1 SS   u_slice2
+request credit  694.6 SS   664.1 SS   523.4 SS   322.8 SS   u_slice3
+return credit   600.7 SS   458.2 SS   382.2 SS   323.9 SS   u_slice3
+error pulses    561.6 SS   364.9 SS   321.9 SS   29.3 SS    u_slice3
+init-done       615.9 SS   393.0 SS   473.5 SS   240.1 SS   u_slice3
+inject          493.6 SS   379.3 SS   304.8 SS   133.0 SS   u_slice3
+reset           603.3 SS   562.7 SS   374.9 SS   449.5 SS   u_slice2
+scan in         2301.2 SS  2265.4 SS  2175.7 SS  2146.1 SS  u_slice3
+scan out        2421.2 SS  2348.5 SS  2306.3 SS  2236.4 SS  u_slice3
+==============  =========  =========  =========  =========  ===========
+
+Hold margins of the slice port budgets:
+
+==============  ========  ========  ========  ========  ===========
+Wire            u_slice0  u_slice1  u_slice2  u_slice3  Worst slice
+==============  ========  ========  ========  ========  ===========
+request bus     14.6 FF   43.1 FF   67.1 FF   92.2 FF   u_slice0
+return bus      -58.2 SS  -42.3 SS  41.1 FF   65.3 FF   u_slice0
+request credit  -33.3 SS  -2.4 SS   72.2 FF   146.6 FF  u_slice0
+return credit   21.7 FF   79.2 FF   108.5 FF  136.5 FF  u_slice0
+error pulses    52.3 FF   98.5 FF   152.9 FF  231.9 FF  u_slice0
+init-done       19.4 SS   111.6 FF  83.0 FF   180.3 FF  u_slice0
+inject          60.4 FF   115.3 FF  143.6 FF  222.8 FF  u_slice0
+reset           20.7 FF   37.0 FF   112.4 FF  92.8 FF   u_slice0
+scan in         48.5 FF   66.3 FF   88.3 FF   107.3 FF  u_slice0
+scan out        44.3 FF   71.4 FF   87.9 FF   120.3 FF  u_slice0
+==============  ========  ========  ========  ========  ===========
+
+The least setup margin is 26.1 ps, at SS on the return bus of u_slice2, and
+the least hold margin -58.2 ps, at SS on the return bus of u_slice0.
+The budgets do not hold at every placement. These 4 margins are negative:
+
+- hold, return bus of u_slice0: -58.2 ps
+- hold, return bus of u_slice1: -42.3 ps
+- hold, request credit of u_slice0: -33.3 ps
+- hold, request credit of u_slice1: -2.4 ps
 
 Clock arrival at the registers of each level, midway between early and late,
-in ps, with the trunk's late arrival at each slice's ``clk`` pin and its
-repeaters:
+in ps, with the trunk's late arrival at each slice's ``clk`` pin, its
+repeaters and its layers:
 
-========  =======  =======  ================  ===============
-Level     Mean SS  Mean FF  Trunk at clk, SS  Trunk repeaters
-========  =======  =======  ================  ===============
-top       578.3    307.6    -                 -
-station   577.5    308.1    -                 -
-u_slice0  561.1    293.3    340.2             9
-u_slice1  516.0    282.1    293.8             6
-u_slice2  517.3    287.3    300.3             6
-u_slice3  507.0    285.9    290.0             5
-========  =======  =======  ================  ===============
+========  =======  =======  ================  ===============  =============
+Level     Mean SS  Mean FF  Trunk at clk, SS  Trunk repeaters  Trunk layers
+========  =======  =======  ================  ===============  =============
+top       548.7    293.1    -                 -                -
+station   545.3    291.4    -                 -                -
+u_slice0  531.5    300.6    322.8             7                M6 91%, M7 7%
+u_slice1  543.3    303.3    335.1             8                M6 91%, M7 7%
+u_slice2  531.2    301.1    322.4             7                M6 91%, M7 7%
+u_slice3  535.8    299.2    325.0             7                M6 91%, M7 7%
+========  =======  =======  ================  ===============  =============
 
 .. generated tables end
+
+The slice port budgets
+======================
+
+The slice has one set of port budgets for all four placements, and the
+tables above check it at each of them. The setup side holds everywhere, with
+the least room on the return bus of ``u_slice2`` at SS. The hold side does
+not hold at the outputs of the two near slices. The return buses of
+``u_slice0`` and ``u_slice1`` and their request credits reach station
+registers whose clock comes up to about 50 ps after the slice's own
+registers at SS: the station's late arrival is about 584 ps against the
+slice's mean of 531.5 ps, and the return registers sit behind their clock
+gate. The slice's constraints promise only that an output holds until its own
+clock edge (a minimum output delay of 0), so they leave these crossings to the
+top. The crossings themselves meet hold in the flat run (+9.1 ps at SS and
++8.3 ps at FF on the return bus of ``u_slice0``), because the slice's
+clock-to-output path takes about 90 ps. A change inside the slice that
+shortened that path would not show in the slice's own sign-off, only in the
+flat run. A hold budget at the slice's outputs (a minimum output delay of
+about -60 ps) would close the gap. It has not been made, because the slice
+is signed off on its present constraints.
+
+The margins count from the mean clock arrival at the slice's registers, as
+the budgets do, and leave out the spread of the clock inside the slice, a few
+picoseconds.
 
 Refreshing the tables
 =====================
 
 ``make bus-plan`` runs flat timing on the final netlists and SPEFs of both
-levels and rewrites the tables above. ``make bus-plan FLAT_INPUTS=placed``
-does the same on the placed netlists with wire estimates and ideal clocks.
-``make flat-timing`` gives the verdicts, and ``make check-targets`` holds the
-clock figures of the same run to 30 ps between the levels.
+levels, reads the layers of the top's final DEF and rewrites the tables
+above. ``make bus-plan FLAT_INPUTS=placed`` does the same on the placed
+netlists with wire estimates and ideal clocks. ``make flat-timing`` gives the
+verdicts, and ``make check-targets`` holds the clock figures of the same run
+to 30 ps between the levels.

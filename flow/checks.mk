@@ -16,6 +16,8 @@ FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 FLAT_SDC_func = constraints/ulysses_dir.sdc
 FLAT_SDC_shift = constraints/ulysses_dir_shift.sdc
+FLAT_SLICE_SDC_func = constraints/ulysses_slice.sdc
+FLAT_SLICE_SDC_shift = constraints/ulysses_slice_shift.sdc
 
 FLAT_TOP_NETLIST_final ?= $(DIR)/final/final.v
 FLAT_TOP_SPEF_final ?= $(DIR)/final/final.spef
@@ -72,6 +74,7 @@ $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private FLOW_LIBS := $(subst _SS_,_$(2)_,
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_MODE := $(1)
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_CORNER := $(2)
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_SDC := $(FLAT_SDC_$(1))
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_SLICE_SDC := $(FLAT_SLICE_SDC_$(1))
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_INPUTS := $(FLAT_INPUTS)
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_CLOCKS := $(FLAT_CLOCKS_$(FLAT_INPUTS))
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_OUTPUT := $(FLAT_RESULTS)/$(1).$(2)
@@ -142,8 +145,19 @@ check-targets-bad:
 	done
 	@echo "the target check failed on every spoiled item, as it must"
 
-# The bus plan's tables, from the flat run of the same inputs
-.PHONY: bus-plan
-bus-plan: $(FLAT_FIGURES)
-	python3 scripts/bus_plan_tables.py $(FLAT_RESULTS) doc/bus_plan.rst
+# Routed layers and repeater sites of the long buses, from the top's DEF
+BUS_LAYERS = $(CHECKS)/bus/$(FLAT_INPUTS)/layers.txt
+$(BUS_LAYERS): scripts/bus_layers.tcl FORCE
+	$(call timing_session,scripts/bus_layers.tcl,$(CHECKS)/bus/$(FLAT_INPUTS)/layers.log)
+
+$(BUS_LAYERS): private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+$(BUS_LAYERS): private export LAYERS_DEF := $(CHECK_TOP_DEF_$(FLAT_INPUTS))
+$(BUS_LAYERS): private export LAYERS_OUTPUT := $(BUS_LAYERS)
+
+# The bus plan's tables, from the flat run and the layers of the same inputs
+.PHONY: bus-plan bus-layers
+bus-layers: $(BUS_LAYERS)
+
+bus-plan: $(FLAT_FIGURES) $(BUS_LAYERS)
+	python3 scripts/bus_plan_tables.py $(FLAT_RESULTS) $(BUS_LAYERS) doc/bus_plan.rst
 endif

@@ -10,7 +10,8 @@ file mkdir $results
 # both levels' netlists and parasitics.
 set files [dict create \
     top_netlist $::env(FLAT_TOP_NETLIST) slice_netlist $::env(FLAT_SLICE_NETLIST) \
-    top_spef $::env(FLAT_TOP_SPEF) slice_spef $::env(FLAT_SLICE_SPEF) sdc $::env(FLAT_SDC)]
+    top_spef $::env(FLAT_TOP_SPEF) slice_spef $::env(FLAT_SLICE_SPEF) sdc $::env(FLAT_SDC) \
+    slice_sdc $::env(FLAT_SLICE_SDC)]
 set missing {}
 dict for {role file} $files {
     if {![file isfile $file] || [file size $file] == 0} {
@@ -343,6 +344,209 @@ if {$clocks eq "propagated"} {
         puts $report [format "\nport budget reference: mean over all registers %s ps, over the top's own %s ps (%+.1f ps)" \
             [ps $over_all] [ps $over_own] [expr {$over_all - $over_own}]]
     }
+}
+
+# slice port budgets
+# The slice's constraints of this mode give its ports one budget for all
+# four placements. They are read in an interpreter of their own, in which
+# every other SDC command does nothing.
+set reader [interp create]
+$reader eval {
+    rename source {}
+    proc unknown {args} {}
+    proc at_mean_arrival {clock} {
+        list -clock $clock
+    }
+    proc create_clock {args} {
+        dict set ::budget period [lindex $args [lsearch -exact $args -period]+1]
+    }
+    proc set_clock_uncertainty {args} {
+        foreach check {setup hold} {
+            set at [lsearch -exact $args -$check]
+            if {$at >= 0} {
+                dict set ::budget uncertainty_$check [lindex $args $at+1]
+            }
+        }
+    }
+    proc set_input_delay {args} {
+        bound input $args
+    }
+    proc set_output_delay {args} {
+        bound output $args
+    }
+    proc bound {direction words} {
+        foreach limit {max min} {
+            set at [lsearch -exact $words -$limit]
+            if {$at < 0} continue
+            set value [lindex $words $at+1]
+            if {[dict exists $::budget ${direction}_$limit] && [dict get $::budget ${direction}_$limit] != $value} {
+                error "the slice's ${direction}s have more than one -$limit budget"
+            }
+            dict set ::budget ${direction}_$limit $value
+        }
+    }
+    set budget {}
+}
+set channel [open [dict get $files slice_sdc]]
+set text [read $channel]
+close $channel
+if {[catch {$reader eval $text} message]} {
+    puts "FAIL budgets: [dict get $files slice_sdc]: $message"
+    exit 1
+}
+set budget [$reader eval {set budget}]
+interp delete $reader
+foreach key {period uncertainty_setup uncertainty_hold input_max input_min output_max output_min} {
+    if {![dict exists $budget $key]} {
+        puts "FAIL budgets: [dict get $files slice_sdc] sets no $key"
+        exit 1
+    }
+}
+figure slice_budget {*}[dict map {key value} $budget { ps $value }]
+
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
+# The worst late and early time at a slice pin: the data's arrival at an
+# input, and at an output the time by which the top's side needs it
+proc pin_times {pin direction} {
+    set late {}
+    set early {}
+    foreach edge {rise fall} {
+        set arrival_late [get_property $pin arrival_max_$edge]
+        set arrival_early [get_property $pin arrival_min_$edge]
+        if {$direction eq "in"} {
+            if {[finite $arrival_late]} {
+                lappend late $arrival_late
+            }
+            if {[finite $arrival_early]} {
+                lappend early $arrival_early
+            }
+            continue
+        }
+        set slack_late [get_property $pin slack_max_$edge]
+        set slack_early [get_property $pin slack_min_$edge]
+        if {[finite $arrival_late] && [finite $slack_late]} {
+            lappend late [expr {$arrival_late + $slack_late}]
+        }
+        if {[finite $arrival_early] && [finite $slack_early]} {
+            lappend early [expr {$arrival_early - $slack_early}]
+        }
+    }
+    if {$direction eq "in"} {
+        list [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : ""}] \
+            [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] : ""}]
+    } else {
+        list [expr {[llength $late] ? [tcl::mathfunc::min {*}$late] : ""}] \
+            [expr {[llength $early] ? [tcl::mathfunc::max {*}$early] : ""}]
+    }
+}
+
+proc least {values} {
+    expr {[llength $values] ? [ps [tcl::mathfunc::min {*}$values]] : "none"}
+}
+
+# Each slice's budgets count from the mean clock arrival at its own
+# registers, as its constraints do. A margin is what the top's side leaves
+# of the budget at that placement, so a negative one breaks the budget.
+puts $report "\nSlice port budgets: margin left by the top's side at each placement (ps)"
+puts $report [format "%-10s %-9s %9s %8s %8s" segment slice reference setup hold]
+foreach {segment direction patterns} $segments {
+    if {$segment eq "clock"} continue
+    foreach slice $slices {
+        set reference 0.0
+        if {[dict exists $levels $slice]} {
+            set times [dict get $levels $slice]
+            set reference [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+        set setup {}
+        set hold {}
+        foreach pin [get_pins [lmap pattern $patterns { string cat $slice/ $pattern }]] {
+            lassign [pin_times $pin $direction] late early
+            if {$direction eq "in"} {
+                set need_late [expr {$reference + [dict get $budget input_max]}]
+                set need_early [expr {$reference + [dict get $budget input_min]}]
+                if {$late ne ""} {
+                    lappend setup [expr {$need_late - $late}]
+                }
+                if {$early ne ""} {
+                    lappend hold [expr {$early - $need_early}]
+                }
+            } else {
+                set give_late [expr {$reference + [dict get $budget period] - [dict get $budget uncertainty_setup] \
+                    - [dict get $budget output_max]}]
+                set give_early [expr {$reference + [dict get $budget uncertainty_hold] - [dict get $budget output_min]}]
+                if {$late ne ""} {
+                    lappend setup [expr {$late - $give_late}]
+                }
+                if {$early ne ""} {
+                    lappend hold [expr {$give_early - $early}]
+                }
+            }
+        }
+        figure budget $segment $slice reference [ps $reference] setup [least $setup] hold [least $hold]
+        puts $report [format "%-10s %-9s %9s %8s %8s" $segment $slice [ps $reference] [least $setup] [least $hold]]
+    }
+}
+
+# the return buses' merge and the DRAM port
+# The return registers also form scan chains, so paths that end at a scan
+# input are left out here.
+proc worst_from {from delay} {
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay $delay -from $from -group_path_count 1000 -endpoint_path_count 1] {
+        if {[string match */SI [get_full_name [get_property $path_end endpoint]]]} continue
+        if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+            set worst $path_end
+        }
+    }
+    return $worst
+}
+
+proc slack_of {path} {
+    expr {$path eq "" ? "none" : [ps [get_property $path slack]]}
+}
+
+proc end_of {path} {
+    expr {$path eq "" ? "none" : [get_full_name [get_property $path endpoint]]}
+}
+
+proc bus_figure {name slice setup hold found depth} {
+    figure bus $name $slice setup [slack_of $setup] setup_to [end_of $setup] hold [slack_of $hold] \
+        hold_to [end_of $hold] repeaters [dict size $found] depth $depth cells [cell_counts $found]
+    puts $::report [format "%-13s %-9s %8s %8s %5d  %s" $name $slice [slack_of $setup] [slack_of $hold] \
+        [dict size $found] [end_of $setup]]
+}
+
+puts $report "\nReturn buses' merge and the DRAM port: worst paths (ps)"
+puts $report [format "%-13s %-9s %8s %8s %5s  %s" bus slice setup hold rep "worst setup end"]
+foreach slice $slices {
+    regexp {(\d+)$} $slice - index
+    set registers [get_cells [list "u_station.g_return\[$index\].ret_data_q*" "u_station.ret_valid_q\[$index\]*"]]
+    set found [dict create]
+    set depth 0
+    foreach pin [get_pins -of_objects $registers -filter "direction == output"] {
+        lassign [repeaters $pin out] more chain
+        set found [dict merge $found $more]
+        set depth [expr {max($depth, $chain)}]
+    }
+    bus_figure merge $slice [worst_from $registers max] [worst_from $registers min] $found $depth
+}
+
+foreach {name patterns} {
+    dram_request {mem_req_valid mem_req_addr[*] mem_req_id[*] mem_req_ready}
+    dram_data    {mem_rsp_valid mem_rsp_id[*] mem_rsp_beat mem_rsp_data[*]}
+} {
+    set ports [get_ports $patterns]
+    set found [dict create]
+    set depth 0
+    foreach port $ports {
+        lassign [repeaters $port [expr {[get_property $port direction] eq "input" ? "out" : "in"}]] more chain
+        set found [dict merge $found $more]
+        set depth [expr {max($depth, $chain)}]
+    }
+    bus_figure $name all [worst_path $ports max] [worst_path $ports min] $found $depth
 }
 
 # worst paths in full
