@@ -41,11 +41,12 @@ define stream
 	> /dev/null 2>&1 || { tail -30 $(dir $(2))stream.log; exit 1; }
 endef
 
-# $(call picture,DEF,PNG): a layout picture from a DEF
+# $(call picture,DEF,PNG[,SCRIPT]): a layout picture from a DEF, drawn by
+# scripts/picture.tcl unless SCRIPT names another
 define picture
 	@echo "picture $(2)"
 	@FLOW_TECH_LEF='$(FLOW_TECH_LEF)' FLOW_LEFS='$(FLOW_LEFS)' PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui scripts/picture.tcl \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui $(or $(3),scripts/picture.tcl) \
 	> $(dir $(2))picture.log 2>&1 || { tail -20 $(dir $(2))picture.log; exit 1; }
 	@test -s $(2) || { grep -i "warning\|error" $(dir $(2))picture.log; exit 1; }
 endef
