@@ -250,6 +250,28 @@ $(DIR)/ulysses_dir.png: $(DIR)/final/final.odb
 
 $(DIR)/ulysses_dir.png: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
 
+# The documents' pictures of the routed top: the top region with its banks,
+# bus station and pins, and the slices' clock trunk along the strip. Each
+# target draws its picture and copies it to doc/images.
+$(DIR)/final/final.def: $(DIR)/final/final.odb ;
+
+$(DIR)/top_region.png: $(call hashes,$(DIR)/final/final.def $(SLICE_LEF) scripts/picture_top_region.tcl)
+	@rm -f $@
+	$(call picture,$(DIR)/final/final.def,$@,scripts/picture_top_region.tcl)
+
+$(DIR)/clock_trunk.png: $(call hashes,$(DIR)/final/final.def $(SLICE_LEF) scripts/picture_clock_trunk.tcl)
+	@rm -f $@
+	$(call picture,$(DIR)/final/final.def,$@,scripts/picture_clock_trunk.tcl)
+
+$(DIR)/top_region.png $(DIR)/clock_trunk.png: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+
+.PHONY: top-region-picture clock-trunk-picture
+top-region-picture: $(DIR)/top_region.png
+	cp $< doc/images/ulysses_dir_top_region.png
+
+clock-trunk-picture: $(DIR)/clock_trunk.png
+	cp $< doc/images/ulysses_dir_clock_trunk.png
+
 .PHONY: top-cts top-grt top-route top-eco top-flat-eco top-final top-reports top-views top-final-picture
 top-cts: $(DIR)/6_cts.odb
 top-grt: $(DIR)/7_grt.odb
