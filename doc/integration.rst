@@ -21,68 +21,126 @@ resets and test pins enter at the west end, and the DRAM port sits on the
 west part of the north edge. The top region with the two data-buffer banks is
 at the west end, and the four slices stand in a row to the east of it.
 
-.. figure:: images/ulysses_dir_placed.png
-   :alt: Placed top, with the two data-buffer banks at the west end and the
-         four slices to the east
-
-   The placed top, with the data-buffer banks in the top region at the west
-   end and ``u_slice0`` to ``u_slice3`` to the east.
-
 The ports, messages and registers are specified in "Ulysses-DIR interface",
-and the design and its budgets in "Ulysses-DIR specification".
+the design and its budgets in "Ulysses-DIR specification", and the buses
+between the top and the slices in "Ulysses-DIR bus plan".
+
+Layouts and runs
+================
+
+The hand-off views are made from the current layouts, top-final-3 (built at
+commit ``99bf886``) and slice-final-6. Every figure below names the run that
+made it. Figures from a whole sign-off run come from the last ones, listed
+in ``runs/signoff.csv`` and ``signoff/excerpts/``. The top's last whole run
+read the previous top layout, so for top-final-3 the figures come from its
+own final timing, the flat run and the project's checks.
+
+=================  ===============================================================
+Run                Content
+=================  ===============================================================
+top-final-3        current top layout, with the balanced slice clock trunk and
+                   the flat hold ECO (run records "Top: clock alignment across
+                   the levels" and "Top: flat hold after routing")
+slice-final-6      current slice layout (run record "Slice: second sign-off run")
+flat-final-2       flat timing of both levels on top-final-3 and slice-final-6,
+                   final netlists and SPEFs, propagated clocks (``make
+                   flat-timing``)
+top-signoff-3      last whole sign-off of the top, on top-final-2: SIGNOFF OPEN,
+                   static IR drop alone
+slice-signoff-5    last whole sign-off of the slice, on slice-final-6: SIGNOFF
+                   PASS
+=================  ===============================================================
 
 Outline and pins
 ================
 
-The figures below are those of the routed top (top-final-2), whose LEF
-view is the reference.
+.. figure:: images/ulysses_dir_top_region.png
+   :alt: Routed top region with the two data-buffer banks, the bus station's
+         registers along its east edge and the pin groups beside the west
+         and north edges
 
-==========================  ===========================================
+   The top region of top-final-3, drawn by ``scripts/picture_top_region.tcl``
+   (``make top-region-picture``). The request station is yellow, the return
+   stations green and the station's other registers cyan. Gray bars beside
+   the edges mark the pin groups.
+
+The figures are those of the LEF views of top-final-3 and slice-final-6.
+
+==========================  ===================================================
 Item                        Value
-==========================  ===========================================
+==========================  ===================================================
 outline                     462.78 x 79.92 um
 top region                  x = 0 to 136.19 um
 channels                    9.83 um, one west of each slice
 slices                      71.82 x 79.92 um each, in R0, at x = 146.02,
                             227.66, 309.31 and 390.96 um
-SRAM macros                 2 ``fakeram7_64x256`` in the top region, 4
+SRAM macros                 2 ``fakeram7_64x256`` in the top region (x = 14.0
+                            and 61.25 um, y = 33.12 to 79.92 um), 4
                             ``fakeram7_256x34`` in each slice
-==========================  ===========================================
+routing blockage            M1 to M9 over the whole outline
+==========================  ===================================================
 
 Every signal pin is on the west edge or on the north edge, and the south and
 east edges carry none. The pins stand in the order of
 ``flow/pins/ulysses_dir.pins``, which is the router's order, spread evenly
 over their span and placed on tracks.
 
-=====  ===================  =====  =====  ======================================
-Edge   Span                 Layer  Pins   Ports, in order
-=====  ===================  =====  =====  ======================================
-west   y = 1 to 78.9 um     M4     575    from north to south: ``rsp_data``,
-                                          ``rsp_hdr``, ``rsp_valid``,
-                                          ``rsp_ready``, ``req_ready``,
-                                          ``req_valid``, ``req_data``,
-                                          ``cfg_req`` to ``cfg_rdata``,
-                                          ``cfg_clk``, ``cfg_rst_n``,
-                                          ``clk``, ``rst_n``,
-                                          ``test_mode``, ``scan_en``,
-                                          ``scan_in``, ``scan_out``
-north  x = 5 to 100 um      M5     304    from west to east:
-                                          ``mem_req_valid``, ``mem_req_ready``,
-                                          ``mem_req_addr``, ``mem_req_id``,
-                                          ``mem_rsp_valid``, ``mem_rsp_id``,
-                                          ``mem_rsp_beat``, ``mem_rsp_data``
-=====  ===================  =====  =====  ======================================
+=====  =====================  =====  =====  ======================================
+Edge   Span                   Layer  Pins   Ports, in order
+=====  =====================  =====  =====  ======================================
+west   y = 1.06 to 78.82 um   M4     575    from north to south: ``rsp_data``,
+                                            ``rsp_hdr``, ``rsp_valid``,
+                                            ``rsp_ready``, ``req_ready``,
+                                            ``req_valid``, ``req_data``,
+                                            ``cfg_req`` to ``cfg_rdata``,
+                                            ``cfg_clk``, ``cfg_rst_n``,
+                                            ``clk``, ``rst_n``,
+                                            ``test_mode``, ``scan_en``,
+                                            ``scan_in``, ``scan_out``
+north  x = 5.14 to 99.84 um   M5     304    from west to east:
+                                            ``mem_req_valid``, ``mem_req_ready``,
+                                            ``mem_req_addr``, ``mem_req_id``,
+                                            ``mem_rsp_valid``, ``mem_rsp_id``,
+                                            ``mem_rsp_beat``, ``mem_rsp_data``
+=====  =====================  =====  =====  ======================================
 
 Signals inside the block route on layers up to M7, and over the slices the
-top uses only M6 and M7. M8 and M9 carry the power mesh, and the supply pins
-are the M9 straps. The top's LEF view blocks M1 to M9 over the whole
-outline, so the chip routes around the block and reaches it only at its
-pins.
+top uses only M6 and M7. The chip routes around the block and reaches it only
+at its pins.
 
-The slices have separate views, which the chip needs for the top's
-netlist, flat timing and the GDS merge. A slice is 71.82 x 79.92 um, has its
-135 signal pins on M4 along its west edge and its supply pins on M5 straps,
-and blocks M1 to M5 over its outline.
+The slice has views of its own, which the chip needs for the top's netlist,
+flat timing and the GDS merge. Its 135 signal pins are on M4 along its west
+edge (y = 1.30 to 78.62 um), in the order of ``flow/pins/ulysses_slice.pins``,
+with ``clk`` at y = 42.82 um. Its LEF blocks M1 to M5 over its outline.
+
+Supply pins and grid
+====================
+
+The block has one supply domain, VDD and VSS, shared by both clock domains.
+The supply pins are the M9 straps, 46 for each rail, 2.0 um wide and the
+full height of the block, every 10 um (VSS at x = 1.5 + 10k um and VDD at
+x = 4.5 + 10k um). The LEF view also lists the grid's M1, M2, M6 and M8
+shapes under the supply pins, and the chip needs to reach none of them.
+
+=====  ========  ========  ==========================================
+Layer  Width     Pitch     Use
+=====  ========  ========  ==========================================
+M1/M2  rail      row       standard-cell rails
+M5     0.12 um   2.976 um  straps in the top region and the channels;
+                           the slices' own straps are their supply pins
+M6     0.288 um  5.4 um    straps over the strip, fed down to the
+                           slices' M5
+M7     0.544 um  6.48 um   straps over the strip
+M8     2.0 um    10 um     mesh
+M9     2.0 um    10 um     mesh and the block's supply pins
+=====  ========  ========  ==========================================
+
+The IR-drop analysis feeds the M9 straps from two rows of bumps, at
+y = 20 and 60 um, with bumps 40 um apart along each row and the rails
+alternating along a row and from row to row, each bump a 16 um pad centred
+on an M9 strap of its net. The chip must feed the straps at least that
+densely, or the top's share of the drop no longer holds. With one row on
+the same pitch the top's drop was 3.8%.
 
 Clocks
 ======
@@ -97,22 +155,97 @@ cfg_clk    10 ns     setup 33, hold 8 ps  control port, asynchronous to ``clk``
 The only crossings between the two domains are the two resets and the
 control port, and all of them are handled inside the block.
 
-The block's port budgets count from the mean clock arrival at its registers,
-not from the clock pin. The chip's tree must therefore clock the router's
-and the DRAM controller's flops in step with the block's registers, which
-means balancing them against the block's insertion delay.
+The insertion delay of a level is the mean clock arrival at its own
+registers, midway between early and late, from its clock pin. The port
+budgets count from it, not from the clock pin.
 
-The slice's figures at sign-off are 243.6 ps of clock latency, 38.8 ps of
-skew and 28.4 ps of skew at its port registers. Its timing view gives its
-internal tree as 246 ps at SS and 154 ps at FF. The top's tree reaches each
-slice's ``clk`` pin early by that much, through a separate trunk on M6.
+=============================  ========  ========  ====================================
+Clock pin                      SS        FF        Run
+=============================  ========  ========  ====================================
+``ulysses_dir`` ``clk``        548.7 ps  293.1 ps  top-final-3, final timing reports
+                                                   (``make top-reports``)
+``ulysses_dir`` ``cfg_clk``    154.8 ps  81.5 ps   same
+``ulysses_slice`` ``clk``      230.5 ps  123.8 ps  slice-final-6, at a pin slew of
+                                                   20 ps
+=============================  ========  ========  ====================================
 
-At sign-off the top's registers have a mean clock arrival of 577 ps at SS
-from the ``clk`` pin, with 34.3 ps of skew and 12.8 ps of skew at its port
-registers. ``make top-reports``
-writes the final figures for each mode and corner next to the final timing
-reports, and the top's Liberty views are written with propagated clocks, so
-their arcs include the tree.
+The slice's views include its insertion delay against the slew at its
+``clk`` pin (``ulysses_slice_clock_SS.txt`` and ``_FF.txt``), from 225.2 ps
+at 5 ps to 253.5 ps at 120 ps at SS, and from 120.3 ps to 134.9 ps at FF.
+The top aims each slice's pin with that table.
+
+The chip's clock tree must clock the router's and the DRAM controller's flops
+at the block's insertion delay after its ``clk`` pin, and the control port's
+host at the ``cfg_clk`` insertion delay. The budgets assume no skew there, so
+whatever skew the chip leaves between the block's registers and a
+neighbour's flops comes out of that neighbour's share of the cycle. Inside
+the top, its registers spread 34.3 ps and its port registers 12.8 ps
+(top-signoff-3, on top-final-2).
+
+.. figure:: images/ulysses_dir_clock_trunk.png
+   :alt: The slices' clock trunk along the strip, from the clock port
+         through the trunk buffers to each slice's clk pin
+
+   The slices' clock trunk in top-final-3, drawn by
+   ``scripts/picture_clock_trunk.tcl`` (``make clock-trunk-picture``), over
+   the outlines of the macros, the slices and the top's registers.
+
+The slices' ``clk`` pins are fed by a trunk of their own, apart from the
+top's register tree: a root beside the clock port, three repeaters, a centre
+buffer in the channel west of ``u_slice2``, and a branch buffer in the
+channels west of ``u_slice1`` and ``u_slice3``, each driving two slices,
+with the delay cells that aim each pin. A slice needs its registers within
+30 ps of the bus station's (the project's target check). In flat-final-2
+they are -14.1 to -2.0 ps from the station's at SS and +7.8 to +11.9 ps at
+FF, with the trunk reaching the slices' pins at 322.4 to 335.1 ps at SS.
+The slice's own tree spreads 38.8 ps and its port registers 28.4 ps
+(slice-signoff-5).
+
+Port budgets
+============
+
+Each interface gets the share of the cycle below outside the block. An input
+must settle at its pin within that time after the clock edge as it arrives
+at the block's registers, and an output is valid at its pin in time to leave
+the neighbour the same share before the next edge. The minimum input and
+output delay is 0 on every port. The budgets are derived in "Ulysses-DIR
+specification", section "Timing budgets".
+
+=======================================  =======  ====================
+Ports                                    Clock    Outside the block
+=======================================  =======  ====================
+``req_*``, ``rsp_*`` (router)            clk      445 ps
+``mem_*`` (DRAM controller)              clk      500 ps
+control port, ``cfg_rst_n``              cfg_clk  4.5 ns (45%)
+``rst_n``                                clk      445 ps
+``test_mode``, ``scan_en``, ``scan_*``   clk      445 ps
+``scan_in[4]``, ``scan_out[4]``          cfg_clk  4.5 ns
+all ports in shift mode                  both     4.5 ns (45% of 10 ns)
+=======================================  =======  ====================
+
+In the constraints every input, ``clk`` and ``cfg_clk`` included, is driven
+by ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF. The block is closed
+against these, so a weaker driver or a larger load shows up only in the
+chip's flat timing.
+
+Each output comes from a register through at most an AND with its domain's
+internal reset, and the inputs of the router, DRAM and control ports go to
+registers near their pins, so no path runs from an input to an output.
+``rst_n`` reaches only its reset synchronizer. Its deassertion is bounded to
+two ``clk`` periods from the pin and has no hold check. The control port's
+crossings are bounded to one ``clk`` period, also with no hold check. The
+functional constraints hold no other timing exception.
+
+The slice's ports have one set of budgets for all four placements: 777.7 ps
+outside the slice for setup and 0 for hold (7.0 ns and 0 in shift mode),
+counted from the slice's insertion delay. At the placements of top-final-3
+the setup side holds, with 26.1 ps left at the least (return bus of
+``u_slice2``, flat-final-2). The hold side does not hold at the outputs of
+the two near slices: the top needs the return bus of ``u_slice0`` held 58.2
+ps longer than the budget promises, and its request credit 33.3 ps longer,
+at SS (``u_slice1``: 42.3 and 2.4 ps). These crossings meet hold in the flat run, but the slice's own
+sign-off does not cover them. "Ulysses-DIR bus plan", section "The slice
+port budgets", gives every margin.
 
 Resets
 ======
@@ -162,41 +295,6 @@ Note that the directory leaves a main reset with every line HOME and no
 sharing list, so a main reset is only coherent when the nodes drop their
 copies of this channel's lines with it.
 
-Port timing
-===========
-
-Each interface gets the share of the cycle below outside the block. An input
-must settle at its pin within that time after the clock edge as it arrives
-at the block's registers, and an output is valid at its pin in time to leave the
-neighbour the same share before the next edge. The minimum input and output
-delay is 0 on every port. The budgets are derived in "Ulysses-DIR
-specification", section "Timing budgets".
-
-=======================================  =======  ====================
-Ports                                    Clock    Outside the block
-=======================================  =======  ====================
-``req_*``, ``rsp_*`` (router)            clk      445 ps
-``mem_*`` (DRAM controller)              clk      500 ps
-control port, ``cfg_rst_n``              cfg_clk  4.5 ns (45%)
-``rst_n``                                clk      445 ps
-``test_mode``, ``scan_en``, ``scan_*``   clk      445 ps
-``scan_in[4]``, ``scan_out[4]``          cfg_clk  4.5 ns
-all ports in shift mode                  both     4.5 ns (45% of 10 ns)
-=======================================  =======  ====================
-
-In the constraints every input, ``clk`` and ``cfg_clk`` included, is driven
-by ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF. The block is closed
-against these, so a weaker driver or a larger load shows up only in the
-chip's flat timing.
-
-Each output comes from a register through at most an AND with its domain's
-internal reset, and the inputs of the router, DRAM and control ports go to
-registers near their pins, so no path runs from an input to an output.
-``rst_n`` reaches only its reset synchronizer. Its deassertion is bounded to
-two ``clk`` periods from the pin and has no hold check. The control port's
-crossings are bounded to one ``clk`` period, also with no hold check. The
-functional constraints hold no other timing exception.
-
 Rules the chip must keep
 ========================
 
@@ -218,140 +316,121 @@ The DRAM port's protocol (two beats per read in any order, no ready on
 section "DRAM port", and the control port's four-phase handshake in section
 "Control port".
 
-Test
-====
+Scan chains
+===========
 
-The block has full scan and clock gating. ``test_mode`` and ``scan_en`` are
-static. Both are low in functional mode, and both are high in shift mode,
-where ``test_mode`` opens every clock gate and both clocks run at 10 ns.
-Every flop is a scan flop except those of the two reset synchronizers.
+The block has full scan and clock gating, and two modes. In the functional
+mode ``test_mode`` and ``scan_en`` are low. In the shift mode both are high,
+``test_mode`` opens every clock gate, and both clocks run at 10 ns. Every
+flop is a scan flop except those of the two reset synchronizers.
 
 The chains are stitched by location after the first global placement, one
-clock per chain, so they exist only in the netlists. The RTL ties ``scan_out``
-low. ``scan_in`` and ``scan_out`` bits 3:0 are the top's ``clk`` chains, bit 4
-is its ``cfg_clk`` chain, and bit 5 + 4s + c is chain c of slice s (s and c
-from 0 to 3). ASAP7's scan flop has only an inverted output, so a chain
-inverts at each stage. The table gives each chain's length and whether it
-inverts from end to end, as the scan check traced them on the placed netlists
-(``make scan-check-top``).
+clock per chain, so they exist only in the netlists, and the RTL ties
+``scan_out`` low. ``scan_in`` and ``scan_out`` bits 3:0 are the top's
+``clk`` chains, bit 4 is its ``cfg_clk`` chain, and bit 5 + 4s + c is chain
+c of slice s (s and c from 0 to 3). ASAP7's scan flop has only an inverted
+output, so a chain inverts at each stage, and the table gives whether it
+inverts from end to end. The lengths are those of the routed netlists of
+top-final-3 and slice-final-6 (``make scan-check-final``).
 
 ==========================  =======  ======  ============
 Bits                        Clock    Flops   End to end
 ==========================  =======  ======  ============
-0, 1, 3                     clk      1,816   not inverting
-2                           clk      1,817   inverting
-4                           cfg_clk  66      not inverting
+0, 2, 3                     clk      1,813   inverting
+1                           clk      1,812   not inverting
+4                           cfg_clk  52      not inverting
 5 + 4s, 7 + 4s, 8 + 4s      clk      880     not inverting
 6 + 4s                      clk      879     inverting
 ==========================  =======  ======  ============
 
-That makes 7,331 scan flops in the top region and 3,519 in each slice. The
-longest chain takes 1,817 shift cycles, or 18.2 us at 10 ns. The scan check
-shifted a pattern through all 21 chains of the placed top and slice netlists
-in simulation with no wrong bit. It has not yet been run on the routed
-netlists.
-
-The constraints define the functional and the shift mode only, so a capture
-cycle is not timed as a mode of its own. No test patterns are delivered.
+That makes 7,303 scan flops in the top region and 3,519 in each slice. The
+longest chain takes 1,813 shift cycles, or 18.1 us at 10 ns. The scan check
+shifted a pattern through all 21 chains of these netlists in simulation with
+no wrong bit. The constraints define the functional and the shift mode only,
+so a capture cycle is not timed as a mode of its own. No test patterns are
+delivered.
 
 Power
 =====
 
-The block has one supply domain, VDD and VSS, shared by both clock domains.
-A slice has M1 and M2 rails and M5 straps, and its M5 straps are its supply
-pins. The top uses the same rails and M5 straps in the top region and the
-channels, and adds M6 and M7 straps over the whole strip and an M8 and M9
-mesh.
+Power is taken on the testbench's sustained workload, with the slice's
+figures from ``u_slice0``. The
+specification's IR-drop limit of 3% per rail is shared between the levels,
+because their drops add: 1.5% for the top and 1.5% for a slice. The top's
+analysis carries each slice's full power at the slice's supply pins.
 
-=====  ========  ========  ==========================================
-Layer  Width     Pitch     Use
-=====  ========  ========  ==========================================
-M1/M2  rail      row       standard-cell rails
-M5     0.12 um   2.976 um  straps, the slices' supply pins
-M6     0.288 um  5.4 um    straps over the strip, fed to the slices' M5
-M7     0.544 um  12.96 um  straps over the strip
-M8     1.6 um    20 um     mesh
-M9     1.6 um    20 um     mesh and the block's supply pins, full height
-=====  ========  ========  ==========================================
+================================  ==================  ==================  =================
+Figure                            Slice               Top, whole block    Run
+================================  ==================  ==================  =================
+power on the workload             23.4 mW             115.1 mW            slice-signoff-5,
+                                                                          top-signoff-3
+static IR drop, worst             0.21%               1.65% VDD,          same
+                                                      1.82% VSS
+share of the 3% limit             1.5%                1.5%                the plan's split
+both levels together              2.03% against 3%                        ``make
+                                                                          check-targets``
+================================  ==================  ==================  =================
 
-The specification's limit of 3% static IR drop per rail is split between the
-levels, because their drops add: 1.5% for the top and 1.5% for a slice. The
-top's analysis carries each slice's full power at the slice's supply pins.
-It feeds the grid from one row of bumps along the middle of the strip
-(y = 40 um), with each rail's bumps 40 um apart and alternating with the
-other rail's. The chip must feed the M9 straps at least that densely, or the
-top's share of the drop no longer holds.
-
-The slice's power and IR drop at sign-off are given under "Sign-off" below,
-with power taken from ``u_slice0`` in the testbench's workload run. The top
-has no sign-off power or IR figure yet. The slice's figures take the SRAMs
-at the specification's 3 mW for each ``fakeram7_256x34``, and the top will
-take 6 mW for each ``fakeram7_64x256``, so both are estimates.
+The top misses its share. Its drop peaks at the centre of ``u_slice3``,
+where the analysis puts the slice's whole power on its M5 straps, and its
+own cells read at most 0.69% on VDD and 0.65% on VSS. The sum over both
+levels stays within the specification's 3%. The item stands in
+``signoff/pending``. These top figures read top-final-2. Top-final-3 has the
+same grid, and its power and IR drop have not been analysed.
 
 Hand-off views
 ==============
 
-Build the slice's views first, in a make run of their own, and the top's
-after it. The top reads the slice's views when make starts, and from a clean
-checkout it would otherwise be built on abstracts of the placed slice.
-
-.. code-block:: sh
-
-   make slice-final slice-views
-   make top-final top-views
-
-Outputs go under ``build/``, and the paths below are relative to it. The
-slice's views are copied to ``ulysses_slice/views/``, where the top reads
-them.
+``make`` (or ``make views``) builds both levels into ``build/``, the slice
+first, since the top reads the slice's views. Each level's views folder
+holds its hand-off set, listed below. A view is made again only when the
+content of what it is made from changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 16 42
+   :widths: 40 60
 
-   * - File
-     - Target
+   * - File in ``build/ulysses_slice/views/``
      - Content
-   * - ``ulysses_dir/final/final.gds``
-     - ``top-final``
-     - layout, with the slices' GDS and the kit's cells merged in
-   * - ``ulysses_dir/final/final.def``
-     - ``top-final``
-     - routed design
-   * - ``ulysses_dir/views/ulysses_dir.lef``
-     - ``top-views``
-     - abstract with pins, supply straps and blockages on M1 to M9
-   * - ``ulysses_dir/views/ulysses_dir_SS.lib``, ``_FF.lib``, ``_TT.lib``
-     - ``top-views``
+   * - ``ulysses_slice.gds``
+     - layout, the kit's cells as instances, the SRAM cells empty
+   * - ``ulysses_slice.lef``
+     - abstract with pins, supply straps and blockages on M1 to M5
+   * - ``ulysses_slice_SS.lib``, ``_FF.lib``, ``_TT.lib``
      - timing models at the slow, fast and typical corners
-   * - ``ulysses_dir/views/ulysses_dir.v``
-     - ``top-views``
+   * - ``ulysses_slice.v``
+     - routed netlist
+   * - ``ulysses_slice.spef``
+     - parasitics of the routed slice
+   * - ``ulysses_slice.sdc``, ``ulysses_slice_shift.sdc``
+     - constraints of the functional and the shift mode
+   * - ``ulysses_slice_clock_SS.txt``, ``_FF.txt``
+     - insertion delay against the ``clk`` pin's slew
+   * - File in ``build/ulysses_dir/views/``
+     - Content
+   * - ``ulysses_dir.gds``
+     - layout, with the slices' GDS and the kit's cells merged in
+   * - ``ulysses_dir.lef``
+     - abstract with pins, supply straps and blockages on M1 to M9
+   * - ``ulysses_dir_SS.lib``, ``_FF.lib``, ``_TT.lib``
+     - timing models at the slow, fast and typical corners
+   * - ``ulysses_dir.v``
      - routed netlist, without tap, fill and decap cells
-   * - ``ulysses_dir/views/ulysses_dir.spef``
-     - ``top-views``
+   * - ``ulysses_dir.spef``
      - parasitics of the routed top
-   * - ``ulysses_dir/views/ulysses_dir.sdc``
-     - ``top-views``
-     - functional constraints
-   * - ``ulysses_slice/final/final.gds``
-     - ``slice-final``
-     - slice layout
-   * - ``ulysses_slice/views/ulysses_slice.lef``, ``.v``, ``.spef``,
-       ``.sdc``, ``_SS.lib``, ``_FF.lib``, ``_TT.lib``
-     - ``slice-views``
-     - the slice's abstract, netlist, parasitics, constraints and timing
-       models
+   * - ``ulysses_dir.sdc``, ``ulysses_dir_shift.sdc``
+     - constraints of the functional and the shift mode
 
 The top's netlist instantiates ``ulysses_slice`` four times without defining
 it, so simulation, flat timing and LVS of the block need the slice's netlist
 and SPEF beside the top's. Each Liberty view is written in a session with
 that corner's libraries alone, from the final database and its extraction,
-with the constraints less their driving cells. The SDC view is the
-functional constraints file as written. It sources the sign-off command's
-SDC helper for the registers' mean clock arrival, so it reads only where that
-command is installed. ``ulysses_dir/final/final.sdc``, written by the layout
-flow, holds the same constraints resolved to reference pins and needs no
-helper. The shift-mode constraints are in ``constraints/``.
-``make top-final-picture`` draws the routed top.
+with propagated clocks and the constraints less their driving cells, so its
+arcs include the tree. The SDC views are the constraint files as written.
+They source the sign-off command's SDC helper for the registers' mean clock
+arrival, so they read only where that command is installed.
+``build/ulysses_dir/final/final.sdc``, written by the layout flow, holds the
+functional constraints resolved to reference pins and needs no helper.
 
 The programs that run each step, and their versions, are listed in "Tools",
 section "Steps".
@@ -359,60 +438,48 @@ section "Steps".
 Sign-off
 ========
 
-The slice has passed sign-off (SIGNOFF PASS, sign-off command 1.6d, run
-slice-signoff-5 on the RTL frozen at commit 7dc3de8). Five checks do not
-apply to it (frozen, rebuilt, levels, faults, and antenna, since the kit has
-no antenna rules), and all others passed. The top's last whole run
-(top-signoff-3) reads SIGNOFF OPEN: every check passes but the static IR
-drop, which stands in ``signoff/pending`` with its figure.
+The slice is signed off (SIGNOFF PASS, slice-signoff-5, sign-off command
+1.6d). The top's last whole run (top-signoff-3, on top-final-2) reads SIGNOFF
+OPEN: every check passes but the static IR drop. The current top layout,
+top-final-3, has had no whole run.
 
-============================  ==================  ==================
-Figure                        Slice               Top
-============================  ==================  ==================
-setup slack                   48.1 ps             20.1 ps
-hold slack                    10.9 ps             1.2 ps
-power                         23.37 mW            115.1 mW
-static IR drop                0.21%               1.65% VDD, 1.82% VSS
-utilization (sign-off's)      65.85%              98.4%
-routing violations            0                   0
-============================  ==================  ==================
+============================  ==================  ==================  ==================
+Figure                        Slice               Top                 Run
+============================  ==================  ==================  ==================
+setup slack, SS               48.1 ps             20.1 ps             slice-signoff-5,
+                                                                      top-signoff-3
+hold slack, FF                10.9 ps             1.2 ps              same
+routing violations            0                   0                   same
+setup slack, SS                                   26.2 ps             top-final-3, final
+                                                                      timing
+hold slack, FF                                    2.2 ps              same
+============================  ==================  ==================  ==================
 
-Utilization as the plan defines it, cells over core less the macro
-footprints, is 53.8% in the slice and 53.2% in the top region. The bench
-gives 1,000 requests and 500 lines per 1,000 cycles and a GONE latency of
-8 cycles on every slice.
+The flat run of both levels together (flat-final-2) meets setup by 37.7 ps
+at SS and hold by 2.0 ps at FF, in both modes. On the same layouts
+``make check-targets`` passes utilization (53.8% in the slice and 51.8% in
+the top region, the plan's definition), channels, the SLVT share, the IR drop
+summed over both levels and the clock alignment across the levels, and fails
+the top's own IR drop.
 
-The project's own checks on the final layouts:
-
-* Flat timing of both levels with extracted parasitics (``make
-  flat-timing``) meets setup (+28.9 ps at SS) and misses hold by 1.9 ps at
-  FF at two top endpoints that the top's own sign-off reads met. The cause
-  is the reference of the port budgets in a flat run (run record "Top: flat
-  hold after routing").
-* The target check (``make check-targets``) passes utilization, channels
-  and the SLVT share, and the IR drop summed over both levels (2.03%
-  against 3%). It fails the top's own IR drop and the clock alignment across
-  the levels at SS, where the slices' registers arrive 16 to 71 ps before
-  the bus station's.
-* The scan shift through all 21 chains of the routed netlists (``make
-  scan-check-final``) and the four-state reset check (``make xcheck``)
-  pass.
-
-Model limits
-============
+Estimates
+=========
 
 The SRAMs are the kit's ``fakeram7_256x34`` and ``fakeram7_64x256``. Their
 views are abstracts for flow development, with a LEF, a single Liberty view
-at the typical corner (0.7 V, 25 C) without power data, and no layout. The
-simulation models were written in this project.
+at the typical corner (0.7 V, 25 C) and no layout. The simulation models were
+written in this project. The figures that rest on these views are estimates:
 
-Several figures therefore rest on these views and are estimates:
-
-* The timing of paths into and out of the SRAMs, at all corners, the hold
-  buffers in front of the SRAM inputs, and the Liberty arcs of both levels
-  that pass through an SRAM. The constraints give the SRAMs twice the OCV
-  derate (0.90 and 1.10) because their view is typical only.
-* Power and IR drop, which take the specification's 3 mW and 6 mW per SRAM.
+* The timing of every path into and out of an SRAM, at all corners, and the
+  Liberty arcs of both levels that pass through one. The constraints give the
+  SRAMs twice the OCV derate (0.90 and 1.10) because their view is typical
+  only. The DRAM data bus ends at the banks' write data with no register, so
+  its slacks in "Ulysses-DIR bus plan" are among them.
+* The hold buffers in front of the SRAM inputs, most of them on the DRAM
+  data bus, which were sized against the typical view.
+* Power and IR drop. Each SRAM is taken at its Liberty power (2.6 mW) plus
+  the specification's 3 mW for a ``fakeram7_256x34`` and 6 mW for a
+  ``fakeram7_64x256``.
 * DRC and LVS, which cannot see inside the SRAMs, whose cells stay empty in
   the GDS.
 
