@@ -94,8 +94,9 @@ flat-timing: $(FLAT_FIGURES)
 	@grep -h "^verdict" $^ | cut -d' ' -f2-
 	@! grep -q "^verdict FAIL" $^
 
-# Two bad inputs, each of which must stop the run: a slice SPEF that covers
-# one net, and a top SPEF that is not there.
+# Three bad inputs, each of which must stop the run: a slice SPEF that
+# covers one net, a top SPEF that is not there, and slice constraints that
+# set no output budget.
 FLAT_BAD = $(CHECKS)/flat_bad
 flat-timing-bad: $(FLAT_PLACED_SPEFS)
 	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
@@ -107,7 +108,11 @@ flat-timing-bad: $(FLAT_PLACED_SPEFS)
 		FLAT_RESULTS=$(FLAT_BAD)/missing FLAT_TOP_SPEF_placed=$(FLAT_BAD)/missing/ulysses_dir.spef \
 		> $(FLAT_BAD)/missing.log 2>&1
 	@grep "^FAIL inputs" $(FLAT_BAD)/missing.log
-	@echo "flat timing failed on both bad inputs, as it must"
+	@! $(CHECKS_MAKE) $(FLAT_BAD)/budget/func.SS/figures.txt FLAT_INPUTS=placed \
+		FLAT_RESULTS=$(FLAT_BAD)/budget FLAT_SLICE_SDC_func=tests/cases/flat_timing_no_budget.sdc \
+		> $(FLAT_BAD)/budget.log 2>&1
+	@grep "^FAIL budgets" $(FLAT_BAD)/budget.log
+	@echo "flat timing failed on all three bad inputs, as it must"
 
 # Targets that sign-off does not measure, on the same inputs as flat timing
 CHECK_TOP_DEF_final ?= $(DIR)/final/final.def
@@ -148,11 +153,21 @@ check-targets-bad:
 # Routed layers and repeater sites of the long buses, from the top's DEF
 BUS_LAYERS = $(CHECKS)/bus/$(FLAT_INPUTS)/layers.txt
 $(BUS_LAYERS): scripts/bus_layers.tcl FORCE
-	$(call timing_session,scripts/bus_layers.tcl,$(CHECKS)/bus/$(FLAT_INPUTS)/layers.log)
+	$(call timing_session,scripts/bus_layers.tcl,$(dir $(BUS_LAYERS))layers.log)
 
 $(BUS_LAYERS): private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
 $(BUS_LAYERS): private export LAYERS_DEF := $(CHECK_TOP_DEF_$(FLAT_INPUTS))
 $(BUS_LAYERS): private export LAYERS_OUTPUT := $(BUS_LAYERS)
+
+# The layer figures must stop on a DEF without the four slices.
+BUS_BAD = $(CHECKS)/bus_bad
+.PHONY: bus-layers-bad
+bus-layers-bad:
+	@rm -rf $(BUS_BAD) && mkdir -p $(BUS_BAD)
+	@! $(CHECKS_MAKE) $(BUS_BAD)/layers.txt BUS_LAYERS=$(BUS_BAD)/layers.txt \
+		CHECK_TOP_DEF_$(FLAT_INPUTS)=$(CHECK_SLICE_DEF_$(FLAT_INPUTS)) > $(BUS_BAD)/run.log 2>&1
+	@grep "^FAIL inputs" $(BUS_BAD)/run.log
+	@echo "the layer figures failed on a DEF without the slices, as they must"
 
 # The bus plan's tables, from the flat run and the layers of the same inputs
 .PHONY: bus-plan bus-layers
