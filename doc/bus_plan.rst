@@ -84,8 +84,9 @@ site about every 82 um and none over a slice. The tables below give each
 bus's layers from the routed DEF of the top (``scripts/bus_layers.tcl``)
 and its repeaters from the top's netlist, counted by the flat-timing script.
 The far slices' buses run mostly on M6, as planned. The short buses to
-``u_slice0``, the merge and the DRAM port's buses stay mostly on M3 and M4
-in the top region.
+``u_slice0`` and the merge stay mostly on M3 and M4 in the top region, and
+the DRAM port's buses put a third or more of their wire on M6 on the way to
+the north edge.
 
 Repeater counts take in every buffer and inverter between the two
 registers. On the request bus these include one inverter after each
