@@ -299,6 +299,78 @@ the plan. Its eight cases are DR-17 to DR-24.
        only that an idle state stays reachable, so it does not rule out a
        node that keeps resending (open).
 
+A fourth round, on the same terms, reviewed the changes of the closure
+work: the reservation rule of DR-19, the control bridge of DR-21, the
+clock plan across the levels and the power grid. Its six cases are DR-25
+to DR-30. It found the IR split sound, and the bridge sound at a control
+reset in every phase of a write and a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - A node that reserves X with an LL and never sends its STORE_COND
+       keeps its entry. With the table full of entries of lines that nobody
+       writes, every other node's LL on X enters nothing under the DR-19
+       rule, so every STORE_COND on X fails, even with a single contender.
+     - medium
+     - Not fixed in the RTL. The specification states that progress needs
+       every holder of an entry on a contended line to send its STORE_COND
+       in the end, and that an entry which ages out would restore it.
+     - The rule only (open).
+   * - DR-26
+     - Five nodes on five lines of one set: LL1 to LL4 fill the four ways,
+       then LL5 evicts L1 and SC1 fails, LL1 evicts L2 and SC2 fails, and
+       so on. No STORE_COND wins, though the specification promised
+       progress for up to eight lines.
+     - low
+     - The specification limits the guarantee to four contended lines in
+       any one set.
+     - The rule only. ``llsc_sixteen`` keeps to that limit.
+   * - DR-27
+     - W and H both win on one lock value. W LLs X (HOME) and gets DATA, H
+       LLs and gets DATA_HEAD(W), W's SC wins and removes both entries.
+       Before W's invalidate reaches H, H, still in the list, LLs again
+       under rule 7, enters (X, H), takes its value 0 from its own copy, and
+       its SC wins as well.
+     - high
+     - Not fixed. A rejoining LL must take its value from the head's data,
+       and an SC winner must hold forwards answered after its SC_OK until
+       its store is done. That reopens DR-18, so the messages model with
+       list-member LOAD_LINKED comes first.
+     - Nothing yet (open).
+   * - DR-28
+     - The slices' minimum delays of 0 ps assume the slice and the station
+       see one clock. With a slice 30 ps early, a slice output flop right at
+       its pin reaches the merge's capture flop about 1 ps after its clock,
+       against about 11 ps of hold and uncertainty.
+     - medium
+     - The specification now states the clock plan and that the top pads
+       these paths on its side. The slice's own budget does not cover them.
+     - Flat run of both levels (hold met at SS and FF) and the bus plan,
+       which lists each crossing's hold slack at every placement. The
+       slice's budget alone fails at ``u_slice0`` and ``u_slice1`` (open).
+   * - DR-29
+     - An acknowledge that the main side gave just before ``rst_n`` fell is
+       still in the synchronizer and reaches ``cfg_ack`` about 20 ns into
+       the main reset, though the interface said it stays low.
+     - low
+     - The interface says it can rise within three ``cfg_clk`` edges after
+       ``rst_n`` falls.
+     - The rule only.
+   * - DR-30
+     - Two places in the interface still had the host hold the fields
+       across a control reset, against the DR-21 rule.
+     - low
+     - Both say the fields registered when the write was taken.
+     - The text only.
+
 The models are described in "Protocol models". The first round also checked
 and found sound the address split and the 34-bit entry, the SRAM footprints,
 the 480 x 80 um outline under our definition of utilization, the one-cycle

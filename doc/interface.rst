@@ -477,12 +477,15 @@ section "Resets". At the ports this gives the following.
      - unaffected
    * - ``cfg_ack``
      - Low until all four slices are initialized. A pending access waits and
-       completes afterwards, on the reset register values.
+       completes afterwards, on the reset register values. An acknowledge
+       that the main side gave just before ``rst_n`` fell can still reach
+       ``cfg_ack`` within three ``cfg_clk`` edges after it falls.
      - Falls at the second or third ``cfg_clk`` edge after ``cfg_rst_n``
        falls and stays low until the internal reset ends. The access in
        progress is dropped. A write whose ``cfg_req`` was still high at the
        edge after the one that took it may take effect all the same, with
-       the fields taken at that edge. Any other write has no effect.
+       the fields registered when it was taken. Any other write has no
+       effect.
    * - ``cfg_rdata``
      - don't-care while ``cfg_ack`` is low
      - don't-care while ``cfg_ack`` is low
@@ -563,8 +566,10 @@ independent.
        evicts, the entries of the victim's line count as free. The
        LOAD_LINKED is answered as usual in every case. Some STORE_COND
        always wins in the end while the contenders keep to at most eight
-       lines of the slice, not with nine or more ("Ulysses-DIR
-       specification", section "Reservations and conditional stores").
+       lines of the slice and four lines of any one set, and every holder
+       of an entry on a contended line sends its STORE_COND in the end; not
+       with nine or more lines ("Ulysses-DIR specification", section
+       "Reservations and conditional stores").
    * - Busy table full
      - A miss that needs a victim gets RETRY and the victim pointer stays.
        Hits and misses with a free way go ahead.
@@ -598,8 +603,7 @@ independent.
        not yet acknowledged may be done again after it.
    * - Control access during a control reset
      - Dropped without acknowledge. A write that had reached the main domain
-       may take effect, with the fields that the host holds stable across
-       the reset.
+       may take effect, with the fields registered when it was taken.
    * - A clearing write to an error counter in the same cycle as an error
      - The error is counted after the clear, so the counter reads 1.
    * - A request in the first cycle after ``req_ready`` rises

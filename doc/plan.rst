@@ -241,6 +241,21 @@ fails, and so on without end. It is also not guaranteed when contenders
 move to other lines, since a node's LOAD_LINKED on another line gives up
 its own entry.
 
+Both cases also need every node that holds an entry on a contended line to
+send its STORE_COND in the end. A node that gives up after its LOAD_LINKED,
+as a failed compare-and-swap does, leaves its entry in place, and while the
+table stays full with entries of lines that nobody writes, no other node's
+LOAD_LINKED on that line enters, so every STORE_COND on it fails. Before the
+change the pointer would have replaced such an entry. The next write to the
+line, or the holder's next LOAD_LINKED in the slice, ends it. An entry that
+ages out would restore the guarantee and is not built.
+
+The directory's own way replacement can defeat progress as well. Five nodes
+on five lines of one set (the same address bits 15:6) in a slice of four
+ways: LL1 to LL4 fill the set, then LL5 evicts L1 and SC1 fails, LL1
+evicts L2 and SC2 fails, and so on. The guarantees above therefore hold
+for at most four contended lines in any one set.
+
 Eviction and the busy table
 ===========================
 
@@ -812,8 +827,12 @@ Power grid and IR drop
 
 A slice's grid has M1 and M2 rails and M5 straps, which are its power pins and
 also cross the SRAMs' M4 supply pins. The top region and the channels use the
-same rails and M5 straps. The top adds M6 and M7 straps over the whole strip
-and an M8 and M9 mesh, and its power pins are on M9.
+same rails and M5 straps. The top adds M6 and M7 straps over the whole strip,
+with M6 at twice the density over the slices (every 2.7 um), so that each
+slice strap meets an M6 strap of its net every 2.7 um, and an M8 and M9 mesh
+of 1.5 um straps every 5 um. Its power pins are the M9 straps. The analysis
+feeds them from bumps in two rows, each rail's bumps 40 um apart, each bump a
+16 um pad on the M9 straps of its net beneath it.
 
 The specification's limit of 3% static drop per rail is shared between the
 levels, because their drops add: 1.5% for the top and 1.5% for a slice. The
@@ -851,11 +870,30 @@ outside the slice, after uncertainty  745
 In the first outline the longest crossing, from the launch register at
 x = 100 um to slice 3's port at x = 396 um, was estimated at about 530 ps at
 the slow corner with uncertainty and OCV, well within the 778 ps outside
-share. The minimum input and output delays are 0 ps on every port. The top's
-clock tree reaches each slice's ``clk`` pin early by the slice's internal
-insertion delay, taken from its
-Liberty view, so that the flops on both sides of a slice port are clocked
-together.
+share. The minimum input and output delays are 0 ps on every port.
+
+The flops on both sides of a slice port must be clocked together. The top
+feeds the slices' ``clk`` pins from a trunk of its own, balanced along the
+strip: a root beside the clock port, repeaters between the banks and in the
+channels west of slices 0 and 1, a centre buffer west of slice 2, and a
+branch buffer west of slices 1 and 3, each driving the slice beside it and
+the one west of it. Every slice pin is six buffers from the port. The routed
+slice gives its insertion delay (the mean arrival at its own registers)
+against the pin slew at SS and FF, and each slice pin is aimed with delay
+cells so that its registers meet the top's mean arrival. The top's own
+registers are delayed at their root until no slice is late. Our limit is
+30 ps between any slice's mean and the bus station's, at SS and at FF.
+The trunk's wire is as slow at FF as at SS while its cells are twice as
+fast, so the slices come out about 20 ps early at SS and about 12 ps late
+at FF.
+
+The slice's minimum delays of 0 ps assume that its registers and the
+station's see the same clock. With the slices up to 30 ps early, a short
+path from a slice's output flop to the station can miss hold by up to that
+much, and the slice's own constraints do not cover it. The top's timing
+sees each slice's pin arrival and pads these paths on its side, and the
+flat run of both levels is the check. The bus plan lists each crossing's
+hold slack at every placement.
 
 Targets
 =======
