@@ -8,12 +8,19 @@ BENCH_KIT  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 BENCH_MODELS = sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv \
 	$(BENCH_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# Verilator does not simulate the kit models' asynchronous set and reset,
+# so its build takes our own models of the two cells that the RTL instantiates.
+BENCH_VERILATOR_MODELS = $(filter-out %_SEQ_RVT_TT_220101.v,$(BENCH_MODELS)) \
+	sim/ICGx1_ASAP7_75t_R.sv sim/DFFASRHQNx1_ASAP7_75t_R.sv
+
 .PHONY: bench bench-verilator
+
+BENCH_FILES = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))'
 
 $(BENCH_DIR)/files.f: $(BENCH_JSON) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
-		$(BENCH_JSON) $(BENCH_MODELS) > $@
+	@$(BENCH_FILES) $(BENCH_JSON) $(BENCH_MODELS) > $@
+	@$(BENCH_FILES) $(BENCH_JSON) $(BENCH_VERILATOR_MODELS) > $(BENCH_DIR)/files_verilator.f
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(a + " +period_ns=" + str(d["clocks"][0]["period_ns"]) for a in d["bench"]["plusargs"]))' \
 		$(BENCH_JSON) > $(BENCH_DIR)/runs.txt
 
@@ -39,7 +46,7 @@ bench: $(BENCH_DIR)/files.f
 
 bench-verilator: $(BENCH_DIR)/files.f
 	@rm -f $(BENCH_DIR)/failed
-	@$(call sim_build_binary,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_DIR)/verilator)
+	@$(call sim_build_binary,$(BENCH_DIR)/files_verilator.f,$(BENCH_TOP),$(BENCH_DIR)/verilator)
 	@while read -r args; do \
 		name=$$(echo $$args | sed 's/ +period_ns=.*//; s/+//g; s/ /,/g'); \
 		log=$(BENCH_DIR)/$$name.verilator.log; start=$$(date +%s.%N); \
