@@ -219,7 +219,12 @@ package ulysses_ref_pkg;
     for (int r = 0; r < RES_DEPTH && slot < 0; r++)
       if (!res_valid[s][r])
         slot = r;
+
+    // A full table that already holds the line takes nothing, so a holder of the line still wins.
     if (slot < 0) begin
+      for (int r = 0; r < RES_DEPTH; r++)
+        if (res_line[s][r] == sline)
+          return;
       slot = int'(res_pointer[s]);
       res_pointer[s] = res_pointer[s] + 3'd1;
     end
