@@ -64,11 +64,11 @@
       "+test=latency",
       "+test=hazards",
       "+test=eviction",
-      "+test=llsc",
+      "+test=llsc,llsc_nine,llsc_sixteen",
       "+test=backpressure",
       "+test=control",
       "+test=main_reset",
-      "+test=control_reset",
+      "+test=control_reset,control_reset_fields",
       "+test=errors",
       "+test=random +seed=1"
     ],

@@ -165,6 +165,9 @@ module ulysses_tb;
   bit          latency_armed = 0;
   int          latency_value = -1;
   int          last_progress_cycle = 0;
+  logic [KIND_W-1:0] observed_kind [logic [TAG_W-1:0]];
+  bit          first_burst = 0;
+  int          burst_cycles[$];
 
   // response monitor
   bit          expect_beat1 = 0;
@@ -313,6 +316,8 @@ module ulysses_tb;
       sent_by_tag[offered.req.tag] = offered.req;
       accepted_total++;
       last_accept_cycle = cycle;
+      if (first_burst)
+        burst_cycles.push_back(cycle);
       last_progress_cycle = cycle;
       if (measure_latency) begin
         latency_armed = 1;
@@ -352,6 +357,7 @@ module ulysses_tb;
         if (hdr[RS_BEAT_BIT])
           report_error($sformatf("data response starts with beat 1: %h", hdr));
         check_data_response(hdr, seen);
+        observed_kind[seen.tag] = seen.kind;
         if (s_rsp_data !== line_data(seen.addr[37:6], 1'b0))
           report_error($sformatf("line %h beat 0 data wrong", seen.addr[37:6]));
         expect_beat1 = 1;
@@ -361,6 +367,8 @@ module ulysses_tb;
         if (hdr[RS_BEAT_BIT])
           report_error($sformatf("header-only response with beat bit: %h", hdr));
         check_header_only(hdr, seen);
+        if (seen.kind != RSP_PURGE)
+          observed_kind[seen.tag] = seen.kind;
         if (seen.kind == RSP_RETRY) begin
           retries_seen++;
           if (resend_retry && sent_by_tag.exists(seen.tag))
@@ -527,6 +535,7 @@ module ulysses_tb;
     req.op = op;
     req.node = node[NODE_W-1:0];
     req.tag = new_tag();
+    observed_kind.delete(req.tag);
     push_request(req, expect_kind, delay);
   endfunction
 
@@ -1302,6 +1311,202 @@ module ulysses_tb;
     evict_reservation(3, 70, 22'h1, 3);
   endtask
 
+  // LL/SC contention. Every contender first takes a reservation. Each round
+  // then gives every contender, in the same order, its STORE_COND followed at
+  // once by its next LOAD_LINKED, so each STORE_COND comes after the
+  // LOAD_LINKEDs of all other contenders, and every reservation that a round's
+  // stores use was taken before the round began. From an empty table, a table
+  // that replaced the entry at its pointer whenever it was full lost every
+  // store of every round in these orders.
+  int                contender_node [16];
+  logic [ADDR_W-1:0] contender_line [16];
+
+  task automatic contend(string order, int count, int rounds, int gap);
+    logic [TAG_W-1:0] store_tag [8][16];
+    logic [TAG_W-1:0] last_tag;
+    int wins, order_wins;
+    string winners;
+
+    for (int k = 0; k < count; k++)
+      send(OP_LOAD_LINKED, contender_line[k], contender_node[k], NO_CHECK, gap);
+    for (int r = 0; r < rounds; r++)
+      for (int k = 0; k < count; k++) begin
+        send(OP_STORE_COND, contender_line[k], contender_node[k], NO_CHECK, gap);
+        store_tag[r][k] = next_tag[TAG_W-1:0];
+        send(OP_LOAD_LINKED, contender_line[k], contender_node[k], NO_CHECK, gap);
+      end
+
+    // The rounds are judged on what the port returned, so a reference model
+    // that disagrees with the design cannot hide a round without a winner.
+    last_tag = next_tag[TAG_W-1:0];
+    for (int i = 0; i < 4000 && !observed_kind.exists(last_tag); i++)
+      @(posedge clk);
+    wait_cycles(20);
+
+    // at least one store per round, at most one per line
+    order_wins = 0;
+    for (int r = 0; r < rounds; r++) begin
+      wins = 0;
+      winners = "";
+      for (int k = 0; k < count; k++) begin
+        if (!observed_kind.exists(store_tag[r][k])) begin
+          report_error($sformatf("%s round %0d: no response to the STORE_COND of node %0d", order, r, contender_node[k]));
+        end else if (observed_kind[store_tag[r][k]] == RSP_SC_OK) begin
+          for (int j = 0; j < k; j++)
+            if (contender_line[j] == contender_line[k] && observed_kind.exists(store_tag[r][j])
+                && observed_kind[store_tag[r][j]] == RSP_SC_OK)
+              report_error($sformatf("%s round %0d: nodes %0d and %0d both win line %h",
+                                     order, r, contender_node[j], contender_node[k], contender_line[k]));
+          wins++;
+          winners = {winners, $sformatf(" %0d", contender_node[k])};
+        end
+      end
+      if (wins == 0)
+        report_error($sformatf("%s round %0d: no STORE_COND of %0d contenders won", order, r, count));
+      $display("bench: %s round %0d: %0d wins, nodes%s", order, r, wins, winners);
+      order_wins += wins;
+    end
+    $display("bench: %s: %0d contenders, %0d rounds, %0d wins", order, count, rounds, order_wins);
+    wait_quiet();
+  endtask
+
+  // Nine nodes on one line, each order in its own slice from an empty table
+  task automatic run_llsc_nine();
+    int stride [9] = '{9, 7, 5, 3, 1, 8, 6, 4, 2};
+    int evens_first [9] = '{0, 2, 4, 6, 8, 1, 3, 5, 7};
+
+    dram_latency_min = 10;
+    dram_latency_max = 30;
+
+    // nodes 1 to 9 in turn, back to back
+    for (int k = 0; k < 9; k++) begin
+      contender_node[k] = 1 + k;
+      contender_line[k] = line_address(0, 30, 22'h1);
+    end
+    contend("llsc_nine ascending", 9, 6, 0);
+
+    // a stride order on a tag of all ones
+    for (int k = 0; k < 9; k++) begin
+      contender_node[k] = stride[k];
+      contender_line[k] = line_address(1, 31, 22'h3F_FFFF);
+    end
+    contend("llsc_nine stride", 9, 6, 0);
+
+    // nodes 247 to 255, three idle cycles before every request
+    for (int k = 0; k < 9; k++) begin
+      contender_node[k] = 247 + k;
+      contender_line[k] = line_address(2, 32, 22'h5);
+    end
+    contend("llsc_nine high nodes", 9, 6, 3);
+
+    // even nodes first, node 0 included, one idle cycle between requests
+    for (int k = 0; k < 9; k++) begin
+      contender_node[k] = evens_first[k];
+      contender_line[k] = line_address(3, 33, 22'h6);
+    end
+    contend("llsc_nine evens first", 9, 6, 1);
+
+    send(OP_READ_OWNED, line_address(0, 30, 22'h1), 0, RSP_HEAD);
+    wait_quiet();
+    reservation_rules();
+  endtask
+
+  // The table rules one by one in slice 0, whose table is empty with its
+  // pointer at 0. X, Y and Z are lines of the slice. Entries are e0 to e7.
+  task automatic reservation_rules();
+    logic [ADDR_W-1:0] x, y, z, u;
+
+    x = line_address(0, 34, 22'h1);
+    y = line_address(0, 35, 22'h1);
+    z = line_address(0, 36, 22'h1);
+    u = line_address(0, 45, 22'h1);
+
+    // nodes 1 to 8 fill the table on X, node 9 finds X there and enters nothing
+    send(OP_LOAD_LINKED, x, 1, RSP_DATA);
+    for (int n = 2; n <= 9; n++)
+      send(OP_LOAD_LINKED, x, n, RSP_DATA_HEAD);
+
+    // Y and Z are not there, so they replace e0 and e1 at the pointer, while
+    // node 11 on X again enters nothing and leaves the pointer
+    send(OP_LOAD_LINKED, y, 10, RSP_DATA);
+    send(OP_LOAD_LINKED, x, 11, RSP_DATA_HEAD);
+    send(OP_LOAD_LINKED, z, 12, RSP_DATA);
+
+    // node 3 overwrites its own entry e2
+    send(OP_LOAD_LINKED, y, 3, RSP_DATA_HEAD);
+
+    // only the holders still in the table win
+    send(OP_STORE_COND, x, 1, RSP_SC_FAIL);
+    send(OP_STORE_COND, x, 2, RSP_SC_FAIL);
+    send(OP_STORE_COND, x, 9, RSP_SC_FAIL);
+    send(OP_STORE_COND, x, 11, RSP_SC_FAIL);
+    send(OP_STORE_COND, x, 3, RSP_SC_FAIL);
+    send(OP_STORE_COND, x, 4, RSP_SC_OK);
+    send(OP_STORE_COND, y, 10, RSP_SC_OK);
+    send(OP_STORE_COND, y, 3, RSP_SC_FAIL);
+    send(OP_STORE_COND, z, 12, RSP_SC_OK);
+    wait_quiet();
+
+    // The table is empty again with the pointer at 2. Eight lines fill it, a
+    // ninth LL on one of them enters nothing, and a new line replaces e2.
+    for (int k = 0; k < 8; k++)
+      send(OP_LOAD_LINKED, line_address(0, 37 + k, 22'h1), 20 + k, RSP_DATA);
+    send(OP_LOAD_LINKED, line_address(0, 37, 22'h1), 28, RSP_DATA_HEAD);
+    send(OP_LOAD_LINKED, u, 29, RSP_DATA);
+    send(OP_STORE_COND, line_address(0, 39, 22'h1), 22, RSP_SC_FAIL);
+    send(OP_STORE_COND, line_address(0, 37, 22'h1), 28, RSP_SC_FAIL);
+    send(OP_STORE_COND, line_address(0, 37, 22'h1), 20, RSP_SC_OK);
+    send(OP_STORE_COND, line_address(0, 40, 22'h1), 23, RSP_SC_OK);
+    send(OP_STORE_COND, u, 29, RSP_SC_OK);
+    wait_quiet();
+  endtask
+
+  // Sixteen contenders on at most eight lines of one slice, each order in its
+  // own slice from an empty table:
+  //   slice 0: nodes 1 to 16 on one line;
+  //   slice 1: nodes 1, 3, ..., 15 and 16 on one line, nodes 2, 4, ..., 14
+  //            each on a line of its own, eight lines in all, in node order;
+  //   slice 2: odd nodes on one line and even nodes on another line of the
+  //            same set, alternating;
+  //   slice 3: four lines of four nodes, nodes 5 12 1 16 9 3 14 7 2 11 8 15
+  //            4 10 13 6 on lines 0 1 2 3 0 1 2 3 and so on.
+  // With nine or more lines, one contender each, this order still loses every
+  // store, since a full table without the line replaces at its pointer, so
+  // it is left out.
+  task automatic run_llsc_sixteen();
+    int shuffled [16] = '{5, 12, 1, 16, 9, 3, 14, 7, 2, 11, 8, 15, 4, 10, 13, 6};
+
+    dram_latency_min = 10;
+    dram_latency_max = 30;
+
+    for (int k = 0; k < 16; k++) begin
+      contender_node[k] = 1 + k;
+      contender_line[k] = line_address(0, 40, 22'h1);
+    end
+    contend("llsc_sixteen one line", 16, 5, 0);
+
+    for (int k = 0; k < 16; k++) begin
+      contender_node[k] = 1 + k;
+      if (k % 2 == 0 || k == 15)
+        contender_line[k] = line_address(1, 40, 22'h1);
+      else
+        contender_line[k] = line_address(1, 40 + (k + 1) / 2, 22'h1);
+    end
+    contend("llsc_sixteen eight lines", 16, 5, 0);
+
+    for (int k = 0; k < 16; k++) begin
+      contender_node[k] = 1 + k;
+      contender_line[k] = line_address(2, 40, (k % 2 == 0) ? 22'h1 : 22'h2);
+    end
+    contend("llsc_sixteen two lines", 16, 5, 2);
+
+    for (int k = 0; k < 16; k++) begin
+      contender_node[k] = shuffled[k];
+      contender_line[k] = line_address(3, 40 + k % 4, 22'h3);
+    end
+    contend("llsc_sixteen four lines", 16, 5, 0);
+  endtask
+
   // backpressure on both output ports and the slot limit
   task automatic run_backpressure();
     logic [31:0] status;
@@ -1525,6 +1730,7 @@ module ulysses_tb;
   task automatic run_main_reset();
     logic [ADDR_W-1:0] busy_lines [3];
     logic [31:0] rdata;
+    int low_run;
 
     track_first_access = 1;
     random_gaps = 0;
@@ -1588,7 +1794,33 @@ module ulysses_tb;
     cfg_expect(CFG_STATUS, 32'h0000_7F1F, 32'h0000_001F);
     cfg_expect(CFG_CONTROL, 32'hFFFF_FFFF, 32'h40);
 
-    // plain traffic after both resets
+    // First cycles after a reset: one request to each slice in the first four
+    // cycles, then slice 3 alone with responses held, until its credits are
+    // used up and the port stops. A credit too many would overrun its FIFO.
+    main_reset_pulse(25.0);
+    wait_cycles(4);
+    rsp_ready_percent = 0;
+    for (int s = 0; s < SLICES; s++)
+      send(OP_LOAD_LINKED, line_address(s, 70, 1), 1 + s, RSP_DATA);
+    for (int i = 0; i < 40; i++)
+      send((i % 3 == 2) ? OP_WRITEBACK : OP_READ_SHARED, line_address(3, 71 + i / 3, 1), 2 + i % 5, NO_CHECK);
+    first_burst = 1;
+    burst_cycles.delete();
+    wait_ready();
+    low_run = 0;
+    for (int i = 0; i < 2000 && low_run < 60; i++) begin
+      @(posedge clk);
+      low_run = (s_req_ready === 1'b0) ? low_run + 1 : 0;
+    end
+    first_burst = 0;
+    if (low_run < 60)
+      report_error("bench: the request port never stopped with responses held after the reset");
+    if (burst_cycles.size() < 4 || burst_cycles[3] != burst_cycles[0] + 3 || !first_access_seen)
+      report_error("the first four requests after the reset were not taken in its first four cycles");
+    rsp_ready_percent = 80;
+    wait_quiet();
+
+    // plain traffic after the resets
     for (int i = 0; i < 200; i++)
       random_request(random_line(3, 6), 8);
     wait_quiet();
@@ -1648,6 +1880,194 @@ module ulysses_tb;
     wait_quiet();
     cfg_write_reg(CFG_CONTROL, 32'h40);
     cfg_expect(CFG_CONTROL, 32'hFFFF_FFFF, 32'h40);
+  endtask
+
+  // Control host driven pin by pin, for accesses that a control reset cuts off
+  logic [7:0]  wrong_addr [6] = '{CFG_CONTROL, CFG_INJECT, CFG_PARITY0, CFG_PROTOCOL0 + 8'd8, CFG_PARITY0 + 8'd12, CFG_ID};
+  logic [31:0] wrong_data [4] = '{32'h0, 32'hF, 32'hFFFF_FFFF, 32'h1};
+
+  task automatic host_raise(input bit write, input logic [7:0] addr, input logic [31:0] wdata);
+    @(posedge cfg_clk);
+    #1.0;
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+  endtask
+
+  // The first change clears the write data alone, as a host's reset of its
+  // data pins would, and makes the pending write a slot limit of 0.
+  task automatic host_scramble(input int step);
+    if (step == 0) begin
+      cfg_wdata = '0;
+    end else begin
+      cfg_write = $urandom_range(3) != 0;
+      cfg_addr = wrong_addr[$urandom_range(5)];
+      cfg_wdata = wrong_data[$urandom_range(3)];
+    end
+  endtask
+
+  // Waits for the acknowledge of the raised access, drops the request and
+  // waits for the acknowledge to fall.
+  task automatic host_complete(input int limit, output logic [31:0] rdata, output int ack_cycle);
+    int waited = 0;
+    while (s_cfg_ack !== 1'b1 && waited < limit) begin
+      @(posedge cfg_clk);
+      waited++;
+    end
+    if (s_cfg_ack !== 1'b1)
+      report_error($sformatf("no cfg_ack within %0d cfg_clk cycles for the access at %h", limit, cfg_addr));
+    ack_cycle = cfg_cycle;
+    rdata = s_cfg_rdata;
+    #1.0;
+    cfg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (s_cfg_ack !== 1'b0 && waited < 400);
+  endtask
+
+  // A write of CONTROL with the value it already holds is cut off by a
+  // control reset `delay` ns after the `edges`-th cfg_clk edge since the host
+  // raised it. With no edge the bridge never sees the request, and at 0.5 ns
+  // the main side has not yet taken the write. With `request_mode` the host
+  // drops cfg_req at the falling pin (0), holds it high (1) or toggles it (2).
+  // Up to the third edge after the pin falls the bridge may still take a
+  // request, so a host that keeps or raises cfg_req holds the fields until
+  // then. After that, and for 50 ns, the host changes the fields every half
+  // cycle. In modes 1 and 2 it sets up the next access at the rising pin and
+  // keeps cfg_req high, so the bridge takes it in the first cycle after its
+  // reset ends. That access reads CONTROL, or with `next_value` >= 0 writes
+  // that value.
+  task automatic cut_control_write(input int edges, input real delay, input int request_mode, input int next_value,
+                                   input int ack_limit, inout logic [31:0] control_value);
+    logic [31:0] rdata;
+    int rise;
+    int ack_cycle;
+
+    host_raise(1'b1, CFG_CONTROL, control_value);
+    repeat (edges) @(posedge cfg_clk);
+    #(edges == 0 ? 1.3 : delay);
+    cfg_rst_n = 1'b0;
+    if (request_mode == 0)
+      cfg_req = 1'b0;
+    for (int half = 0; half < 16; half++) begin
+      if (request_mode == 0)
+        host_scramble(half);
+      else if (half >= 6)
+        host_scramble(half - 6);
+      if (request_mode == 2 && half >= 6)
+        cfg_req = half % 3 != 0;
+      #5.0;
+    end
+    cfg_rst_n = 1'b1;
+    rise = cfg_cycle;
+
+    if (request_mode == 0) begin
+      cfg_req = 1'b0;
+      for (int half = 0; half < 8; half++) begin
+        host_scramble(half + 1);
+        #5.0;
+      end
+      cfg_expect(CFG_CONTROL, 32'hFFFF_FFFF, control_value);
+    end else begin
+      cfg_req = 1'b1;
+      cfg_write = next_value >= 0;
+      cfg_addr = CFG_CONTROL;
+      cfg_wdata = (next_value >= 0) ? next_value : 32'hFFFF_FFFF;
+      host_complete(ack_limit + 10, rdata, ack_cycle);
+      if (ack_cycle - rise > ack_limit)
+        report_error($sformatf("access raised across the control reset acknowledged %0d cfg_clk cycles after the pin rose",
+                               ack_cycle - rise));
+      if (next_value >= 0)
+        control_value = next_value;
+      else if (rdata !== control_value)
+        report_error($sformatf("first read after the control reset gives CONTROL %h, expected %h", rdata, control_value));
+      cfg_expect(CFG_CONTROL, 32'hFFFF_FFFF, control_value);
+    end
+  endtask
+
+  task automatic expect_every_register(input logic [31:0] control_value);
+    cfg_expect(CFG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    cfg_expect(CFG_CONTROL, 32'hFFFF_FFFF, control_value);
+    cfg_expect(CFG_STATUS, 32'hFFFF_FFFF, 32'h0000_001F);
+    cfg_expect(CFG_INJECT, 32'hFFFF_FFFF, 32'h0);
+    for (int s = 0; s < SLICES; s++) begin
+      cfg_expect(CFG_PARITY0 + 8'(4 * s), 32'hFFFF_FFFF, parity_errors[s]);
+      cfg_expect(CFG_PROTOCOL0 + 8'(4 * s), 32'hFFFF_FFFF, protocol_errors[s]);
+    end
+    cfg_expect(8'h30, 32'hFFFF_FFFF, 32'h0);
+  endtask
+
+  // Control resets early in four-phase writes while the host changes the
+  // fields. Afterwards every register must hold what completed writes left
+  // there, and a write to INJECT would show as a parity error in the traffic
+  // that follows.
+  task automatic run_control_reset_fields();
+    logic [31:0] control_value;
+
+    dram_latency_min = 10;
+    dram_latency_max = 40;
+
+    // during the init sweep after a main reset, so the main side cannot take the write
+    control_value = 32'h40;
+    fork
+      main_reset_pulse(20.0);
+      begin
+        #25.0;
+        cut_control_write(1, 2.3, 1, -1, 80, control_value);
+      end
+    join
+    wait_ready();
+    expect_every_register(control_value);
+
+    // error counters that a wrong write would clear
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k <= s; k++)
+        send(3'd6, line_address(s, 210, 1), 9, RSP_ERROR);
+      send(OP_READ_SHARED, line_address(s, 211, 1), 3, RSP_DATA);
+    end
+    wait_quiet();
+    cfg_write_reg(CFG_INJECT, 32'hF);
+    wait_cycles(20);
+    for (int s = 0; s < SLICES; s++) begin
+      inject_armed[s] = 1;
+      send(OP_READ_SHARED, line_address(s, 211, 1), 4, RSP_DATA_HEAD);
+      send(OP_READ_SHARED, line_address(s, 211, 1), 5, RSP_ERROR);
+    end
+    wait_quiet();
+    control_value = 32'h2A;
+    cfg_write_reg(CFG_CONTROL, control_value);
+    expect_every_register(control_value);
+
+    // cut off before the bridge sees the request, at its first edge and later
+    for (int edges = 0; edges <= 3; edges++)
+      for (int mode = 0; mode <= 2; mode++)
+        cut_control_write(edges, 2.3, mode, -1, 30, control_value);
+    for (int mode = 0; mode <= 2; mode++) begin
+      cut_control_write(1, 0.5, mode, -1, 30, control_value);
+      cut_control_write(1, 5.0, mode, -1, 30, control_value);
+    end
+    expect_every_register(control_value);
+
+    // a write in the first cycle after the reset, then traffic over it
+    last_progress_cycle = cycle;
+    for (int i = 0; i < 200; i++)
+      random_request(random_line(3, 6), 8);
+    cut_control_write(1, 0.5, 2, 32'h31, 30, control_value);
+    cut_control_write(2, 2.3, 1, 32'h2A, 30, control_value);
+    wait_quiet();
+    expect_every_register(control_value);
+
+    // a directory write and a read in every slice, clean unless INJECT was written
+    for (int s = 0; s < SLICES; s++) begin
+      send(OP_LOAD_LINKED, line_address(s, 212, 1), 6, RSP_DATA);
+      send(OP_READ_SHARED, line_address(s, 212, 1), 7, RSP_DATA_HEAD);
+    end
+    wait_quiet();
+    expect_every_register(control_value);
+    cfg_write_reg(CFG_CONTROL, 32'h40);
   endtask
 
   // parity injection and protocol errors
@@ -1778,9 +2198,35 @@ module ulysses_tb;
       report_error($sformatf("random run saw %0d retries and %0d purges", retries_seen, purges_seen));
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "smoke":                run_smoke();
+      "workload":             run_workload();
+      "latency":              run_latency();
+      "hazards":              run_hazards();
+      "eviction":             run_eviction();
+      "llsc":                 run_llsc();
+      "llsc_nine":            run_llsc_nine();
+      "llsc_sixteen":         run_llsc_sixteen();
+      "backpressure":         run_backpressure();
+      "control":              run_control();
+      "main_reset":           run_main_reset();
+      "control_reset":        run_control_reset();
+      "control_reset_fields": run_control_reset_fields();
+      "errors":               run_errors();
+      "random":               run_random();
+      "xcheck":               run_xcheck();
+      default:                report_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // sequence
   initial begin
     real period_arg;
+    string name;
+    int start;
+    int tests_done = 0;
+    int errors_before;
     start_model();
     if ($value$plusargs("period_ns=%f", period_arg))
       period_ns = period_arg;
@@ -1792,26 +2238,28 @@ module ulysses_tb;
     void'($urandom(seed));
     set_defaults();
     start_reset();
-    case (test_name)
-      "smoke":         run_smoke();
-      "workload":      run_workload();
-      "latency":       run_latency();
-      "hazards":       run_hazards();
-      "eviction":      run_eviction();
-      "llsc":          run_llsc();
-      "backpressure":  run_backpressure();
-      "control":       run_control();
-      "main_reset":    run_main_reset();
-      "control_reset": run_control_reset();
-      "errors":        run_errors();
-      "random":        run_random();
-      "xcheck":        run_xcheck();
-      default:         report_error($sformatf("unknown test %s", test_name));
-    endcase
-    wait_quiet();
-    if (expected_count() != 0)
-      report_missing();
-    $display("bench: test %s ends at cycle %0d", test_name, cycle);
+
+    // A run may list several tests. Each after the first starts from a main reset.
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        name = test_name.substr(start, i - 1);
+        start = i + 1;
+        if (tests_done > 0) begin
+          set_defaults();
+          main_reset_pulse(20.0);
+          wait_cycles(4);
+          wait_ready();
+        end
+        errors_before = error_count;
+        run_test(name);
+        wait_quiet();
+        if (expected_count() != 0)
+          report_missing();
+        $display("bench: test %s ends at cycle %0d with %0d errors", name, cycle, error_count - errors_before);
+        tests_done++;
+      end
+    end
     finish_run("");
   end
 
