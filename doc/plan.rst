@@ -570,6 +570,32 @@ read. Note that reads can still be accepted after the pin falls, since
 ``mem_req_valid`` stays high until the internal reset asserts at the second
 or third edge.
 
+Two reset values in the slice cannot be seen at any port of ``ulysses_dir``,
+and sign-off's mutation check leaves their mutants as survivors. We keep the
+RTL as it is, for the following reasons.
+
+``u_ingress.bus_req_credit`` takes ``!reset && head_pop``. Without the
+``!reset`` term it could pulse once, at the first edge at which the slice sees
+its reset, for a read that the reset cancels. The top's internal reset
+asserted three edges before that and lasts at least 17 cycles, so the top's
+register that captures the credit is held clear when the pulse arrives. From
+that edge on ``head_pop`` stays low, because the init sweep is active. The
+pulse is never counted.
+
+``u_pipeline.wr_go`` resets to 0. Reset to 1, it is high during the reset and
+in the first cycle after it, while ``init_active`` is also high. The way SRAMs
+then see the init sweep's address, data and enables either way, and no read
+can start. What changes is the bypass select and the C-stage registers loaded
+during the reset. The first request loads both again before it uses them, so
+they reach a port only as ``bus_ret_data`` while ``bus_ret_valid`` is low,
+and the top captures ``bus_ret_data`` only with ``bus_ret_valid``.
+
+We checked both by comparing the ports cycle by cycle over all twelve bench
+runs with each mutant in all four slices. The ports of ``ulysses_dir`` were
+equal in every cycle. With the ``wr_go`` mutant a slice's ``bus_ret_data``
+differed only while ``bus_ret_valid`` was low, and with the credit mutant no
+slice port differed, since no run's reset happened to cancel a read.
+
 Control reset
 -------------
 
