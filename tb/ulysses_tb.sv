@@ -1939,7 +1939,11 @@ module ulysses_tb;
   // cycle. In modes 1 and 2 it sets up the next access at the rising pin and
   // keeps cfg_req high, so the bridge takes it in the first cycle after its
   // reset ends. That access reads CONTROL, or with `next_value` >= 0 writes
-  // that value.
+  // that value. In modes 3 and 4 the host's reset lands on the edge that
+  // takes the request. Its fields change 50 ps before that edge and cfg_req
+  // falls 50 ps after it, as when both change at once and the bridge's flops
+  // catch the new fields and the old request. Mode 3 clears the write data,
+  // mode 4 moves the write to PROTOCOL_ERRORS[1].
   task automatic cut_control_write(input int edges, input real delay, input int request_mode, input int next_value,
                                    input int ack_limit, inout logic [31:0] control_value);
     logic [31:0] rdata;
@@ -1947,14 +1951,25 @@ module ulysses_tb;
     int ack_cycle;
 
     host_raise(1'b1, CFG_CONTROL, control_value);
-    repeat (edges) @(posedge cfg_clk);
-    #(edges == 0 ? 1.3 : delay);
-    cfg_rst_n = 1'b0;
-    if (request_mode == 0)
+    if (request_mode >= 3) begin
+      #8.95;
+      cfg_rst_n = 1'b0;
+      if (request_mode == 3)
+        cfg_wdata = '0;
+      else
+        cfg_addr = CFG_PROTOCOL0 + 8'd4;
+      #0.1;
       cfg_req = 1'b0;
-    for (int half = 0; half < 16; half++) begin
+    end else begin
+      repeat (edges) @(posedge cfg_clk);
+      #(edges == 0 ? 1.3 : delay);
+      cfg_rst_n = 1'b0;
       if (request_mode == 0)
-        host_scramble(half);
+        cfg_req = 1'b0;
+    end
+    for (int half = 0; half < 16; half++) begin
+      if (request_mode == 0 || request_mode >= 3)
+        host_scramble(half + (request_mode >= 3));
       else if (half >= 6)
         host_scramble(half - 6);
       if (request_mode == 2 && half >= 6)
@@ -1964,7 +1979,7 @@ module ulysses_tb;
     cfg_rst_n = 1'b1;
     rise = cfg_cycle;
 
-    if (request_mode == 0) begin
+    if (request_mode == 0 || request_mode >= 3) begin
       cfg_req = 1'b0;
       for (int half = 0; half < 8; half++) begin
         host_scramble(half + 1);
@@ -2049,6 +2064,11 @@ module ulysses_tb;
       cut_control_write(1, 0.5, mode, -1, 30, control_value);
       cut_control_write(1, 5.0, mode, -1, 30, control_value);
     end
+    expect_every_register(control_value);
+
+    // the host's reset at the edge that takes the request
+    cut_control_write(0, 0.0, 3, -1, 30, control_value);
+    cut_control_write(0, 0.0, 4, -1, 30, control_value);
     expect_every_register(control_value);
 
     // a write in the first cycle after the reset, then traffic over it
