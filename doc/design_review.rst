@@ -236,9 +236,10 @@ the plan. Its eight cases are DR-17 to DR-24.
        holds for any number of nodes on at most eight lines of a slice.
        With nine or more lines an adversarial order can still livelock,
        as the specification states.
-     - ``llsc_nine`` (nine LL contenders on one line of one slice) and
-       ``llsc_sixteen`` (16 contenders on lines of one slice, every round
-       lets at least one STORE_COND win), not yet in the bench (open)
+     - llsc run: ``llsc_nine`` (nine contenders on one line, one winner in
+       every round, and the entry rule step by step) and ``llsc_sixteen``
+       (16 contenders on one to eight lines, a winner in every round).
+       Nine or more lines are not run.
    * - DR-20
      - The catch flop lets go at the first edge after the pin rises whether
        or not the synchronizer flop has taken its output. A pulse that falls
@@ -266,8 +267,9 @@ the plan. Its eight cases are DR-17 to DR-24.
        high, so fields caught in a host reset are never written. The host
        holds the fields until ``cfg_ack`` rises and drops ``cfg_req`` when
        it is reset. ``cfg_ack`` rises one ``cfg_clk`` cycle later.
-     - ``control_reset_fields`` (fields changed during a control reset, no
-       register takes a wrong value), not yet in the bench (open)
+     - control_reset run: ``control_reset_fields`` (a host reset at the
+       edge that takes a write, control resets early in writes while the
+       fields change, every register read back)
    * - DR-22
      - The interface said that the internal reset asserts at the second
        edge. In silicon it can be the third, and ``mem_req_valid`` stays
