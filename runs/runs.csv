@@ -49,3 +49,5 @@ top-final-3,top_clock_alignment.rst,final (8_eco aims the slices on extraction; 
 flat-final-2,top_flat_hold.rst,flat timing of both levels on top-final-3 (all pass),37.7,0.0,2.0,,,,
 top-check-1,top_clock_alignment.rst,sign-off slack and electrical on top-final-3 (pass),30.7,0.0,1.6,,,,51.8
 fifo-refactor-1,fifo_refactor.rst,synthesis of both levels and RTL equivalence with the RTL before,,,,,,,
+top-repeat-1,top_repeatability.rst,two runs of the top chain from one netlist (identical DEFs at every stage),,,,,,,
+build-repeat-1,top_repeatability.rst,make views in two clean clones of f0ce577 and the working build (identical DEF/GDS/netlist/SPEF),,,,,,,
