@@ -19,6 +19,12 @@ read_mode $design(shift_sdc)
 repair_timing -hold -hold_margin $design(hold_margin)
 report_stage 7_grt shift
 read_mode $design(sdc)
+
+# Some nets into the SRAMs' write data carry three SRAM pins and a hold
+# buffer over a long wire, and their slew broke the slow corner's limit at
+# sign-off (0.35 ns for 0.32) though timing was met. The electrical repair
+# mends slew and load on the routes' estimates, after the hold buffers.
+repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
 global_connect
