@@ -52,7 +52,7 @@
       "+test=smoke",
       "+test=workload",
       "+test=latency",
-      "+test=hazards",
+      "+test=hazards,node_rules",
       "+test=eviction",
       "+test=llsc,llsc_nine,llsc_sixteen",
       "+test=backpressure",

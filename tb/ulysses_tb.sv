@@ -1019,6 +1019,107 @@ module ulysses_tb;
     wait_quiet();
   endtask
 
+  // Counterexamples of the messages model for node rules 4, 7 and 8 and the
+  // rejoin, from a reset, so every victim pointer is 0. The cases that evict
+  // take set 0 of one slice each, with Y and F1 to F3 as in their files, and
+  // the others take sets 1 and 2. Node-to-node messages, and node 1's DRAM
+  // write in the purge of an owner behind the head, are outside this port.
+  task automatic run_node_rules();
+    logic [ADDR_W-1:0] x, y;
+    int purges_before;
+
+    purges_before = purges_seen;
+    dram_latency_min = 200;
+    dram_latency_max = 200;
+
+    // a rejoining member's link leaves its old place, then X is purged
+    x = line_address(0, 0, 0);
+    y = line_address(0, 0, 4);
+    send(OP_READ_OWNED, x, 1, RSP_DATA);
+    send(OP_LOAD_LINKED, x, 0, RSP_HEAD);
+    send(OP_LOAD_LINKED, x, 1, RSP_HEAD);
+    for (int f = 1; f <= 3; f++)
+      send(OP_READ_SHARED, line_address(0, 0, f), 1, RSP_DATA);
+    send(OP_READ_SHARED, y, 1, RSP_DATA);
+    send(OP_WRITEBACK, x, 0, RSP_WB_STALE);
+    send(OP_PURGE_DONE, x, 1, RSP_DONE_ACK);
+
+    // the owner behind the head after a rejoin, purged with the head
+    x = line_address(1, 0, 0);
+    y = line_address(1, 0, 4);
+    send(OP_READ_SHARED, x, 1, RSP_DATA);
+    send(OP_READ_OWNED, x, 0, RSP_DATA_HEAD);
+    send(OP_LOAD_LINKED, x, 1, RSP_HEAD);
+    for (int f = 1; f <= 3; f++)
+      send(OP_READ_SHARED, line_address(1, 0, f), 1, RSP_DATA);
+    send(OP_READ_SHARED, y, 1, RSP_DATA);
+    send(OP_PURGE_DONE, x, 1, RSP_DONE_ACK);
+    send(OP_READ_SHARED, x, 0, RSP_DATA);
+
+    // rule 4: resends while an invalidate is held
+    x = line_address(2, 0, 0);
+    y = line_address(2, 0, 4);
+    send(OP_LOAD_LINKED, x, 1, RSP_DATA);
+    send(OP_READ_SHARED, x, 0, RSP_DATA_HEAD);
+    for (int f = 1; f <= 3; f++)
+      send(OP_READ_SHARED, line_address(2, 0, f), 1, RSP_DATA);
+    send(OP_READ_SHARED, y, 1, RSP_DATA);
+    send(OP_STORE_COND, x, 1, RSP_RETRY);
+    send(OP_STORE_COND, x, 1, RSP_RETRY);
+    send(OP_PURGE_DONE, x, 0, RSP_DONE_ACK);
+
+    // rule 4: resends while the PURGE is held, and the eviction ended the reservation
+    x = line_address(3, 0, 0);
+    y = line_address(3, 0, 4);
+    send(OP_LOAD_LINKED, x, 1, RSP_DATA);
+    for (int f = 1; f <= 3; f++)
+      send(OP_READ_SHARED, line_address(3, 0, f), 0, RSP_DATA);
+    send(OP_READ_SHARED, y, 0, RSP_DATA);
+    send(OP_STORE_COND, x, 1, RSP_RETRY);
+    send(OP_STORE_COND, x, 1, RSP_RETRY);
+    send(OP_PURGE_DONE, x, 1, RSP_DONE_ACK);
+    send(OP_STORE_COND, x, 1, RSP_SC_FAIL);
+    wait_quiet();
+
+    // members' requests crossing
+    x = line_address(0, 1, 0);
+    send(OP_READ_OWNED, x, 1, RSP_DATA);
+    send(OP_READ_SHARED, x, 0, RSP_HEAD);
+    send(OP_LOAD_LINKED, x, 1, RSP_HEAD);
+    send(OP_READ_OWNED, x, 0, RSP_HEAD);
+
+    // rule 8: the STORE_COND wins, and the owner by forwarded data asks with READ_OWNED
+    x = line_address(1, 1, 0);
+    send(OP_READ_OWNED, x, 1, RSP_DATA);
+    send(OP_LOAD_LINKED, x, 1, RSP_HEAD);
+    send(OP_READ_SHARED, x, 0, RSP_HEAD);
+    send(OP_STORE_COND, x, 1, RSP_SC_OK);
+    send(OP_READ_OWNED, x, 0, RSP_HEAD);
+
+    // rule 7: a member's LOAD_LINKED finds it at the head
+    x = line_address(2, 1, 0);
+    send(OP_READ_SHARED, x, 1, RSP_DATA);
+    send(OP_LOAD_LINKED, x, 1, RSP_DATA_HEAD);
+    send(OP_READ_OWNED, x, 0, RSP_DATA_HEAD);
+
+    // rule 7: the old head rejoins before the forward reaches it
+    x = line_address(3, 1, 0);
+    send(OP_READ_OWNED, x, 1, RSP_DATA);
+    send(OP_READ_SHARED, x, 0, RSP_HEAD);
+    send(OP_LOAD_LINKED, x, 1, RSP_HEAD);
+
+    // a member's READ_OWNED crossing a forward for ownership
+    x = line_address(0, 2, 0);
+    send(OP_LOAD_LINKED, x, 1, RSP_DATA);
+    send(OP_READ_OWNED, x, 1, RSP_DATA_HEAD);
+    send(OP_READ_OWNED, x, 0, RSP_HEAD);
+    send(OP_WRITEBACK, x, 1, RSP_WB_STALE);
+    send(OP_READ_OWNED, x, 1, RSP_HEAD);
+    wait_quiet();
+    if (purges_seen - purges_before != 5)
+      report_error($sformatf("%0d purges in the node rule cases, 5 expected", purges_seen - purges_before));
+  endtask
+
   // eviction, purge and the busy table
   task automatic fill_set(int s, int set, int first_tag, int first_node);
     for (int w = 0; w < WAYS; w++)
@@ -2224,6 +2325,7 @@ module ulysses_tb;
       "workload":             run_workload();
       "latency":              run_latency();
       "hazards":              run_hazards();
+      "node_rules":           run_node_rules();
       "eviction":             run_eviction();
       "llsc":                 run_llsc();
       "llsc_nine":            run_llsc_nine();
