@@ -8,6 +8,10 @@ const
   DATA_SLOTS: 2;
   LINK_SLOTS: 4;
 
+  -- List members send LOAD_LINKED and READ_OWNED (node rules 7 and 8).
+  -- Off only to cut a variant down to its time limit.
+  MEMBER_REQUESTS: true;
+
   -- Node and router rules. Each is switched off in one variant to show
   -- the failure it prevents; the checked configuration has all of them.
   HOLD_RULE: true;
@@ -15,6 +19,10 @@ const
   DRAM_FIRST_RULE: true;
   DRAIN_RULE: true;
   PURGE_ROOM_RULE: true;
+  STORE_RULE: true;
+  REJOIN_RULE: true;
+  RESEND_RULE: true;
+  RESEND_HELD_RULE: true;
 
 type
   Node: scalarset(NODE_COUNT);
@@ -60,15 +68,17 @@ type
     current: boolean;
   end;
 
-  -- messages between the two nodes, always to the other one
-  LinkKind: enum { FORWARD_SHARED, FORWARD_OWNED, FORWARD_DATA,
-                   INVALIDATE, INVALIDATE_ACK };
+  -- Messages between the two nodes, always to the other one. A LINK is
+  -- the forward of a node that already holds a place in the list.
+  LinkKind: enum { FORWARD_SHARED, FORWARD_OWNED, LINK_SHARED, LINK_OWNED,
+                   FORWARD_DATA, INVALIDATE, INVALIDATE_ACK };
 
   LinkMessage: record
     kind: LinkKind;
     line: Line;
     current: boolean;
     owner: boolean;
+    successor: boolean;
   end;
 
   Link: record
@@ -80,12 +90,15 @@ type
     IDLE,
     WAIT_READ, WAIT_OWNED, WAIT_SC, WAIT_WB, WAIT_PD,
     WAIT_OLD_SHARED, WAIT_OLD_OWNED,
+    WAIT_REJOIN, WAIT_UPGRADE, REJOINED, LINKING_OWNED,
+    LINK_WAIT_SHARED, LINK_WAIT_OWNED,
     SHARED, EXCLUSIVE,
     PURGING_EXCLUSIVE, PURGING_PD, PURGING_WB,
     SEND_PD, SEND_WB
   };
 
-  Forward: enum { NO_FORWARD, HELD_SHARED, HELD_OWNED };
+  Forward: enum { NO_FORWARD, HELD_SHARED, HELD_OWNED,
+                  HELD_LINK_SHARED, HELD_LINK_OWNED };
 
   NodeLine: record
     state: NodeState;
@@ -97,6 +110,10 @@ type
     forward: Forward;
     invalidate: boolean;
     purge_done_sent: boolean;
+    resend: boolean;
+    from_exclusive: boolean;
+    store_due: boolean;
+    won: boolean;
   end;
 
 var
@@ -120,25 +137,6 @@ var
 
 -- state groups
 
-function holds_copy(state: NodeState): boolean;
-begin
-  return state = SHARED | state = EXCLUSIVE | state = WAIT_SC
-       | state = PURGING_EXCLUSIVE | state = PURGING_PD | state = PURGING_WB
-       | state = SEND_PD | state = SEND_WB | state = WAIT_WB;
-end;
-
-function readable(state: NodeState): boolean;
-begin
-  return state = SHARED | state = EXCLUSIVE | state = WAIT_SC
-       | state = PURGING_EXCLUSIVE;
-end;
-
-function awaiting_slice(state: NodeState): boolean;
-begin
-  return state = WAIT_READ | state = WAIT_OWNED | state = WAIT_SC
-       | state = WAIT_WB | state = WAIT_PD;
-end;
-
 function other(n: Node): Node;
 var result: Node;
 begin
@@ -146,6 +144,45 @@ begin
     if m != n then result := m; end;
   end;
   return result;
+end;
+
+
+-- a list member with a request or a link of its own still open
+function member(state: NodeState): boolean;
+begin
+  return state = WAIT_REJOIN | state = WAIT_UPGRADE | state = REJOINED
+       | state = LINKING_OWNED;
+end;
+
+function holds_copy(state: NodeState): boolean;
+begin
+  return state = SHARED | state = EXCLUSIVE | state = WAIT_SC
+       | state = PURGING_EXCLUSIVE | state = PURGING_PD | state = PURGING_WB
+       | state = SEND_PD | state = SEND_WB | state = WAIT_WB | member(state);
+end;
+
+function readable(state: NodeState): boolean;
+begin
+  return state = SHARED | state = EXCLUSIVE | state = WAIT_SC
+       | state = PURGING_EXCLUSIVE | member(state);
+end;
+
+-- A member request is not modelled while the other node has a
+-- STORE_COND or a member request of its own open for the line. With a
+-- head pointer alone the two could not tell which of their places a
+-- later message is for.
+function other_open(n: Node; x: Line): boolean;
+var state: NodeState;
+begin
+  state := nodes[other(n)][x].state;
+  return state = WAIT_SC | member(state)
+       | state = LINK_WAIT_SHARED | state = LINK_WAIT_OWNED;
+end;
+
+function holds_nothing(n: Node; x: Line): boolean;
+begin
+  return !nodes[n][x].purge & nodes[n][x].forward = NO_FORWARD
+       & !nodes[n][x].invalidate;
 end;
 
 function tracked(x: Line): boolean;
@@ -202,7 +239,20 @@ begin
   links[target].count := links[target].count + 1;
 end;
 
-procedure send_data(n: Node; x: Line; owner: boolean);
+-- An acknowledge hands back the ownership of a node that leaves.
+procedure send_acknowledge(n: Node; x: Line; owner: boolean);
+var target: Node;
+begin
+  target := other(n);
+  assert links[target].count < LINK_SLOTS "link overflow";
+  links[target].slots[links[target].count].kind := INVALIDATE_ACK;
+  links[target].slots[links[target].count].line := x;
+  links[target].slots[links[target].count].owner := owner;
+  links[target].count := links[target].count + 1;
+end;
+
+-- successor: the sender keeps a place in the list after it has answered
+procedure send_data(n: Node; x: Line; owner: boolean; successor: boolean);
 var target: Node;
 begin
   target := other(n);
@@ -211,6 +261,7 @@ begin
   links[target].slots[links[target].count].line := x;
   links[target].slots[links[target].count].current := nodes[n][x].current;
   links[target].slots[links[target].count].owner := owner;
+  links[target].slots[links[target].count].successor := successor;
   links[target].count := links[target].count + 1;
 end;
 
@@ -234,6 +285,25 @@ begin
   undefine nodes[n][x].next;
   undefine nodes[n][x].current;
   undefine nodes[n][x].reserved;
+  undefine nodes[n][x].from_exclusive;
+  nodes[n][x].resend := false;
+  nodes[n][x].store_due := false;
+  nodes[n][x].won := false;
+end;
+
+-- A member that gives up its copy keeps its new place and waits for the
+-- data that its link brings.
+procedure give_up_copy(n: Node; x: Line);
+begin
+  undefine nodes[n][x].owner;
+  undefine nodes[n][x].next;
+  undefine nodes[n][x].current;
+  if nodes[n][x].state = LINKING_OWNED then
+    nodes[n][x].state := LINK_WAIT_OWNED;
+  else
+    nodes[n][x].state := LINK_WAIT_SHARED;
+    nodes[n][x].reserved := false;
+  end;
 end;
 
 procedure write_memory(n: Node; x: Line);
@@ -246,6 +316,8 @@ end;
 -- and in memory, so any later use of one of them is caught.
 procedure store(n: Node; x: Line);
 begin
+  nodes[n][x].won := false;
+  nodes[n][x].store_due := false;
   memory_current[x] := false;
   for m: Node do
     if m != n & !isundefined(nodes[m][x].current) then
@@ -264,6 +336,13 @@ begin
       if data[i].line = x then data[i].current := false; end;
     end;
   end;
+end;
+
+-- A STORE_COND winner stores as soon as it holds the line alone.
+procedure hold_alone(n: Node; x: Line);
+begin
+  nodes[n][x].state := EXCLUSIVE;
+  if nodes[n][x].store_due then store(n, x); end;
 end;
 
 procedure clear_reservations(var table: array [Node] of Reservation; x: Line);
@@ -426,6 +505,7 @@ begin
     directory := entry;
     busy := next_busy;
     reservations := table;
+    if reply.kind = SC_OK then nodes[request.node][request.line].won := true; end;
     pop_request();
     if data_need = 1 then
       data[data_count] := reply;
@@ -474,13 +554,71 @@ ruleset n: Node; x: Line do
     nodes[n][x].reserved := false;
   end;
 
+  -- A list member that has lost its reservation takes a new one (node
+  -- rule 7) and keeps its copy while the request is out.
+  rule "load linked from the list"
+    MEMBER_REQUESTS
+    & (nodes[n][x].state = SHARED | nodes[n][x].state = EXCLUSIVE)
+    & !nodes[n][x].reserved & holds_nothing(n, x) & !other_open(n, x)
+    & request_count < REQUEST_SLOTS
+  ==>
+  begin
+    send_request(LOAD_LINKED, x, n);
+    nodes[n][x].from_exclusive := nodes[n][x].state = EXCLUSIVE;
+    nodes[n][x].state := WAIT_REJOIN;
+    nodes[n][x].reserved := true;
+  end;
+
+  -- An owner with successors asks the slice for the line before it
+  -- stores (node rule 8).
+  rule "read owned from the list"
+    MEMBER_REQUESTS & STORE_RULE
+    & nodes[n][x].state = SHARED & nodes[n][x].owner
+    & holds_nothing(n, x) & !other_open(n, x) & request_count < REQUEST_SLOTS
+  ==>
+  begin
+    send_request(READ_OWNED, x, n);
+    nodes[n][x].state := WAIT_UPGRADE;
+    nodes[n][x].reserved := false;
+  end;
+
+  -- Without rule 8 an owner that got the line with forwarded data purges
+  -- its successor itself and stores, and the slice never sees it.
+  rule "take the line without the slice"
+    !STORE_RULE & nodes[n][x].state = SHARED & nodes[n][x].owner
+    & holds_nothing(n, x)
+  ==>
+  begin
+    nodes[n][x].reserved := false;
+    nodes[n][x].store_due := true;
+    if nodes[n][x].next then
+      send_link(n, INVALIDATE, x);
+      nodes[n][x].state := PURGING_EXCLUSIVE;
+    else
+      hold_alone(n, x);
+    end;
+  end;
+
   rule "store conditional"
     nodes[n][x].state = SHARED & request_count < REQUEST_SLOTS
-    & nodes[n][x].reserved
+    & nodes[n][x].reserved & !other_open(n, x)
   ==>
   begin
     send_request(STORE_COND, x, n);
     nodes[n][x].state := WAIT_SC;
+  end;
+
+  rule "send again"
+    nodes[n][x].resend & request_count < REQUEST_SLOTS
+  ==>
+  begin
+    switch nodes[n][x].state
+    case WAIT_SC: send_request(STORE_COND, x, n);
+    case WAIT_REJOIN: send_request(LOAD_LINKED, x, n);
+    case WAIT_UPGRADE: send_request(READ_OWNED, x, n);
+    else error "send again with no request to repeat";
+    end;
+    nodes[n][x].resend := false;
   end;
 
   rule "store"
@@ -558,17 +696,26 @@ ruleset n: Node; x: Line do
     send_request(PURGE_DONE, x, n);
   end;
 
+  -- A link moves its sender from its old place behind this node to the
+  -- head. With two nodes the old place is this node's successor, so the
+  -- list is left with the sender ahead and no successor here.
   rule "serve forward"
     nodes[n][x].forward != NO_FORWARD
     & (nodes[n][x].state = SHARED | nodes[n][x].state = EXCLUSIVE)
   ==>
   begin
-    assert !nodes[n][x].next "forwarded request to a node with a successor";
-    send_data(n, x, true);
-    if nodes[n][x].forward = HELD_SHARED then
+    switch nodes[n][x].forward
+    case HELD_SHARED:
+      send_data(n, x, true, true);
       nodes[n][x].state := SHARED;
       nodes[n][x].owner := false;
+    case HELD_LINK_SHARED:
+      send_data(n, x, nodes[n][x].owner, true);
+      nodes[n][x].state := SHARED;
+      nodes[n][x].owner := false;
+      nodes[n][x].next := false;
     else
+      send_data(n, x, true, false);
       drop_line(n, x);
     end;
     nodes[n][x].forward := NO_FORWARD;
@@ -582,7 +729,26 @@ ruleset n: Node; x: Line do
     nodes[n][x].forward = HELD_SHARED & nodes[n][x].state = PURGING_EXCLUSIVE
   ==>
   begin
-    send_data(n, x, false);
+    send_data(n, x, false, true);
+    nodes[n][x].forward := NO_FORWARD;
+  end;
+
+  -- A member whose link is open answers a forward for its old place at
+  -- once from its copy (node rule 7). A read gets the data without
+  -- ownership. A read for ownership gets both, and the member gives up
+  -- its copy and waits for its link's data.
+  rule "serve forward as a member"
+    REJOIN_RULE
+    & (nodes[n][x].forward = HELD_SHARED | nodes[n][x].forward = HELD_OWNED)
+    & (nodes[n][x].state = REJOINED | nodes[n][x].state = LINKING_OWNED)
+  ==>
+  begin
+    if nodes[n][x].forward = HELD_SHARED then
+      send_data(n, x, false, true);
+    else
+      send_data(n, x, true, false);
+      give_up_copy(n, x);
+    end;
     nodes[n][x].forward := NO_FORWARD;
   end;
 
@@ -591,7 +757,7 @@ ruleset n: Node; x: Line do
   ==>
   begin
     nodes[n][x].invalidate := false;
-    send_link(n, INVALIDATE_ACK, x);
+    send_acknowledge(n, x, nodes[n][x].owner);
     drop_line(n, x);
   end;
 
@@ -603,9 +769,87 @@ ruleset n: Node; x: Line do
   ==>
   begin
     nodes[n][x].invalidate := false;
-    send_link(n, INVALIDATE_ACK, x);
+    send_acknowledge(n, x, false);
   end;
 
+  -- An invalidate for a member's old place comes from a node that may
+  -- store next. The member gives up its copy and waits for its link's
+  -- data, which that node sends only after its store.
+  rule "acknowledge invalidate as a member"
+    nodes[n][x].invalidate
+    & (nodes[n][x].state = REJOINED | nodes[n][x].state = LINKING_OWNED
+       | nodes[n][x].state = LINK_WAIT_SHARED
+       | nodes[n][x].state = LINK_WAIT_OWNED)
+  ==>
+  begin
+    nodes[n][x].invalidate := false;
+    if nodes[n][x].state = REJOINED | nodes[n][x].state = LINKING_OWNED then
+      send_acknowledge(n, x, nodes[n][x].owner);
+      give_up_copy(n, x);
+    else
+      send_acknowledge(n, x, false);
+    end;
+  end;
+
+end;
+
+-- member answers
+
+-- The slice made the member head once more with nobody ahead of it: a
+-- LOAD_LINKED leaves the list as it was, a READ_OWNED makes it owner.
+-- An invalidate held by a new owner comes from a writeback behind it, so
+-- the owner purges that node as well.
+procedure member_head(n: Node; x: Line);
+begin
+  if nodes[n][x].state = WAIT_REJOIN then
+    if nodes[n][x].from_exclusive & !nodes[n][x].invalidate then
+      nodes[n][x].state := EXCLUSIVE;
+    else
+      nodes[n][x].state := SHARED;
+    end;
+    undefine nodes[n][x].from_exclusive;
+  else
+    nodes[n][x].owner := true;
+    if nodes[n][x].next | nodes[n][x].invalidate then
+      send_link(n, INVALIDATE, x);
+      nodes[n][x].state := PURGING_EXCLUSIVE;
+    else
+      nodes[n][x].state := EXCLUSIVE;
+    end;
+  end;
+end;
+
+-- Another node was head. The member links to it and keeps its copy for
+-- its old place. One that holds an invalidate acknowledges it and gives
+-- up its copy first, so the node that sent it stores before it sees the
+-- link.
+procedure member_link(n: Node; x: Line);
+var owned: boolean;
+begin
+  owned := nodes[n][x].state = WAIT_UPGRADE;
+  undefine nodes[n][x].from_exclusive;
+  if nodes[n][x].invalidate then
+    nodes[n][x].invalidate := false;
+    send_acknowledge(n, x, nodes[n][x].owner);
+    undefine nodes[n][x].owner;
+    undefine nodes[n][x].next;
+    undefine nodes[n][x].current;
+    if owned then
+      nodes[n][x].state := LINK_WAIT_OWNED;
+    else
+      nodes[n][x].state := LINK_WAIT_SHARED;
+    end;
+  elsif owned then
+    nodes[n][x].state := LINKING_OWNED;
+  else
+    nodes[n][x].next := true;
+    nodes[n][x].state := REJOINED;
+  end;
+  if owned then
+    send_link(n, LINK_OWNED, x);
+  else
+    send_link(n, LINK_SHARED, x);
+  end;
 end;
 
 -- header-only responses, in slice order
@@ -649,13 +893,20 @@ begin
     nodes[n][x].purge := true;
 
   case HEAD:
-    assert r.old != n "requester named as its own old head";
     if state = WAIT_READ then
+      assert r.old != n "requester named as its own old head";
       send_link(n, FORWARD_SHARED, x);
       nodes[n][x].state := WAIT_OLD_SHARED;
     elsif state = WAIT_OWNED then
+      assert r.old != n "requester named as its own old head";
       send_link(n, FORWARD_OWNED, x);
       nodes[n][x].state := WAIT_OLD_OWNED;
+    elsif state = WAIT_REJOIN | state = WAIT_UPGRADE then
+      if r.old = n then
+        member_head(n, x);
+      else
+        member_link(n, x);
+      end;
     else
       error "HEAD with no prepend outstanding";
     end;
@@ -664,11 +915,12 @@ begin
     assert state = WAIT_SC "SC_OK with no STORE_COND outstanding";
     nodes[n][x].owner := true;
     nodes[n][x].reserved := false;
+    nodes[n][x].store_due := true;
     if r.old != n | nodes[n][x].next then
       send_link(n, INVALIDATE, x);
       nodes[n][x].state := PURGING_EXCLUSIVE;
     else
-      nodes[n][x].state := EXCLUSIVE;
+      hold_alone(n, x);
     end;
 
   case SC_FAIL:
@@ -689,11 +941,27 @@ begin
     end;
     nodes[n][x].state := SHARED;
 
+  -- A node that keeps its copy sends the request again at once (node
+  -- rule 4), unless it holds a PURGE, an invalidate or a forward for the
+  -- line, which it answers first.
   case RETRY:
     if state = WAIT_READ | state = WAIT_OWNED then
       drop_line(n, x);
-    elsif state = WAIT_SC then
-      nodes[n][x].state := SHARED;
+    elsif state = WAIT_SC | state = WAIT_REJOIN | state = WAIT_UPGRADE then
+      if (RESEND_RULE & nodes[n][x].purge)
+         | (RESEND_HELD_RULE & (nodes[n][x].invalidate
+                                | nodes[n][x].forward != NO_FORWARD)) then
+        if state = WAIT_REJOIN & nodes[n][x].from_exclusive
+           & !nodes[n][x].invalidate then
+          nodes[n][x].state := EXCLUSIVE;
+        else
+          nodes[n][x].state := SHARED;
+        end;
+        if state = WAIT_REJOIN then nodes[n][x].reserved := false; end;
+        undefine nodes[n][x].from_exclusive;
+      else
+        nodes[n][x].resend := true;
+      end;
     else
       error "RETRY with no request outstanding";
     end;
@@ -723,38 +991,70 @@ ruleset i: 0..DATA_SLOTS-1 do
     r: Response;
     n: Node;
     x: Line;
+    state: NodeState;
   begin
     r := data[i];
     n := r.node;
     x := r.line;
+    state := nodes[n][x].state;
     remove_data(i);
     assert r.current "memory data is not the last written value";
-
     nodes[n][x].current := true;
-    if nodes[n][x].state = WAIT_READ then
-      nodes[n][x].owner := false;
-      nodes[n][x].state := SHARED;
-    elsif nodes[n][x].state = WAIT_OWNED then
-      nodes[n][x].owner := true;
-      nodes[n][x].state := EXCLUSIVE;
-    else
-      error "data with no prepend outstanding";
-    end;
 
-    if r.kind = DATA_HEAD then
-      assert r.old != n "requester named as its own old head";
-      if nodes[n][x].state = EXCLUSIVE then
+    if state = WAIT_REJOIN | state = WAIT_UPGRADE then
+      if r.kind != DATA_HEAD then
+        error "DATA to a list member";
+      elsif r.old = n then
+        member_head(n, x);
+      elsif state = WAIT_REJOIN then
+        undefine nodes[n][x].from_exclusive;
+        nodes[n][x].state := SHARED;
+        nodes[n][x].next := true;
+      else
+        assert !nodes[n][x].invalidate "invalidate held by the new owner";
+        nodes[n][x].owner := true;
         send_link(n, INVALIDATE, x);
         nodes[n][x].state := PURGING_EXCLUSIVE;
       end;
-      nodes[n][x].next := nodes[n][x].state = SHARED;
+
     else
-      nodes[n][x].next := false;
+      if state = WAIT_READ then
+        nodes[n][x].owner := false;
+        nodes[n][x].state := SHARED;
+      elsif state = WAIT_OWNED then
+        nodes[n][x].owner := true;
+        nodes[n][x].state := EXCLUSIVE;
+      else
+        error "data with no prepend outstanding";
+      end;
+
+      if r.kind = DATA_HEAD then
+        assert r.old != n "requester named as its own old head";
+        if nodes[n][x].state = EXCLUSIVE then
+          send_link(n, INVALIDATE, x);
+          nodes[n][x].state := PURGING_EXCLUSIVE;
+        end;
+        nodes[n][x].next := nodes[n][x].state = SHARED;
+      else
+        nodes[n][x].next := false;
+      end;
     end;
   end;
 end;
 
 -- node to node, in order between the two nodes
+
+procedure take_ownership(n: Node; x: Line; successor: boolean);
+begin
+  nodes[n][x].owner := true;
+  nodes[n][x].next := successor;
+  if successor then
+    send_link(n, INVALIDATE, x);
+    nodes[n][x].state := PURGING_EXCLUSIVE;
+  else
+    nodes[n][x].state := EXCLUSIVE;
+  end;
+end;
 
 ruleset target: Node do
   rule "deliver link"
@@ -771,28 +1071,32 @@ ruleset target: Node do
     remove_link(target, 0);
 
     switch m.kind
-    case FORWARD_SHARED, FORWARD_OWNED:
+    case FORWARD_SHARED, FORWARD_OWNED, LINK_SHARED, LINK_OWNED:
       assert nodes[target][x].forward = NO_FORWARD "second forwarded request";
 
       if state = IDLE | state = WAIT_PD | state = PURGING_PD | state = SEND_PD then
         error "forwarded request to a node that holds no data";
       end;
-      if m.kind = FORWARD_SHARED then
-        nodes[target][x].forward := HELD_SHARED;
-      else
-        nodes[target][x].forward := HELD_OWNED;
+      switch m.kind
+      case FORWARD_SHARED: nodes[target][x].forward := HELD_SHARED;
+      case FORWARD_OWNED: nodes[target][x].forward := HELD_OWNED;
+      case LINK_SHARED: nodes[target][x].forward := HELD_LINK_SHARED;
+      case LINK_OWNED: nodes[target][x].forward := HELD_LINK_OWNED;
       end;
 
     case FORWARD_DATA:
       assert m.current "forwarded data is not the last written value";
       nodes[target][x].current := true;
-      nodes[target][x].owner := m.owner;
-      if state = WAIT_OLD_SHARED then
+      switch state
+      case WAIT_OLD_SHARED, LINK_WAIT_SHARED:
+        nodes[target][x].owner := m.owner;
         nodes[target][x].state := SHARED;
         nodes[target][x].next := true;
-      elsif state = WAIT_OLD_OWNED then
-        nodes[target][x].state := EXCLUSIVE;
-        nodes[target][x].next := false;
+      case REJOINED:
+        nodes[target][x].owner := nodes[target][x].owner | m.owner;
+        nodes[target][x].state := SHARED;
+      case WAIT_OLD_OWNED, LINKING_OWNED, LINK_WAIT_OWNED:
+        take_ownership(target, x, m.successor);
       else
         error "forwarded data with no forward outstanding";
       end;
@@ -803,15 +1107,17 @@ ruleset target: Node do
       if !(state = SHARED | state = WAIT_READ | state = WAIT_OWNED
            | state = WAIT_SC | state = WAIT_WB | state = PURGING_WB
            | state = SEND_WB | state = WAIT_OLD_SHARED
-           | state = PURGING_EXCLUSIVE) then
+           | state = PURGING_EXCLUSIVE | member(state)
+           | state = LINK_WAIT_SHARED | state = LINK_WAIT_OWNED) then
         error "invalidate in a state that cannot take it";
       end;
       nodes[target][x].invalidate := true;
 
     case INVALIDATE_ACK:
       nodes[target][x].next := false;
+      nodes[target][x].owner := nodes[target][x].owner | m.owner;
       if state = PURGING_EXCLUSIVE then
-        nodes[target][x].state := EXCLUSIVE;
+        hold_alone(target, x);
       elsif state = PURGING_PD then
         nodes[target][x].state := SEND_PD;
       elsif state = PURGING_WB then
@@ -854,6 +1160,9 @@ begin
       nodes[n][x].forward := NO_FORWARD;
       nodes[n][x].invalidate := false;
       nodes[n][x].purge_done_sent := false;
+      nodes[n][x].resend := false;
+      nodes[n][x].store_due := false;
+      nodes[n][x].won := false;
       live_reservation[n][x] := false;
     end;
   end;
@@ -861,6 +1170,13 @@ begin
     memory_current[x] := true;
   end;
 end;
+
+-- LL/SC
+
+invariant "a winning STORE_COND stores onto the value its LOAD_LINKED read"
+  forall x: Line do forall n: Node do
+    nodes[n][x].won -> nodes[n][x].current
+  endforall endforall;
 
 -- ownership
 
@@ -885,24 +1201,39 @@ invariant "every readable copy holds the last written value"
     readable(nodes[n][x].state) -> nodes[n][x].current
   endforall endforall;
 
+-- Ownership may also be on its way, with forwarded data or with the
+-- acknowledge of a node that left.
+function ownership_in_flight(x: Line): boolean;
+begin
+  return exists n: Node do
+           nodes[n][x].state = WAIT_OLD_SHARED | nodes[n][x].state = WAIT_OLD_OWNED
+         | nodes[n][x].state = LINK_WAIT_SHARED | nodes[n][x].state = LINK_WAIT_OWNED
+         | exists i: 0..LINK_SLOTS-1 do
+             i < links[n].count
+             & links[n].slots[i].line = x
+             & (links[n].slots[i].kind = FORWARD_DATA
+                | (links[n].slots[i].kind = INVALIDATE_ACK & links[n].slots[i].owner))
+           endexists
+         endexists;
+end;
+
 invariant "memory is current when no node owns the line"
   forall x: Line do
     (forall n: Node do !(holds_copy(nodes[n][x].state) & nodes[n][x].owner) endforall
-     & forall n: Node do nodes[n][x].state != WAIT_OLD_SHARED
-                       & nodes[n][x].state != WAIT_OLD_OWNED endforall
-     & forall n: Node do forall i: 0..LINK_SLOTS-1 do
-         i < links[n].count -> !(links[n].slots[i].kind = FORWARD_DATA
-                                 & links[n].slots[i].line = x) endforall endforall)
+     & !ownership_in_flight(x))
     -> memory_current[x]
   endforall;
 
--- deadlock is checked by the verifier; this adds that no state is a trap
+-- liveness: from every state these stay reachable
+
+liveness "every purge can be answered"
+  !busy.valid;
+
 liveness "the system can always drain"
   request_count = 0 & header_count = 0 & data_count = 0
   & forall n: Node do links[n].count = 0 endforall
   & forall n: Node do forall x: Line do
       (nodes[n][x].state = IDLE | nodes[n][x].state = SHARED
        | nodes[n][x].state = EXCLUSIVE)
-      & !nodes[n][x].purge & nodes[n][x].forward = NO_FORWARD
-      & !nodes[n][x].invalidate
+      & holds_nothing(n, x)
     endforall endforall;
