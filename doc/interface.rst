@@ -598,13 +598,15 @@ models found without them.
    in its list has been purged and its dirty data, if any, is ordered at the
    DRAM controller ahead of later reads. A node that gets WB_STALE stays in
    the list with a clean copy, because a forward, an invalidate or a PURGE
-   for it is on its way.
+   for it is on its way. A node that leaves the list on an invalidate while
+   it owns the line hands the ownership back with its acknowledge.
 3. The router drains ``rsp_*`` without waiting for ``req_*`` (``rsp_ready``
    never depends on a request being accepted), with room for 4 x
    ``BUSY_DEPTH`` = 192 purges per directory.
 4. A node answers RETRY by sending the request again later. If it holds a
-   PURGE for the line, it answers the PURGE before it resends.
-5. Messages from one node to another (forwarded requests and data,
+   PURGE, an invalidate or a forwarded request for the line, it answers it
+   before it resends.
+5. Messages from one node to another (forwarded requests, links and data,
    invalidates and their acknowledges) arrive in the order in which they
    were sent.
 6. A node whose STORE_COND succeeded while it was not the head invalidates
@@ -620,9 +622,16 @@ models found without them.
    as old head, and its list does not change. Otherwise the node becomes
    head while it also keeps its old place, and its list manager handles both
    places. Like the winner in rule 6, such a node does not hold a forward
-   for the line under rule 1. It answers it at once from its copy at its old
-   place, without ownership, and its own forward only links it into the
-   list.
+   for its old place under rule 1. It answers it at once from its copy, a
+   read without ownership and a read for ownership with it, and in the
+   second case gives up its copy. Its own forward is a link, which the old
+   head answers with its data, and with ownership if it owns the line, once
+   nothing holds it back, and its old place then leaves the list. If it
+   holds an invalidate when its answer names another node, it acknowledges
+   it and gives up its copy before it sends the link. A head with
+   successors whose READ_OWNED under rule 8 names another node does the
+   same, and the old head answers that link with data and ownership and
+   leaves the list.
 8. A node stores to a line only while it is the head with no successors,
    after its own READ_OWNED or SC_OK for the line. Ownership handed over
    with forwarded data is not enough. A head with successors sends

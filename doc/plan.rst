@@ -255,7 +255,7 @@ the nodes talk to each other directly, so messages about one line can pass
 each other outside the block. The nodes and the router keep eight rules,
 listed in "Ulysses-DIR interface", section "Node rules". The messages model
 and the pipeline model in "Protocol models" settle the races below, and its
-section "Counterexamples" gives the traces behind rules 1, 2, 3, 5 and 6.
+section "Counterexamples" gives the traces behind rules 1 to 8.
 
 A purge can overtake the new head's data. Node 7 allocates X with READ_OWNED
 and waits for DATA, and node 9 then allocates another line of the same full
@@ -292,7 +292,11 @@ A purged head can meet its own busy line this way. It holds the PURGE under
 rule 1 while its request is out, and if it resent at once after every RETRY
 it would never answer the PURGE, and the line would stay busy. Rule 4
 therefore has a node answer a PURGE that it holds for the line before it
-resends.
+resends. The messages model found that an invalidate or a forward held the
+same way blocks the line too. Node 1 holds node 0's invalidate while its
+STORE_COND is out, node 0 is the purged head and waits for the acknowledge
+before its PURGE_DONE, and node 1 resends after every RETRY. Rule 4 covers
+all three.
 
 Purges and responses share ``rsp_*``, while PURGE_DONE comes back on
 ``req_*``. If the router held responses until a request was taken, a full
@@ -324,8 +328,8 @@ node to drop its copy first would not work either, because a sharer has no
 message to leave the list with (only the owner writes back), and it could
 then never take a reservation again. A node that is still the head gets
 itself back as old head, and its list does not change. The messages model
-lets a node send LOAD_LINKED only when it holds no place in the list, so it
-does not check this case.
+checks this with two nodes, except where two members' requests for one line
+cross, which it leaves out.
 
 Such a rejoining node can meet the node just ahead of it. Say N is the GONE
 head of X, and H sends LOAD_LINKED, gets HEAD(N) and forwards its request to
@@ -333,9 +337,27 @@ N. Before that forward arrives, N, still in the list, sends LOAD_LINKED under
 rule 7, gets HEAD(H) and forwards to H. Under rule 1 each would hold the
 other's forward until its own data arrived, and neither would move. A
 rejoining node therefore takes the same exemption as the STORE_COND winner
-of rule 6. It answers a held forward at once from its copy at its old place,
-without ownership, and its own forward only links it into the list, so it
-waits for no data. This case is not in the messages model either.
+of rule 6. While its own forward is open, it answers a forward for its old
+place at once from its copy, a read without ownership and a read for
+ownership with it, after which it gives up its copy. Without this exemption
+the messages model deadlocks.
+
+The rejoining node's own forward is a link. The old head answers it with its
+data, and with ownership if it owns the line, once nothing holds it back,
+and the member's old place leaves the list. With two nodes that place is the
+old head's successor, and the old head drops it when it answers the link.
+The first plan had the member wait for no data, but the messages model
+showed that it can lose its copy before the answer comes: to a read for
+ownership, or to an invalidate from a node that has won the line and is
+about to store. A member that holds such an invalidate when its own answer
+arrives acknowledges it and gives up its copy before it sends the link, so
+the winner stores first and answers the link with the new value. A head's
+READ_OWNED under rule 8 that names another node works the same way, and the
+old head answers that link with data and ownership and leaves the list.
+After a rejoin the owner can be behind the head. A node that leaves the list
+on an invalidate while it owns the line therefore hands the ownership back
+with its acknowledge, and the node that purges it writes the line to DRAM
+before its PURGE_DONE or WRITEBACK.
 
 Every store must reach the home, or reservations outlive it. Say node 0 holds
 X as GONE head after READ_OWNED. Node 1's LOAD_LINKED gets HEAD(0) and enters
@@ -346,8 +368,10 @@ store locally, node 1's STORE_COND, still on its way, would get SC_OK and
 node 2's value would be lost. Rule 8 lets a node store only while it is the
 head with no successors, after its own READ_OWNED or SC_OK. A head with
 successors sends READ_OWNED first, which removes every reservation on the
-line. The messages model does not model plain stores, so it does not check
-this rule.
+line. The messages model checks this rule with two nodes. With it switched
+off, a node that took the line with forwarded data purges the list itself
+and stores while another node's STORE_COND has already won, and the
+winner's store then lands on a stale value.
 
 The slice pipeline
 ==================
