@@ -211,8 +211,11 @@ the plan. Its eight cases are DR-17 to DR-24.
        successors, after its own READ_OWNED or SC_OK. A head with
        successors sends READ_OWNED first, which removes every reservation
        on the line.
-     - The rule only. The messages model does not model plain stores yet,
-       so nothing checks it (open).
+     - Messages model, LL/SC property "a winning STORE_COND stores onto
+       the value its LOAD_LINKED read": passes, and fails in the
+       ``STORE_RULE`` variant. With two nodes the owner's LOAD_LINKED from
+       the head stands in for the third node. Directed case
+       ``tests/cases/model_forwarded_owner_store.txt``.
    * - DR-18
      - Rule 7 with rule 1 deadlocked. N is the GONE head of X. H sends
        LOAD_LINKED, gets HEAD(N) and forwards to N. Before that forward
@@ -222,8 +225,10 @@ the plan. Its eight cases are DR-17 to DR-24.
      - A rejoining node takes the exemption of rule 6. It answers a held
        forward at once from its copy at its old place, without ownership,
        and its own forward only links it into the list.
-     - The rule only. The messages model never sends LOAD_LINKED from a
-       list member, so nothing checks it (open).
+     - Messages model with LOAD_LINKED from list members: passes, and
+       deadlocks in the ``REJOIN_RULE`` variant. Members' requests that
+       cross a STORE_COND or another member's request are left out (open).
+       Directed case ``tests/cases/model_rejoin_crossing_forwards.txt``.
    * - DR-19
      - Nine or more LL contenders in one slice can livelock through the
        round-robin replacement of the eight-entry reservation table, since
@@ -287,9 +292,13 @@ the plan. Its eight cases are DR-17 to DR-24.
      - low
      - Rule 4 has a node that holds a PURGE for the line answer it before
        it resends.
-     - The rule only. The liveness property of the messages model asks
-       only that an idle state stays reachable, so it does not rule out a
-       node that keeps resending (open).
+     - Messages model, liveness property "every purge can be answered",
+       with nodes that resend at once after RETRY: passes, and fails in the
+       ``RESEND_RULE`` variant (run without members' requests). The model
+       widened rule 4 to a held invalidate or forward
+       (``RESEND_HELD_RULE`` variant). Directed cases
+       ``tests/cases/model_resend_with_purge.txt`` and
+       ``tests/cases/model_resend_with_invalidate.txt``.
 
 The models are described in "Protocol models". The first round also checked
 and found sound the address split and the 34-bit entry, the SRAM footprints,

@@ -6,8 +6,8 @@ RTL is trusted. The messages model plays one slice against two nodes and the
 router, with every message that can cross between them. The pipeline model
 runs one slice cycle by cycle and compares it with the same slice deciding
 each request at once. ``make model`` builds both with rumur, compiles each
-checker with ``cc -O2 -mcx16`` and runs it under a five-minute limit. It runs
-outside CI and writes to ``build/model/``.
+checker with ``cc -O2 -mcx16`` and runs it under a five-minute limit, one
+run at a time. It runs outside CI and writes to ``build/model/``.
 
 Each model carries constants that switch off one rule of the design. A run
 with a rule switched off must stop on the fault that the rule prevents, so
@@ -29,35 +29,62 @@ first-in first-out channel of two entries, in slice order. Data responses go
 into a pool of two entries and can be delivered in any order, so they can be
 overtaken by the header-only responses issued after them. The slice stalls
 while the path that it needs is full. Messages between the two nodes
-(forwarded requests, forwarded data, invalidates of a successor and their
-acknowledges) use a channel of four entries per node, kept in order.
+(forwarded requests, links, forwarded data, invalidates of a successor and
+their acknowledges) use a channel of four entries per node, kept in order.
 
 A node keeps, for each line, its state, whether it owns the line's
 writeback, whether it has a successor, a reservation flag, and one slot each
 for a held PURGE, a held forwarded request and a held invalidate. Data values
 are a ghost flag: a store marks every other copy, every data message in
-flight and the DRAM copy as stale. Idle fields are undefined, and nodes and
-lines are scalarsets, so the checker folds their permutations.
+flight and the DRAM copy as stale. A second ghost flag marks a STORE_COND
+that the slice has let win and whose store has not happened yet. Idle fields
+are undefined, and nodes and lines are scalarsets, so the checker folds
+their permutations.
 
 Nodes behave as follows:
 
-* A node sends READ_SHARED, READ_OWNED or LOAD_LINKED only for a line in
-  which it holds no place in the list. It sends STORE_COND only while it
-  holds a copy and its own reservation flag.
+* A node that holds no place in the list sends READ_SHARED, READ_OWNED or
+  LOAD_LINKED. A list member sends LOAD_LINKED once its reservation flag is
+  gone (node rule 7), and an owner with a successor sends READ_OWNED before
+  it stores (node rule 8). STORE_COND goes out only while the node holds a
+  copy and its reservation flag.
 * A node that gets HEAD forwards its request to the old head and waits for
   the data. A node that gets DATA_HEAD for READ_OWNED, or SC_OK, invalidates
-  the old list before it stores.
+  the old list before it stores. A STORE_COND winner stores as soon as it
+  holds the line alone. Any other store comes only from a node that holds
+  the line alone after its own READ_OWNED or SC_OK.
+* A list member whose answer names another node sends that node a link
+  instead of a forward. It keeps its copy for its old place and answers a
+  forward for that place at once: a read with the data and without
+  ownership, a read for ownership with both, after which it gives up its
+  copy. The old head answers the link with its data, and with ownership if
+  it owns the line, once nothing holds it back, and takes the member's old
+  place out of its list. A link for ownership makes it leave the list.
+* A member that holds an invalidate when its answer arrives, or gets one
+  while its link is open, acknowledges it and gives up its copy first. Its
+  data then comes with the answer to its link.
 * Only the node that owns the line's writeback sends WRITEBACK, after
   invalidating its successor and writing its data to DRAM. A sharer stays in
-  the list until it is invalidated.
+  the list until it is invalidated. A node that leaves the list on an
+  invalidate while it owns the line hands the ownership back with its
+  acknowledge.
 * A node holds a PURGE, a forwarded request or an invalidate for a line
   while it waits for a response from the slice or for forwarded data on that
   line. It also holds PURGE and forwarded requests while it invalidates its
   successor before a store or a writeback.
 * A purged head invalidates its successor, writes owned data to DRAM, and
   only then sends PURGE_DONE.
+* A node that gets RETRY while it keeps a copy (STORE_COND or a member's
+  request) sends the request again at once, unless it holds a PURGE, an
+  invalidate or a forward for the line, which it answers first. A node
+  without a copy drops the request and may send it again later.
 * The router always takes responses, and each node has room to hold one
   PURGE per line.
+
+The resend at once is a modelling choice. The verifier's liveness check
+asks that a good state stays reachable from every state, and a node that
+only may resend could always stop, so a node that keeps resending to a busy
+line would never break the check.
 
 What it checks
 ~~~~~~~~~~~~~~
@@ -71,6 +98,17 @@ are:
 
    * - group
      - property
+   * - LL/SC
+     - A node whose STORE_COND won holds the value that its LOAD_LINKED read
+       until it has stored, so no other store falls between the two.
+   * - LL/SC
+     - At every STORE_COND, the slice wins exactly when the requester holds
+       a live reservation: a LOAD_LINKED answered with data or a head, and
+       no READ_OWNED, winning STORE_COND, freeing WRITEBACK or eviction of
+       the line since. So the first STORE_COND from a node with a live
+       reservation wins, a second one from the same round fails, and
+       LOAD_LINKED from A, LOAD_LINKED from B, STORE_COND from A cannot make
+       A fail.
    * - ownership
      - A node in EXCLUSIVE is the only node with a readable copy of the line.
    * - ownership
@@ -82,23 +120,19 @@ are:
      - Every readable copy, and all data delivered by the slice or by
        another node, holds the last written value.
    * - data
-     - With no node owing a writeback and no forward in flight, DRAM holds
-       the last written value.
-   * - LL/SC
-     - At every STORE_COND, the slice wins exactly when the requester holds
-       a live reservation: a LOAD_LINKED answered with data or a head, and
-       no READ_OWNED, winning STORE_COND, freeing WRITEBACK or eviction of
-       the line since. So the first STORE_COND from a node with a live
-       reservation wins, a second one from the same round fails, and
-       LOAD_LINKED from A, LOAD_LINKED from B, STORE_COND from A cannot make
-       A fail.
+     - With no node owning the line and no ownership on its way (with
+       forwarded data or an acknowledge), DRAM holds the last written value.
    * - order
      - Each node gets exactly the responses it expects, in the order the
        channels allow. PURGE follows the response that caused it.
    * - deadlock
-     - No state without an enabled move. From every state, a state with all
-       channels empty and every node idle, shared or exclusive can be
-       reached (a liveness property).
+     - No state without an enabled move.
+   * - liveness
+     - Every purge can be answered: from every state, a state with no busy
+       entry can be reached.
+   * - liveness
+     - From every state, a state with all channels empty and every node
+       idle, shared or exclusive and holding no message can be reached.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -106,10 +140,40 @@ What it leaves out
 Parity, unknown opcodes, resets and the control port are not modeled. A
 retry for a full busy table cannot happen with one entry and two lines. With
 one reservation entry per node, no reservation is lost to the replacement
-pointer. Lists are at most two nodes long, so an invalidate is never passed
-down a chain. Only one slice is present, so the reordering between slices in
-the merge is not covered. DRAM data is taken when the slice decides. Any
-store before delivery marks it stale, which covers a later DRAM read.
+pointer, so a member's LOAD_LINKED stands for any loss of its reservation.
+Lists are at most two nodes long, so an invalidate is never passed down a
+chain. Only one slice is present, so the reordering between slices in the
+merge is not covered. DRAM data is taken when the slice decides. Any store
+before delivery marks it stale, which covers a later DRAM read.
+
+List members' requests are checked with these limits:
+
+* A member does not send LOAD_LINKED or READ_OWNED while the other node has
+  a STORE_COND or a member's request open for the line, and no node sends
+  STORE_COND while the other node's member request is open. When two
+  members' requests cross, each node holds two places, and with the head
+  pointer alone neither can tell which of its places the other's link is
+  for (see "Counterexamples"). The node rules do not yet say how a list
+  manager resolves this, so it is not checked.
+* A link takes the member's old place out from behind the old head. With two
+  nodes the old place is always the old head's successor, so this is exact.
+  In a longer list the old place can lie deeper, and how it is unlinked
+  there is the list manager's and is not checked.
+* READ_OWNED from the list comes only from an owner, the head of node rule
+  8. A sharer of a FRESH line that wants to store is not modelled.
+* The two resend variants run without members' requests. With them the
+  liveness proof of a failing variant takes about 370 s, and neither fault
+  needs them.
+
+With three nodes there is a case that two cannot show. A node that has won
+the line with STORE_COND or READ_OWNED answers a held read at once while it
+purges (node rule 6). That is right for a node of the old list, which then
+gets the winner's invalidate and leaves. With two nodes a forward that
+reaches the winner after its win always comes from a member and is a link,
+which the winner holds until it has stored. With three, a node outside the
+list could join after the win, forward to the winner and get its data from
+before the store. It gets no invalidate, and the winner has no means to tell
+its forward from one of the old list. This is not checked and stays open.
 
 Pipeline model
 --------------
@@ -144,7 +208,7 @@ Decisions
 
 These were settled while writing the models. They do not change the
 slice's decision table. The node rules of the interface specification must
-carry the first five, and the slice pipeline the last two.
+carry the first ten, and the slice pipeline the last two.
 
 #. A node's wait for forwarded data counts as an outstanding response for
    PURGE and forwarded requests. A purged head without its data has nothing
@@ -161,9 +225,31 @@ carry the first five, and the slice pipeline the last two.
    taken ownership and started a writeback.
 #. WB_STALE leaves the node in the list with a clean copy, because a
    forward, an invalidate or a PURGE for it is on its way. Only a writeback
-   owner sends WRITEBACK. A node that holds a copy but has lost its
-   reservation (to the replacement pointer, which the model does not reach)
-   cannot send LOAD_LINKED under these rules. How it joins again is open.
+   owner sends WRITEBACK.
+#. A list member whose LOAD_LINKED or READ_OWNED names another node as old
+   head sends it a link. The old head answers the link with its data, and
+   with ownership if it owns the line, once nothing holds it back, and
+   takes the member's old place out of its list. A link for ownership makes
+   the old head leave the list. The member needs that data, because it can
+   lose its copy before the answer comes (decisions 7 and 8). A member whose
+   answer names itself keeps its place as it was.
+#. While its link is open, a member answers a forward for its old place at
+   once from its copy (node rule 7). A read gets the data without
+   ownership, and the member keeps its copy. A read for ownership gets the
+   data and the ownership, and the member gives up its copy and keeps no
+   place behind the new owner.
+#. A member that holds an invalidate when its answer names another node, or
+   gets one while its link is open, acknowledges it and gives up its copy.
+   It acknowledges before it sends the link, so a winner that sent the
+   invalidate stores before it sees the link and answers it with the new
+   value.
+#. A node that leaves the list on an invalidate while it owns the line hands
+   the ownership back with its acknowledge, and the node that gets it writes
+   the line to DRAM before its PURGE_DONE or WRITEBACK. After a rejoin the
+   owner can be behind the head.
+#. After RETRY a node answers a PURGE, an invalidate or a forward that it
+   holds for the line before it resends (node rule 4). A held invalidate or
+   forward blocks another node's purge just as a held PURGE blocks its own.
 #. The bypass compares the C stage with the write register until the next C
    result replaces it, not only while the write is pending. A request read
    two cycles after another reaches C in the cycle after that write has
@@ -175,7 +261,8 @@ Counterexamples
 ---------------
 
 Four traces came from the checked configuration while its node rules were
-being written, and each led to one of the decisions above.
+first written, and six more while list members' requests were added. Each
+led to one of the decisions above, or to a limit of the model.
 
 .. list-table::
    :header-rows: 1
@@ -209,13 +296,50 @@ being written, and each led to one of the decisions above.
        while node 0 invalidates node 1, and each waits for the other.
      - decision 4
      - ``model_stale_owner_writeback.txt``
+   * - invalidate held by a member answered with itself
+     - Node 1, head of a FRESH line, sends LOAD_LINKED from the list, and
+       node 0's READ_OWNED wins behind it and invalidates node 1 before node
+       1's own answer arrives.
+     - decision 6
+     - ``model_rejoin_at_head.txt``
+   * - two exclusive copies
+     - Node 1's LOAD_LINKED from the list and node 0's READ_OWNED from the
+       list cross, each naming the other. Each answered the other's link
+       from its copy before it knew which of its places the link was for.
+     - not resolved, left out of the model
+     - ``model_crossing_member_requests.txt``
+   * - invalidate in a state that cannot take it
+     - Node 1's READ_OWNED from the list crosses node 0's READ_OWNED. Node 1
+       answers node 0's forward with data and ownership and then counted as
+       node 0's successor, although its new place was ahead.
+     - decision 7
+     - ``model_upgrade_crossing_forward.txt``
+   * - PURGE to a node that holds no list position
+     - Node 1 rejoins ahead of node 0, the owner, and is purged. Node 0 still
+       had node 1's old place as successor, invalidated node 1 for its
+       writeback, and node 1 dropped the line before the PURGE reached it.
+     - decision 6
+     - ``model_link_leaves_old_place.txt``
+   * - DRAM stale with no owner
+     - After node 1 rejoined ahead of node 0, which had stored, node 1 was
+       purged and invalidated node 0. Node 0 left with its dirty line.
+     - decision 9
+     - ``model_purge_owner_behind_head.txt``
+   * - every purge can be answered (liveness)
+     - Node 0 is the purged head and invalidates node 1, whose STORE_COND is
+       out. Node 1 gets RETRY and resends while it holds the invalidate, and
+       node 0 waits for the acknowledge forever.
+     - decision 10
+     - ``model_resend_with_invalidate.txt``
 
 An earlier invariant that allowed at most one node owing the writeback
 failed on the trace that led to the fourth. It was dropped, since both nodes hold
 current data and no store happens before the winner has purged. The
 exclusive-copy and DRAM checks cover what it protected.
 
-The variants fail as follows, each on its shortest trace:
+The variants fail as follows. The safety variants stop on their shortest
+trace. The liveness variants report a path into a state from which the
+busy line can no longer be freed, which need not be the shortest.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +370,30 @@ The variants fail as follows, each on its shortest trace:
        head of the port. Node 1 cannot take it, so the data behind it never
        leaves.
      - ``model_purge_overtakes_data.txt``
+   * - ``STORE_RULE``
+     - Node 1 owns X, sends LOAD_LINKED as head and gets itself back, then
+       hands data and ownership to node 0's READ_SHARED. Node 1's STORE_COND
+       wins. Node 0, owner with a successor, purges node 1 itself and
+       stores, and node 1, purging too, acknowledges because the invalidate
+       comes from ahead of its old place. Node 1's won STORE_COND now holds
+       a stale value (review DR-17).
+     - ``model_forwarded_owner_store.txt``
+   * - ``REJOIN_RULE``
+     - Node 1 owns X, node 0's READ_SHARED names it, and node 1's
+       LOAD_LINKED from the list names node 0. Node 1 holds node 0's
+       forward and node 0 holds node 1's link (review DR-18). The search
+       stops once both lines are stuck this way and nothing can move.
+     - ``model_rejoin_crossing_forwards.txt``
+   * - ``RESEND_RULE``, cut down
+     - Node 1 holds X with a reservation and is purged when Y evicts it.
+       Its STORE_COND gets RETRY, and it resends while it holds the PURGE,
+       so the busy entry is never freed (review DR-24).
+     - ``model_resend_with_purge.txt``
+   * - ``RESEND_HELD_RULE``, cut down
+     - As the last trace of the table above: node 1 resends its STORE_COND
+       while it holds node 0's invalidate, and node 0, the purged head,
+       waits for the acknowledge.
+     - ``model_resend_with_invalidate.txt``
    * - ``ANY_FREE_SLOT``
      - Three reads of one line at t, t+1 and t+2 (review DR-1). The second
        writes nothing and clears the write register, and the third, read
@@ -263,8 +411,11 @@ and hold PURGEs for nodes that are waiting, as the interface rules say.
 Results
 -------
 
-``make model`` with two checker threads, three runs in parallel, on the
-project machine. The whole target takes about 90 s.
+``make model`` on the project machine, one run at a time. The checked
+configurations and the two liveness variants use four checker threads, and
+the safety variants one. The whole target took 14 min 19 s with compiling.
+The checked messages model spends 56 s exploring and the rest proving its
+liveness properties, which the checker does on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -274,36 +425,52 @@ project machine. The whole target takes about 90 s.
      - seconds
      - result
    * - messages
-     - 955,577
-     - 55
+     - 4,483,144
+     - 218
      - pass
    * - messages, ``HOLD_RULE`` off
-     - 5,494
+     - 6,274
      - 0
      - fails as expected
    * - messages, ``PURGE_FIRST_RULE`` off
-     - 55,880
-     - 2
+     - 94,193
+     - 3
      - fails as expected
    * - messages, ``DRAM_FIRST_RULE`` off
-     - 16,434
-     - 0
+     - 21,451
+     - 1
      - fails as expected
    * - messages, ``DRAIN_RULE`` off
-     - 1,986
-     - 0
+     - 2,097
+     - 1
      - fails as expected (deadlock)
    * - messages, ``PURGE_ROOM_RULE`` off
-     - 1,698
-     - 0
+     - 1,797
+     - 1
      - fails as expected (deadlock)
+   * - messages, ``STORE_RULE`` off
+     - 1,270,759
+     - 61
+     - fails as expected (LL/SC)
+   * - messages, ``REJOIN_RULE`` off
+     - 1,959,255
+     - 98
+     - fails as expected (deadlock)
+   * - messages, ``RESEND_RULE`` off, no members' requests
+     - 1,057,931
+     - 63
+     - fails as expected (every purge can be answered)
+   * - messages, ``RESEND_HELD_RULE`` off, no members' requests
+     - 1,038,762
+     - 72
+     - fails as expected (every purge can be answered)
    * - pipeline
      - 518,868
-     - 27
+     - 11
      - pass
    * - pipeline, write register kept
      - 456,981
-     - 21
+     - 10
      - pass
    * - pipeline, ``ANY_FREE_SLOT``
      - 11,081
@@ -314,5 +481,6 @@ project machine. The whole target takes about 90 s.
      - 0
      - fails as expected
 
-The LL/SC property is checked as an assertion inside the slice's decision,
-so a passing run covers it for every STORE_COND that the model reaches.
+The LL/SC properties are checked inside the slice's decision and on every
+state, so a passing run covers them for every STORE_COND that the model
+reaches.

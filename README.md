@@ -92,10 +92,10 @@ Open (each stands in `signoff/pending` with its figure):
 - From the review of the later architecture changes (`doc/design_review.rst`,
   DR-17 to DR-24): with more than eight nodes reserving lines of one slice
   at once, the reservation table's round-robin replacement can livelock
-  (DR-19, an RTL change is planned); node rules 7 and 8 are not yet in the
-  messages model (DR-17, DR-18); the control bridge samples the host's
-  address and data pins rather than registering them (DR-21, a host rule
-  stands in).
+  (DR-19, an RTL change is planned); the messages model checks node rules
+  7 and 8 with two nodes but leaves out list members' requests that cross
+  (DR-18); the control bridge samples the host's address and data pins
+  rather than registering them (DR-21, a host rule stands in).
 - The FIFOs of the slice's ingress and egress, and of the top's DRAM port
   and egress, are written out twice rather than shared as one module.
 
