@@ -413,7 +413,7 @@ Results
 
 ``make model`` on the project machine, one run at a time. The checked
 configurations and the two liveness variants use four checker threads, and
-the safety variants one. The whole target took 14 min 19 s with compiling.
+the safety variants one. The whole target took 15 min 20 s with compiling.
 The checked messages model spends 56 s exploring and the rest proving its
 liveness properties, which the checker does on one thread.
 
@@ -426,7 +426,7 @@ liveness properties, which the checker does on one thread.
      - result
    * - messages
      - 4,483,144
-     - 218
+     - 226
      - pass
    * - messages, ``HOLD_RULE`` off
      - 6,274
@@ -434,7 +434,7 @@ liveness properties, which the checker does on one thread.
      - fails as expected
    * - messages, ``PURGE_FIRST_RULE`` off
      - 94,193
-     - 3
+     - 4
      - fails as expected
    * - messages, ``DRAM_FIRST_RULE`` off
      - 21,451
@@ -442,23 +442,23 @@ liveness properties, which the checker does on one thread.
      - fails as expected
    * - messages, ``DRAIN_RULE`` off
      - 2,097
-     - 1
+     - 0
      - fails as expected (deadlock)
    * - messages, ``PURGE_ROOM_RULE`` off
      - 1,797
-     - 1
+     - 0
      - fails as expected (deadlock)
    * - messages, ``STORE_RULE`` off
      - 1,270,759
-     - 61
+     - 67
      - fails as expected (LL/SC)
    * - messages, ``REJOIN_RULE`` off
      - 1,959,255
-     - 98
+     - 114
      - fails as expected (deadlock)
    * - messages, ``RESEND_RULE`` off, no members' requests
      - 1,057,931
-     - 63
+     - 74
      - fails as expected (every purge can be answered)
    * - messages, ``RESEND_HELD_RULE`` off, no members' requests
      - 1,038,762
@@ -466,11 +466,11 @@ liveness properties, which the checker does on one thread.
      - fails as expected (every purge can be answered)
    * - pipeline
      - 518,868
-     - 11
+     - 14
      - pass
    * - pipeline, write register kept
      - 456,981
-     - 10
+     - 13
      - pass
    * - pipeline, ``ANY_FREE_SLOT``
      - 11,081
