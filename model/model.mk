@@ -5,8 +5,8 @@ MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 
-# Unpacked states and a 1 GB first seen set take about twice the speed of
-# the defaults; a run needs a few GB at most.
+# Unpacked states and a 1 GB first seen set run the checked messages model
+# in about half the time of the defaults, at a peak of about 0.4 GB.
 MODEL_FLAGS := --pack-state off --set-capacity 1073741824
 
 MODEL_RUNS := messages messages_hold messages_purge_first messages_dram_first \
