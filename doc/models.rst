@@ -415,7 +415,9 @@ Results
 configurations and the two liveness variants use four checker threads, and
 the safety variants one. The whole target took 15 min 20 s with compiling.
 The checked messages model spends 56 s exploring and the rest proving its
-liveness properties, which the checker does on one thread.
+liveness properties, which the checker does on one thread. Over four runs
+it took 218 to 246 s, so it is within about a minute of the limit, and its
+peak memory was 0.4 GB.
 
 .. list-table::
    :header-rows: 1
