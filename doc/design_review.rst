@@ -351,11 +351,13 @@ reset in every phase of a write and a read.
        under rule 7, enters (X, H), takes its value 0 from its own copy, and
        its SC wins as well.
      - high
-     - Not fixed. A rejoining LL must take its value from the head's data,
-       and an SC winner must hold forwards answered after its SC_OK until
-       its store is done. That reopens DR-18, so the messages model with
-       list-member LOAD_LINKED comes first.
-     - Nothing yet (open).
+     - Node rule 7 now has a rejoining member's link answered with the
+       head's data, so H reads W's stored value, as the messages model
+       showed when list members' LOAD_LINKED was added for DR-18. Holding
+       forwards at an SC winner until its store is done is not specified.
+     - Messages model, LL/SC invariant with members' LOAD_LINKED (two
+       nodes). A member's request while the other node's STORE_COND or
+       member request is open is not modelled (open).
    * - DR-28
      - The slices' minimum delays of 0 ps assume the slice and the station
        see one clock. With a slice 30 ps early, a slice output flop right at
