@@ -20,11 +20,12 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Hold ends under 2 ps, which covers the spread between this extraction and
+# Hold ends under 5 ps, which covers the spread between this extraction and
 # sign-off's, get a buffer before their pin, one round in each mode. The
 # repair's own hold pass would pad every end that meets hold narrowly,
-# 2,900 buffers for 2 ends here.
-set hold_margin 2
+# 2,900 buffers for 2 ends here. At 2 ps an end into a bank's write data
+# read -0.05 ps at sign-off.
+set hold_margin 5
 set design(hold_buffer) BUFx2_ASAP7_75t_R
 proc hold_misses {margin} {
     set pins {}

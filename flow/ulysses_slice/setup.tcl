@@ -45,8 +45,11 @@ set design(scan_chains) {clk {0 1 2 3}}
 set design(sync_first_stage) {}
 
 # timing repair, against the slow corner for setup and the fast one for hold
+# A hold margin of 6 ps covers what paths inside a block lose in a flat run
+# against the block alone (4 to 6 ps). At 10 ps the hold buffers took the
+# slice to 54.4% utilization on the changed RTL.
 set design(setup_margin) 20
-set design(hold_margin) 10
+set design(hold_margin) 6
 
 # routing
 set design(clock_layers) M4-M5
