@@ -71,7 +71,8 @@ DRAM data      1 + 6 + 1 + 256   ``mem_rsp_*`` pins                           wr
 
 The wires of ``u_slice1`` to ``u_slice3`` cross ``u_slice0``, about 290 of
 them with the clock, and fewer cross each slice further east. ``u_slice0``
-has 1,250 M6 tracks, so the buses take about a quarter of them.
+has 1,250 M6 tracks. The top's M6 straps over a slice take about 390 of
+them, so the buses use about a third of the rest.
 
 Layers and repeaters
 ====================
@@ -83,16 +84,17 @@ top region and in the channel rows, so a wire to ``u_slice3`` has a repeater
 site about every 82 um and none over a slice. The tables below give each
 bus's layers from the routed DEF of the top (``scripts/bus_layers.tcl``)
 and its repeaters from the top's netlist, counted by the flat-timing script.
-The far slices' buses run mostly on M6, as planned. The short buses to
-``u_slice0`` and the merge stay mostly on M3 and M4 in the top region, and
-the DRAM port's buses put a third or more of their wire on M6 on the way to
-the north edge.
+The far slices' buses run mostly on M6, as planned. The return bus of
+``u_slice0`` and the merge stay mostly on M3 and M4 in the top region. The
+request bus to ``u_slice0`` is part of the far slices' request tree, so
+about half of its wire is on M6. The DRAM port's buses put a third or more
+of their wire on M6 on the way to the north edge.
 
 Repeater counts take in every buffer and inverter between the two
 registers. On the request bus these include one inverter after each
-launch register, whose scan flop has an inverted output only, and on the
-DRAM data bus most of the 876 are hold buffers in front of the banks' write
-data, which comes from the pins with no register.
+launch register, whose scan flop has an inverted output only. On the DRAM
+data bus 496 of the 1,105 are hold buffers, 494 of them on the wires to the
+banks' write data, which comes from the pins with no register.
 
 Stations
 ========
@@ -106,9 +108,14 @@ return credits already cover the longer credit loop that this would make.
 Each segment's slack
 ====================
 
-The figures come from the flat run flat-final-2 of both levels on the
-current layouts (top-final-3 and slice-final-6), with the final netlists and
-SPEFs and propagated clocks.
+The figures come from the flat run flat-final-3 of both levels on the current
+layouts (top-final-5 and slice-final-8), with the final netlists and SPEFs and
+propagated clocks. Its least setup slack, 6.1 ps at SS, is on the DRAM data
+bus, from ``mem_rsp_beat`` to the data buffer's slot flags
+(``u_buffer.in_use_q``), and its least hold slack, 2.1 ps at FF, is at the
+router port's ``rsp_data`` outputs. Every crossing between the station and a
+slice keeps at least 202.5 ps of setup slack (return bus of ``u_slice3``) and
+28.3 ps of hold slack (request credit of ``u_slice0``).
 
 .. generated tables begin
 
@@ -130,10 +137,10 @@ Whole design, in ps:
 ===============  =========  =========  ========  ========
 Mode and corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 ===============  =========  =========  ========  ========
-func SS          37.7       0.0        9.1       0.0
-func FF          268.1      0.0        2.0       0.0
-shift SS         4916.4     0.0        9.1       0.0
-shift FF         5157.1     0.0        2.0       0.0
+func SS          6.1        0.0        18.3      0.0
+func FF          259.4      0.0        2.1       0.0
+shift SS         4895.1     0.0        18.3      0.0
+shift FF         5148.4     0.0        2.1       0.0
 ===============  =========  =========  ========  ========
 
 Long buses, in the functional mode, slacks in ps. A slice's request and return
@@ -146,24 +153,24 @@ in the top, with the longest chain of them on one wire, and the sites count
 them in the top region west of u_slice0 and in the channels west of u_slice1,
 u_slice2 and u_slice3.
 
-============  ========  ==============  =======  =========  ==================  ========  ========  =======  =======
-Bus           Slice     Layers          Wire um  Repeaters  Sites               Setup SS  Setup FF  Hold SS  Hold FF
-============  ========  ==============  =======  =========  ==================  ========  ========  =======  =======
-request bus   u_slice0  M6 40%, M3 23%  1567     102 (3)    102 + 0 + 0 + 0     617.0     867.9     115.7    30.2
-request bus   u_slice1  M6 79%, M3 7%   8091     205 (5)    148 + 57 + 0 + 0    502.6     818.2     173.2    63.1
-request bus   u_slice2  M6 81%, M3 6%   12446    283 (10)   157 + 87 + 39 + 0   282.4     714.7     227.4    86.4
-request bus   u_slice3  M6 84%, M3 5%   15688    323 (12)   158 + 86 + 75 + 4   198.7     664.7     262.8    113.6
-return bus    u_slice0  M4 57%, M3 29%  525      12 (2)     12 + 0 + 0 + 0      661.6     863.1     9.1      8.3
-return bus    u_slice1  M6 71%, M3 9%   6944     123 (4)    54 + 69 + 0 + 0     449.1     765.4     68.4     39.9
-return bus    u_slice2  M6 74%, M4 7%   14167    308 (11)   156 + 86 + 66 + 0   148.4     619.7     139.6    76.3
-return bus    u_slice3  M6 77%, M4 6%   20134    425 (13)   176 + 81 + 88 + 80  237.3     666.1     200.9    103.0
-merge         u_slice0  M4 38%, M3 20%  2134     124 (2)    124 + 0 + 0 + 0     94.2      563.9     69.1     34.7
-merge         u_slice1  M4 38%, M3 23%  2228     129 (3)    129 + 0 + 0 + 0     102.9     570.5     78.1     32.0
-merge         u_slice2  M3 31%, M4 24%  2044     123 (3)    123 + 0 + 0 + 0     122.3     579.9     83.0     37.6
-merge         u_slice3  M3 41%, M4 24%  1415     114 (2)    114 + 0 + 0 + 0     118.7     579.1     72.4     33.0
-DRAM request  -         M6 39%, M3 19%  3778     108 (4)    108 + 0 + 0 + 0     97.3      327.1     55.5     21.0
-DRAM data     -         M6 33%, M5 23%  15480    876 (4)    876 + 0 + 0 + 0     37.7      268.1     51.4     7.8
-============  ========  ==============  =======  =========  ==================  ========  ========  =======  =======
+============  ========  ==============  =======  =========  ===================  ========  ========  =======  =======
+Bus           Slice     Layers          Wire um  Repeaters  Sites                Setup SS  Setup FF  Hold SS  Hold FF
+============  ========  ==============  =======  =========  ===================  ========  ========  =======  =======
+request bus   u_slice0  M6 48%, M3 25%  1608     70 (3)     70 + 0 + 0 + 0       594.5     862.6     119.4    31.0
+request bus   u_slice1  M6 82%, M3 7%   6823     176 (4)    113 + 63 + 0 + 0     498.5     815.8     210.5    80.7
+request bus   u_slice2  M6 86%, M4 6%   11593    265 (6)    114 + 98 + 53 + 0    375.3     763.6     279.6    110.3
+request bus   u_slice3  M6 89%, M4 5%   14465    297 (7)    113 + 97 + 87 + 0    336.5     736.5     298.6    125.3
+return bus    u_slice0  M4 59%, M3 17%  784      85 (2)     85 + 0 + 0 + 0       670.3     856.1     35.7     31.4
+return bus    u_slice1  M6 73%, M4 9%   6746     101 (4)    33 + 68 + 0 + 0      526.4     794.0     57.0     39.2
+return bus    u_slice2  M6 76%, M4 8%   13316    273 (8)    122 + 79 + 72 + 0    363.7     719.9     117.2    73.2
+return bus    u_slice3  M6 75%, M4 8%   19950    505 (13)   229 + 88 + 111 + 77  202.5     644.2     210.2    117.2
+merge         u_slice0  M4 31%, M6 27%  1778     120 (2)    120 + 0 + 0 + 0      144.3     592.9     50.1     20.6
+merge         u_slice1  M4 33%, M3 24%  2166     125 (3)    125 + 0 + 0 + 0      142.1     593.5     57.4     24.7
+merge         u_slice2  M4 34%, M3 31%  1813     128 (3)    128 + 0 + 0 + 0      161.1     604.5     54.6     23.6
+merge         u_slice3  M3 38%, M4 27%  1231     105 (2)    105 + 0 + 0 + 0      144.5     591.9     72.5     30.7
+DRAM request  -         M6 43%, M5 17%  3456     110 (4)    110 + 0 + 0 + 0      49.6      292.1     113.3    19.6
+DRAM data     -         M6 33%, M5 24%  16609    1105 (5)   1105 + 0 + 0 + 0     6.1       259.4     47.7     17.2
+============  ========  ==============  =======  =========  ===================  ========  ========  =======  =======
 
 The other wires between the bus station and the slices, slacks in ps, from the
 functional mode except for the scan wires, which are timed in the shift mode:
@@ -171,50 +178,49 @@ functional mode except for the scan wires, which are timed in the shift mode:
 ==============  ========  ==============  =========  ========  ========  =======  =======
 Wire            Slice     Layers          Repeaters  Setup SS  Setup FF  Hold SS  Hold FF
 ==============  ========  ==============  =========  ========  ========  =======  =======
-request credit  u_slice0  M4 78%, M2 16%  0 (0)      825.8     936.5     35.9     24.7
-request credit  u_slice1  M6 93%, M5 7%   0 (0)      764.7     913.3     88.0     48.8
-request credit  u_slice2  M6 94%, M3 3%   2 (2)      656.3     859.5     181.0    97.5
-request credit  u_slice3  M6 74%, M3 13%  6 (6)      446.5     764.5     358.3    175.4
-return credit   u_slice0  M3 47%, M2 35%  1 (1)      708.1     913.8     144.3    41.6
-return credit   u_slice1  M6 59%, M4 18%  3 (3)      566.0     844.1     258.4    99.8
-return credit   u_slice2  M6 70%, M3 16%  4 (4)      486.1     809.0     322.2    132.0
-return credit   u_slice3  M6 82%, M3 12%  5 (5)      427.7     778.0     367.8    160.6
-error pulses    u_slice0  M4 33%, M6 31%  2 (1)      671.7     863.4     149.6    85.8
-error pulses    u_slice1  M6 50%, M4 17%  9 (6)      490.6     783.4     234.1    124.3
-error pulses    u_slice2  M6 56%, M4 17%  8 (4)      447.0     759.1     337.9    181.1
-error pulses    u_slice3  M6 65%, M7 12%  24 (14)    148.5     615.8     499.9    258.9
-init-done       u_slice0  M4 34%, M2 26%  1 (1)      673.0     851.6     138.8    92.2
-init-done       u_slice1  M6 51%, M4 20%  5 (5)      462.0     773.1     326.2    161.9
-init-done       u_slice2  M6 74%, M4 12%  3 (3)      541.7     802.8     248.3    133.9
-init-done       u_slice3  M6 67%, M5 17%  8 (8)      308.8     698.4     460.0    231.3
-inject          u_slice0  M4 37%, M2 27%  2 (2)      532.0     828.4     271.9    111.0
-inject          u_slice1  M6 46%, M4 29%  4 (4)      441.1     785.1     353.9    153.1
-inject          u_slice2  M6 70%, M3 9%   5 (5)      365.9     748.6     414.4    182.0
-inject          u_slice3  M6 62%, M4 15%  13 (13)    199.2     660.8     584.3    264.4
-reset           u_slice0  M3 59%, M2 38%  1 (1)      684.3     903.4     169.5    52.2
-reset           u_slice1  M6 91%, M3 6%   2 (2)      623.8     871.8     220.8    79.8
-reset           u_slice2  M6 64%, M3 15%  5 (5)      451.0     792.2     368.9    147.6
-reset           u_slice3  M6 61%, M3 28%  5 (5)      525.5     820.2     312.9    127.7
-scan in         u_slice0  M6 38%, M4 25%  8 (2)      5044.0    5253.1    140.3    63.8
-scan in         u_slice1  M6 66%, M7 19%  12 (3)     5015.5    5232.8    163.8    82.3
-scan in         u_slice2  M6 78%, M7 19%  16 (4)     4922.8    5187.5    212.8    105.0
-scan in         u_slice3  M6 81%, M7 16%  20 (5)     4932.8    5183.9    264.8    137.2
-scan out        u_slice0  M4 48%, M6 32%  8 (2)      5154.2    5289.4    171.7    86.9
-scan out        u_slice1  M6 49%, M4 41%  12 (3)     5084.5    5258.4    214.5    113.9
-scan out        u_slice2  M6 86%, M4 9%   16 (4)     5058.8    5239.8    234.6    134.1
-scan out        u_slice3  M6 96%, M4 2%   20 (5)     4974.8    5218.2    287.2    165.9
+request credit  u_slice0  M4 76%, M2 20%  0 (0)      801.6     920.8     38.9     28.3
+request credit  u_slice1  M6 93%, M7 6%   0 (0)      749.1     903.3     86.0     49.2
+request credit  u_slice2  M6 87%, M5 5%   4 (4)      618.2     832.9     202.3    108.9
+request credit  u_slice3  M6 88%, M4 7%   4 (4)      588.2     823.7     222.8    116.2
+return credit   u_slice0  M3 39%, M4 33%  1 (1)      678.5     902.7     154.7    43.0
+return credit   u_slice1  M6 88%, M2 4%   2 (2)      612.7     865.8     214.9    78.7
+return credit   u_slice2  M6 71%, M4 13%  4 (4)      461.2     797.2     342.7    139.3
+return credit   u_slice3  M6 66%, M4 14%  6 (6)      328.9     734.4     456.4    198.2
+error pulses    u_slice0  M6 44%, M4 37%  2 (1)      672.3     860.1     138.9    80.1
+error pulses    u_slice1  M6 63%, M4 16%  6 (3)      609.6     832.5     188.8    103.0
+error pulses    u_slice2  M6 66%, M4 12%  14 (8)     348.8     713.7     394.6    206.8
+error pulses    u_slice3  M6 73%, M4 12%  15 (10)    221.1     655.7     305.4    165.8
+init-done       u_slice0  M4 46%, M6 24%  1 (1)      685.3     866.1     124.4    79.5
+init-done       u_slice1  M6 69%, M4 13%  5 (5)      521.1     797.4     273.5    140.9
+init-done       u_slice2  M6 62%, M4 16%  4 (4)      539.3     790.3     250.8    146.4
+init-done       u_slice3  M6 74%, M4 14%  4 (4)      517.8     790.7     267.2    146.1
+inject          u_slice0  M6 46%, M4 19%  2 (2)      525.1     833.6     276.6    105.6
+inject          u_slice1  M6 60%, M4 21%  4 (4)      434.4     785.7     360.8    151.1
+inject          u_slice2  M6 48%, M4 31%  5 (5)      376.1     759.4     410.9    172.6
+inject          u_slice3  M6 72%, M4 11%  7 (7)      295.6     716.5     482.6    213.2
+reset           u_slice0  M3 69%, M2 30%  1 (1)      677.7     905.2     153.8    40.4
+reset           u_slice1  M6 71%, M3 17%  3 (3)      567.6     848.2     253.7    93.4
+reset           u_slice2  M6 62%, M4 15%  5 (5)      466.6     799.9     340.0    132.8
+reset           u_slice3  M6 77%, M3 11%  6 (6)      379.3     760.2     414.6    171.6
+scan in         u_slice0  M6 46%, M7 19%  8 (2)      5059.0    5256.3    142.7    64.8
+scan in         u_slice1  M6 61%, M7 15%  12 (3)     5008.5    5221.7    191.4    96.0
+scan in         u_slice2  M6 73%, M7 23%  16 (4)     4963.3    5194.6    231.7    117.1
+scan in         u_slice3  M6 79%, M7 18%  20 (5)     4912.8    5172.6    284.4    145.1
+scan out        u_slice0  M6 71%, M4 20%  8 (2)      5099.4    5286.0    100.1    77.1
+scan out        u_slice1  M6 50%, M4 36%  12 (3)     5045.4    5252.2    141.7    99.9
+scan out        u_slice2  M6 78%, M4 16%  16 (4)     5006.4    5232.4    192.4    138.2
+scan out        u_slice3  M6 95%, M4 2%   20 (5)     4967.0    5230.6    216.0    159.2
 ==============  ========  ==============  =========  ========  ========  =======  =======
 
-The least setup slack of any crossing is 148.4 ps, at SS on the return bus of
-u_slice2, so every crossing fits in one cycle and no second station is needed
+The least setup slack of any crossing is 202.5 ps, at SS on the return bus of
+u_slice3, so every crossing fits in one cycle and no second station is needed
 on these inputs.
-The least hold slack of any crossing is 8.3 ps, at FF on the return bus of
-u_slice0.
+The least hold slack of any crossing is 28.3 ps, at FF on the request credit
+of u_slice0.
 
 The request bus is one tree for all four slices, so the counts above share its
-trunk. It holds 342 repeaters in all (1 BUFx10 R, 4 BUFx2 L, 188 BUFx2 R, 1
-BUFx3 L, 66 BUFx3 R, 1 BUFx5 R, 9 BUFx6f R, 4 BUFx8 R, 1 HB1xp67 L, 10 HB1xp67
-R, 57 INVx1 R).
+trunk. It holds 307 repeaters in all (8 BUFx2 L, 40 BUFx2 R, 176 BUFx3 R, 26
+BUFx8 R, 57 INVx1 R).
 
 Slice port budgets. The slice's constraints give every input and output 777.7
 ps outside the slice for setup and 0.0 ps for hold in the functional mode
@@ -236,16 +242,16 @@ Setup margins of the slice port budgets:
 ==============  =========  =========  =========  =========  ===========
 Wire            u_slice0   u_slice1   u_slice2   u_slice3   Worst slice
 ==============  =========  =========  =========  =========  ===========
-request bus     516.1 SS   404.1 SS   174.2 SS   85.1 SS    u_slice3
-return bus      568.8 SS   337.7 SS   26.1 SS    134.1 SS   u_slice2
-request credit  694.6 SS   664.1 SS   523.4 SS   322.8 SS   u_slice3
-return credit   600.7 SS   458.2 SS   382.2 SS   323.9 SS   u_slice3
-error pulses    561.6 SS   364.9 SS   321.9 SS   29.3 SS    u_slice3
-init-done       615.9 SS   393.0 SS   473.5 SS   240.1 SS   u_slice3
-inject          493.6 SS   379.3 SS   304.8 SS   133.0 SS   u_slice3
-reset           603.3 SS   562.7 SS   374.9 SS   449.5 SS   u_slice2
-scan in         2301.2 SS  2265.4 SS  2175.7 SS  2146.1 SS  u_slice3
-scan out        2421.2 SS  2348.5 SS  2306.3 SS  2236.4 SS  u_slice3
+request bus     511.0 SS   411.1 SS   291.6 SS   259.8 SS   u_slice3
+return bus      552.6 SS   387.9 SS   249.2 SS   80.1 SS    u_slice3
+request credit  672.6 SS   652.8 SS   487.9 SS   456.9 SS   u_slice3
+return credit   611.7 SS   560.3 SS   395.7 SS   262.9 SS   u_slice3
+error pulses    565.1 SS   489.2 SS   219.3 SS   102.5 SS   u_slice3
+init-done       611.3 SS   425.3 SS   447.6 SS   427.7 SS   u_slice1
+inject          484.9 SS   367.5 SS   313.8 SS   230.0 SS   u_slice3
+reset           618.4 SS   506.6 SS   412.3 SS   323.5 SS   u_slice3
+scan in         2301.7 SS  2250.0 SS  2195.6 SS  2151.6 SS  u_slice3
+scan out        2354.0 SS  2318.6 SS  2259.5 SS  2228.4 SS  u_slice3
 ==============  =========  =========  =========  =========  ===========
 
 Hold margins of the slice port budgets:
@@ -253,26 +259,25 @@ Hold margins of the slice port budgets:
 ==============  ========  ========  ========  ========  ===========
 Wire            u_slice0  u_slice1  u_slice2  u_slice3  Worst slice
 ==============  ========  ========  ========  ========  ===========
-request bus     14.6 FF   43.1 FF   67.1 FF   92.2 FF   u_slice0
-return bus      -58.2 SS  -42.3 SS  41.1 FF   65.3 FF   u_slice0
-request credit  -33.3 SS  -2.4 SS   72.2 FF   146.6 FF  u_slice0
-return credit   21.7 FF   79.2 FF   108.5 FF  136.5 FF  u_slice0
-error pulses    52.3 FF   98.5 FF   152.9 FF  231.9 FF  u_slice0
-init-done       19.4 SS   111.6 FF  83.0 FF   180.3 FF  u_slice0
-inject          60.4 FF   115.3 FF  143.6 FF  222.8 FF  u_slice0
-reset           20.7 FF   37.0 FF   112.4 FF  92.8 FF   u_slice0
-scan in         48.5 FF   66.3 FF   88.3 FF   107.3 FF  u_slice0
-scan out        44.3 FF   71.4 FF   87.9 FF   120.3 FF  u_slice0
+request bus     12.1 FF   59.2 FF   77.4 FF   91.4 FF   u_slice0
+return bus      -48.1 SS  -1.9 SS   53.8 FF   91.7 FF   u_slice0
+request credit  -20.1 SS  2.2 SS    84.5 FF   91.1 FF   u_slice0
+return credit   11.3 FF   35.9 FF   103.7 FF  161.5 FF  u_slice0
+error pulses    44.4 FF   78.7 FF   177.2 FF  141.4 FF  u_slice0
+init-done       27.1 SS   102.8 FF  107.7 FF  106.0 FF  u_slice0
+inject          56.6 FF   117.2 FF  137.2 FF  177.5 FF  u_slice0
+reset           9.0 FF    60.9 FF   97.7 FF   136.2 FF  u_slice0
+scan in         42.6 FF   73.3 FF   87.2 FF   115.4 FF  u_slice0
+scan out        24.3 SS   63.7 SS   96.7 FF   120.2 FF  u_slice0
 ==============  ========  ========  ========  ========  ===========
 
-The least setup margin is 26.1 ps, at SS on the return bus of u_slice2, and
-the least hold margin -58.2 ps, at SS on the return bus of u_slice0.
-The budgets do not hold at every placement. These 4 margins are negative:
+The least setup margin is 80.1 ps, at SS on the return bus of u_slice3, and
+the least hold margin -48.1 ps, at SS on the return bus of u_slice0.
+The budgets do not hold at every placement. These 3 margins are negative:
 
-- hold, return bus of u_slice0: -58.2 ps
-- hold, return bus of u_slice1: -42.3 ps
-- hold, request credit of u_slice0: -33.3 ps
-- hold, request credit of u_slice1: -2.4 ps
+- hold, return bus of u_slice0: -48.1 ps
+- hold, return bus of u_slice1: -1.9 ps
+- hold, request credit of u_slice0: -20.1 ps
 
 Clock arrival at the registers of each level, midway between early and late,
 in ps, with the trunk's late arrival at each slice's ``clk`` pin, its
@@ -281,12 +286,12 @@ repeaters and its layers:
 ========  =======  =======  ================  ===============  =============
 Level     Mean SS  Mean FF  Trunk at clk, SS  Trunk repeaters  Trunk layers
 ========  =======  =======  ================  ===============  =============
-top       548.7    293.1    -                 -                -
-station   545.3    291.4    -                 -                -
-u_slice0  531.5    300.6    322.8             7                M6 91%, M7 7%
-u_slice1  543.3    303.3    335.1             8                M6 91%, M7 7%
-u_slice2  531.2    301.1    322.4             7                M6 91%, M7 7%
-u_slice3  535.8    299.2    325.0             7                M6 91%, M7 7%
+top       600.1    313.2    -                 -                -
+station   597.9    311.4    -                 -                -
+u_slice0  598.9    331.8    356.7             7                M6 93%, M7 6%
+u_slice1  589.7    322.6    346.9             7                M6 93%, M7 6%
+u_slice2  597.3    330.5    355.2             7                M6 92%, M7 6%
+u_slice3  588.3    321.5    345.4             7                M6 92%, M7 6%
 ========  =======  =======  ================  ===============  =============
 
 .. generated tables end
@@ -296,21 +301,22 @@ The slice port budgets
 
 The slice has one set of port budgets for all four placements, and the
 tables above check it at each of them. The setup side holds everywhere, with
-the least room on the return bus of ``u_slice2`` at SS. The hold side does
-not hold at the outputs of the two near slices. The return buses of
-``u_slice0`` and ``u_slice1`` and their request credits reach station
-registers whose clock comes up to about 50 ps after the slice's own
-registers at SS: the station's late arrival is about 584 ps against the
-slice's mean of 531.5 ps, and the return registers sit behind their clock
-gate. The slice's constraints promise only that an output holds until its own
-clock edge (a minimum output delay of 0), so they leave these crossings to the
-top. The crossings themselves meet hold in the flat run (+9.1 ps at SS and
-+8.3 ps at FF on the return bus of ``u_slice0``), because the slice's
-clock-to-output path takes about 90 ps. A change inside the slice that
-shortened that path would not show in the slice's own sign-off, only in the
-flat run. A hold budget at the slice's outputs (a minimum output delay of
-about -60 ps) would close the gap. It has not been made, because the slice
-is signed off on its present constraints.
+the least room (80.1 ps) on the return bus of ``u_slice3`` at SS. The hold
+side does not hold at the outputs of the two near slices. The return buses
+of ``u_slice0`` and ``u_slice1`` and the request credit of ``u_slice0`` reach
+station registers whose clock comes later than the slice's own registers at
+SS. The return registers sit behind their clock gate, and at SS the top
+needs the return bus of ``u_slice0`` held until about 655 ps, against the
+slice's mean clock arrival of 598.9 ps. The slice's constraints promise only
+that an output holds until its own clock edge (a minimum output delay of 0),
+so they leave these crossings to the top. The crossings themselves meet hold
+in the flat run (+35.7 ps at SS and +31.4 ps at FF on the return bus of
+``u_slice0``), because the slice's clock-to-output path is longer than the
+gap. A change inside the slice that shortened that path would not show in
+the slice's own sign-off, only in the flat run. A hold budget at the slice's
+outputs (a minimum output delay of about -50 ps) would close the gap. It has
+not been made, because the slice's sign-off runs on its present
+constraints.
 
 The margins count from the mean clock arrival at the slice's registers, as
 the budgets do, and leave out the spread of the clock inside the slice, a few
