@@ -28,27 +28,33 @@ between the top and the slices in "Ulysses-DIR bus plan".
 Layouts and runs
 ================
 
-The hand-off views are made from the current layouts, top-final-3 (built at
-commit ``99bf886``) and slice-final-6. Every figure below names the run that
-made it. Figures from a whole sign-off run come from the last ones, listed
-in ``runs/signoff.csv`` and ``signoff/excerpts/``. The top's last whole run
-read the previous top layout, so for top-final-3 the figures come from its
-own final timing, the flat run and the project's checks.
+The hand-off views are made from the current layouts, top-final-5 and
+slice-final-8, both built at commit ``b201870``. Every figure below names the
+run that made it. Neither layout has had a whole sign-off run yet. Power, IR
+drop, sign-off slack and the clock spread come from the last whole runs,
+which read earlier layouts. The release runs of the current layouts
+(slice-release-1 and top-release-1) replace those figures.
 
 =================  ===============================================================
 Run                Content
 =================  ===============================================================
-top-final-3        current top layout, with the balanced slice clock trunk and
-                   the flat hold ECO (run records "Top: clock alignment across
-                   the levels" and "Top: flat hold after routing")
-slice-final-6      current slice layout (run record "Slice: second sign-off run")
-flat-final-2       flat timing of both levels on top-final-3 and slice-final-6,
+top-final-5        current top layout, with the balanced slice clock trunk, the
+                   denser grid over the slices, the flat hold ECO stage and a
+                   5 ps hold margin in the ECO (run records "Top: clock
+                   alignment across the levels", "Top: static IR drop" and
+                   "Top: flat hold after routing")
+slice-final-8      current slice layout, with a 6 ps hold margin
+flat-final-3       flat timing of both levels on top-final-5 and slice-final-8,
                    final netlists and SPEFs, propagated clocks (``make
                    flat-timing``)
+slice-signoff-6    last whole sign-off of the slice, on slice-final-7: SIGNOFF
+                   PASS
+slice-signoff-5    earlier whole sign-off of the slice, on slice-final-6, the
+                   source of the slice's clock spread below
 top-signoff-3      last whole sign-off of the top, on top-final-2: SIGNOFF OPEN,
                    static IR drop alone
-slice-signoff-5    last whole sign-off of the slice, on slice-final-6: SIGNOFF
-                   PASS
+top-ir-1           sign-off's IR check alone on top-ir-final-1, the first top
+                   layout with the present grid
 =================  ===============================================================
 
 Outline and pins
@@ -59,12 +65,12 @@ Outline and pins
          registers along its east edge and the pin groups beside the west
          and north edges
 
-   The top region of top-final-3, drawn by ``scripts/picture_top_region.tcl``
+   The top region of top-final-5, drawn by ``scripts/picture_top_region.tcl``
    (``make top-region-picture``). The request station is yellow, the return
    stations green and the station's other registers cyan. Gray bars beside
    the edges mark the pin groups.
 
-The figures are those of the LEF views of top-final-3 and slice-final-6.
+The figures are those of the LEF views of top-final-5 and slice-final-8.
 
 ==========================  ===================================================
 Item                        Value
@@ -117,30 +123,31 @@ Supply pins and grid
 ====================
 
 The block has one supply domain, VDD and VSS, shared by both clock domains.
-The supply pins are the M9 straps, 46 for each rail, 2.0 um wide and the
-full height of the block, every 10 um (VSS at x = 1.5 + 10k um and VDD at
-x = 4.5 + 10k um). The LEF view also lists the grid's M1, M2, M6 and M8
-shapes under the supply pins, and the chip needs to reach none of them.
+The supply pins are the M9 straps, 92 for each rail, 1.5 um wide and the
+full height of the block, every 5 um (VSS at x = 3.0 + 5k um and VDD at
+x = 5.5 + 5k um, centres). The LEF view also lists the grid's M1, M2, M6 and
+M8 shapes under the supply pins, and the chip needs to reach none of them.
 
 =====  ========  ========  ==========================================
 Layer  Width     Pitch     Use
 =====  ========  ========  ==========================================
 M1/M2  rail      row       standard-cell rails
-M5     0.12 um   2.976 um  straps in the top region and the channels;
-                           the slices' own straps are their supply pins
-M6     0.288 um  5.4 um    straps over the strip, fed down to the
-                           slices' M5
+M5     0.12 um   2.976 um  straps in the top region and the channels
+                           (a slice's own M5 straps are its supply
+                           pins)
+M6     0.288 um  5.4 um    straps over the top region and the channels
+M6     0.288 um  2.7 um    straps over each slice, fed down to its M5
 M7     0.544 um  6.48 um   straps over the strip
-M8     2.0 um    10 um     mesh
-M9     2.0 um    10 um     mesh and the block's supply pins
+M8     1.5 um    5 um      mesh
+M9     1.5 um    5 um      mesh and the block's supply pins
 =====  ========  ========  ==========================================
 
 The IR-drop analysis feeds the M9 straps from two rows of bumps, at
-y = 20 and 60 um, with bumps 40 um apart along each row and the rails
-alternating along a row and from row to row, each bump a 16 um pad centred
-on an M9 strap of its net. The chip must feed the straps at least that
-densely, or the top's share of the drop no longer holds. With one row on
-the same pitch the top's drop was 3.8%.
+y = 20 and 60 um, with each rail's bumps 40 um apart along a row and the
+rails alternating along each row and from row to row. Each bump's 16 um pad
+lands on the two or three M9 straps of its net beneath it. The chip must
+feed the M9 straps at least that densely, or the top's share of the drop
+no longer holds.
 
 Clocks
 ======
@@ -162,16 +169,16 @@ budgets count from it, not from the clock pin.
 =============================  ========  ========  ====================================
 Clock pin                      SS        FF        Run
 =============================  ========  ========  ====================================
-``ulysses_dir`` ``clk``        548.7 ps  293.1 ps  top-final-3, final timing reports
+``ulysses_dir`` ``clk``        600.1 ps  313.2 ps  top-final-5, final timing reports
                                                    (``make top-reports``)
-``ulysses_dir`` ``cfg_clk``    154.8 ps  81.5 ps   same
-``ulysses_slice`` ``clk``      230.5 ps  123.8 ps  slice-final-6, at a pin slew of
+``ulysses_dir`` ``cfg_clk``    133.2 ps  69.6 ps   same
+``ulysses_slice`` ``clk``      267.3 ps  143.6 ps  slice-final-8, at a pin slew of
                                                    20 ps
 =============================  ========  ========  ====================================
 
 The slice's views include its insertion delay against the slew at its
-``clk`` pin (``ulysses_slice_clock_SS.txt`` and ``_FF.txt``), from 225.2 ps
-at 5 ps to 253.5 ps at 120 ps at SS, and from 120.3 ps to 134.9 ps at FF.
+``clk`` pin (``ulysses_slice_clock_SS.txt`` and ``_FF.txt``), from 261.7 ps
+at 5 ps to 290.9 ps at 120 ps at SS, and from 139.5 ps to 154.9 ps at FF.
 The top aims each slice's pin with that table.
 
 The chip's clock tree must clock the router's and the DRAM controller's flops
@@ -180,26 +187,30 @@ host at the ``cfg_clk`` insertion delay. The budgets assume no skew there, so
 whatever skew the chip leaves between the block's registers and a
 neighbour's flops comes out of that neighbour's share of the cycle. Inside
 the top, its registers spread 34.3 ps and its port registers 12.8 ps
-(top-signoff-3, on top-final-2).
+(top-signoff-3, on top-final-2, until top-release-1 gives them for
+top-final-5).
 
 .. figure:: images/ulysses_dir_clock_trunk.png
    :alt: The slices' clock trunk along the strip, from the clock port
          through the trunk buffers to each slice's clk pin
 
-   The slices' clock trunk in top-final-3, drawn by
+   The slices' clock trunk in top-final-5, drawn by
    ``scripts/picture_clock_trunk.tcl`` (``make clock-trunk-picture``), over
-   the outlines of the macros, the slices and the top's registers.
+   the outlines of the macros, the slices and the top's registers. The
+   branch that runs east below the banks is the clock port's net to the
+   head of the top's own register tree.
 
 The slices' ``clk`` pins are fed by a trunk of their own, apart from the
 top's register tree: a root beside the clock port, three repeaters, a centre
 buffer in the channel west of ``u_slice2``, and a branch buffer in the
 channels west of ``u_slice1`` and ``u_slice3``, each driving two slices,
 with the delay cells that aim each pin. A slice needs its registers within
-30 ps of the bus station's (the project's target check). In flat-final-2
-they are -14.1 to -2.0 ps from the station's at SS and +7.8 to +11.9 ps at
-FF, with the trunk reaching the slices' pins at 322.4 to 335.1 ps at SS.
+30 ps of the bus station's (the project's target check). In flat-final-3
+they are -9.6 to +1.0 ps from the station's at SS and +10.1 to +20.4 ps at
+FF, with the trunk reaching the slices' pins at 345.4 to 356.7 ps at SS.
 The slice's own tree spreads 38.8 ps and its port registers 28.4 ps
-(slice-signoff-5).
+(slice-signoff-5, on slice-final-6, until slice-release-1 gives them for
+slice-final-8).
 
 Port budgets
 ============
@@ -238,14 +249,15 @@ functional constraints hold no other timing exception.
 
 The slice's ports have one set of budgets for all four placements: 777.7 ps
 outside the slice for setup and 0 for hold (7.0 ns and 0 in shift mode),
-counted from the slice's insertion delay. At the placements of top-final-3
-the setup side holds, with 26.1 ps left at the least (return bus of
-``u_slice2``, flat-final-2). The hold side does not hold at the outputs of
-the two near slices: the top needs the return bus of ``u_slice0`` held 58.2
-ps longer than the budget promises, and its request credit 33.3 ps longer,
-at SS (``u_slice1``: 42.3 and 2.4 ps). These crossings meet hold in the flat run, but the slice's own
-sign-off does not cover them. "Ulysses-DIR bus plan", section "The slice
-port budgets", gives every margin.
+counted from the slice's insertion delay. At the placements of top-final-5
+the setup side holds, with 80.1 ps left at the least (return bus of
+``u_slice3``, flat-final-3). The hold side does not hold at the outputs of
+the two near slices. At SS the top needs the return bus of ``u_slice0``
+held 48.1 ps longer than the budget promises and its request credit 20.1 ps
+longer, and the return bus of ``u_slice1`` 1.9 ps longer. These crossings
+meet hold in the flat run, but the slice's own sign-off does not cover
+them. "Ulysses-DIR bus plan", section "The slice port budgets", gives every
+margin.
 
 Resets
 ======
@@ -332,19 +344,19 @@ clock per chain, so they exist only in the netlists, and the RTL ties
 c of slice s (s and c from 0 to 3). ASAP7's scan flop has only an inverted
 output, so a chain inverts at each stage, and the table gives whether it
 inverts from end to end. The lengths are those of the routed netlists of
-top-final-3 and slice-final-6 (``make scan-check-final``).
+top-final-5 and slice-final-8 (``make scan-check-final``).
 
 ==========================  =======  ======  ============
 Bits                        Clock    Flops   End to end
 ==========================  =======  ======  ============
 0, 2, 3                     clk      1,813   inverting
 1                           clk      1,812   not inverting
-4                           cfg_clk  52      not inverting
+4                           cfg_clk  53      inverting
 5 + 4s, 7 + 4s, 8 + 4s      clk      880     not inverting
 6 + 4s                      clk      879     inverting
 ==========================  =======  ======  ============
 
-That makes 7,303 scan flops in the top region and 3,519 in each slice. The
+That makes 7,304 scan flops in the top region and 3,519 in each slice. The
 longest chain takes 1,813 shift cycles, or 18.1 us at 10 ns. The scan check
 shifted a pattern through all 21 chains of these netlists in simulation with
 no wrong bit. The constraints define the functional and the shift mode only,
@@ -355,42 +367,27 @@ Power
 =====
 
 Power is taken on the testbench's sustained workload, with the slice's
-figures from ``u_slice0``. The
-specification's IR-drop limit of 3% per rail is shared between the levels,
-because their drops add: 1.5% for the top and 1.5% for a slice. The top's
-analysis carries each slice's full power at the slice's supply pins.
+figures from ``u_slice0``. The specification's IR-drop limit of 3% per rail
+is shared between the levels, because their drops add: 1.5% for the top and
+1.5% for a slice. The top's analysis carries each slice's full power at the
+slice's supply pins and feeds the grid from the bumps described in "Supply
+pins and grid".
 
-=====  ========  ========  ==========================================
-Layer  Width     Pitch     Use
-=====  ========  ========  ==========================================
-M1/M2  rail      row       standard-cell rails
-M5     0.12 um   2.976 um  straps, the slices' supply pins
-M6     0.288 um  5.4 um    straps over the strip, fed to the slices' M5,
-                           at 2.7 um over each slice
-M7     0.544 um  6.48 um   straps over the strip
-M8     1.5 um    5 um      mesh
-M9     1.5 um    5 um      mesh and the block's supply pins, full height
-=====  ========  ========  ==========================================
-
-The specification's limit of 3% static IR drop per rail is split between the
-levels, because their drops add: 1.5% for the top and 1.5% for a slice. The
-top's analysis carries each slice's full power at the slice's supply pins.
-It feeds the grid from two rows of bumps (y = 20 and 60 um), with each
-rail's bumps 40 um apart along a row and the rails alternating along each
-row and from row to row. Each bump's 16 um pad lands on the two or three M9
-straps of its net beneath it. The chip must feed the M9 straps at least
-that densely, or the top's share of the drop no longer holds.
+The figures below are those of the last runs that exist, on earlier
+layouts: the slice's from slice-signoff-6 on slice-final-7, the top's power
+from top-signoff-3 on top-final-2, and its IR drop from top-ir-1 on
+top-ir-final-1, which has the present grid. The release runs of
+slice-final-8 and top-final-5 replace them.
 
 ================================  ==================  ==================  =================
 Figure                            Slice               Top, whole block    Run
 ================================  ==================  ==================  =================
-power on the workload             23.4 mW             115.1 mW            slice-signoff-5,
+power on the workload             23.4 mW             115.1 mW            slice-signoff-6,
                                                                           top-signoff-3
-static IR drop, worst             0.21%               1.06% VDD,          slice-signoff-5,
+static IR drop, worst             0.21%               1.06% VDD,          slice-signoff-6,
                                                       1.22% VSS           top-ir-1
 share of the 3% limit             1.5%                1.5%                the plan's split
-both levels together              1.43% against 3%                        ``make
-                                                                          check-targets``
+both levels together              1.43% against 3%                        sum of the two
 ================================  ==================  ==================  =================
 
 Both levels meet their share. The top's drop is taken with each slice's
@@ -458,29 +455,33 @@ section "Steps".
 Sign-off
 ========
 
-The slice is signed off (SIGNOFF PASS, slice-signoff-5, sign-off command
-1.6d). The top's last whole run (top-signoff-3, on top-final-2) reads SIGNOFF
-OPEN: every check passes but the static IR drop. The current top layout,
-top-final-3, has had no whole run.
+Neither current layout has had a whole sign-off run. The slice's last
+(slice-signoff-6, on slice-final-7) reads SIGNOFF PASS. The top's last
+(top-signoff-3, on top-final-2) reads SIGNOFF OPEN, with every check passing
+but the static IR drop, which top-ir-1 then met on the present grid. The
+release runs slice-release-1 and top-release-1 replace the sign-off rows
+below. Until then the current layouts have their own final timing.
 
 ============================  ==================  ==================  ==================
 Figure                        Slice               Top                 Run
 ============================  ==================  ==================  ==================
-setup slack, SS               48.1 ps             20.1 ps             slice-signoff-5,
+setup slack, SS               45.2 ps             20.1 ps             slice-signoff-6,
                                                                       top-signoff-3
-hold slack, FF                10.9 ps             1.2 ps              same
-routing violations            0                   0                   same
-setup slack, SS                                   26.2 ps             top-final-3, final
+hold slack, FF                11.1 ps             1.2 ps              same
+setup slack, SS               45.3 ps             7.1 ps              slice-final-8,
+                                                                      top-final-5, final
                                                                       timing
-hold slack, FF                                    2.2 ps              same
+hold slack, FF                11.1 ps             5.0 ps              same
 ============================  ==================  ==================  ==================
 
-The flat run of both levels together (flat-final-2) meets setup by 37.7 ps
-at SS and hold by 2.0 ps at FF, in both modes. On the same layouts
-``make check-targets`` passes utilization (53.8% in the slice and 51.8% in
-the top region, the plan's definition), channels, the SLVT share, the IR drop
-summed over both levels and the clock alignment across the levels, and fails
-the top's own IR drop.
+The flat run of both levels together (flat-final-3) meets setup by 6.1 ps
+at SS and hold by 2.1 ps at FF, in both modes. The least setup slack, in
+the flat run and in the top's own final timing, is on the path from
+``mem_rsp_beat`` to the data buffer's slot flags (``u_buffer.in_use_q``). On
+the same layouts ``make check-targets`` passes utilization (54.0% in the
+slice and 51.1% in the top region, the plan's definition), channels, the
+SLVT share and the clock alignment across the levels. Its IR items read the
+whole sign-off runs' reports and wait for the release runs.
 
 Estimates
 =========
