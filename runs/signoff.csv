@@ -4,33 +4,33 @@ ulysses_dir,bench_gone_latency_max,8
 ulysses_dir,bench_gone_latency_spread,0
 ulysses_dir,bench_lines_per_kcycle,500
 ulysses_dir,bench_req_per_kcycle,1000
-ulysses_dir,cell_area_um2,4421.85
+ulysses_dir,cell_area_um2,4319.84
 ulysses_dir,core_area_um2,31081.5
 ulysses_dir,die_area_um2,36985.4
 ulysses_dir,excepted_endpoints,788
 ulysses_dir,exceptions,16
-ulysses_dir,hold_slack_ns,0.001201
+ulysses_dir,hold_slack_ns,-5.3e-05
 ulysses_dir,max_delays_ns,13.333
 ulysses_dir,period_ns,1.111
-ulysses_dir,power_mw,115.141
-ulysses_dir,setup_slack_ns,0.020086
-ulysses_dir,synth_cells,14840
-ulysses_dir,timed_endpoints,31814
-ulysses_dir,wire_length_um,268313
+ulysses_dir,power_mw,115.195
+ulysses_dir,setup_slack_ns,0.022323
+ulysses_dir,synth_cells,14900
+ulysses_dir,timed_endpoints,31818
+ulysses_dir,wire_length_um,277233
 ulysses_slice,bench_cycles,12132
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0
 ulysses_slice,bench_lines_per_kcycle,500
 ulysses_slice,bench_req_per_kcycle,1000
-ulysses_slice,cell_area_um2,2239.23
+ulysses_slice,cell_area_um2,2266.68
 ulysses_slice,core_area_um2,5739.85
 ulysses_slice,die_area_um2,5739.85
 ulysses_slice,excepted_endpoints,0
 ulysses_slice,exceptions,4
-ulysses_slice,hold_slack_ns,0.01086
+ulysses_slice,hold_slack_ns,0.01111
 ulysses_slice,period_ns,1.111
-ulysses_slice,power_mw,23.3766
-ulysses_slice,setup_slack_ns,0.048116
-ulysses_slice,synth_cells,9492
+ulysses_slice,power_mw,23.4151
+ulysses_slice,setup_slack_ns,0.045215
+ulysses_slice,synth_cells,9583
 ulysses_slice,timed_endpoints,14724
-ulysses_slice,wire_length_um,89378.8
+ulysses_slice,wire_length_um,88137
