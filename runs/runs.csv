@@ -51,3 +51,11 @@ top-check-1,top_clock_alignment.rst,sign-off slack and electrical on top-final-3
 fifo-refactor-1,fifo_refactor.rst,synthesis of both levels and RTL equivalence with the RTL before,,,,,,,
 top-repeat-1,top_repeatability.rst,two runs of the top chain from one netlist (identical DEFs at every stage),,,,,,,
 build-repeat-1,top_repeatability.rst,make views in two clean clones of f0ce577 and the working build (identical DEF/GDS/netlist/SPEF),,,,,,,
+slice-final-7,closure_signoff.rst,final (commit e283d75; clean clone; hold margin 10 ps),43.3,0.0,11.7,0,0,,54.4
+top-final-4,closure_signoff.rst,final (commit e283d75; clean clone),7.1,0.0,2.1,0,0,,52.5
+slice-signoff-6,closure_signoff.rst,sign-off --record on slice-final-7 (SIGNOFF PASS),45.2,0.0,11.1,,0,,54.4
+top-signoff-4,closure_signoff.rst,sign-off --record on top-final-4 (FAIL: slack hold -0.05 ps),22.3,0.0,-0.1,,0,,52.5
+slice-final-8,closure_signoff.rst,final (commit b201870; hold margin 6 ps),45.3,0.0,11.1,0,0,,54.0
+top-final-5,closure_signoff.rst,final (commit b201870; ECO hold margin 5 ps),7.1,0.0,5.0,0,0,,51.1
+flat-final-3,closure_signoff.rst,flat timing of both levels on top-final-5 and slice-final-8 (all pass),6.1,0.0,2.1,,,,
+top-check-2,closure_signoff.rst,sign-off slack and electrical on top-final-5 (pass),11.4,0.0,3.2,,,,51.1
