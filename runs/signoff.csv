@@ -4,7 +4,7 @@ ulysses_dir,bench_gone_latency_max,8
 ulysses_dir,bench_gone_latency_spread,0
 ulysses_dir,bench_lines_per_kcycle,500
 ulysses_dir,bench_req_per_kcycle,1000
-ulysses_dir,cell_area_um2,4319.84
+ulysses_dir,cell_area_um2,4220.9
 ulysses_dir,core_area_um2,31081.5
 ulysses_dir,die_area_um2,36985.4
 ulysses_dir,excepted_endpoints,788
@@ -16,7 +16,7 @@ ulysses_dir,power_mw,115.195
 ulysses_dir,setup_slack_ns,0.022323
 ulysses_dir,synth_cells,14900
 ulysses_dir,timed_endpoints,31818
-ulysses_dir,wire_length_um,277233
+ulysses_dir,wire_length_um,266353
 ulysses_slice,bench_cycles,12132
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0
