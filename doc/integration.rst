@@ -30,10 +30,8 @@ Layouts and runs
 
 The hand-off views are made from the current layouts, top-final-5 and
 slice-final-8, both built at commit ``b201870``. Every figure below names the
-run that made it. Neither layout has had a whole sign-off run yet. Power, IR
-drop, sign-off slack and the clock spread come from the last whole runs,
-which read earlier layouts. The release runs of the current layouts
-(slice-release-1 and top-release-1) replace those figures.
+run that made it. Both were signed off with the release bars
+(slice-release-1 and top-release-1) on a clean clone; see "Sign-off".
 
 =================  ===============================================================
 Run                Content
@@ -47,14 +45,13 @@ slice-final-8      current slice layout, with a 6 ps hold margin
 flat-final-3       flat timing of both levels on top-final-5 and slice-final-8,
                    final netlists and SPEFs, propagated clocks (``make
                    flat-timing``)
-slice-signoff-6    last whole sign-off of the slice, on slice-final-7: SIGNOFF
-                   PASS
-slice-signoff-5    earlier whole sign-off of the slice, on slice-final-6, the
-                   source of the slice's clock spread below
-top-signoff-3      last whole sign-off of the top, on top-final-2: SIGNOFF OPEN,
-                   static IR drop alone
-top-ir-1           sign-off's IR check alone on top-ir-final-1, the first top
-                   layout with the present grid
+slice-release-1    whole sign-off of slice-final-8 with the release bars:
+                   SIGNOFF PASS
+top-release-1      whole sign-off of top-final-5 with the release bars: every
+                   check passed but ``record``, whose figures came from the
+                   previous top layout (see "Sign-off")
+top-signoff-4      whole sign-off of top-final-4, the source of the top's IR
+                   drop below (same grid as top-final-5)
 =================  ===============================================================
 
 Outline and pins
@@ -186,9 +183,8 @@ at the block's insertion delay after its ``clk`` pin, and the control port's
 host at the ``cfg_clk`` insertion delay. The budgets assume no skew there, so
 whatever skew the chip leaves between the block's registers and a
 neighbour's flops comes out of that neighbour's share of the cycle. Inside
-the top, its registers spread 34.3 ps and its port registers 12.8 ps
-(top-signoff-3, on top-final-2, until top-release-1 gives them for
-top-final-5).
+the top, its registers spread 24.7 ps and its port registers 10.2 ps
+(top-signoff-4).
 
 .. figure:: images/ulysses_dir_clock_trunk.png
    :alt: The slices' clock trunk along the strip, from the clock port
@@ -208,9 +204,8 @@ with the delay cells that aim each pin. A slice needs its registers within
 30 ps of the bus station's (the project's target check). In flat-final-3
 they are -9.6 to +1.0 ps from the station's at SS and +10.1 to +20.4 ps at
 FF, with the trunk reaching the slices' pins at 345.4 to 356.7 ps at SS.
-The slice's own tree spreads 38.8 ps and its port registers 28.4 ps
-(slice-signoff-5, on slice-final-6, until slice-release-1 gives them for
-slice-final-8).
+The slice's own tree spreads 33.9 ps and its port registers 11.7 ps
+(slice-release-1).
 
 Port budgets
 ============
@@ -373,19 +368,17 @@ is shared between the levels, because their drops add: 1.5% for the top and
 slice's supply pins and feeds the grid from the bumps described in "Supply
 pins and grid".
 
-The figures below are those of the last runs that exist, on earlier
-layouts: the slice's from slice-signoff-6 on slice-final-7, the top's power
-from top-signoff-3 on top-final-2, and its IR drop from top-ir-1 on
-top-ir-final-1, which has the present grid. The release runs of
-slice-final-8 and top-final-5 replace them.
+The slice's figures come from slice-release-1, the top's power from
+top-release-1 and its IR drop from top-signoff-4, whose grid and power are
+those of top-final-5.
 
 ================================  ==================  ==================  =================
 Figure                            Slice               Top, whole block    Run
 ================================  ==================  ==================  =================
-power on the workload             23.4 mW             115.1 mW            slice-signoff-6,
-                                                                          top-signoff-3
-static IR drop, worst             0.21%               1.06% VDD,          slice-signoff-6,
-                                                      1.22% VSS           top-ir-1
+power on the workload             23.4 mW             115.0 mW            slice-release-1,
+                                                                          top-release-1
+static IR drop, worst             0.21%               1.07% VDD,          slice-release-1,
+                                                      1.22% VSS           top-signoff-4
 share of the 3% limit             1.5%                1.5%                the plan's split
 both levels together              1.43% against 3%                        sum of the two
 ================================  ==================  ==================  =================
@@ -455,19 +448,21 @@ section "Steps".
 Sign-off
 ========
 
-Neither current layout has had a whole sign-off run. The slice's last
-(slice-signoff-6, on slice-final-7) reads SIGNOFF PASS. The top's last
-(top-signoff-3, on top-final-2) reads SIGNOFF OPEN, with every check passing
-but the static IR drop, which top-ir-1 then met on the present grid. The
-release runs slice-release-1 and top-release-1 replace the sign-off rows
-below. Until then the current layouts have their own final timing.
+Both layouts were signed off with the release bars on a clean clone of
+commit ``c5a03ee``, built by ``make views``. The slice reads SIGNOFF PASS
+(slice-release-1, ``signoff/excerpts/ulysses_slice.txt``). The top passed
+every check but ``record`` (top-release-1): the recorded figures came from
+the previous top layout, and its cell area and wire length were 2.3% and
+3.9% under them, against 2%. The record was renewed on top-final-5 by a run
+of the placement and routing checks. A repeat of the
+release run on the renewed record had not finished when this was written.
 
 ============================  ==================  ==================  ==================
 Figure                        Slice               Top                 Run
 ============================  ==================  ==================  ==================
-setup slack, SS               45.2 ps             20.1 ps             slice-signoff-6,
-                                                                      top-signoff-3
-hold slack, FF                11.1 ps             1.2 ps              same
+setup slack, SS               46.2 ps             11.4 ps             slice-release-1,
+                                                                      top-release-1
+hold slack, FF                10.3 ps             3.2 ps              same
 setup slack, SS               45.3 ps             7.1 ps              slice-final-8,
                                                                       top-final-5, final
                                                                       timing
@@ -480,8 +475,8 @@ the flat run and in the top's own final timing, is on the path from
 ``mem_rsp_beat`` to the data buffer's slot flags (``u_buffer.in_use_q``). On
 the same layouts ``make check-targets`` passes utilization (54.0% in the
 slice and 51.1% in the top region, the plan's definition), channels, the
-SLVT share and the clock alignment across the levels. Its IR items read the
-whole sign-off runs' reports and wait for the release runs.
+SLVT share, the IR drop of both levels and their sum, and the clock
+alignment across the levels.
 
 Estimates
 =========

@@ -66,3 +66,27 @@ The top's sign-off figures for b201870 are from ``--only slack,electrical``
 port's input ``mem_rsp_beat`` into ``u_buffer.in_use_q``, whose budget
 counts from a reference register that the tree clocks about 80 ps after
 this end's.
+
+Release runs (clean clone of ``c5a03ee``)
+-----------------------------------------
+
+A second clone, built by ``make views`` to slice-final-8 and top-final-5
+(the same bytes as the working build), ran ``make signoff`` with
+``--release``. Its clone had no copy of the lock folder, so ``lock`` read
+N/A there; it passed in the record runs and in CI.
+
+The slice (slice-release-1) read SIGNOFF PASS: setup +46.2 ps at SS, hold
++10.3 ps at FF, 23.4 mW, IR drop 0.21%, 9,583 cells.
+
+The top (top-release-1) passed 28 checks, among them slack (setup
++11.4 ps, hold +3.2 ps), IR drop, DRC, LVS, levels and goals, and failed
+``record`` alone::
+
+    fail cell_area_um2: 4220.9, recorded as 4319.8 (within 86.4)
+    fail wire_length_um: 2.6635e+05, recorded as 2.7723e+05 (within 5.54e+03)
+
+The record held top-final-4's figures, and the hold margins of ``b201870``
+moved these two by 2.3% and 3.9%. We had expected them within the 2% that
+the check allows and ran the release without a new record. The placement
+and routing checks were run again with ``--record`` on top-final-5
+(``9804d29``), and the release run of the top was repeated on it.

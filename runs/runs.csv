@@ -59,3 +59,6 @@ slice-final-8,closure_signoff.rst,final (commit b201870; hold margin 6 ps),45.3,
 top-final-5,closure_signoff.rst,final (commit b201870; ECO hold margin 5 ps),7.1,0.0,5.0,0,0,,51.1
 flat-final-3,closure_signoff.rst,flat timing of both levels on top-final-5 and slice-final-8 (all pass),6.1,0.0,2.1,,,,
 top-check-2,closure_signoff.rst,sign-off slack and electrical on top-final-5 (pass),11.4,0.0,3.2,,,,51.1
+slice-release-1,closure_signoff.rst,sign-off --release on slice-final-8 (SIGNOFF PASS),46.2,0.0,10.3,,0,,54.0
+top-release-1,closure_signoff.rst,sign-off --release on top-final-5 (FAIL: record alone; cell area and wire length of top-final-4),11.4,0.0,3.2,,0,,51.1
+top-record-1,closure_signoff.rst,sign-off placement and routing --record on top-final-5,,,,,,,51.1

@@ -19,84 +19,102 @@ four way SRAMs along the south edge.
 
 ## Targets and results
 
-The figures come from the runs named in the last column (records in
-`runs/`), made on the RTL frozen at commit `7dc3de8` and the layout flow
-of commit `49e5cfb`. The top's layout (top-final-2) was built just before
-that commit, from scripts that differ from it only in comments and one
-unused branch of the clock script. The slice is signed off. The top is
-not: its last whole sign-off run leaves static IR drop open, and the
-project's flat timing check of both levels misses hold by 1.9 ps (see
-Status).
+The layout figures come from the
+layouts slice-final-8 and top-final-5, which `make views` rebuilds byte for
+byte from commit `b201870` (`runs/top_repeatability.rst`), and the
+sign-off figures from the whole runs named in the last column (records in
+`runs/`, table in `runs/runs.csv`).
 
 | Target (specification) | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty: setup slack | >= 0 | +48.1 ps | +20.1 ps | sign-off (slice slice-signoff-5, top top-signoff-3) |
-| Hold at FF, 8 ps uncertainty | >= 0 | +10.9 ps | +1.2 ps | same |
-| Flat timing of both levels, extracted parasitics (project's check) | >= 0 | setup +28.9 ps (SS), +278.7 ps (FF); hold -0.3 ps (SS), -1.9 ps (FF) | | flat-final-1 |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty: setup slack | >= 0 | +46.2 ps | +11.4 ps | release runs slice-release-1 and top-release-1 (`--release`, clean clone of commit `c5a03ee`) |
+| Hold at FF, 8 ps uncertainty | >= 0 | +10.3 ps | +3.2 ps | same |
+| Flat timing of both levels, extracted parasitics, both modes (project's check) | >= 0 | setup +6.1 ps (SS), +259.4 ps (FF); hold +18.3 ps (SS), +2.1 ps (FF) | | flat-final-3 |
+| Clock alignment across the levels, mean register arrival of each slice less the bus station's (project's check) | within 30 ps | SS -9.6 to +1.0 ps, FF +10.1 to +20.4 ps | | flat-final-3 |
 | Control clock 100 MHz asynchronous, scan shift mode 100 MHz | timed | met | met | sign-off, both modes |
 | Port budgets: router 445 ps, DRAM 500 ps, control 45% | held | 70/30 split (778 ps outside) | as specified | sign-off `sdc` |
-| Utilization (cells over core less macros, the plan's definition) | <= 54% | 53.8% (sign-off's `utilisation_pct` 65.8%) | top region 53.2% (sign-off's 98.4%, which counts the slices as macros) | check-targets on the final DEFs |
+| Utilization (cells over core less macros, the plan's definition) | <= 54% | 54.0% (sign-off's `utilisation_pct` 66.0%) | top region 51.1% | check-targets on the final DEFs |
+| Die area at the freeze outline (locked goal) | <= 5,740 / 36,990 um2 | 5,739.9 um2 (71.82 x 79.92 um) | 36,985 um2 (462.78 x 79.92 um) | sign-off `goals` |
 | Channels between partitions | <= 10 um | | 9.83 um | check-targets |
 | Layers: slice M1-M5, top M1-M7, power M8/M9 | held | M2-M5 | M2-M7, pins on M9 | sign-off `routing` |
 | SLVT share | <= 28% | 0% | 0% | check-targets |
-| Static IR drop, 1.5% per level | <= 1.5% | 0.21% | 1.65% VDD, 1.82% VSS | sign-off `ir` |
+| Static IR drop, 1.5% per level, 3% in all | <= 1.5%, 3% | 0.21% | 1.07% VDD, 1.22% VSS (1.43% with the slice's) | sign-off `ir` (top from top-signoff-4, same grid), check-targets |
 | Requests per 1,000 cycles, two-slice A4 B4 traffic | >= 1000 | | 1000 | bench workload run |
 | Lines per 1,000 cycles | >= 500 | | 500 | bench workload run |
 | GONE latency, max and spread over slices | <= 11, 0 | | 8, 0 | bench latency run |
-| Cells (synthesized, locked limit 1.5 x planned) | <= 66,000 / 45,000 | 9,492 | 14,840 | sign-off `size` |
+| Cells, synthesized (locked limit twice the planned estimate of 22,000 and 15,000) | <= 44,000 / 30,000 | 9,583 | 14,900 | sign-off `size` |
 | Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Mutants caught (all, control) | >= 85%, 70% | 96.7%, 100% | 100%, 95% | sign-off `mutants` |
 
-Power on the bench's workload: 23.4 mW per slice and 115.1 mW for the
-whole block (sign-off `power`, with each SRAM taken at the specification's
-3 mW or 6 mW on top of its Liberty figure). The SRAM abstracts have
-typical-only timing views and no layout, so every figure that involves an
-SRAM is an estimate.
+The slice's planned estimate of 22,000 cells was high: with `BUSY_DEPTH`
+at 48, the top of its accepted range, synthesis gives 9,583. The top's
+15,000 was close.
+
+Power on the bench's workload: 23.4 mW per slice and 115.0 mW for the
+whole block (sign-off `power`, each SRAM at its Liberty figure plus the
+specification's 3 mW or 6 mW). The SRAM abstracts have typical-only timing
+views and no layout, so every figure that involves an SRAM is an estimate.
 
 ## Status
 
+Both levels are built to GDS and hand-off views by `make views` from a clean
+checkout, and they rebuild byte for byte (two clones and the working
+build, `runs/top_repeatability.rst`).
+
 Closed:
 
-- Specification (`doc/plan.rst`), interface, design review table (the ten
-  review findings, the six cases of the second review and eight findings
-  on the later architecture changes), protocol models (both pass;
-  `make model`), integration notes and bus plan.
-- RTL of both levels, reference model and self-checking bench: all twelve
-  runs pass; coverage 100%; mutant bars met.
-- RTL freeze at commit `7dc3de8`. From there an RTL change needs a reason
-  from a report, a review or a failing test, written in its commit message.
-- Slice: GDS, hand-off views and **SIGNOFF PASS** (whole run on the frozen
-  RTL, `signoff/excerpts/ulysses_slice.txt`).
-- Top: routed to GDS with hand-off views; timing, DRC, LVS, routing,
-  crossings, gatesim, equivalence and the other checks pass at sign-off.
-- Scan shift through all 21 chains of the routed netlists, and the
-  four-state reset check, pass.
+- Slice: SIGNOFF PASS in its release run (slice-release-1,
+  `signoff/excerpts/ulysses_slice.txt`).
+- Top: every check of the sign-off command passes on top-final-5 in its
+  release run (top-release-1) but `record`, whose figures came from the
+  previous top layout (cell area and wire length 2.3% and 3.9% under them,
+  against 2%). The record was renewed on top-final-5, and a repeat of the
+  release run had not finished when this was written (see Open). The top
+  is therefore not yet signed off, and release 1.0 is not marked.
+- Flat timing of both levels with extracted parasitics meets setup and
+  hold at SS and FF in both modes (flat-final-3). A flat ECO stage buffers
+  the top's ends that the flat run finds within 2 ps of hold
+  (`runs/top_flat_hold.rst`).
+- Clock alignment across the levels: a balanced slice trunk, aimed with the
+  routed slice's own insertion delay at both corners and again on the
+  routed top's extraction (`runs/top_clock_alignment.rst`).
+- Static IR drop: a denser M6 over the slices and an M8/M9 mesh of 1.5 um
+  straps every 5 um (`runs/top_ir_drop.rst`).
+- RTL changes from the review: DR-19 (a full reservation table that holds
+  the LL's line enters nothing), DR-21 (the control bridge forwards the
+  registered fields one edge after the take), and one pass-through FIFO
+  module for the four copies, proved equal to the earlier RTL
+  (`runs/fifo_refactor.rst`). Bench runs `llsc_nine`, `llsc_sixteen`,
+  `control_reset_fields` and the protocol model's cases for node rules 4, 7
+  and 8; coverage 100% at both levels.
+- Protocol models: owners' stores (rule 8, DR-17), members' LOAD_LINKED
+  (rule 7, DR-18) and a liveness property that a resending node breaks
+  (rule 4, DR-24), each failing without its rule (`doc/models.rst`).
+- Project checks on the final layouts: check-targets, scan shift through
+  all 21 chains, the four-state reset check.
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-- Top static IR drop of 1.65% (VDD) and 1.82% (VSS) against 1.5%, peaking
-  at the centre of `u_slice3`; the sum over both levels is 2.03% against
-  3%. Two grids were tried (3.8% and 1.65% on VDD). The top's last whole
-  run (top-signoff-3) reads SIGNOFF OPEN with this item alone.
-- Flat timing of both levels misses hold by 1.9 ps at FF at two top
-  endpoints that the top's own sign-off reads met; two ECO trials did not
-  move them (`runs/top_flat_hold.rst`).
-- Clock alignment across the levels at SS: the slices' registers arrive 16
-  to 71 ps before the bus station's (project's target check, 30 ps); timing
-  still meets at sign-off and in the flat run's setup.
-- The clock tree builder and the repairs are not repeatable from run to run
-  at the top, so a rebuild from a clean checkout gives a different top
-  layout from the one signed off here.
-- Known mutant survivors: two reset-value mutants that change nothing at the
-  ports (`u_slice*.u_pipeline.wr_go`, `u_slice*.u_ingress.bus_req_credit`).
-- From the review of the later architecture changes (`doc/design_review.rst`,
-  DR-17 to DR-24): with nine or more different lines of one slice
-  contended at once, the reservation table's round-robin replacement can
-  still livelock (DR-19 fixed it for up to eight lines, any number of
-  nodes, and its bench runs are still to come); node rules 7 and 8 are not
-  yet in the messages model (DR-17, DR-18); the control bridge's guard
-  against a host reset at the edge that takes a write (DR-21) has no bench
-  run yet.
+- DR-25: a node that reserves a line and never sends its STORE_COND keeps
+  its entry, and while the table is full no other node's LOAD_LINKED on that
+  line enters. The specification states this limit; an entry that ages out
+  is not built.
+- DR-27: the messages model does not cover a list member's request while
+  the other node's STORE_COND or member request is open, nor the
+  three-node case that `doc/models.rst` describes.
+- DR-28: the slice's own port budgets do not cover hold at every
+  placement. At `u_slice0` the return bus needs 48.1 ps and the request
+  credit 20.1 ps more than they promise, and at `u_slice1` the return bus
+  1.9 ps (bus plan). The top pads these paths and the flat run meets hold.
+- Two reset-value mutants survive (`wr_go`, `bus_req_credit`); the
+  specification's main reset section shows why neither can reach a port.
+- Margins are small in places: the flat run's setup at SS is +6.1 ps on
+  the DRAM port's `mem_rsp_beat` input, and the slice's utilization is at
+  54.0% of its 54%.
+- The top's repeated release run on the renewed record (top-release-2),
+  which alone can give it SIGNOFF PASS and mark release 1.0.
+- The SRAMs have abstract, typical-only views, so every figure that
+  involves them is an estimate.
 
 ## Layout of the repository
 
@@ -120,17 +138,28 @@ The test command of every landing is `make ci`, which `.ci/run` calls. It
 runs the sign-off command's lock, design, bench and mutant checks at both
 levels, the slice through global placement with its equivalence proof, the
 floorplan and scan checks, the scan shift and four-state reset
-simulations, the top through placement on the slice's views, and the
-sign-off command's early run on both placed levels. It takes about 16
-minutes here.
+simulations, the top through placement on abstracts of the placed slice
+(`SLICE_VIEW_KIND=placed`), and the sign-off command's early run on both
+placed levels. It took 22 minutes here on a clean clone with other runs
+beside it.
 
-Other targets: `make bench` (every bench run in the simulator), `make model`
-(protocol models, outside CI), `make slice-final slice-views`, then
-`make top-final top-views` (layout to GDS and hand-off views under
-`build/*/views/`), `make flat-timing`, `make check-targets`,
-`make bus-plan`, `make scan-check-final`. The whole sign-off of a level is
-`signoff run signoff/ulysses_slice.toml`, then
-`signoff run signoff/ulysses_dir.toml` (about 10 and 50 minutes).
+`make` (or `make views`) builds both levels to GDS and their hand-off views
+under `build/*/views/` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF,
+SDC of both modes); a top stage builds the slice's final views first.
+`make signoff` does that and then runs the sign-off command on the slice
+and on the top, followed by the project's own checks: flat timing of both
+levels, the targets that sign-off does not measure, the scan shift through
+every chain and the four-state check. `SIGNOFF_FLAGS=--record` writes the
+figures to `runs/signoff.csv` after a change that moves them, and
+`SIGNOFF_FLAGS=--release` applies the release bars. The two sign-off runs
+take about 12 and 45 minutes.
+
+Other targets: `make bench` (every bench run in the simulator),
+`make bench-verilator`, `make model` (protocol models, outside CI, about
+15 minutes), `make flat-timing`, `make check-targets`, `make bus-plan`,
+`make scan-check-final`, `make top-region-picture`, `make clock-trunk-picture`,
+and the stage targets `slice-synth` to `slice-final` and `top-synth` to
+`top-final`.
 
 The project needs these tools: the sign-off command `signoff` (the
 project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
