@@ -30,8 +30,9 @@ Layouts and runs
 
 The hand-off views are made from the current layouts, top-final-5 and
 slice-final-8, both built at commit ``b201870``. Every figure below names the
-run that made it. Both were signed off with the release bars
-(slice-release-1 and top-release-1) on a clean clone; see "Sign-off".
+run that made it. Both went through the sign-off command with the release
+bars on a clean clone (slice-release-1 and top-release-1); see "Sign-off"
+for what the top's run left open.
 
 =================  ===============================================================
 Run                Content
