@@ -31,8 +31,8 @@ Layouts and runs
 The hand-off views are made from the current layouts, top-final-5 and
 slice-final-8, both built at commit ``b201870``. Every figure below names the
 run that made it. Both went through the sign-off command with the release
-bars on a clean clone (slice-release-1 and top-release-1); see "Sign-off"
-for what the top's run left open.
+bars on a clean clone of commit ``34150ef``, release 1.0, and read SIGNOFF
+PASS (slice-release-2 and top-release-3); see "Sign-off".
 
 =================  ===============================================================
 Run                Content
@@ -46,13 +46,14 @@ slice-final-8      current slice layout, with a 6 ps hold margin
 flat-final-3       flat timing of both levels on top-final-5 and slice-final-8,
                    final netlists and SPEFs, propagated clocks (``make
                    flat-timing``)
-slice-release-1    whole sign-off of slice-final-8 with the release bars:
-                   SIGNOFF PASS
-top-release-1      whole sign-off of top-final-5 with the release bars: every
-                   check passed but ``record``, whose figures came from the
-                   previous top layout (see "Sign-off")
-top-signoff-4      whole sign-off of top-final-4, the source of the top's IR
-                   drop below (same grid as top-final-5)
+slice-release-2    whole sign-off of slice-final-8 with the release bars, in
+                   ``make signoff`` on a clean clone of ``34150ef``: SIGNOFF
+                   PASS
+top-release-3      whole sign-off of top-final-5 with the release bars, in the
+                   same ``make signoff``: SIGNOFF PASS
+top-release-1      the top's first release run (clean clone of ``c5a03ee``):
+                   every check passed but ``record``, whose figures came from
+                   the previous top layout (see "Sign-off")
 =================  ===============================================================
 
 Outline and pins
@@ -184,8 +185,8 @@ at the block's insertion delay after its ``clk`` pin, and the control port's
 host at the ``cfg_clk`` insertion delay. The budgets assume no skew there, so
 whatever skew the chip leaves between the block's registers and a
 neighbour's flops comes out of that neighbour's share of the cycle. Inside
-the top, its registers spread 24.7 ps and its port registers 10.2 ps
-(top-signoff-4).
+the top, its registers spread 21.1 ps and its port registers 6.8 ps
+(top-release-3).
 
 .. figure:: images/ulysses_dir_clock_trunk.png
    :alt: The slices' clock trunk along the strip, from the clock port
@@ -206,7 +207,7 @@ with the delay cells that aim each pin. A slice needs its registers within
 they are -9.6 to +1.0 ps from the station's at SS and +10.1 to +20.4 ps at
 FF, with the trunk reaching the slices' pins at 345.4 to 356.7 ps at SS.
 The slice's own tree spreads 33.9 ps and its port registers 11.7 ps
-(slice-release-1).
+(slice-release-2).
 
 Port budgets
 ============
@@ -369,17 +370,15 @@ is shared between the levels, because their drops add: 1.5% for the top and
 slice's supply pins and feeds the grid from the bumps described in "Supply
 pins and grid".
 
-The slice's figures come from slice-release-1, the top's power from
-top-release-1 and its IR drop from top-signoff-4, whose grid and power are
-those of top-final-5.
+The figures come from the release runs slice-release-2 and top-release-3.
 
 ================================  ==================  ==================  =================
 Figure                            Slice               Top, whole block    Run
 ================================  ==================  ==================  =================
-power on the workload             23.4 mW             115.0 mW            slice-release-1,
-                                                                          top-release-1
-static IR drop, worst             0.21%               1.07% VDD,          slice-release-1,
-                                                      1.22% VSS           top-signoff-4
+power on the workload             23.4 mW             115.0 mW            slice-release-2,
+                                                                          top-release-3
+static IR drop, worst             0.21%               1.07% VDD,          slice-release-2,
+                                                      1.22% VSS           top-release-3
 share of the 3% limit             1.5%                1.5%                the plan's split
 both levels together              1.43% against 3%                        sum of the two
 ================================  ==================  ==================  =================
@@ -449,20 +448,23 @@ section "Steps".
 Sign-off
 ========
 
-Both layouts were signed off with the release bars on a clean clone of
-commit ``c5a03ee``, built by ``make views``. The slice reads SIGNOFF PASS
-(slice-release-1, ``signoff/excerpts/ulysses_slice.txt``). The top passed
-every check but ``record`` (top-release-1): the recorded figures came from
-the previous top layout, and its cell area and wire length were 2.3% and
-3.9% under them, against 2%. The record was renewed on top-final-5 by a run
-of the placement and routing checks. A repeat of the
-release run on the renewed record had not finished when this was written.
+Release 1.0 is commit ``34150ef``. One ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of it, with the specification's
+locked limits beside it for the ``lock`` check, rebuilt both levels (the
+same DEF checksums as slice-final-8 and top-final-5) and read SIGNOFF PASS
+for the slice (slice-release-2, ``signoff/excerpts/ulysses_slice.txt``)
+and for the top (top-release-3, ``signoff/excerpts/ulysses_dir.txt``).
+The project's own checks then passed in the same run: flat timing,
+check-targets, the scan shift and the four-state check. The top's first
+release run (top-release-1, on ``c5a03ee``) had failed ``record`` alone,
+since the recorded figures came from the previous top layout; the record
+was renewed on top-final-5 by a run of the placement and routing checks.
 
 ============================  ==================  ==================  ==================
 Figure                        Slice               Top                 Run
 ============================  ==================  ==================  ==================
-setup slack, SS               46.2 ps             11.4 ps             slice-release-1,
-                                                                      top-release-1
+setup slack, SS               46.2 ps             11.4 ps             slice-release-2,
+                                                                      top-release-3
 hold slack, FF                10.3 ps             3.2 ps              same
 setup slack, SS               45.3 ps             7.1 ps              slice-final-8,
                                                                       top-final-5, final

@@ -90,3 +90,37 @@ moved these two by 2.3% and 3.9%. We had expected them within the 2% that
 the check allows and ran the release without a new record. The placement
 and routing checks were run again with ``--record`` on top-final-5
 (``9804d29``), and the release run of the top was repeated on it.
+
+The repeat (top-release-2) ran on a clean clone of ``9804d29`` that had no
+copy of the locked limits. It was stopped, with every other run, before it
+finished: it had passed every check up to ``drc`` and gave no verdict.
+
+Release run (clean clone of ``34150ef``)
+----------------------------------------
+
+A fresh clone of ``34150ef``, with the specification's locked limits beside
+it, ran ``make -j 3 signoff SIGNOFF_FLAGS=--release`` from an empty build
+folder (69 minutes). It rebuilt both levels from synthesis to GDS; the
+final DEFs had the checksums of slice-final-8 and top-final-5
+(``b6e7b592…`` and ``b2cbbb99…``).
+
+=================  =========================================================
+Run                Verdict
+=================  =========================================================
+slice-release-2    SIGNOFF PASS, 29 checks passed (``lock`` compared);
+                   setup +46.2 ps at SS, hold +10.3 ps at FF, 23.4 mW,
+                   IR drop 0.21%, sign-off utilization 66.0%
+top-release-3      SIGNOFF PASS, 30 checks passed (``lock``, ``levels`` and
+                   ``record`` among them); setup +11.4 ps at SS, hold
+                   +3.2 ps at FF, 115.0 mW, IR drop 1.07% VDD and 1.22% VSS,
+                   sign-off utilization 97.8%
+=================  =========================================================
+
+In the same run the project's checks passed: flat timing of both levels in
+both modes (setup +6.1 ps at SS and +259.4 ps at FF, hold +18.3 ps at SS
+and +2.1 ps at FF, the figures of flat-final-3), check-targets 13 of 13,
+the scan shift through all 21 chains, and the four-state check (2,613
+``clk`` and 290 ``cfg_clk`` cycles). The top's run took 52 minutes: ``drc``
+ended 38 minutes in, and the port audit (``clocks``, ``sdc``,
+``constrained``, ``exceptions``), which ran beside it, 52 minutes in. This is release
+1.0; the excerpts in ``signoff/excerpts/`` come from these two runs.

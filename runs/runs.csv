@@ -62,3 +62,6 @@ top-check-2,closure_signoff.rst,sign-off slack and electrical on top-final-5 (pa
 slice-release-1,closure_signoff.rst,sign-off --release on slice-final-8 (SIGNOFF PASS),46.2,0.0,10.3,,0,,54.0
 top-release-1,closure_signoff.rst,sign-off --release on top-final-5 (FAIL: record alone; cell area and wire length of top-final-4),11.4,0.0,3.2,,0,,51.1
 top-record-1,closure_signoff.rst,sign-off placement and routing --record on top-final-5,,,,,,,51.1
+top-release-2,closure_signoff.rst,sign-off --release on top-final-5 (clean clone of 9804d29 without the locked limits; stopped unfinished at the session's end after drc),,,,,,,51.1
+slice-release-2,closure_signoff.rst,sign-off --release on slice-final-8 in make signoff (clean clone of 34150ef; SIGNOFF PASS),46.2,0.0,10.3,,0,,54.0
+top-release-3,closure_signoff.rst,sign-off --release on top-final-5 in the same make signoff (SIGNOFF PASS; release 1.0),11.4,0.0,3.2,,0,,51.1

@@ -19,26 +19,30 @@ four way SRAMs along the south edge.
 
 ## Targets and results
 
-The layout figures come from the
-layouts slice-final-8 and top-final-5, which `make views` rebuilds byte for
-byte from commit `b201870` (`runs/top_repeatability.rst`), and the
-sign-off figures from the whole runs named in the last column (records in
-`runs/`, table in `runs/runs.csv`).
+**Release 1.0 is commit `34150ef`.** Both levels read SIGNOFF PASS with
+the release bars in one `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of it (slice-release-2 and top-release-3), and the project's own
+checks passed in the same run. The layouts are slice-final-8 and
+top-final-5, which `make views` rebuilds byte for byte from commit
+`b201870` (`runs/top_repeatability.rst`); the release run's clone of
+`34150ef` gave the same final DEF checksums again. The figures below come from
+the runs named in the last column (records in `runs/`, table in
+`runs/runs.csv`).
 
 | Target (specification) | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty: setup slack | >= 0 | +46.2 ps | +11.4 ps | release runs slice-release-1 and top-release-1 (`--release`, clean clone of commit `c5a03ee`) |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty: setup slack | >= 0 | +46.2 ps | +11.4 ps | release runs slice-release-2 and top-release-3 (`--release`, clean clone of commit `34150ef`) |
 | Hold at FF, 8 ps uncertainty | >= 0 | +10.3 ps | +3.2 ps | same |
-| Flat timing of both levels, extracted parasitics, both modes (project's check) | >= 0 | setup +6.1 ps (SS), +259.4 ps (FF); hold +18.3 ps (SS), +2.1 ps (FF) | | flat-final-3 |
-| Clock alignment across the levels, mean register arrival of each slice less the bus station's (project's check) | within 30 ps | SS -9.6 to +1.0 ps, FF +10.1 to +20.4 ps | | flat-final-3 |
+| Flat timing of both levels, extracted parasitics, both modes (project's check) | >= 0 | setup +6.1 ps (SS), +259.4 ps (FF); hold +18.3 ps (SS), +2.1 ps (FF) | | flat-final-3, and again in the release run |
+| Clock alignment across the levels, mean register arrival of each slice less the bus station's (project's check) | within 30 ps | SS -9.6 to +1.0 ps, FF +10.1 to +20.4 ps | | flat-final-3, and check-targets in the release run |
 | Control clock 100 MHz asynchronous, scan shift mode 100 MHz | timed | met | met | sign-off, both modes |
 | Port budgets: router 445 ps, DRAM 500 ps, control 45% | held | 70/30 split (778 ps outside) | as specified | sign-off `sdc` |
-| Utilization (cells over core less macros, the plan's definition) | <= 54% | 54.0% (sign-off's `utilisation_pct` 66.0%) | top region 51.1% | check-targets on the final DEFs |
+| Utilization (cells over core less macros, the plan's definition) | <= 54% | 54.0% (sign-off's `utilisation_pct` 66.0%) | top region 51.1% (sign-off's 97.8%, slices counted as macros) | check-targets on the final DEFs |
 | Die area at the freeze outline (locked goal) | <= 5,740 / 36,990 um2 | 5,739.9 um2 (71.82 x 79.92 um) | 36,985 um2 (462.78 x 79.92 um) | sign-off `goals` |
 | Channels between partitions | <= 10 um | | 9.83 um | check-targets |
 | Layers: slice M1-M5, top M1-M7, power M8/M9 | held | M2-M5 | M2-M7, pins on M9 | sign-off `routing` |
 | SLVT share | <= 28% | 0% | 0% | check-targets |
-| Static IR drop, 1.5% per level, 3% in all | <= 1.5%, 3% | 0.21% | 1.07% VDD, 1.22% VSS (1.43% with the slice's) | sign-off `ir` (top from top-signoff-4, same grid), check-targets |
+| Static IR drop, 1.5% per level, 3% in all | <= 1.5%, 3% | 0.21% | 1.07% VDD, 1.22% VSS (1.43% with the slice's) | sign-off `ir` in the release runs, check-targets |
 | Requests per 1,000 cycles, two-slice A4 B4 traffic | >= 1000 | | 1000 | bench workload run |
 | Lines per 1,000 cycles | >= 500 | | 500 | bench workload run |
 | GONE latency, max and spread over slices | <= 11, 0 | | 8, 0 | bench latency run |
@@ -51,8 +55,8 @@ at 48, the top of its accepted range, synthesis gives 9,583. The top's
 15,000 was close.
 
 Power on the bench's workload: 23.4 mW per slice and 115.0 mW for the
-whole block (sign-off `power`, each SRAM at its Liberty figure plus the
-specification's 3 mW or 6 mW). The SRAM abstracts have typical-only timing
+whole block (sign-off `power` in the release runs, each SRAM at its
+Liberty figure plus the specification's 3 mW or 6 mW). The SRAM abstracts have typical-only timing
 views and no layout, so every figure that involves an SRAM is an estimate.
 
 ## Status
@@ -63,14 +67,15 @@ build, `runs/top_repeatability.rst`).
 
 Closed:
 
-- Slice: SIGNOFF PASS in its release run (slice-release-1,
-  `signoff/excerpts/ulysses_slice.txt`).
-- Top: every check of the sign-off command passes on top-final-5 in its
-  release run (top-release-1) but `record`, whose figures came from the
-  previous top layout (cell area and wire length 2.3% and 3.9% under them,
-  against 2%). The record was renewed on top-final-5, and a repeat of the
-  release run had not finished when this was written (see Open). The top
-  is therefore not yet signed off, and release 1.0 is not marked.
+- Release 1.0, commit `34150ef`: one `make signoff SIGNOFF_FLAGS=--release`
+  on a clean clone, with the locked limits compared, gave SIGNOFF PASS for
+  the slice (slice-release-2, 29 checks passed) and for the top
+  (top-release-3, 30 checks passed, `levels` among them), then passed flat
+  timing, check-targets (13 of 13), the scan shift through all 21 chains
+  and the four-state check (`signoff/excerpts/`,
+  `runs/closure_signoff.rst`). The top's first release run (top-release-1)
+  had failed only `record`, whose figures came from the previous top
+  layout; the record was renewed on top-final-5 before this run.
 - Flat timing of both levels with extracted parasitics meets setup and
   hold at SS and FF in both modes (flat-final-3). A flat ECO stage buffers
   the top's ends that the flat run finds within 2 ps of hold
@@ -111,8 +116,6 @@ Open:
 - Margins are small in places: the flat run's setup at SS is +6.1 ps on
   the DRAM port's `mem_rsp_beat` input, and the slice's utilization is at
   54.0% of its 54%.
-- The top's repeated release run on the renewed record (top-release-2),
-  which alone can give it SIGNOFF PASS and mark release 1.0.
 - The SRAMs have abstract, typical-only views, so every figure that
   involves them is an estimate.
 
@@ -152,7 +155,8 @@ levels, the targets that sign-off does not measure, the scan shift through
 every chain and the four-state check. `SIGNOFF_FLAGS=--record` writes the
 figures to `runs/signoff.csv` after a change that moves them, and
 `SIGNOFF_FLAGS=--release` applies the release bars. The two sign-off runs
-take about 12 and 45 minutes.
+take about 12 and 52 minutes; the whole `make -j 3 signoff` took 69
+minutes on a clean clone (release run of `34150ef`).
 
 Other targets: `make bench` (every bench run in the simulator),
 `make bench-verilator`, `make model` (protocol models, outside CI, about
