@@ -313,10 +313,30 @@ so they leave these crossings to the top. The crossings themselves meet hold
 in the flat run (+35.7 ps at SS and +31.4 ps at FF on the return bus of
 ``u_slice0``), because the slice's clock-to-output path is longer than the
 gap. A change inside the slice that shortened that path would not show in
-the slice's own sign-off, only in the flat run. A hold budget at the slice's
-outputs (a minimum output delay of about -50 ps) would close the gap. It has
-not been made, because the slice's sign-off runs on its present
-constraints.
+the slice's own sign-off, only in the flat run.
+
+A hold budget at the slice's outputs, a minimum output delay of -50 ps,
+would close the gap at SS, but one SDC serves both corners, and at FF the
+routed slice does not meet it. ``make output-hold-probe`` times the routed
+slice (slice-final-8, final extraction) with that one line of its
+functional constraints changed (run output-hold-probe-1):
+
+======  ==============  ===============  ==================
+Corner  Outputs timed   Outputs failing  Worst hold slack
+======  ==============  ===============  ==================
+SS      71              0                +23.5 ps
+FF      71              53               -16.2 ps
+======  ==============  ===============  ==================
+
+At FF 48 bits of the return bus, its valid and the request credit fail,
+with the two error outputs and the scan output, which the budget would not
+need to cover. Hold repair would put at least one delay cell on each of
+the 50 bus outputs, at least 2.9 um2 with the smallest (HB1xp67, 0.058
+um2), and the slice has at most 2.1 um2 left under its 54% utilization
+(2,288 of 4,240 um2 used). The budget has therefore not been made. Swapping
+the output buffers for delay cells of like area was not tried; it would
+need a stage of its own, and the top's view of each output's drive would
+change with it.
 
 The margins count from the mean clock arrival at the slice's registers, as
 the budgets do, and leave out the spread of the clock inside the slice, a few

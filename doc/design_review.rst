@@ -369,6 +369,8 @@ reset in every phase of a write and a read.
      - Flat run of both levels (hold met at SS and FF) and the bus plan,
        which lists each crossing's hold slack at every placement. The
        slice's budget alone fails at ``u_slice0`` and ``u_slice1`` (open).
+       A -50 ps output budget holds at SS and fails 53 outputs at FF
+       (output-hold-probe-1, bus plan).
    * - DR-29
      - An acknowledge that the main side gave just before ``rst_n`` fell is
        still in the synchronizer and reaches ``cfg_ack`` about 20 ns into

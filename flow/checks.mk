@@ -175,4 +175,29 @@ bus-layers: $(BUS_LAYERS)
 
 bus-plan: $(FLAT_FIGURES) $(BUS_LAYERS)
 	python3 scripts/bus_plan_tables.py $(FLAT_RESULTS) $(BUS_LAYERS) doc/bus_plan.rst
+
+# Output hold budget probe of the routed slice at each corner (bus plan, "The
+# slice port budgets"): which outputs a minimum output delay of
+# PROBE_MIN_OUTPUT ps would fail. It measures and decides nothing.
+PROBE_MIN_OUTPUT ?= -50
+PROBE_RESULTS = $(CHECKS)/output_hold_probe
+PROBE_FIGURES = $(foreach corner,SS FF,$(PROBE_RESULTS)/$(corner).txt)
+define probe_session
+$(PROBE_RESULTS)/$(1).txt: scripts/output_hold_probe.tcl FORCE
+	$$(call timing_session,scripts/output_hold_probe.tcl,$(PROBE_RESULTS)/$(1).log)
+	@grep "^probe" $(PROBE_RESULTS)/$(1).log
+
+$(PROBE_RESULTS)/$(1).txt: private FLOW_LIBS := $(subst _SS_,_$(1)_,$(FLOW_LIBS))
+$(PROBE_RESULTS)/$(1).txt: private export PROBE_CORNER := $(1)
+$(PROBE_RESULTS)/$(1).txt: private export PROBE_MIN_OUTPUT := $(PROBE_MIN_OUTPUT)
+$(PROBE_RESULTS)/$(1).txt: private export PROBE_DB := $(SLICE)/final/final.odb
+$(PROBE_RESULTS)/$(1).txt: private export PROBE_SPEF := $(SLICE)/final/final.spef
+$(PROBE_RESULTS)/$(1).txt: private export PROBE_SDC := constraints/ulysses_slice.sdc
+$(PROBE_RESULTS)/$(1).txt: private export PROBE_OUTPUT := $(PROBE_RESULTS)/$(1).txt
+endef
+$(eval $(call probe_session,SS))
+$(eval $(call probe_session,FF))
+
+.PHONY: output-hold-probe
+output-hold-probe: $(PROBE_FIGURES)
 endif

@@ -65,3 +65,4 @@ top-record-1,closure_signoff.rst,sign-off placement and routing --record on top-
 top-release-2,closure_signoff.rst,sign-off --release on top-final-5 (clean clone of 9804d29 without the locked limits; stopped unfinished at the session's end after drc),,,,,,,51.1
 slice-release-2,closure_signoff.rst,sign-off --release on slice-final-8 in make signoff (clean clone of 34150ef; SIGNOFF PASS),46.2,0.0,10.3,,0,,54.0
 top-release-3,closure_signoff.rst,sign-off --release on top-final-5 in the same make signoff (SIGNOFF PASS; release 1.0),11.4,0.0,3.2,,0,,51.1
+output-hold-probe-1,slice_output_hold_probe.rst,probe of a -50 ps output hold budget on slice-final-8 (SS passes; FF 53 of 71 outputs fail),,,-16.2,,,,54.0

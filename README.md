@@ -111,6 +111,9 @@ Open:
   placement. At `u_slice0` the return bus needs 48.1 ps and the request
   credit 20.1 ps more than they promise, and at `u_slice1` the return bus
   1.9 ps (bus plan). The top pads these paths and the flat run meets hold.
+  A budget of -50 ps at the slice's outputs holds at SS but fails 53 of
+  71 outputs at FF by up to 16.2 ps (output-hold-probe-1); the delay cells
+  it needs do not fit under the slice's 54% utilization.
 - Two reset-value mutants survive (`wr_go`, `bus_req_credit`); the
   specification's main reset section shows why neither can reach a port.
 - Margins are small in places: the flat run's setup at SS is +6.1 ps on
@@ -161,7 +164,8 @@ minutes on a clean clone (release run of `34150ef`).
 Other targets: `make bench` (every bench run in the simulator),
 `make bench-verilator`, `make model` (protocol models, outside CI, about
 15 minutes), `make flat-timing`, `make check-targets`, `make bus-plan`,
-`make scan-check-final`, `make top-region-picture`, `make clock-trunk-picture`,
+`make scan-check-final`, `make output-hold-probe`, `make top-region-picture`,
+`make clock-trunk-picture`,
 and the stage targets `slice-synth` to `slice-final` and `top-synth` to
 `top-final`.
 
