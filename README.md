@@ -165,9 +165,8 @@ Other targets: `make bench` (every bench run in the simulator),
 `make bench-verilator`, `make model` (protocol models, outside CI, about
 15 minutes), `make flat-timing`, `make check-targets`, `make bus-plan`,
 `make scan-check-final`, `make output-hold-probe`, `make top-region-picture`,
-`make clock-trunk-picture`,
-and the stage targets `slice-synth` to `slice-final` and `top-synth` to
-`top-final`.
+`make clock-trunk-picture`, and the stage targets `slice-synth` to
+`slice-final` and `top-synth` to `top-final`.
 
 The project needs these tools: the sign-off command `signoff` (the
 project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
