@@ -333,10 +333,14 @@ with the two error outputs and the scan output, which the budget would not
 need to cover. Hold repair would put at least one delay cell on each of
 the 50 bus outputs, at least 2.9 um2 with the smallest (HB1xp67, 0.058
 um2), and the slice has at most 2.1 um2 left under its 54% utilization
-(2,288 of 4,240 um2 used). The budget has therefore not been made. Swapping
-the output buffers for delay cells of like area was not tried; it would
-need a stage of its own, and the top's view of each output's drive would
-change with it.
+(2,288 of 4,240 um2 used). The budget has therefore not been made.
+
+Swapping each output's port buffer (BUFx2) for a delay cell of its footprint
+(HB2xp67) or one site wider (HB3xp67) would cost no area or about 0.7 um2.
+It was not tried. In the kit's Liberty those cells drive at most 23 fF
+against BUFx2's 92 fF, and at SS their output slew at 11.5 fF is already
+about 250 ps, against the limit of 320 ps. The slice's outputs drive the
+top's wires to the bus stations.
 
 The margins count from the mean clock arrival at the slice's registers, as
 the budgets do, and leave out the spread of the clock inside the slice, a few

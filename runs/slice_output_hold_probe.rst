@@ -27,6 +27,7 @@ common clock path credit.
 
 It decided that DR-28 stays open: at least one delay cell on each of the
 50 bus outputs takes at least 2.9 um2, and the slice has at most 2.1 um2
-left under its 54% utilization. The probe was seen to stop on constraints
+left under its 54% utilization. A swap of the port buffers for delay cells
+of like area was not tried, for the drive limits given in the bus plan. The probe was seen to stop on constraints
 that lack the budget line it changes (the top's constraints given in their
 place) and on a build folder without the slice's database.
