@@ -63,7 +63,7 @@ views and no layout, so every figure that involves an SRAM is an estimate.
 
 Both levels are built to GDS and hand-off views by `make views` from a clean
 checkout, and they rebuild byte for byte (two clones and the working
-build, `runs/top_repeatability.rst`).
+build, `runs/top_repeatability.rst`, and the release run's clone).
 
 Closed:
 
