@@ -8,10 +8,11 @@ FLAT_CHECKS_READ = 1
 CHECKS = $(BUILD)/checks
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f flow/checks.mk
 
-# Inputs are the final netlists and SPEFs of both levels. Before they exist,
-# FLAT_INPUTS=placed times the placed netlists on wire estimates, with ideal
-# clocks, and every report says so.
-FLAT_INPUTS ?= final
+# Inputs are the final netlists and SPEFs of both levels: by default the
+# top after its budget ECO (budget_eco), or the released top as it stood before
+# it (final). Before they exist, FLAT_INPUTS=placed times the placed netlists
+# on wire estimates, with ideal clocks, and every report says so.
+FLAT_INPUTS ?= budget_eco
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 FLAT_SDC_func = constraints/ulysses_dir.sdc
@@ -24,6 +25,12 @@ FLAT_TOP_SPEF_final ?= $(DIR)/final/final.spef
 FLAT_SLICE_NETLIST_final ?= $(SLICE)/views/ulysses_slice.v
 FLAT_SLICE_SPEF_final ?= $(SLICE)/views/ulysses_slice.spef
 FLAT_CLOCKS_final = propagated
+
+FLAT_TOP_NETLIST_budget_eco = $(ECO)/final/final.v
+FLAT_TOP_SPEF_budget_eco = $(ECO)/final/final.spef
+FLAT_SLICE_NETLIST_budget_eco = $(FLAT_SLICE_NETLIST_final)
+FLAT_SLICE_SPEF_budget_eco = $(FLAT_SLICE_SPEF_final)
+FLAT_CLOCKS_budget_eco = propagated
 
 # The top's flat ECO stage reads a flat run on its ECO stage's netlist and
 # extraction.
@@ -117,9 +124,16 @@ flat-timing-bad: $(FLAT_PLACED_SPEFS)
 # Targets that sign-off does not measure, on the same inputs as flat timing
 CHECK_TOP_DEF_final ?= $(DIR)/final/final.def
 CHECK_SLICE_DEF_final ?= $(SLICE)/final/final.def
+CHECK_TOP_DEF_budget_eco ?= $(ECO)/final/final.def
+CHECK_SLICE_DEF_budget_eco ?= $(CHECK_SLICE_DEF_final)
 CHECK_TOP_DEF_placed = $(DIR)/5_place.def
 CHECK_SLICE_DEF_placed = $(SLICE)/5_place.def
-CHECK_SIGNOFF_REPORTS ?= $(BUILD)/signoff/*/report.json
+# the sign-off reports of the same layouts; the newest of each level counts
+CHECK_SIGNOFF_REPORTS_final = $(BUILD)/signoff/ulysses_slice/report.json $(BUILD)/signoff/ulysses_dir/report.json
+CHECK_SIGNOFF_REPORTS_budget_eco = $(BUILD)/signoff/ulysses_slice/report.json \
+	$(BUILD)/signoff/ulysses_dir-budget_eco/report.json
+CHECK_SIGNOFF_REPORTS_placed = $(BUILD)/signoff/*/report.json
+CHECK_SIGNOFF_REPORTS ?= $(CHECK_SIGNOFF_REPORTS_$(FLAT_INPUTS))
 
 .PHONY: check-targets check-targets-bad
 check-targets: private export CHECK_INPUTS := $(FLAT_INPUTS)
@@ -145,7 +159,7 @@ check-targets-bad:
 	@! $(call targets_check,tests/cases/targets_bad.tcl) > $(TARGETS_BAD)/check.log 2>&1
 	@grep "^FAIL" $(TARGETS_BAD)/check.log
 	@for item in utilization_slice utilization_top channels slvt_slice slvt_overall ir_slice ir_sum \
-		clock_skew_SS clock_insertion_FF; do \
+		clock_skew_SS clock_insertion_FF budget_func_SS budget_func_FF budget_shift_SS budget_shift_FF; do \
 		grep -q "^FAIL $$item:" $(TARGETS_BAD)/check.log || { echo "the check missed the bad $$item"; exit 1; }; \
 	done
 	@echo "the target check failed on every spoiled item, as it must"

@@ -44,10 +44,13 @@ scan-check-top:
 	$(call scan_check,ulysses_dir,$(SCAN_TOP_DIR),SCAN_TOP,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))
 
 # the same on the routed netlists of both levels
+# The top's netlist is by default the one after its budget ECO, which is what
+# the hand-off carries.
 .PHONY: scan-check-final
+SCAN_TOP_FINAL ?= $(BUILD)/ulysses_dir_eco/final/final.v
 scan-check-final:
 	$(call scan_check,ulysses_slice,$(CHECK_DIR)/scan_slice_final,,$(BUILD)/ulysses_slice/views/ulysses_slice.v)
-	$(call scan_check,ulysses_dir,$(CHECK_DIR)/scan_top_final,SCAN_TOP,$(BUILD)/ulysses_dir/final/final.v $(BUILD)/ulysses_slice/views/ulysses_slice.v)
+	$(call scan_check,ulysses_dir,$(CHECK_DIR)/scan_top_final,SCAN_TOP,$(SCAN_TOP_FINAL) $(BUILD)/ulysses_slice/views/ulysses_slice.v)
 
 # The check must reject a slice netlist with a chain cut, which its tracing
 # finds, and one with a flop whose scan enable is tied low, which only the
