@@ -174,7 +174,7 @@ if {[dict size $blocks] == 2} {
 # share and the sum to the whole limit. The newest report of each level
 # counts.
 set reports {}
-foreach file [lsort [glob -nocomplain $::env(CHECK_SIGNOFF_REPORTS)]] {
+foreach file [lsort [glob -nocomplain {*}$::env(CHECK_SIGNOFF_REPORTS)]] {
     set channel [open $file]
     set report [json::json2dict [read $channel]]
     close $channel
@@ -259,6 +259,72 @@ foreach corner {SS FF} {
     set listed [lmap {level mean} $means { string cat $level " " $mean }]
     verdict clock_insertion_$corner [expr {$spread <= $clock_limit}] \
         [format "mean insertion delay by level %s ps, spread %.1f ps (limit %.0f ps)" [join $listed {, }] $spread $clock_limit]
+}
+
+# slice port budgets at every placement, from the flat runs of both modes at
+# both corners
+# One set of port budgets serves all four slices, so the top's side must
+# leave every budget whole at every placement: each margin that the flat run
+# gives for a bus segment and a slice, setup and hold, is 0 or more. A run,
+# segment or slice that is missing, or a margin that is not a number, fails.
+set budget_segments {request return credit ret_credit error init_done inject reset scan_in scan_out}
+set budget_slices {u_slice0 u_slice1 u_slice2 u_slice3}
+foreach mode {func shift} {
+    foreach corner {SS FF} {
+        set item budget_${mode}_$corner
+        set file [file join $::env(CHECK_FLAT) $mode.$corner figures.txt]
+        if {![file isfile $file]} {
+            verdict $item 0 "no flat run $file"
+            continue
+        }
+        set figures [read_figures $file]
+        set clocks [expr {[dict exists $figures clocks] ? [lindex [dict get $figures clocks] 0] : "none"}]
+        if {$clocks ne "propagated"} {
+            verdict $item 0 "the flat run in $file has $clocks clocks, and the budgets count from the clock tree"
+            continue
+        }
+        set found {}
+        foreach entry [expr {[dict exists $figures budget] ? [dict get $figures budget] : {}}] {
+            set values [lrange $entry 2 end]
+            dict set found [lindex $entry 0] [lindex $entry 1] $values
+        }
+        set problems {}
+        set negative {}
+        set worst [dict create setup {} hold {}]
+        foreach segment $budget_segments {
+            foreach slice $budget_slices {
+                if {![dict exists $found $segment $slice]} {
+                    lappend problems "no $segment margin of $slice"
+                    continue
+                }
+                set values [dict get $found $segment $slice]
+                foreach check {setup hold} {
+                    if {![dict exists $values $check] || ![string is double -strict [dict get $values $check]]} {
+                        lappend problems "the $check margin of $segment at $slice is not a number"
+                        continue
+                    }
+                    set margin [dict get $values $check]
+                    if {$margin < 0} {
+                        lappend negative "$check $segment $slice $margin ps"
+                    }
+                    set least [dict get $worst $check]
+                    if {$least eq "" || $margin < [lindex $least 0]} {
+                        dict set worst $check [list $margin "$segment $slice"]
+                    }
+                }
+            }
+        }
+        if {[llength $problems]} {
+            verdict $item 0 "$file: [join [lrange $problems 0 4] {; }]"
+            continue
+        }
+        set detail [format "least setup margin %s ps (%s), least hold margin %s ps (%s)" \
+            {*}[dict get $worst setup] {*}[dict get $worst hold]]
+        if {[llength $negative]} {
+            append detail "; [llength $negative] negative: [join $negative {, }]"
+        }
+        verdict $item [expr {![llength $negative]}] $detail
+    }
 }
 
 puts "target check: $passed passed, $failed failed ($inputs inputs)"
