@@ -154,7 +154,7 @@ def main():
     for role, path in first["file"].items():
         text.append(f"- {ROLES.get(role, role)}: ``{path}``")
     text.append("")
-    if inputs != "final":
+    if inputs == "placed":
         text += paragraph("These are placed netlists timed on wire estimates, not the final extracted "
                           "parasitics, so every slack here is an estimate and none is a sign-off figure.")
         text.append("")
@@ -262,19 +262,19 @@ def main():
                       f"less the latest time the budget lets the slice deliver it. For hold it is the "
                       f"data's earliest arrival at an input less the budget's earliest, or the earliest "
                       f"time the budget lets an output change less the time until which the top needs it "
-                      f"held. Each is the least over both corners, with the corner named, in the "
-                      f"functional mode, or in the shift mode for the scan wires. A negative margin means "
-                      f"that the slice's own sign-off does not cover that crossing at that placement.")
+                      f"held. Each is the least over both corners and both modes, with the mode and corner "
+                      f"named, as check-targets judges them. A negative margin means that the slice's own "
+                      f"sign-off does not cover that crossing at that placement.")
     text.append("")
     worst_overall = {}
     for check in ("setup", "hold"):
         rows = []
         for segment, label in SEGMENTS:
-            modes = ("shift.SS", "shift.FF") if segment.startswith("scan") else ("func.SS", "func.FF")
+            modes = ("func.SS", "func.FF", "shift.SS", "shift.FF")
             margins = {}
             for slice_name in SLICES:
                 values = [(number(runs[run]["budget"].get((segment, slice_name), {}).get(check)),
-                           run.split(".")[1]) for run in modes]
+                           run.replace(".", " ")) for run in modes]
                 values = [item for item in values if item[0] is not None]
                 if values:
                     margins[slice_name] = min(values)
@@ -298,7 +298,7 @@ def main():
     broken = []
     for check in ("setup", "hold"):
         for segment, label in SEGMENTS:
-            modes = ("shift.SS", "shift.FF") if segment.startswith("scan") else ("func.SS", "func.FF")
+            modes = ("func.SS", "func.FF", "shift.SS", "shift.FF")
             for slice_name in SLICES:
                 values = [number(runs[run]["budget"].get((segment, slice_name), {}).get(check)) for run in modes]
                 values = [value for value in values if value is not None]
