@@ -40,7 +40,7 @@ $(ECO)/final/final.odb: $(call hashes,$(ECO)/1_budget.odb eco/final.tcl $(SLICE_
 	$(call layout,ulysses_dir_eco,final,eco/final.tcl)
 	$(call stream,$(ECO)/final/final.odb,$(ECO)/final/final.gds,$(FLOW_GDS) $(SLICE_GDS),fakeram7_.*)
 
-$(ECO)/final/final.v $(ECO)/final/final.def $(ECO)/final/final.spef $(ECO)/final/final.gds: $(ECO)/final/final.odb ;
+$(ECO)/final/final.v $(ECO)/final/final.spef $(ECO)/final/final.gds: $(ECO)/final/final.odb ;
 
 # $(call eco_corner,MODE,CORNER,PREVIOUS): final timing of a mode at one
 # corner, with that corner's libraries alone, by the top's timing script
@@ -122,15 +122,20 @@ $(ECO_VIEWS)/ulysses_dir.gds: $(call hashes,$(ECO)/final/final.gds)
 	@mkdir -p $(@D)
 	cp $(ECO)/final/final.gds $@
 
-# layout picture of the ECO'd top
-$(ECO)/ulysses_dir.png: $(ECO)/final/final.odb
-	$(call picture,$(ECO)/final/final.def,$@)
+# The picture of the ECO's cells: the east end of the top region and the
+# first two channels, copied to doc/images
+$(ECO)/final/final.def: $(ECO)/final/final.odb ;
 
-$(ECO)/ulysses_dir.png: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+$(ECO)/budget_eco.png: $(call hashes,$(ECO)/final/final.def $(SLICE_LEF) scripts/picture_budget_eco.tcl)
+	@rm -f $@
+	$(call picture,$(ECO)/final/final.def,$@,scripts/picture_budget_eco.tcl)
+
+$(ECO)/budget_eco.png: private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
 
 .PHONY: eco-budget eco-final eco-reports eco-views eco-picture
 eco-budget: $(ECO)/1_budget.odb
 eco-final: $(ECO)/final/final.odb
 eco-reports: $(ECO_REPORTS)
 eco-views: $(ECO_VIEW_FILES)
-eco-picture: $(ECO)/ulysses_dir.png
+eco-picture: $(ECO)/budget_eco.png
+	cp $< doc/images/ulysses_dir_budget_eco.png

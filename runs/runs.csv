@@ -66,3 +66,9 @@ top-release-2,closure_signoff.rst,sign-off --release on top-final-5 (clean clone
 slice-release-2,closure_signoff.rst,sign-off --release on slice-final-8 in make signoff (clean clone of 34150ef; SIGNOFF PASS),46.2,0.0,10.3,,0,,54.0
 top-release-3,closure_signoff.rst,sign-off --release on top-final-5 in the same make signoff (SIGNOFF PASS; release 1.0),11.4,0.0,3.2,,0,,51.1
 output-hold-probe-1,slice_output_hold_probe.rst,probe of a -50 ps output hold budget on slice-final-8 (SS passes; FF 53 of 71 outputs fail),,,-16.2,,,,54.0
+targets-final-1,top_budget_eco.rst,flat timing (flat-final-4) and check-targets with the budget check on top-final-5 and slice-final-8 (budget items FAIL: four negative margins down to -48.1 ps),6.1,0.0,2.1,,,,51.1
+hold-eco-trial-1,top_budget_eco.rst,first ECO stage on top-final-5 padding outputs only (scratch folder); its flat run found scan in of u_slice3 at -17.4 ps setup in the functional mode,4.4,0.0,2.1,,0,,51.2
+budget-eco-1,top_budget_eco.rst,budget ECO stage on top-final-5 (top-eco-1: 50 delay cells added and 11 repeaters resized; least margin in the session 5.1 ps hold and 9.8 ps setup),2.1,0.0,5.0,,0,,51.2
+flat-eco-1,top_budget_eco.rst,flat timing of both levels on top-eco-1 and slice-final-8 (all pass; every budget margin 0 or more),4.5,0.0,2.1,,,,51.2
+top-eco-signoff-1,top_budget_eco.rst,sign-off --record on top-eco-1 (29 checks pass; goals FAIL: cells_resized against a goal of 0 read before the configuration's goal was raised to 11),12.7,0.0,3.2,,0,,51.2
+top-eco-goals-1,top_budget_eco.rst,sign-off --only goals and frozen on top-eco-1 with the goal at 11 (frozen and the four ECO goals pass),,,,,,,51.2

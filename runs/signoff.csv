@@ -17,6 +17,24 @@ ulysses_dir,setup_slack_ns,0.022323
 ulysses_dir,synth_cells,14900
 ulysses_dir,timed_endpoints,31818
 ulysses_dir,wire_length_um,266353
+ulysses_dir-budget_eco,bench_cycles,12132
+ulysses_dir-budget_eco,bench_gone_latency_max,8
+ulysses_dir-budget_eco,bench_gone_latency_spread,0
+ulysses_dir-budget_eco,bench_lines_per_kcycle,500
+ulysses_dir-budget_eco,bench_req_per_kcycle,1000
+ulysses_dir-budget_eco,cell_area_um2,4225.65
+ulysses_dir-budget_eco,core_area_um2,31081.5
+ulysses_dir-budget_eco,die_area_um2,36985.4
+ulysses_dir-budget_eco,excepted_endpoints,788
+ulysses_dir-budget_eco,exceptions,16
+ulysses_dir-budget_eco,hold_slack_ns,0.003177
+ulysses_dir-budget_eco,max_delays_ns,13.333
+ulysses_dir-budget_eco,period_ns,1.111
+ulysses_dir-budget_eco,power_mw,114.969
+ulysses_dir-budget_eco,setup_slack_ns,0.012708
+ulysses_dir-budget_eco,synth_cells,14900
+ulysses_dir-budget_eco,timed_endpoints,31818
+ulysses_dir-budget_eco,wire_length_um,266385
 ulysses_slice,bench_cycles,12132
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0

@@ -1,0 +1,212 @@
+Top: slice port budget ECO (release 1.1)
+=========================================
+
+The slice has one set of port budgets for its four placements (bus plan,
+"The slice port budgets"). On the released top, top-final-5, the budget did
+not hold at every placement (DR-28): the top met hold at the slices' outputs
+only because the released slice's clock-to-output is longer than its budget
+promises. This ECO mends the top's side so that every budget margin is 0 or
+more, at SS and FF, in both modes, at all four placements, and leaves the
+slice (slice-final-8) as it is.
+
+Runs
+----
+
+===================  ==================================================================
+Run                  What was run
+===================  ==================================================================
+targets-final-1      ``make check-targets FLAT_INPUTS=final``: flat runs flat-final-4
+                     and check-targets with the new budget check on top-final-5 and
+                     slice-final-8
+hold-eco-trial-1     a first version of the ECO stage that padded the outputs only
+                     (the same 50 cells), with its flat run; a sign-off of it was
+                     stopped once the flat run showed the fourth margin, after its
+                     frozen, slack, routing and lvs checks had passed; not committed
+                     as a stage
+budget-eco-1         ``make eco-final``: ``eco/budget.tcl`` on top-final-5, then
+                     ``eco/final.tcl`` and the GDS; the layout is top-eco-1
+flat-eco-1           ``make flat-figures FLAT_INPUTS=budget_eco`` on top-eco-1 and
+                     slice-final-8, and ``make bus-plan`` from it
+top-eco-signoff-1    ``signoff run signoff/ulysses_dir_eco.toml --record`` on top-eco-1:
+                     29 checks passed, ``frozen`` and ``levels`` among them; ``goals``
+                     failed on ``cells_resized`` (11, at most 0), since the
+                     configuration's goal was raised from 0 to 11 while the run was
+                     going and the run had read it at its start
+top-eco-goals-1      ``signoff run ... --only goals,frozen`` with the goal at 11:
+                     frozen passes, and the four ECO goals pass (the specification's
+                     goals are not measured by such a run and show as errors)
+targets-eco-1        ``make check-targets FLAT_INPUTS=budget_eco``
+===================  ==================================================================
+
+The failing check
+-----------------
+
+check-targets now holds every margin of the flat run's ``budget`` figures to
+0 or more: setup and hold, each of the ten bus segments at each of the four
+slices, in both modes at both corners (items ``budget_func_SS``,
+``budget_func_FF``, ``budget_shift_SS`` and ``budget_shift_FF``). A run,
+segment or slice that is missing, or a margin that is not a number, fails
+the item. The bad case of ``make check-targets-bad`` carries a negative
+margin at SS, a missing segment and a margin that is not a number at FF, a
+run with ideal clocks in the shift mode at SS and no run at FF, and each of
+the four items fails there.
+
+On top-final-5 (targets-final-1) the four items failed, with four margins
+below 0 where the bus plan had listed three:
+
+======================================  =========  =====================
+Margin                                  Mode, SS   Worst at FF
+======================================  =========  =====================
+hold, return bus of ``u_slice0``        -48.1 ps   -3.9 ps
+hold, request credit of ``u_slice0``    -20.1 ps   +3.7 ps
+hold, return bus of ``u_slice1``        -1.9 ps    +15.7 ps
+setup, scan in of ``u_slice3``          -15.7 ps   +140.9 ps
+======================================  =========  =====================
+
+The first three are alike in both modes. The fourth is in the functional mode
+only: the bus plan had given the scan wires' margins from the shift mode
+alone, and now gives every margin over both modes. In the functional mode
+the slice's constraints give ``scan_in`` the same 777.7 ps as every other
+input, and the top's give the tester 40% of the period ahead of its
+``scan_in`` pins, which leaves the top's wire to the far slice 333 ps; it
+took 349 ps at SS.
+
+Why the outputs missed
+----------------------
+
+The worst hold path on top-final-5 at SS, in the top's own session with the
+slice's views, is from ``u_slice0/bus_ret_data[9]`` to
+``u_station.g_return[0].ret_data_q[9]``. The wire between them is 0.2 ps.
+The station's return register is clocked behind its slice's clock gate
+(``g_return[0].u_gate.u_icg``) and then a sub-tree of two buffers, and its
+late clock arrival at SS is 640.3 ps, with 8 ps of uncertainty and 7.1 ps of
+hold time: the top needs the data held until 655.3 ps. The slice's budget
+lets the output change at the slice's mean register arrival, 599.2 ps (its
+clock pin at 335.1 ps plus the 264.1 ps of insertion that its views give),
+plus 8 ps of uncertainty: 607.2 ps. The margin is -48 ps.
+
+Two causes add up. The hold check takes the capture clock's late arrival,
+which is 5% over its mean along some 600 ps of tree that the slice's trunk
+shares with it only at the ``clk`` port, about 30 ps at SS and 15 ps at FF;
+and the return registers' clock gate and sub-tree make them some 10 ps later
+than the station's mean. The request credit's register is not behind a gate
+(its late arrival is 637.5 ps), and misses by 20 ps all the same. That is why
+the margins are so much worse at SS than at FF.
+
+Bringing the return registers' clock forward was considered and not taken:
+it would change the top's clock tree, which the ECO keeps, it leaves the
+credit register's 20 ps, and the same registers start the merge, whose hold
+slack at FF (20.6 ps) would shrink by as much as their clock moved. Padding
+between the slice's pins and the station registers costs setup only, and
+these crossings have 552 ps and more of setup margin at SS.
+
+The ECO stage
+-------------
+
+``eco/budget.tcl`` (``make eco-budget``, 4 threads) opens top-final-5's
+routed database with its extraction at both corners and computes every
+margin in the top's own session, with the procedures in ``eco/margins.tcl``:
+the slice's mean register arrival from its clock pin and the insertion table
+of its views, the budget from the slice's functional and shift constraints,
+and the top's side from the worst path through each slice pin. These margins
+agree with the flat run's to 0.1 ps on the outputs (-48.0 against -48.1 ps)
+and to 0.7 ps on the inputs (-16.4 against -15.7 ps).
+
+- Outputs under 5 ps of hold margin in either corner or mode (50 of them)
+  each get the smallest delay cell, of HB1xp67, HB2xp67, HB3xp67 and
+  HB4xp67, that brings both corners to 5 ps, inserted before the output's
+  loads in the top. It took 38 HB1xp67, 6 HB2xp67 and 6 HB3xp67: 42 return
+  bus bits and the valid of ``u_slice0``, five return bus bits of
+  ``u_slice1``, and both slices' request credit.
+- Inputs under 15 ps of setup margin (the four scan inputs of ``u_slice3``)
+  have the repeaters on their worst path upsized from the start on, each to
+  the largest buffer of its flavour that fits where it stands on sites that
+  fill held, until the input reaches 15 ps. Eleven repeaters went from
+  BUFx3, BUFx4f or BUFx5 to BUFx12f or BUFx6f (``1_budget.resized.txt``).
+  The inputs' target is 10 ps above the outputs', since on the first
+  versions of this stage the flat run read those inputs up to 6 ps later
+  than the top's session.
+- Of the 50 new cells, 42 stand in the channels beside the slices' pins
+  (channel 0 for ``u_slice0``, channel 1 for ``u_slice1``) and 8 in the top
+  region. The top region's cells grew by 0.5 um2 and the channels' by
+  4.2 um2, the resized repeaters included.
+- Fill comes out, every cell of the start database is locked where it
+  stands, and only the new cells are legalized. The nets of new and resized
+  cells (115) lose their wires and are routed again incrementally; then fill,
+  the router's check (0 violations, 0 wiring faults), the grid check,
+  extraction, and the margins again on the new extraction. ``eco/final.tcl``
+  writes the final database, DEF, netlist, constraints and extraction, and
+  the GDS is merged with the slice's as for the released top.
+
+The stage took about 5 minutes and gave the same DEF twice (the build
+folder and a scratch folder, md5 c653fb69...).
+
+Paths after the ECO
+-------------------
+
+The same path at SS now runs through ``budget_hold10`` (HB3xp67, 68.9 ps):
+the data reaches the register's pin at 760.3 ps against a requirement of
+652.6 ps, and the margin from the slice's budget is +21.7 ps. The scan input
+of ``u_slice3`` with the least margin, ``scan_in[19]``, reaches the slice's
+pin at 1353.9 ps in the flat run at SS, where its two middle repeaters are
+now BUFx12f (46.1 and 39.2 ps, against 48.8 and 47.1 ps before).
+
+Before and after
+----------------
+
+Margins from the flat runs of both levels, least over both corners and both
+modes, in ps (flat-final-4 on top-final-5, flat-eco-1 on top-eco-1):
+
+==================================  ===========  ===========
+Margin                              top-final-5  top-eco-1
+==================================  ===========  ===========
+hold, return bus of ``u_slice0``    -48.1 SS     +6.2 SS
+hold, request credit of ``u_slice0``  -20.1 SS   +6.4 SS
+hold, return bus of ``u_slice1``    -1.9 SS      +4.8 SS
+hold, request credit of ``u_slice1``  +2.2 SS    +25.4 FF
+setup, scan in of ``u_slice3``      -15.7 SS     +12.0 SS
+setup, scan in of ``u_slice2``      +28.3 SS     +19.4 SS
+least hold margin of any crossing   -48.1        +4.8
+least setup margin of any crossing  -15.7        +12.0
+==================================  ===========  ===========
+
+The scan input of ``u_slice2`` lost 8.9 ps, though its repeaters did not
+change: 1.7 ps of it is the move of the flat run's port reference below, and
+the rest comes from the rerouted scan wires of ``u_slice3``, which run beside
+it along the north rows.
+
+Sign-off figures: top-release-3 for top-final-5, top-eco-signoff-1 for
+top-eco-1.
+
+================================================  =====================  =====================
+Figure                                            top-final-5            top-eco-1
+================================================  =====================  =====================
+cells added / resized / moved / removed           -                      50 / 11 / 0 / 0
+top region utilization (plan's definition)        51.1%                  51.2%
+top region cells (``report_utilization``)         3,974.9 um2            3,975.4 um2
+channel cells                                     347.4 um2              351.6 um2
+top's setup slack at SS, sign-off                 +11.4 ps               +12.7 ps
+top's hold slack at FF, sign-off                  +3.2 ps                +3.2 ps
+static IR drop, VDD / VSS, sign-off               1.07% / 1.22%          1.07% / 1.22%
+power on the workload, sign-off                   115.0 mW               115.0 mW
+flat setup at SS / FF                             +6.1 / +259.4 ps       +4.5 / +259.5 ps
+flat hold at SS / FF                              +18.3 / +2.1 ps        +18.3 / +2.1 ps
+================================================  =====================  =====================
+
+Flat setup at SS fell by 1.6 ps on the DRAM port's ``mem_rsp_beat`` path,
+whose cells and wires did not change. The input budgets of the flat run count
+from the register whose clock arrival lies nearest the mean, and after the
+ECO another register stood nearest, whose late arrival is 1.7 ps later
+(642.4 against 640.7 ps); every input path moved by as much.
+
+What the ECO keeps
+------------------
+
+``signoff/ulysses_dir_eco.toml`` (name ``ulysses_dir-budget_eco``) signs off
+top-eco-1 with the same locked limits and the same settings as the released
+top (``signoff/ulysses_dir.common.toml``). Its ``[frozen]`` table starts from
+top-final-5's DEF and keeps ports, pins, pin order, outline, logic, the clock
+tree and the placement of every cell, with nothing under ``except``; its
+goals hold the cells moved, removed and resized and the cells added to what
+this record gives (0, 0, 11 and 50). The slice is not touched, and the top's
+``levels`` check reads slice-final-8's own sign-off.
