@@ -108,14 +108,15 @@ return credits already cover the longer credit loop that this would make.
 Each segment's slack
 ====================
 
-The figures come from the flat run flat-final-3 of both levels on the current
-layouts (top-final-5 and slice-final-8), with the final netlists and SPEFs and
-propagated clocks. Its least setup slack, 6.1 ps at SS, is on the DRAM data
-bus, from ``mem_rsp_beat`` to the data buffer's slot flags
-(``u_buffer.in_use_q``), and its least hold slack, 2.1 ps at FF, is at the
-router port's ``rsp_data`` outputs. Every crossing between the station and a
-slice keeps at least 202.5 ps of setup slack (return bus of ``u_slice3``) and
-28.3 ps of hold slack (request credit of ``u_slice0``).
+The figures come from the flat run flat-eco-1 of both levels on the current
+layouts (top-eco-1, the released top-final-5 after its budget ECO, and
+slice-final-8), with the final netlists and SPEFs and propagated clocks. Its
+least setup slack, 4.5 ps at SS, is on the DRAM data bus, from
+``mem_rsp_beat`` to the data buffer's slot flags (``u_buffer.in_use_q``),
+and its least hold slack, 2.1 ps at FF, is at the router port's ``rsp_data``
+outputs. Every crossing between the station and a slice keeps at least
+202.5 ps of setup slack (return bus of ``u_slice3``) and 31.0 ps of hold
+slack (request bus of ``u_slice0``).
 
 .. generated tables begin
 
@@ -297,26 +298,44 @@ The slice port budgets
 ======================
 
 The slice has one set of port budgets for all four placements, and the
-tables above check it at each of them. The setup side holds everywhere, with
-the least room (80.1 ps) on the return bus of ``u_slice3`` at SS. The hold
-side does not hold at the outputs of the two near slices. The return buses
-of ``u_slice0`` and ``u_slice1`` and the request credit of ``u_slice0`` reach
-station registers whose clock comes later than the slice's own registers at
-SS. The return registers sit behind their clock gate, and at SS the top
-needs the return bus of ``u_slice0`` held until about 655 ps, against the
-slice's mean clock arrival of 598.9 ps. The slice's constraints promise only
-that an output holds until its own clock edge (a minimum output delay of 0),
-so they leave these crossings to the top. The crossings themselves meet hold
-in the flat run (+35.7 ps at SS and +31.4 ps at FF on the return bus of
-``u_slice0``), because the slice's clock-to-output path is longer than the
-gap. A change inside the slice that shortened that path would not show in
-the slice's own sign-off, only in the flat run.
+tables above check it at each of them, in both modes at both corners, as
+``make check-targets`` does. On the released top, top-final-5, four margins
+were negative (flat-final-4, runs ``targets-final-1``):
 
-A hold budget at the slice's outputs, a minimum output delay of -50 ps,
-would close the gap at SS, but one SDC serves both corners, and at FF the
-routed slice does not meet it. ``make output-hold-probe`` times the routed
-slice (slice-final-8, final extraction) with that one line of its
-functional constraints changed (run output-hold-probe-1):
+======================================  ========  =================
+Margin                                  Worst     top-eco-1
+======================================  ========  =================
+hold, return bus of ``u_slice0``        -48.1 SS  +6.2 SS
+hold, request credit of ``u_slice0``    -20.1 SS  +6.4 SS
+hold, return bus of ``u_slice1``        -1.9 SS   +4.8 SS
+setup, scan in of ``u_slice3``          -15.7 SS  +12.0 SS
+======================================  ========  =================
+
+The three hold misses were at station registers whose late clock arrival at
+SS lay some 40 ps after the slice's mean register arrival: 5% of on-chip
+variation on about 600 ps of tree that they share with the slice's trunk
+only at the ``clk`` port, and, for the return registers, their clock gate.
+The slice's constraints promise only that an output holds until the
+slice's own mean clock edge plus the hold uncertainty, so they left these
+crossings to the top. The released top met them only because the slice's
+clock-to-output path is longer than that. The setup miss was in the
+functional mode, where the top's constraints give the tester 40% of the
+period ahead of ``scan_in`` and the slice's give every input 70%, which
+left the wire to ``u_slice3`` 333 ps; it took 349 ps at SS.
+
+The budget ECO on the released top (``eco/``, record
+``runs/top_budget_eco.rst``) closes them on the top's side and leaves the
+slice as it is: a delay cell (HB1xp67 to HB3xp67) before the station's
+loads of every slice output under 5 ps of margin, 50 in all, and larger
+repeaters, in place, on the four scan inputs of ``u_slice3``. Every margin
+in the tables is now 0 or more.
+
+Two other fixes were looked at. A hold budget at the slice's outputs, a
+minimum output delay of -50 ps, would cover the gap at SS, but one SDC
+serves both corners, and at FF the routed slice does not meet it. ``make
+output-hold-probe`` times the routed slice (slice-final-8, final
+extraction) with that one line of its functional constraints changed (run
+output-hold-probe-1):
 
 ======  ==============  ===============  ==================
 Corner  Outputs timed   Outputs failing  Worst hold slack
@@ -325,19 +344,13 @@ SS      71              0                +23.5 ps
 FF      71              53               -16.2 ps
 ======  ==============  ===============  ==================
 
-At FF 48 bits of the return bus, its valid and the request credit fail,
-with the two error outputs and the scan output, which the budget would not
-need to cover. Hold repair would put at least one delay cell on each of
-the 50 bus outputs, at least 2.9 um2 with the smallest (HB1xp67, 0.058
-um2), and the slice has at most 2.1 um2 left under its 54% utilization
-(2,288 of 4,240 um2 used). The budget has therefore not been made.
-
-Swapping each output's port buffer (BUFx2) for a delay cell of its footprint
-(HB2xp67) or one site wider (HB3xp67) would cost no area or about 0.7 um2.
-It was not tried. In the kit's Liberty those cells drive at most 23 fF
-against BUFx2's 92 fF, and at SS their output slew at 11.5 fF is already
-about 250 ps, against the limit of 320 ps. The slice's outputs drive the
-top's wires to the bus stations.
+Hold repair would put at least one delay cell on each of the 50 bus
+outputs, at least 2.9 um2 with the smallest (HB1xp67, 0.058 um2), and the
+slice has at most 2.1 um2 left under its 54% utilization (2,288 of 4,240
+um2 used). Bringing the return registers' clock forward would change the
+top's clock tree, leave the request credit's register, which has no gate,
+short, and take as much hold slack from the merge, which those registers
+start.
 
 The margins count from the mean clock arrival at the slice's registers, as
 the budgets do, and leave out the spread of the clock inside the slice, a few
@@ -347,8 +360,9 @@ Refreshing the tables
 =====================
 
 ``make bus-plan`` runs flat timing on the final netlists and SPEFs of both
-levels, reads the layers of the top's final DEF and rewrites the tables
-above. ``make bus-plan FLAT_INPUTS=placed`` does the same on the placed
-netlists with wire estimates and ideal clocks. ``make flat-timing`` gives the
-verdicts, and ``make check-targets`` holds the clock figures of the same run
-to 30 ps between the levels.
+levels, the top after its budget ECO, reads the layers of the top's final DEF
+and rewrites the tables above. ``FLAT_INPUTS=final`` takes the released top
+before the ECO instead, and ``FLAT_INPUTS=placed`` the placed netlists with
+wire estimates and ideal clocks. ``make flat-timing`` gives the verdicts, and
+``make check-targets`` holds the clock figures of the same run to 30 ps
+between the levels and every budget margin to 0 or more.

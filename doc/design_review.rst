@@ -365,12 +365,18 @@ reset in every phase of a write and a read.
        against about 11 ps of hold and uncertainty.
      - medium
      - The specification now states the clock plan and that the top pads
-       these paths on its side. The slice's own budget does not cover them.
-     - Flat run of both levels (hold met at SS and FF) and the bus plan,
-       which lists each crossing's hold slack at every placement. The
-       slice's budget alone fails at ``u_slice0`` and ``u_slice1`` (open).
-       A -50 ps output budget holds at SS and fails 53 outputs at FF
-       (output-hold-probe-1, bus plan).
+       these paths on its side. The budget ECO on the released top pads
+       every slice output under 5 ps of budget margin (50 delay cells) and
+       speeds up the far slice's scan inputs, whose functional-mode setup
+       margin was also negative, so the slice's one budget holds at all four
+       placements; the slice is unchanged.
+     - check-targets holds every budget margin of the flat run to 0 or
+       more, setup and hold, both corners, both modes, every placement. It
+       failed on the released top (four margins, down to -48.1 ps) and
+       passes on the ECO'd top, least hold margin +4.8 ps and least setup
+       margin +12.0 ps (flat-eco-1, bus plan, ``runs/top_budget_eco.rst``).
+       A -50 ps output budget inside the slice holds at SS and fails 53
+       outputs at FF (output-hold-probe-1).
    * - DR-29
      - An acknowledge that the main side gave just before ``rst_n`` fell is
        still in the synchronizer and reaches ``cfg_ack`` about 20 ns into

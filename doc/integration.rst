@@ -28,21 +28,29 @@ between the top and the slices in "Ulysses-DIR bus plan".
 Layouts and runs
 ================
 
-The hand-off views are made from the current layouts, top-final-5 and
-slice-final-8, both built at commit ``b201870``. Every figure below names the
-run that made it. Both went through the sign-off command with the release
-bars on a clean clone of commit ``34150ef``, release 1.0, and read SIGNOFF
-PASS (slice-release-2 and top-release-3); see "Sign-off".
+The hand-off views are made from the current layouts: top-eco-1, which is
+the release 1.0 top, top-final-5, after the budget ECO that makes every slice
+port meet the slice's port budget at all four placements, and slice-final-8,
+release 1.0's slice, unchanged. Every figure below names the run that made
+it. Release 1.0 (top-final-5 and slice-final-8, commit ``34150ef``) and
+release 1.1 (top-eco-1 and slice-final-8) each went through the sign-off
+command with the release bars on a clean clone; see "Sign-off".
 
 =================  ===============================================================
 Run                Content
 =================  ===============================================================
-top-final-5        current top layout, with the balanced slice clock trunk, the
+top-eco-1          current top layout: top-final-5 after the budget ECO
+                   (``make eco-final``), 50 delay cells on slice outputs and 11
+                   repeaters of the far slice's scan inputs resized in place,
+                   nothing else moved (run record "Top: slice port budget ECO")
+flat-eco-1         flat timing of both levels on top-eco-1 and slice-final-8
+top-final-5        release 1.0 top layout, with the balanced slice clock trunk, the
                    denser grid over the slices, the flat hold ECO stage and a
                    5 ps hold margin in the ECO (run records "Top: clock
                    alignment across the levels", "Top: static IR drop" and
                    "Top: flat hold after routing")
-slice-final-8      current slice layout, with a 6 ps hold margin
+slice-final-8      current slice layout (release 1.0 and 1.1), with a 6 ps hold
+                   margin
 flat-final-3       flat timing of both levels on top-final-5 and slice-final-8,
                    final netlists and SPEFs, propagated clocks (``make
                    flat-timing``)
@@ -69,7 +77,9 @@ Outline and pins
    stations green and the station's other registers cyan. Gray bars beside
    the edges mark the pin groups.
 
-The figures are those of the LEF views of top-final-5 and slice-final-8.
+The figures are those of the LEF views of top-final-5 and slice-final-8. The
+budget ECO keeps the top's outline, pins and pin order (sign-off's
+``frozen`` check on top-eco-1), so top-eco-1's LEF view gives the same.
 
 ==========================  ===================================================
 Item                        Value
@@ -168,8 +178,8 @@ budgets count from it, not from the clock pin.
 =============================  ========  ========  ====================================
 Clock pin                      SS        FF        Run
 =============================  ========  ========  ====================================
-``ulysses_dir`` ``clk``        600.1 ps  313.2 ps  top-final-5, final timing reports
-                                                   (``make top-reports``)
+``ulysses_dir`` ``clk``        600.1 ps  313.1 ps  top-eco-1, final timing reports
+                                                   (``make eco-reports``)
 ``ulysses_dir`` ``cfg_clk``    133.2 ps  69.6 ps   same
 ``ulysses_slice`` ``clk``      267.3 ps  143.6 ps  slice-final-8, at a pin slew of
                                                    20 ps
@@ -246,15 +256,14 @@ functional constraints hold no other timing exception.
 
 The slice's ports have one set of budgets for all four placements: 777.7 ps
 outside the slice for setup and 0 for hold (7.0 ns and 0 in shift mode),
-counted from the slice's insertion delay. At the placements of top-final-5
-the setup side holds, with 80.1 ps left at the least (return bus of
-``u_slice3``, flat-final-3). The hold side does not hold at the outputs of
-the two near slices. At SS the top needs the return bus of ``u_slice0``
-held 48.1 ps longer than the budget promises and its request credit 20.1 ps
-longer, and the return bus of ``u_slice1`` 1.9 ps longer. These crossings
-meet hold in the flat run, but the slice's own sign-off does not cover
-them. "Ulysses-DIR bus plan", section "The slice port budgets", gives every
-margin.
+counted from the slice's insertion delay. At the placements of top-eco-1 every
+margin of that budget is 0 or more, setup and hold, at SS and FF, in both
+modes (flat-eco-1, ``make check-targets``): the least setup margin is 12.0 ps
+(scan inputs of ``u_slice3``, functional mode, SS) and the least hold margin
+4.8 ps (return bus of ``u_slice1``, SS). A slice that keeps its own budget
+therefore keeps every crossing with the top. On the release 1.0 top four
+margins were negative, down to -48.1 ps; "Ulysses-DIR bus plan", section
+"The slice port budgets", gives every margin and the ECO that mended them.
 
 Resets
 ======
@@ -341,7 +350,8 @@ clock per chain, so they exist only in the netlists, and the RTL ties
 c of slice s (s and c from 0 to 3). ASAP7's scan flop has only an inverted
 output, so a chain inverts at each stage, and the table gives whether it
 inverts from end to end. The lengths are those of the routed netlists of
-top-final-5 and slice-final-8 (``make scan-check-final``).
+top-eco-1 and slice-final-8 (``make scan-check-final``), the same as
+top-final-5's.
 
 ==========================  =======  ======  ============
 Bits                        Clock    Flops   End to end
@@ -392,9 +402,11 @@ Hand-off views
 ==============
 
 ``make`` (or ``make views``) builds both levels into ``build/``, the slice
-first, since the top reads the slice's views. Each level's views folder
-holds its hand-off set, listed below. A view is made again only when the
-content of what it is made from changes.
+first, since the top reads the slice's views, then the released top and the
+budget ECO on it. The hand-off set of release 1.1 is the slice's views folder
+and the ECO'd top's, listed below; ``build/ulysses_dir/views/`` holds the
+same set for the release 1.0 top. A view is made again only when the content
+of what it is made from changes.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +428,7 @@ content of what it is made from changes.
      - constraints of the functional and the shift mode
    * - ``ulysses_slice_clock_SS.txt``, ``_FF.txt``
      - insertion delay against the ``clk`` pin's slew
-   * - File in ``build/ulysses_dir/views/``
+   * - File in ``build/ulysses_dir_eco/views/``
      - Content
    * - ``ulysses_dir.gds``
      - layout, with the slices' GDS and the kit's cells merged in
@@ -439,8 +451,8 @@ with propagated clocks and the constraints less their driving cells, so its
 arcs include the tree. The SDC views are the constraint files as written.
 They source the sign-off command's SDC helper for the registers' mean clock
 arrival, so they read only where that command is installed.
-``build/ulysses_dir/final/final.sdc``, written by the layout flow, holds the
-functional constraints resolved to reference pins and needs no helper.
+``build/ulysses_dir_eco/final/final.sdc``, written by the layout flow, holds
+the functional constraints resolved to reference pins and needs no helper.
 
 The programs that run each step, and their versions, are listed in "Tools",
 section "Steps".
