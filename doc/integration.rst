@@ -196,13 +196,13 @@ host at the ``cfg_clk`` insertion delay. The budgets assume no skew there, so
 whatever skew the chip leaves between the block's registers and a
 neighbour's flops comes out of that neighbour's share of the cycle. Inside
 the top, its registers spread 21.1 ps and its port registers 6.8 ps
-(top-release-3).
+(top-eco-release-1; the same as release 1.0's top-release-3).
 
 .. figure:: images/ulysses_dir_clock_trunk.png
    :alt: The slices' clock trunk along the strip, from the clock port
          through the trunk buffers to each slice's clk pin
 
-   The slices' clock trunk in top-final-5, drawn by
+   The slices' clock trunk in top-final-5, which the budget ECO keeps, drawn by
    ``scripts/picture_clock_trunk.tcl`` (``make clock-trunk-picture``), over
    the outlines of the macros, the slices and the top's registers. The
    branch that runs east below the banks is the clock port's net to the
@@ -213,11 +213,11 @@ top's register tree: a root beside the clock port, three repeaters, a centre
 buffer in the channel west of ``u_slice2``, and a branch buffer in the
 channels west of ``u_slice1`` and ``u_slice3``, each driving two slices,
 with the delay cells that aim each pin. A slice needs its registers within
-30 ps of the bus station's (the project's target check). In flat-final-3
-they are -9.6 to +1.0 ps from the station's at SS and +10.1 to +20.4 ps at
+30 ps of the bus station's (the project's target check). In flat-eco-1
+they are -9.7 to +1.0 ps from the station's at SS and +10.1 to +20.4 ps at
 FF, with the trunk reaching the slices' pins at 345.4 to 356.7 ps at SS.
 The slice's own tree spreads 33.9 ps and its port registers 11.7 ps
-(slice-release-2).
+(slice-release-3).
 
 Port budgets
 ============
@@ -380,15 +380,16 @@ is shared between the levels, because their drops add: 1.5% for the top and
 slice's supply pins and feeds the grid from the bumps described in "Supply
 pins and grid".
 
-The figures come from the release runs slice-release-2 and top-release-3.
+The figures come from the release 1.1 runs slice-release-3 and top-eco-release-1, and are the
+same as release 1.0's (slice-release-2 and top-release-3).
 
 ================================  ==================  ==================  =================
 Figure                            Slice               Top, whole block    Run
 ================================  ==================  ==================  =================
-power on the workload             23.4 mW             115.0 mW            slice-release-2,
-                                                                          top-release-3
-static IR drop, worst             0.21%               1.07% VDD,          slice-release-2,
-                                                      1.22% VSS           top-release-3
+power on the workload             23.4 mW             115.0 mW            slice-release-3,
+                                                                          top-eco-release-1
+static IR drop, worst             0.21%               1.07% VDD,          slice-release-3,
+                                                      1.22% VSS           top-eco-release-1
 share of the 3% limit             1.5%                1.5%                the plan's split
 both levels together              1.43% against 3%                        sum of the two
 ================================  ==================  ==================  =================
@@ -460,38 +461,46 @@ section "Steps".
 Sign-off
 ========
 
-Release 1.0 is commit ``34150ef``. One ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of it, with the specification's
-locked limits beside it for the ``lock`` check, rebuilt both levels (the
-same DEF checksums as slice-final-8 and top-final-5) and read SIGNOFF PASS
-for the slice (slice-release-2, ``signoff/excerpts/ulysses_slice.txt``)
-and for the top (top-release-3, ``signoff/excerpts/ulysses_dir.txt``).
-The project's own checks then passed in the same run: flat timing,
-check-targets, the scan shift and the four-state check. The top's first
-release run (top-release-1, on ``c5a03ee``) had failed ``record`` alone,
-since the recorded figures came from the previous top layout; the record
-was renewed on top-final-5 by a run of the placement and routing checks.
+Release 1.1 is commit ``ef40853``: release 1.0 with the budget ECO on the
+top. One ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of it,
+with the specification's locked limits beside it for the ``lock`` check,
+rebuilt release 1.0 (the same DEF checksums as slice-final-8 and
+top-final-5), applied the ECO (top-eco-1) and read SIGNOFF PASS for the
+slice (slice-release-3, ``signoff/excerpts/ulysses_slice.txt``) and for the ECO'd
+top (top-eco-release-1, ``signoff/excerpts/ulysses_dir_eco.txt``), whose checks
+include ``frozen`` against top-final-5 and ``levels``. The project's own
+checks then passed in the same run: flat timing, check-targets with the
+slice port budgets, the scan shift and the four-state check.
+
+Release 1.0 is commit ``34150ef``, signed off the same way (slice-release-2
+and top-release-3, ``signoff/excerpts/ulysses_dir.txt`` for its top). Its
+first top release run (top-release-1, on ``c5a03ee``) had failed ``record``
+alone, since the recorded figures came from the previous top layout.
 
 ============================  ==================  ==================  ==================
 Figure                        Slice               Top                 Run
 ============================  ==================  ==================  ==================
+setup slack, SS               46.2 ps             12.7 ps             slice-release-3, top-eco-release-1
+hold slack, FF                10.3 ps             3.2 ps              same
 setup slack, SS               46.2 ps             11.4 ps             slice-release-2,
                                                                       top-release-3
+                                                                      (release 1.0)
 hold slack, FF                10.3 ps             3.2 ps              same
 setup slack, SS               45.3 ps             7.1 ps              slice-final-8,
-                                                                      top-final-5, final
+                                                                      top-eco-1, final
                                                                       timing
 hold slack, FF                11.1 ps             5.0 ps              same
 ============================  ==================  ==================  ==================
 
-The flat run of both levels together (flat-final-3) meets setup by 6.1 ps
+The flat run of both levels together (flat-eco-1) meets setup by 4.5 ps
 at SS and hold by 2.1 ps at FF, in both modes. The least setup slack, in
 the flat run and in the top's own final timing, is on the path from
-``mem_rsp_beat`` to the data buffer's slot flags (``u_buffer.in_use_q``). On
-the same layouts ``make check-targets`` passes utilization (54.0% in the
-slice and 51.1% in the top region, the plan's definition), channels, the
-SLVT share, the IR drop of both levels and their sum, and the clock
-alignment across the levels.
+``mem_rsp_beat`` to the data buffer's slot flags (``u_buffer.in_use_q``).
+On the same layouts ``make check-targets`` passes utilization (54.0% in the
+slice and 51.2% in the top region, the plan's definition), channels, the
+SLVT share, the IR drop of both levels and their sum, the clock alignment
+across the levels, and every slice port budget margin at the four
+placements.
 
 Estimates
 =========

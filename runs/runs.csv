@@ -72,3 +72,6 @@ budget-eco-1,top_budget_eco.rst,budget ECO stage on top-final-5 (top-eco-1: 50 d
 flat-eco-1,top_budget_eco.rst,flat timing of both levels on top-eco-1 and slice-final-8 (all pass; every budget margin 0 or more),4.5,0.0,2.1,,,,51.2
 top-eco-signoff-1,top_budget_eco.rst,sign-off --record on top-eco-1 (29 checks pass; goals FAIL: cells_resized against a goal of 0 read before the configuration's goal was raised to 11),12.7,0.0,3.2,,0,,51.2
 top-eco-goals-1,top_budget_eco.rst,sign-off --only goals and frozen on top-eco-1 with the goal at 11 (frozen and the four ECO goals pass),,,,,,,51.2
+targets-eco-1,top_budget_eco.rst,flat timing and check-targets on top-eco-1 and slice-final-8 (17 of 17 pass; least budget margins 12.0 ps setup and 4.8 ps hold),4.5,0.0,2.1,,,,51.2
+slice-release-3,top_budget_eco.rst,sign-off --release on slice-final-8 in make signoff (clean clone of ef40853; SIGNOFF PASS),46.2,0.0,10.3,,0,,54.0
+top-eco-release-1,top_budget_eco.rst,sign-off --release on top-eco-1 in the same make signoff (SIGNOFF PASS with frozen and levels; release 1.1),12.7,0.0,3.2,,0,,51.2

@@ -36,6 +36,10 @@ top-eco-goals-1      ``signoff run ... --only goals,frozen`` with the goal at 11
                      frozen passes, and the four ECO goals pass (the specification's
                      goals are not measured by such a run and show as errors)
 targets-eco-1        ``make check-targets FLAT_INPUTS=budget_eco``
+slice-release-3      ``make -j 3 signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+                     ``ef40853`` (release 1.1), with the locked limits beside it: the
+                     slice's sign-off, SIGNOFF PASS
+top-eco-release-1    the ECO'd top's sign-off in the same run, SIGNOFF PASS
 ===================  ==================================================================
 
 The failing check
@@ -199,6 +203,25 @@ from the register whose clock arrival lies nearest the mean, and after the
 ECO another register stood nearest, whose late arrival is 1.7 ps later
 (642.4 against 640.7 ps); every input path moved by as much.
 
+The budget items of check-targets, as printed (targets-final-1, then
+targets-eco-1, where every other item passed too, 17 of 17):
+
+.. code-block:: text
+
+   FAIL budget_func_SS: least setup margin -15.7 ps (scan_in u_slice3), least hold margin -48.1 ps (return u_slice0); 4 negative: hold return u_slice0 -48.1 ps, hold return u_slice1 -1.9 ps, hold credit u_slice0 -20.1 ps, setup scan_in u_slice3 -15.7 ps
+   FAIL budget_func_FF: least setup margin 140.9 ps (scan_in u_slice3), least hold margin -3.9 ps (return u_slice0); 1 negative: hold return u_slice0 -3.9 ps
+   FAIL budget_shift_SS: least setup margin 2151.6 ps (scan_in u_slice3), least hold margin -48.1 ps (return u_slice0); 3 negative: hold return u_slice0 -48.1 ps, hold return u_slice1 -1.9 ps, hold credit u_slice0 -20.1 ps
+   FAIL budget_shift_FF: least setup margin 2308.2 ps (scan_in u_slice3), least hold margin -3.9 ps (return u_slice0); 1 negative: hold return u_slice0 -3.9 ps
+
+   PASS budget_func_SS: least setup margin 12.0 ps (scan_in u_slice3), least hold margin 4.8 ps (return u_slice1)
+   PASS budget_func_FF: least setup margin 147.8 ps (scan_in u_slice3), least hold margin 9.0 ps (reset u_slice0)
+   PASS budget_shift_SS: least setup margin 2179.3 ps (scan_in u_slice3), least hold margin 4.8 ps (return u_slice1)
+   PASS budget_shift_FF: least setup margin 2315.1 ps (scan_in u_slice3), least hold margin 9.0 ps (reset u_slice0)
+
+In targets-final-1 ``ir_top`` failed as well: this build folder's sign-off
+report of the released top was older than top-release-3 (1.82% against
+1.07%), and the run is kept for its budget items alone.
+
 What the ECO keeps
 ------------------
 
@@ -210,3 +233,29 @@ tree and the placement of every cell, with nothing under ``except``; its
 goals hold the cells moved, removed and resized and the cells added to what
 this record gives (0, 0, 11 and 50). The slice is not touched, and the top's
 ``levels`` check reads slice-final-8's own sign-off.
+
+Release run
+-----------
+
+One ``make -j 3 signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``ef40853``, from an empty build folder, took 53 minutes. It rebuilt release
+1.0 with the same final DEF checksums as before (slice-final-8 b6e7b592...,
+top-final-5 b2cbbb99...), applied the ECO with the same DEF as the working
+build (c653fb69...), and then:
+
+- slice-release-3: SIGNOFF PASS, 29 checks passed, ``lock`` compared;
+- top-eco-release-1: SIGNOFF PASS, 31 checks passed, among them ``lock``,
+  ``frozen`` (no change to ports, pins, pin order, outline, logic, clock
+  tree or placement), ``levels`` (the slice's own run in the same build),
+  ``goals`` (cells moved 0, removed 0, resized 11, added 50) and ``record``
+  against the figures that top-eco-signoff-1 wrote; setup +12.7 ps at SS,
+  hold +3.2 ps at FF, IR drop 1.07% / 1.22%, 115.0 mW;
+- flat timing in both modes at SS and FF, all pass (setup +4.5 ps at SS,
+  hold +2.1 ps at FF);
+- check-targets, 17 of 17, the four budget items among them, with the
+  margins of targets-eco-1;
+- the scan shift through all 21 chains of top-eco-1's netlist and the
+  four-state check.
+
+The excerpts of both reports are in ``signoff/excerpts/ulysses_slice.txt``
+and ``signoff/excerpts/ulysses_dir_eco.txt``.

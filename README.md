@@ -19,25 +19,34 @@ four way SRAMs along the south edge.
 
 ## Targets and results
 
-**Release 1.0 is commit `34150ef`.** Both levels read SIGNOFF PASS with
-the release bars in one `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of it (slice-release-2 and top-release-3), and the project's own
-checks passed in the same run. The layouts are slice-final-8 and
-top-final-5, which `make views` rebuilds byte for byte from commit
-`b201870` (`runs/top_repeatability.rst`); the release run's clone of
-`34150ef` gave the same final DEF checksums again. The figures below come from
-the runs named in the last column (records in `runs/`, table in
+**Release 1.1 is commit `ef40853`.** It is release 1.0 with a budget ECO
+on the top (`eco/`, run record `runs/top_budget_eco.rst`): 50 delay cells
+between the slices' outputs and the bus station, and 11 repeaters of the
+far slice's scan inputs resized in place, so that the slice's one set of
+port budgets holds at all four placements (DR-28). Nothing of the released
+top moved, and the slice is release 1.0's. One `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of it, with the locked limits
+compared, rebuilt release 1.0 byte for byte, applied the ECO and read
+SIGNOFF PASS for the slice (slice-release-3) and for the ECO'd top (top-eco-release-1, with
+`frozen` and `levels`), and the project's own checks passed in the same
+run. The layouts are slice-final-8 and top-eco-1. The figures below come
+from the runs named in the last column (records in `runs/`, table in
 `runs/runs.csv`).
+
+Release 1.0 is commit `34150ef` (slice-release-2 and top-release-3, on
+slice-final-8 and top-final-5); `make top-final` still rebuilds its top
+byte for byte, and `signoff/ulysses_dir.toml` signs it off.
 
 | Target (specification) | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty: setup slack | >= 0 | +46.2 ps | +11.4 ps | release runs slice-release-2 and top-release-3 (`--release`, clean clone of commit `34150ef`) |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty: setup slack | >= 0 | +46.2 ps | +12.7 ps | release runs slice-release-3 and top-eco-release-1 (`--release`, clean clone of commit `ef40853`) |
 | Hold at FF, 8 ps uncertainty | >= 0 | +10.3 ps | +3.2 ps | same |
-| Flat timing of both levels, extracted parasitics, both modes (project's check) | >= 0 | setup +6.1 ps (SS), +259.4 ps (FF); hold +18.3 ps (SS), +2.1 ps (FF) | | flat-final-3, and again in the release run |
-| Clock alignment across the levels, mean register arrival of each slice less the bus station's (project's check) | within 30 ps | SS -9.6 to +1.0 ps, FF +10.1 to +20.4 ps | | flat-final-3, and check-targets in the release run |
+| Flat timing of both levels, extracted parasitics, both modes (project's check) | >= 0 | setup +4.5 ps (SS), +259.5 ps (FF); hold +18.3 ps (SS), +2.1 ps (FF) | | flat-eco-1, and again in the release run |
+| Slice port budgets at all four placements, setup and hold, SS and FF, both modes (project's check) | >= 0 | least setup margin +12.0 ps, least hold margin +4.8 ps | | flat-eco-1, check-targets in targets-eco-1 and the release run |
+| Clock alignment across the levels, mean register arrival of each slice less the bus station's (project's check) | within 30 ps | SS -9.7 to +1.0 ps, FF +10.1 to +20.4 ps | | flat-eco-1, and check-targets in the release run |
 | Control clock 100 MHz asynchronous, scan shift mode 100 MHz | timed | met | met | sign-off, both modes |
 | Port budgets: router 445 ps, DRAM 500 ps, control 45% | held | 70/30 split (778 ps outside) | as specified | sign-off `sdc` |
-| Utilization (cells over core less macros, the plan's definition) | <= 54% | 54.0% (sign-off's `utilisation_pct` 66.0%) | top region 51.1% (sign-off's 97.8%, slices counted as macros) | check-targets on the final DEFs |
+| Utilization (cells over core less macros, the plan's definition) | <= 54% | 54.0% (sign-off's `utilisation_pct` 66.0%) | top region 51.2% (sign-off's 97.8%, slices counted as macros) | check-targets on the final DEFs |
 | Die area at the freeze outline (locked goal) | <= 5,740 / 36,990 um2 | 5,739.9 um2 (71.82 x 79.92 um) | 36,985 um2 (462.78 x 79.92 um) | sign-off `goals` |
 | Channels between partitions | <= 10 um | | 9.83 um | check-targets |
 | Layers: slice M1-M5, top M1-M7, power M8/M9 | held | M2-M5 | M2-M7, pins on M9 | sign-off `routing` |
@@ -63,21 +72,37 @@ views and no layout, so every figure that involves an SRAM is an estimate.
 
 Both levels are built to GDS and hand-off views by `make views` from a clean
 checkout, and they rebuild byte for byte (two clones and the working
-build, `runs/top_repeatability.rst`, and the release run's clone).
+build, `runs/top_repeatability.rst`, and both release runs' clones). The
+hand-off set of release 1.1 is `build/ulysses_slice/views/` and
+`build/ulysses_dir_eco/views/` (`doc/integration.rst`).
 
 Closed:
 
+- Release 1.1, commit `ef40853`: the budget ECO on the released top
+  (top-eco-1). On top-final-5 check-targets' new budget check failed with
+  four negative margins: hold on the return bus of `u_slice0` (-48.1 ps)
+  and `u_slice1` (-1.9 ps) and on the request credit of `u_slice0`
+  (-20.1 ps), and setup on the scan inputs of `u_slice3` in the functional
+  mode (-15.7 ps), which the bus plan had not shown since it took the scan
+  wires from the shift mode alone. The station registers' late clock at SS
+  lies some 40 ps after the slice's mean register arrival, and the slice's
+  budget promises only that mean. The ECO pads the 50 outputs under 5 ps
+  of margin with HB1xp67 to HB3xp67 cells and upsizes 11 repeaters in place;
+  nothing moved (sign-off `frozen`). Every margin is now 0 or more (least
+  +4.8 ps hold, +12.0 ps setup), and one `make signoff
+  SIGNOFF_FLAGS=--release` on a clean clone read SIGNOFF PASS for both
+  levels (slice-release-3, top-eco-release-1) and passed flat timing, check-targets (17 of
+  17), the scan shift through all 21 chains and the four-state check
+  (`runs/top_budget_eco.rst`, `signoff/excerpts/`, picture of the ECO's
+  cells in `doc/images/ulysses_dir_budget_eco.png`).
 - Release 1.0, commit `34150ef`: one `make signoff SIGNOFF_FLAGS=--release`
-  on a clean clone, with the locked limits compared, gave SIGNOFF PASS for
-  the slice (slice-release-2, 29 checks passed) and for the top
-  (top-release-3, 30 checks passed, `levels` among them), then passed flat
-  timing, check-targets (13 of 13), the scan shift through all 21 chains
-  and the four-state check (`signoff/excerpts/`,
-  `runs/closure_signoff.rst`). The top's first release run (top-release-1)
-  had failed only `record`, whose figures came from the previous top
-  layout; the record was renewed on top-final-5 before this run.
+  on a clean clone gave SIGNOFF PASS for the slice (slice-release-2) and
+  for the top (top-release-3), then passed flat timing, check-targets, the
+  scan shift and the four-state check (`runs/closure_signoff.rst`). The
+  top's first release run (top-release-1) had failed only `record`, whose
+  figures came from the previous top layout.
 - Flat timing of both levels with extracted parasitics meets setup and
-  hold at SS and FF in both modes (flat-final-3). A flat ECO stage buffers
+  hold at SS and FF in both modes (flat-eco-1). A flat ECO stage buffers
   the top's ends that the flat run finds within 2 ps of hold
   (`runs/top_flat_hold.rst`).
 - Clock alignment across the levels: a balanced slice trunk, aimed with the
@@ -95,8 +120,9 @@ Closed:
 - Protocol models: owners' stores (rule 8, DR-17), members' LOAD_LINKED
   (rule 7, DR-18) and a liveness property that a resending node breaks
   (rule 4, DR-24), each failing without its rule (`doc/models.rst`).
-- Project checks on the final layouts: check-targets, scan shift through
-  all 21 chains, the four-state reset check.
+- DR-28: the slice port budgets hold at every placement (release 1.1,
+  above). A budget inside the slice was tried first and does not fit
+  (output-hold-probe-1).
 
 Open:
 
@@ -107,18 +133,13 @@ Open:
 - DR-27: the messages model does not cover a list member's request while
   the other node's STORE_COND or member request is open, nor the
   three-node case that `doc/models.rst` describes.
-- DR-28: the slice's own port budgets do not cover hold at every
-  placement. At `u_slice0` the return bus needs 48.1 ps and the request
-  credit 20.1 ps more than they promise, and at `u_slice1` the return bus
-  1.9 ps (bus plan). The top pads these paths and the flat run meets hold.
-  A budget of -50 ps at the slice's outputs holds at SS but fails 53 of
-  71 outputs at FF by up to 16.2 ps (output-hold-probe-1); the delay cells
-  it needs do not fit under the slice's 54% utilization.
 - Two reset-value mutants survive (`wr_go`, `bus_req_credit`); the
   specification's main reset section shows why neither can reach a port.
-- Margins are small in places: the flat run's setup at SS is +6.1 ps on
-  the DRAM port's `mem_rsp_beat` input, and the slice's utilization is at
-  54.0% of its 54%.
+- Margins are small in places: the flat run's setup at SS is +4.5 ps on
+  the DRAM port's `mem_rsp_beat` input (+6.1 ps before the ECO: the flat
+  run's input reference register moved, 1.7 ps later, with no change to
+  the path), the least budget margins are +4.8 ps (hold) and +12.0 ps
+  (setup), and the slice's utilization is at 54.0% of its 54%.
 - The SRAMs have abstract, typical-only views, so every figure that
   involves them is an estimate.
 
@@ -132,6 +153,7 @@ Open:
 | `model/` | Murphi models of the messages and of the slice pipeline |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | layout flow: a small Tcl library, stage scripts, per-block setup, floorplan, clock and ECO files, pin-order files |
+| `eco/` | the budget ECO on the released top (release 1.1): its stages, margin procedures and make rules |
 | `scripts/` | the project's own checks: floorplan and scan targets, flat timing, targets that sign-off does not measure |
 | `signoff/` | sign-off configuration per level, the specification's locked limits, pending items, report excerpts |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol models, bus plan, integration notes, pictures |
@@ -152,21 +174,28 @@ beside it.
 `make` (or `make views`) builds both levels to GDS and their hand-off views
 under `build/*/views/` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF,
 SDC of both modes); a top stage builds the slice's final views first.
-`make signoff` does that and then runs the sign-off command on the slice
-and on the top, followed by the project's own checks: flat timing of both
-levels, the targets that sign-off does not measure, the scan shift through
+`make` also builds the budget ECO on the released top and its views under
+`build/ulysses_dir_eco/views/`. `make signoff` does all that and then runs
+the sign-off command on the slice and on the ECO'd top
+(`signoff/ulysses_dir_eco.toml`), followed by the project's own checks on
+the same layouts: flat timing of both levels, the targets that sign-off
+does not measure (slice port budgets included), the scan shift through
 every chain and the four-state check. `SIGNOFF_FLAGS=--record` writes the
 figures to `runs/signoff.csv` after a change that moves them, and
 `SIGNOFF_FLAGS=--release` applies the release bars. The two sign-off runs
-take about 12 and 52 minutes; the whole `make -j 3 signoff` took 69
-minutes on a clean clone (release run of `34150ef`).
+take about 12 and 52 minutes; the whole `make -j 3 signoff` took 53
+minutes on a clean clone (release run of `ef40853`). The release 1.0 top
+is signed off by `signoff run signoff/ulysses_dir.toml`.
 
 Other targets: `make bench` (every bench run in the simulator),
 `make bench-verilator`, `make model` (protocol models, outside CI, about
 15 minutes), `make flat-timing`, `make check-targets`, `make bus-plan`,
 `make scan-check-final`, `make output-hold-probe`, `make top-region-picture`,
-`make clock-trunk-picture`, and the stage targets `slice-synth` to
-`slice-final` and `top-synth` to `top-final`.
+`make clock-trunk-picture`, `make eco-picture`, and the stage targets
+`slice-synth` to `slice-final`, `top-synth` to `top-final`, and
+`eco-budget` and `eco-final`. `FLAT_INPUTS=final` points flat timing,
+check-targets and the bus plan at the release 1.0 top instead of the ECO'd
+one.
 
 The project needs these tools: the sign-off command `signoff` (the
 project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
