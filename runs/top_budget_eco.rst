@@ -114,7 +114,10 @@ the slice's mean register arrival from its clock pin and the insertion table
 of its views, the budget from the slice's functional and shift constraints,
 and the top's side from the worst path through each slice pin. These margins
 agree with the flat run's to 0.1 ps on the outputs (-48.0 against -48.1 ps)
-and to 0.7 ps on the inputs (-16.4 against -15.7 ps).
+and to 0.7 ps on the inputs (-16.4 against -15.7 ps). Each slice's
+``scan_en`` and ``test_mode`` carry no timed path in either mode, since both
+modes hold them by case analysis, so they have no margin; the stage names
+them in its log and the flat run's segments leave them out.
 
 - Outputs under 5 ps of hold margin in either corner or mode (50 of them)
   each get the smallest delay cell, of HB1xp67, HB2xp67, HB3xp67 and
