@@ -201,10 +201,26 @@ flat hold at SS / FF                              +18.3 / +2.1 ps        +18.3 /
 ================================================  =====================  =====================
 
 Flat setup at SS fell by 1.6 ps on the DRAM port's ``mem_rsp_beat`` path,
-whose cells and wires did not change. The input budgets of the flat run count
-from the register whose clock arrival lies nearest the mean, and after the
-ECO another register stood nearest, whose late arrival is 1.7 ps later
-(642.4 against 640.7 ps); every input path moved by as much.
+whose cells and wires did not change. The top's port budgets in the flat run
+count from the register whose clock arrival lies nearest the mean over all
+registers, slices' included. On top-final-5 that was
+``u_merge.g_fifo[0].g_entry[0].entry_q[61]`` (early 550.8, late 640.7 ps at
+SS); after the ECO it is a register inside ``u_slice0``,
+``u_busy.g_entry[25].entry_line[24]`` (early 549.1, late 642.4 ps). Every
+input path moved by the 1.7 ps between the late arrivals.
+
+The same change has a larger effect on the scan outputs, whose paths end at
+the top's ``scan_out`` ports and so at that reference. With the reference
+inside ``u_slice0``, the path from a chain's last flop in ``u_slice0`` to its
+port shares the slice's clock trunk and tree with it and gets that common
+path's pessimism back: the hold slack of ``u_slice0/scan_out[0]`` to
+``scan_out[5]`` read 100.1 ps before and 160.2 ps after, with the same
+arrival at the pin. The scan-out hold margins in flat-eco-1 (84.4 ps at SS
+for ``u_slice0``, against 24.3 ps before) therefore rest on that reference;
+the ECO changed none of those wires, and against the top's own registers
+they stay as before, 24.3 ps at the least. This is a weakness of the flat
+run's port reference, which the project's check takes as it is; it is not
+mended here.
 
 The budget items of check-targets, as printed (targets-final-1, then
 targets-eco-1, where every other item passed too, 17 of 17):

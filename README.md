@@ -140,6 +140,12 @@ Open:
   run's input reference register moved, 1.7 ps later, with no change to
   the path), the least budget margins are +4.8 ps (hold) and +12.0 ps
   (setup), and the slice's utilization is at 54.0% of its 54%.
+- The flat run counts the top's port budgets from the register nearest the
+  mean clock arrival over both levels, which after the ECO lies inside
+  `u_slice0`. Paths from that slice to the top's `scan_out` ports then get
+  its common clock path back, and their hold margins read about 60 ps
+  higher than against the top's own registers (84.4 against 24.3 ps at the
+  least); the wires did not change (`runs/top_budget_eco.rst`).
 - The SRAMs have abstract, typical-only views, so every figure that
   involves them is an estimate.
 
