@@ -52,7 +52,7 @@ slices, in both modes at both corners (items ``budget_func_SS``,
 segment or slice that is missing, or a margin that is not a number, fails
 the item. The bad case of ``make check-targets-bad`` carries a negative
 margin at SS, a missing segment and a margin that is not a number at FF, a
-run with ideal clocks in the shift mode at SS and no run at FF, and each of
+run with ideal clocks in the shift mode at SS and no shift run at FF, and each of
 the four items fails there.
 
 On top-final-5 (targets-final-1) the four items failed, with four margins
