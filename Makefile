@@ -13,6 +13,7 @@ include tb/checks.mk
 include flow/flow.mk
 include flow/top.mk
 include eco/eco.mk
+include eco/ageing/ageing.mk
 include flow/checks.mk
 
 # hand-off views of both levels: the slice's final views first, since the

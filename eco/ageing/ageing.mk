@@ -1,0 +1,145 @@
+# Release 1.2: reservation ageing as a functional ECO on the released slice.
+# The released RTL and bench stay as they are; make applies the ECO's
+# patches to copies under $(AGEING)/src and builds from those.
+AGEING = $(BUILD)/ageing
+AGEING_SRC = $(AGEING)/src
+AGEING_PATCHES = eco/ageing/rtl.patch $(wildcard eco/ageing/tb.patch)
+AGEING_COPIED = $(sort $(wildcard rtl/*/*.sv) $(wildcard tb/*.sv)) design.json designs/ulysses_slice.json
+
+# Copies of the released sources with the patches applied. Paths in the
+# copied design descriptions that name the RTL or the bench point into the
+# copy; the cell and SRAM models stay where they are.
+$(AGEING_SRC)/done: $(call hashes,$(AGEING_COPIED) $(AGEING_PATCHES))
+	@rm -rf $(AGEING_SRC) && mkdir -p $(AGEING_SRC)
+	@cp --parents $(AGEING_COPIED) $(AGEING_SRC)
+	@for patch in $(AGEING_PATCHES); do \
+		patch --quiet --no-backup-if-mismatch -d $(AGEING_SRC) -p1 < $$patch || exit 1; \
+	done
+	@for json in $(AGEING_SRC)/design.json $(AGEING_SRC)/designs/ulysses_slice.json; do \
+		python3 -c 'import json, re, sys; path, prefix = sys.argv[1:]; d = json.load(open(path)); move = lambda f: prefix + f if re.match("(rtl|tb)/", f) else f; d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; d["model"] = move(d["model"]); json.dump(d, open(path, "w"), indent=2)' \
+			$$json $(AGEING_SRC)/ || exit 1; \
+	done
+	@touch $@
+
+AGEING_SLICE_RTL = $(patsubst %,$(AGEING_SRC)/%,$(SLICE_RTL))
+$(AGEING_SLICE_RTL): $(AGEING_SRC)/done ;
+
+.PHONY: ageing-sources ageing-bench
+ageing-sources: $(AGEING_SRC)/done
+
+# every run of the patched design description, on the patched RTL
+ageing-bench: $(AGEING_SRC)/done
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(AGEING_SRC)/design.json BENCH_DIR=$(AGEING)/bench
+
+# The patched slice synthesized as the released one was: the reference of
+# the sign-off's equivalence check after the ECO
+AGEING_SLICE = $(BUILD)/ulysses_slice_ageing
+$(AGEING_SLICE)/synth.v: $(call hashes,$(AGEING_SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(SLICE)/parameters $(FLOW_HASH)/kit)
+	$(call synthesize,ulysses_slice,$(AGEING_SLICE),$(AGEING_SLICE_RTL),$(SLICE_SDC),BUSY_DEPTH=$(BUSY_DEPTH))
+
+.PHONY: ageing-synth
+ageing-synth: $(AGEING_SLICE)/synth.v
+
+# The ECO's own logic, synthesized alone into the cells that the ECO stage
+# places in the routed slice
+AGEING_ECO = $(BUILD)/ulysses_slice_eco
+$(AGEING_ECO)/logic/synth.v: $(call hashes,eco/ageing/ageing_logic.sv eco/ageing/ageing_logic.sdc $(SYNTH_SCRIPT) $(FLOW_HASH)/kit)
+	$(call synthesize,ageing_logic,$(AGEING_ECO)/logic,eco/ageing/ageing_logic.sv,eco/ageing/ageing_logic.sdc,,)
+
+# The ECO stage on the released slice's routed database, at a fixed thread
+# count so that a rebuild repeats it exactly
+AGEING_START = $(SLICE)/final
+AGEING_THREADS = 4
+AGEING_UTILIZATION = 53.97
+AGEING_HOLD_TARGET = 8
+AGEING_SETUP_FLOOR = 20
+AGEING_RECOVERY_SLACK = 50
+AGEING_RECOVERY_SLEW = 150
+AGEING_LEAF_SINKS = 4
+AGEING_STAGES = $(addprefix $(AGEING_ECO)/,1_ageing.odb final/final.odb)
+$(AGEING_STAGES): private THREADS := $(AGEING_THREADS)
+$(AGEING_STAGES): private export FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
+
+$(AGEING_ECO)/targets: FORCE
+	$(call setting,$@,$(AGEING_UTILIZATION) $(AGEING_HOLD_TARGET) $(AGEING_SETUP_FLOOR) \
+		$(AGEING_RECOVERY_SLACK) $(AGEING_RECOVERY_SLEW) $(AGEING_LEAF_SINKS))
+
+$(AGEING_ECO)/1_ageing.odb: $(call hashes,$(AGEING_START)/final.odb $(AGEING_START)/final.spef \
+		$(AGEING_ECO)/logic/synth.v eco/ageing/ageing.tcl $(SLICE_TREE_SETUP)) $(AGEING_ECO)/targets
+	$(call layout,ulysses_slice_eco,1_ageing,eco/ageing/ageing.tcl)
+
+$(AGEING_ECO)/1_ageing.odb: private export AGEING_START := $(AGEING_START)
+$(AGEING_ECO)/1_ageing.odb: private export AGEING_LOGIC := $(AGEING_ECO)/logic/synth.v
+$(AGEING_ECO)/1_ageing.odb: private export AGEING_UTILIZATION := $(AGEING_UTILIZATION)
+$(AGEING_ECO)/1_ageing.odb: private export AGEING_HOLD_TARGET := $(AGEING_HOLD_TARGET)
+$(AGEING_ECO)/1_ageing.odb: private export AGEING_SETUP_FLOOR := $(AGEING_SETUP_FLOOR)
+$(AGEING_ECO)/1_ageing.odb: private export AGEING_RECOVERY_SLACK := $(AGEING_RECOVERY_SLACK)
+$(AGEING_ECO)/1_ageing.odb: private export AGEING_RECOVERY_SLEW := $(AGEING_RECOVERY_SLEW)
+
+.PHONY: ageing-eco
+ageing-eco: $(AGEING_ECO)/1_ageing.odb
+$(AGEING_ECO)/1_ageing.odb: private export AGEING_LEAF_SINKS := $(AGEING_LEAF_SINKS)
+
+$(AGEING_ECO)/final/final.odb: $(call hashes,$(AGEING_ECO)/1_ageing.odb eco/ageing/final.tcl $(SLICE_TREE_SETUP))
+	$(call layout,ulysses_slice_eco,final,eco/ageing/final.tcl)
+	$(call stream,$(AGEING_ECO)/final/final.odb,$(AGEING_ECO)/final/final.gds,$(FLOW_GDS),fakeram7_.*)
+
+$(AGEING_ECO)/final/final.v $(AGEING_ECO)/final/final.spef $(AGEING_ECO)/final/final.gds \
+	$(AGEING_ECO)/final/final.def: $(AGEING_ECO)/final/final.odb ;
+
+# Hand-off views of the slice after the ECO, made as the released slice's
+# under final/views and copied to views/, where the release 1.2 top reads
+# them under the same names as the released ones
+AGEING_FINAL_VIEWS = $(AGEING_ECO)/final/views
+
+$(AGEING_FINAL_VIEWS)/ulysses_slice.sdc: $(call hashes,$(SLICE_SDC))
+	@mkdir -p $(@D)
+	cp $(SLICE_SDC) $@
+
+$(AGEING_FINAL_VIEWS)/ulysses_slice_shift.sdc: $(call hashes,$(SLICE_SHIFT_SDC))
+	@mkdir -p $(@D)
+	cp $(SLICE_SHIFT_SDC) $@
+
+$(AGEING_FINAL_VIEWS)/timing.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(AGEING_FINAL_VIEWS)/ulysses_slice.lef: $(call hashes,$(AGEING_ECO)/final/final.odb flow/stages/abstract.tcl)
+	@mkdir -p $(@D)
+	$(call layout,ulysses_slice_eco,abstract,flow/stages/abstract.tcl)
+
+$(AGEING_FINAL_VIEWS)/ulysses_slice.lef: private export VIEW_OUTPUT := $(AGEING_FINAL_VIEWS)/ulysses_slice.lef
+
+# $(call ageing_view,KIND,CORNER,PREVIOUS): a timing view or the insertion
+# table at one corner, in a session of its own
+define ageing_view
+$(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): $(call hashes,$(AGEING_ECO)/final/final.odb eco/ageing/$(1).tcl $(SLICE_SETUP)) \
+		$(AGEING_FINAL_VIEWS)/timing.sdc $(4)
+	$$(call layout,ulysses_slice_eco,$(1),eco/ageing/$(1).tcl)
+
+$(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private FLOW_LIBS := $(subst _SS_,_$(2)_,$(FLOW_LIBS))
+$(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private export VIEW_CORNER := $(2)
+$(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private export VIEW_SDC := $(AGEING_FINAL_VIEWS)/timing.sdc
+$(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private export VIEW_OUTPUT := $(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib)
+endef
+
+$(eval $(call ageing_view,liberty,SS,,))
+$(eval $(call ageing_view,liberty,FF,,$(AGEING_FINAL_VIEWS)/ulysses_slice_SS.lib))
+$(eval $(call ageing_view,liberty,TT,,$(AGEING_FINAL_VIEWS)/ulysses_slice_FF.lib))
+$(eval $(call ageing_view,insertion,SS,clock_,$(AGEING_FINAL_VIEWS)/ulysses_slice_TT.lib))
+$(eval $(call ageing_view,insertion,FF,clock_,$(AGEING_FINAL_VIEWS)/ulysses_slice_clock_SS.txt))
+
+AGEING_VIEWS = $(AGEING_ECO)/views
+$(AGEING_VIEWS)/final.done: $(addprefix $(AGEING_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) \
+		$(call hashes,$(AGEING_ECO)/final/final.v $(AGEING_ECO)/final/final.spef $(AGEING_ECO)/final/final.gds)
+	@mkdir -p $(@D)
+	cp $(addprefix $(AGEING_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) $(@D)
+	cp $(AGEING_ECO)/final/final.v $(@D)/ulysses_slice.v
+	cp $(AGEING_ECO)/final/final.spef $(@D)/ulysses_slice.spef
+	cp $(AGEING_ECO)/final/final.gds $(@D)/ulysses_slice.gds
+	@touch $@
+
+.PHONY: ageing-final ageing-views
+ageing-final: $(AGEING_ECO)/final/final.odb
+ageing-views: $(AGEING_VIEWS)/final.done
