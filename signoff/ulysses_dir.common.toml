@@ -1,7 +1,6 @@
-# Ulysses-DIR top level with four hardened slices: what the released top and
-# its hold ECO share. Each level's own file names its layout and includes
-# this one with the locked limits.
-design = "design.json"
+# Ulysses-DIR top level with four hardened slices: what the top's releases
+# share. Each release's own file names its layout and slice and includes this
+# one with the locked limits.
 patience = 3
 
 [[mode]]
@@ -19,12 +18,6 @@ model = ["sim/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.sv"]
-
-[[macro]]
-name = "ulysses_slice"
-lef = "build/ulysses_slice/views/ulysses_slice.lef"
-gds = "build/ulysses_slice/final/final.gds"
-lib = { slow = "build/ulysses_slice/views/ulysses_slice_SS.lib", fast = "build/ulysses_slice/views/ulysses_slice_FF.lib", typical = "build/ulysses_slice/views/ulysses_slice_TT.lib" }
 
 # drivers and loads of the neighbours, every port and both modes
 [[timing.port]]

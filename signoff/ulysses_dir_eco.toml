@@ -4,12 +4,20 @@
 # budget at every placement (bus plan, "The slice port budgets";
 # runs/top_budget_eco.rst). The slice is release 1.0's.
 include = ["signoff/ulysses_dir.limits.toml", "signoff/ulysses_dir.common.toml"]
+design = "design.json"
 name = "ulysses_dir-budget_eco"
 
 [files]
 synth = "build/ulysses_dir/synth.v"
 def = "build/ulysses_dir_eco/final/final.def"
 gds = "build/ulysses_dir_eco/final/final.gds"
+
+# the released slice (release 1.0)
+[[macro]]
+name = "ulysses_slice"
+lef = "build/ulysses_slice/views/ulysses_slice.lef"
+gds = "build/ulysses_slice/final/final.gds"
+lib = { slow = "build/ulysses_slice/views/ulysses_slice_SS.lib", fast = "build/ulysses_slice/views/ulysses_slice_FF.lib", typical = "build/ulysses_slice/views/ulysses_slice_TT.lib" }
 
 # The ECO adds delay cells and resizes repeaters, and changes nothing else:
 # the released top's ports, pins, outline, logic, clock tree and the place

@@ -50,11 +50,11 @@ $(AGEING_ECO)/logic/synth.v: $(call hashes,eco/ageing/ageing_logic.sv eco/ageing
 # count so that a rebuild repeats it exactly
 AGEING_START = $(SLICE)/final
 AGEING_THREADS = 4
-AGEING_UTILIZATION = 53.97
+AGEING_UTILIZATION = 53.99
 AGEING_HOLD_TARGET = 8
 AGEING_SETUP_FLOOR = 20
-AGEING_RECOVERY_SLACK = 50
-AGEING_RECOVERY_SLEW = 150
+AGEING_RECOVERY_SLACK = 40
+AGEING_RECOVERY_SLEW = 180
 AGEING_LEAF_SINKS = 4
 AGEING_STAGES = $(addprefix $(AGEING_ECO)/,1_ageing.odb final/final.odb)
 $(AGEING_STAGES): private THREADS := $(AGEING_THREADS)
@@ -143,3 +143,81 @@ $(AGEING_VIEWS)/final.done: $(addprefix $(AGEING_FINAL_VIEWS)/,$(SLICE_VIEW_FILE
 .PHONY: ageing-final ageing-views
 ageing-final: $(AGEING_ECO)/final/final.odb
 ageing-views: $(AGEING_VIEWS)/final.done
+
+# Release 1.2 top: the layout of release 1.1 (top-eco-1) as it stands, with
+# the slice after the ECO. Its database, netlist, extraction and abstract
+# are release 1.1's; its GDS takes the new slice's layout, and its timing
+# views and reports the new slice's views.
+R12 = $(BUILD)/ulysses_dir_r12
+R12_SLICE_LEF = $(AGEING_VIEWS)/ulysses_slice.lef
+
+$(R12)/final/final.odb: $(call hashes,$(ECO)/final/final.odb)
+	@mkdir -p $(@D)
+	cp $(addprefix $(ECO)/final/final.,odb def v spef sdc) $(@D)
+
+$(R12)/final/final.def $(R12)/final/final.v $(R12)/final/final.spef: $(R12)/final/final.odb ;
+
+$(R12)/final/final.gds: $(call hashes,$(R12)/final/final.odb $(AGEING_ECO)/final/final.gds)
+	$(call stream,$(R12)/final/final.odb,$(R12)/final/final.gds,$(FLOW_GDS) $(AGEING_ECO)/final/final.gds,fakeram7_.*)
+
+$(R12)/final/final.gds: private FLOW_LEFS := $(FLOW_LEFS) $(R12_SLICE_LEF)
+
+# $(call r12_corner,MODE,CORNER,PREVIOUS): final timing of a mode at one
+# corner, with that corner's libraries alone, by the top's timing script
+define r12_corner
+$(R12)/final.$(1).$(2).timing.txt: $(call hashes,$(R12)/final/final.odb flow/ulysses_dir/timing.tcl \
+		$(DIR_TREE_SETUP) $(AGEING_VIEWS)/ulysses_slice_$(2).lib) $(AGEING_VIEWS)/final.done $(3)
+	$$(call layout,ulysses_dir_r12,timing,flow/ulysses_dir/timing.tcl)
+	@cp $(R12)/timing.log $(R12)/final.$(1).$(2).log
+
+$(R12)/final.$(1).$(2).timing.txt: private THREADS := $(AGEING_THREADS)
+$(R12)/final.$(1).$(2).timing.txt: private FLOW_LEFS := $(FLOW_LEFS) $(R12_SLICE_LEF)
+$(R12)/final.$(1).$(2).timing.txt: private FLOW_LIBS := $(subst _SS_,_$(2)_,$(FLOW_LIBS)) \
+	$(AGEING_VIEWS)/ulysses_slice_$(2).lib
+$(R12)/final.$(1).$(2).timing.txt: private export FLOW_MODE := $(1)
+$(R12)/final.$(1).$(2).timing.txt: private export FLOW_CORNER := $(2)
+endef
+
+$(eval $(call r12_corner,func,SS,))
+$(eval $(call r12_corner,func,FF,$(R12)/final.func.SS.timing.txt))
+$(eval $(call r12_corner,shift,SS,$(R12)/final.func.FF.timing.txt))
+$(eval $(call r12_corner,shift,FF,$(R12)/final.shift.SS.timing.txt))
+R12_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(R12)/final.$(mode).$(corner).timing.txt))
+
+# hand-off views of the release 1.2 top under views/
+R12_VIEWS = $(R12)/views
+R12_VIEW_FILES = $(addprefix $(R12_VIEWS)/ulysses_dir,.gds .lef _SS.lib _FF.lib _TT.lib .v .spef .sdc _shift.sdc)
+
+$(R12_VIEWS)/ulysses_dir.sdc $(R12_VIEWS)/ulysses_dir_shift.sdc $(R12_VIEWS)/ulysses_dir.lef \
+		$(R12_VIEWS)/timing.sdc $(R12_VIEWS)/ulysses_dir.v $(R12_VIEWS)/ulysses_dir.spef: \
+		$(R12_VIEWS)/%: $(call hashes,$(ECO_VIEWS)/%)
+	@mkdir -p $(@D)
+	cp $(ECO_VIEWS)/$* $@
+
+$(R12_VIEWS)/ulysses_dir.gds: $(call hashes,$(R12)/final/final.gds)
+	@mkdir -p $(@D)
+	cp $(R12)/final/final.gds $@
+
+define r12_liberty
+$(R12_VIEWS)/ulysses_dir_$(1).lib: $(call hashes,$(R12)/final/final.odb flow/ulysses_dir/liberty.tcl \
+		$(DIR_SETUP) $(AGEING_VIEWS)/ulysses_slice_$(1).lib) $(R12_VIEWS)/timing.sdc $(AGEING_VIEWS)/final.done $(2)
+	$$(call layout,ulysses_dir_r12,liberty,flow/ulysses_dir/liberty.tcl)
+	@cp $(R12)/liberty.log $(R12_VIEWS)/ulysses_dir_$(1).log
+
+$(R12_VIEWS)/ulysses_dir_$(1).lib: private THREADS := $(AGEING_THREADS)
+$(R12_VIEWS)/ulysses_dir_$(1).lib: private FLOW_LEFS := $(FLOW_LEFS) $(R12_SLICE_LEF)
+$(R12_VIEWS)/ulysses_dir_$(1).lib: private FLOW_LIBS := $(subst _SS_,_$(1)_,$(FLOW_LIBS)) \
+	$(AGEING_VIEWS)/ulysses_slice_$(1).lib
+$(R12_VIEWS)/ulysses_dir_$(1).lib: private export VIEW_CORNER := $(1)
+$(R12_VIEWS)/ulysses_dir_$(1).lib: private export VIEW_SDC := $(R12_VIEWS)/timing.sdc
+$(R12_VIEWS)/ulysses_dir_$(1).lib: private export VIEW_OUTPUT := $(R12_VIEWS)/ulysses_dir_$(1).lib
+endef
+
+$(eval $(call r12_liberty,SS,))
+$(eval $(call r12_liberty,FF,$(R12_VIEWS)/ulysses_dir_SS.lib))
+$(eval $(call r12_liberty,TT,$(R12_VIEWS)/ulysses_dir_FF.lib))
+
+.PHONY: r12-final r12-reports r12-views
+r12-final: $(R12)/final/final.gds
+r12-reports: $(R12_REPORTS)
+r12-views: $(R12_VIEW_FILES)

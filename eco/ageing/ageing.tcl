@@ -127,9 +127,8 @@ for {set i 0} {$i < $depth} {incr i} {
 set registers {}
 for {set i 0} {$i < $depth} {incr i} {
     lappend registers "keep_sel\[$i\]" "u_reservation.keep_sel_q\[$i\]\$_DFF_P_"
-    lappend registers "evict_sel\[$i\]" "u_reservation.evict_sel_q\[$i\]\$_DFF_P_"
 }
-lappend registers keep_replace {u_reservation.keep_replace_q$_DFF_P_} evict_replace {u_reservation.evict_replace_q$_DFF_P_}
+lappend registers keep_replace {u_reservation.keep_replace_q$_DFF_P_}
 set takeovers {}
 foreach {signal name} $registers {
     set register [find_inst $name]
@@ -140,13 +139,14 @@ foreach {signal name} $registers {
 }
 
 # New names: flops as synthesis names them in the patched slice, the rest
-# under the table with an ageing_ prefix
+# under the table with an ageing_ prefix. Brackets are escaped in the
+# database as in the names that the start's netlist brought.
 proc new_name {name} {
     if {[regexp {^age_count\[(\d+)\]} $name - bit]} {
-        return "u_reservation.age_count\[$bit\]\$_DFF_P_"
+        return "u_reservation.age_count\\\[$bit\\\]\$_DFF_P_"
     }
     if {[regexp {^entry_(mark|aged)\[(\d+)\]} $name - kind entry]} {
-        return "u_reservation.g_entry\[$entry\].entry_$kind\$_DFFE_PP_"
+        return "u_reservation.g_entry\\\[$entry\\\].entry_$kind\$_DFFE_PP_"
     }
     return "u_reservation.ageing[string trim $name _]"
 }
@@ -570,15 +570,18 @@ foreach lib [$db getLibs] {
     }
 }
 proc on_clock {inst} {
+    if {[string match -nocase *clk* [$inst getName]] || [string match -nocase *clock* [$inst getName]]} {
+        return 1
+    }
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        if {[string match clknet* [$net getName]]} {
+        if {[string match -nocase *clk* [$net getName]]} {
             return 1
         }
+        if {![$iterm isOutputSignal]} continue
         foreach load [$net getITerms] {
-            if {[[$load getMTerm] getName] in {CLK}} {
+            if {[string equal -nocase [[$load getMTerm] getName] clk]} {
                 return 1
             }
         }
@@ -619,8 +622,10 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
         }
     }
     if {$output eq ""} continue
+    # Nets that the functional mode holds constant (the test inputs' trees)
+    # have no slack and stay as they are.
     set slack [get_property [get_pins $output] slack_max]
-    if {$slack eq "" || $slack < $recovery_slack + 10} continue
+    if {$slack eq "" || $slack < $recovery_slack + 10 || $slack > 1e4} continue
     foreach other $smaller {
         $inst swapMaster [$db findMaster $other]
         set slack [get_property [get_pins $output] slack_max]

@@ -7,6 +7,4 @@ create_clock -name clk -period 1111 [get_ports clk]
 set_input_delay 300 -clock clk [get_ports {reset_n valid_n* entry_write*}]
 set_input_delay 800 -clock clk [get_ports keep_replace_in]
 set_input_delay 860 -clock clk [get_ports keep_sel_in*]
-set_input_delay 910 -clock clk [get_ports evict_replace_in]
-set_input_delay 940 -clock clk [get_ports evict_sel_in*]
 set_output_delay 90 -clock clk [all_outputs]

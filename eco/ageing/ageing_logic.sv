@@ -1,8 +1,8 @@
 // Logic that the ageing ECO adds to the released slice's reservation table. It takes the
-// released table's lookup results where they enter the lookup registers and hands them on,
-// changed only where the table holds no free entry for the LOAD_LINKED and an entry has aged:
-// then the lowest aged entry is chosen and the pointer stays. Equal to the patched
-// reservation_table, which the sign-off's equivalence check proves on the whole slice.
+// released table's lookup result for a LOAD_LINKED that does not evict where it enters the
+// lookup registers and hands it on, changed only where the table holds no free entry for the
+// LOAD_LINKED and an entry has aged: then the lowest aged entry is chosen and the pointer
+// stays. The sign-off's equivalence check proves the slice with it equal to the patched RTL.
 module ageing_logic #(
   parameter int DEPTH = 8,
   parameter int AGE_COUNT_W = 11
@@ -17,14 +17,10 @@ module ageing_logic #(
   // released lookup results, Q stage
   input  logic [DEPTH-1:0] keep_sel_in,
   input  logic             keep_replace_in,
-  input  logic [DEPTH-1:0] evict_sel_in,
-  input  logic             evict_replace_in,
 
   // to the lookup registers
   output logic [DEPTH-1:0] keep_sel_out,
-  output logic             keep_replace_out,
-  output logic [DEPTH-1:0] evict_sel_out,
-  output logic             evict_replace_out
+  output logic             keep_replace_out
 );
 
   // age counter and entry ages
@@ -62,7 +58,6 @@ module ageing_logic #(
   logic [DEPTH-1:0] lowest_aged;
   logic             keep_full;
   logic             take_aged;
-  logic             evict_take_aged;
 
   assign aged_entry = ~valid_n & entry_aged;
   assign lowest_aged = aged_entry & (~aged_entry + DEPTH'(1));
@@ -70,11 +65,5 @@ module ageing_logic #(
   assign take_aged = keep_full && |aged_entry;
   assign keep_sel_out = take_aged ? lowest_aged : keep_sel_in;
   assign keep_replace_out = keep_replace_in && !(|aged_entry);
-
-  // An evicting LOAD_LINKED takes an aged entry only where it would replace at the pointer,
-  // so the late evict choice passes a single multiplexer.
-  assign evict_take_aged = evict_replace_in && |aged_entry;
-  assign evict_sel_out = evict_take_aged ? lowest_aged : evict_sel_in;
-  assign evict_replace_out = evict_replace_in && !(|aged_entry);
 
 endmodule

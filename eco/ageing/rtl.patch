@@ -1,21 +1,23 @@
 --- a/rtl/slice/reservation_table.sv
 +++ b/rtl/slice/reservation_table.sv
-@@ -1,9 +1,11 @@
+@@ -1,9 +1,12 @@
  // Live LOAD_LINKED reservations of the slice, one (line, node) pair per entry.
  // A node holds at most one entry: its next LOAD_LINKED overwrites it, else it takes the lowest
- // free entry. With the table full it enters nothing if its line already has an entry, and
+-// free entry. With the table full it enters nothing if its line already has an entry, and
 -// otherwise takes the entry under the round-robin pointer. Entries for a line are removed when
 -// the line is written by READ_OWNED, a successful STORE_COND, a freeing WRITEBACK or an eviction.
 -// Lookups run in the Q stage and changes land at the C stage edge, as in the busy table.
-+// otherwise takes the lowest aged entry, or else the entry under the round-robin pointer. An
-+// entry is aged once two ticks of the age counter (one every 2**AGE_COUNT_W cycles) have passed
-+// without a new LOAD_LINKED into it. Entries for a line are removed when the line is written by
-+// READ_OWNED, a successful STORE_COND, a freeing WRITEBACK or an eviction. Lookups run in the Q
-+// stage and changes land at the C stage edge, as in the busy table.
++// free entry. With none free it takes the lowest aged entry, and with none aged it enters nothing
++// if its line already has an entry and otherwise takes the entry under the round-robin pointer.
++// An entry is aged once two ticks of the age counter (one every 2**AGE_COUNT_W cycles) have
++// passed without a LOAD_LINKED into it; a LOAD_LINKED that evicts takes no aged entry. Entries
++// for a line are removed when the line is written by READ_OWNED, a successful STORE_COND, a
++// freeing WRITEBACK or an eviction. Lookups run in the Q stage and changes land at the C stage
++// edge, as in the busy table.
  module reservation_table
    import ulysses_pkg::*;
  #(
-@@ -29,11 +31,13 @@
+@@ -29,11 +32,13 @@
  );
  
    localparam int INDEX_W = $clog2(DEPTH);
@@ -29,7 +31,7 @@
  
    // lookup
    logic [SLICE_LINE_W-1:0] victim_line;
-@@ -41,6 +45,7 @@
+@@ -41,6 +46,7 @@
    logic [DEPTH-1:0]        node_match;
    logic [DEPTH-1:0]        victim_match;
    logic [DEPTH-1:0]        unused_entry;
@@ -37,7 +39,7 @@
    logic [INDEX_W-1:0]      replace_ptr;
    logic [DEPTH-1:0]        replace_sel;
  
-@@ -49,6 +54,7 @@
+@@ -49,6 +55,7 @@
    always_comb begin
      for (int i = 0; i < DEPTH; i++) begin
        unused_entry[i] = !valid[i];
@@ -45,7 +47,7 @@
        line_match[i] = valid[i] && (line[i] == lookup_line);
        node_match[i] = valid[i] && (node[i] == lookup_node);
        victim_match[i] = valid[i] && (line[i] == victim_line);
-@@ -57,19 +63,24 @@
+@@ -57,19 +64,24 @@
    end
  
    // Entry for a LOAD_LINKED, as the table stands now. A full table that already holds the
@@ -72,40 +74,18 @@
      end else if (|line_match) begin
        keep_sel = '0;
      end else begin
-@@ -81,16 +92,22 @@
+@@ -77,7 +89,9 @@
+     end
+   end
+ 
+-  // entry for a LOAD_LINKED that evicts, chosen after the victim's entries are removed
++  // Entry for a LOAD_LINKED that evicts, chosen after the victim's entries are removed. Its own
++  // line misses in the directory and so has no entry, and it takes no aged entry: it replaces at
++  // the pointer as before when no entry is free.
    logic [DEPTH-1:0] evict_node;
    logic [DEPTH-1:0] evict_unused;
    logic [DEPTH-1:0] evict_line;
-+  logic [DEPTH-1:0] evict_aged_entry;
-   logic [DEPTH-1:0] evict_free;
-+  logic [DEPTH-1:0] evict_aged;
-   logic [DEPTH-1:0] evict_sel;
-   logic             evict_replace;
- 
-   assign evict_node = node_match & ~victim_match;
-   assign evict_unused = unused_entry | victim_match;
-   assign evict_line = line_match & ~victim_match;
-+  assign evict_aged_entry = aged_entry & ~victim_match;
-   assign evict_free = evict_unused & (~evict_unused + DEPTH'(1));
--  assign evict_replace = !(|evict_node) && !(|evict_unused) && !(|evict_line);
-+  assign evict_aged = evict_aged_entry & (~evict_aged_entry + DEPTH'(1));
-+  assign evict_replace = !(|evict_node) && !(|evict_unused) && !(|evict_line) && !(|evict_aged_entry);
- 
-+  // A line that misses in the directory has no reservations, so an evicting LOAD_LINKED never
-+  // matches its own line, and its aged step can follow the full-table rule for that line.
-   always_comb begin
-     if (|evict_node) begin
-       evict_sel = evict_node;
-@@ -98,6 +115,8 @@
-       evict_sel = evict_free;
-     end else if (|evict_line) begin
-       evict_sel = '0;
-+    end else if (|evict_aged_entry) begin
-+      evict_sel = evict_aged;
-     end else begin
-       evict_sel = replace_sel;
-     end
-@@ -145,6 +164,21 @@
+@@ -145,6 +159,21 @@
      end
    end
  
@@ -127,7 +107,7 @@
    // entries; a removal never names the line being entered, so the insert wins
    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
      logic                    entry_set;
-@@ -153,6 +187,8 @@
+@@ -153,6 +182,8 @@
      logic                    entry_valid;
      logic [SLICE_LINE_W-1:0] entry_line;
      logic [NODE_W-1:0]       entry_node;
@@ -136,7 +116,7 @@
  
      assign entry_set = insert && insert_sel[i];
      assign entry_clear = (remove_line && line_match_q[i]) || (remove_victim && victim_match_q[i]);
-@@ -161,6 +197,18 @@
+@@ -161,6 +192,18 @@
        entry_valid <= !reset && (entry_set || (entry_valid && !entry_clear));
      end
  
@@ -155,7 +135,7 @@
      clock_gate u_gate (
        .clk         (clk),
        .enable      (entry_set || reset),
-@@ -176,6 +224,7 @@
+@@ -176,6 +219,7 @@
      assign valid[i] = entry_valid;
      assign line[i] = entry_line;
      assign node[i] = entry_node;
