@@ -17,25 +17,41 @@ include eco/ageing/ageing.mk
 include flow/checks.mk
 
 # hand-off views of both levels: the slice's final views first, since the
-# top's layout takes them, then the released top, and the top after its
-# budget ECO, which is the hand-off of release 1.1
+# top's layout takes them, then the released top, the top after its budget
+# ECO (release 1.1), and the slice after its ageing ECO with the release 1.2
+# top, which is the hand-off of release 1.2
 views:
 	$(MAKE) slice-final slice-views
 	$(MAKE) top-final top-views
 	$(MAKE) eco-final eco-reports eco-views
+	$(MAKE) ageing-views r12-final r12-reports r12-views
 
-# every level from the checkout to GDS, the sign-off command on the slice
-# and on the top after its budget ECO, then the project's own checks of both
-# levels together on the same layouts
+# Every level from the checkout to GDS, the sign-off command on the slice
+# and on the top of a release, then the project's own checks of both levels
+# together on the same layouts. signoff is release 1.2; signoff-1.1 and
+# signoff-1.0 sign off the earlier releases, which the same build holds.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, or
 # --release for the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
+.PHONY: signoff-1.1 signoff-1.0
 signoff: views
+	signoff run signoff/ulysses_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ulysses_dir_r12.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) flat-timing check-targets FLAT_INPUTS=ageing_eco
+	$(MAKE) ageing-scan-check ageing-xcheck
+
+signoff-1.1: views
 	signoff run signoff/ulysses_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/ulysses_dir_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing check-targets FLAT_INPUTS=budget_eco
 	$(MAKE) scan-check-final xcheck
+
+signoff-1.0: views
+	signoff run signoff/ulysses_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ulysses_dir.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) flat-timing check-targets FLAT_INPUTS=final
+	$(MAKE) scan-check-final xcheck SCAN_TOP_FINAL=$(BUILD)/ulysses_dir/final/final.v
 
 clean:
 	rm -rf $(BUILD)/*

@@ -30,6 +30,10 @@ mkdir -p build/ci
 step slice_function signoff run signoff/ulysses_slice.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/slice_function
 step top_function signoff run signoff/ulysses_dir.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/top_function
 
+# release 1.2: the ageing ECO's patched RTL and bench, lock, design, bench and mutants
+step ageing_sources make ageing-sources
+step ageing_function signoff run signoff/ulysses_slice_eco.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/ageing_function
+
 # slice through global placement, equivalence, floorplan targets
 step slice_global_place make slice-gpl
 step slice_equivalence make slice-equivalence

@@ -221,3 +221,25 @@ $(eval $(call r12_liberty,TT,$(R12_VIEWS)/ulysses_dir_FF.lib))
 r12-final: $(R12)/final/final.gds
 r12-reports: $(R12_REPORTS)
 r12-views: $(R12_VIEW_FILES)
+
+# The project's own checks on release 1.2: flat timing and the targets on
+# the release 1.1 top with the new slice, the scan shift through every chain
+# of both levels' netlists, and the four-state run of the patched RTL
+FLAT_TOP_NETLIST_ageing_eco = $(ECO)/final/final.v
+FLAT_TOP_SPEF_ageing_eco = $(ECO)/final/final.spef
+FLAT_SLICE_NETLIST_ageing_eco = $(AGEING_VIEWS)/ulysses_slice.v
+FLAT_SLICE_SPEF_ageing_eco = $(AGEING_VIEWS)/ulysses_slice.spef
+FLAT_CLOCKS_ageing_eco = propagated
+CHECK_TOP_DEF_ageing_eco = $(ECO)/final/final.def
+CHECK_SLICE_DEF_ageing_eco = $(AGEING_ECO)/final/final.def
+CHECK_SIGNOFF_REPORTS_ageing_eco = $(BUILD)/signoff/ulysses_slice-ageing_eco/report.json \
+	$(BUILD)/signoff/ulysses_dir-release_1_2/report.json
+
+.PHONY: ageing-scan-check ageing-xcheck
+ageing-scan-check:
+	$(call scan_check,ulysses_slice,$(CHECK_DIR)/scan_slice_ageing,,$(AGEING_VIEWS)/ulysses_slice.v)
+	$(call scan_check,ulysses_dir,$(CHECK_DIR)/scan_top_ageing,SCAN_TOP,$(ECO)/final/final.v $(AGEING_VIEWS)/ulysses_slice.v)
+
+ageing-xcheck: $(AGEING_SRC)/done
+	$(MAKE) --no-print-directory xcheck BENCH_JSON=$(AGEING_SRC)/design.json BENCH_DIR=$(AGEING)/bench \
+		XCHECK_DIR=$(CHECK_DIR)/xcheck_ageing
