@@ -265,6 +265,40 @@ therefore keeps every crossing with the top. On the release 1.0 top four
 margins were negative, down to -48.1 ps; "Ulysses-DIR bus plan", section
 "The slice port budgets", gives every margin and the ECO that mended them.
 
+Flat timing
+===========
+
+The flat run (``make flat-timing``) times the top's netlist with the four
+slices linked from the slice's netlist, each level with its own SPEF, in
+both modes at SS and FF, and reads both levels' constraints as written. The
+slices' budgets count from the mean clock arrival at each slice's own
+registers, as the slice's constraints do. The top's budgets count from one
+register of the top's own tree: among the top's edge-triggered registers,
+without the slices' registers and the SRAMs, the one whose early and late
+arrival both lie nearest their means over those registers. Each run picks
+it afresh for ``clk`` and ``cfg_clk``, so a change inside a slice cannot
+move it. On top-eco-1 and on top-final-5 the runs pick the same registers
+(flat-eco-2 and flat-final-5, with flat-eco-2's arrivals below):
+
+=========  ======  ====================================  ==========================
+Clock      Corner  Reference register                    Early and late arrival
+=========  ======  ====================================  ==========================
+clk        SS      ``u_buffer.g_row[31].row_q[21]``      555.8 and 644.4 ps
+clk        FF      ``u_buffer.g_row[59].row_q[38]``      291.1 and 335.3 ps
+cfg_clk    SS      ``u_config_bridge.cfg_rdata_q[31]``   119.5 and 146.3 ps
+cfg_clk    FF      ``u_config_bridge.cfg_rdata_q[21]``   63.2 and 76.1 ps
+=========  ======  ====================================  ==========================
+
+The sign-off command's SDC helper, which the top's own timing uses, takes
+the register nearest the mean of the midway times instead, and in a flat
+netlist it would count the slices' registers as well. After the budget ECO
+it picked a register inside ``u_slice0``, and the hold margins of the paths
+from that slice to the ``scan_out`` ports read 60 ps high. The flat ECO
+stage of the top's layout keeps the helper's register for its own flat run
+(``FLAT_INPUTS=eco``), because its hold buffers were chosen with it and
+releases 1.0 and 1.1 must rebuild as they were. The run record "Top: port
+budget reference of the flat run" gives the figures before and after.
+
 Resets
 ======
 

@@ -20,6 +20,13 @@ FLAT_SDC_shift = constraints/ulysses_dir_shift.sdc
 FLAT_SLICE_SDC_func = constraints/ulysses_slice.sdc
 FLAT_SLICE_SDC_shift = constraints/ulysses_slice_shift.sdc
 
+# The top's port budgets count from a register of the top's own tree (top),
+# so that nothing inside a slice can move them. The flat ECO stage's input
+# set keeps the sign-off helper's register, nearest the mean over both
+# levels (all), since its hold ends were found with it and the released top
+# must rebuild as it was.
+FLAT_REFERENCE ?= top
+
 FLAT_TOP_NETLIST_final ?= $(DIR)/final/final.v
 FLAT_TOP_SPEF_final ?= $(DIR)/final/final.spef
 FLAT_SLICE_NETLIST_final ?= $(SLICE)/views/ulysses_slice.v
@@ -39,6 +46,7 @@ FLAT_TOP_SPEF_eco = $(DIR)/8_eco.spef
 FLAT_SLICE_NETLIST_eco = $(FLAT_SLICE_NETLIST_final)
 FLAT_SLICE_SPEF_eco = $(FLAT_SLICE_SPEF_final)
 FLAT_CLOCKS_eco = propagated
+FLAT_REFERENCE_eco = all
 
 FLAT_TOP_NETLIST_placed = $(DIR)/5_place.v
 FLAT_TOP_SPEF_placed = $(CHECKS)/placed/ulysses_dir.spef
@@ -84,6 +92,7 @@ $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_SDC := $(FLAT_SDC_$(1
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_SLICE_SDC := $(FLAT_SLICE_SDC_$(1))
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_INPUTS := $(FLAT_INPUTS)
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_CLOCKS := $(FLAT_CLOCKS_$(FLAT_INPUTS))
+$(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_REFERENCE := $(or $(FLAT_REFERENCE_$(FLAT_INPUTS)),$(FLAT_REFERENCE))
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_OUTPUT := $(FLAT_RESULTS)/$(1).$(2)
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_TOP_NETLIST := $(FLAT_TOP_NETLIST_$(FLAT_INPUTS))
 $(FLAT_RESULTS)/$(1).$(2)/figures.txt: private export FLAT_TOP_SPEF := $(FLAT_TOP_SPEF_$(FLAT_INPUTS))

@@ -100,7 +100,79 @@ if {[llength $unannotated]} {
 # sign-off. Before the tree the clocks stay ideal.
 set clocks $::env(FLAT_CLOCKS)
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+
+# port budget reference
+# In a flat netlist the sign-off's SDC helper picks its reference register
+# among the slices' registers too, so a change inside a slice can move the
+# top's budgets. With FLAT_REFERENCE top, its at_mean_arrival is replaced,
+# after the constraints have sourced it, by top_reference, which looks at
+# the top's registers alone. With FLAT_REFERENCE all the helper stays.
+set reference $::env(FLAT_REFERENCE)
+if {$reference ni {top all}} {
+    puts "FAIL inputs: FLAT_REFERENCE is top or all, not $reference"
+    exit 1
+}
+set port_reference [dict create]
+
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
+# The top's register whose early and late clock arrival both lie nearest
+# the means over the top's registers. The register nearest the mean of the
+# midway times alone, as the helper takes it, can be 3 ps off in early and
+# late, and the choice among such registers flips with any small change to
+# the tree.
+proc top_reference {clock} {
+    if {$::clocks ne "propagated"} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+    set times [dict create]
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[lindex [split $name /] 0] in $::slices} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![finite $early] || ![finite $late]} continue
+        dict set times $name [list $early $late $pin]
+    }
+    set count [dict size $times]
+    if {!$count} {
+        error "no register of the top is clocked by $clock"
+    }
+    set mean_early [expr {[tcl::mathop::+ {*}[lmap {name item} $times { lindex $item 0 }]] / $count}]
+    set mean_late [expr {[tcl::mathop::+ {*}[lmap {name item} $times { lindex $item 1 }]] / $count}]
+    set ranked [lmap {name item} $times {
+        list [expr {max(abs([lindex $item 0] - $mean_early), abs([lindex $item 1] - $mean_late))}] $name
+    }]
+    set name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    lassign [dict get $times $name] early late pin
+    dict set ::port_reference $clock [list $name $early $late $mean_early $mean_late $count]
+    list -clock $clock -reference_pin $pin
+}
+
+proc use_top_reference {args} {
+    if {[info commands at_mean_arrival] ne ""} {
+        proc ::at_mean_arrival {clock} {
+            top_reference $clock
+        }
+    }
+}
+
+if {$reference eq "top"} {
+    trace add execution source leave use_top_reference
+}
 read_sdc [dict get $files sdc]
+if {$reference eq "top"} {
+    trace remove execution source leave use_top_reference
+    if {$clocks eq "propagated" && ![dict exists $port_reference clk]} {
+        puts "FAIL inputs: [dict get $files sdc] took no port budget reference from the top's registers"
+        exit 1
+    }
+}
 if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
@@ -121,11 +193,27 @@ figure corner $corner
 dict for {role file} $files {
     figure file $role $file
 }
+if {$reference eq "all"} {
+    figure port_reference all
+}
+dict for {clock item} $port_reference {
+    lassign $item name early late mean_early mean_late count
+    figure port_reference top $clock $name early [ps $early] late [ps $late] \
+        mean_early [ps $mean_early] mean_late [ps $mean_late] registers $count
+}
 
 puts $report "Flat timing of ulysses_dir, mode $mode, corner $corner"
 puts $report "Inputs: $inputs, clocks $clocks"
 dict for {role file} $files {
     puts $report [format "  %-14s %s" $role $file]
+}
+if {$reference eq "all"} {
+    puts $report "Port budget reference: register nearest the mean clock arrival over both levels"
+}
+dict for {clock item} $port_reference {
+    lassign $item name early late mean_early mean_late count
+    puts $report [format "Port budget reference of %s: %s, early %.1f late %.1f ps (mean over the top's %d registers %.1f and %.1f ps)" \
+        $clock $name $early $late $count $mean_early $mean_late]
 }
 
 # whole design
@@ -331,9 +419,9 @@ foreach level [concat top station $slices] {
     puts $report [format "%-9s %9d %8s %8s %8s %8s" $level [llength $times] [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]]]
 }
 
-# The port budgets count from the mean arrival over every register that the
-# timer sees. Here that takes in the slices' registers, which the top's own
-# sign-off leaves out, since it times the slices as blocks.
+# Mean arrival over the registers of both levels and over the top's own.
+# The helper's reference lies near the first, and top_reference near the
+# second.
 if {$clocks eq "propagated"} {
     set all [dict values $arrival]
     set own [expr {[dict exists $levels top] ? [dict get $levels top] : {}}]
@@ -403,10 +491,6 @@ foreach key {period uncertainty_setup uncertainty_hold input_max input_min outpu
     }
 }
 figure slice_budget {*}[dict map {key value} $budget { ps $value }]
-
-proc finite {value} {
-    expr {[string is double -strict $value] && abs($value) < 1e6}
-}
 
 # The worst late and early time at a slice pin: the data's arrival at an
 # input, and at an output the time by which the top's side needs it
