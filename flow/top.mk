@@ -272,6 +272,25 @@ top-region-picture: $(DIR)/top_region.png
 clock-trunk-picture: $(DIR)/clock_trunk.png
 	cp $< doc/images/ulysses_dir_clock_trunk.png
 
+# The README's picture of the whole strip: the hand-off top after its budget
+# ECO, with each slice's way SRAMs taken from the slice's own DEF. The ECO's
+# folder is written out, since eco/eco.mk is read after this file.
+STRIP_TOP_DEF = $(BUILD)/ulysses_dir_eco/final/final.def
+STRIP_SLICE_DEF = $(SLICE)/final/final.def
+STRIP_PNG = $(BUILD)/ulysses_dir_eco/strip.png
+$(STRIP_SLICE_DEF): $(SLICE)/final/final.odb ;
+
+$(STRIP_PNG): $(call hashes,$(STRIP_TOP_DEF) $(STRIP_SLICE_DEF) $(SLICE_LEF) scripts/picture_strip.tcl)
+	@rm -f $@
+	$(call picture,$(STRIP_TOP_DEF),$@,scripts/picture_strip.tcl)
+
+$(STRIP_PNG): private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)
+$(STRIP_PNG): private export PICTURE_SLICE_DEF := $(STRIP_SLICE_DEF)
+
+.PHONY: strip-picture
+strip-picture: $(STRIP_PNG)
+	cp $< doc/images/ulysses_dir_strip.png
+
 .PHONY: top-cts top-grt top-route top-eco top-flat-eco top-final top-reports top-views top-final-picture
 top-cts: $(DIR)/6_cts.odb
 top-grt: $(DIR)/7_grt.odb

@@ -11,7 +11,7 @@ table for evicted lines and a reservation table for LOAD_LINKED and
 STORE_COND. The top steers requests to the slices, merges their responses
 and holds returned DRAM lines in a 64-slot data buffer.
 
-![The routed strip: top region with its two data-buffer banks at the west end, four slices to the east](doc/images/ulysses_dir_routed.png)
+![The routed strip of top-eco-1: pin groups on the west and north edges, the top region with its two data-buffer banks and the bus station at the west end, then the four slices with their way SRAMs and a 9.8 um channel west of each](doc/images/ulysses_dir_strip.png)
 
 The strip is 462.8 x 79.9 um: the top region with its two data-buffer
 banks at the west end, then the four slices, each 71.8 x 79.9 um with its
