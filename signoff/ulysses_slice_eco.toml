@@ -22,8 +22,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_reservation.age_count*", "u_reservation.g_entry*.entry_mark*", "u_reservation.g_entry*.entry_aged*"]
 reason = "the new flops of the age counter and of each entry's age are added sinks of the released tree; every other cell keeps its place and the tree its cells"
 
-# The ECO's own targets: no cell of the start moved or removed, and no more
-# cells added or resized than its record counts.
+# The ECO's own targets: no cell of the start moved or removed; added are
+# the ECO logic's 119 cells and one hold buffer on a new scan link, and
+# resized are the cells that the area recovery made smaller, so that the
+# plan's utilization stays within 54% (runs/slice_ageing_eco.rst).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -34,8 +36,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 130
+max = 120
 
 [[goal]]
 figure = "cells_resized"
-max = 520
+max = 667

@@ -52,16 +52,22 @@ AGEING_START = $(SLICE)/final
 AGEING_THREADS = 4
 AGEING_UTILIZATION = 53.99
 AGEING_HOLD_TARGET = 8
+# Setup slack at the changed registers before routing, on the start's
+# extraction, and over the whole slice after routing, on the stage's own: the
+# new nets' wires took 10 to 12 ps in the first runs.
 AGEING_SETUP_FLOOR = 20
+AGEING_SETUP_FINAL = 5
 AGEING_RECOVERY_SLACK = 40
 AGEING_RECOVERY_SLEW = 180
-AGEING_LEAF_SINKS = 4
+# Only six leaves of the free-running clock drive flops (the others drive
+# clock gates), so 27 new flops need five places a leaf.
+AGEING_LEAF_SINKS = 5
 AGEING_STAGES = $(addprefix $(AGEING_ECO)/,1_ageing.odb final/final.odb)
 $(AGEING_STAGES): private THREADS := $(AGEING_THREADS)
 $(AGEING_STAGES): private export FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
 
 $(AGEING_ECO)/targets: FORCE
-	$(call setting,$@,$(AGEING_UTILIZATION) $(AGEING_HOLD_TARGET) $(AGEING_SETUP_FLOOR) \
+	$(call setting,$@,$(AGEING_UTILIZATION) $(AGEING_HOLD_TARGET) $(AGEING_SETUP_FLOOR) $(AGEING_SETUP_FINAL) \
 		$(AGEING_RECOVERY_SLACK) $(AGEING_RECOVERY_SLEW) $(AGEING_LEAF_SINKS))
 
 $(AGEING_ECO)/1_ageing.odb: $(call hashes,$(AGEING_START)/final.odb $(AGEING_START)/final.spef \
@@ -73,6 +79,7 @@ $(AGEING_ECO)/1_ageing.odb: private export AGEING_LOGIC := $(AGEING_ECO)/logic/s
 $(AGEING_ECO)/1_ageing.odb: private export AGEING_UTILIZATION := $(AGEING_UTILIZATION)
 $(AGEING_ECO)/1_ageing.odb: private export AGEING_HOLD_TARGET := $(AGEING_HOLD_TARGET)
 $(AGEING_ECO)/1_ageing.odb: private export AGEING_SETUP_FLOOR := $(AGEING_SETUP_FLOOR)
+$(AGEING_ECO)/1_ageing.odb: private export AGEING_SETUP_FINAL := $(AGEING_SETUP_FINAL)
 $(AGEING_ECO)/1_ageing.odb: private export AGEING_RECOVERY_SLACK := $(AGEING_RECOVERY_SLACK)
 $(AGEING_ECO)/1_ageing.odb: private export AGEING_RECOVERY_SLEW := $(AGEING_RECOVERY_SLEW)
 

@@ -23,6 +23,7 @@ set logic_netlist $::env(AGEING_LOGIC)
 set utilization_target $::env(AGEING_UTILIZATION)
 set hold_target $::env(AGEING_HOLD_TARGET)
 set setup_floor $::env(AGEING_SETUP_FLOOR)
+set setup_final $::env(AGEING_SETUP_FINAL)
 
 read_kit
 read_db $start/final.odb
@@ -304,17 +305,29 @@ foreach flop $new_flops {
     foreach candidate $leaf_flops {
         lappend by_distance [list $candidate [distance $flop $candidate]]
     }
+    set leaf ""
     foreach entry [lsort -integer -index 1 $by_distance] {
-        set leaf [[[lindex $entry 0] findITerm CLK] getNet]
-        if {![dict exists $clocked [$leaf getName]] || [llength [dict get $clocked [$leaf getName]]] < $leaf_room} {
+        set candidate [[[lindex $entry 0] findITerm CLK] getNet]
+        if {![dict exists $clocked [$candidate getName]] || [llength [dict get $clocked [$candidate getName]]] < $leaf_room} {
+            set leaf $candidate
             break
         }
+    }
+    if {$leaf eq ""} {
+        error "no leaf of the free-running clock has room for [$flop getName] at $leaf_room new sinks a leaf"
     }
     [$flop findITerm CLK] connect $leaf
     dict lappend clocked [$leaf getName] [$flop getName]
 }
 dict for {leaf flops} $clocked {
-    puts "1_ageing: [llength $flops] new flops on $leaf"
+    set net [$block findNet $leaf]
+    set driver [[$net getFirstOutput] getInst]
+    set farthest 0
+    foreach name $flops {
+        set farthest [expr {max($farthest, [distance $driver [$block findInst $name]])}]
+    }
+    puts [format "1_ageing: %d new flops on %s, %d sinks in all, the farthest new one %.1f um from its driver" \
+        [llength $flops] $leaf [llength [$net getITerms]] [expr {$farthest / double($unit)}]]
 }
 
 set anchor [nearest [lindex $new_flops 0] $leaf_flops]
@@ -704,6 +717,9 @@ report_stage 1_ageing shift
 read_mode $design(sdc)
 read_parasitics $flow(results)/1_ageing.spef
 report_stage 1_ageing
+if {[sta::worst_slack -max] < $setup_final || [sta::worst_slack -min] < 0} {
+    error [format "after routing, setup %.1f ps (floor %s) and hold %.1f ps" [sta::worst_slack -max] $setup_final [sta::worst_slack -min]]
+}
 set after [utilization]
 puts [format "1_ageing: utilization %.3f%% -> %.3f%% (%.2f -> %.2f um2 of cells)" \
     [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
