@@ -493,6 +493,11 @@ section "Resets". At the ports this gives the following.
      - tied low in the RTL
      - tied low in the RTL
 
+A main reset also empties every slice's reservation table and restarts its
+age counter, so no reservation survives it and no entry is aged before
+4,096 cycles (two periods) after the slice's reset ends. A control reset
+leaves the reservations and their ages alone.
+
 Inputs are ignored while their port is held off. A request, beat or access
 offered in the first cycle after a port opens again is taken as usual. A
 ``cfg_req`` that is high when the control reset ends starts a new access.
@@ -558,18 +563,32 @@ independent.
    * - Reservation capacity (more than 8 nodes in one slice)
      - Each slice has 8 entries, numbered 0 to 7. A node's own entry is
        overwritten in place, and a node without one takes the lowest free
-       entry. With none free, a LOAD_LINKED enters no reservation if an
-       entry for its own line is in the table, so its STORE_COND fails.
-       Otherwise it replaces the entry at a pointer that is 0 after reset
-       and advances by one, modulo 8, on each replacement only, and the
-       STORE_COND of the replaced node fails. For a LOAD_LINKED that
-       evicts, the entries of the victim's line count as free. The
-       LOAD_LINKED is answered as usual in every case. Some STORE_COND
-       always wins in the end while the contenders keep to at most eight
-       lines of the slice and four lines of any one set, and every holder
-       of an entry on a contended line sends its STORE_COND in the end; not
-       with nine or more lines ("Ulysses-DIR specification", section
+       entry. With none free, a LOAD_LINKED that does not evict takes the
+       lowest aged entry, of any line, and the STORE_COND of that entry's
+       node fails. With none aged
+       either, a LOAD_LINKED enters no reservation if an entry for its own
+       line is in the table, so its STORE_COND fails. Otherwise it replaces
+       the entry at a pointer that is 0 after reset and advances by one,
+       modulo 8, on each such replacement only, and the STORE_COND of the
+       replaced node fails. For a LOAD_LINKED that evicts, the entries of
+       the victim's line count as free, and with none free it replaces at
+       the pointer, whether an entry is aged or not. The LOAD_LINKED is
+       answered as usual in every case. Some STORE_COND always wins in the end while
+       the contenders keep to at most eight lines of the slice and four
+       lines of any one set, and each sends its STORE_COND within one
+       period after its LOAD_LINKED. A node that stops after its
+       LOAD_LINKED delays the others by at most about two periods. Nine or
+       more lines are not covered ("Ulysses-DIR specification", section
        "Reservations and conditional stores").
+   * - STORE_COND long after its LOAD_LINKED (release 1.2)
+     - An entry becomes aged one to two periods of 2,048 ``clk`` cycles
+       after the LOAD_LINKED that last entered it. The exact edges follow
+       from the age counter in "Ulysses-DIR specification", section
+       "Reservations and conditional stores". A STORE_COND from its node
+       gets SC_OK as long as the entry stands, aged or not, and SC_FAIL
+       once another node's LOAD_LINKED has taken it. Time alone never
+       removes an entry or changes a response. In release 1.1 entries did
+       not age.
    * - Busy table full
      - A miss that needs a victim gets RETRY and the victim pointer stays.
        Hits and misses with a free way go ahead.

@@ -19,7 +19,9 @@ Messages model
 
 ``model/messages.m`` has two nodes and two lines that share the one way of
 the one set, so a miss on one line evicts the other. The slice has one
-busy-table entry and a reservation table with one entry per node. It takes
+busy-table entry and a reservation table with one entry per node, or a
+single entry for both nodes in the ageing runs (see "Reservation ageing"
+below). It takes
 requests in order from a request channel of two entries and follows the
 decision table of the specification, with one simplification: a request is
 decided in one step, and the pipeline model covers the timing.
@@ -80,6 +82,10 @@ Nodes behave as follows:
   without a copy drops the request and may send it again later.
 * The router always takes responses, and each node has room to hold one
   PURGE per line.
+* In the ageing runs one node may give up once, after its LOAD_LINKED has
+  been answered. It never sends that STORE_COND and sends no request of
+  its own from then on, but it still answers forwards, invalidates and
+  purges.
 
 The resend at once is a modelling choice. The verifier's liveness check
 asks that a good state stays reachable from every state, and a node that
@@ -133,6 +139,12 @@ are:
    * - liveness
      - From every state, a state with all channels empty and every node
        idle, shared or exclusive and holding no message can be reached.
+   * - progress
+     - From every state, a state in which some STORE_COND has just won can
+       be reached.
+   * - progress
+     - Once the entry of the node that gave up is aged or gone, the other
+       node's STORE_COND fails at most once more.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -140,7 +152,8 @@ What it leaves out
 Parity, unknown opcodes, resets and the control port are not modeled. A
 retry for a full busy table cannot happen with one entry and two lines. With
 one reservation entry per node, no reservation is lost to the replacement
-pointer, so a member's LOAD_LINKED stands for any loss of its reservation.
+pointer or to ageing, so a member's LOAD_LINKED stands for any loss of its
+reservation.
 Lists are at most two nodes long, so an invalidate is never passed down a
 chain. Only one slice is present, so the reordering between slices in the
 merge is not covered. DRAM data is taken when the slice decides. Any store
@@ -175,6 +188,51 @@ list could join after the win, forward to the winner and get its data from
 before the store. It gets no invalidate, and the winner has no means to tell
 its forward from one of the old list. This is not checked and stays open.
 
+Reservation ageing
+~~~~~~~~~~~~~~~~~~
+
+The DR-25 case needs a LOAD_LINKED that finds the reservation table full,
+which a table with one entry per node never does. The ageing runs therefore
+give the slice one line and a single reservation entry for both nodes, and
+let one node give up. This is the smallest configuration in which the case
+happens. Node 1 takes the only entry with LOAD_LINKED and gives up, and
+node 0's LOAD_LINKED on the same line then finds the table full with an
+entry for its line. With one entry, the lowest aged entry and the entry at
+the pointer are the same one. With one line no LOAD_LINKED evicts, and the
+pointer rule never applies, because the only entry is always for the
+requested line. ``RES_DEPTH`` takes only the values 1 and 2, since the order
+of entries in a larger table would break the symmetry between the nodes.
+
+Time is not modelled. A rule may mark any valid entry aged at any moment,
+and a LOAD_LINKED that enters clears the mark. This covers holders of every
+speed, including a slow holder that loses its aged entry and then sends its
+STORE_COND, so the safety properties are checked for any period. The
+liveness check asks only that a winning STORE_COND stays reachable, which
+amounts to assuming that an entry left in the table ages in the end. The
+bounded-failure invariant is the model's form of the specification's bound
+of 2P plus one LL/SC round. The bounds P and 2P themselves, and the
+protection of an honest holder, rest on the age counter and are left to the
+testbench. With one entry per node an aged entry is never taken, so the
+rule is off in the checked configuration, whose state space is unchanged.
+That configuration proves "some STORE_COND can win" as well.
+
+Nodes in ``messages_ageing`` and its two variants send only LOAD_LINKED and
+STORE_COND, and an owner its WRITEBACK. That is the contention of the
+progress guarantee, in which no other request writes the line. We tried the
+run without ageing with READ_SHARED allowed as well. It fails all the same,
+but for a reason of the model's own. Node 0 joins the list with
+READ_SHARED, and a sharer here never sends READ_OWNED, so no write can end
+the stale entry either. ``messages_one_entry`` runs the same table with
+every request and with ageing, for the safety properties.
+
+Both progress properties hold with ageing. Without it, the checker reports
+the liveness property "some STORE_COND can win" on a path of four steps.
+Node 1 sends LOAD_LINKED, the slice enters (X, 1), and node 1 takes its
+DATA and gives up. From there node 0's LOAD_LINKED enters nothing and each
+of its STORE_CONDs fails. With ageing but with the DR-19 rule ahead of the
+aged entry (``AGED_FIRST_RULE`` off), the bounded-failure invariant fails,
+as the last decision below describes.
+
 Pipeline model
 --------------
 
@@ -203,12 +261,23 @@ check did not finish within five minutes (more than 8.4 million states after
 150 s), so the victim pointer and the choice of the lowest free way among
 several ways are not covered.
 
+The model keeps no age state for the reservation entries. An entry's age
+bits change only at the C-stage edge of a LOAD_LINKED that enters it,
+together with its other fields, and at a tick, which no request causes. A
+request sees the table, ages included, through its Q-stage lookup, and no
+other request's C stage falls between that lookup and its own C stage, so
+the pipeline holds no stale view of an age that a bypass would have to
+cover. That a tick at the edge after the lookup counts only for later
+requests is a rule of the specification, and the testbench checks it
+against the RTL.
+
 Decisions
 ---------
 
 These were settled while writing the models. They do not change the
 slice's decision table. The node rules of the interface specification must
-carry the first ten, and the slice pipeline the last two.
+carry the first ten, the slice pipeline the next two, and the reservation
+table the last.
 
 #. A node's wait for forwarded data counts as an outstanding response for
    PURGE and forwarded requests. A purged head without its data has nothing
@@ -256,6 +325,14 @@ carry the first ten, and the slice pipeline the last two.
    landed, and its read data is older than the write.
 #. A C result without a write may either clear the write register or leave
    it as it is. Both versions pass.
+#. A LOAD_LINKED that finds the reservation table full takes an aged entry
+   before the DR-19 rule is applied, and so also when its line already has
+   an entry. The stale entry is often on the contended line itself, and
+   with the DR-19 rule first it would go on blocking every LOAD_LINKED on
+   that line after it had aged. A LOAD_LINKED that evicts skips the aged
+   step and replaces at the pointer, as in release 1.1. The ageing runs have
+   one line and so no evicting LOAD_LINKED, and that rule rests on the
+   testbench (the eviction part of ``ageing_dr25``).
 
 Counterexamples
 ---------------
@@ -403,6 +480,18 @@ busy line can no longer be freed, which need not be the shortest.
      - Reads of one line at t and t+2. The first write lands at t+3, the
        bypass is off by then, and the second request misses the line.
      - ``model_bypass_after_write.txt``
+   * - ``AGEING_RULE``, one line and one reservation entry
+     - Node 1 takes the only entry with LOAD_LINKED, gets its DATA and gives
+       up. From there node 0's LOAD_LINKED enters nothing, since the table
+       is full and holds an entry for the line, and every STORE_COND of
+       node 0 fails (review DR-25).
+     - ``model_ageing_stale_holder.txt``
+   * - ``AGED_FIRST_RULE``, one line and one reservation entry
+     - Node 1 takes the entry, which ages, and gives up. Node 0's
+       LOAD_LINKED enters nothing before and after the ageing, because the
+       line has an entry, so its STORE_COND fails twice after the entry has
+       aged.
+     - ``model_ageing_stale_holder.txt``, step 13
 
 With every rule in place, PURGE and PURGE_DONE do not deadlock with the
 channel sizes above. The router must drain responses apart from requests
@@ -412,12 +501,14 @@ Results
 -------
 
 ``make model`` on the project machine, one run at a time. The checked
-configurations and the two liveness variants use four checker threads, and
-the safety variants one. The whole target took 15 min 20 s with compiling.
-The checked messages model spends 56 s exploring and the rest proving its
-liveness properties, which the checker does on one thread. Over four runs
-it took 218 to 246 s, so it is within about a minute of the limit, and its
-peak memory was 0.4 GB.
+configurations and the liveness variants use four checker threads, and
+the safety variants one. The whole target took 13 min 43 s with compiling
+in the run that gave the table below, the first with the ageing runs. The
+checked messages model spends 56 s exploring and the rest proving its
+liveness properties, which the checker does on one thread. Over four
+earlier runs it took 218 to 246 s, and 210 s in this one, with the progress
+property added, so it is within about a minute and a half of the limit. Its
+peak memory was 0.4 GB in the earlier runs and was not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +519,7 @@ peak memory was 0.4 GB.
      - result
    * - messages
      - 4,483,144
-     - 226
+     - 210
      - pass
    * - messages, ``HOLD_RULE`` off
      - 6,274
@@ -436,11 +527,11 @@ peak memory was 0.4 GB.
      - fails as expected
    * - messages, ``PURGE_FIRST_RULE`` off
      - 94,193
-     - 4
+     - 3
      - fails as expected
    * - messages, ``DRAM_FIRST_RULE`` off
      - 21,451
-     - 1
+     - 0
      - fails as expected
    * - messages, ``DRAIN_RULE`` off
      - 2,097
@@ -452,27 +543,44 @@ peak memory was 0.4 GB.
      - fails as expected (deadlock)
    * - messages, ``STORE_RULE`` off
      - 1,270,759
-     - 67
+     - 50
      - fails as expected (LL/SC)
    * - messages, ``REJOIN_RULE`` off
      - 1,959,255
-     - 114
+     - 83
      - fails as expected (deadlock)
    * - messages, ``RESEND_RULE`` off, no members' requests
      - 1,057,931
-     - 74
+     - 57
      - fails as expected (every purge can be answered)
    * - messages, ``RESEND_HELD_RULE`` off, no members' requests
      - 1,038,762
-     - 72
+     - 75
      - fails as expected (every purge can be answered)
+   * - messages, ageing (one line, one entry, LL/SC only)
+     - 2,031
+     - 0
+     - pass
+   * - messages, ageing, ``AGEING_RULE`` off
+     - 909
+     - 0
+     - fails as expected (some STORE_COND can win)
+   * - messages, ageing, ``AGED_FIRST_RULE`` off
+     - 289
+     - 0
+     - fails as expected (a contender fails at most once after the stale
+       entry has aged)
+   * - messages, one line, one entry, every request
+     - 3,412
+     - 0
+     - pass
    * - pipeline
      - 518,868
-     - 14
+     - 10
      - pass
    * - pipeline, write register kept
      - 456,981
-     - 13
+     - 9
      - pass
    * - pipeline, ``ANY_FREE_SLOT``
      - 11,081

@@ -174,57 +174,223 @@ Reservations and conditional stores
 
 We follow the conditional-store rule of TSAR wiki page "Atomic Operations",
 section 2. Each slice keeps a reservation table of ``RES_DEPTH`` = 8 entries
-in flops, each a slice line (address bits 37:8) and a node. A LOAD_LINKED by N
-on X that is answered with data or a head (not RETRY or ERROR) enters (X, N).
-If N already has an entry, for any line of the slice, that entry is
-overwritten, because a node holds one reservation at a time in each slice.
-Otherwise the lowest free entry is used. When none is free, the table is
-full for N: if it already holds an entry for X, the LOAD_LINKED enters
-nothing, and if not, (X, N) replaces the entry at a 3-bit round-robin
-pointer. The pointer resets to 0 and advances by one on each such
-replacement only. All entries for X are removed by READ_OWNED on X, a
-successful STORE_COND on X, a WRITEBACK that frees X and the eviction of X.
-When a LOAD_LINKED evicts, the victim line's entries are removed before
-(X, N) is entered, so they count as free, and (X, N) can take one of them
-rather than replace a live reservation at the pointer. The rule for a full
-table applies to the entries that remain.
+in flops, each a slice line (address bits 37:8), a node and two age bits. A
+LOAD_LINKED by N on X that is answered with data or a head (not RETRY or
+ERROR) enters (X, N). A node holds one reservation at a time in each slice,
+and the entry is chosen by the first of these rules that applies:
+
+1. If N already has an entry, for any line of the slice, that entry is
+   overwritten.
+2. Otherwise the lowest free entry is used.
+3. Otherwise, unless the LOAD_LINKED evicts, the lowest aged entry is
+   used, whatever its line.
+4. Otherwise, if the table holds an entry for X, the LOAD_LINKED enters
+   nothing (the DR-19 rule).
+5. Otherwise (X, N) replaces the entry at a 3-bit round-robin pointer.
+
+The pointer resets to 0 and advances by one on each replacement under rule
+5 only. All entries for X are removed by READ_OWNED on X, a successful
+STORE_COND on X, a WRITEBACK that frees X and the eviction of X. When a
+LOAD_LINKED evicts, the victim line's entries are removed before (X, N) is
+entered, so they count as free under rule 2 and (X, N) can take one of them
+rather than replace a live reservation. An evicting LOAD_LINKED skips rule
+3. Its own line misses in the directory and so has no entry, and rule 4
+never applies to it either, so with no entry free it replaces at the
+pointer exactly as in release 1.1. This keeps the ageing logic off the
+evict choice, which is the latest signal of the Q stage, and costs nothing
+in the DR-25 case, whose line is in the directory. Release 1.2 added rule 3
+and the age bits. In release 1.1 a full table went from rule 2 straight to
+rule 4.
 
 A STORE_COND succeeds only when the entry's res bit is set and the table
-still holds (X, N). The first STORE_COND to reach the slice from a node with a
-live reservation therefore wins, and any write to the line ends every
-reservation on it. The slice sees every write, because a node stores only
-after its own READ_OWNED or SC_OK (node rule 8). A LOAD_LINKED from another
-node no longer cancels a reservation. The first plan kept a single reservation with the head, so two
-nodes spinning on one lock took it from each other with every LOAD_LINKED and
-neither STORE_COND could ever succeed.
+still holds (X, N), aged or not. The first STORE_COND to reach the slice
+from a node with a live reservation therefore wins, and any write to the
+line ends every reservation on it. The slice sees every write, because a
+node stores only after its own READ_OWNED or SC_OK (node rule 8). A
+LOAD_LINKED from another node does not cancel a reservation unless the
+table is full. The first plan kept a single reservation with the head, so
+two nodes spinning on one lock took it from each other with every
+LOAD_LINKED and neither STORE_COND could ever succeed.
 
 For example, with nodes 1, 2 and 3 on one line: LL1, LL2, SC2 succeeds, LL3,
 SC1 fails, because SC2 removed every entry for the line. With LL1, LL2, SC1
 succeeds and SC2 fails.
 
+Ageing
+------
+
+A node that gives up after its LOAD_LINKED, as a failed compare-and-swap
+does, never sends its STORE_COND and would keep its entry until the line is
+written. In release 1.1, while the table was full of entries of lines that
+nobody writes, every other node's LOAD_LINKED on that line entered nothing
+under rule 4, and every STORE_COND on it failed, even with a single
+contender (review DR-25). Release 1.2 therefore lets an entry that nobody has
+refreshed for a long time give way to a LOAD_LINKED that finds the table
+full.
+
+Each slice has one 11-bit age counter, ``age_count``, in the reservation
+table. It counts every cycle of ``clk`` and wraps from 2,047 to 0. The cycle
+in which it holds 2,047 is the age tick (``age_tick``), so a tick comes
+every P = 2,048 cycles, or 2.28 us at 0.9 GHz. The wrap is not an error and
+repeats for as long as the clock runs. Each entry has two bits on the
+ungated clock, ``entry_mark`` and ``entry_aged``, which change at each edge
+as the first matching row below says.
+
+==========================  ==============  ==========================
+Event at the edge           ``entry_mark``  ``entry_aged``
+==========================  ==============  ==========================
+main reset                  0               0
+a LOAD_LINKED enters it     0               0
+age tick                    1               ``entry_aged | entry_mark``
+none of these               unchanged       unchanged
+==========================  ==============  ==========================
+
+A LOAD_LINKED that enters at the edge of a tick therefore wins over the
+tick. A node's LOAD_LINKED that overwrites its own entry counts as entering,
+so a node that repeats its LOAD_LINKED refreshes its entry. One that enters
+nothing under rule 4 changes no age bit. An entry is aged when it is valid
+and its ``entry_aged`` bit is set. The age bits of a free entry do not
+matter, because they are cleared when it is next written. Only the age
+saturates. An aged entry stays aged until it is written or removed.
+
+An entry written at edge E sees its first tick at edge E + 1 at the earliest
+and E + 2,048 at the latest, and it becomes aged at the second tick. Its
+aged bit is therefore set at an edge between E + 2,049 and E + 4,096, and
+every lookup in the 2,048 cycles after edge E finds it not aged. In short,
+an entry ages between P and 2P after its last LOAD_LINKED, as the phase of
+the counter falls. A LOAD_LINKED chooses its entry from the ages as its
+Q-stage lookup sees them, one edge before its C stage writes the entry. A
+tick at that edge is seen only by later requests, and no other request's
+C stage falls in between.
+
+An aged entry is otherwise a normal entry. Its holder's STORE_COND gets
+SC_OK while the entry stands, and SC_FAIL once another node's LOAD_LINKED
+has taken it under rule 3. A write to its line removes it like any other
+entry. Time alone never removes an entry. Only a LOAD_LINKED that does not
+evict and finds no free entry takes an aged one, and that does not move the
+pointer.
+
+We call a holder honest when the reservation lookup of its STORE_COND, in
+the Q stage, comes within P cycles of the C-stage edge that wrote its
+entry. No LOAD_LINKED can find an honest holder's entry aged before its
+STORE_COND has looked it up, so rule 3 never takes it. In any run in which
+no entry ages, release 1.2 answers every request exactly as release 1.1.
+An honest holder keeps its entry and its win as release 1.1 gives them, and
+can lose them only to a write or to the pointer, as it could there. Note
+that where rule 3 has taken an aged entry the pointer has not moved, so a
+later replacement at the pointer can fall on another entry than it would
+have in release 1.1 (review DR-34). P follows from the longest honest round
+trip that we assume, 2,000 cycles (2.22 us) from the LOAD_LINKED's answer leaving the
+slice to the STORE_COND entering it. That covers the top, the DRAM read, the
+router and the node. The slice adds its own latency on both sides.
+
+============================================  ===========  ==========
+Part of the round trip, in cycles             FIFOs empty  FIFOs full
+============================================  ===========  ==========
+C edge of the LL to its answer leaving        1            7
+answer leaving to the STORE_COND entering     2,000        2,000
+STORE_COND entering to its Q-stage lookup     2            16
+total                                         2,003        2,023
+============================================  ===========  ==========
+
+With full FIFOs the answer waits behind six responses in the output FIFO,
+which leave one per cycle, and the STORE_COND behind seven requests in the
+request FIFO, which are read one per two cycles. Both assume that the top
+takes the slice's responses as they come. While the router holds back the
+top's responses, both waits grow without a fixed bound, and a holder can
+fall outside P although the node itself was prompt. P = 2,048, the next power
+of two, leaves 25 cycles of margin and keeps the counter a plain wrap. A
+slower holder is still served correctly but is no longer protected. If
+another LOAD_LINKED has taken its aged entry, its STORE_COND fails and it
+goes round its LL/SC loop again, which node rule 7 allows.
+
+A main reset empties the table, clears the counter and every mark and aged
+bit, and sets the pointer to 0. The counter runs from the end of the
+slice's reset, through the init sweep, so the first request that the top
+accepts, when ``req_ready`` rises 259 edges later, finds it at 259. The
+first tick comes at the 2,048th edge after the slice's reset ends. A
+control reset changes none of them.
+
+Here is the DR-25 case in slice 0. Edges count from the end of the slice's
+reset, so ticks fall on edges 2,048, 4,096, 6,144 and so on. Nodes 2 to 8
+took entries 0 to 6 with LOAD_LINKED on seven other lines of the slice
+between edges 2,100 and 2,900 and never store. Node 1 takes entry 7 with a
+LOAD_LINKED on X at edge 3,000 and then gives up. Node 0 runs LL/SC on X,
+and the slice decides each of its requests 200 cycles after the one
+before.
+
+======  =============  =====================================================
+Edge    Request        Outcome
+======  =============  =====================================================
+3,200   LL X, node 0   enters nothing, since X has an entry and none is aged
+3,400   SC X, node 0   SC_FAIL
+4,096                  tick, every entry marked
+6,000   LL X, node 0   enters nothing, as at edge 3,200
+6,144                  tick, every entry aged
+6,200   SC X, node 0   SC_FAIL
+6,400   LL X, node 0   takes entry 0, the lowest aged (line L1 of node 2)
+6,600   SC X, node 0   SC_OK, entries 0 and 7 removed
+======  =============  =====================================================
+
+Node 0 wins 3,600 cycles after node 1's last LOAD_LINKED, within 2P plus
+one LL/SC round. Node 2's STORE_COND on L1 would now fail, and node 3's on
+L2 would still succeed, although its entry is aged. In release 1.1 every
+STORE_COND of node 0 on X would have failed for as long as node 1's entry
+stood.
+
+Limits and progress
+-------------------
+
 Two false conflicts are accepted. A reservation covers the whole line, so a
 store to another word of the line ends it. And the table holds eight
-entries, so a ninth node's LOAD_LINKED in one slice either enters nothing,
-when its line already has an entry, or replaces another node's entry at the
-pointer. The STORE_COND of the node left without an entry fails. The loser
-retries its LL/SC loop, which node rule 7 allows even while it keeps its copy.
+entries, so while none is aged a ninth node's LOAD_LINKED in one slice
+either enters nothing, when its line already has an entry, or replaces
+another node's entry at the pointer. The STORE_COND of the node left without
+an entry fails. The loser retries its LL/SC loop, which node rule 7 allows
+even while it keeps its copy.
 
 An entry thus leaves the table only through a write to its line, a later
-LOAD_LINKED of its own node in the slice, or a replacement by a LOAD_LINKED
-for a line that has no entry. Contenders for one line never replace each
-other. Take progress to mean that some contender's STORE_COND succeeds, with
-each contender repeating LL/SC on one line and no other request writing or
-evicting these lines. It is guaranteed in two cases:
+LOAD_LINKED of its own node in the slice, a replacement at the pointer by a
+LOAD_LINKED for a line that has no entry, or, once aged, a LOAD_LINKED that
+finds no free entry. A contender's entry lives only from its LOAD_LINKED to
+its STORE_COND, because that STORE_COND either wins and removes every entry
+of the line, or fails because the node had no entry. An honest contender's
+entry is never aged in that span, so aged entries belong only to holders
+that have stopped or are slower than P, and contenders for one line never
+take each other's entries.
 
-- At most eight nodes reserve lines of the slice at once. No LOAD_LINKED
-  then finds the table full, so no entry is replaced.
-- Any number of nodes reserve at most eight different lines of the slice.
-  Each replacement brings in a line that had no entry, so the number of
-  lines with an entry never falls, and it can stay the same for at most
-  seven replacements in a row, because the pointer would otherwise have
-  passed eight entries of eight different lines. After a bounded number of
-  replacements every contended line has an entry and none is replaced any
-  more, so the first STORE_COND from a node with an entry wins.
+Take progress to mean that some contender's STORE_COND succeeds, with each
+contender honest and repeating LL/SC on one line, and no other request
+writing or evicting these lines. A node that has stopped is not a
+contender, even while it holds an entry. Progress is guaranteed in these
+cases:
+
+- At most eight nodes reserve lines of the slice at once, stopped holders
+  included. No LOAD_LINKED then finds the table full, so no entry is
+  replaced or taken.
+- Any number of contenders on at most eight different lines of the slice,
+  with any number of stopped holders. A stopped holder's entry is aged at
+  most 2P after its last LOAD_LINKED. From then on a LOAD_LINKED that finds
+  the table full and does not evict takes such an entry before rules 4 and
+  5 can apply (a contender's first LOAD_LINKED, which may evict to allocate
+  its line, replaces at the pointer instead and counts among the
+  replacements below), and
+  each is taken only once, since its holder sends no more LOAD_LINKED. Once
+  they are gone, the table holds only contenders' entries, as in release
+  1.1. Each replacement then brings in a line that had no entry, so the
+  number of lines with an entry never falls, and it can stay the same for
+  at most seven replacements in a row, because the pointer would otherwise
+  have passed eight entries of eight different lines. After a bounded
+  number of replacements every contended line has an entry and none is
+  replaced any more, so the first STORE_COND from a node with an entry
+  wins.
+- The DR-25 case, a full table in which a stopped holder keeps the entry of
+  contended line X. A contender's STORE_COND on X wins at most about 2P
+  cycles plus its own LL/SC round after the holder's last LOAD_LINKED, as
+  long as no other request writes or evicts X and no LOAD_LINKED for a line
+  without an entry replaces the contender's entry at the pointer. By then
+  the stale entry is aged, so the contender's next LOAD_LINKED takes it or
+  a lower aged entry, and its honest STORE_COND finds its own entry.
 
 With nine nodes on X, for example, LL1 to LL8 enter, LL9 enters nothing,
 SC9 fails and SC1 succeeds. The guarantee is for the group, not for each
@@ -237,18 +403,14 @@ replaces, at the pointer, the only entry of another line, and an adversarial
 order can make that the entry of the node whose STORE_COND comes next. With
 nodes 1 to 9 on lines L1 to L9, entries (L1, 1) to (L8, 8) and the pointer
 at (L1, 1), LL9 replaces it and SC1 fails, LL1 replaces (L2, 2) and SC2
-fails, and so on without end. It is also not guaranteed when contenders
-move to other lines, since a node's LOAD_LINKED on another line gives up
-its own entry.
-
-Both cases also need every node that holds an entry on a contended line to
-send its STORE_COND in the end. A node that gives up after its LOAD_LINKED,
-as a failed compare-and-swap does, leaves its entry in place, and while the
-table stays full with entries of lines that nobody writes, no other node's
-LOAD_LINKED on that line enters, so every STORE_COND on it fails. Before the
-change the pointer would have replaced such an entry. The next write to the
-line, or the holder's next LOAD_LINKED in the slice, ends it. An entry that
-ages out would restore the guarantee and is not built.
+fails, and so on without end. Ageing does not help here, because every
+entry is refreshed within P. Progress is also not guaranteed when
+contenders move to other lines, since a node's LOAD_LINKED on another line
+gives up its own entry. And a node that keeps sending LOAD_LINKED on X
+within every period but never its STORE_COND refreshes its entry each
+time, so it blocks X as a stopped holder did in release 1.1. The next write
+to the line, or that node's LOAD_LINKED on another line of the slice, ends
+it.
 
 The directory's own way replacement can defeat progress as well. Five nodes
 on five lines of one set (the same address bits 15:6) in a slice of four
@@ -367,10 +529,11 @@ can meet a forward that it holds, or an invalidate from a node that had just
 taken ownership ahead of it. The models found an unexpected invalidate and a
 deadlock there, and rule 6 says how the winner answers both.
 
-A node can also lose its reservation to the replacement pointer while it
-keeps its copy, and its STORE_COND then fails. To try again it needs a new
-reservation. We accept a LOAD_LINKED from a node that is already in the list
-like any prepend, which is what the decision table does anyway, and leave the
+A node can also lose its reservation to the replacement pointer, or to
+another node's LOAD_LINKED once its entry has aged, while it keeps its copy,
+and its STORE_COND then fails. To try again it needs a new reservation. We
+accept a LOAD_LINKED from a node that is already in the list like any
+prepend, which is what the decision table does anyway, and leave the
 double membership to the node's list manager (rule 7). The directory records
 only the head, so it cannot tell a list member from a newcomer. Asking the
 node to drop its copy first would not work either, because a sharer has no

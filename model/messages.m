@@ -12,6 +12,18 @@ const
   -- Off only to cut a variant down to its time limit.
   MEMBER_REQUESTS: true;
 
+  -- Reservation table size. With one entry per node it never fills. With
+  -- one entry for both nodes a LOAD_LINKED can find it full, and that
+  -- entry is then both the lowest aged one and the one at the pointer.
+  -- No other size is modelled.
+  RES_DEPTH: 2;
+
+  -- Contention as in the progress guarantee. Nodes send only LOAD_LINKED
+  -- and STORE_COND, and an owner its WRITEBACK. One node may give up
+  -- after its LOAD_LINKED and then sends nothing more of its own.
+  LLSC_ONLY: false;
+  GIVE_UP: false;
+
   -- Node and router rules. Each is switched off in one variant to show
   -- the failure it prevents; the checked configuration has all of them.
   HOLD_RULE: true;
@@ -23,6 +35,12 @@ const
   REJOIN_RULE: true;
   RESEND_RULE: true;
   RESEND_HELD_RULE: true;
+
+  -- Slice rules of release 1.2. A LOAD_LINKED that finds the table full
+  -- takes an aged entry, and it does so even when its own line has an
+  -- entry already.
+  AGEING_RULE: true;
+  AGED_FIRST_RULE: true;
 
 type
   Node: scalarset(NODE_COUNT);
@@ -52,6 +70,7 @@ type
   Reservation: record
     valid: boolean;
     line: Line;
+    aged: boolean;
   end;
 
   Request: record
@@ -130,10 +149,13 @@ var
   links: array [Node] of Link;
 
   nodes: array [Node] of array [Line] of NodeLine;
+  stopped: array [Node] of boolean;
 
-  -- ghost state: memory holds the last written value, live reservations
+  -- ghost state: memory holds the last written value, live reservations,
+  -- STORE_COND failures after the stale entry has aged
   memory_current: array [Line] of boolean;
   live_reservation: array [Node] of array [Line] of boolean;
+  late_failures: 0..2;
 
 -- state groups
 
@@ -352,10 +374,60 @@ begin
       if table[m].line = x then
         table[m].valid := false;
         undefine table[m].line;
+        undefine table[m].aged;
       end;
     end;
     live_reservation[m][x] := false;
   end;
+end;
+
+-- Entry choice of a LOAD_LINKED, after an eviction has removed the
+-- victim's entries: its own entry, a free one, an aged one, nothing when
+-- its line has an entry already, else the one at the pointer. The entry
+-- that gives way ends its node's reservation.
+procedure enter_reservation(var table: array [Node] of Reservation;
+                            n: Node; x: Line);
+var
+  used: 0..NODE_COUNT;
+  aged: boolean;
+  line_held: boolean;
+begin
+  used := 0;
+  aged := false;
+  line_held := false;
+  for m: Node do
+    if table[m].valid then
+      used := used + 1;
+      if table[m].aged then aged := true; end;
+      if table[m].line = x then line_held := true; end;
+    end;
+  end;
+
+  if table[n].valid | used < RES_DEPTH
+     | (AGEING_RULE & AGED_FIRST_RULE & aged) | !line_held then
+    for m: Node do
+      if m != n & table[m].valid & used >= RES_DEPTH & !table[n].valid then
+        for y: Line do live_reservation[m][y] := false; end;
+        table[m].valid := false;
+        undefine table[m].line;
+        undefine table[m].aged;
+      end;
+    end;
+    table[n].valid := true;
+    table[n].line := x;
+    table[n].aged := false;
+    for y: Line do live_reservation[n][y] := y = x; end;
+  else
+    for y: Line do live_reservation[n][y] := false; end;
+  end;
+end;
+
+-- The entry of the node that gave up has aged or is gone.
+function stale_entry_aged(): boolean;
+begin
+  return exists m: Node do
+    stopped[m] & !(reservations[m].valid & !reservations[m].aged)
+  endexists;
 end;
 
 -- slice decision, section 3 of the decision table, one way and one set
@@ -375,12 +447,14 @@ var
   header_need: 0..2;
   data_need: 0..1;
   saved_live: array [Node] of array [Line] of boolean;
+  failed_late: boolean;
 begin
   request := requests[0];
   entry := directory;
   next_busy := busy;
   table := reservations;
   saved_live := live_reservation;
+  failed_late := false;
   undefine reply;
   undefine purge;
   has_purge := false;
@@ -452,11 +526,7 @@ begin
         end;
       end;
       if request.op = LOAD_LINKED & reply.kind != RETRY then
-        table[request.node].valid := true;
-        table[request.node].line := request.line;
-        for x: Line do
-          live_reservation[request.node][x] := x = request.line;
-        end;
+        enter_reservation(table, request.node, request.line);
       end;
 
     case STORE_COND:
@@ -474,6 +544,7 @@ begin
         assert !live_reservation[request.node][request.line]
           "STORE_COND failed with a live reservation";
         reply.kind := SC_FAIL;
+        failed_late := stale_entry_aged();
       end;
 
     case WRITEBACK:
@@ -506,6 +577,7 @@ begin
     busy := next_busy;
     reservations := table;
     if reply.kind = SC_OK then nodes[request.node][request.line].won := true; end;
+    if failed_late & late_failures < 2 then late_failures := late_failures + 1; end;
     pop_request();
     if data_need = 1 then
       data[data_count] := reply;
@@ -523,12 +595,28 @@ begin
   end;
 end;
 
+-- reservation ageing
+
+-- Time is not modelled, so any entry may age at any moment, as it would
+-- for a holder slower than the period. With one entry per node the table
+-- never fills and an aged entry is never taken, so the rule is left out.
+ruleset n: Node do
+  rule "entry ages"
+    AGEING_RULE & RES_DEPTH < NODE_COUNT
+    & reservations[n].valid & !reservations[n].aged
+  ==>
+  begin
+    reservations[n].aged := true;
+  end;
+end;
+
 -- node requests
 
 ruleset n: Node; x: Line do
 
   rule "read shared"
-    nodes[n][x].state = IDLE & request_count < REQUEST_SLOTS
+    !LLSC_ONLY & !stopped[n]
+    & nodes[n][x].state = IDLE & request_count < REQUEST_SLOTS
   ==>
   begin
     send_request(READ_SHARED, x, n);
@@ -537,7 +625,7 @@ ruleset n: Node; x: Line do
   end;
 
   rule "load linked"
-    nodes[n][x].state = IDLE & request_count < REQUEST_SLOTS
+    !stopped[n] & nodes[n][x].state = IDLE & request_count < REQUEST_SLOTS
   ==>
   begin
     send_request(LOAD_LINKED, x, n);
@@ -546,7 +634,8 @@ ruleset n: Node; x: Line do
   end;
 
   rule "read owned"
-    nodes[n][x].state = IDLE & request_count < REQUEST_SLOTS
+    !LLSC_ONLY & !stopped[n]
+    & nodes[n][x].state = IDLE & request_count < REQUEST_SLOTS
   ==>
   begin
     send_request(READ_OWNED, x, n);
@@ -557,7 +646,7 @@ ruleset n: Node; x: Line do
   -- A list member that has lost its reservation takes a new one (node
   -- rule 7) and keeps its copy while the request is out.
   rule "load linked from the list"
-    MEMBER_REQUESTS
+    MEMBER_REQUESTS & !stopped[n]
     & (nodes[n][x].state = SHARED | nodes[n][x].state = EXCLUSIVE)
     & !nodes[n][x].reserved & holds_nothing(n, x) & !other_open(n, x)
     & request_count < REQUEST_SLOTS
@@ -572,7 +661,7 @@ ruleset n: Node; x: Line do
   -- An owner with successors asks the slice for the line before it
   -- stores (node rule 8).
   rule "read owned from the list"
-    MEMBER_REQUESTS & STORE_RULE
+    MEMBER_REQUESTS & STORE_RULE & !LLSC_ONLY & !stopped[n]
     & nodes[n][x].state = SHARED & nodes[n][x].owner
     & holds_nothing(n, x) & !other_open(n, x) & request_count < REQUEST_SLOTS
   ==>
@@ -600,12 +689,27 @@ ruleset n: Node; x: Line do
   end;
 
   rule "store conditional"
-    nodes[n][x].state = SHARED & request_count < REQUEST_SLOTS
+    !stopped[n] & nodes[n][x].state = SHARED & request_count < REQUEST_SLOTS
     & nodes[n][x].reserved & !other_open(n, x)
   ==>
   begin
     send_request(STORE_COND, x, n);
     nodes[n][x].state := WAIT_SC;
+  end;
+
+  -- A node that gives up after its LOAD_LINKED, as a failed
+  -- compare-and-swap does, keeps its copy and its entry and never sends
+  -- its STORE_COND. It sends nothing more of its own, but still answers
+  -- what others send it. One node at most gives up, so one is left to
+  -- contend.
+  rule "give up"
+    GIVE_UP & !(exists m: Node do stopped[m] endexists)
+    & (nodes[n][x].state = SHARED | nodes[n][x].state = EXCLUSIVE)
+    & nodes[n][x].reserved
+  ==>
+  begin
+    nodes[n][x].reserved := false;
+    stopped[n] := true;
   end;
 
   rule "send again"
@@ -630,7 +734,8 @@ ruleset n: Node; x: Line do
 
   -- Only the owner writes back. A sharer stays in the list until purged.
   rule "writeback"
-    (nodes[n][x].state = SHARED | nodes[n][x].state = EXCLUSIVE)
+    !stopped[n]
+    & (nodes[n][x].state = SHARED | nodes[n][x].state = EXCLUSIVE)
     & nodes[n][x].owner
   ==>
   begin
@@ -1165,10 +1270,12 @@ begin
       nodes[n][x].won := false;
       live_reservation[n][x] := false;
     end;
+    stopped[n] := false;
   end;
   for x: Line do
     memory_current[x] := true;
   end;
+  late_failures := 0;
 end;
 
 -- LL/SC
@@ -1228,6 +1335,16 @@ invariant "memory is current when no node owns the line"
 
 liveness "every purge can be answered"
   !busy.valid;
+
+-- progress
+
+-- A STORE_COND whose LOAD_LINKED entered nothing before the stale entry
+-- aged may still fail once. The next round must win.
+invariant "a contender fails at most once after the stale entry has aged"
+  late_failures <= 1;
+
+liveness "some STORE_COND can win"
+  exists n: Node do exists x: Line do nodes[n][x].won endexists endexists;
 
 liveness "the system can always drain"
   request_count = 0 & header_count = 0 & data_count = 0

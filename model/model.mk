@@ -12,6 +12,7 @@ MODEL_FLAGS := --pack-state off --set-capacity 1073741824
 MODEL_RUNS := messages messages_hold messages_purge_first messages_dram_first \
   messages_drain messages_purge_room messages_store messages_rejoin \
   messages_resend messages_resend_held \
+  messages_ageing messages_no_ageing messages_aged_first messages_one_entry \
   pipeline pipeline_keep pipeline_any_free_slot pipeline_bypass_until_write
 MODEL_LOGS := $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 
@@ -85,6 +86,14 @@ $(eval $(call model_rule,messages_rejoin,messages,REJOIN_RULE=false,deadlock,1))
 # variant takes about 370 s, and the fault needs none of them.
 $(eval $(call model_rule,messages_resend,messages,RESEND_RULE=false MEMBER_REQUESTS=false,every purge can be answered,$(MODEL_THREADS)))
 $(eval $(call model_rule,messages_resend_held,messages,RESEND_HELD_RULE=false MEMBER_REQUESTS=false,every purge can be answered,$(MODEL_THREADS)))
+# The DR-25 case with one line, one reservation entry for both nodes and a
+# node that may give up after its LOAD_LINKED. Without ageing no
+# STORE_COND can win once that node has given up.
+MODEL_STALE_HOLDER := LINE_COUNT=1 RES_DEPTH=1 GIVE_UP=true
+$(eval $(call model_rule,messages_ageing,messages,$(MODEL_STALE_HOLDER) LLSC_ONLY=true,,$(MODEL_THREADS)))
+$(eval $(call model_rule,messages_no_ageing,messages,$(MODEL_STALE_HOLDER) LLSC_ONLY=true AGEING_RULE=false,some STORE_COND can win,$(MODEL_THREADS)))
+$(eval $(call model_rule,messages_aged_first,messages,$(MODEL_STALE_HOLDER) LLSC_ONLY=true AGED_FIRST_RULE=false,a contender fails at most once after the stale entry has aged,1))
+$(eval $(call model_rule,messages_one_entry,messages,$(MODEL_STALE_HOLDER),,$(MODEL_THREADS)))
 $(eval $(call model_rule,pipeline,pipeline,,,$(MODEL_THREADS)))
 $(eval $(call model_rule,pipeline_keep,pipeline,KEEP_WRITE_REGISTER=true,,$(MODEL_THREADS)))
 $(eval $(call model_rule,pipeline_any_free_slot,pipeline,ANY_FREE_SLOT=true,differs from the reference,1))
