@@ -331,10 +331,17 @@ reset in every phase of a write and a read.
        writes, every other node's LL on X enters nothing under the DR-19
        rule, so every STORE_COND on X fails, even with a single contender.
      - medium
-     - Not fixed in the RTL. The specification states that progress needs
-       every holder of an entry on a contended line to send its STORE_COND
-       in the end, and that an entry which ages out would restore it.
-     - The rule only (open).
+     - Fixed in release 1.2 by reservation ageing, a functional ECO on the
+       released slice: an entry that no LL has written for 2,048 to 4,096
+       cycles is aged, and an LL that does not evict and finds no free
+       entry takes the lowest aged entry before the DR-19 rule. The
+       specification derives the period from the honest round trip.
+     - Messages model: ``messages_ageing`` proves that some STORE_COND can
+       win with a node that gives up, and ``messages_no_ageing`` fails it
+       (``tests/cases/model_ageing_stale_holder.txt``). Bench runs
+       ``ageing_dr25`` (31 failing rounds, then the win 4,097 cycles after
+       the stale entry was written) and ``ageing_model``, both failing on
+       the release 1.1 RTL.
    * - DR-26
      - Five nodes on five lines of one set: LL1 to LL4 fill the four ways,
        then LL5 evicts L1 and SC1 fails, LL1 evicts L2 and SC2 fails, and
@@ -390,6 +397,91 @@ reset in every phase of a write and a read.
        across a control reset, against the DR-21 rule.
      - low
      - Both say the fields registered when the write was taken.
+     - The text only.
+
+A fifth round, on the same terms, reviewed release 1.2: the reservation
+ageing in the specification, the RTL patch, the ECO's logic and its stage
+script. Its six cases are DR-31 to DR-36. It worked through an honest
+holder at the edge of the period, the age state across a main reset in
+mid-traffic and in the first cycle after it, writes and evictions of aged
+lines, the counter's wrap with an insert in the tick cycle, scan and clock
+gating of the new flops, the pipeline between an LL's Q-stage choice and
+another request's C stage, and the added area, and found those sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-31
+     - The specification and the interface let an LL that evicts take an
+       aged entry, but the RTL keeps release 1.1's evict choice. Table
+       full, entry 3 aged, pointer on entry 0 (an honest holder H0): N's
+       LL on a line that misses evicts a line without reservations. By the
+       text N takes entry 3 and H0 wins; by the RTL N replaces entry 0 and
+       H0's STORE_COND fails.
+     - medium
+     - The specification and the interface now say that an evicting LL
+       skips the aged step and replaces at the pointer as in release 1.1.
+       Its line has no entry, so the DR-19 rule never applies to it, and
+       the DR-25 case is unaffected.
+     - The eviction part of ``ageing_dr25``, which also fails a mutant that
+       moves the pointer on an aged take.
+   * - DR-32
+     - The ECO resized 663 cells against its own sign-off goal of at most
+       520, so the ECO slice's sign-off fails ``goals``.
+     - medium
+     - The goals are the recorded counts of the final stage (120 cells
+       added, 667 resized, none moved or removed), with the reason in the
+       configuration.
+     - Sign-off ``goals`` in slice-eco-record-1 (failed in
+       slice-eco-signoff-2).
+   * - DR-33
+     - Only leaves 19 to 24 of the free-running clock drive flops. With
+       four new sinks a leaf allowed, the last three new flops found no
+       leaf with room, fell through to the farthest candidate's leaf
+       without a message, and that leaf took seven, 30 to 43 um from its
+       driver.
+     - low
+     - Five a leaf, and the stage stops with an error when no leaf has
+       room. It prints each leaf's sinks and its farthest new flop.
+     - ``1_ageing.log`` (at most five new sinks a leaf, 36 um at most), and
+       sign-off ``electrical`` and ``clocks``.
+   * - DR-34
+     - The text said that an honest holder keeps its entry and its win
+       exactly as in release 1.1. Table full, pointer on entry 0, entry 0
+       aged, entries 1 to 7 honest: LL A takes entry 0 under the aged rule
+       and the pointer stays, then LL B on a new line replaces entry 0, so
+       A loses. In release 1.1 A would have replaced entry 0 and moved the
+       pointer, and B would have replaced H1's entry.
+     - low
+     - The specification now states that a run in which no entry ages is
+       answered exactly as in release 1.1, and that after an aged take the
+       pointer can land on another entry than in release 1.1. The pointer
+       is not advanced on an aged take: that would need the ECO to change
+       the pointer's enable, and it would not make the two releases agree
+       in general, since the aged rule takes the lowest aged entry, not the
+       pointer's.
+     - The rule only.
+   * - DR-35
+     - The ECO stage checked its setup floor of 20 ps only before routing.
+       After routing the least slack was 17.0 ps and the stage passed.
+     - low
+     - The stage checks setup (at least 5 ps) and hold (at least 0) again
+       on its own extraction after routing and stops if either misses.
+     - ``1_ageing.log`` (21.1 ps and 8.0 ps after routing), sign-off
+       ``slack`` (+33.2 ps, +7.1 ps).
+   * - DR-36
+     - The round-trip table's column with full FIFOs is not a worst case:
+       if the router holds back the top's responses, both waits in the
+       slice grow without a fixed bound.
+     - low
+     - The specification states that the figures assume no back-pressure
+       and that under it a prompt node can fall outside the period.
      - The text only.
 
 The models are described in "Protocol models". The first round also checked
