@@ -28,41 +28,49 @@ between the top and the slices in "Ulysses-DIR bus plan".
 Layouts and runs
 ================
 
-The hand-off views are made from the current layouts: top-eco-1, which is
-the release 1.0 top, top-final-5, after the budget ECO that makes every slice
-port meet the slice's port budget at all four placements, and slice-final-8,
-release 1.0's slice, unchanged. Every figure below names the run that made
-it. Release 1.0 (top-final-5 and slice-final-8, commit ``34150ef``) and
-release 1.1 (top-eco-1 and slice-final-8) each went through the sign-off
-command with the release bars on a clean clone; see "Sign-off".
+The hand-off views are made from the layouts of release 1.2: top-eco-1,
+which is the release 1.0 top, top-final-5, after the budget ECO that makes
+every slice port meet the slice's port budget at all four placements, and
+ageing-eco-3, which is release 1.0's slice, slice-final-8, after the ECO that
+adds reservation ageing. Every figure below names the run that made it.
+Release 1.0 (top-final-5 and slice-final-8, commit ``34150ef``), release 1.1
+(top-eco-1 and slice-final-8, commit ``ef40853``) and release 1.2 (top-eco-1
+and ageing-eco-3) each went through the sign-off command; see "Sign-off".
 
-=================  ===============================================================
-Run                Content
-=================  ===============================================================
-top-eco-1          current top layout: top-final-5 after the budget ECO
-                   (``make eco-final``), 50 delay cells on slice outputs and 11
-                   repeaters of the far slice's scan inputs resized in place,
-                   nothing else moved (run record "Top: slice port budget ECO")
-flat-eco-1         flat timing of both levels on top-eco-1 and slice-final-8
-top-final-5        release 1.0 top layout, with the balanced slice clock trunk, the
-                   denser grid over the slices, the flat hold ECO stage and a
-                   5 ps hold margin in the ECO (run records "Top: clock
-                   alignment across the levels", "Top: static IR drop" and
-                   "Top: flat hold after routing")
-slice-final-8      current slice layout (release 1.0 and 1.1), with a 6 ps hold
-                   margin
-flat-final-3       flat timing of both levels on top-final-5 and slice-final-8,
-                   final netlists and SPEFs, propagated clocks (``make
-                   flat-timing``)
-slice-release-2    whole sign-off of slice-final-8 with the release bars, in
-                   ``make signoff`` on a clean clone of ``34150ef``: SIGNOFF
-                   PASS
-top-release-3      whole sign-off of top-final-5 with the release bars, in the
-                   same ``make signoff``: SIGNOFF PASS
-top-release-1      the top's first release run (clean clone of ``c5a03ee``):
-                   every check passed but ``record``, whose figures came from
-                   the previous top layout (see "Sign-off")
-=================  ===============================================================
+===================  ===============================================================
+Run                  Content
+===================  ===============================================================
+ageing-eco-3         current slice layout (release 1.2): slice-final-8 after the
+                     ageing ECO (``make ageing-final``), 120 cells added and 667
+                     made smaller in place, nothing moved (run record "Ageing ECO
+                     on the released slice")
+flat-ageing-1        flat timing of both levels on top-eco-1 and ageing-eco-3, with
+                     the top's port reference from its own registers
+slice-eco-record-1   whole sign-off of ageing-eco-3 (``--record``): SIGNOFF PASS
+top-eco-1            current top layout (release 1.1 and 1.2): top-final-5 after the budget ECO
+                     (``make eco-final``), 50 delay cells on slice outputs and 11
+                     repeaters of the far slice's scan inputs resized in place,
+                     nothing else moved (run record "Top: slice port budget ECO")
+flat-eco-1           flat timing of both levels on top-eco-1 and slice-final-8
+top-final-5          release 1.0 top layout, with the balanced slice clock trunk, the
+                     denser grid over the slices, the flat hold ECO stage and a
+                     5 ps hold margin in the ECO (run records "Top: clock
+                     alignment across the levels", "Top: static IR drop" and
+                     "Top: flat hold after routing")
+slice-final-8        slice layout of release 1.0 and 1.1, with a 6 ps hold
+                     margin
+flat-final-3         flat timing of both levels on top-final-5 and slice-final-8,
+                     final netlists and SPEFs, propagated clocks (``make
+                     flat-timing``)
+slice-release-2      whole sign-off of slice-final-8 with the release bars, in
+                     ``make signoff`` on a clean clone of ``34150ef``: SIGNOFF
+                     PASS
+top-release-3        whole sign-off of top-final-5 with the release bars, in the
+                     same ``make signoff``: SIGNOFF PASS
+top-release-1        the top's first release run (clean clone of ``c5a03ee``):
+                     every check passed but ``record``, whose figures came from
+                     the previous top layout (see "Sign-off")
+===================  ===============================================================
 
 Outline and pins
 ================

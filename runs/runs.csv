@@ -75,3 +75,18 @@ top-eco-goals-1,top_budget_eco.rst,sign-off --only goals and frozen on top-eco-1
 targets-eco-1,top_budget_eco.rst,flat timing and check-targets on top-eco-1 and slice-final-8 (17 of 17 pass; least budget margins 12.0 ps setup and 4.8 ps hold),4.5,0.0,2.1,,,,51.2
 slice-release-3,top_budget_eco.rst,sign-off --release on slice-final-8 in make signoff (clean clone of ef40853; SIGNOFF PASS),46.2,0.0,10.3,,0,,54.0
 top-eco-release-1,top_budget_eco.rst,sign-off --release on top-eco-1 in the same make signoff (SIGNOFF PASS with frozen and levels; release 1.1),12.7,0.0,3.2,,0,,51.2
+flat-eco-stage-1,flat_reference.rst,the top's 8_flat stage rerun on a copy of 8_eco after the flat script gained the top's own reference (the eco input set keeps the old one; 8_flat DEF byte-identical b2cbbb99...),,,,,,,
+flat-eco-2,flat_reference.rst,flat timing of both levels on top-eco-1 and slice-final-8 with the port reference from the top's own registers (scan_out hold margins of u_slice0 84.4 -> 20.6 ps at SS),2.4,0.0,5.0,,,,51.2
+flat-final-5,flat_reference.rst,the same on top-final-5 (release 1.0 top) with the top's own reference (same slacks and scan_out margins as flat-eco-2),2.4,0.0,5.0,,,,51.1
+targets-eco-2,flat_reference.rst,check-targets on flat-eco-2 (17 of 17 pass; least budget margins 10.0 ps setup and 4.8 ps hold),2.4,0.0,5.0,,,,51.2
+ageing-eco-trial-1,slice_ageing_eco.rst,first ageing ECO stages on slice-final-8 with the ECO logic in front of keep_sel_q and evict_sel_q; stopped before routing at the changed registers' setup floor (-12.2 then -0.2 3.3 and 7.9 ps as the logic was restructured and upsized),-12.2,,,,,,
+ageing-eco-1,slice_ageing_eco.rst,ageing ECO stage with the evict multiplexer and area recovery to 53.970% (plan's utilization; 129 cells added),16.0,0.0,8.3,,0,,53.970
+slice-eco-signoff-1,slice_ageing_eco.rst,sign-off --only layout timing and logic on ageing-eco-1 (FAIL: frozen on resized SRAM clock buffers; parasitics on unescaped names; electrical 0.51 ns slew on the test_mode tree; equiv against a stale synthesis),30.6,0.0,3.8,,0,,
+ageing-eco-2,slice_ageing_eco.rst,ageing ECO stage with release 1.1's evict choice; escaped names; clock-tree and untimed cells not resized (119 cells added and 663 resized; 53.990%),17.0,0.0,8.0,,0,,53.990
+slice-eco-signoff-2,slice_ageing_eco.rst,whole sign-off on ageing-eco-2 (28 checks pass; FAIL goals: 663 cells resized against 520; record without a row),35.1,0.0,6.9,,0,,53.990
+ageing-eco-3,slice_ageing_eco.rst,ageing ECO stage after the review: five new sinks a leaf and a setup and hold check after routing (120 cells added and 667 resized; 1380 nets routed again; the release 1.2 slice),21.1,0.0,8.0,,0,,53.990
+slice-eco-record-1,slice_ageing_eco.rst,whole sign-off --record on ageing-eco-3 (SIGNOFF PASS with 29 checks: frozen and the four goals among them),33.2,0.0,7.1,,0,,53.990
+flat-ageing-1,slice_ageing_eco.rst,flat timing of both levels on top-eco-1 and ageing-eco-3 with the top's own reference (all pass),2.4,0.0,5.0,,,,
+targets-ageing-1,slice_ageing_eco.rst,check-targets on flat-ageing-1 with the layouts of release 1.2 (17 of 17 pass; slice utilization 53.99%; least budget margins 10.7 ps setup and 5.5 ps hold),2.4,0.0,5.0,,,,53.990
+top-r12-record-1,slice_ageing_eco.rst,whole sign-off --record of the release 1.2 top (top-eco-1 with ageing-eco-3; 28 checks pass with levels; frozen refused a start equal to the final DEF and goals had no frozen figures),12.7,0.0,3.2,,0,,51.2
+top-r12-frozen-1,slice_ageing_eco.rst,sign-off --only frozen and goals with top-eco-1's netlist as the start (frozen 4 of 4; cells added removed and resized 0),,,,,,,51.2

@@ -35,6 +35,24 @@ ulysses_dir-budget_eco,setup_slack_ns,0.012708
 ulysses_dir-budget_eco,synth_cells,14900
 ulysses_dir-budget_eco,timed_endpoints,31818
 ulysses_dir-budget_eco,wire_length_um,266385
+ulysses_dir-release_1_2,bench_cycles,12132
+ulysses_dir-release_1_2,bench_gone_latency_max,8
+ulysses_dir-release_1_2,bench_gone_latency_spread,0
+ulysses_dir-release_1_2,bench_lines_per_kcycle,500
+ulysses_dir-release_1_2,bench_req_per_kcycle,1000
+ulysses_dir-release_1_2,cell_area_um2,4225.65
+ulysses_dir-release_1_2,core_area_um2,31081.5
+ulysses_dir-release_1_2,die_area_um2,36985.4
+ulysses_dir-release_1_2,excepted_endpoints,788
+ulysses_dir-release_1_2,exceptions,16
+ulysses_dir-release_1_2,hold_slack_ns,0.003177
+ulysses_dir-release_1_2,max_delays_ns,13.333
+ulysses_dir-release_1_2,period_ns,1.111
+ulysses_dir-release_1_2,power_mw,115.156
+ulysses_dir-release_1_2,setup_slack_ns,0.012708
+ulysses_dir-release_1_2,synth_cells,14900
+ulysses_dir-release_1_2,timed_endpoints,31818
+ulysses_dir-release_1_2,wire_length_um,266385
 ulysses_slice,bench_cycles,12132
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0
@@ -52,3 +70,20 @@ ulysses_slice,setup_slack_ns,0.045215
 ulysses_slice,synth_cells,9583
 ulysses_slice,timed_endpoints,14724
 ulysses_slice,wire_length_um,88137
+ulysses_slice-ageing_eco,bench_cycles,12132
+ulysses_slice-ageing_eco,bench_gone_latency_max,8
+ulysses_slice-ageing_eco,bench_gone_latency_spread,0
+ulysses_slice-ageing_eco,bench_lines_per_kcycle,500
+ulysses_slice-ageing_eco,bench_req_per_kcycle,1000
+ulysses_slice-ageing_eco,cell_area_um2,2248.75
+ulysses_slice-ageing_eco,core_area_um2,5739.85
+ulysses_slice-ageing_eco,die_area_um2,5739.85
+ulysses_slice-ageing_eco,excepted_endpoints,0
+ulysses_slice-ageing_eco,exceptions,4
+ulysses_slice-ageing_eco,hold_slack_ns,0.007142
+ulysses_slice-ageing_eco,period_ns,1.111
+ulysses_slice-ageing_eco,power_mw,23.4634
+ulysses_slice-ageing_eco,setup_slack_ns,0.033198
+ulysses_slice-ageing_eco,synth_cells,9627
+ulysses_slice-ageing_eco,timed_endpoints,14832
+ulysses_slice-ageing_eco,wire_length_um,89638

@@ -19,23 +19,29 @@ four way SRAMs along the south edge.
 
 ## Targets and results
 
-**Release 1.1 is commit `ef40853`.** It is release 1.0 with a budget ECO
-on the top (`eco/`, run record `runs/top_budget_eco.rst`): 50 delay cells
-between the slices' outputs and the bus station, and 11 repeaters of the
-far slice's scan inputs resized in place, so that the slice's one set of
-port budgets holds at all four placements (DR-28). Nothing of the released
-top moved, and the slice is release 1.0's. One `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of it, with the locked limits
-compared, rebuilt release 1.0 byte for byte, applied the ECO and read
-SIGNOFF PASS for the slice (slice-release-3) and for the ECO'd top (top-eco-release-1, with
-`frozen` and `levels`), and the project's own checks passed in the same
-run. The layouts are slice-final-8 and top-eco-1. The figures below come
-from the runs named in the last column (records in `runs/`, table in
-`runs/runs.csv`).
+**Release 1.2 is commit `RELEASE12`.** It adds reservation ageing to the
+slice (DR-25) as a functional ECO on the released slice's routed database
+(`eco/ageing/`, run record `runs/slice_ageing_eco.rst`). An entry that no
+LOAD_LINKED has written for 2,048 to 4,096 cycles is aged, and a
+LOAD_LINKED that does not evict and finds no free entry takes the lowest
+aged one, so a node that gives up after its LOAD_LINKED no longer blocks
+its line. The RTL and bench changes are patches that make applies to
+copies; the released RTL, bench, flow and configurations stand, and
+releases 1.0 and 1.1 still rebuild byte for byte. The ECO adds 120 cells
+(27 scan flops on leaves of the existing tree, stitched into one chain) and
+makes 667 cells smaller on paths with slack, so the slice stays within its
+54%. The top's layout is release 1.1's (top-eco-1), with the new slice in
+all four places. RELEASE12RUN
 
-Release 1.0 is commit `34150ef` (slice-release-2 and top-release-3, on
-slice-final-8 and top-final-5); `make top-final` still rebuilds its top
-byte for byte, and `signoff/ulysses_dir.toml` signs it off.
+Release 1.1 is commit `ef40853`: release 1.0 with a budget ECO on the top
+(`eco/`, `runs/top_budget_eco.rst`), 50 delay cells and 11 repeaters
+resized, so that the slice's one set of port budgets holds at all four
+placements (DR-28). Release 1.0 is commit `34150ef`. Each went through one
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone (slice-release-3
+and top-eco-release-1 for 1.1, slice-release-2 and top-release-3 for 1.0).
+
+The figures below are those of release 1.2 and come from the runs named in
+the last column (records in `runs/`, table in `runs/runs.csv`).
 
 | Target (specification) | Limit | Slice | Top | Run |
 |---|---|---|---|---|
@@ -72,12 +78,31 @@ views and no layout, so every figure that involves an SRAM is an estimate.
 
 Both levels are built to GDS and hand-off views by `make views` from a clean
 checkout, and they rebuild byte for byte (two clones and the working
-build, `runs/top_repeatability.rst`, and both release runs' clones). The
-hand-off set of release 1.1 is `build/ulysses_slice/views/` and
-`build/ulysses_dir_eco/views/` (`doc/integration.rst`).
+build, `runs/top_repeatability.rst`, and every release run's clone). The
+hand-off set of release 1.2 is `build/ulysses_slice_eco/views/` and
+`build/ulysses_dir_r12/views/` (`doc/integration.rst`); those of release
+1.1 and 1.0 are built beside it.
 
 Closed:
 
+- Release 1.2: reservation ageing (DR-25) as a functional ECO on the
+  released slice. The specification derives the period of 2,048 cycles
+  from an honest round trip of 2,000 cycles and restates the progress
+  guarantees with the DR-25 case among them. The messages model proves that
+  some STORE_COND can win with a node that gives up, and fails without
+  ageing; its counterexample is a bench case. Five new bench runs cover the
+  DR-25 case before and after the period, an honest holder at its edge, a
+  main reset in mid-age, the counter's wraps and the model's case; all
+  fail on the release 1.1 RTL. A fifth review round found DR-31 to DR-36,
+  all fixed or stated (`doc/design_review.rst`). The ECO stage places 120
+  cells in slice-final-8 and makes 667 smaller, utilization 53.990% of 54%
+  (`runs/slice_ageing_eco.rst`).
+- The flat run takes the top's port reference from the top's own registers,
+  so a change inside a slice cannot move it (`runs/flat_reference.rst`,
+  integration notes, "Flat timing"). The `scan_out` hold margins of
+  `u_slice0` read 20.6 ps again, not 84.4 ps.
+- A legible picture of the whole strip, 2,022 pixels wide, drawn by
+  `make strip-picture` (above).
 - Release 1.1, commit `ef40853`: the budget ECO on the released top
   (top-eco-1). On top-final-5 check-targets' new budget check failed with
   four negative margins: hold on the return bus of `u_slice0` (-48.1 ps)
@@ -126,26 +151,20 @@ Closed:
 
 Open:
 
-- DR-25: a node that reserves a line and never sends its STORE_COND keeps
-  its entry, and while the table is full no other node's LOAD_LINKED on that
-  line enters. The specification states this limit; an entry that ages out
-  is not built.
 - DR-27: the messages model does not cover a list member's request while
   the other node's STORE_COND or member request is open, nor the
   three-node case that `doc/models.rst` describes.
 - Two reset-value mutants survive (`wr_go`, `bus_req_credit`); the
   specification's main reset section shows why neither can reach a port.
-- Margins are small in places: the flat run's setup at SS is +4.5 ps on
-  the DRAM port's `mem_rsp_beat` input (+6.1 ps before the ECO: the flat
-  run's input reference register moved, 1.7 ps later, with no change to
-  the path), the least budget margins are +4.8 ps (hold) and +12.0 ps
-  (setup), and the slice's utilization is at 54.0% of its 54%.
-- The flat run counts the top's port budgets from the register nearest the
-  mean clock arrival over both levels, which after the ECO lies inside
-  `u_slice0`. Paths from that slice to the top's `scan_out` ports then get
-  its common clock path back, and their hold margins read about 60 ps
-  higher than against the top's own registers (84.4 against 24.3 ps at the
-  least); the wires did not change (`runs/top_budget_eco.rst`).
+  The ageing logic's own reset of the age bits cannot be seen at the ports
+  either, since every insert clears them too.
+- Margins are small in places: the flat run's setup at SS is +2.4 ps on
+  the DRAM port's `mem_rsp_beat` input, the least slice budget margins are
+  10.7 ps (setup) and 5.5 ps (hold), the slice's sign-off hold is +7.1 ps,
+  and the slice's utilization is 53.990% of its 54%.
+- After an aged entry is taken, the replacement pointer has not moved, so
+  a later replacement can fall on another entry than in release 1.1
+  (DR-34); the specification states it.
 - The SRAMs have abstract, typical-only views, so every figure that
   involves them is an estimate.
 
@@ -159,7 +178,7 @@ Open:
 | `model/` | Murphi models of the messages and of the slice pipeline |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | layout flow: a small Tcl library, stage scripts, per-block setup, floorplan, clock and ECO files, pin-order files |
-| `eco/` | the budget ECO on the released top (release 1.1): its stages, margin procedures and make rules |
+| `eco/` | the budget ECO on the released top (release 1.1), and in `eco/ageing/` the ageing ECO on the released slice (release 1.2): patches, ECO logic, stages and make rules |
 | `scripts/` | the project's own checks: floorplan and scan targets, flat timing, targets that sign-off does not measure |
 | `signoff/` | sign-off configuration per level, the specification's locked limits, pending items, report excerpts |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol models, bus plan, integration notes, pictures |
@@ -170,38 +189,48 @@ Open:
 
 The test command of every landing is `make ci`, which `.ci/run` calls. It
 runs the sign-off command's lock, design, bench and mutant checks at both
-levels, the slice through global placement with its equivalence proof, the
+levels and on release 1.2's patched slice, the slice through global placement with its equivalence proof, the
 floorplan and scan checks, the scan shift and four-state reset
 simulations, the top through placement on abstracts of the placed slice
 (`SLICE_VIEW_KIND=placed`), and the sign-off command's early run on both
 placed levels. It took 22 minutes here on a clean clone with other runs
 beside it.
 
-`make` (or `make views`) builds both levels to GDS and their hand-off views
-under `build/*/views/` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF,
-SDC of both modes); a top stage builds the slice's final views first.
-`make` also builds the budget ECO on the released top and its views under
-`build/ulysses_dir_eco/views/`. `make signoff` does all that and then runs
-the sign-off command on the slice and on the ECO'd top
-(`signoff/ulysses_dir_eco.toml`), followed by the project's own checks on
-the same layouts: flat timing of both levels, the targets that sign-off
-does not measure (slice port budgets included), the scan shift through
-every chain and the four-state check. `SIGNOFF_FLAGS=--record` writes the
-figures to `runs/signoff.csv` after a change that moves them, and
-`SIGNOFF_FLAGS=--release` applies the release bars. The two sign-off runs
-take about 12 and 52 minutes; the whole `make -j 3 signoff` took 53
-minutes on a clean clone (release run of `ef40853`). The release 1.0 top
-is signed off by `signoff run signoff/ulysses_dir.toml`.
+`make` (or `make views`) builds every release to GDS and its hand-off
+views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of both
+modes): the slice and the top of release 1.0 under `build/ulysses_slice/`
+and `build/ulysses_dir/`, the budget ECO on that top (release 1.1) under
+`build/ulysses_dir_eco/`, and the ageing ECO on the slice with the release
+1.2 top under `build/ulysses_slice_eco/` and `build/ulysses_dir_r12/`. The
+patched RTL and bench of release 1.2 are made under `build/ageing/src/`
+(`make ageing-sources`). Each release is signed off by its own target,
+which builds all first:
+
+| Release | Command | Sign-off configurations | Project's checks on |
+|---|---|---|---|
+| 1.2 | `make signoff` | `ulysses_slice_eco.toml`, `ulysses_dir_r12.toml` | `FLAT_INPUTS=ageing_eco`, `ageing-scan-check`, `ageing-xcheck` |
+| 1.1 | `make signoff-1.1` | `ulysses_slice.toml`, `ulysses_dir_eco.toml` | `FLAT_INPUTS=budget_eco`, `scan-check-final`, `xcheck` |
+| 1.0 | `make signoff-1.0` | `ulysses_slice.toml`, `ulysses_dir.toml` | `FLAT_INPUTS=final`, `scan-check-final` on the release 1.0 top, `xcheck` |
+
+Each runs the sign-off command on the slice and on the top, followed by the
+project's own checks on the same layouts: flat timing of both levels, the
+targets that sign-off does not measure (slice port budgets and the slice's
+utilization included), the scan shift through every chain and the
+four-state check. `SIGNOFF_FLAGS=--record` writes the figures to
+`runs/signoff.csv` after a change that moves them, and
+`SIGNOFF_FLAGS=--release` applies the release bars. The slice's sign-off
+takes about 10 minutes and the top's about 45. RELEASE12TIME
 
 Other targets: `make bench` (every bench run in the simulator),
+`make ageing-bench` (the same on the patched RTL and bench),
 `make bench-verilator`, `make model` (protocol models, outside CI, about
 15 minutes), `make flat-timing`, `make check-targets`, `make bus-plan`,
-`make scan-check-final`, `make output-hold-probe`, `make top-region-picture`,
-`make clock-trunk-picture`, `make eco-picture`, and the stage targets
-`slice-synth` to `slice-final`, `top-synth` to `top-final`, and
-`eco-budget` and `eco-final`. `FLAT_INPUTS=final` points flat timing,
-check-targets and the bus plan at the release 1.0 top instead of the ECO'd
-one.
+`make scan-check-final`, `make output-hold-probe`, `make strip-picture`,
+`make top-region-picture`, `make clock-trunk-picture`, `make eco-picture`,
+and the stage targets `slice-synth` to `slice-final`, `top-synth` to
+`top-final`, `eco-budget` and `eco-final`, `ageing-synth`, `ageing-eco` and
+`ageing-final`, and `r12-final`. `FLAT_INPUTS` points flat timing,
+check-targets and the bus plan at a release's layouts.
 
 The project needs these tools: the sign-off command `signoff` (the
 project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
