@@ -392,8 +392,9 @@ clock per chain, so they exist only in the netlists, and the RTL ties
 c of slice s (s and c from 0 to 3). ASAP7's scan flop has only an inverted
 output, so a chain inverts at each stage, and the table gives whether it
 inverts from end to end. The lengths are those of the routed netlists of
-top-eco-1 and slice-final-8 (``make scan-check-final``), the same as
-top-final-5's.
+top-eco-1 and ageing-eco-3 (``make ageing-scan-check``). The ageing ECO put
+its 27 new flops into chain 1 of the slice, which had 879 flops in releases
+1.0 and 1.1 and inverted from end to end.
 
 ==========================  =======  ======  ============
 Bits                        Clock    Flops   End to end
@@ -402,10 +403,10 @@ Bits                        Clock    Flops   End to end
 1                           clk      1,812   not inverting
 4                           cfg_clk  53      inverting
 5 + 4s, 7 + 4s, 8 + 4s      clk      880     not inverting
-6 + 4s                      clk      879     inverting
+6 + 4s                      clk      906     not inverting
 ==========================  =======  ======  ============
 
-That makes 7,304 scan flops in the top region and 3,519 in each slice. The
+That makes 7,304 scan flops in the top region and 3,546 in each slice. The
 longest chain takes 1,813 shift cycles, or 18.1 us at 10 ns. The scan check
 shifted a pattern through all 21 chains of these netlists in simulation with
 no wrong bit. The constraints define the functional and the shift mode only,
@@ -422,16 +423,18 @@ is shared between the levels, because their drops add: 1.5% for the top and
 slice's supply pins and feeds the grid from the bumps described in "Supply
 pins and grid".
 
-The figures come from the release 1.1 runs slice-release-3 and top-eco-release-1, and are the
-same as release 1.0's (slice-release-2 and top-release-3).
+The figures come from the release 1.2 runs slice-eco-record-1 and
+top-r12-record-1. Release 1.1's (slice-release-3 and top-eco-release-1) and
+release 1.0's (slice-release-2 and top-release-3) were 23.4 mW and 115.0 mW
+with the same IR drops.
 
 ================================  ==================  ==================  =================
 Figure                            Slice               Top, whole block    Run
 ================================  ==================  ==================  =================
-power on the workload             23.4 mW             115.0 mW            slice-release-3,
-                                                                          top-eco-release-1
-static IR drop, worst             0.21%               1.07% VDD,          slice-release-3,
-                                                      1.22% VSS           top-eco-release-1
+power on the workload             23.5 mW             115.2 mW            slice-eco-record-1,
+                                                                          top-r12-record-1
+static IR drop, worst             0.21%               1.07% VDD,          slice-eco-record-1,
+                                                      1.22% VSS           top-r12-record-1
 share of the 3% limit             1.5%                1.5%                the plan's split
 both levels together              1.43% against 3%                        sum of the two
 ================================  ==================  ==================  =================
@@ -444,18 +447,21 @@ levels' figures are estimates.
 Hand-off views
 ==============
 
-``make`` (or ``make views``) builds both levels into ``build/``, the slice
-first, since the top reads the slice's views, then the released top and the
-budget ECO on it. The hand-off set of release 1.1 is the slice's views folder
-and the ECO'd top's, listed below; ``build/ulysses_dir/views/`` holds the
-same set for the release 1.0 top. A view is made again only when the content
+``make`` (or ``make views``) builds every release into ``build/``: the
+slice first, since the top reads the slice's views, then the released top,
+the budget ECO on it, and the ageing ECO on the slice with the release 1.2
+top. The hand-off set of release 1.2 is ``build/ulysses_slice_eco/views/``
+and ``build/ulysses_dir_r12/views/``, listed below. Release 1.1's is
+``build/ulysses_slice/views/`` and ``build/ulysses_dir_eco/views/``, and
+release 1.0's ``build/ulysses_slice/views/`` and ``build/ulysses_dir/views/``,
+each with the same files. A view is made again only when the content
 of what it is made from changes.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - File in ``build/ulysses_slice/views/``
+   * - File in ``build/ulysses_slice_eco/views/``
      - Content
    * - ``ulysses_slice.gds``
      - layout, the kit's cells as instances, the SRAM cells empty
@@ -471,7 +477,7 @@ of what it is made from changes.
      - constraints of the functional and the shift mode
    * - ``ulysses_slice_clock_SS.txt``, ``_FF.txt``
      - insertion delay against the ``clk`` pin's slew
-   * - File in ``build/ulysses_dir_eco/views/``
+   * - File in ``build/ulysses_dir_r12/views/``
      - Content
    * - ``ulysses_dir.gds``
      - layout, with the slices' GDS and the kit's cells merged in
@@ -486,6 +492,12 @@ of what it is made from changes.
    * - ``ulysses_dir.sdc``, ``ulysses_dir_shift.sdc``
      - constraints of the functional and the shift mode
 
+The release 1.2 top's LEF, netlist, SPEF and SDC views are release 1.1's,
+since its layout is top-eco-1's. Its GDS merges the new slice's layout, and
+its Liberty views are written with the new slice's. The slice's LEF view is
+the same as release 1.0's, since the ECO keeps its outline, pins and
+blockages.
+
 The top's netlist instantiates ``ulysses_slice`` four times without defining
 it, so simulation, flat timing and LVS of the block need the slice's netlist
 and SPEF beside the top's. Each Liberty view is written in a session with
@@ -494,7 +506,7 @@ with propagated clocks and the constraints less their driving cells, so its
 arcs include the tree. The SDC views are the constraint files as written.
 They source the sign-off command's SDC helper for the registers' mean clock
 arrival, so they read only where that command is installed.
-``build/ulysses_dir_eco/final/final.sdc``, written by the layout flow, holds
+``build/ulysses_dir_r12/final/final.sdc``, written by the layout flow, holds
 the functional constraints resolved to reference pins and needs no helper.
 
 The programs that run each step, and their versions, are listed in "Tools",

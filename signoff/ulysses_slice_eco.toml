@@ -19,7 +19,11 @@ gds = "build/ulysses_slice_eco/final/final.gds"
 [frozen]
 start = "build/ulysses_slice/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reservation.age_count*", "u_reservation.g_entry*.entry_mark*", "u_reservation.g_entry*.entry_aged*"]
+except = [
+    "u_reservation.age_count*",            # the age counter: 11 new sinks of the tree
+    "u_reservation.g_entry*.entry_mark*",  # each entry's first age bit: 8 new sinks
+    "u_reservation.g_entry*.entry_aged*",  # each entry's second age bit: 8 new sinks
+]
 reason = "the new flops of the age counter and of each entry's age are added sinks of the released tree; every other cell keeps its place and the tree its cells"
 
 # The ECO's own targets: no cell of the start moved or removed; added are

@@ -138,6 +138,8 @@ $(eval $(call ageing_view,insertion,SS,clock_,$(AGEING_FINAL_VIEWS)/ulysses_slic
 $(eval $(call ageing_view,insertion,FF,clock_,$(AGEING_FINAL_VIEWS)/ulysses_slice_clock_SS.txt))
 
 AGEING_VIEWS = $(AGEING_ECO)/views
+$(addprefix $(AGEING_VIEWS)/,$(SLICE_VIEW_FILES) $(SLICE_FINAL_FILES)): $(AGEING_VIEWS)/final.done ;
+
 $(AGEING_VIEWS)/final.done: $(addprefix $(AGEING_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) \
 		$(call hashes,$(AGEING_ECO)/final/final.v $(AGEING_ECO)/final/final.spef $(AGEING_ECO)/final/final.gds)
 	@mkdir -p $(@D)
