@@ -166,7 +166,7 @@ $(R12)/final/final.odb: $(call hashes,$(ECO)/final/final.odb)
 
 $(R12)/final/final.def $(R12)/final/final.v $(R12)/final/final.spef: $(R12)/final/final.odb ;
 
-$(R12)/final/final.gds: $(call hashes,$(R12)/final/final.odb $(AGEING_ECO)/final/final.gds)
+$(R12)/final/final.gds: $(call hashes,$(R12)/final/final.odb $(AGEING_ECO)/final/final.gds) $(R12_SLICE_LEF)
 	$(call stream,$(R12)/final/final.odb,$(R12)/final/final.gds,$(FLOW_GDS) $(AGEING_ECO)/final/final.gds,fakeram7_.*)
 
 $(R12)/final/final.gds: private FLOW_LEFS := $(FLOW_LEFS) $(R12_SLICE_LEF)
