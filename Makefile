@@ -19,12 +19,13 @@ include flow/checks.mk
 # hand-off views of both levels: the slice's final views first, since the
 # top's layout takes them, then the released top, the top after its budget
 # ECO (release 1.1), and the slice after its ageing ECO with the release 1.2
-# top, which is the hand-off of release 1.2
+# top, which is the hand-off of release 1.2, with the patched sources and
+# their synthesis, which its sign-off reads
 views:
 	$(MAKE) slice-final slice-views
 	$(MAKE) top-final top-views
 	$(MAKE) eco-final eco-reports eco-views
-	$(MAKE) ageing-views r12-final r12-reports r12-views
+	$(MAKE) ageing-sources ageing-synth ageing-views r12-final r12-reports r12-views
 
 # Every level from the checkout to GDS, the sign-off command on the slice
 # and on the top of a release, then the project's own checks of both levels
