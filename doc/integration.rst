@@ -515,6 +515,19 @@ section "Steps".
 Sign-off
 ========
 
+Release 1.2 is commit ``3498f78``: release 1.1 with the ageing ECO on the
+slice. One ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of it,
+with the locked limits beside it, rebuilt releases 1.0 and 1.1 (the same DEF
+checksums as slice-final-8, top-final-5 and top-eco-1), applied the ECO
+(ageing-eco-3) and read SIGNOFF PASS for the slice
+(slice-eco-release-1, ``signoff/excerpts/ulysses_slice_eco.txt``), with
+``frozen`` against slice-final-8 and the ECO's goals, and for the release 1.2
+top (top-r12-release-1, ``signoff/excerpts/ulysses_dir_r12.txt``), with
+``frozen`` against top-eco-1's netlist and ``levels`` on the slice's run.
+Flat timing, check-targets, the scan shift and the four-state check passed
+in the same run. ``make signoff-1.1`` and ``make signoff-1.0`` sign off the
+earlier releases from the same build.
+
 Release 1.1 is commit ``ef40853``: release 1.0 with the budget ECO on the
 top. One ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of it,
 with the specification's locked limits beside it for the ``lock`` check,
@@ -534,7 +547,12 @@ alone, since the recorded figures came from the previous top layout.
 ============================  ==================  ==================  ==================
 Figure                        Slice               Top                 Run
 ============================  ==================  ==================  ==================
-setup slack, SS               46.2 ps             12.7 ps             slice-release-3, top-eco-release-1
+setup slack, SS               33.2 ps             12.7 ps             slice-eco-release-1,
+                                                                      top-r12-release-1
+hold slack, FF                7.1 ps              3.2 ps              same
+setup slack, SS               46.2 ps             12.7 ps             slice-release-3,
+                                                                      top-eco-release-1
+                                                                      (release 1.1)
 hold slack, FF                10.3 ps             3.2 ps              same
 setup slack, SS               46.2 ps             11.4 ps             slice-release-2,
                                                                       top-release-3
@@ -546,15 +564,16 @@ setup slack, SS               45.3 ps             7.1 ps              slice-fina
 hold slack, FF                11.1 ps             5.0 ps              same
 ============================  ==================  ==================  ==================
 
-The flat run of both levels together (flat-eco-1) meets setup by 4.5 ps
-at SS and hold by 2.1 ps at FF, in both modes. The least setup slack, in
-the flat run and in the top's own final timing, is on the path from
+The flat run of both levels together on the layouts of release 1.2
+(flat-ageing-1, and again in the release run) meets setup by 2.4 ps at SS
+and hold by 5.0 ps at FF, in both modes. The least setup slack, in the flat
+run and in the top's own final timing, is on the path from
 ``mem_rsp_beat`` to the data buffer's slot flags (``u_buffer.in_use_q``).
-On the same layouts ``make check-targets`` passes utilization (54.0% in the
-slice and 51.2% in the top region, the plan's definition), channels, the
-SLVT share, the IR drop of both levels and their sum, the clock alignment
-across the levels, and every slice port budget margin at the four
-placements.
+On the same layouts ``make check-targets`` passes utilization (53.99% in
+the slice and 51.2% in the top region, the plan's definition), channels,
+the SLVT share, the IR drop of both levels and their sum, the clock
+alignment across the levels, and every slice port budget margin at the four
+placements (least setup margin 10.7 ps, least hold margin 5.5 ps).
 
 Estimates
 =========

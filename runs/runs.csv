@@ -90,3 +90,9 @@ flat-ageing-1,slice_ageing_eco.rst,flat timing of both levels on top-eco-1 and a
 targets-ageing-1,slice_ageing_eco.rst,check-targets on flat-ageing-1 with the layouts of release 1.2 (17 of 17 pass; slice utilization 53.99%; least budget margins 10.7 ps setup and 5.5 ps hold),2.4,0.0,5.0,,,,53.990
 top-r12-record-1,slice_ageing_eco.rst,whole sign-off --record of the release 1.2 top (top-eco-1 with ageing-eco-3; 28 checks pass with levels; frozen refused a start equal to the final DEF and goals had no frozen figures),12.7,0.0,3.2,,0,,51.2
 top-r12-frozen-1,slice_ageing_eco.rst,sign-off --only frozen and goals with top-eco-1's netlist as the start (frozen 4 of 4; cells added removed and resized 0),,,,,,,51.2
+release12-attempt-1,slice_ageing_eco.rst,make signoff --release on a clean clone of 9eeda10: rebuilt releases 1.0 and 1.1 byte for byte and stopped in make views (no rule for the ECO slice's Liberty view),,,,,,,
+release12-attempt-2,slice_ageing_eco.rst,the same on 9b18a71: stopped at the release 1.2 top's GDS merge (the new slice's LEF not yet copied),,,,,,,
+release12-attempt-3,slice_ageing_eco.rst,the same on 9ec4027: every layout built byte for byte (ECO slice DEF de9678fa; release 1.2 top GDS ef4dbf3b); the ECO slice's sign-off found no patched design description (make views did not make it),,,,,,,
+slice-eco-release-1,slice_ageing_eco.rst,sign-off --release of ageing-eco-3 in make signoff on a clean clone of 3498f78 (SIGNOFF PASS with 30 checks: lock frozen goals and record among them),33.2,0.0,7.1,,0,,53.990
+top-r12-release-1,slice_ageing_eco.rst,sign-off --release of the release 1.2 top in the same make signoff (SIGNOFF PASS with 31 checks: frozen levels and record among them; release 1.2),12.7,0.0,3.2,,0,,51.2
+flat-ageing-2,slice_ageing_eco.rst,flat timing and check-targets in the same make signoff (all pass; 17 of 17; scan shift through 21 chains and the four-state check pass),2.4,0.0,5.0,,,,53.990

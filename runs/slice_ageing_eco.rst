@@ -164,6 +164,29 @@ budget margins at 10.7 ps setup and 5.5 ps hold. The scan shift passes
 through all 21 chains, the slice's chain 1 now 906 flops, and the four-state
 run passes on the patched RTL.
 
+The release run
+---------------
+
+The first three ``make signoff SIGNOFF_FLAGS=--release`` runs on clean clones
+stopped on rules that the working build never needed, since it already held
+the files: the ECO slice's view files had no rule of their own, the release
+1.2 top's GDS merge did not wait for the new slice's LEF, and ``make views``
+did not make the patched sources and their synthesis, which the slice's
+sign-off reads. Each attempt had rebuilt every layout byte for byte up to
+where it stopped (releases 1.0 and 1.1 at DEF b6e7b592, b2cbbb99 and
+c653fb69, the ECO slice at de9678fa, the release 1.2 top's GDS at ef4dbf3b).
+The fourth, on commit 3498f78 with the locked limits beside it, took 58
+minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ulysses_slice-ageing_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ulysses_dir-release_1_2: 31 passed; not applicable: antenna, rebuilt, faults
+   flat timing on ageing_eco inputs: setup_func.SS 2.4 ps, hold_func.FF 5.0 ps, all eight PASS
+   target check: 17 passed, 0 failed (ageing_eco inputs)
+   scan check ulysses_dir: pass (21 chains, chains 6, 10, 14 and 18 at 906 flops)
+   xcheck: pass
+
 Not checked here
 ----------------
 

@@ -19,7 +19,7 @@ four way SRAMs along the south edge.
 
 ## Targets and results
 
-**Release 1.2 is commit `RELEASE12`.** It adds reservation ageing to the
+**Release 1.2 is commit `3498f78`.** It adds reservation ageing to the
 slice (DR-25) as a functional ECO on the released slice's routed database
 (`eco/ageing/`, run record `runs/slice_ageing_eco.rst`). An entry that no
 LOAD_LINKED has written for 2,048 to 4,096 cycles is aged, and a
@@ -31,7 +31,15 @@ releases 1.0 and 1.1 still rebuild byte for byte. The ECO adds 120 cells
 (27 scan flops on leaves of the existing tree, stitched into one chain) and
 makes 667 cells smaller on paths with slack, so the slice stays within its
 54%. The top's layout is release 1.1's (top-eco-1), with the new slice in
-all four places. RELEASE12RUN
+all four places. One `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of it, with the locked limits compared, rebuilt releases 1.0 and 1.1
+byte for byte, applied the ECO and read SIGNOFF PASS for the ECO'd slice
+(slice-eco-release-1, 30 checks with `frozen`, the ECO's goals and `record`)
+and for the release 1.2 top (top-r12-release-1, 31 checks with `frozen`,
+`levels` and `record`). Flat timing, check-targets (17 of 17, the slice's
+utilization and port budgets included), the scan shift through all 21
+chains and the four-state check passed in the same run, which took 58
+minutes.
 
 Release 1.1 is commit `ef40853`: release 1.0 with a budget ECO on the top
 (`eco/`, `runs/top_budget_eco.rst`), 50 delay cells and 11 repeaters
@@ -45,14 +53,14 @@ the last column (records in `runs/`, table in `runs/runs.csv`).
 
 | Target (specification) | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty: setup slack | >= 0 | +46.2 ps | +12.7 ps | release runs slice-release-3 and top-eco-release-1 (`--release`, clean clone of commit `ef40853`) |
-| Hold at FF, 8 ps uncertainty | >= 0 | +10.3 ps | +3.2 ps | same |
-| Flat timing of both levels, extracted parasitics, both modes (project's check) | >= 0 | setup +4.5 ps (SS), +259.5 ps (FF); hold +18.3 ps (SS), +2.1 ps (FF) | | flat-eco-1, and again in the release run |
-| Slice port budgets at all four placements, setup and hold, SS and FF, both modes (project's check) | >= 0 | least setup margin +12.0 ps, least hold margin +4.8 ps | | flat-eco-1, check-targets in targets-eco-1 and the release run |
-| Clock alignment across the levels, mean register arrival of each slice less the bus station's (project's check) | within 30 ps | SS -9.7 to +1.0 ps, FF +10.1 to +20.4 ps | | flat-eco-1, and check-targets in the release run |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty: setup slack | >= 0 | +33.2 ps | +12.7 ps | release runs slice-eco-release-1 and top-r12-release-1 (`--release`, clean clone of commit `3498f78`) |
+| Hold at FF, 8 ps uncertainty | >= 0 | +7.1 ps | +3.2 ps | same |
+| Flat timing of both levels, extracted parasitics, both modes (project's check) | >= 0 | setup +2.4 ps (SS), +269.7 ps (FF); hold +18.3 ps (SS), +5.0 ps (FF) | | flat-ageing-1, and again in the release run |
+| Slice port budgets at all four placements, setup and hold, SS and FF, both modes (project's check) | >= 0 | least setup margin +10.7 ps, least hold margin +5.5 ps | | check-targets in targets-ageing-1 and the release run |
+| Clock alignment across the levels, mean register arrival of each slice less the bus station's (project's check) | within 30 ps | SS -9.0 to +1.7 ps, FF +10.4 to +20.7 ps | | check-targets in the release run |
 | Control clock 100 MHz asynchronous, scan shift mode 100 MHz | timed | met | met | sign-off, both modes |
 | Port budgets: router 445 ps, DRAM 500 ps, control 45% | held | 70/30 split (778 ps outside) | as specified | sign-off `sdc` |
-| Utilization (cells over core less macros, the plan's definition) | <= 54% | 54.0% (sign-off's `utilisation_pct` 66.0%) | top region 51.2% (sign-off's 97.8%, slices counted as macros) | check-targets on the final DEFs |
+| Utilization (cells over core less macros, the plan's definition) | <= 54% | 53.99% (sign-off's `utilisation_pct` 66.0%) | top region 51.2% (sign-off's 97.8%, slices counted as macros) | check-targets on the final DEFs |
 | Die area at the freeze outline (locked goal) | <= 5,740 / 36,990 um2 | 5,739.9 um2 (71.82 x 79.92 um) | 36,985 um2 (462.78 x 79.92 um) | sign-off `goals` |
 | Channels between partitions | <= 10 um | | 9.83 um | check-targets |
 | Layers: slice M1-M5, top M1-M7, power M8/M9 | held | M2-M5 | M2-M7, pins on M9 | sign-off `routing` |
@@ -61,15 +69,15 @@ the last column (records in `runs/`, table in `runs/runs.csv`).
 | Requests per 1,000 cycles, two-slice A4 B4 traffic | >= 1000 | | 1000 | bench workload run |
 | Lines per 1,000 cycles | >= 500 | | 500 | bench workload run |
 | GONE latency, max and spread over slices | <= 11, 0 | | 8, 0 | bench latency run |
-| Cells, synthesized (locked limit twice the planned estimate of 22,000 and 15,000) | <= 44,000 / 30,000 | 9,583 | 14,900 | sign-off `size` |
+| Cells, synthesized (locked limit twice the planned estimate of 22,000 and 15,000) | <= 44,000 / 30,000 | 9,627 (patched RTL) | 14,900 | sign-off `size` |
 | Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Mutants caught (all, control) | >= 85%, 70% | 96.7%, 100% | 100%, 95% | sign-off `mutants` |
 
 The slice's planned estimate of 22,000 cells was high: with `BUSY_DEPTH`
-at 48, the top of its accepted range, synthesis gives 9,583. The top's
-15,000 was close.
+at 48, the top of its accepted range, synthesis gives 9,583 (9,627 with the
+ageing). The top's 15,000 was close.
 
-Power on the bench's workload: 23.4 mW per slice and 115.0 mW for the
+Power on the bench's workload: 23.5 mW per slice and 115.2 mW for the
 whole block (sign-off `power` in the release runs, each SRAM at its
 Liberty figure plus the specification's 3 mW or 6 mW). The SRAM abstracts have typical-only timing
 views and no layout, so every figure that involves an SRAM is an estimate.
@@ -219,7 +227,9 @@ utilization included), the scan shift through every chain and the
 four-state check. `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv` after a change that moves them, and
 `SIGNOFF_FLAGS=--release` applies the release bars. The slice's sign-off
-takes about 10 minutes and the top's about 45. RELEASE12TIME
+takes about 10 minutes and the top's about 45; the whole `make -j 3
+signoff SIGNOFF_FLAGS=--release` of release 1.2 took 58 minutes on a clean
+clone.
 
 Other targets: `make bench` (every bench run in the simulator),
 `make ageing-bench` (the same on the patched RTL and bench),
