@@ -104,7 +104,9 @@ Closed:
   fail on the release 1.1 RTL. A fifth review round found DR-31 to DR-36,
   all fixed or stated (`doc/design_review.rst`). The ECO stage places 120
   cells in slice-final-8 and makes 667 smaller, utilization 53.990% of 54%
-  (`runs/slice_ageing_eco.rst`).
+  (`runs/slice_ageing_eco.rst`). The release 1.2 top's `frozen` table
+  starts from top-eco-1's netlist: its DEF is top-eco-1's, byte for byte,
+  and the sign-off command refuses a start that equals the final layout.
 - The flat run takes the top's port reference from the top's own registers,
   so a change inside a slice cannot move it (`runs/flat_reference.rst`,
   integration notes, "Flat timing"). The `scan_out` hold margins of
