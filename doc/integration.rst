@@ -264,11 +264,12 @@ functional constraints hold no other timing exception.
 
 The slice's ports have one set of budgets for all four placements: 777.7 ps
 outside the slice for setup and 0 for hold (7.0 ns and 0 in shift mode),
-counted from the slice's insertion delay. At the placements of top-eco-1 every
-margin of that budget is 0 or more, setup and hold, at SS and FF, in both
-modes (flat-eco-1, ``make check-targets``): the least setup margin is 12.0 ps
-(scan inputs of ``u_slice3``, functional mode, SS) and the least hold margin
-4.8 ps (return bus of ``u_slice1``, SS). A slice that keeps its own budget
+counted from the slice's insertion delay. At the placements of top-eco-1,
+with the slice of release 1.2, every margin of that budget is 0 or more,
+setup and hold, at SS and FF, in both modes (flat-ageing-1, ``make
+check-targets`` in targets-ageing-1 and the release run): the least setup
+margin is 10.7 ps (scan inputs of ``u_slice3``, functional mode, SS) and
+the least hold margin 5.5 ps (return bus of ``u_slice1``, SS). A slice that keeps its own budget
 therefore keeps every crossing with the top. On the release 1.0 top four
 margins were negative, down to -48.1 ps; "Ulysses-DIR bus plan", section
 "The slice port budgets", gives every margin and the ECO that mended them.

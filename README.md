@@ -124,7 +124,7 @@ Closed:
   budget promises only that mean. The ECO pads the 50 outputs under 5 ps
   of margin with HB1xp67 to HB3xp67 cells and upsizes 11 repeaters in place;
   nothing moved (sign-off `frozen`). Every margin is now 0 or more (least
-  +4.8 ps hold, +12.0 ps setup), and one `make signoff
+  +4.8 ps hold, +12.0 ps setup in flat-eco-1), and one `make signoff
   SIGNOFF_FLAGS=--release` on a clean clone read SIGNOFF PASS for both
   levels (slice-release-3, top-eco-release-1) and passed flat timing, check-targets (17 of
   17), the scan shift through all 21 chains and the four-state check
