@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/top.mk
 include eco/eco.mk
 include eco/ageing/ageing.mk
+include flow/grade_1100.mk
 include flow/checks.mk
 
 # hand-off views of both levels: the slice's final views first, since the

@@ -37,7 +37,12 @@ $(FLOW_HASH)/kit: FORCE
 .PHONY: FORCE
 FORCE:
 
-FLOW_LIBRARY = flow/lib.tcl $(FLOW_HASH)/kit
+# A speed grade (FLOW_GRADE, a folder under flow/) reads its settings over
+# each level's released ones, so they count among every stage's inputs.
+FLOW_GRADE ?=
+export FLOW_GRADE
+FLOW_GRADE_SETTINGS = $(if $(FLOW_GRADE),$(sort $(wildcard flow/$(FLOW_GRADE)/*.tcl)))
+FLOW_LIBRARY = flow/lib.tcl $(FLOW_HASH)/kit $(FLOW_GRADE_SETTINGS)
 
 # ulysses_slice
 SLICE = $(BUILD)/ulysses_slice

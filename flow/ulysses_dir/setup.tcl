@@ -101,3 +101,10 @@ foreach flavor {R L} {
         lappend design(fillers) ${cell}_ASAP7_75t_$flavor
     }
 }
+
+# A speed grade's settings are read over these: FLOW_GRADE names its folder
+# under flow/, which holds one file for each level. Without it the released
+# settings stand as they are.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source flow/$::env(FLOW_GRADE)/$design(top).tcl
+}
