@@ -1,6 +1,13 @@
 # Shared procedures of the layout flow
 
 set flow(block)   $::env(FLOW_BLOCK)
+
+# Settings come from the block's own folder under flow/, or from that of
+# the block whose layout an ECO takes further (FLOW_SETTINGS).
+set flow(settings) $flow(block)
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    set flow(settings) $::env(FLOW_SETTINGS)
+}
 set flow(results) $::env(FLOW_RESULTS)
 set flow(kit)     $::env(FLOW_KIT)
 

@@ -65,6 +65,8 @@ AGEING_LEAF_SINKS = 5
 AGEING_STAGES = $(addprefix $(AGEING_ECO)/,1_ageing.odb final/final.odb)
 $(AGEING_STAGES): private THREADS := $(AGEING_THREADS)
 $(AGEING_STAGES): private export FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
+$(AGEING_ECO)/final/final.odb: private export FLOW_SETTINGS := ulysses_slice
+$(AGEING_ECO)/final/final.odb: private export FLOW_ROUTED := 1_ageing
 
 $(AGEING_ECO)/targets: FORCE
 	$(call setting,$@,$(AGEING_UTILIZATION) $(AGEING_HOLD_TARGET) $(AGEING_SETUP_FLOOR) $(AGEING_SETUP_FINAL) \
@@ -87,8 +89,8 @@ $(AGEING_ECO)/1_ageing.odb: private export AGEING_RECOVERY_SLEW := $(AGEING_RECO
 ageing-eco: $(AGEING_ECO)/1_ageing.odb
 $(AGEING_ECO)/1_ageing.odb: private export AGEING_LEAF_SINKS := $(AGEING_LEAF_SINKS)
 
-$(AGEING_ECO)/final/final.odb: $(call hashes,$(AGEING_ECO)/1_ageing.odb eco/ageing/final.tcl $(SLICE_TREE_SETUP))
-	$(call layout,ulysses_slice_eco,final,eco/ageing/final.tcl)
+$(AGEING_ECO)/final/final.odb: $(call hashes,$(AGEING_ECO)/1_ageing.odb flow/stages/final.tcl $(SLICE_TREE_SETUP))
+	$(call layout,ulysses_slice_eco,final)
 	$(call stream,$(AGEING_ECO)/final/final.odb,$(AGEING_ECO)/final/final.gds,$(FLOW_GDS),fakeram7_.*)
 
 $(AGEING_ECO)/final/final.v $(AGEING_ECO)/final/final.spef $(AGEING_ECO)/final/final.gds \
@@ -121,9 +123,11 @@ $(AGEING_FINAL_VIEWS)/ulysses_slice.lef: private export VIEW_OUTPUT := $(AGEING_
 # $(call ageing_view,KIND,CORNER,PREVIOUS): a timing view or the insertion
 # table at one corner, in a session of its own
 define ageing_view
-$(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): $(call hashes,$(AGEING_ECO)/final/final.odb eco/ageing/$(1).tcl $(SLICE_SETUP)) \
+$(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): $(call hashes,$(AGEING_ECO)/final/final.odb flow/stages/$(1).tcl $(SLICE_SETUP)) \
 		$(AGEING_FINAL_VIEWS)/timing.sdc $(4)
-	$$(call layout,ulysses_slice_eco,$(1),eco/ageing/$(1).tcl)
+	$$(call layout,ulysses_slice_eco,$(1))
+
+$(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private export FLOW_SETTINGS := ulysses_slice
 
 $(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private FLOW_LIBS := $(subst _SS_,_$(2)_,$(FLOW_LIBS))
 $(AGEING_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private export VIEW_CORNER := $(2)

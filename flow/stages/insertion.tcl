@@ -2,7 +2,7 @@
 # arrival of its registers, from its own extraction, for a range of slews
 # at the clk pin. The level above aims the block's clock pin with it.
 source flow/lib.tcl
-source flow/$flow(block)/setup.tcl
+source flow/$flow(settings)/setup.tcl
 
 read_kit
 read_db $flow(results)/final/final.odb

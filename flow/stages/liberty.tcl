@@ -1,6 +1,6 @@
 # Timing view of the routed block at one corner, in a session of its own
 source flow/lib.tcl
-source flow/$flow(block)/setup.tcl
+source flow/$flow(settings)/setup.tcl
 
 # With several corners loaded the fast view would get the slow
 # clock-to-output, so each corner has a session with its libraries alone.
