@@ -27,17 +27,26 @@ views:
 	$(MAKE) top-final top-views
 	$(MAKE) eco-final eco-reports eco-views
 	$(MAKE) ageing-sources ageing-synth ageing-views r12-final r12-reports r12-views
+	$(MAKE) grade-sources grade-slice-final grade-slice-reports grade-slice-views
+	$(MAKE) grade-top-final grade-top-reports grade-top-views
 
 # Every level from the checkout to GDS, the sign-off command on the slice
 # and on the top of a release, then the project's own checks of both levels
-# together on the same layouts. signoff is release 1.2; signoff-1.1 and
-# signoff-1.0 sign off the earlier releases, which the same build holds.
+# together on the same layouts. signoff is release 1.3, the 1.1 GHz grade;
+# signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases,
+# which the same build holds.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, or
 # --release for the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff-1.1 signoff-1.0
+.PHONY: signoff-1.2 signoff-1.1 signoff-1.0
 signoff: views
+	signoff run signoff/ulysses_slice_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ulysses_dir_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) grade-checks
+	$(MAKE) grade-scan-check grade-xcheck
+
+signoff-1.2: views
 	signoff run signoff/ulysses_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/ulysses_dir_r12.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing check-targets FLAT_INPUTS=ageing_eco

@@ -35,7 +35,7 @@ set_load 4 $outputs
 # the port and every output comes straight from a flop (specification,
 # "Speed grade 1.1 GHz").
 source /opt/signoff/sdc.tcl
-set outside_share 0.70
+set outside_share 0.68
 set outside [expr {$outside_share * $period}]
 set at_clk [at_mean_arrival clk]
 

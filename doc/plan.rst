@@ -1135,3 +1135,53 @@ size                   about 103,000 cells (22,000 per slice, 15,000 top) and
                        18 SRAMs
 busy table             16 to 48 entries accepted
 =====================  ==========================================================
+
+Speed grade 1.1 GHz
+===================
+
+Release 1.3 is a speed grade of release 1.2: the same function, pins and
+outlines, with new layouts of both levels timed at 1.1 GHz. It drops into
+the same strip beside the same DRAM controller and router, so a chip can take
+either grade without a change around it. Releases 1.0 to 1.2 stay as they are.
+
+The grade's targets differ from those of the 0.9 GHz block in the main clock,
+the port budgets that follow its period, and the SRAM power, which scales
+with the clock. Every other target above holds as it stands.
+
+=====================  ==========================================================
+Item                   Target at 1.1 GHz
+=====================  ==========================================================
+main clock             1.1 GHz (909 ps) at SS, 0.63 V, 100 C, with 5% OCV, and
+                       hold also at FF
+uncertainty            setup 33 ps, hold 8 ps
+control clock          100 MHz, asynchronous, as before
+modes                  functional, and scan shift at 100 MHz, with full scan
+                       and clock gating, as before
+input, output delay    router port 40.05% of the period (364 ps), DRAM port 45%
+                       (409 ps), control port 45% of its own period
+static IR drop         3% per rail: 1.0% for a slice and 2.0% for the top,
+                       with 3.67 mW per 256x34 and 7.33 mW per 64x256
+die area               release 1.2's outlines: 71.82 x 79.92 um per slice,
+                       462.78 x 79.92 um for the strip
+utilization            54% per partition, by the definition above
+channels, layers       at most 10 um; slices M1 to M5, top to M7, M8 and M9
+                       for power
+Vt                     LVT free, SLVT at most 28% of cells at each level and
+                       over the whole block
+throughput, latency    in cycles, as at 0.9 GHz: one request per cycle over two
+                       or more slices, one line per two cycles, GONE latency at
+                       most 11 cycles and the same for every slice
+cells                  at most 44,000 per slice and 30,000 for the top
+=====================  ==========================================================
+
+The router and DRAM budgets keep the shares that 445 ps and 500 ps had of
+1,111 ps, so the neighbours keep the same share of their own cycle. The SRAM
+figures are the 0.9 GHz ones times 1.1 / 0.9 (3 mW and 6 mW become 3.67 mW and
+7.33 mW), which gives a slice 14.7 mW of SRAM power and the top region the
+same. The IR budget moves a third of a point from the slice to the top: a
+slice's own drop was 0.21% at 0.9 GHz and the top's 1.22%, and the top also
+carries the slices' current. The sum stays at most 3% on each rail.
+
+The grade runs release 1.2's bench, all twelve runs, with the clock at 909 ps.
+The bench counts in cycles, so its throughput and latency figures are those of
+the 0.9 GHz block.

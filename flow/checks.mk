@@ -143,6 +143,8 @@ CHECK_SIGNOFF_REPORTS_budget_eco = $(BUILD)/signoff/ulysses_slice/report.json \
 	$(BUILD)/signoff/ulysses_dir-budget_eco/report.json
 CHECK_SIGNOFF_REPORTS_placed = $(BUILD)/signoff/*/report.json
 CHECK_SIGNOFF_REPORTS ?= $(CHECK_SIGNOFF_REPORTS_$(FLAT_INPUTS))
+# each level's share of the IR drop, when it is not 1.5% each
+CHECK_IR_LIMITS ?=
 
 .PHONY: check-targets check-targets-bad
 check-targets: private export CHECK_INPUTS := $(FLAT_INPUTS)
@@ -151,6 +153,7 @@ check-targets: private export CHECK_SLICE_DEF := $(CHECK_SLICE_DEF_$(FLAT_INPUTS
 check-targets: private export CHECK_SLICE_LEF := $(SLICE_LEF)
 check-targets: private export CHECK_SIGNOFF_REPORTS := $(CHECK_SIGNOFF_REPORTS)
 check-targets: private export CHECK_FLAT := $(FLAT_RESULTS)
+check-targets: private export CHECK_IR_LIMITS := $(CHECK_IR_LIMITS)
 check-targets: $(FLAT_FIGURES)
 	@$(call targets_check,)
 

@@ -20,10 +20,45 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) FLOW_GRADE=grade_1100 \
 	FLOW_VTS='$(GRADE_VTS)' SLICE_SDC=$(GRADE_SLICE_SDC) DIR_SDC=$(GRADE_DIR_SDC) \
 	SLICE_RTL='$(GRADE_SLICE_RTL)' DIR_RTL='$(GRADE_DIR_RTL)' \
 	FLAT_SDC_func=$(GRADE_DIR_SDC) FLAT_SLICE_SDC_func=$(GRADE_SLICE_SDC) \
-	FLAT_INPUTS=final
+	FLAT_INPUTS=final CHECK_IR_LIMITS='slice 1.0 top 2.0' \
+	CHECK_SIGNOFF_REPORTS='$(BUILD)/signoff/ulysses_slice_1100/report.json $(BUILD)/signoff/ulysses_dir_1100/report.json'
 
 # grade-TARGET makes TARGET of the released flow for the grade, such as
 # grade-slice-place or grade-top-final.
 .PHONY: grade-%
 grade-%: $(AGEING_SRC)/done
 	$(GRADE_MAKE) $*
+
+# The grade's design descriptions: release 1.2's, with clk at 909 ps, so
+# that every bench run takes the grade's period.
+GRADE_SRC = $(GRADE)/src
+GRADE_PERIOD_NS = 0.909
+GRADE_JSONS = $(GRADE_SRC)/design.json $(GRADE_SRC)/designs/ulysses_slice.json
+
+$(GRADE_JSONS): $(GRADE_SRC)/%: $(AGEING_SRC)/done
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; source, target, period = sys.argv[1:]; d = json.load(open(source)); clocks = [c for c in d["clocks"] if c["port"] == "clk"]; assert len(clocks) == 1, "no single clk in " + source; clocks[0].update(period_ns=float(period), target_ns=float(period)); json.dump(d, open(target, "w"), indent=2)' \
+		$(AGEING_SRC)/$* $@ $(GRADE_PERIOD_NS)
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_JSONS)
+
+# The project's own checks on the grade: flat timing and the targets that
+# sign-off does not measure, on the grade's final layouts, then the scan
+# shift through every chain of both levels' netlists at 100 MHz and the
+# four-state run at the grade's period
+GRADE_TOP_NETLIST = $(GRADE)/ulysses_dir/final/final.v
+GRADE_SLICE_NETLIST = $(GRADE)/ulysses_slice/views/ulysses_slice.v
+
+.PHONY: grade-checks grade-scan-check grade-xcheck
+grade-checks: $(AGEING_SRC)/done
+	$(GRADE_MAKE) flat-timing check-targets
+
+grade-scan-check:
+	$(call scan_check,ulysses_slice,$(CHECK_DIR)/scan_slice_1100,,$(GRADE_SLICE_NETLIST))
+	$(call scan_check,ulysses_dir,$(CHECK_DIR)/scan_top_1100,SCAN_TOP,$(GRADE_TOP_NETLIST) $(GRADE_SLICE_NETLIST))
+
+grade-xcheck: $(GRADE_JSONS)
+	$(MAKE) --no-print-directory xcheck BENCH_JSON=$(GRADE_SRC)/design.json BENCH_DIR=$(GRADE)/bench \
+		XCHECK_DIR=$(CHECK_DIR)/xcheck_1100 \
+		XCHECK_ARGS='+test=xcheck +reset_cycles=$(XCHECK_RESET_CYCLES) +period_ns=$(GRADE_PERIOD_NS)'

@@ -78,6 +78,16 @@ proc read_mode {sdc} {
     set_propagated_clock [all_clocks]
 }
 
+# Cells on paths with setup slack beyond the margin are made smaller, where
+# the settings ask for it (design(area_recovery), a share of those paths in
+# percent). Flavours stay, since area and not leakage is what binds.
+proc recover_area {} {
+    global design
+    if {[info exists design(area_recovery)]} {
+        repair_timing -recover_power $design(area_recovery) -skip_vt_swap -setup_margin $design(setup_margin)
+    }
+}
+
 proc check_constraints {} {
     if {![check_setup -verbose]} {
         error "check_setup found unconstrained or unclocked logic"

@@ -5,8 +5,14 @@ set inputs $::env(CHECK_INPUTS)
 set utilization_limit 54.0
 set channel_limit 10.0
 set slvt_limit 28.0
-set ir_level_limit 1.5
 set ir_sum_limit 3.0
+
+# Each level's share of the drop: 1.5% each at 0.9 GHz, or as a speed grade
+# gives them (CHECK_IR_LIMITS, level and percent)
+set ir_level_limits {slice 1.5 top 1.5}
+if {[info exists ::env(CHECK_IR_LIMITS)] && $::env(CHECK_IR_LIMITS) ne ""} {
+    set ir_level_limits $::env(CHECK_IR_LIMITS)
+}
 
 # Sign-off's own window for registers on port paths is 30 ps on ASAP7, and
 # we hold the registers on both sides of every slice port to the same.
@@ -199,7 +205,8 @@ foreach {level design} {top ulysses_dir slice ulysses_slice} {
     }
     set drop [dict get $report figures ir_drop_pct]
     dict set drops $level $drop
-    verdict ir_$level [expr {$drop <= $ir_level_limit}] "$drop% from $file (limit $ir_level_limit%)"
+    set limit [dict get $ir_level_limits $level]
+    verdict ir_$level [expr {$drop <= $limit}] "$drop% from $file (limit $limit%)"
 }
 if {[dict size $drops] == 2} {
     set sum [expr {[dict get $drops top] + [dict get $drops slice]}]

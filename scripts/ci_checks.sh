@@ -51,5 +51,14 @@ step top_place make SLICE_VIEW_KIND=placed slice-abstract top-place
 step top_floorplan_check make SLICE_VIEW_KIND=placed top-floorplan-check
 step top_early signoff run signoff/ulysses_dir.toml -j "$jobs" --early build/ulysses_dir/5_place.def --out build/ci/top_early
 
+# release 1.3, the 1.1 GHz grade: its design descriptions, lock, design and
+# bench, then both levels through placement, the top on the grade slice's
+# placed views
+step grade_sources make grade-sources
+step grade_function signoff run signoff/ulysses_slice_1100.toml -j "$jobs" --only lock,design,bench --out build/ci/grade_function
+step grade_top_function signoff run signoff/ulysses_dir_1100.toml -j "$jobs" --only lock,design --out build/ci/grade_top_function
+step grade_slice_place make grade-slice-place
+step grade_top_place make grade-slice-abstract grade-top-place SLICE_VIEW_KIND=placed
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "CI: failed:$failures"; exit 1; }

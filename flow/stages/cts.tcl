@@ -21,6 +21,7 @@ repair_timing -hold -hold_margin $design(hold_margin)
 report_stage 6_cts shift
 
 read_mode $design(sdc)
+recover_area
 detailed_placement
 check_placement -verbose
 global_connect

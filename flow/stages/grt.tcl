@@ -19,6 +19,7 @@ read_mode $design(shift_sdc)
 repair_timing -hold -hold_margin $design(hold_margin)
 report_stage 7_grt shift
 read_mode $design(sdc)
+recover_area
 
 # Some nets into the SRAMs' write data carry three SRAM pins and a hold
 # buffer over a long wire, and their slew broke the slow corner's limit at
