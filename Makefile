@@ -16,6 +16,7 @@ include eco/eco.mk
 include eco/ageing/ageing.mk
 include flow/grade_1100.mk
 include flow/checks.mk
+include flow/grade_1100_gap.mk
 
 # hand-off views of both levels: the slice's final views first, since the
 # top's layout takes them, then the released top, the top after its budget
