@@ -30,6 +30,7 @@ views:
 	$(MAKE) ageing-sources ageing-synth ageing-views r12-final r12-reports r12-views
 	$(MAKE) grade-sources grade-slice-final grade-slice-reports grade-slice-views
 	$(MAKE) grade-top-final grade-top-reports grade-top-views
+	$(MAKE) grade-eco-final grade-eco-reports grade-eco-views
 
 # Every level from the checkout to GDS, the sign-off command on the slice
 # and on the top of a release, then the project's own checks of both levels

@@ -44,3 +44,9 @@ set_input_delay {*}$at_clk -max $outside $inputs
 set_input_delay {*}$at_clk -min 0 $inputs
 set_output_delay {*}$at_clk -max $outside $outputs
 set_output_delay {*}$at_clk -min 0 $outputs
+
+# The scan inputs come from the tester's pins at the top's west edge and
+# cross the strip to a scan flop at the slice's port, and at the far slice
+# that wire alone takes some 270 ps. They get 70% of the period outside.
+# Inside, their hold buffers for the shift mode leave no more.
+set_input_delay {*}$at_clk -max [expr {0.70 * $period}] [get_ports scan_in*]

@@ -2,7 +2,8 @@
 # budget ECO
 #
 # The slice's constraints give its ports one budget for all four placements,
-# counted from the slice's mean clock arrival at its registers. An output may
+# and may give named ports one of their own, counted from the slice's mean
+# clock arrival at its registers. An output may
 # change as early as that arrival plus the hold uncertainty less the minimum
 # output delay; an input may arrive as late as that arrival plus the maximum
 # input delay. A margin is what the top's side leaves of the budget in one
@@ -42,11 +43,21 @@ proc read_slice_budget {sdc} {
         proc set_output_delay {args} {
             bound output $args
         }
+        proc get_ports {args} {
+            list ports {*}[lsearch -all -inline -not -glob $args -*]
+        }
         proc bound {direction words} {
+            set objects [lindex $words end]
             foreach limit {max min} {
                 set at [lsearch -exact $words -$limit]
                 if {$at < 0} continue
                 set value [lindex $words $at+1]
+                if {[lindex $objects 0] eq "ports"} {
+                    foreach pattern [lrange $objects 1 end] {
+                        dict set ::budget ports $pattern ${direction}_$limit $value
+                    }
+                    continue
+                }
                 if {[dict exists $::budget ${direction}_$limit] && [dict get $::budget ${direction}_$limit] != $value} {
                     error "the slice's ${direction}s have more than one -$limit budget"
                 }
@@ -122,6 +133,20 @@ proc held_until {pin scene} {
     error "the hold path through $pin does not name it"
 }
 
+# A port's own budget where the slice's constraints name it (get_ports),
+# else the slice's
+proc port_budget {budget pin key} {
+    set port [join [lrange [split $pin /] 1 end] /]
+    if {[dict exists $budget ports]} {
+        dict for {pattern limits} [dict get $budget ports] {
+            if {[string match $pattern $port] && [dict exists $limits $key]} {
+                return [dict get $limits $key]
+            }
+        }
+    }
+    dict get $budget $key
+}
+
 # Margin of one output pin in one scene, with the end that sets it
 proc output_margin {pin scene budget} {
     set slice [lindex [split $pin /] 0]
@@ -129,7 +154,7 @@ proc output_margin {pin scene budget} {
     if {$held eq ""} {
         error "no hold path through $pin in scene $scene"
     }
-    set give [expr {[slice_reference $slice $scene] + [dict get $budget uncertainty_hold] - [dict get $budget output_min]}]
+    set give [expr {[slice_reference $slice $scene] + [dict get $budget uncertainty_hold] - [port_budget $budget $pin output_min]}]
     list [expr {$give - [lindex $held 0]}] [lindex $held 1]
 }
 
@@ -156,7 +181,7 @@ proc input_margin {pin scene budget} {
     if {$path eq ""} {
         return ""
     }
-    set latest [expr {[slice_reference $slice $scene] + [dict get $budget input_max]}]
+    set latest [expr {[slice_reference $slice $scene] + [port_budget $budget $pin input_max]}]
     list [expr {$latest - [arrival_at $path $pin]}] [get_full_name [get_property $path startpoint]]
 }
 

@@ -93,7 +93,10 @@ $(SLICE)/8_route.odb: $(call hashes,$(SLICE)/7_grt.odb flow/stages/route.tcl $(S
 # Final database, DEF, netlist and SPEF, then the GDS. The kit has no layout
 # of the SRAMs, so their cells stay empty there.
 FLOW_GDS = $(foreach vt,$(FLOW_VTS),$(FLOW_KIT)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
-$(SLICE)/final/final.odb: $(call hashes,$(SLICE)/8_route.odb flow/stages/final.tcl $(SLICE_TREE_SETUP))
+# SLICE_ROUTED names an ECO stage after the route, where a grade has one.
+SLICE_ROUTED ?= 8_route
+$(SLICE)/final/final.odb: private export FLOW_ROUTED := $(SLICE_ROUTED)
+$(SLICE)/final/final.odb: $(call hashes,$(SLICE)/$(SLICE_ROUTED).odb flow/stages/final.tcl $(SLICE_TREE_SETUP))
 	$(call layout,ulysses_slice,final)
 	$(call stream,$(SLICE)/final/final.odb,$(SLICE)/final/final.gds,$(FLOW_GDS),fakeram7_.*)
 

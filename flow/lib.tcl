@@ -78,6 +78,15 @@ proc read_mode {sdc} {
     set_propagated_clock [all_clocks]
 }
 
+# The routed stage that a final stage takes: the flow's own, or that of an
+# ECO stage after it (FLOW_ROUTED)
+proc routed_stage {stage} {
+    if {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED) ne ""} {
+        return $::env(FLOW_ROUTED)
+    }
+    return $stage
+}
+
 # Cells on paths with setup slack beyond the margin are made smaller, where
 # the settings ask for it (design(area_recovery), a share of those paths in
 # percent). Flavours stay, since area and not leakage is what binds.

@@ -157,7 +157,10 @@ $(DIR)/8_flat.odb: private export FLAT_ECO_RUNS = $(FLAT_ECO_FIGURES)
 
 # final database, DEF, netlist and SPEF, then the GDS with the slice's own
 SLICE_GDS = $(SLICE)/final/final.gds
-$(DIR)/final/final.odb: $(call hashes,$(DIR)/8_flat.odb flow/ulysses_dir/final.tcl $(SLICE_GDS) \
+# DIR_ROUTED names an ECO stage after the flat one, where a grade has one.
+DIR_ROUTED ?= 8_flat
+$(DIR)/final/final.odb: private export FLOW_ROUTED := $(DIR_ROUTED)
+$(DIR)/final/final.odb: $(call hashes,$(DIR)/$(DIR_ROUTED).odb flow/ulysses_dir/final.tcl $(SLICE_GDS) \
 		$(DIR_TREE_SETUP))
 	$(call layout,ulysses_dir,../ulysses_dir/final)
 	$(call stream,$(DIR)/final/final.odb,$(DIR)/final/final.gds,$(FLOW_GDS) $(SLICE_GDS),fakeram7_.*)

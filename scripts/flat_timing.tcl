@@ -436,8 +436,9 @@ if {$clocks eq "propagated"} {
 
 # slice port budgets
 # The slice's constraints of this mode give its ports one budget for all
-# four placements. They are read in an interpreter of their own, in which
-# every other SDC command does nothing.
+# four placements, and may give named ports (get_ports) a budget of their
+# own. They are read in an interpreter of their own, in which every other
+# SDC command does nothing.
 set reader [interp create]
 $reader eval {
     rename source {}
@@ -462,11 +463,21 @@ $reader eval {
     proc set_output_delay {args} {
         bound output $args
     }
+    proc get_ports {args} {
+        list ports {*}[lsearch -all -inline -not -glob $args -*]
+    }
     proc bound {direction words} {
+        set objects [lindex $words end]
         foreach limit {max min} {
             set at [lsearch -exact $words -$limit]
             if {$at < 0} continue
             set value [lindex $words $at+1]
+            if {[lindex $objects 0] eq "ports"} {
+                foreach pattern [lrange $objects 1 end] {
+                    dict set ::budget ports $pattern ${direction}_$limit $value
+                }
+                continue
+            }
             if {[dict exists $::budget ${direction}_$limit] && [dict get $::budget ${direction}_$limit] != $value} {
                 error "the slice's ${direction}s have more than one -$limit budget"
             }
@@ -490,7 +501,25 @@ foreach key {period uncertainty_setup uncertainty_hold input_max input_min outpu
         exit 1
     }
 }
-figure slice_budget {*}[dict map {key value} $budget { ps $value }]
+figure slice_budget {*}[dict map {key value} [dict remove $budget ports] { ps $value }]
+if {[dict exists $budget ports]} {
+    dict for {pattern limits} [dict get $budget ports] {
+        figure slice_port_budget $pattern {*}[dict map {key value} $limits { ps $value }]
+    }
+}
+
+# A port's own budget where its constraints name it, else the slice's
+proc port_budget {budget pin key} {
+    set port [join [lrange [split $pin /] 1 end] /]
+    if {[dict exists $budget ports]} {
+        dict for {pattern limits} [dict get $budget ports] {
+            if {[string match $pattern $port] && [dict exists $limits $key]} {
+                return [dict get $limits $key]
+            }
+        }
+    }
+    dict get $budget $key
+}
 
 # The worst late and early time at a slice pin: the data's arrival at an
 # input, and at an output the time by which the top's side needs it
@@ -549,8 +578,8 @@ foreach {segment direction patterns} $segments {
         foreach pin [get_pins [lmap pattern $patterns { string cat $slice/ $pattern }]] {
             lassign [pin_times $pin $direction] late early
             if {$direction eq "in"} {
-                set need_late [expr {$reference + [dict get $budget input_max]}]
-                set need_early [expr {$reference + [dict get $budget input_min]}]
+                set need_late [expr {$reference + [port_budget $budget [get_full_name $pin] input_max]}]
+                set need_early [expr {$reference + [port_budget $budget [get_full_name $pin] input_min]}]
                 if {$late ne ""} {
                     lappend setup [expr {$need_late - $late}]
                 }
@@ -559,8 +588,8 @@ foreach {segment direction patterns} $segments {
                 }
             } else {
                 set give_late [expr {$reference + [dict get $budget period] - [dict get $budget uncertainty_setup] \
-                    - [dict get $budget output_max]}]
-                set give_early [expr {$reference + [dict get $budget uncertainty_hold] - [dict get $budget output_min]}]
+                    - [port_budget $budget [get_full_name $pin] output_max]}]
+                set give_early [expr {$reference + [dict get $budget uncertainty_hold] - [port_budget $budget [get_full_name $pin] output_min]}]
                 if {$late ne ""} {
                     lappend setup [expr {$late - $give_late}]
                 }

@@ -256,8 +256,8 @@ reason = "req_data[5:0] is the byte offset within the line and req_data[95:59] i
 
 [files]
 synth = "build/grade_1100/ulysses_dir/synth.v"
-def = "build/grade_1100/ulysses_dir/final/final.def"
-gds = "build/grade_1100/ulysses_dir/final/final.gds"
+def = "build/grade_1100/ulysses_dir_eco/final/final.def"
+gds = "build/grade_1100/ulysses_dir_eco/final/final.gds"
 
 # the grade's slice
 [[macro]]

@@ -33,10 +33,16 @@ model = ["sim/fakeram7_256x34.sv"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.636]
-output_ns = [0.0, 0.636]
+input_ns = [0.0, 0.618]
+output_ns = [0.0, 0.618]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# the scan inputs, which cross the strip from the tester's pins
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.636]
 
 # scan shift at 10 ns, the same split
 [[timing.port]]

@@ -10,3 +10,21 @@ set design(sdc) constraints/ulysses_slice_1100.sdc
 # square micron counts against the 54% of the released outline.
 set design(setup_margin) 10
 set design(area_recovery) 100
+
+# SLVT is left to the grade's ECO stages, which use it only on paths that
+# miss setup and have hold margin to spare.
+lappend kit(dont_use) *_ASAP7_75t_SL
+
+# hold buffers in RVT and LVT only
+set hold_buffers {}
+foreach cell $kit(hold_buffers) {
+    foreach flavor {R L} {
+        lappend hold_buffers [regsub {_\*$} $cell _$flavor]
+    }
+}
+set kit(hold_buffers) $hold_buffers
+
+# With the SLVT library loaded, fill takes each flavour's own cells.
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend design(fillers) ${cell}_ASAP7_75t_SL
+}

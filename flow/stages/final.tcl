@@ -1,12 +1,7 @@
 # Extraction, final database, netlist and parasitics
 source flow/lib.tcl
 source flow/$flow(settings)/setup.tcl
-# An ECO's final stage takes the ECO's own routed stage (FLOW_ROUTED).
-set routed 8_route
-if {[info exists ::env(FLOW_ROUTED)]} {
-    set routed $::env(FLOW_ROUTED)
-}
-open_stage $routed 1
+open_stage [routed_stage 8_route] 1
 
 set final $flow(results)/final
 file mkdir $final

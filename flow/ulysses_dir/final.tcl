@@ -2,7 +2,7 @@
 source flow/lib.tcl
 source flow/ulysses_dir/setup.tcl
 source flow/ulysses_dir/common.tcl
-open_stage 8_flat 1
+open_stage [routed_stage 8_flat] 1
 
 set final $flow(results)/final
 file mkdir $final
