@@ -367,3 +367,15 @@ before the ECO instead, and ``FLAT_INPUTS=placed`` the placed netlists with
 wire estimates and ideal clocks. ``make flat-timing`` gives the verdicts, and
 ``make check-targets`` holds the clock figures of the same run to 30 ps
 between the levels and every budget margin to 0 or more.
+
+Speed grade 1.1 GHz
+===================
+
+The grade keeps the buses, stations and layers of the plan above, and its
+top and slices are laid out anew at 909 ps. The slice's budget gives 68% of
+the period outside the slice, and 75% to the scan inputs (specification,
+"Speed grade 1.1 GHz"). The figures come from the flat run of the grade's
+final layouts, the top after release 1.1's budget ECO.
+
+.. generated tables begin grade_1100
+.. generated tables end grade_1100

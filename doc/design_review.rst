@@ -484,6 +484,116 @@ another request's C stage, and the added area, and found those sound.
        and that under it a prompt node can fall outside the period.
      - The text only.
 
+A sixth round, on the same terms, reviewed the 1.1 GHz grade before its
+layouts, from the requirements, the grade's section of the specification and
+the record of release 1.2's gap at 909 ps. Its nine cases are DR-37 to
+DR-45. It found the IR drop at the grade's power sound (0.26% in a slice,
+1.31% and 1.49% at the top by scaling release 1.2's figures), the clock
+alignment sound if no clock cell changes flavour, the DRAM data input
+closable by SLVT (some 325 ps of hold slack on that path at FF), the near
+slice's setup sound, scan shift at 100 MHz sound, and the control crossings
+and reset bound still met at 909 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - The SLVT rule was stated for one cell at a time, but swaps along a
+       path add up: from RVT a flop and a buffer at FF get about 30%
+       faster (43.3 to 30.5 ps, 18.0 to 12.7 ps). A path with 20 ps of
+       hold slack and an RVT flop and two buffers would end at -3.4 ps,
+       and a swapped flop also speeds the next scan flop's input in the
+       shift mode.
+     - medium
+     - The rule takes each cell's worst hold slack through it over both
+       corners, flops are never swapped, and the stage times hold in both
+       modes afterwards and stops if any end misses. Most swaps are from
+       LVT, which gains 14%.
+     - The top's SLVT stage (``9_eco.log``), sign-off ``slack`` at FF in
+       both modes, flat hold at FF.
+   * - DR-38
+     - With the slices up to 30 ps off the station and their minimum port
+       delays of 0 ps, a swap next to a slice port can break hold across
+       it unseen if the slice's views come from before its ECO. The plan
+       gave no order between the two levels' ECO stages.
+     - medium
+     - The specification states the order: the slice's ECO, its views,
+       the top on those views, the top's SLVT stage, then the budget ECO,
+       and the flat run of the final layouts judges every port.
+     - The make order of the grade, flat hold at FF in both modes,
+       check-targets' budget items.
+   * - DR-39
+     - At 68% outside the release 1.2 top left the far slice's return,
+       error and scan inputs short by 58 to 80 ps, and the station's clock
+       gate inside the slice allows at most about 68%. No single share
+       served both.
+     - high
+     - The grade's top is laid out anew at 909 ps, and release 1.1's
+       budget ECO runs on it. The scan inputs, which only cross the strip
+       from the tester's pins, get a budget of their own (75% outside),
+       and the check scripts read a port's own budget.
+     - check-targets' budget items on the grade's final layouts, all four
+       placements, both modes and corners.
+   * - DR-40
+     - The slice had 0.4 um² left under 54% in release 1.2, and synthesis
+       at 909 ps alone adds some 19 um². The plan's only lever, smaller
+       cells, was not sized, and the outline is fixed.
+     - high
+     - Area recovery in the flow and an ECO stage on the routed slice that
+       makes cells on paths with slack smaller in place, setup closed by
+       Vt rather than size where possible, and utilization measured on the
+       routed layout.
+     - check-targets' ``utilization_slice`` on the final slice.
+   * - DR-41
+     - Nothing kept the Vt ECO off the clock network. The slice's tree
+       buffers in SLVT would move its registers some 90 ps, three times the
+       alignment limit.
+     - medium
+     - The SLVT stage changes only the data cells of failing paths; no
+       flop, clock gate or tree cell is swapped, and the alignment is
+       measured on the final layouts at both corners.
+     - The stage's list of swapped cells (``9_eco.slvt.txt``), sign-off
+       ``clocks``, check-targets' ``clock_skew`` items.
+   * - DR-42
+     - "Without a change around it" overstated the drop-in: the router and
+       the DRAM controller must meet 364 ps and 409 ps in place of 445 ps
+       and 500 ps, and the DRAM latency that the 64 slots cover is less in
+       time.
+     - medium
+     - The specification and the integration notes state both grades'
+       port timing and that the slots cover the same latency in cycles.
+     - The text only.
+   * - DR-43
+     - The ageing period counts cycles, so at 1.1 GHz an entry ages after
+       1.86 us rather than 2.28 us. A node whose round trip is 2.0 us in
+       time kept its reservation under release 1.2 and can lose it under
+       the grade.
+     - medium
+     - The specification states the window in time at both clocks, and
+       that a round trip counted in the same clock keeps its margin. The
+       period stays at 2,048 cycles: the grade keeps release 1.2's RTL.
+     - The text only. The bench counts cycles and cannot show it.
+   * - DR-44
+     - The chains are stitched anew, and every ASAP7 scan flop inverts, so
+       the expected shift pattern depends on each chain's length.
+     - low
+     - The shift test reads the chains' order and length from the grade's
+       own netlists, and hold is repaired in the shift mode at every stage.
+     - The grade's scan shift through all 21 chains.
+   * - DR-45
+     - The section said the IR budget moved a third of a point (it is
+       half, 1.5% to 1.0%), and gave the clock gate's setup as 62 ps where
+       the gap record read 64.5 ps.
+     - low
+     - Both figures corrected.
+     - The text only.
+
 The models are described in "Protocol models". The first round also checked
 and found sound the address split and the 34-bit entry, the SRAM footprints,
 the 480 x 80 um outline under our definition of utilization, the one-cycle

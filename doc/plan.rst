@@ -1178,10 +1178,124 @@ The router and DRAM budgets keep the shares that 445 ps and 500 ps had of
 1,111 ps, so the neighbours keep the same share of their own cycle. The SRAM
 figures are the 0.9 GHz ones times 1.1 / 0.9 (3 mW and 6 mW become 3.67 mW and
 7.33 mW), which gives a slice 14.7 mW of SRAM power and the top region the
-same. The IR budget moves a third of a point from the slice to the top: a
-slice's own drop was 0.21% at 0.9 GHz and the top's 1.22%, and the top also
-carries the slices' current. The sum stays at most 3% on each rail.
+same. The IR budget moves half a point from the slice to the top (1.5% each
+becomes 1.0% and 2.0%): a slice's own drop was 0.21% at 0.9 GHz and the
+top's 1.22%, and the top also carries the slices' current. The sum stays at
+most 3% on each rail.
 
 The grade runs release 1.2's bench, all twelve runs, with the clock at 909 ps.
 The bench counts in cycles, so its throughput and latency figures are those of
 the 0.9 GHz block.
+
+Release 1.2's routed layouts, timed at 909 ps with the grade's constraints,
+miss setup at SS by up to 181 ps in the slice and 136 ps at the top, and
+meet hold at FF and the whole shift mode (run record "Speed grade 1.1 GHz").
+Each class of failing path gets its own lever, cheapest first.
+
+=====================  =============  ===================================================
+Class                  Gap (ps)       Lever
+=====================  =============  ===================================================
+lookup registers       181            synthesis at 909 ps with LVT free, then the tree
+                                      and repair
+C stage, read data     168            the same
+to write
+SRAM paths             33             the same; the SRAMs keep their places
+bus crossings          27 flat        a new top at 909 ps, and the slice budget
+                                      re-derived below
+DRAM data input        109 flat       LVT, then SLVT on the paths that still miss;
+                                      registering ``mem_rsp_*`` only if a report shows
+                                      that cells cannot close it
+other, top data        136            synthesis at 909 ps, repair
+buffer
+control crossings      none           none, the bound of one ``clk`` period stays
+hold at FF             none           the hold margins of 0.9 GHz
+=====================  =============  ===================================================
+
+Vt. Synthesis and the flow's repairs choose freely between RVT and LVT, since
+LVT costs leakage alone and no target bounds it. SLVT is kept out of both, and
+an ECO stage on the top's routed database gives it to the cells of paths
+that still miss setup, but only to a cell whose worst hold slack through it,
+over both corners, is at least 20 ps. At FF a swap speeds a cell by about
+14% from LVT and 30% from RVT (a BUFx2 takes 14.7 ps in LVT, 18.0 ps in RVT
+and 12.7 ps in SLVT), so a path with less hold margin keeps its flavour.
+Flops, clock gates and the cells of the clock tree are never swapped, since
+they would move the tree's arrivals. Swaps along one path add up, so the
+stage times hold in both modes again afterwards and stops if any end misses.
+The share that check-targets measures must stay within 28% at each level
+and over the block.
+
+Synthesis. Both levels are synthesized at 909 ps with the released script.
+Synthesis meets the clock by its own estimate and gives the slice 3,214 um²
+(3,195 at 1,111 ps), so the outline is kept.
+
+Placement and clock tree. The floorplans, pin orders, grids and tree settings
+stay as they are. The slice's routes are repaired with a setup margin of
+10 ps in place of 20, since at 909 ps the slice's own paths keep 25 ps or more
+once routed and its port paths bind. Because the slice sits at 54% of the
+released outline, cells on paths with setup slack beyond the margin are made
+smaller after the tree and after global routing, and once more in place on
+the routed database.
+
+RTL retiming. A change to the RTL is taken only if a timing report shows that
+cells and wires cannot close a path, and only as a patch after release 1.2's
+with its reason. The likely case is the DRAM data input, whose fan-out from
+the pins to the data buffer's slot bits has no register. Registering the
+DRAM response would add a cycle to every DATA response, which the latency
+goals allow, but would change the DRAM port's timing as the interface
+describes it, so it comes last.
+
+Slice port budget. One set of constraints serves all four placements, as at
+0.9 GHz. Inside the slice the port paths are short, but the station's clock
+gate, fed by ``bus_req_valid``, is clocked some 150 ps before the slice's
+mean register arrival and needs 62 to 65 ps of setup. At a share of 70%
+outside it missed by 14 to 19 ps, so the grade gives the top 68% of the
+period (618 ps) and the slice 32% (291 ps). The scan inputs are the
+exception. They run from the tester's pins at the west edge across the strip
+to a scan flop at the slice's port, and to the far slice that wire alone
+takes some 270 ps after the tester's 364 ps. They get 75% outside (682 ps),
+which leaves the scan flop's short path inside 227 ps. The check scripts
+read a port's own budget where the slice's constraints name the port. The
+flat run checks the margin that the top's side leaves at every placement, in
+both modes and at both corners.
+
+==========================================  =========
+Item                                        ps
+==========================================  =========
+period                                      909
+input and output delay in the SDC           618 (68%)
+left inside the slice                       291 (32%)
+inside the slice, after uncertainty         258
+outside the slice, after uncertainty        585
+scan inputs, input delay in the SDC         682 (75%)
+==========================================  =========
+
+Clock. Both trees are built anew with the released settings. The slices'
+registers must stay within 30 ps of the bus station's at SS and at FF, as
+before. The top's insertion delay was 600 ps at SS in release 1.2, two
+thirds of the new period, and 5% OCV on it costs up to 60 ps on a path whose
+launch and capture share little of the tree. Pessimism removal gives most of
+it back on the top's paths, whose launch and capture share the trunk.
+
+Order of the ECO stages. The slice's ECO stage makes cells smaller in place
+after its route, and the slice's views are written from its result. The top
+is laid out on those views. Its first ECO stage gives SLVT to what still
+misses setup after its flat stage, and release 1.1's budget ECO then mends
+the slice port budgets on that layout (delay cells before outputs that meet
+hold narrowly, larger repeaters on inputs that arrive late). The flat run of
+both final layouts is the check of all three.
+
+Ageing. The reservation ages count cycles of ``clk``, so at 1.1 GHz an entry
+is aged 2,049 to 4,096 cycles (1.86 to 3.72 us) after its last LOAD_LINKED,
+against 2.28 to 4.55 us at 0.9 GHz. The honest round trip that the period
+was derived from is 2,000 cycles of the same clock, and a node whose round
+trip is counted in this clock keeps its margin. A node that needs more than
+1.86 us in time, whatever the clock, can lose its reservation to a full
+table under the grade where it kept it under release 1.2.
+
+Neighbours. The router and the DRAM controller run at 1.1 GHz too. They must
+drive the block's inputs within 364 ps (router) and 409 ps (DRAM) of the
+clock, against 445 ps and 500 ps at 0.9 GHz, and the block's outputs leave
+them the same share of the cycle. The 64 data-buffer slots cover the same
+DRAM latency in cycles, which is less in time (the integration notes give
+both grades' port timing).
+
