@@ -22,12 +22,19 @@ include flow/grade_1100_gap.mk
 # top's layout takes them, then the released top, the top after its budget
 # ECO (release 1.1), and the slice after its ageing ECO with the release 1.2
 # top, which is the hand-off of release 1.2, with the patched sources and
-# their synthesis, which its sign-off reads
-views:
+# their synthesis, which its sign-off reads. The 1.1 GHz grade (release 1.3)
+# needs only release 1.2's patched sources, so it is built beside them.
+.PHONY: release-views grade-views
+views: release-views grade-views
+
+release-views:
 	$(MAKE) slice-final slice-views
 	$(MAKE) top-final top-views
 	$(MAKE) eco-final eco-reports eco-views
 	$(MAKE) ageing-sources ageing-synth ageing-views r12-final r12-reports r12-views
+
+grade-views:
+	$(MAKE) ageing-sources
 	$(MAKE) grade-sources grade-slice-final grade-slice-reports grade-slice-views
 	$(MAKE) grade-top-final grade-top-reports grade-top-views
 	$(MAKE) grade-eco-final grade-eco-reports grade-eco-views

@@ -111,3 +111,81 @@ proc route_changed {masters stage} {
     }
     check_grid
 }
+
+# SLVT for the paths that still miss setup
+# The database holds the flavours that the flow placed, so the SLVT library
+# joins it here.
+proc load_slvt {} {
+    set db [ord::get_db]
+    foreach lef $::env(FLOW_LEFS) {
+        if {[string match *_SL_* [file tail $lef]] && [$db findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+            read_lef -library $lef
+        }
+    }
+    if {[$db findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+        error "no SLVT library among the LEFs"
+    }
+}
+
+# The cell that drives PIN takes its SLVT twin, which has the same
+# footprint and pins, if the worst hold slack through the pin over both
+# corners is at least FLOOR. Flops, clock gates and latches keep theirs.
+proc to_slvt {pin floor} {
+    if {[get_property $pin direction] ne "output"} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst isBlock]} {
+        return 0
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_[RL]$} $master - base] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} {
+        return 0
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    set hold [get_property $pin slack_min]
+    if {$twin eq "NULL" || $hold eq "" || $hold < $floor} {
+        return 0
+    }
+    $inst swapMaster $twin
+    dict set ::slvt_swaps [$inst getName] $master
+    return 1
+}
+
+# Every cell on the paths under TARGET, in rounds until none is left or no
+# cell can change. The flow's bar on SLVT is lifted for this alone.
+proc slvt_on_setup {stage target floor} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    for {set round 0} {$round < 10} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $target]
+        if {![llength $paths]} break
+        set count 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                incr count [to_slvt [get_property $point pin] $floor]
+            }
+        }
+        puts [format "%s: round %d, %d ends under %.1f ps, %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
+            $stage $round [llength $paths] $target $count [sta::worst_slack -max] [sta::worst_slack -min]]
+        if {!$count} break
+    }
+}
+
+proc write_slvt_swaps {stage file} {
+    set channel [open $file w]
+    puts $channel "# cell, its master before SLVT"
+    dict for {name master} $::slvt_swaps {
+        puts $channel [format "%-56s %s" $name $master]
+    }
+    close $channel
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]] && ![$inst isBlock]} {
+            incr cells
+        }
+    }
+    puts [format "%s: %d cells to SLVT, %.2f%% of %d cells" $stage [dict size $::slvt_swaps] \
+        [expr {100.0 * [dict size $::slvt_swaps] / $cells}] $cells]
+}
+set slvt_swaps {}

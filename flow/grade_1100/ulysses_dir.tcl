@@ -8,14 +8,17 @@ set design(sdc) constraints/ulysses_dir_1100.sdc
 # the floor. A swap speeds a cell by a fifth or so, a few ps at FF.
 lappend kit(dont_use) *_ASAP7_75t_SL
 
-# hold buffers in RVT and LVT only
-set hold_buffers {}
-foreach cell $kit(hold_buffers) {
-    foreach flavor {R L} {
-        lappend hold_buffers [regsub {_\*$} $cell _$flavor]
+# hold buffers in RVT and LVT only (the kit's cells are not read where
+# only the outline is)
+if {[info exists kit(hold_buffers)]} {
+    set hold_buffers {}
+    foreach cell $kit(hold_buffers) {
+        foreach flavor {R L} {
+            lappend hold_buffers [regsub {_\*$} $cell _$flavor]
+        }
     }
+    set kit(hold_buffers) $hold_buffers
 }
-set kit(hold_buffers) $hold_buffers
 set design(vt_setup_target) 5
 set design(vt_hold_floor) 20
 # Slice inputs whose budget margin is under this get the same treatment. It
