@@ -96,3 +96,9 @@ grade-bus-plan: $(AGEING_SRC)/done
 	$(GRADE_MAKE) flat-figures bus-layers
 	python3 scripts/bus_plan_tables.py $(GRADE)/checks/flat/budget_eco $(GRADE)/checks/bus/budget_eco/layers.txt \
 		doc/bus_plan.rst grade_1100
+
+# The grade's strip, drawn as the released one is
+.PHONY: grade-strip-picture
+grade-strip-picture: $(AGEING_SRC)/done
+	$(GRADE_MAKE) $(GRADE)/ulysses_dir_eco/strip.png
+	cp $(GRADE)/ulysses_dir_eco/strip.png doc/images/ulysses_dir_1100_strip.png
