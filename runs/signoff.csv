@@ -87,3 +87,20 @@ ulysses_slice-ageing_eco,setup_slack_ns,0.033198
 ulysses_slice-ageing_eco,synth_cells,9627
 ulysses_slice-ageing_eco,timed_endpoints,14832
 ulysses_slice-ageing_eco,wire_length_um,89638
+ulysses_slice_1100,bench_cycles,12183
+ulysses_slice_1100,bench_gone_latency_max,8
+ulysses_slice_1100,bench_gone_latency_spread,0
+ulysses_slice_1100,bench_lines_per_kcycle,500
+ulysses_slice_1100,bench_req_per_kcycle,1000
+ulysses_slice_1100,cell_area_um2,2240.93
+ulysses_slice_1100,core_area_um2,5739.85
+ulysses_slice_1100,die_area_um2,5739.85
+ulysses_slice_1100,excepted_endpoints,0
+ulysses_slice_1100,exceptions,4
+ulysses_slice_1100,hold_slack_ns,0.009855
+ulysses_slice_1100,period_ns,0.909
+ulysses_slice_1100,power_mw,28.8223
+ulysses_slice_1100,setup_slack_ns,0.0046
+ulysses_slice_1100,synth_cells,9631
+ulysses_slice_1100,timed_endpoints,14832
+ulysses_slice_1100,wire_length_um,88734.9
