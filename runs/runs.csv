@@ -96,3 +96,17 @@ release12-attempt-3,slice_ageing_eco.rst,the same on 9ec4027: every layout built
 slice-eco-release-1,slice_ageing_eco.rst,sign-off --release of ageing-eco-3 in make signoff on a clean clone of 3498f78 (SIGNOFF PASS with 30 checks: lock frozen goals and record among them),33.2,0.0,7.1,,0,,53.990
 top-r12-release-1,slice_ageing_eco.rst,sign-off --release of the release 1.2 top in the same make signoff (SIGNOFF PASS with 31 checks: frozen levels and record among them; release 1.2),12.7,0.0,3.2,,0,,51.2
 flat-ageing-2,slice_ageing_eco.rst,flat timing and check-targets in the same make signoff (all pass; 17 of 17; scan shift through 21 chains and the four-state check pass),2.4,0.0,5.0,,,,53.990
+gap-1,speed_grade_1100.rst,release 1.2's routed layouts timed at 909 ps with the grade's constraints (slice share 70%); flat figures,-180.9,,5.0,,,,53.990
+fold-1,speed_grade_1100.rst,clean rebuild of releases 1.0 to 1.2 on 9ca5d92 (settings hook and folded stage scripts): every final DEF and the release 1.2 GDS byte for byte,,,,,,,
+grade-build-1,speed_grade_1100.rst,grade slice and top through final (RVT and LVT; slice share 70%); slice final,-13.9,-13.9,8.8,,0,,55.027
+grade-build-b,speed_grade_1100.rst,grade slice with setup margin 10 ps and share 68%; final,16.0,0.0,7.7,,0,,54.114
+grade-build-3,speed_grade_1100.rst,grade slice area ECO and top SLVT ECO; top final (232 cells to SLVT),5.6,0.0,4.6,,0,,53.851
+grade-build-4,speed_grade_1100.rst,release 1.1's budget ECO on the grade top: outputs' hold mended; scan inputs' budget margin,-37.3,,5.1,,0,,
+grade-build-5,speed_grade_1100.rst,scan inputs at 75% outside: slice ECO stage,-28.8,-35.7,7.3,,0,,53.805
+fold-2,speed_grade_1100.rst,clean rebuild of releases 1.0 to 1.2 on c8bdcdd (per-port budgets and routed-stage parameter): byte for byte,,,,,,,
+grade-build-7,speed_grade_1100.rst,the grade: slice ECO (307 cells smaller; 11 to SLVT) and top SLVT (313 cells) and budget ECO; top final,17.1,0.0,5.0,,0,,52.9
+flat-1100-1,speed_grade_1100.rst,flat timing of grade-build-7 (both modes; SS and FF; all pass),14.0,0.0,4.2,,,,
+targets-1100-1,speed_grade_1100.rst,check-targets on grade-build-7: all pass but the IR items (no sign-off report yet); least budget margins 12.6 setup and 4.8 hold,,,,,,,53.805
+scan-1100-1,speed_grade_1100.rst,scan shift through all 21 chains of the grade's netlists at 100 MHz: pass; four-state check at 909 ps (xcheck-1100-1): pass,,,,,,,
+slice-1100-signoff-1,speed_grade_1100.rst,whole sign-off of the grade slice: every check passed but record (no row yet),4.6,0.0,9.9,,0,,53.805
+slice-1100-record-1,speed_grade_1100.rst,whole sign-off --record of the grade slice: SIGNOFF PASS (29 checks; frozen among them),4.6,0.0,9.9,,0,,53.805

@@ -1,5 +1,5 @@
-Speed grade 1.1 GHz: the gap of release 1.2
-===========================================
+Speed grade 1.1 GHz
+===================
 
 Before new layouts are made for the grade, we timed release 1.2's routed
 layouts at 909 ps, to see which paths the grade must close and by how much.
@@ -186,3 +186,154 @@ figures, not sign-off's. The top was timed on the ECO slice's Liberty views
 as released, which were made with the 1,111 ps constraints. A second run of
 the same command on the same inputs gave the same classes, counts and
 slacks.
+
+The layouts
+-----------
+
+Both levels were laid out anew from release 1.2's RTL with the grade's
+constraints, by the released flow in a build folder of its own (``make
+grade-TARGET``). The settings that differ are in ``flow/grade_1100/`` and
+the plan per class is in the specification, "Speed grade 1.1 GHz". The runs
+that decided the flow were these.
+
+=============  ==============================================================
+Run            What it showed
+=============  ==============================================================
+grade-build-1  RVT and LVT, released settings, slice share 70%: the slice
+               routed at 55.03% (2,333 um² of cells, 44 over the 54%) with
+               one miss of 13.9 ps, ``bus_req_valid`` into the station's
+               clock gate. The top reached -31.3 ps, every miss but a few
+               from the DRAM pins into the egress.
+grade-build-b  setup margin 10 ps and a 68% share: 54.11%, setup +16.0 ps.
+               The flow's own area recovery did nothing, because it gives
+               away only slack beyond the margin and the worst end sat
+               under it.
+grade-build-3  an area ECO on the routed slice (53.85%) and SLVT on the
+               top's 64 failing ends (232 cells): top +5.6 ps. Flat timing
+               passed, but the budget check failed: hold on the return bus
+               and credit of ``u_slice0`` (-56.1 ps at SS) and setup on the
+               scan inputs of ``u_slice1`` to ``u_slice3`` in the
+               functional mode (-43.4 ps).
+grade-build-4  release 1.1's budget ECO on that top mended the outputs'
+               hold (+5.1 ps) but left the scan inputs at -37.3 ps: the
+               wire to the far slice takes some 270 ps after the tester's
+               364 ps.
+grade-build-5  a budget of their own for the scan inputs, 75% outside:
+               the slice then missed by 28.8 ps on the scan inputs, whose
+               shift-mode hold buffers sit inside it. Some of those were
+               SLVT hold buffers, which the flow had freed by a wildcard.
+grade-build-7  scan inputs at 70%, hold buffers kept to RVT and LVT, SLVT
+               also on the top's paths into slice inputs under 15 ps of
+               budget margin, and SLVT on the slice's last misses after its
+               area ECO. This is the grade.
+=============  ==============================================================
+
+Run grade-build-6 was stopped by a settings error (a kit table read where only the
+slice outline is read) and rerun as 7. In grade-build-7 the slice's ECO
+stage made 307 cells smaller or moved them (53.880% to 53.805%, plan's
+definition), rerouted 508 nets with no router violation, and gave SLVT to 11
+cells on the one end that the new wires left under 5 ps. The top's SLVT
+stage swapped 287 cells on 85 ends under 5 ps and 26 more on the paths into
+seven scan inputs of ``u_slice2`` and ``u_slice3`` (budget margins -14.0 to
++13.8 ps before, +12.6 to +25.0 ps after). Hold at FF stayed at +5.0 ps.
+The budget ECO then put delay cells before the outputs under 5 ps of hold
+margin (least +5.2 ps after routing) and needed nothing at the inputs
+(least +17.7 ps).
+
+By class
+--------
+
+Slacks in ps at SS, functional mode. The final figures are the flow's on
+the final layouts of grade-build-7 (each level alone) and flat-1100-1 (both
+levels), except where sign-off is named.
+
+==========================  ==============  =========================================  ===========
+Class                       Gap (gap-1)     Levers                                     Final
+==========================  ==============  =========================================  ===========
+lookup registers            -180.9          synthesis at 909 ps, LVT, repair           +20.6
+C stage, read data to       -167.9          the same                                   +33.0
+write
+SRAM paths                  -32.5           the same                                   +36.6 slice,
+                                                                                       +20.3 top
+bus crossings, slice ports  -27.1 flat      new top, budget 68% and 70% for scan       flat budget
+                                            inputs, SLVT on late inputs, budget ECO    margins
+                                                                                       +12.6 setup,
+                                                                                       +4.8 hold
+DRAM data input             -108.6 flat     LVT, SLVT on 85 ends (most of the 313      +18.5 top
+                                            top cells), no RTL change
+other (top data buffer,     -147.6          synthesis at 909 ps, repair, SLVT           +17.1 top
+merge, egress)
+control crossings           none            none                                       met
+hold at FF                  none            hold margins of 0.9 GHz, SLVT only above   +4.2 flat,
+                                            20 ps of hold slack                        +9.9 slice
+                                                                                       sign-off
+==========================  ==============  =========================================  ===========
+
+The DRAM data input closed with cells alone, so no RTL patch was made and
+the interface is unchanged. The least slack of the whole slice at sign-off
+is +4.6 ps, on a scan input into ``u_ingress.station_data`` (+5.5 ps in the
+flow); of the top, see below.
+
+0.9 GHz and 1.1 GHz
+-------------------
+
+Release 1.2's figures come from its release runs (slice-eco-release-1,
+top-r12-release-1, flat-ageing-2); the grade's from slice-1100-record-1,
+flat-1100-1 and targets-1100-1. Cells count every standard cell but fill and
+decap, as check-targets does.
+
+=================================  ======================  ======================
+Item                               Release 1.2, 0.9 GHz    Grade, 1.1 GHz
+=================================  ======================  ======================
+slice cells, RVT / LVT / SLVT      13,235 / 386 / 0        11,456 / 2,036 / 11
+top cells, RVT / LVT / SLVT        21,880 / 3,573 / 0      20,795 / 4,640 / 313
+SLVT share (check-targets)         0%                      0.1% slice, 1.2% top,
+                                                           0.4% in all
+slice cells, synthesized           9,627                   9,631
+slice utilization (plan's)         53.990%                 53.805%
+top region utilization             51.2%                   52.9%
+slice power (workload)             23.46 mW                28.82 mW
+slice IR drop                      0.21%                   0.26%
+slice setup / hold, sign-off       +33.2 / +7.1 ps         +4.6 / +9.9 ps
+flat setup SS / hold FF            +2.4 / +5.0 ps          +14.0 / +4.2 ps
+top insertion delay, SS / FF       600 / 313 ps            623 / 324 ps
+slices against the station, SS     -9.0 to +1.7 ps         -20.5 to -6.6 ps
+slices against the station, FF     +10.4 to +20.7 ps       +13.2 to +17.9 ps
+slice clock skew (sign-off)        42 ps                   37 ps
+slice chains                       880, 906, 880, 880      886, 887, 886, 887
+top chains                         1,813 x 3, 1,812, 53    1,813 x 3, 1,812, 53
+=================================  ======================  ======================
+
+The slice's power rises with the clock and the SRAMs' scaled figures
+(27.1 of its 28.8 mW are the four SRAMs). The insertion delay of the top
+rose by 23 ps. At 5% OCV it costs up to 62 ps on a path whose launch and
+capture share little of the tree, which the classes above absorb.
+
+Checks of the grade
+-------------------
+
+- Flat timing (flat-1100-1, ``make grade-checks``): setup +14.0 ps at SS and
+  +197.6 ps at FF, hold +17.0 ps at SS and +4.2 ps at FF, both modes.
+- check-targets (targets-1100-1): utilization, channels (9.83 um), SLVT
+  share, clock alignment at both corners and all four budget items pass.
+  The IR items need both levels' sign-off reports and were read in the
+  release run.
+- Scan shift through all 21 chains at 100 MHz (scan-1100-1) and the
+  four-state check at 909 ps (xcheck-1100-1) pass.
+- The locked bench, all twelve runs at 909 ps: sign-off ``bench`` passes in
+  slice-1100-record-1 (throughput 1,000 requests and 500 lines per 1,000
+  cycles, GONE latency 8 cycles, spread 0).
+
+Releases 1.0 to 1.2
+-------------------
+
+Two clean rebuilds of the releases in folders of their own reproduced every
+final DEF and the release 1.2 GDS byte for byte (slice b6e7b592, top
+b2cbbb99, top ECO c653fb69, ECO slice de9678fa, release 1.2 GDS ef4dbf3b)
+and the Liberty views of the ECO slice and of both ECO tops: fold-1 on
+``9ca5d92``, after the settings hook and the folding of three near-copies
+of stage scripts in ``eco/ageing/`` back into the released ones (the
+settings folder and the routed stage are parameters now), and fold-2 on
+``c8bdcdd``, after the per-port budgets in the check scripts and the
+routed-stage parameter of the final stages.
+
