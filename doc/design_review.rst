@@ -536,7 +536,7 @@ and reset bound still met at 909 ps.
      - high
      - The grade's top is laid out anew at 909 ps, and release 1.1's
        budget ECO runs on it. The scan inputs, which only cross the strip
-       from the tester's pins, get a budget of their own (75% outside),
+       from the tester's pins, get a budget of their own (70% outside),
        and the check scripts read a port's own budget.
      - check-targets' budget items on the grade's final layouts, all four
        placements, both modes and corners.

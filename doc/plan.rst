@@ -1252,8 +1252,10 @@ outside it missed by 14 to 19 ps, so the grade gives the top 68% of the
 period (618 ps) and the slice 32% (291 ps). The scan inputs are the
 exception. They run from the tester's pins at the west edge across the strip
 to a scan flop at the slice's port, and to the far slice that wire alone
-takes some 270 ps after the tester's 364 ps. They get 75% outside (682 ps),
-which leaves the scan flop's short path inside 227 ps. The check scripts
+takes some 270 ps after the tester's 364 ps. They get 70% outside (636 ps),
+which leaves the scan flop's short path inside 273 ps. A share of 75% was
+tried (grade-build-5) and left the slice 28.8 ps short on those inputs,
+whose shift-mode hold buffers sit inside it; 70% serves both sides. The check scripts
 read a port's own budget where the slice's constraints name the port. The
 flat run checks the margin that the top's side leaves at every placement, in
 both modes and at both corners.
@@ -1266,7 +1268,7 @@ input and output delay in the SDC           618 (68%)
 left inside the slice                       291 (32%)
 inside the slice, after uncertainty         258
 outside the slice, after uncertainty        585
-scan inputs, input delay in the SDC         682 (75%)
+scan inputs, input delay in the SDC         636 (70%)
 ==========================================  =========
 
 Clock. Both trees are built anew with the released settings. The slices'
