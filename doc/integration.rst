@@ -576,6 +576,91 @@ the SLVT share, the IR drop of both levels and their sum, the clock
 alignment across the levels, and every slice port budget margin at the four
 placements (least setup margin 10.7 ps, least hold margin 5.5 ps).
 
+Speed grade 1.1 GHz (release 1.3)
+=================================
+
+Release 1.3 is a speed grade of release 1.2: the same RTL (release 1.2's,
+with the ageing patch), the same ports, pins, pin order and outline at both
+levels, and new layouts of both levels at 909 ps. It drops into the same
+strip in place of release 1.2. The targets are in "Ulysses-DIR
+specification", section "Speed grade 1.1 GHz", and the run record is
+"Speed grade 1.1 GHz" in ``runs/``. Everything in the sections above holds
+for the grade except what this section gives.
+
+``make views`` builds the grade beside the releases, under
+``build/grade_1100/``. Its hand-off set has the same files as release
+1.2's, in two folders:
+
+======================================================  =================================
+Folder                                                  Level and layout
+======================================================  =================================
+``build/grade_1100/ulysses_slice/views/``               slice: grade-build-7's slice after
+                                                        its ECO stage (area and SLVT)
+``build/grade_1100/ulysses_dir_eco/views/``             top: grade-build-7's top after its
+                                                        SLVT stage and the budget ECO
+======================================================  =================================
+
+The file names are those of "Hand-off views": ``ulysses_slice.gds``,
+``.lef``, ``_SS.lib``, ``_FF.lib``, ``_TT.lib``, ``.v``, ``.spef``,
+``.sdc``, ``_shift.sdc`` and the clock tables of the slice, and
+``ulysses_dir.gds``, ``.lef``, ``_SS.lib``, ``_FF.lib``, ``_TT.lib``,
+``.v``, ``.spef``, ``.sdc`` and ``_shift.sdc`` of the top. The SDC views
+are ``constraints/ulysses_slice_1100.sdc`` and
+``constraints/ulysses_dir_1100.sdc`` for the functional mode; the shift
+mode's are release 1.2's, since the shift clock stays at 100 MHz. Each
+Liberty view is written in a session with its corner's libraries alone, as
+for the releases. The LEF views equal release 1.2's in outline, pins and
+pin order (sign-off ``frozen`` at both levels).
+
+Clocks and port budgets of the grade:
+
+=======================================  =======  ====================
+Item                                     Clock    Value
+=======================================  =======  ====================
+``clk`` period                           clk      909 ps (1.1 GHz)
+``cfg_clk`` period, shift clock          cfg_clk  10 ns, unchanged
+``req_*``, ``rsp_*`` (router), 40.05%    clk      364 ps outside
+``mem_*`` (DRAM controller), 45%         clk      409 ps outside
+control port, ``cfg_rst_n``              cfg_clk  4.5 ns (45%)
+slice ports, outside the slice, 68%      clk      618 ps
+slice ``scan_in*``, outside, 70%         clk      636 ps
+all ports in shift mode                  both     as release 1.2
+=======================================  =======  ====================
+
+The neighbours therefore get 364 ps (router) and 409 ps (DRAM controller)
+of each 909 ps cycle, against 445 ps and 500 ps at 0.9 GHz: the same
+shares, and less time. The interface of the ports is unchanged; no RTL
+patch was needed for timing.
+
+The top's insertion delay, from ``clk`` to the mean arrival at its own
+registers, is 622.9 ps at SS and 324.2 ps at FF (flat-1100-1, check-targets
+in targets-1100-1), against 600.1 ps and 313.1 ps in release 1.2. The chip
+must clock the router's and the DRAM controller's flops at that delay
+after the block's ``clk`` pin, as for release 1.2. The slices' registers lie
+-20.5 to -6.6 ps from the bus station's at SS and +13.2 to +17.9 ps at FF
+(limit 30 ps).
+
+Power and IR drop take the SRAMs at the grade's scaled figures, 3.67 mW for
+each ``fakeram7_256x34`` and 7.33 mW for each ``fakeram7_64x256``, with a
+budget of 1.0% for a slice and 2.0% for the top, and at most 3% per rail in
+all:
+
+================================  ==================  ==================  =========================
+Figure                            Slice               Top, whole block    Run
+================================  ==================  ==================  =========================
+power on the workload             28.8 mW             open                slice-1100-record-1,
+                                                                          top-1100-signoff-1
+static IR drop, worst             0.26%               open                same
+setup slack, SS                   +4.6 ps             +21.6 ps            same
+hold slack, FF                    +9.9 ps             +2.5 ps             same
+================================  ==================  ==================  =========================
+
+Flat timing of both levels of the grade (flat-1100-1) meets setup by
+14.0 ps at SS and hold by 4.2 ps at FF, in both modes; the slice port
+budget margins at all four placements are at least 12.6 ps (setup) and
+4.8 ps (hold). "Ulysses-DIR bus plan", section of the grade, gives each
+long bus's segments from that run.
+
 Estimates
 =========
 

@@ -110,3 +110,8 @@ targets-1100-1,speed_grade_1100.rst,check-targets on grade-build-7: all pass but
 scan-1100-1,speed_grade_1100.rst,scan shift through all 21 chains of the grade's netlists at 100 MHz: pass; four-state check at 909 ps (xcheck-1100-1): pass,,,,,,,
 slice-1100-signoff-1,speed_grade_1100.rst,whole sign-off of the grade slice: every check passed but record (no row yet),4.6,0.0,9.9,,0,,53.805
 slice-1100-record-1,speed_grade_1100.rst,whole sign-off --record of the grade slice: SIGNOFF PASS (29 checks; frozen among them),4.6,0.0,9.9,,0,,53.805
+views-1100-1,speed_grade_1100.rst,make -j 3 views from an empty build folder at 87dc278 (2 h 45 min): releases 1.0 to 1.2 byte for byte; the grade's layouts with the same figures,,,,,,,
+flat-1100-2,speed_grade_1100.rst,flat timing and bus plan tables of the grade on views-1100-1 (make grade-bus-plan): the same figures as flat-1100-1,14.0,0.0,4.2,,,,
+scan-1100-2,speed_grade_1100.rst,scan shift through all 21 chains and the four-state check at 909 ps on views-1100-1: pass,,,,,,,
+top-1100-signoff-1,speed_grade_1100.rst,whole sign-off --record of the grade top on views-1100-1: 29 checks pass; levels failed (no slice run in that build); power and IR without the slices; row not committed,21.6,0.0,2.5,,0,,
+slice-1100-release-1,speed_grade_1100.rst,sign-off --release of the grade slice on views-1100-1: SIGNOFF PASS (30 checks; frozen and record among them),4.6,0.0,9.9,,0,,53.805

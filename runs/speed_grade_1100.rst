@@ -337,3 +337,28 @@ settings folder and the routed stage are parameters now), and fold-2 on
 ``c8bdcdd``, after the per-port budgets in the check scripts and the
 routed-stage parameter of the final stages.
 
+
+Rebuild from an empty folder and sign-off
+-----------------------------------------
+
+views-1100-1 built every release and the grade with ``make -j 3 views`` in
+an empty build folder, from commit ``87dc278`` (2 h 45 min). Releases 1.0
+to 1.2 came out byte for byte as before (final DEFs b6e7b592, b2cbbb99,
+c653fb69 and de9678fa, release 1.2 GDS ef4dbf3b). The grade's flat run,
+scan shift, four-state check and bus plan tables on that build
+(flat-1100-2, scan-1100-2) gave the same figures as flat-1100-1 and
+scan-1100-1.
+
+On that build the grade slice's sign-off with the release bars
+(slice-1100-release-1, ``signoff run signoff/ulysses_slice_1100.toml
+--release``) read SIGNOFF PASS with 30 checks, ``frozen`` against the ECO
+slice of release 1.2 and ``record`` against slice-1100-record-1's row among
+them (``signoff/excerpts/ulysses_slice_1100.txt``).
+
+The top's first whole run there (top-1100-signoff-1, ``--record``) passed
+29 checks and failed ``levels``, since no run of the grade slice stood in
+that build yet: the slice's run had been lost with the earlier build
+folder. It read setup +21.6 ps at SS and hold +2.5 ps at FF. Without the
+slice's run beside it, its power (26.3 mW) and IR drop leave out the four
+slices, so its row was not committed. The top's run is repeated after the
+slice's.

@@ -19,7 +19,44 @@ four way SRAMs along the south edge.
 
 ## Targets and results
 
-**Release 1.2 is commit `3498f78`.** It adds reservation ageing to the
+**Release 1.3, a 1.1 GHz speed grade of release 1.2, is built and not yet released** (see "Open" below).
+It has release 1.2's RTL, function, ports, pins, pin order and outline at
+both levels, and new layouts of both at 909 ps (specification, "Speed grade
+1.1 GHz"; run record `runs/speed_grade_1100.rst`). Both levels were
+synthesized again at the new period to RVT and LVT. An ECO stage on the
+routed slice makes cells smaller in place, to keep it within 54%, and gives
+SLVT to the 11 cells of its last miss. An ECO stage on the routed top gives
+SLVT to 313 cells on paths that missed setup or a slice input budget, where
+hold slack is 20 ps or more. Release 1.1's budget ECO then runs on the new
+top. No RTL change was needed: the DRAM data input closed with cells. The
+slice's port budget is 68% of the period outside the slice (70% for the
+scan inputs), one set for all four placements. The grade's constraints and
+settings stand beside the released ones (`constraints/*_1100.sdc`,
+`flow/grade_1100/`, `eco/grade_1100/`, `flow/grade_1100.mk`), and releases
+1.0, 1.1 and 1.2 still rebuild byte for byte.
+
+| Figure | Release 1.2, 0.9 GHz | Release 1.3, 1.1 GHz | Runs (1.2; 1.3) |
+|---|---|---|---|
+| Clock period | 1,111 ps | 909 ps | |
+| Slice setup slack at SS / hold at FF, sign-off | +33.2 / +7.1 ps | +4.6 / +9.9 ps | slice-eco-release-1; slice-1100-record-1 |
+| Top setup slack at SS / hold at FF, sign-off | +12.7 / +3.2 ps | +21.6 / +2.5 ps (top-1100-signoff-1, see below) | top-r12-release-1; top-1100-signoff-1 |
+| Flat timing, setup SS / hold FF, both modes | +2.4 / +5.0 ps | +14.0 / +4.2 ps | flat-ageing-2; flat-1100-1 |
+| Slice port budget margins, setup / hold, least | 10.7 / 5.5 ps | 12.6 / 4.8 ps | targets-ageing-1; targets-1100-1 |
+| Clock alignment slices to station, SS; FF (limit 30 ps) | -9.0..+1.7; +10.4..+20.7 ps | -20.5..-6.6; +13.2..+17.9 ps | same |
+| Top insertion delay SS / FF | 600 / 313 ps | 623 / 324 ps | same |
+| Slice cells RVT / LVT / SLVT | 13,235 / 386 / 0 | 11,456 / 2,036 / 11 | final DEFs |
+| Top cells RVT / LVT / SLVT | 21,880 / 3,573 / 0 | 20,795 / 4,640 / 313 | final DEFs |
+| SLVT share (limit 28%) | 0% | 0.1% slice, 1.2% top, 0.4% in all | check-targets |
+| Utilization, slice / top region (limit 54%) | 53.990% / 51.2% | 53.805% / 52.9% | check-targets |
+| Power, slice / whole block | 23.5 / 115.2 mW | 28.8 mW / open | sign-off `power` |
+| IR drop, slice / top (limits 1.5% / 1.5% at 0.9 GHz, 1.0% / 2.0% at 1.1 GHz) | 0.21% / 1.22% | 0.26% / open | sign-off `ir` |
+| Scan chains, slice; top | 880, 906, 880, 880; 1,813 x 3, 1,812, 53 | 886, 887, 886, 887; 1,813 x 3, 1,812, 53 | scan check |
+| Bench: requests and lines per 1,000 cycles, GONE latency | 1000, 500, 8 | 1000, 500, 8 | sign-off `bench` |
+| Die area, outline | 462.78 x 79.92 um | the same | sign-off `frozen` |
+
+![The routed strip of the 1.1 GHz grade (grade-build-7), drawn as the released one](doc/images/ulysses_dir_1100_strip.png)
+
+Release 1.2 is commit `3498f78`. It adds reservation ageing to the
 slice (DR-25) as a functional ECO on the released slice's routed database
 (`eco/ageing/`, run record `runs/slice_ageing_eco.rst`). An entry that no
 LOAD_LINKED has written for 2,048 to 4,096 cycles is aged, and a
@@ -161,6 +198,17 @@ Closed:
 
 Open:
 
+- Release 1.3 (the 1.1 GHz grade) is not yet released. Done: both levels
+  laid out anew at 909 ps with pins and outline of release 1.2, the slice's
+  sign-off with the release bars (SIGNOFF PASS, slice-1100-release-1),
+  flat timing, the budget margins, the scan shift, the four-state check
+  and the bus plan on the grade. Open: the top's sign-off with the slice's
+  run beside it (its first run lacked it and failed `levels`), check-targets'
+  IR items, which read both levels' sign-off reports, and the single
+  `make signoff SIGNOFF_FLAGS=--release` on a clean clone. The grade's
+  margins are thin: the slice's setup at sign-off +4.6 ps, the top's hold
+  +2.5 ps, flat hold at FF +4.2 ps and the least budget hold margin 4.8 ps.
+
 - DR-27: the messages model does not cover a list member's request while
   the other node's STORE_COND or member request is open, nor the
   three-node case that `doc/models.rst` describes.
@@ -211,14 +259,24 @@ views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of both
 modes): the slice and the top of release 1.0 under `build/ulysses_slice/`
 and `build/ulysses_dir/`, the budget ECO on that top (release 1.1) under
 `build/ulysses_dir_eco/`, and the ageing ECO on the slice with the release
-1.2 top under `build/ulysses_slice_eco/` and `build/ulysses_dir_r12/`. The
-patched RTL and bench of release 1.2 are made under `build/ageing/src/`
-(`make ageing-sources`). Each release is signed off by its own target,
+1.2 top under `build/ulysses_slice_eco/` and `build/ulysses_dir_r12/`, and
+the 1.1 GHz grade (release 1.3) under `build/grade_1100/`, whose hand-off
+set is `build/grade_1100/ulysses_slice/views/` and
+`build/grade_1100/ulysses_dir_eco/views/` (integration notes, "Speed grade
+1.1 GHz (release 1.3)"). The grade is the released flow called again with
+the grade's constraints and settings in that folder: `make grade-TARGET`
+makes any stage target of it, such as `grade-slice-place` or
+`grade-top-final`. The patched RTL and bench of release 1.2 are made under
+`build/ageing/src/` (`make ageing-sources`); the grade's design
+descriptions, with `clk` at 909 ps, under `build/grade_1100/src/`. A build
+of every release and the grade from an empty folder took 2 h 45 min here
+with `make -j 3 views` (run views-1100-1 in `runs/runs.csv`). Each release is signed off by its own target,
 which builds all first:
 
 | Release | Command | Sign-off configurations | Project's checks on |
 |---|---|---|---|
-| 1.2 | `make signoff` | `ulysses_slice_eco.toml`, `ulysses_dir_r12.toml` | `FLAT_INPUTS=ageing_eco`, `ageing-scan-check`, `ageing-xcheck` |
+| 1.3 (1.1 GHz grade) | `make signoff` | `ulysses_slice_1100.toml`, `ulysses_dir_1100.toml` | `grade-checks` (flat timing and check-targets on the grade), `grade-scan-check`, `grade-xcheck` |
+| 1.2 | `make signoff-1.2` | `ulysses_slice_eco.toml`, `ulysses_dir_r12.toml` | `FLAT_INPUTS=ageing_eco`, `ageing-scan-check`, `ageing-xcheck` |
 | 1.1 | `make signoff-1.1` | `ulysses_slice.toml`, `ulysses_dir_eco.toml` | `FLAT_INPUTS=budget_eco`, `scan-check-final`, `xcheck` |
 | 1.0 | `make signoff-1.0` | `ulysses_slice.toml`, `ulysses_dir.toml` | `FLAT_INPUTS=final`, `scan-check-final` on the release 1.0 top, `xcheck` |
 
