@@ -53,6 +53,24 @@ ulysses_dir-release_1_2,setup_slack_ns,0.012708
 ulysses_dir-release_1_2,synth_cells,14900
 ulysses_dir-release_1_2,timed_endpoints,31818
 ulysses_dir-release_1_2,wire_length_um,266385
+ulysses_dir_1100,bench_cycles,12183
+ulysses_dir_1100,bench_gone_latency_max,8
+ulysses_dir_1100,bench_gone_latency_spread,0
+ulysses_dir_1100,bench_lines_per_kcycle,500
+ulysses_dir_1100,bench_req_per_kcycle,1000
+ulysses_dir_1100,cell_area_um2,4356.96
+ulysses_dir_1100,core_area_um2,31081.5
+ulysses_dir_1100,die_area_um2,36985.4
+ulysses_dir_1100,excepted_endpoints,788
+ulysses_dir_1100,exceptions,16
+ulysses_dir_1100,hold_slack_ns,0.002517
+ulysses_dir_1100,max_delays_ns,12.727
+ulysses_dir_1100,period_ns,0.909
+ulysses_dir_1100,power_mw,141.611
+ulysses_dir_1100,setup_slack_ns,0.021557
+ulysses_dir_1100,synth_cells,14865
+ulysses_dir_1100,timed_endpoints,31818
+ulysses_dir_1100,wire_length_um,282119
 ulysses_slice,bench_cycles,12132
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0
