@@ -648,12 +648,17 @@ all:
 ================================  ==================  ==================  =========================
 Figure                            Slice               Top, whole block    Run
 ================================  ==================  ==================  =========================
-power on the workload             28.8 mW             open                slice-1100-record-1,
-                                                                          top-1100-signoff-1
-static IR drop, worst             0.26%               open                same
+power on the workload             28.8 mW             141.6 mW            slice-1100-release-1,
+                                                                          top-1100-record-1
+static IR drop, worst             0.26%               1.50%               same
 setup slack, SS                   +4.6 ps             +21.6 ps            same
 hold slack, FF                    +9.9 ps             +2.5 ps             same
 ================================  ==================  ==================  =========================
+
+The two levels' drops add to 1.76% against the 3% per rail. The slice's
+power is taken at the top with the grade slice's own figure (sign-off
+``levels`` reads the slice's run), so both figures are estimates as in
+"Estimates".
 
 Flat timing of both levels of the grade (flat-1100-1) meets setup by
 14.0 ps at SS and hold by 4.2 ps at FF, in both modes; the slice port

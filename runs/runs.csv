@@ -115,3 +115,4 @@ flat-1100-2,speed_grade_1100.rst,flat timing and bus plan tables of the grade on
 scan-1100-2,speed_grade_1100.rst,scan shift through all 21 chains and the four-state check at 909 ps on views-1100-1: pass,,,,,,,
 top-1100-signoff-1,speed_grade_1100.rst,whole sign-off --record of the grade top on views-1100-1: 29 checks pass; levels failed (no slice run in that build); power and IR without the slices; row not committed,21.6,0.0,2.5,,0,,
 slice-1100-release-1,speed_grade_1100.rst,sign-off --release of the grade slice on views-1100-1: SIGNOFF PASS (30 checks; frozen and record among them),4.6,0.0,9.9,,0,,53.805
+top-1100-record-1,speed_grade_1100.rst,whole sign-off --record of the grade top beside slice-1100-release-1: SIGNOFF PASS (30 checks; levels and frozen among them); 141.6 mW; IR 1.50%,21.6,0.0,2.5,,0,,

@@ -294,6 +294,8 @@ slice utilization (plan's)         53.990%                 53.805%
 top region utilization             51.2%                   52.9%
 slice power (workload)             23.46 mW                28.82 mW
 slice IR drop                      0.21%                   0.26%
+block power (workload)             115.2 mW                141.6 mW
+top IR drop                        1.22%                   1.50%
 slice setup / hold, sign-off       +33.2 / +7.1 ps         +4.6 / +9.9 ps
 flat setup SS / hold FF            +2.4 / +5.0 ps          +14.0 / +4.2 ps
 top insertion delay, SS / FF       600 / 313 ps            623 / 324 ps
@@ -362,3 +364,12 @@ folder. It read setup +21.6 ps at SS and hold +2.5 ps at FF. Without the
 slice's run beside it, its power (26.3 mW) and IR drop leave out the four
 slices, so its row was not committed. The top's run is repeated after the
 slice's.
+
+The repeat (top-1100-record-1, ``--record``) read SIGNOFF PASS with 30
+checks, ``levels`` on slice-1100-release-1 and ``frozen`` against the
+release 1.2 top among them: setup +21.6 ps at SS, hold +2.5 ps at FF,
+141.6 mW on the workload with the four slices, IR drop 1.50% (limit 2.0%;
+1.76% with the slice's 0.26%, against 3%), clock latency 621 ps and skew
+20 ps. Its figures are the top's row in ``runs/signoff.csv``. Against
+release 1.2's top (115.2 mW, 1.22%) the power rises by 23%, about the
+clock's ratio.

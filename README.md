@@ -39,7 +39,7 @@ settings stand beside the released ones (`constraints/*_1100.sdc`,
 |---|---|---|---|
 | Clock period | 1,111 ps | 909 ps | |
 | Slice setup slack at SS / hold at FF, sign-off | +33.2 / +7.1 ps | +4.6 / +9.9 ps | slice-eco-release-1; slice-1100-record-1 |
-| Top setup slack at SS / hold at FF, sign-off | +12.7 / +3.2 ps | +21.6 / +2.5 ps (top-1100-signoff-1, see below) | top-r12-release-1; top-1100-signoff-1 |
+| Top setup slack at SS / hold at FF, sign-off | +12.7 / +3.2 ps | +21.6 / +2.5 ps | top-r12-release-1; top-1100-record-1 |
 | Flat timing, setup SS / hold FF, both modes | +2.4 / +5.0 ps | +14.0 / +4.2 ps | flat-ageing-2; flat-1100-1 |
 | Slice port budget margins, setup / hold, least | 10.7 / 5.5 ps | 12.6 / 4.8 ps | targets-ageing-1; targets-1100-1 |
 | Clock alignment slices to station, SS; FF (limit 30 ps) | -9.0..+1.7; +10.4..+20.7 ps | -20.5..-6.6; +13.2..+17.9 ps | same |
@@ -48,8 +48,8 @@ settings stand beside the released ones (`constraints/*_1100.sdc`,
 | Top cells RVT / LVT / SLVT | 21,880 / 3,573 / 0 | 20,795 / 4,640 / 313 | final DEFs |
 | SLVT share (limit 28%) | 0% | 0.1% slice, 1.2% top, 0.4% in all | check-targets |
 | Utilization, slice / top region (limit 54%) | 53.990% / 51.2% | 53.805% / 52.9% | check-targets |
-| Power, slice / whole block | 23.5 / 115.2 mW | 28.8 mW / open | sign-off `power` |
-| IR drop, slice / top (limits 1.5% / 1.5% at 0.9 GHz, 1.0% / 2.0% at 1.1 GHz) | 0.21% / 1.22% | 0.26% / open | sign-off `ir` |
+| Power, slice / whole block | 23.5 / 115.2 mW | 28.8 / 141.6 mW | sign-off `power` |
+| IR drop, slice / top (limits 1.5% / 1.5% at 0.9 GHz, 1.0% / 2.0% at 1.1 GHz) | 0.21% / 1.22% | 0.26% / 1.50% (1.76% together) | sign-off `ir` |
 | Scan chains, slice; top | 880, 906, 880, 880; 1,813 x 3, 1,812, 53 | 886, 887, 886, 887; 1,813 x 3, 1,812, 53 | scan check |
 | Bench: requests and lines per 1,000 cycles, GONE latency | 1000, 500, 8 | 1000, 500, 8 | sign-off `bench` |
 | Die area, outline | 462.78 x 79.92 um | the same | sign-off `frozen` |
