@@ -297,6 +297,7 @@ slice IR drop                      0.21%                   0.26%
 block power (workload)             115.2 mW                141.6 mW
 top IR drop                        1.22%                   1.50%
 slice setup / hold, sign-off       +33.2 / +7.1 ps         +4.6 / +9.9 ps
+top setup / hold, sign-off         +12.7 / +3.2 ps         +21.6 / +2.5 ps
 flat setup SS / hold FF            +2.4 / +5.0 ps          +14.0 / +4.2 ps
 top insertion delay, SS / FF       600 / 313 ps            623 / 324 ps
 slices against the station, SS     -9.0 to +1.7 ps         -20.5 to -6.6 ps
