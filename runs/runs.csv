@@ -116,3 +116,5 @@ scan-1100-2,speed_grade_1100.rst,scan shift through all 21 chains and the four-s
 top-1100-signoff-1,speed_grade_1100.rst,whole sign-off --record of the grade top on views-1100-1: 29 checks pass; levels failed (no slice run in that build); power and IR without the slices; row not committed,21.6,0.0,2.5,,0,,
 slice-1100-release-1,speed_grade_1100.rst,sign-off --release of the grade slice on views-1100-1: SIGNOFF PASS (30 checks; frozen and record among them),4.6,0.0,9.9,,0,,53.805
 top-1100-record-1,speed_grade_1100.rst,whole sign-off --record of the grade top beside slice-1100-release-1: SIGNOFF PASS (30 checks; levels and frozen among them); 141.6 mW; IR 1.50%,21.6,0.0,2.5,,0,,
+top-1100-release-1,speed_grade_1100.rst,sign-off --release of the grade top beside slice-1100-release-1 on views-1100-1: SIGNOFF PASS (31 checks; frozen levels and record among them),21.6,0.0,2.5,,0,,
+targets-1100-2,speed_grade_1100.rst,make grade-checks after both release runs: flat timing both modes SS and FF and check-targets 17 of 17 (IR sum 1.76%; least budget margins 12.6 setup and 4.8 hold),14.0,0.0,4.2,,,,53.805

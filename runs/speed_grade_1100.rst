@@ -374,3 +374,18 @@ release 1.2 top among them: setup +21.6 ps at SS, hold +2.5 ps at FF,
 20 ps. Its figures are the top's row in ``runs/signoff.csv``. Against
 release 1.2's top (115.2 mW, 1.22%) the power rises by 23%, about the
 clock's ratio.
+
+Then, on the same build, the top's sign-off with the release bars
+(top-1100-release-1) read SIGNOFF PASS with 31 checks, ``record`` against
+that row among them (``signoff/excerpts/ulysses_dir_1100.txt``), and
+``make grade-checks`` (targets-1100-2) passed flat timing and check-targets
+17 of 17: utilization 53.8% in the slice and 52.9% in the top region, IR
+drop 0.26% and 1.50% (1.76% together), SLVT 0.4% in all, the slices
+-20.5 to -6.6 ps from the station at SS and +13.2 to +17.9 ps at FF, least
+budget margins 12.6 ps (setup) and 4.8 ps (hold). A first check-targets
+run during the top's release run failed its two IR items, because that
+run had emptied the top's report folder; it was repeated after the run.
+
+These were separate commands on a build from an empty folder, not the one
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone that the release
+asks for; that run is still to be made.

@@ -19,7 +19,7 @@ four way SRAMs along the south edge.
 
 ## Targets and results
 
-**Release 1.3, a 1.1 GHz speed grade of release 1.2, is built and not yet released** (see "Open" below).
+**Release 1.3, a 1.1 GHz speed grade of release 1.2, is signed off at both levels in the working build (commit `87dc278` built from an empty folder, figures below), and its single release run on a clean clone is still open** (see "Open" below).
 It has release 1.2's RTL, function, ports, pins, pin order and outline at
 both levels, and new layouts of both at 909 ps (specification, "Speed grade
 1.1 GHz"; run record `runs/speed_grade_1100.rst`). Both levels were
@@ -33,7 +33,18 @@ slice's port budget is 68% of the period outside the slice (70% for the
 scan inputs), one set for all four placements. The grade's constraints and
 settings stand beside the released ones (`constraints/*_1100.sdc`,
 `flow/grade_1100/`, `eco/grade_1100/`, `flow/grade_1100.mk`), and releases
-1.0, 1.1 and 1.2 still rebuild byte for byte.
+1.0, 1.1 and 1.2 still rebuild byte for byte. On a build of every
+release and the grade from an empty folder at `87dc278` (views-1100-1), the
+sign-off command read SIGNOFF PASS with the release bars for the grade
+slice (slice-1100-release-1, 30 checks, `frozen` and `record` among them)
+and for the grade top (top-1100-release-1, 31 checks, `frozen`, `levels`
+and `record` among them; `signoff/excerpts/ulysses_*_1100.txt`), and the
+grade's own checks passed on the same layouts: flat timing in both modes at
+SS and FF, check-targets 17 of 17 (targets-1100-2: budget items,
+utilization, IR sum 1.76%, SLVT share, clock alignment), the scan shift
+through all 21 chains and the four-state check at 909 ps. These ran as
+separate commands, not as the one `make signoff SIGNOFF_FLAGS=--release` on
+a clean clone that a release needs.
 
 | Figure | Release 1.2, 0.9 GHz | Release 1.3, 1.1 GHz | Runs (1.2; 1.3) |
 |---|---|---|---|
@@ -198,16 +209,13 @@ Closed:
 
 Open:
 
-- Release 1.3 (the 1.1 GHz grade) is not yet released. Done: both levels
-  laid out anew at 909 ps with pins and outline of release 1.2, the slice's
-  sign-off with the release bars (SIGNOFF PASS, slice-1100-release-1),
-  flat timing, the budget margins, the scan shift, the four-state check
-  and the bus plan on the grade. Open: the top's sign-off with the slice's
-  run beside it (its first run lacked it and failed `levels`), check-targets'
-  IR items, which read both levels' sign-off reports, and the single
-  `make signoff SIGNOFF_FLAGS=--release` on a clean clone. The grade's
-  margins are thin: the slice's setup at sign-off +4.6 ps, the top's hold
-  +2.5 ps, flat hold at FF +4.2 ps and the least budget hold margin 4.8 ps.
+- Release 1.3 (the 1.1 GHz grade): the one `make signoff
+  SIGNOFF_FLAGS=--release` on a clean clone has not been run. Every part of
+  it passed on a build from an empty folder at `87dc278`, as separate
+  commands (above), but a build from an empty folder takes 2 h 45 min and
+  the sign-off runs an hour more, which did not fit after the build folder
+  had been lost. The grade's margins are thin: the slice's setup at
+  sign-off +4.6 ps, the top's hold +2.5 ps, flat hold at FF +4.2 ps and the least budget hold margin 4.8 ps.
 
 - DR-27: the messages model does not cover a list member's request while
   the other node's STORE_COND or member request is open, nor the
