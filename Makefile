@@ -24,8 +24,13 @@ include flow/grade_1100_gap.mk
 # top, which is the hand-off of release 1.2, with the patched sources and
 # their synthesis, which its sign-off reads. The 1.1 GHz grade (release 1.3)
 # needs only release 1.2's patched sources, so it is built beside them.
+# The patched sources are made once, before both, and each of the grade's
+# targets is its own make of the grade's build folder, called one after the
+# other: two such makes side by side would build the same stages twice, into
+# the same files.
 .PHONY: release-views grade-views
 views: release-views grade-views
+release-views grade-views: $(AGEING_SRC)/done
 
 release-views:
 	$(MAKE) slice-final slice-views
@@ -34,10 +39,16 @@ release-views:
 	$(MAKE) ageing-sources ageing-synth ageing-views r12-final r12-reports r12-views
 
 grade-views:
-	$(MAKE) ageing-sources
-	$(MAKE) grade-sources grade-slice-final grade-slice-reports grade-slice-views
-	$(MAKE) grade-top-final grade-top-reports grade-top-views
-	$(MAKE) grade-eco-final grade-eco-reports grade-eco-views
+	$(MAKE) grade-sources
+	$(MAKE) grade-slice-final
+	$(MAKE) grade-slice-reports
+	$(MAKE) grade-slice-views
+	$(MAKE) grade-top-final
+	$(MAKE) grade-top-reports
+	$(MAKE) grade-top-views
+	$(MAKE) grade-eco-final
+	$(MAKE) grade-eco-reports
+	$(MAKE) grade-eco-views
 
 # Every level from the checkout to GDS, the sign-off command on the slice
 # and on the top of a release, then the project's own checks of both levels
