@@ -587,6 +587,15 @@ specification", section "Speed grade 1.1 GHz", and the run record is
 "Speed grade 1.1 GHz" in ``runs/``. Everything in the sections above holds
 for the grade except what this section gives.
 
+Release 1.3 is commit ``53b6050``. One ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of it (release13-1) rebuilt
+releases 1.0 to 1.2 byte for byte, built the grade, and read SIGNOFF PASS
+for the grade slice (slice-1100-release-2, 30 checks) and the grade top
+(top-1100-release-2, 31 checks, ``frozen`` and ``levels`` among them); flat
+timing, check-targets (17 of 17), the scan shift through all 21 chains and
+the four-state check passed on the grade in the same run. The figures below
+are that run's, and equal those of the working build's runs.
+
 ``make views`` builds the grade beside the releases, under
 ``build/grade_1100/``. Its hand-off set has the same files as release
 1.2's, in two folders:
@@ -648,8 +657,9 @@ all:
 ================================  ==================  ==================  =========================
 Figure                            Slice               Top, whole block    Run
 ================================  ==================  ==================  =========================
-power on the workload             28.8 mW             141.6 mW            slice-1100-release-1,
-                                                                          top-1100-record-1
+power on the workload             28.8 mW             141.6 mW            slice-1100-release-2,
+                                                                          top-1100-release-2
+                                                                          (release13-1)
 static IR drop, worst             0.26%               1.50%               same
 setup slack, SS                   +4.6 ps             +21.6 ps            same
 hold slack, FF                    +9.9 ps             +2.5 ps             same
@@ -660,7 +670,8 @@ power is taken at the top with the grade slice's own figure (sign-off
 ``levels`` reads the slice's run), so both figures are estimates as in
 "Estimates".
 
-Flat timing of both levels of the grade (flat-1100-1) meets setup by
+Flat timing of both levels of the grade (flat-1100-1, and again in
+release13-1) meets setup by
 14.0 ps at SS and hold by 4.2 ps at FF, in both modes; the slice port
 budget margins at all four placements are at least 12.6 ps (setup) and
 4.8 ps (hold). "Ulysses-DIR bus plan", section of the grade, gives each

@@ -118,3 +118,9 @@ slice-1100-release-1,speed_grade_1100.rst,sign-off --release of the grade slice 
 top-1100-record-1,speed_grade_1100.rst,whole sign-off --record of the grade top beside slice-1100-release-1: SIGNOFF PASS (30 checks; levels and frozen among them); 141.6 mW; IR 1.50%,21.6,0.0,2.5,,0,,
 top-1100-release-1,speed_grade_1100.rst,sign-off --release of the grade top beside slice-1100-release-1 on views-1100-1: SIGNOFF PASS (31 checks; frozen levels and record among them),21.6,0.0,2.5,,0,,
 targets-1100-2,speed_grade_1100.rst,make grade-checks after both release runs: flat timing both modes SS and FF and check-targets 17 of 17 (IR sum 1.76%; least budget margins 12.6 setup and 4.8 hold),14.0,0.0,4.2,,,,53.805
+release13-attempt-1,speed_grade_1100.rst,make -j 3 signoff SIGNOFF_FLAGS=--release on a clean clone of 74e016f: stopped in make views after 5 minutes; two makes of the grade build folder ran the top flat stage side by side and one read the other's half-written figures (fixed in 53b6050),,,,,,,
+release13-1,speed_grade_1100.rst,make -j 3 signoff SIGNOFF_FLAGS=--release on a clean clone of 53b6050 from an empty build folder (35 min): releases 1.0 to 1.2 byte for byte (DEFs b6e7b592 b2cbbb99 c653fb69 de9678fa; release 1.2 GDS ef4dbf3b); grade DEFs d570df81 (slice) and 3132fbf1 (top) as in views-1100-1,,,,,,,
+slice-1100-release-2,speed_grade_1100.rst,grade slice sign-off --release in release13-1: SIGNOFF PASS (30 checks; lock frozen and record among them),4.6,0.0,9.9,,0,,53.805
+top-1100-release-2,speed_grade_1100.rst,grade top sign-off --release in release13-1 beside slice-1100-release-2: SIGNOFF PASS (31 checks; lock frozen levels and record among them); 141.6 mW,21.6,0.0,2.5,,0,,
+targets-1100-3,speed_grade_1100.rst,make grade-checks in release13-1: flat timing both modes SS and FF and check-targets 17 of 17 (IR sum 1.76%; least budget margins 12.6 setup and 4.8 hold),14.0,0.0,4.2,,,,53.805
+scan-1100-3,speed_grade_1100.rst,scan shift through all 21 chains at 100 MHz and the four-state check at 909 ps in release13-1: pass,,,,,,,

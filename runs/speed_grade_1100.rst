@@ -1,8 +1,8 @@
 Speed grade 1.1 GHz
 ===================
 
-Before new layouts are made for the grade, we timed release 1.2's routed
-layouts at 909 ps, to see which paths the grade must close and by how much.
+Before new layouts were made for the grade, release 1.2's routed layouts
+were timed at 909 ps, to see which paths the grade must close and by how much.
 The layouts are the slice after its ageing ECO and the top of release 1.1
 (which release 1.2 uses unchanged). Nothing was rebuilt or repaired, so
 every figure below is the release's own layout at the grade's clock.
@@ -388,4 +388,51 @@ run had emptied the top's report folder; it was repeated after the run.
 
 These were separate commands on a build from an empty folder, not the one
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone that the release
-asks for; that run is still to be made.
+asks for; that run follows.
+
+
+Release run on a clean clone
+----------------------------
+
+The first attempt (release13-attempt-1), ``make -j 3 signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of ``74e016f`` with an empty
+build folder and an empty HOME, stopped in ``make views`` after five
+minutes. ``grade-views`` called the grade's targets three to a make, and
+each is a make of the grade's build folder of its own, so with ``-j 3`` two
+of them built the same stages side by side: both ran the top's flat stage,
+and one read the other's half-written figures (``flat_eco.tcl``: the figures
+were not timed on ``8_eco.v``). The working build had not met it, since its
+stages ran at other times. Commit ``53b6050`` makes release 1.2's patched
+sources once, before both views targets, and calls the grade's targets one
+make at a time.
+
+The same command on a fresh clone of ``53b6050`` (release13-1) passed, in
+35 minutes:
+
+- Releases 1.0 to 1.2 were rebuilt byte for byte: final DEFs b6e7b592
+  (slice), b2cbbb99 (top), c653fb69 (top after the budget ECO) and
+  de9678fa (slice after the ageing ECO), release 1.2 GDS ef4dbf3b.
+- The grade's final DEFs came out as in views-1100-1: d570df81 (slice) and
+  3132fbf1 (top after its ECO stages).
+- Grade slice (slice-1100-release-2): SIGNOFF PASS, 30 checks, ``lock``,
+  ``frozen`` (4 of 4) and ``record`` among them; setup +4.6 ps at SS, hold
+  +9.9 ps at FF, 28.82 mW.
+- Grade top (top-1100-release-2): SIGNOFF PASS, 31 checks, ``lock``,
+  ``frozen`` (4 of 4), ``levels`` (on slice-1100-release-2) and ``record``
+  among them; setup +21.6 ps at SS, hold +2.5 ps at FF, 141.6 mW.
+- ``make grade-checks`` (targets-1100-3): flat timing passes in both modes
+  at SS and FF (setup +14.0 ps at SS, hold +4.2 ps at FF) and check-targets
+  17 of 17, with the same figures as targets-1100-2 (utilization 53.8% and
+  52.9%, IR drop 1.76% over both levels, SLVT 0.4% in all, clock alignment
+  -20.5 to -6.6 ps at SS and +13.2 to +17.9 ps at FF, least budget margins
+  12.6 ps setup and 4.8 ps hold).
+- The scan shift through all 21 chains at 100 MHz and the four-state check
+  at 909 ps pass (scan-1100-3).
+
+The excerpts in ``signoff/excerpts/ulysses_*_1100.txt`` are taken from this
+run's two reports; their lines equal those of the working build's runs.
+The build of every release and the grade took 5 minutes of the 35 here
+(18:23 to 18:28 by the files' times), where views-1100-1 took 2 h 45 min
+on the same stages; the cause of that difference was not looked into. The
+two sign-off runs took about 5 and 25 minutes, and the grade's checks the
+rest.

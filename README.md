@@ -19,7 +19,7 @@ four way SRAMs along the south edge.
 
 ## Targets and results
 
-**Release 1.3, a 1.1 GHz speed grade of release 1.2, is signed off at both levels in the working build (commit `87dc278` built from an empty folder, figures below), and its single release run on a clean clone is still open** (see "Open" below).
+**Release 1.3, a 1.1 GHz speed grade of release 1.2, is commit `53b6050`, signed off at both levels and flat with the release bars in one `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it (release13-1, 35 minutes).**
 It has release 1.2's RTL, function, ports, pins, pin order and outline at
 both levels, and new layouts of both at 909 ps (specification, "Speed grade
 1.1 GHz"; run record `runs/speed_grade_1100.rst`). Both levels were
@@ -35,24 +35,29 @@ settings stand beside the released ones (`constraints/*_1100.sdc`,
 `flow/grade_1100/`, `eco/grade_1100/`, `flow/grade_1100.mk`), and releases
 1.0, 1.1 and 1.2 still rebuild byte for byte. On a build of every
 release and the grade from an empty folder at `87dc278` (views-1100-1), the
-sign-off command read SIGNOFF PASS with the release bars for the grade
-slice (slice-1100-release-1, 30 checks, `frozen` and `record` among them)
-and for the grade top (top-1100-release-1, 31 checks, `frozen`, `levels`
-and `record` among them; `signoff/excerpts/ulysses_*_1100.txt`), and the
-grade's own checks passed on the same layouts: flat timing in both modes at
-SS and FF, check-targets 17 of 17 (targets-1100-2: budget items,
+grade passed every part of its sign-off as separate commands. Then the one
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of `53b6050`, with
+an empty build folder and an empty HOME (release13-1), rebuilt releases 1.0
+to 1.2 byte for byte, built the grade to the same final DEFs as
+views-1100-1, and read SIGNOFF PASS for the grade slice
+(slice-1100-release-2, 30 checks, `lock`, `frozen` and `record` among them)
+and the grade top (top-1100-release-2, 31 checks, `lock`, `frozen`,
+`levels` and `record` among them; `signoff/excerpts/ulysses_*_1100.txt`).
+In the same run the grade's own checks passed: flat timing in both modes at
+SS and FF, check-targets 17 of 17 (targets-1100-3: budget items,
 utilization, IR sum 1.76%, SLVT share, clock alignment), the scan shift
-through all 21 chains and the four-state check at 909 ps. These ran as
-separate commands, not as the one `make signoff SIGNOFF_FLAGS=--release` on
-a clean clone that a release needs.
+through all 21 chains at 100 MHz and the four-state check at 909 ps. The
+first such run, on `74e016f`, stopped in the build on a make race between
+two of the grade's targets, fixed in `53b6050` (`runs/speed_grade_1100.rst`,
+"Release run on a clean clone").
 
 | Figure | Release 1.2, 0.9 GHz | Release 1.3, 1.1 GHz | Runs (1.2; 1.3) |
 |---|---|---|---|
 | Clock period | 1,111 ps | 909 ps | |
-| Slice setup slack at SS / hold at FF, sign-off | +33.2 / +7.1 ps | +4.6 / +9.9 ps | slice-eco-release-1; slice-1100-record-1 |
-| Top setup slack at SS / hold at FF, sign-off | +12.7 / +3.2 ps | +21.6 / +2.5 ps | top-r12-release-1; top-1100-record-1 |
-| Flat timing, setup SS / hold FF, both modes | +2.4 / +5.0 ps | +14.0 / +4.2 ps | flat-ageing-2; flat-1100-1 |
-| Slice port budget margins, setup / hold, least | 10.7 / 5.5 ps | 12.6 / 4.8 ps | targets-ageing-1; targets-1100-1 |
+| Slice setup slack at SS / hold at FF, sign-off | +33.2 / +7.1 ps | +4.6 / +9.9 ps | slice-eco-release-1; slice-1100-release-2 |
+| Top setup slack at SS / hold at FF, sign-off | +12.7 / +3.2 ps | +21.6 / +2.5 ps | top-r12-release-1; top-1100-release-2 |
+| Flat timing, setup SS / hold FF, both modes | +2.4 / +5.0 ps | +14.0 / +4.2 ps | flat-ageing-2; targets-1100-3 |
+| Slice port budget margins, setup / hold, least | 10.7 / 5.5 ps | 12.6 / 4.8 ps | targets-ageing-1; targets-1100-3 |
 | Clock alignment slices to station, SS; FF (limit 30 ps) | -9.0..+1.7; +10.4..+20.7 ps | -20.5..-6.6; +13.2..+17.9 ps | same |
 | Top insertion delay SS / FF | 600 / 313 ps | 623 / 324 ps | same |
 | Slice cells RVT / LVT / SLVT | 13,235 / 386 / 0 | 11,456 / 2,036 / 11 | final DEFs |
@@ -141,6 +146,14 @@ hand-off set of release 1.2 is `build/ulysses_slice_eco/views/` and
 
 Closed:
 
+- Release 1.3, commit `53b6050`: the 1.1 GHz grade of release 1.2, on the
+  same pins and outline. One `make signoff SIGNOFF_FLAGS=--release` on a
+  clean clone (release13-1) rebuilt releases 1.0 to 1.2 byte for byte,
+  built the grade and gave SIGNOFF PASS for the grade slice
+  (slice-1100-release-2) and the grade top (top-1100-release-2, `frozen`
+  and `levels` among its checks), then passed flat timing, check-targets
+  (17 of 17), the scan shift through all 21 chains and the four-state check
+  on the grade (`runs/speed_grade_1100.rst`).
 - Release 1.2: reservation ageing (DR-25) as a functional ECO on the
   released slice. The specification derives the period of 2,048 cycles
   from an honest round trip of 2,000 cycles and restates the progress
@@ -209,13 +222,9 @@ Closed:
 
 Open:
 
-- Release 1.3 (the 1.1 GHz grade): the one `make signoff
-  SIGNOFF_FLAGS=--release` on a clean clone has not been run. Every part of
-  it passed on a build from an empty folder at `87dc278`, as separate
-  commands (above), but a build from an empty folder takes 2 h 45 min and
-  the sign-off runs an hour more, which did not fit after the build folder
-  had been lost. The grade's margins are thin: the slice's setup at
-  sign-off +4.6 ps, the top's hold +2.5 ps, flat hold at FF +4.2 ps and the least budget hold margin 4.8 ps.
+- Release 1.3's margins are thin: the slice's setup at sign-off +4.6 ps,
+  the top's hold +2.5 ps, flat hold at FF +4.2 ps and the least budget hold
+  margin 4.8 ps (release13-1).
 
 - DR-27: the messages model does not cover a list member's request while
   the other node's STORE_COND or member request is open, nor the
