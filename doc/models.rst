@@ -218,8 +218,8 @@ That configuration proves "some STORE_COND can win" as well.
 
 Nodes in ``messages_ageing`` and its two variants send only LOAD_LINKED and
 STORE_COND, and an owner its WRITEBACK. That is the contention of the
-progress guarantee, in which no other request writes the line. We tried the
-run without ageing with READ_SHARED allowed as well. It fails all the same,
+progress guarantee, in which no other request writes the line. The
+run without ageing was also made with READ_SHARED allowed. It fails all the same,
 but for a reason of the model's own. Node 0 joins the list with
 READ_SHARED, and a sharer here never sends READ_OWNED, so no write can end
 the stale entry either. ``messages_one_entry`` runs the same table with

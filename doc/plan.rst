@@ -826,7 +826,7 @@ during the reset. The first request loads both again before it uses them, so
 they reach a port only as ``bus_ret_data`` while ``bus_ret_valid`` is low,
 and the top captures ``bus_ret_data`` only with ``bus_ret_valid``.
 
-We checked both by comparing the ports cycle by cycle over all twelve bench
+Both were checked by comparing the ports cycle by cycle over all twelve bench
 runs with each mutant in all four slices. The ports of ``ulysses_dir`` were
 equal in every cycle. With the ``wr_go`` mutant a slice's ``bus_ret_data``
 differed only while ``bus_ret_valid`` was low, and with the credit mutant no

@@ -29,7 +29,7 @@ logic also in front of ``evict_sel_q``, whose released slack was 96 ps, the
 least slack before routing was -12.2 ps, then -0.2, 3.3 and 7.9 ps as the
 logic was restructured and the cells on the worst path upsized. The late
 signal is the OR of the released choice, which tells whether the LOAD_LINKED
-found a free entry. We took the aged step out of the evicting LOAD_LINKED's
+found a free entry. The aged step is left out of the evicting LOAD_LINKED's
 choice: its line misses in the directory, so it never meets the DR-19 rule,
 and the DR-25 case is a LOAD_LINKED on a line that is in the directory. The
 evict choice is now release 1.1's, the ECO logic fell from 129 to 119 cells,

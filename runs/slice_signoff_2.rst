@@ -48,13 +48,13 @@ Third run
 
 slice-final-5 freed the HB hold buffers in the tree stage too, which took
 utilization from 53.8% to 53.5%. Its sign-off run failed the slew limit at
-the slow corner on two hold buffers, so we stopped it after that check::
+the slow corner on two hold buffers, so it was stopped after that check::
 
     FAIL  electrical   11 of 13 items passed, 73 s
             fail slew/func/SS: 2 pins over; worst hold2623/A 0.3288 ns (at most 0.32), hold2624/A 0.3269 ns (at most 0.32)
 
-Both pins are inputs of hold buffers added in that run. We did not trace
-which cells drove them, and went back to the tree stage of slice-final-4. Its rerun (slice-final-6)
+Both pins are inputs of hold buffers added in that run. Which cells drove
+them was not traced; the flow went back to the tree stage of slice-final-4. Its rerun (slice-final-6)
 gave a DEF, GDS and netlist with the same checksums as slice-final-4, and
 the fourth whole run was made on it. The utilization margin stays at
 0.2 points.

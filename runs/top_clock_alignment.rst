@@ -16,7 +16,7 @@ it (mean of ``min_clock_tree_path`` and ``max_clock_tree_path``, 246 ps at
 SS). The routed slice's own registers see 230.5 ps at a pin slew of 20 ps,
 since that mean is taken over the earliest and the latest register only.
 
-The larger part came from the estimates. We timed the trunk of top-final-2
+The larger part came from the estimates. The trunk of top-final-2 was timed
 again with the placement estimates and with the extraction::
 
     pin          tree stage (estimate)   routed (extraction)

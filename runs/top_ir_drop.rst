@@ -24,7 +24,7 @@ a bump carries 2.3 mA towards the slice::
     M5,425.3880,39.9600,M5,425.3880,44.9340,3.523e-04
     M9,426.4690,46.4120,M9,426.4690,54.5880,2.262e-03
 
-We summed current times resistance along one path from that strap to its
+The estimate sums current times resistance along one path from that strap to its
 nearest bump, with the run's sheet resistances and V5 at 11.8 ohm per cut.
 Each 0.288 um V5 bar counts as the eight cuts of its LEF cut class, and
 only then do the currents around the centre row agree with each other.
@@ -93,7 +93,7 @@ with the slice's 0.21%             2.03          1.43
 =================================  ============  ============
 
 The first attempt met the limit, so the second and third were not used.
-We did not measure how much each of the three changes gave on its own.
+How much each of the three changes gave on its own was not measured.
 
 Routing, timing and DRC after the change
 ----------------------------------------

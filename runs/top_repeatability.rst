@@ -3,12 +3,12 @@ Repeatable builds
 
 The first full pass left the top's clock tree and repairs looking
 different from run to run, so the signed-off top (top-final-2) could not be
-rebuilt from the committed scripts. We looked for the usual causes: thread
+rebuilt from the committed scripts. The search covered the usual causes: thread
 counts, unordered iteration, random seeds, state carried between stages,
 and inputs taken by date or by existence.
 
-What we found
--------------
+What was found
+--------------
 
 Every stage runs in a fresh session of the router with a pinned thread
 count (``-threads 4``), no stage sets a seed, and the stage scripts iterate
