@@ -269,8 +269,8 @@ floorplan and scan checks, the scan shift and four-state reset
 simulations, the top through placement on abstracts of the placed slice
 (`SLICE_VIEW_KIND=placed`), and the sign-off command's early run on both
 placed levels, and for the 1.1 GHz grade the lock, design and bench checks
-of both levels and both levels through placement. It took 13 minutes here
-on a clean clone of d2c5d06 with an empty HOME (18 of 18 steps).
+of both levels and both levels through placement. It took 9 minutes here
+on a clean clone of e293052 with an empty HOME (18 of 18 steps).
 
 `make` (or `make views`) builds every release to GDS and its hand-off
 views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of both
