@@ -15,6 +15,7 @@ include flow/top.mk
 include eco/eco.mk
 include eco/ageing/ageing.mk
 include flow/grade_1100.mk
+include eco/spare/spare.mk
 include flow/checks.mk
 include flow/grade_1100_gap.mk
 
@@ -28,9 +29,10 @@ include flow/grade_1100_gap.mk
 # targets is its own make of the grade's build folder, called one after the
 # other: two such makes side by side would build the same stages twice, into
 # the same files.
-.PHONY: release-views grade-views
-views: release-views grade-views
-release-views grade-views: $(AGEING_SRC)/done
+.PHONY: release-views grade-views spare-views
+views: release-views grade-views spare-views
+release-views grade-views spare-views: $(AGEING_SRC)/done
+spare-views: grade-views
 
 release-views:
 	$(MAKE) slice-final slice-views
@@ -50,17 +52,33 @@ grade-views:
 	$(MAKE) grade-eco-reports
 	$(MAKE) grade-eco-views
 
+# release 1.4: the grade's layouts with spare cells, slice first
+spare-views:
+	$(MAKE) grade-r14-slice-final
+	$(MAKE) grade-r14-slice-reports
+	$(MAKE) grade-r14-slice-views
+	$(MAKE) grade-r14-top-final
+	$(MAKE) grade-r14-top-reports
+	$(MAKE) grade-r14-top-views
+
 # Every level from the checkout to GDS, the sign-off command on the slice
 # and on the top of a release, then the project's own checks of both levels
-# together on the same layouts. signoff is release 1.3, the 1.1 GHz grade;
-# signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases,
-# which the same build holds.
+# together on the same layouts. signoff is release 1.4, the 1.1 GHz grade
+# with spare cells; signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0
+# sign off the earlier releases, which the same build holds.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, or
 # --release for the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff-1.2 signoff-1.1 signoff-1.0
+.PHONY: signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 signoff: views
+	signoff run signoff/ulysses_slice_r14.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ulysses_dir_r14.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) spare-checks
+	$(MAKE) spare-scan-check grade-xcheck
+	$(MAKE) spare-floorplan-checks
+
+signoff-1.3: views
 	signoff run signoff/ulysses_slice_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/ulysses_dir_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) grade-checks

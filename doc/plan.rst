@@ -1301,3 +1301,137 @@ them the same share of the cycle. The 64 data-buffer slots cover the same
 DRAM latency in cycles, which is less in time (the integration notes give
 both grades' port timing).
 
+
+Spare cells
+===========
+
+Release 1.4 is release 1.3 with spare cells at both levels, so that a small
+functional fix after tape-out can be made by changing metal and vias alone.
+The function, RTL, pins, pin order and outlines are release 1.3's. The
+spares are added by the flow and not by the RTL, so they are not in the
+synthesized netlists, and the bench does not see them.
+
+ECO capacity. The fixes that a metal-only ECO must cover are small: a
+missed term in a condition, a wrong polarity, or one more bit of state with
+its next-state logic. Each is one flop and three to seven gates. We size the
+spares for two such fixes in one unit, which is up to two flops and 14 gates
+within reach of every register of that unit. The units that a fix is most
+likely to touch are those with the most control logic: in the slice the
+pipeline, the busy table, the reservation table and its ageing logic, and at
+the top the bus station, the data buffer's control and the control
+registers. Every other part of a level is covered by a grid of groups
+spread over its standard-cell area.
+
+The spare group. A logic group is one scan flop, seven gates and the tie
+cell that holds the group's inputs low. All cells are RVT, the flavour with
+the least leakage, and of the smallest drive, since a spare is cheap only
+while it is small. A mux is an AOI22 with both inverters (one for the select
+and one at the output). A new flop joins a scan chain by metal alone, because
+it is a scan flop: its SI and SE are rewired from the tie net to the chain
+and to ``scan_en``.
+
+====================  ================  =====  ===========
+Role                  Cell              Count  Area (um²)
+====================  ================  =====  ===========
+flop                  SDFHx1            1      0.365
+inverter              INVx1             2      0.087
+NAND                  NAND2xp5          1      0.058
+NOR                   NOR2xp33          1      0.058
+XOR                   XOR2xp5           1      0.131
+AOI, OAI              AOI22xp5, OAI22xp5 2     0.175
+tie                   TIELOx1           1      0.044
+logic group                             9      0.918
+====================  ================  =====  ===========
+
+The top also has repeater groups of two BUFx12f and a tie cell (0.569 um²),
+the top's own repeater, for fixes on the long buses.
+
+Count. Each focus unit gets two groups, which give its two flops and 14
+gates. The slice has four more spread over its standard-cell area (a 2 x 2
+grid) and the top region six (a 3 x 2 grid). Each channel west of a slice
+gets two repeater groups.
+
+=========  ===================  =============  ===========  ==============
+Level      Focus units          Spread         Channels     Area (um²)
+=========  ===================  =============  ===========  ==============
+slice      4 x 2 logic groups   4 logic        none         11.02
+top        3 x 2 logic groups   6 logic        4 x 2        11.02 + 4.55
+                                               repeater
+=========  ===================  =============  ===========  ==============
+
+Spare cells are cells, so they count toward the 54% of each partition. In
+release 1.3 the slice had 7.9 um² left under 53.99% (2,281.1 of 4,239.7
+um²) and the top region 83 um². The top region takes its groups with room
+to spare. The slice does not, and gives back 3.2 um² by Vt rather than by
+function: RVT cells off the clock tree on paths with at least 10 ps of setup
+slack and 10 ps of hold slack left take a smaller LVT or SLVT cell with the
+same pins (a BUFx4 in RVT becomes a BUFx2 in LVT, for example). LVT is
+tried before SLVT at the same size, because it leaks less. Flops, clock
+gates, hold buffers and ties keep their cells. This brings the slice to
+53.99% with its spares (run record "Spare cells").
+
+Where they go. The stage finds every place by query. A focus unit's groups
+sit at the centres of its registers, split in two halves along the wider
+spread of their places. A spread group sits at the standard cell nearest
+the mean place of the cells in its part of the grid, since that mean can
+fall on an SRAM. The legalizer then moves each spare to the nearest free
+sites, and the rows, which stop at the SRAM halos, keep every spare out of
+the halos and keep-outs. The channels between slices are soft keep-outs that
+hold the far buses' repeaters, and their rows are about 5.8 um wide between
+the slices' halos. Their cells fill 7 to 13% of those rows west of
+``u_slice1`` to ``u_slice3`` and about a third west of ``u_slice0``
+(release 1.3), so the bus plan leaves room for two repeater groups in each,
+at a third and two thirds of the height, where the request and return
+buses cross.
+
+Reach. The reach of a unit is the longest distance from one of its
+registers to the nearest complete logic group, measured on the placed
+spares.
+
+===========================  ==========  ==========
+Unit                         Registers   Reach (um)
+===========================  ==========  ==========
+slice pipeline               334         25.9
+slice busy table             1,887       29.0
+slice reservation table      377         17.5
+slice ageing logic           27          6.0
+top bus station              341         27.6
+top data-buffer control      227         17.2
+top control registers        139         15.7
+===========================  ==========  ==========
+
+A wire of 30 um carries about 5.2 fF and 0.97 kOhm by the kit's figures for
+signal wires. Driven by a NAND2xp5 at SS, whose delay grows by about 9.7 ps
+per fF, it costs about 50 ps plus 2.5 ps in the wire itself, which is 6% of
+the 909 ps period. From an INVx1 it costs about 36 ps. A fix on a path with
+less slack than that can use the group's inverters as a repeater pair, or
+a nearer spread group.
+
+How they sit in the base. Every input of a group, except the flop's clock,
+is on one net driven by the group's TIELOx1, 19 pins in all, and the
+outputs are left open. Tie-driven inputs are constants to the timer, so no
+spare path is timed and none can fail. The spare flop's clock pin is on the
+tree: it joins the leaf of the nearest flop, and the fix then changes only
+data pins and no clock wire. A flop with its clock pin tied would be an
+unclocked register in the base, and the fix would have to join it to a
+leaf, changing that leaf's wire and arrival after sign-off. A leaf takes a
+spare only if the flops on it keep at least 10 ps of setup and 6 ps of hold
+slack at both ends of their paths (scan inputs too), only if the spare lies
+no farther from the leaf's driver than the leaf's farthest flop, so that the
+leaf's wire hardly grows, and at most two spares. The cost is 0.45 fF of pin
+load on a leaf of 8 to 41 sinks. Most such leaves are those of clock gates,
+so a spare flop there is clocked only while that gate is enabled, and a fix
+that needs another enable moves the clock pin to another leaf in metal.
+Spares are named ``spare_<region><index>_<role>`` (``spare_busy1_ff``,
+``spare_channel5_buf0``), with the tie net ``spare_<region><index>_low``.
+They are placed fixed and marked do-not-touch after the last stage that
+resizes or buffers, so no later stage removes, resizes, buffers or
+re-flavours them, and the fill goes in around them. Their SI and SE are
+tied, so they are on no scan chain, and the chains stay 21.
+
+Their cost is the area above, a few nW of leakage per group and the clock
+power of the spare flops, which sign-off's power figures and the run record
+give for both levels, as they give the IR drop. The project's floorplan and
+scan check counts the groups by region, checks their places, their tie
+nets and open outputs, their clocks and names, and that no spare is on a
+chain.

@@ -1,6 +1,6 @@
 # Final timing of one mode at one corner, with that corner's libraries alone
 source flow/lib.tcl
-source flow/$flow(block)/setup.tcl
+source flow/$flow(settings)/setup.tcl
 
 set corner $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)

@@ -1,0 +1,32 @@
+# Spare cells of the top (specification, "Spare cells")
+
+# logic group as in the slice, and a repeater group for the channels
+set spare(kinds) {
+    logic {
+        ff    SDFHx1_ASAP7_75t_R
+        inv0  INVx1_ASAP7_75t_R
+        inv1  INVx1_ASAP7_75t_R
+        nand  NAND2xp5_ASAP7_75t_R
+        nor   NOR2xp33_ASAP7_75t_R
+        xor   XOR2xp5_ASAP7_75t_R
+        aoi   AOI22xp5_ASAP7_75t_R
+        oai   OAI22xp5_ASAP7_75t_R
+        tie   TIELOx1_ASAP7_75t_R
+    }
+    repeater {
+        buf0  BUFx12f_ASAP7_75t_R
+        buf1  BUFx12f_ASAP7_75t_R
+        tie   TIELOx1_ASAP7_75t_R
+    }
+}
+
+# Regions of the top region, then the channel west of each slice, where the
+# request and return buses have their repeater sites. Data-buffer control is
+# the buffer's registers other than its rows and staging registers.
+set spare(regions) {
+    station {kind logic groups 2 registers {u_station.*}}
+    buffer  {kind logic groups 2 registers {u_buffer.*} except {u_buffer.g_row* u_buffer.stage*}}
+    config  {kind logic groups 2 registers {u_config_regs.*}}
+    spread  {kind logic groups 6 grid {3 2}}
+    channel {kind repeater groups 8 channels {u_slice0 u_slice1 u_slice2 u_slice3}}
+}
