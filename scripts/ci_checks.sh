@@ -60,5 +60,12 @@ step grade_top_function signoff run signoff/ulysses_dir_1100.toml -j "$jobs" --o
 step grade_slice_place make grade-slice-place
 step grade_top_place make grade-slice-abstract grade-top-place SLICE_VIEW_KIND=placed
 
+# release 1.4: the spare stage of both levels, which places the spare groups
+# in the grade's routed layouts, then the floorplan check with its spare
+# items on both and its bad case
+step spare_slice make grade-r14-slice-spare
+step spare_top make grade-r14-top-spare
+step spare_floorplan_check make spare-floorplan-checks
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "CI: failed:$failures"; exit 1; }
