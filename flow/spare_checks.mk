@@ -22,13 +22,14 @@ r14-top-spare-check: $(R14_TOP_SPARE_DEF) $(R14_SLICE_LEF)
 
 r14-top-spare-check: private FLOW_LEFS += $(R14_SLICE_LEF)
 
-# The check must reject a slice with a spare gate taken out of one group
-# and an input of another group's gate left open, each by name.
+# The check must reject a slice with a spare gate taken out of one group,
+# an input of another group's gate left open and a spare flop moved behind
+# the clock gate of one busy-table entry, each by name.
 r14-spare-check-bad: $(R14_SLICE_SPARE_DEF)
 	@mkdir -p $(SPARE_CHECK_DIR)
 	@! $(call floorplan_check,ulysses_slice,$(R14_SLICE_SPARE_DEF),tests/cases/spare_bad.tcl) \
 		> $(SPARE_CHECK_DIR)/spare_bad.log 2>&1
 	@grep "^applying\|^FAIL\|floorplan check" $(SPARE_CHECK_DIR)/spare_bad.log
-	@for check in spare_groups spare_ties; do \
+	@for check in spare_groups spare_ties spare_clock; do \
 		grep -q "^FAIL $$check:" $(SPARE_CHECK_DIR)/spare_bad.log || { echo "the check missed the bad $$check"; exit 1; }; \
 	done

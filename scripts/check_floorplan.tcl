@@ -386,6 +386,28 @@ proc group_box {insts} {
     list $x0 $y0 $x1 $y1
 }
 
+# the clock gate above a leaf net, or "" for the free-running clock
+proc spare_leaf_gate {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst getFirstInput] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 proc match_any {name patterns} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} {
@@ -506,6 +528,7 @@ if {$spare_check && ![info exists spare(regions)]} {
         lappend faults "no spare flops"
     }
     set roots {}
+    set kinds {}
     foreach flop $spare_registers {
         set net [[$flop findITerm CLK] getNet]
         if {$net eq "NULL"} {
@@ -525,9 +548,24 @@ if {$spare_check && ![info exists spare(regions)]} {
         } else {
             dict incr roots [clock_root [$flop findITerm CLK]]
         }
+
+        # Only the groups that the plan names may sit behind the gate of one
+        # table, FIFO or buffer entry.
+        set gate [spare_leaf_gate $net]
+        set group [lindex [dict get $spare_cells [$flop getName]] 0]
+        if {$gate eq ""} {
+            dict incr kinds free-running
+        } elseif {[regexp {\.g_(entry|row|fifo)} $gate]} {
+            dict incr kinds "entry gate"
+            if {[string range $group 6 end] ni $spare(entry_clocked)} {
+                lappend faults "[$flop getName] is behind the gate of one entry, $gate"
+            }
+        } else {
+            dict incr kinds "unit gate"
+        }
     }
     verdict spare_clock [expr {![llength $faults]}] \
-        "[llength $spare_registers] spare flops on leaf nets with working flops (by clock root: $roots) [lrange $faults 0 4]"
+        "[llength $spare_registers] spare flops on leaf nets with working flops (by clock root: $roots; $kinds) [lrange $faults 0 4]"
 
     # spare chains: SI and SE tied low and QN reaching no chain, with the
     # chains counted as planned once the spare flops are left out

@@ -270,5 +270,6 @@ lib = { slow = "build/grade_1100/ulysses_slice_r14/views/ulysses_slice_SS.lib", 
 # and outline are those of the grade top.
 [frozen]
 start = "build/grade_1100/ulysses_dir_eco/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is release 1.3's top with spare cells added on the same pins and outline"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+except = ["spare*"]
+reason = "release 1.4 is release 1.3's top with spare cells added on the same pins and outline; no cell of release 1.3 moves, its logic changes only by cell sizes and flavours, and the spares are the only new cells and clock sinks"

@@ -14,8 +14,9 @@ gds = "build/grade_1100/ulysses_slice_r14/final/final.gds"
 # and outline are those of the grade slice.
 [frozen]
 start = "build/grade_1100/ulysses_slice/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is release 1.3's slice with spare cells added on the same pins and outline"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+except = ["spare*"]
+reason = "release 1.4 is release 1.3's slice with spare cells added on the same pins and outline; no cell of release 1.3 moves, its logic changes only by cell sizes and flavours, and the spares are the only new cells and clock sinks"
 
 [[mode]]
 name = "func"

@@ -14,10 +14,14 @@ SPARE_LEAF_SETUP = 10
 SPARE_LEAF_HOLD = 6
 # Area won back by flavour only down to this utilization (percent), on
 # cells whose paths keep these margins (ps) and output slew
-SPARE_UTILIZATION = 53.99
+SPARE_UTILIZATION = 54.0
 SPARE_RECOVERY_SETUP = 10
 SPARE_RECOVERY_HOLD = 10
 SPARE_RECOVERY_SLEW = 180
+# A spare gate beside its group and the wire to a unit's farthest register
+# cost about this much at SS (specification, "Spare cells"); registers with
+# less setup slack are listed.
+SPARE_FIX_SLACK = 80
 
 SPARE_STAGES = $(addprefix $(SPARE_SLICE)/,1_spare.odb final/final.odb) $(addprefix $(SPARE_DIR)/,1_spare.odb final/final.odb)
 $(SPARE_STAGES): private THREADS := $(SPARE_THREADS)
@@ -28,11 +32,12 @@ $(SPARE_STAGES): private export SPARE_UTILIZATION := $(SPARE_UTILIZATION)
 $(SPARE_STAGES): private export SPARE_RECOVERY_SETUP := $(SPARE_RECOVERY_SETUP)
 $(SPARE_STAGES): private export SPARE_RECOVERY_HOLD := $(SPARE_RECOVERY_HOLD)
 $(SPARE_STAGES): private export SPARE_RECOVERY_SLEW := $(SPARE_RECOVERY_SLEW)
+$(SPARE_STAGES): private export SPARE_FIX_SLACK := $(SPARE_FIX_SLACK)
 $(SPARE_STAGES): private export FLOW_ROUTED := 1_spare
 
 $(BUILD)/spare.targets: FORCE
 	$(call setting,$@,$(SPARE_LEAF_SINKS) $(SPARE_LEAF_SETUP) $(SPARE_LEAF_HOLD) $(SPARE_UTILIZATION) \
-		$(SPARE_RECOVERY_SETUP) $(SPARE_RECOVERY_HOLD) $(SPARE_RECOVERY_SLEW))
+		$(SPARE_RECOVERY_SETUP) $(SPARE_RECOVERY_HOLD) $(SPARE_RECOVERY_SLEW) $(SPARE_FIX_SLACK))
 
 SPARE_SCRIPTS = eco/spare/spare.tcl eco/grade_1100/common.tcl
 

@@ -231,13 +231,19 @@ dict for {group entry} $spares {
 }
 
 # Clock
-# A spare flop takes the leaf net of the nearest flop, among leaves whose
-# flops keep the margins below at both ends of their paths (scan inputs
-# too), and each leaf takes at most a set number of spares so that its
-# arrival hardly moves.
+# A spare flop takes the leaf net of the nearest flop on the free-running
+# clock, so that a fix gates it in its data path, and otherwise the leaf of
+# a gate that serves a whole unit. The gate of one table entry, FIFO entry
+# or buffer row clocks the spare only when that entry is written, so it is
+# the last choice, and the log names it. A
+# leaf must have its driver within reach of the spare and takes at most a
+# set number of spares. With the spare on it, timed on the estimate of its
+# new wire, its flops must keep the margins below at both ends of their
+# paths (scan inputs too), since the spare's load moves their arrival.
 set leaf_sinks $::env(SPARE_LEAF_SINKS)
 set leaf_setup $::env(SPARE_LEAF_SETUP)
 set leaf_hold $::env(SPARE_LEAF_HOLD)
+set leaf_reach [expr {round($spare(leaf_reach) * $unit)}]
 set spare_flops [lmap {group entry} $spares {
     expr {[lindex $entry 1] eq "logic" ? [$block findInst ${group}_ff] : [continue]}
 }]
@@ -258,26 +264,19 @@ proc pin_slack {inst pin min_max} {
     set slack [get_property [get_pins "[$inst getName]/$pin"] slack_$min_max]
     expr {$slack eq "" || $slack > 1e4 ? 1e4 : $slack}
 }
-set leaf_margins {}
 proc leaf_margins {net} {
-    global leaf_margins
-    if {![dict exists $leaf_margins [$net getName]]} {
-        set setup 1e4
-        set hold 1e4
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
-            foreach pin {D SI QN} {
-                set setup [expr {min($setup, [pin_slack $inst $pin max])}]
-                set hold [expr {min($hold, [pin_slack $inst $pin min])}]
-            }
+    set setup 1e4
+    set hold 1e4
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^SDF} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        foreach pin {D SI QN} {
+            set setup [expr {min($setup, [pin_slack $inst $pin max])}]
+            set hold [expr {min($hold, [pin_slack $inst $pin min])}]
         }
-        dict set leaf_margins [$net getName] [list $setup $hold]
     }
-    dict get $leaf_margins [$net getName]
+    list $setup $hold
 }
-# A spare that lies farther from the leaf's driver than its farthest flop
-# would lengthen the leaf's wire and move the arrival of all its flops.
 proc leaf_span {net} {
     set driver [[$net getFirstOutput] getInst]
     set span 0
@@ -288,33 +287,70 @@ proc leaf_span {net} {
     }
     return $span
 }
+# The clock gate above a leaf, or "" for the free-running clock
+proc leaf_gate {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst getFirstInput] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+proc entry_gate {gate} {
+    regexp {\.g_(entry|row|fifo)} $gate
+}
+proc leaf_for {flop} {
+    global flops clocked leaf_sinks leaf_setup leaf_hold leaf_reach
+    set by_distance [lsort -integer -index 1 [lmap other $flops {list $other [distance $flop $other]}]]
+    foreach pass {free unit entry} {
+        foreach entry $by_distance {
+            set net [[[lindex $entry 0] findITerm CLK] getNet]
+            set name [$net getName]
+            set gate [leaf_gate $net]
+            if {$pass eq "free" && $gate ne ""} continue
+            if {$pass eq "unit" && ($gate eq "" || [entry_gate $gate])} continue
+            if {$pass eq "entry" && ($gate eq "" || ![entry_gate $gate])} continue
+            if {[dict exists $clocked $name] && [llength [dict get $clocked $name]] >= $leaf_sinks} continue
+            if {[distance [[$net getFirstOutput] getInst] $flop] > $leaf_reach} continue
+            [$flop findITerm CLK] connect $net
+            lassign [leaf_margins $net] setup hold
+            if {$setup >= $leaf_setup && $hold >= $leaf_hold} {
+                return $net
+            }
+            [$flop findITerm CLK] disconnect
+        }
+    }
+    return ""
+}
 set clocked {}
 foreach flop $spare_flops {
-    set by_distance [lsort -integer -index 1 [lmap other $flops {list $other [distance $flop $other]}]]
-    set leaf ""
-    foreach entry $by_distance {
-        set net [[[lindex $entry 0] findITerm CLK] getNet]
-        set name [$net getName]
-        if {[dict exists $clocked $name] && [llength [dict get $clocked $name]] >= $leaf_sinks} continue
-        lassign [leaf_margins $net] setup hold
-        if {$setup < $leaf_setup || $hold < $leaf_hold} continue
-        if {[distance [[$net getFirstOutput] getInst] $flop] > [leaf_span $net]} continue
-        set leaf $net
-        break
-    }
+    set leaf [leaf_for $flop]
     if {$leaf eq ""} {
         error "no clock leaf takes [$flop getName]"
     }
-    [$flop findITerm CLK] connect $leaf
     dict lappend clocked [$leaf getName] [$flop getName]
 }
 dict for {leaf names} $clocked {
     set net [$block findNet $leaf]
     set driver [[$net getFirstOutput] getInst]
     set reach [tcl::mathfunc::max {*}[lmap name $names {distance $driver [$block findInst $name]}]]
+    set gate [leaf_gate $net]
     lassign [leaf_margins $net] setup hold
-    puts [format "1_spare: %s on %s (driver %s, %d sinks, the spare %.1f um from it; flops' least setup %.1f ps, hold %.1f ps)" \
-        [join $names ,] $leaf [[$driver getMaster] getName] [llength [$net getITerms]] [expr {$reach / double($unit)}] $setup $hold]
+    puts [format "1_spare: %s on %s (%s; driver %s, %d sinks with the spares, the spare %.1f um from it and its flops %.1f um; flops' least setup %.1f ps, hold %.1f ps)" \
+        [join $names ,] $leaf [expr {$gate eq "" ? "free-running" : "gate $gate"}] [[$driver getMaster] getName] \
+        [expr {[llength [$net getITerms]] - 1}] [expr {$reach / double($unit)}] [expr {[leaf_span $net] / double($unit)}] $setup $hold]
 }
 
 # Reach: from each register of a unit to the nearest complete logic group
@@ -344,11 +380,30 @@ dict for {region registers} $unit_registers {
 }
 close $channel
 
+# Registers that a metal fix can hardly reach at this period: a spare gate
+# and its wire cost more than their setup slack
+set fix_slack $::env(SPARE_FIX_SLACK)
+set channel [open $flow(results)/1_spare.tight.txt w]
+puts $channel "# unit, register, setup slack at D (ps), under $fix_slack ps"
+dict for {region registers} $unit_registers {
+    set tight 0
+    foreach register $registers {
+        set slack [pin_slack $register D max]
+        if {$slack < $fix_slack} {
+            puts $channel [format "%-12s %-56s %.1f" $region [$register getName] $slack]
+            incr tight
+        }
+    }
+    puts "1_spare: $region, $tight of [llength $registers] registers with less than $fix_slack ps of setup slack"
+}
+close $channel
+
 # Area by flavour
 # RVT cells off the tree on paths with slack take a smaller LVT or SLVT cell
 # with the same pins, the largest saving first, until the level is back
 # under its target. Of two cells of one size LVT, which leaks less, is
-# tried first. Hold buffers, flops, clock gates and ties stay.
+# tried first. Flops, clock gates, ties and hold buffers stay, the last by
+# master and by the names that hold repair gives the buffers it inserts.
 set target $::env(SPARE_UTILIZATION)
 set recovery_setup $::env(SPARE_RECOVERY_SETUP)
 set recovery_hold $::env(SPARE_RECOVERY_HOLD)
@@ -391,7 +446,7 @@ if {[lindex $now 0] > $target} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^([A-Z0-9]+)x(\d+f?)_ASAP7_75t_R$} $master - base]} continue
-        if {[regexp {^(SDF|DFF|ICG|HB|TIE|DHL|DLL|TAP)} $master] || [string match spare_* [$inst getName]]} continue
+        if {[regexp {^(SDF|DFF|ICG|HB|TIE|DHL|DLL|TAP)} $master] || [regexp {^(spare_|hold|budget_hold)} [$inst getName]]} continue
         if {![dict exists $faster $base] || [on_clock $inst]} continue
         set smaller {}
         foreach other [dict get $faster $base] {
@@ -419,6 +474,7 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
     if {$output eq ""} continue
     set setup [get_property $output slack_max]
     if {$setup eq "" || $setup > 1e4 || $setup < $recovery_setup} continue
+    lassign [$inst getLocation] x y
     foreach other $smaller {
         $inst swapMaster [$db findMaster $other]
         set setup [get_property $output slack_max]
@@ -428,6 +484,10 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
         }
         set slew [get_property $output slew_max]
         if {$setup >= $recovery_setup && $hold >= $recovery_hold && $slew <= $recovery_slew} {
+            # A swap keeps the cell's origin, which in a flipped row is its
+            # east edge, so the smaller cell is put back at the old lower left
+            # corner: the cell of the start keeps its place.
+            $inst setLocation $x $y
             dict set resized [$inst getName] [list $master $other]
             set cells [expr {[lindex $now 1] - [area_of $master] + [area_of $other]}]
             set now [list [expr {[lindex $now 0] * $cells / [lindex $now 1]}] $cells]
@@ -471,6 +531,19 @@ set shift [list [sta::worst_slack -max] [sta::worst_slack -min]]
 read_mode $design(sdc)
 foreach corner {slow fast} {
     read_spef -corner $corner $flow(results)/1_spare.spef
+}
+set least ""
+dict for {name row} $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set hold [get_property [get_pins "$name/[[$iterm getMTerm] getName]"] slack_min]
+        if {$hold ne "" && ($least eq "" || $hold < [lindex $least 0])} {
+            set least [list $hold $name]
+        }
+    }
+}
+if {$least ne ""} {
+    puts [format "1_spare: least hold slack through a cell of the faster flavour after routing %.1f ps (%s)" {*}$least]
 }
 set after [plan_utilization $east]
 puts [format "1_spare: utilization %.3f%% -> %.3f%% (%.2f -> %.2f um2 of cells)" \

@@ -30,3 +30,11 @@ set spare(regions) {
     spread  {kind logic groups 6 grid {3 2}}
     channel {kind repeater groups 8 channels {u_slice0 u_slice1 u_slice2 u_slice3}}
 }
+
+# clock leaves of the spare flops
+# The top's free-running leaves are many and small. A 23 um branch on a
+# leaf of seven flops cost 2.3 ps of setup, so a spare flop reaches 12 um at
+# most. Only the gate of one merge FIFO entry passes the leaf rules within
+# that reach of spare_spread2, so its flop alone sits behind it.
+set spare(leaf_reach) 12
+set spare(entry_clocked) {spread2}

@@ -26,3 +26,11 @@ set spare(regions) {
     ageing      {kind logic groups 2 registers {u_reservation.age_count* u_reservation.g_entry*entry_aged* u_reservation.g_entry*entry_mark*}}
     spread      {kind logic groups 4 grid {2 2}}
 }
+
+# clock leaves of the spare flops
+# The slice's free-running leaves are few, small and far apart, so a spare
+# flop may reach 25 um to one. Nothing but the gates of busy-table entries
+# lies within that reach of spare_spread1, east of the SRAMs, so its flop
+# alone sits behind the gate of one entry.
+set spare(leaf_reach) 25
+set spare(entry_clocked) {spread1}

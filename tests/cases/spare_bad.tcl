@@ -1,4 +1,4 @@
-# A slice with spare cells spoiled two ways; the spare items must fail on each.
+# A slice with spare cells spoiled three ways; the spare items must fail on each.
 set block [ord::get_db_block]
 
 set gates [lsort [lmap inst [$block getInsts] {
@@ -27,3 +27,16 @@ foreach name $gates {
     }
     break
 }
+
+# a spare flop moved onto the leaf of one busy-table entry's clock gate
+set flop [$block findInst spare_pipeline0_ff]
+set entry [lindex [lsort [lmap inst [$block getInsts] {
+    expr {[string match {u_busy.g_entry*entry_line*} [$inst getName]] ? [$inst getName] : [continue]}
+}]] 0]
+if {$flop eq "NULL" || $entry eq ""} {
+    error "no spare flop or busy-table entry to spoil"
+}
+set leaf [[[$block findInst $entry] findITerm CLK] getNet]
+[$flop findITerm CLK] disconnect
+[$flop findITerm CLK] connect $leaf
+puts "moved [$flop getName]/CLK to [$leaf getName], the leaf of $entry"
