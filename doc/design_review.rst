@@ -594,6 +594,151 @@ and reset bound still met at 909 ps.
      - Both figures corrected.
      - The text only.
 
+A seventh round, on the same terms, reviewed release 1.4's spare-cell plan
+from the requirements and the specification's "Spare cells" section, and
+measured its figures on the spare stage's logs and on the routed layouts of
+releases 1.3 and 1.4. Its seven cases are DR-46 to DR-52. It worked through
+the slice's utilization with its spares, a fix of one flop and three gates
+in the reservation table, a spare flop on the tree against one with its
+clock tied, the equivalence, RTL and structure checks with spares in the
+final netlist, the spares under the later stages and the fill, the scan
+chains, the tie cells, the channel groups, power, IR drop and the SLVT
+share, and found the following sound. The slice holds 2,288.96 of
+4,239.61 um² of cells, 53.990% with 11.02 um² of spares. The farthest
+register of the reservation table, ``u_reservation.g_entry[5].entry_line[13]``,
+lies 17.5 um from ``spare_reservation0``. That wire of 3.0 fF and 0.57 kOhm
+costs about 34 ps from the group's NAND2xp5 and 22 ps from its INVx1 at SS,
+and the paths of that register have the slack for it. A new state bit with
+a set, a clear and one use maps onto the group's NAND2, OAI22, the AOI22 as
+a second NAND and one inverter. A flop with its clock pin tied is an
+unclocked register to the timer, so sign-off's ``constrained`` check would
+fail. The clocked spares move the slice's mean clock arrival by 0.03 ps and
+leave the slack of both levels as it was (5.6 ps and 10.0 ps in the slice,
+12.3 ps and 5.0 ps at the top). The spares drive nothing and their inputs
+are constants, so the equivalence and RTL checks need no entry for them,
+and the structure check's constant outputs and unread inputs are ports. No
+stage after the spare stage resizes or buffers, and the fill is placed
+around the fixed spares. The spare flops are on no chain, the 21 chains
+stand, and a free-running spare joined behind a neighbour on its leaf keeps
+27.6 ps of shift-mode hold at FF. Each tie drives 19 pins within about
+3 um, and no Liberty or constraint limit binds it. The stage's power figure
+rises by 0.08% in the slice, so the IR drop keeps its release 1.3 figure,
+and SLVT is 0.26% of the slice's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-46
+     - The area recovery keeps hold buffers only by their HB masters. The
+       flow's hold repair also used BUFx4 and BUFx4f, and 23 of those 24
+       (``hold1666`` to ``hold1869``) became a BUFx2 in LVT, 0.69 of the
+       3.21 um² given back. Hold slack at FF through 22 of them fell by 7
+       to 26 ps, through ``hold1758`` (``scan_in[0]`` to
+       ``u_egress.bus_ret_data[53]``) from 18.1 to 9.8 ps, under the
+       stage's own floor of 10 ps.
+     - medium
+     - The recovery skips every cell that hold repair inserted, by its
+       name (``hold*``, ``budget_hold*``) as well as by master. Without
+       them the candidates give back at most 2.9 um², so the stage's target is now
+       the plan's 54.0% rather than 53.99%. The stage reports the least
+       hold slack through a swapped cell on its own extraction after
+       routing (32.9 ps).
+     - ``1_spare.resized.txt`` (147 cells, no hold buffer) and that line
+       of ``1_spare.log``, sign-off ``slack``, flat hold at FF.
+   * - DR-47
+     - Eleven of the slice's 12 spare flops, and 7 of the top's, are
+       clocked behind a clock gate, 8 in the slice behind the gate of one
+       table entry (busy entries 2, 3, 9, 29 and 46, reservation entries 0
+       and 3, egress FIFO entry 1). A new age bit on ``spare_ageing0_ff``
+       gets an edge only when an LL writes reservation entry 3, never at
+       the age tick. Such a fix must move the clock pin to a free-running
+       leaf, 14.5 to 38.1 um away for six of them, which is the change
+       after sign-off that the plan meant to avoid.
+     - medium
+     - A spare flop takes the nearest free-running leaf whose driver lies
+       within reach (25 um in the slice, 12 um at the top), otherwise the
+       leaf of a gate that serves a whole unit, and the gate of one entry
+       only for a group that the plan names, where nothing else lies
+       within reach (``spare_spread1`` in the slice, ``spare_spread2`` at
+       the top). The slice now has 9 spare flops on free-running leaves,
+       2 behind unit gates and 1 behind an entry gate, the top 8, 3 and 1.
+       A free-running spare takes any enable as a mux in its data. The log
+       names each spare's gate.
+     - The floorplan check's ``spare_clock`` item, which fails on a spare
+       behind the gate of an entry that the plan does not name (seen in
+       its bad case).
+   * - DR-48
+     - A missed term in the reservation table's evict choice
+       (``u_reservation.evict_sel_q[0]``, 28.8 ps of setup slack at SS)
+       needs an AND in its last stage. With ``spare_reservation0`` 3 um
+       from that gate, its NAND2xp5 and INVx1 add about 40 ps by the kit's
+       tables, and at the reach of 17.5 um about 80 ps. The plan's
+       remedies, the inverters as a repeater pair or a nearer group,
+       recover no gate delay, and the AND already takes one inverter.
+     - medium
+     - The specification gives the cost of an inserted gate (about 40 ps
+       beside a group, 80 ps at 17.5 um) and says that a register with
+       less setup slack than that takes a fix in front of it only at a
+       slower clock or with a change below the metal. The stage lists the
+       registers of each unit with less than 80 ps (slice: 3 of the
+       pipeline's, 8 of the busy table's, 23 of the reservation table's;
+       top: 144 of the data buffer's control).
+     - ``1_spare.tight.txt`` and its counts in ``1_spare.log``, and
+       sign-off ``slack`` on the layout of any fix.
+   * - DR-49
+     - The channel groups sit at a third and two thirds of the height,
+       said to be where the buses cross. The 298 M6 wires over
+       ``u_slice0`` are spread over the whole height (20 to 52 in each
+       10 um band), as are the channels' repeaters, so a bit at the bottom
+       edge detours 53 um to a group and back. Channel 0 also holds the
+       logic group ``spare_station1`` (x = 140.7 um), east of the top
+       region.
+     - low
+     - The specification drops the claim and gives the channel groups'
+       reach in height (26.6 um, about 9 fF of detour) against the least
+       crossing slack of 123.6 ps, and counts ``spare_station1`` in
+       channel 0's fill.
+     - The text only.
+   * - DR-50
+     - The release 1.4 sign-off's [frozen] table keeps only ports, pins,
+       pin order and outline. A stage fault that moved or rewired a
+       release 1.3 cell would pass, although the legalizer ran on the
+       routed layouts (at the top it moved five spares over 12 rows,
+       DPL-9537).
+     - low
+     - [frozen] also keeps ``placement``, ``logic`` and ``clock_tree``,
+       with ``except = ["spare*"]`` and its reason, so that only spares
+       and size swaps of like pins may differ. Its first run failed the
+       slice's placement on 52 cells: a swap keeps a cell's origin, which
+       in a flipped row is its east edge, so the smaller cell's lower left
+       corner moved by one to five sites. The stage now puts it back.
+     - Sign-off ``frozen`` (8 of 8) on both release 1.4 levels.
+   * - DR-51
+     - The requirements ask that every cell serve the function. In the
+       base, 108 cells in each slice and 132 at the top drive nothing, and
+       the section gives no reason for them against that rule.
+     - low
+     - The specification and the README state that spares are the means
+       of a metal-only fix and not logic of the function, named
+       ``spare_*`` and counted in area and power.
+     - The text only.
+   * - DR-52
+     - The section gives a spare flop's cost as 0.45 fF on a leaf of 8 to
+       41 sinks. The log's counts include the leaf driver's pin, so the
+       leaves hold 7 to 40 sinks with the spare, and the added leaf wire,
+       up to 5.9 um (``spare_spread2_ff`` at the top), adds up to 0.9 fF
+       beside the pin. The slice's free area is 4,239.6 um², not 4,239.7.
+     - low
+     - Figures corrected, and the log now counts a leaf's sinks without
+       its driver.
+     - The text only.
+
 The models are described in "Protocol models". The first round also checked
 and found sound the address split and the 34-bit entry, the SRAM footprints,
 the 480 x 80 um outline under our definition of utilization, the one-cycle

@@ -1309,7 +1309,10 @@ Release 1.4 is release 1.3 with spare cells at both levels, so that a small
 functional fix after tape-out can be made by changing metal and vias alone.
 The function, RTL, pins, pin order and outlines are release 1.3's. The
 spares are added by the flow and not by the RTL, so they are not in the
-synthesized netlists, and the bench does not see them.
+synthesized netlists, and the bench does not see them. They drive nothing
+in the base and serve the function only through a later fix, so they are
+the one exception to the rule that every cell serves the function. They
+are named ``spare_*`` and counted in area, leakage and power.
 
 ECO capacity. The fixes that a metal-only ECO must cover are small: a
 missed term in a condition, a wrong polarity, or one more bit of state with
@@ -1360,15 +1363,18 @@ top        3 x 2 logic groups   6 logic        4 x 2        11.02 + 4.55
 =========  ===================  =============  ===========  ==============
 
 Spare cells are cells, so they count toward the 54% of each partition. In
-release 1.3 the slice had 7.9 um² left under 53.99% (2,281.1 of 4,239.7
-um²) and the top region 83 um². The top region takes its groups with room
-to spare. The slice does not, and gives back 3.2 um² by Vt rather than by
-function: RVT cells off the clock tree on paths with at least 10 ps of setup
-slack and 10 ps of hold slack left take a smaller LVT or SLVT cell with the
-same pins (a BUFx4 in RVT becomes a BUFx2 in LVT, for example). LVT is
-tried before SLVT at the same size, because it leaks less. Flops, clock
-gates, hold buffers and ties keep their cells. This brings the slice to
-53.99% with its spares (run record "Spare cells").
+release 1.3 the slice had 8.3 um² left under 54% (2,281.1 of 4,239.6 um²)
+and the top region 83 um². The top region takes its groups with room to
+spare, and gains 10.1 um², since ``spare_station1`` lies in channel 0
+beside the station's east registers. The slice does not, and gives back
+2.8 um² by Vt rather than by function: RVT cells off the clock tree on
+paths with at least 10 ps of setup slack and 10 ps of hold slack left take
+a smaller LVT or SLVT cell with the same pins (a BUFx4 in RVT becomes a
+BUFx2 in LVT, for example). LVT is tried before SLVT at the same size,
+because it leaks less. Flops, clock gates, ties and hold buffers keep their
+cells, the hold buffers by master and by the names that hold repair gives
+them. This brings the slice to 54.00% with its spares (2,289.4 um²), at the
+limit (run record "Spare cells").
 
 Where they go. The stage finds every place by query. A focus unit's groups
 sit at the centres of its registers, split in two halves along the wider
@@ -1381,8 +1387,11 @@ hold the far buses' repeaters, and their rows are about 5.8 um wide between
 the slices' halos. Their cells fill 7 to 13% of those rows west of
 ``u_slice1`` to ``u_slice3`` and about a third west of ``u_slice0``
 (release 1.3), so the bus plan leaves room for two repeater groups in each,
-at a third and two thirds of the height, where the request and return
-buses cross.
+at a third and two thirds of the height. The buses cross the channels over
+their whole height, so a bit at the top or bottom edge is up to 26.6 um
+from a group, and the detour there and back adds about 9 fF, against a
+least crossing slack of 123.6 ps. Channel 0 also holds the logic group
+``spare_station1``, which counts in its fill.
 
 Reach. The reach of a unit is the longest distance from one of its
 registers to the nearest complete logic group, measured on the placed
@@ -1403,25 +1412,37 @@ top control registers        139         15.7
 A wire of 30 um carries about 5.2 fF and 0.97 kOhm by the kit's figures for
 signal wires. Driven by a NAND2xp5 at SS, whose delay grows by about 9.7 ps
 per fF, it costs about 50 ps plus 2.5 ps in the wire itself, which is 6% of
-the 909 ps period. From an INVx1 it costs about 36 ps. A fix on a path with
-less slack than that can use the group's inverters as a repeater pair, or
-a nearer spread group.
+the 909 ps period. From an INVx1 it costs about 36 ps. A gate inserted into
+a path costs its own delay too: a NAND2xp5 and an INVx1 beside a group add
+about 40 ps at SS, and about 80 ps with the wire to a register 17.5 um away.
+A fix in front of a register with less setup slack than that cannot be made
+in metal at 909 ps, only at a slower clock or with a change below the
+metal. The spare stage lists every register of a focus unit with less than
+80 ps (``1_spare.tight.txt``): 3 in the slice's pipeline, 8 in its busy
+table and 23 in its reservation table, and 144 of the top's data-buffer
+control, whose DRAM paths are tight.
 
 How they sit in the base. Every input of a group, except the flop's clock,
 is on one net driven by the group's TIELOx1, 19 pins in all, and the
 outputs are left open. Tie-driven inputs are constants to the timer, so no
 spare path is timed and none can fail. The spare flop's clock pin is on the
-tree: it joins the leaf of the nearest flop, and the fix then changes only
-data pins and no clock wire. A flop with its clock pin tied would be an
-unclocked register in the base, and the fix would have to join it to a
-leaf, changing that leaf's wire and arrival after sign-off. A leaf takes a
-spare only if the flops on it keep at least 10 ps of setup and 6 ps of hold
-slack at both ends of their paths (scan inputs too), only if the spare lies
-no farther from the leaf's driver than the leaf's farthest flop, so that the
-leaf's wire hardly grows, and at most two spares. The cost is 0.45 fF of pin
-load on a leaf of 8 to 41 sinks. Most such leaves are those of clock gates,
-so a spare flop there is clocked only while that gate is enabled, and a fix
-that needs another enable moves the clock pin to another leaf in metal.
+tree, so a fix changes only data pins and no clock wire. A flop with its
+clock pin tied would be an unclocked register in the base, and the fix
+would have to join it to a leaf, changing that leaf's wire and arrival
+after sign-off. A spare flop takes the leaf of the nearest flop on the
+free-running clock, so that a fix gates it in its data path (a mux from the
+group). The slice's free-running leaves are few and small, so there its
+flop may lie up to 25 um from the leaf's driver, and at the top, whose
+free-running leaves are many, up to 12 um. Where none lies within reach, it
+takes the leaf of a gate that serves a whole unit, and the gate of one
+table, FIFO or buffer entry, which fires only when that entry is written,
+only for a group that the plan names because nothing else lies within
+reach (``spare_spread1`` in the slice, ``spare_spread2`` at the top). With
+the spare joined, timed on the estimate of its new wire, the leaf's flops
+must keep at least 10 ps of setup and 6 ps of hold slack at both ends of
+their paths (scan inputs too), and a leaf takes at most two spares. The
+cost is 0.45 fF of pin load and the branch to the spare on a leaf of 6 to
+35 other sinks.
 Spares are named ``spare_<region><index>_<role>`` (``spare_busy1_ff``,
 ``spare_channel5_buf0``), with the tie net ``spare_<region><index>_low``.
 They are placed fixed and marked do-not-touch after the last stage that

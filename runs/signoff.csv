@@ -81,14 +81,14 @@ ulysses_dir_r14,core_area_um2,31081.5
 ulysses_dir_r14,die_area_um2,36985.4
 ulysses_dir_r14,excepted_endpoints,788
 ulysses_dir_r14,exceptions,16
-ulysses_dir_r14,hold_slack_ns,0.003752
+ulysses_dir_r14,hold_slack_ns,0.003162
 ulysses_dir_r14,max_delays_ns,12.727
 ulysses_dir_r14,period_ns,0.909
-ulysses_dir_r14,power_mw,141.629
-ulysses_dir_r14,setup_slack_ns,0.017691
+ulysses_dir_r14,power_mw,141.716
+ulysses_dir_r14,setup_slack_ns,0.019562
 ulysses_dir_r14,synth_cells,14865
 ulysses_dir_r14,timed_endpoints,31818
-ulysses_dir_r14,wire_length_um,282243
+ulysses_dir_r14,wire_length_um,282253
 ulysses_slice,bench_cycles,12132
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0
@@ -145,15 +145,15 @@ ulysses_slice_r14,bench_gone_latency_max,8
 ulysses_slice_r14,bench_gone_latency_spread,0
 ulysses_slice_r14,bench_lines_per_kcycle,500
 ulysses_slice_r14,bench_req_per_kcycle,1000
-ulysses_slice_r14,cell_area_um2,2248.75
+ulysses_slice_r14,cell_area_um2,2249.17
 ulysses_slice_r14,core_area_um2,5739.85
 ulysses_slice_r14,die_area_um2,5739.85
 ulysses_slice_r14,excepted_endpoints,0
 ulysses_slice_r14,exceptions,4
-ulysses_slice_r14,hold_slack_ns,0.009227
+ulysses_slice_r14,hold_slack_ns,0.009905
 ulysses_slice_r14,period_ns,0.909
-ulysses_slice_r14,power_mw,28.824
-ulysses_slice_r14,setup_slack_ns,0.00502
+ulysses_slice_r14,power_mw,28.8443
+ulysses_slice_r14,setup_slack_ns,0.004931
 ulysses_slice_r14,synth_cells,9631
 ulysses_slice_r14,timed_endpoints,14832
-ulysses_slice_r14,wire_length_um,88817.6
+ulysses_slice_r14,wire_length_um,88881.1
