@@ -677,6 +677,141 @@ budget margins at all four placements are at least 12.6 ps (setup) and
 4.8 ps (hold). "Ulysses-DIR bus plan", section of the grade, gives each
 long bus's segments from that run.
 
+Spare cells (release 1.4)
+=========================
+
+Release 1.4 is release 1.3 with spare cells at both levels: the same RTL,
+ports, pins, pin order and outlines, and release 1.3's layouts with the
+spares placed and tied among their cells. It drops into the strip in place
+of release 1.3, and everything in "Speed grade 1.1 GHz (release 1.3)" holds
+for it. The plan is in "Ulysses-DIR specification", section "Spare cells",
+and the run record is "Spare cells (release 1.4)" in ``runs/``.
+
+Release 1.4 is commit ``9511966``. One ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of it (release14-1) rebuilt
+releases 1.0 to 1.3 byte for byte, built release 1.4, and read SIGNOFF PASS
+for its slice (slice-r14-release-1, 30 checks) and its top
+(top-r14-release-1, 31 checks, ``frozen`` and ``levels`` among them); flat
+timing, check-targets (17 of 17), the floorplan check with its spare items,
+the scan shift through all 21 chains and the four-state check passed on it
+in the same run. The figures below equal those of the working build's runs.
+
+``make views`` builds release 1.4 under ``build/grade_1100/``. Its hand-off
+set has the same files as release 1.3's, in two folders:
+
+======================================================  =================================
+Folder                                                  Level and layout
+======================================================  =================================
+``build/grade_1100/ulysses_slice_r14/views/``           slice: release 1.3's slice with
+                                                        12 spare groups
+``build/grade_1100/ulysses_dir_r14/views/``             top: release 1.3's top with 12
+                                                        spare groups and 8 repeater groups
+======================================================  =================================
+
+The spares by level and region, with the places of their cells (um, lower
+left corners, from the final DEFs):
+
+=====  ==============================  ===========================  ==================================
+Level  Region                          Groups                       Places (x; y)
+=====  ==============================  ===========================  ==================================
+slice  pipeline                        ``spare_pipeline0``, ``1``   35.6..39.3; 6.8..9.2 and
+                                                                    20.4..24.0; 48.6..49.7
+slice  busy table                      ``spare_busy0``, ``1``       56.6..59.5; 45.4..46.4 and
+                                                                    42.7..46.1; 70.2..71.0
+slice  reservation table               ``spare_reservation0``,      36.9..40.3; 38.9..39.7 and
+                                       ``1``                        33.0..36.6; 53.5..53.7
+slice  ageing logic                    ``spare_ageing0``, ``1``     22.4..25.6; 50.0..51.3 and
+                                                                    43.1..46.8; 51.6..52.6
+slice  spread, 2 x 2 grid              ``spare_spread0`` to ``3``   (7.3; 21.6), (64.3; 23.5),
+                                                                    (18.7; 58.6), (53.7; 59.9)
+top    bus station                     ``spare_station0``, ``1``    118.5..121.6; 15.4..16.7 and
+                                                                    140.0..143.6; 31.9..33.2
+top    data-buffer control             ``spare_buffer0``, ``1``     96.7..99.0; 67.5..68.6 and
+                                                                    111.7..114.9; 69.9..70.5
+top    control registers               ``spare_config0``, ``1``     22.5..28.8; 17.3..18.9 and
+                                                                    34.6..39.2; 19.7..21.3
+top    spread, 3 x 2 grid              ``spare_spread0`` to ``5``   (28.1; 18.6), (63.6; 17.0),
+                                                                    (113.4; 21.3), (4.0; 55.6),
+                                                                    (54.3; 57.5), (112.0; 59.9)
+top    channels, two each west of      ``spare_channel0`` to ``7``  x 140.7, 222.8, 304.4 and 386.0;
+       ``u_slice0`` to ``u_slice3``                                 y 26.2..26.7 and 53.2
+=====  ==============================  ===========================  ==================================
+
+A logic group holds ``_ff`` (SDFHx1), ``_inv0`` and ``_inv1`` (INVx1),
+``_nand`` (NAND2xp5), ``_nor`` (NOR2xp33), ``_xor`` (XOR2xp5), ``_aoi``
+(AOI22xp5), ``_oai`` (OAI22xp5) and ``_tie`` (TIELOx1), all RVT. A repeater
+group holds ``_buf0`` and ``_buf1`` (BUFx12f) and ``_tie``. Every input of
+a group but the flop's clock is on the net ``spare_<group>_low`` of its tie
+cell, and every output is open. The spare flops' clock pins are on the
+tree: in the slice 9 on leaves of the free-running clock, 2 behind gates
+that serve a unit (``u_pipeline.u_c_gate``, ``u_egress.u_station_gate``)
+and ``spare_spread1_ff`` behind the gate of busy-table entry 29; at the top
+8 on free-running leaves, 3 behind unit gates (the station's return gates
+of slices 1 and 2, ``u_egress.u_data_gate``) and ``spare_spread2_ff``
+behind the gate of merge FIFO 0's entry 1. The spare stage's log names each
+one's leaf. The floorplan check (``make spare-floorplan-checks``) finds
+them by these names.
+
+A metal-only fix on this base works as follows.
+
+- Layers. The fix may change M1 to M5 and their vias in the slice, and M1
+  to M7 and their vias at the top. Every layer below M1, the cells, their
+  places and the fill stay as they are, and so do M8 and M9 and the slices'
+  pins. Sign-off's ``frozen`` check with ``base_layers`` against the release
+  1.4 layout shows it.
+- Logic. The fix's logic is mapped onto the cell types of a group: NAND2,
+  NOR2, inverters, XOR2, and AOI22 or OAI22 (a mux is an AOI22 with both
+  inverters). It takes the nearest complete groups to the nets it changes,
+  since about 30 um of wire costs some 50 ps at SS from these small cells.
+  A used cell's inputs are cut from the tie net and joined to the fix's
+  nets, and its output is joined to its loads. The unused cells stay tied.
+- Flops. A spare flop is already clocked. A fix that needs an enable
+  builds it as a mux from the group in front of D. A spare behind a gate
+  that the fix cannot use moves its clock pin to the nearest free-running
+  leaf, which is a change of a clock wire and must be timed as one. Its D
+  comes from the fix's logic, and its QN drives the fix's loads.
+- Tight paths. A gate inserted beside a group costs about 40 ps at SS, and
+  about 80 ps with the wire to a register 17.5 um away. The spare stage
+  lists the registers of each focus unit with less than 80 ps of setup
+  slack (``1_spare.tight.txt``), in front of which a fix cannot be made in
+  metal at 909 ps.
+- Scan. A new flop joins the chain of its nearest flop. The wire into that
+  flop's SI moves to the spare's SI, the spare's QN goes to that flop's SI,
+  and the spare's SE leaves the tie net for ``scan_en``. The chain grows by
+  one flop and, since every scan flop of the kit inverts, its end-to-end
+  polarity flips, so the test patterns must be generated from the fixed
+  netlist.
+- Repeaters. A long bus that misses after the fix can take a spare BUFx12f
+  from the channel it crosses, between the existing repeaters.
+
+After the fix, the whole sign-off of the changed level and of the top, the
+flat timing and the scan shift are run again on the fixed layout.
+
+Release 1.4's figures, from its sign-off runs, beside release 1.3's in
+parentheses:
+
+================================  ==================  ==================  =========================
+Figure                            Slice               Top, whole block    Run
+================================  ==================  ==================  =========================
+power on the workload             28.8 mW (28.8)      141.7 mW (141.6)    slice-r14-record-2,
+                                                                          top-r14-record-2
+static IR drop, worst             0.26% (0.26%)       1.50% (1.50%)       same
+setup slack, SS                   +4.9 ps (+4.6)      +19.6 ps (+21.6)    same
+hold slack, FF                    +9.9 ps (+9.9)      +3.2 ps (+2.5)      same
+utilization (limit 54%)           54.00% (53.81%)     53.07% of the top   check-targets
+                                                      region (52.94%)     (targets-r14-2)
+================================  ==================  ==================  =========================
+
+The top's setup at sign-off fell by 2.0 ps on the same path with the same
+delays: sign-off counts the input delays from the register nearest the mean
+clock arrival, and with the spare flops on the tree that register is one
+whose clock arrives 2.0 ps later. Flat timing of both levels meets setup by
+13.9 ps at SS and hold by 4.2 ps at FF in both modes, the slice port budget
+margins are at least 12.6 ps (setup) and 4.9 ps (hold), and the slices'
+registers lie -20.5 to -6.5 ps from the bus station's at SS and +13.2 to
++17.9 ps at FF (flat-r14-2, targets-r14-2). The scan chains are release
+1.3's, since no spare is on a chain.
+
 Estimates
 =========
 

@@ -1333,18 +1333,18 @@ and one at the output). A new flop joins a scan chain by metal alone, because
 it is a scan flop: its SI and SE are rewired from the tie net to the chain
 and to ``scan_en``.
 
-====================  ================  =====  ===========
-Role                  Cell              Count  Area (um²)
-====================  ================  =====  ===========
-flop                  SDFHx1            1      0.365
-inverter              INVx1             2      0.087
-NAND                  NAND2xp5          1      0.058
-NOR                   NOR2xp33          1      0.058
-XOR                   XOR2xp5           1      0.131
-AOI, OAI              AOI22xp5, OAI22xp5 2     0.175
-tie                   TIELOx1           1      0.044
-logic group                             9      0.918
-====================  ================  =====  ===========
+====================  ====================  =====  ===========
+Role                  Cell                  Count  Area (um²)
+====================  ====================  =====  ===========
+flop                  SDFHx1                1      0.365
+inverter              INVx1                 2      0.087
+NAND                  NAND2xp5              1      0.058
+NOR                   NOR2xp33              1      0.058
+XOR                   XOR2xp5               1      0.131
+AOI, OAI              AOI22xp5, OAI22xp5    2      0.175
+tie                   TIELOx1               1      0.044
+logic group                                 9      0.918
+====================  ====================  =====  ===========
 
 The top also has repeater groups of two BUFx12f and a tie cell (0.569 um²),
 the top's own repeater, for fixes on the long buses.
@@ -1374,7 +1374,7 @@ BUFx2 in LVT, for example). LVT is tried before SLVT at the same size,
 because it leaks less. Flops, clock gates, ties and hold buffers keep their
 cells, the hold buffers by master and by the names that hold repair gives
 them. This brings the slice to 54.00% with its spares (2,289.4 um²), at the
-limit (run record "Spare cells").
+limit (run record "Spare cells (release 1.4)").
 
 Where they go. The stage finds every place by query. A focus unit's groups
 sit at the centres of its registers, split in two halves along the wider
@@ -1450,9 +1450,13 @@ resizes or buffers, so no later stage removes, resizes, buffers or
 re-flavours them, and the fill goes in around them. Their SI and SE are
 tied, so they are on no scan chain, and the chains stay 21.
 
-Their cost is the area above, a few nW of leakage per group and the clock
-power of the spare flops, which sign-off's power figures and the run record
-give for both levels, as they give the IR drop. The project's floorplan and
-scan check counts the groups by region, checks their places, their tie
-nets and open outputs, their clocks and names, and that no spare is on a
-chain.
+Their cost is small. The spares take 0.26 points of the slice's
+utilization (11.02 of 4,239.6 um²), given back by flavour, and 0.13 points
+of the top region's (10.1 of 7,772 um²). The top's 20 groups add 14 nW of
+leakage at FF, about 1 nW a group, and the slice's spares and flavour swaps
+together 0.15 uW. The spare flops on free-running leaves add their clock
+power, 0.02 mW in a slice and 0.1 mW for the whole block at sign-off. The
+IR drop of both levels stays at release 1.3's, 0.26% and 1.50% (run record
+"Spare cells (release 1.4)"). The project's floorplan and scan check
+counts the groups by region, checks their places, their tie nets and open
+outputs, their clocks and names, and that no spare is on a chain.

@@ -124,3 +124,41 @@ slice-1100-release-2,speed_grade_1100.rst,grade slice sign-off --release in rele
 top-1100-release-2,speed_grade_1100.rst,grade top sign-off --release in release13-1 beside slice-1100-release-2: SIGNOFF PASS (31 checks; lock frozen levels and record among them); 141.6 mW,21.6,0.0,2.5,,0,,
 targets-1100-3,speed_grade_1100.rst,make grade-checks in release13-1: flat timing both modes SS and FF and check-targets 17 of 17 (IR sum 1.76%; least budget margins 12.6 setup and 4.8 hold),14.0,0.0,4.2,,,,53.805
 scan-1100-3,speed_grade_1100.rst,scan shift through all 21 chains at 100 MHz and the four-state check at 909 ps in release13-1: pass,,,,,,,
+spare-slice-1,spare_cells.rst,1_spare on the grade slice: stopped at the first placement (no FIXED status in the database; FIRM),,,,,,,
+spare-slice-2,spare_cells.rst,1_spare: stopped joining the spare flops' clocks after the do-not-touch mark,,,,,,,
+spare-slice-3,spare_cells.rst,1_spare with 9-gate groups and LVT-only swaps at 15 ps: 161 swaps; 54.022% over the 53.99% target; stopped,,,,,,,54.022
+spare-slice-4,spare_cells.rst,1_spare with 7-gate groups and LVT/SLVT swaps at 10 ps: 152 swaps; routed with 0 violations,5.6,0.0,10.0,,0,,53.990
+spare-top-1,spare_cells.rst,1_spare on the grade top: leaves by D and QN hold at 8 ps; hold 5.0 to 3.5 ps (spares 19.2 and 13.5 um from their leaf drivers),12.3,0.0,3.5,,0,,53.068
+spare-top-2,spare_cells.rst,1_spare with SI pins counted at 8 ps and the span rule: no leaf for spare_spread5_ff,,,,,,,
+spare-top-3,spare_cells.rst,1_spare with a 6 ps hold floor and the span rule: routed with 0 violations,12.3,0.0,5.0,,0,,53.068
+try-slice-logic-1,spare_cells.rst,sign-off --only equiv rtl structure frozen slack constrained clocks on spare-slice-4: all 7 pass,5.0,0.0,9.2,,,,
+slice-r14-record-1,spare_cells.rst,whole sign-off --record of spare-slice-4: SIGNOFF PASS (29 checks; frozen among them); 28.824 mW,5.0,0.0,9.2,,0,,53.990
+top-r14-record-1,spare_cells.rst,whole sign-off --record of spare-top-3 beside slice-r14-record-1: SIGNOFF PASS (30 checks; frozen and levels among them); 141.629 mW,17.7,0.0,3.8,,0,,
+flat-r14-1,spare_cells.rst,flat timing on spare-slice-4 and spare-top-3: both modes SS and FF pass (hold FF 4.2),13.9,0.0,4.2,,,,
+targets-r14-1,spare_cells.rst,check-targets on the same: 17 of 17 (IR sum 1.76%; least budget margins 12.7 setup and 4.8 hold),,,,,,,53.990
+scan-r14-1,spare_cells.rst,scan shift through all 21 chains on the same netlists: pass,,,,,,,
+spare-check-1,spare_cells.rst,floorplan check with the first spare items: both levels failed spare_spread and spare_placement (faults of the check: FIXED read as FIRM; group edges against the register box),,,,,,,
+spare-check-2,spare_cells.rst,floorplan check after the check's fix: 12 of 12 on both levels; the bad case fails spare_groups and spare_ties,,,,,,,
+ci-r14-1,spare_cells.rst,.ci/run on a clean clone of 7b2ce41 with an empty HOME beside release14-attempt-1: 21 of 21 steps in 12 min 40 s,,,,,,,
+release14-attempt-1,spare_cells.rst,make -j 3 signoff SIGNOFF_FLAGS=--release on a clean clone of 7b2ce41: releases 1.0 to 1.3 and both release 1.4 levels byte for byte as the working build; stopped by hand in the slice's sign-off after the seventh review round,,,,,,,
+spare-slice-5,spare_cells.rst,1_spare with free-running leaves first and the span rule: no leaf for spare_busy0_ff,,,,,,,
+spare-slice-6,spare_cells.rst,1_spare with a 25 um reach from the leaf driver: no leaf but entry gates for spare_spread1_ff,,,,,,,
+spare-slice-7,spare_cells.rst,1_spare with hold buffers skipped: 154 swaps; 53.997% over the 53.99% target; stopped,,,,,,,53.997
+spare-slice-8,spare_cells.rst,1_spare with the plan's 54.0% as target: 147 swaps; routed with 0 violations,5.4,0.0,10.5,,0,,54.000
+spare-top-4,spare_cells.rst,1_spare on the top with free-running leaves first and a 25 um reach: setup 12.3 to 10.0 ps,10.0,0.0,5.0,,0,,53.068
+spare-top-5,spare_cells.rst,1_spare with leaf margins timed with the spare joined and a 25 um reach: setup 10.0 ps,10.0,0.0,5.0,,0,,53.068
+spare-top-6,spare_cells.rst,1_spare with a 12 um reach at the top: routed with 0 violations,12.2,0.0,5.0,,0,,53.068
+try-slice-frozen-1,spare_cells.rst,sign-off --only frozen equiv rtl structure with placement logic and clock_tree kept: frozen failed placement on 52 swapped cells in flipped rows,,,,,,,
+spare-slice-9,spare_cells.rst,1_spare with the swapped cells' lower left corners kept: routed with 0 violations; frozen 8 of 8 (try-slice-frozen-2),5.4,0.0,10.3,,0,,54.000
+slice-r14-record-2,spare_cells.rst,whole sign-off --record of spare-slice-9: SIGNOFF PASS (29 checks; frozen 8 of 8 among them); 28.844 mW,4.9,0.0,9.9,,0,,54.000
+top-r14-record-2,spare_cells.rst,whole sign-off --record of spare-top-6 beside slice-r14-record-2: SIGNOFF PASS (30 checks; frozen and levels among them); 141.716 mW,19.6,0.0,3.2,,0,,
+flat-r14-2,spare_cells.rst,flat timing on spare-slice-9 and spare-top-6: both modes SS and FF pass,13.9,0.0,4.2,,,,
+targets-r14-2,spare_cells.rst,check-targets on the same: 17 of 17 (IR sum 1.76%; least budget margins 12.6 setup and 4.9 hold),,,,,,,54.000
+scan-r14-2,spare_cells.rst,scan shift through all 21 chains on the same netlists: pass,,,,,,,
+release14-1,spare_cells.rst,make -j 3 signoff SIGNOFF_FLAGS=--release on a clean clone of 9511966 from an empty build folder (39 min; build 5 min): releases 1.0 to 1.3 byte for byte; release 1.4 DEFs 103228ff (slice) and ba226434 (top) as in the working build,,,,,,,
+slice-r14-release-1,spare_cells.rst,release 1.4 slice sign-off --release in release14-1: SIGNOFF PASS (30 checks; lock frozen and record among them),4.9,0.0,9.9,,0,,54.000
+top-r14-release-1,spare_cells.rst,release 1.4 top sign-off --release in release14-1 beside slice-r14-release-1: SIGNOFF PASS (31 checks; lock frozen levels and record among them); 141.7 mW,19.6,0.0,3.2,,0,,
+targets-r14-3,spare_cells.rst,make spare-checks in release14-1: flat timing both modes SS and FF and check-targets 17 of 17 (IR sum 1.76%; least budget margins 12.6 setup and 4.9 hold),13.9,0.0,4.2,,,,54.000
+scan-r14-3,spare_cells.rst,scan shift through all 21 chains at 100 MHz and the four-state check at 909 ps in release14-1: pass,,,,,,,
+spare-check-3,spare_cells.rst,make spare-floorplan-checks in release14-1: 12 of 12 on both levels; the bad case fails spare_groups spare_ties and spare_clock,,,,,,,
+ci-r14-2,spare_cells.rst,.ci/run on a clean clone of 9511966 with an empty HOME beside release14-1: 21 of 21 steps in 14 min,,,,,,,

@@ -19,8 +19,34 @@ four way SRAMs along the south edge.
 
 ## Targets and results
 
-**Release 1.3, a 1.1 GHz speed grade of release 1.2, is commit `53b6050`, signed off at both levels and flat with the release bars in one `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it (release13-1, 35 minutes).**
-It has release 1.2's RTL, function, ports, pins, pin order and outline at
+**Release 1.4, the 1.1 GHz grade with spare cells at both levels, is commit `9511966`, signed off at both levels and flat with the release bars in one `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it (release14-1, 39 minutes).**
+It is release 1.3 with spare cells, so that a small functional fix can be
+made in metal alone: the same RTL, function, ports, pins, pin order and
+outlines, and release 1.3's layouts with the spares placed, tied and routed
+among their cells by a stage of its own (specification, "Spare cells"; run
+record `runs/spare_cells.rst`; integration notes, "Spare cells (release
+1.4)"). Each slice has 12 logic groups (a scan flop, two inverters, NAND2,
+NOR2, XOR2, AOI22, OAI22 and a tie cell), two at each of the pipeline, the
+busy table, the reservation table and the ageing logic and four spread over
+it. The top has 12 logic groups, two at each of the bus station, the data
+buffer's control and the control registers and six spread over the top
+region, and two repeater groups in each channel. The slice gives back the
+spares' area by smaller LVT and SLVT cells (147 swaps) and stands at
+54.00% of its 54%. The release run rebuilt releases 1.0 to 1.3 byte for
+byte, built release 1.4, and read SIGNOFF PASS for its slice
+(slice-r14-release-1, `frozen` against release 1.3's slice with placement,
+logic and clock tree kept but the spares) and its top (top-r14-release-1,
+`frozen` and `levels` among the checks; `signoff/excerpts/ulysses_*_r14.txt`).
+Flat timing in both modes at SS and FF, check-targets 17 of 17, the
+floorplan check with its spare items, the scan shift through all 21 chains
+and the four-state check passed in the same run. A seventh review round
+(DR-46 to DR-52) was worked through the plan and its fixes are in.
+
+![The release 1.4 slice with its 12 spare groups boxed: flops green, gates yellow](doc/images/ulysses_slice_spares.png)
+
+Release 1.3, a 1.1 GHz speed grade of release 1.2, is commit `53b6050`,
+signed off in one `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+it (release13-1, 35 minutes). It has release 1.2's RTL, function, ports, pins, pin order and outline at
 both levels, and new layouts of both at 909 ps (specification, "Speed grade
 1.1 GHz"; run record `runs/speed_grade_1100.rst`). Both levels were
 synthesized again at the new period to RVT and LVT. An ECO stage on the
@@ -51,24 +77,25 @@ first such run, on `74e016f`, stopped in the build on a make race between
 two of the grade's targets, fixed in `53b6050` (`runs/speed_grade_1100.rst`,
 "Release run on a clean clone").
 
-| Figure | Release 1.2, 0.9 GHz | Release 1.3, 1.1 GHz | Runs (1.2; 1.3) |
-|---|---|---|---|
-| Clock period | 1,111 ps | 909 ps | |
-| Slice setup slack at SS / hold at FF, sign-off | +33.2 / +7.1 ps | +4.6 / +9.9 ps | slice-eco-release-1; slice-1100-release-2 |
-| Top setup slack at SS / hold at FF, sign-off | +12.7 / +3.2 ps | +21.6 / +2.5 ps | top-r12-release-1; top-1100-release-2 |
-| Flat timing, setup SS / hold FF, both modes | +2.4 / +5.0 ps | +14.0 / +4.2 ps | flat-ageing-2; targets-1100-3 |
-| Slice port budget margins, setup / hold, least | 10.7 / 5.5 ps | 12.6 / 4.8 ps | targets-ageing-1; targets-1100-3 |
-| Clock alignment slices to station, SS; FF (limit 30 ps) | -9.0..+1.7; +10.4..+20.7 ps | -20.5..-6.6; +13.2..+17.9 ps | same |
-| Top insertion delay SS / FF | 600 / 313 ps | 623 / 324 ps | same |
-| Slice cells RVT / LVT / SLVT | 13,235 / 386 / 0 | 11,456 / 2,036 / 11 | final DEFs |
-| Top cells RVT / LVT / SLVT | 21,880 / 3,573 / 0 | 20,795 / 4,640 / 313 | final DEFs |
-| SLVT share (limit 28%) | 0% | 0.1% slice, 1.2% top, 0.4% in all | check-targets |
-| Utilization, slice / top region (limit 54%) | 53.990% / 51.2% | 53.805% / 52.9% | check-targets |
-| Power, slice / whole block | 23.5 / 115.2 mW | 28.8 / 141.6 mW | sign-off `power` |
-| IR drop, slice / top (limits 1.5% / 1.5% at 0.9 GHz, 1.0% / 2.0% at 1.1 GHz) | 0.21% / 1.22% | 0.26% / 1.50% (1.76% together) | sign-off `ir` |
-| Scan chains, slice; top | 880, 906, 880, 880; 1,813 x 3, 1,812, 53 | 886, 887, 886, 887; 1,813 x 3, 1,812, 53 | scan check |
-| Bench: requests and lines per 1,000 cycles, GONE latency | 1000, 500, 8 | 1000, 500, 8 | sign-off `bench` |
-| Die area, outline | 462.78 x 79.92 um | the same | sign-off `frozen` |
+| Figure | Release 1.2, 0.9 GHz | Release 1.3, 1.1 GHz | Release 1.4, spares | Runs (1.2; 1.3; 1.4) |
+|---|---|---|---|---|
+| Clock period | 1,111 ps | 909 ps | 909 ps | |
+| Spare groups, slice; top | none | none | 12; 12 and 8 repeater | floorplan check |
+| Slice setup slack at SS / hold at FF, sign-off | +33.2 / +7.1 ps | +4.6 / +9.9 ps | +4.9 / +9.9 ps | slice-eco-release-1; slice-1100-release-2; slice-r14-release-1 |
+| Top setup slack at SS / hold at FF, sign-off | +12.7 / +3.2 ps | +21.6 / +2.5 ps | +19.6 / +3.2 ps | top-r12-release-1; top-1100-release-2; top-r14-release-1 |
+| Flat timing, setup SS / hold FF, both modes | +2.4 / +5.0 ps | +14.0 / +4.2 ps | +13.9 / +4.2 ps | flat-ageing-2; targets-1100-3; targets-r14-3 |
+| Slice port budget margins, setup / hold, least | 10.7 / 5.5 ps | 12.6 / 4.8 ps | 12.6 / 4.9 ps | targets-ageing-1; targets-1100-3; targets-r14-3 |
+| Clock alignment slices to station, SS; FF (limit 30 ps) | -9.0..+1.7; +10.4..+20.7 ps | -20.5..-6.6; +13.2..+17.9 ps | -20.5..-6.5; +13.2..+17.9 ps | same |
+| Top insertion delay SS / FF | 600 / 313 ps | 623 / 324 ps | 623 / 324 ps | same |
+| Slice cells RVT / LVT / SLVT | 13,235 / 386 / 0 | 11,456 / 2,036 / 11 | 11,417 / 2,161 / 33 | final DEFs |
+| Top cells RVT / LVT / SLVT | 21,880 / 3,573 / 0 | 20,795 / 4,640 / 313 | 20,927 / 4,640 / 313 | final DEFs |
+| SLVT share (limit 28%) | 0% | 0.1% slice, 1.2% top, 0.4% in all | 0.2% slice, 1.2% top, 0.5% in all | check-targets |
+| Utilization, slice / top region (limit 54%) | 53.990% / 51.2% | 53.805% / 52.9% | 54.000% / 53.1% | check-targets |
+| Power, slice / whole block | 23.5 / 115.2 mW | 28.8 / 141.6 mW | 28.8 / 141.7 mW | sign-off `power` |
+| IR drop, slice / top (limits 1.5% / 1.5% at 0.9 GHz, 1.0% / 2.0% at 1.1 GHz) | 0.21% / 1.22% | 0.26% / 1.50% (1.76% together) | 0.26% / 1.50% (1.76% together) | sign-off `ir` |
+| Scan chains, slice; top | 880, 906, 880, 880; 1,813 x 3, 1,812, 53 | 886, 887, 886, 887; 1,813 x 3, 1,812, 53 | the same | scan check |
+| Bench: requests and lines per 1,000 cycles, GONE latency | 1000, 500, 8 | 1000, 500, 8 | 1000, 500, 8 | sign-off `bench` |
+| Die area, outline | 462.78 x 79.92 um | the same | the same | sign-off `frozen` |
 
 ![The routed strip of the 1.1 GHz grade (grade-build-7), drawn as the released one](doc/images/ulysses_dir_1100_strip.png)
 
@@ -140,12 +167,21 @@ views and no layout, so every figure that involves an SRAM is an estimate.
 Both levels are built to GDS and hand-off views by `make views` from a clean
 checkout, and they rebuild byte for byte (two clones and the working
 build, `runs/top_repeatability.rst`, and every release run's clone). The
-hand-off set of release 1.2 is `build/ulysses_slice_eco/views/` and
-`build/ulysses_dir_r12/views/` (`doc/integration.rst`); those of release
-1.1 and 1.0 are built beside it.
+hand-off set of release 1.4 is `build/grade_1100/ulysses_slice_r14/views/`
+and `build/grade_1100/ulysses_dir_r14/views/` (`doc/integration.rst`);
+those of releases 1.0 to 1.3 are built beside it.
 
 Closed:
 
+- Release 1.4, commit `9511966`: spare cells in both levels of the 1.1 GHz
+  grade, by a stage on release 1.3's routed databases, on the same RTL,
+  pins and outlines. One `make signoff SIGNOFF_FLAGS=--release` on a clean
+  clone (release14-1) rebuilt releases 1.0 to 1.3 byte for byte and gave
+  SIGNOFF PASS for both release 1.4 levels, with `frozen` (placement, logic
+  and clock tree of release 1.3 kept but the spares) and `levels`, then
+  passed flat timing, check-targets, the floorplan check with its spare
+  items, the scan shift and the four-state check (`runs/spare_cells.rst`).
+  The review's DR-46 to DR-52 are fixed or stated.
 - Release 1.3, commit `53b6050`: the 1.1 GHz grade of release 1.2, on the
   same pins and outline. One `make signoff SIGNOFF_FLAGS=--release` on a
   clean clone (release13-1) rebuilt releases 1.0 to 1.2 byte for byte,
@@ -222,9 +258,22 @@ Closed:
 
 Open:
 
-- Release 1.3's margins are thin: the slice's setup at sign-off +4.6 ps,
-  the top's hold +2.5 ps, flat hold at FF +4.2 ps and the least budget hold
-  margin 4.8 ps (release13-1).
+- Release 1.4's margins are thin: the slice's setup at sign-off +4.9 ps,
+  the top's hold +3.2 ps, flat hold at FF +4.2 ps and the least budget hold
+  margin 4.9 ps, and the slice's utilization is at its limit, 54.000%
+  (release14-1). The top's setup at sign-off fell from +21.6 to +19.6 ps,
+  since sign-off's reference register for input delays moved with the
+  spare flops on the tree.
+- The spares have never been used: no metal-only fix has been made on this
+  base, so the reach and wire costs in the specification are estimates.
+  A fix in front of a register with less than about 80 ps of setup slack
+  cannot be made in metal at 909 ps; the spare stage lists 34 such
+  registers in the slice's focus units and 144 in the top's data-buffer
+  control (`1_spare.tight.txt`).
+- Two spare flops sit behind the clock gate of one table entry
+  (`spare_spread1` in the slice, `spare_spread2` at the top), where no
+  other leaf lies within reach; a fix that uses them in another enable
+  must move their clock pins, which changes a clock wire.
 
 - DR-27: the messages model does not cover a list member's request while
   the other node's STORE_COND or member request is open, nor the
@@ -253,7 +302,7 @@ Open:
 | `model/` | Murphi models of the messages and of the slice pipeline |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | layout flow: a small Tcl library, stage scripts, per-block setup, floorplan, clock and ECO files, pin-order files |
-| `eco/` | the budget ECO on the released top (release 1.1), and in `eco/ageing/` the ageing ECO on the released slice (release 1.2): patches, ECO logic, stages and make rules |
+| `eco/` | the budget ECO on the released top (release 1.1), in `eco/ageing/` the ageing ECO on the released slice (release 1.2): patches, ECO logic, stages and make rules, in `eco/grade_1100/` the grade's ECO stages, and in `eco/spare/` the spare stage of release 1.4 with each level's spare plan |
 | `scripts/` | the project's own checks: floorplan and scan targets, flat timing, targets that sign-off does not measure |
 | `signoff/` | sign-off configuration per level, the specification's locked limits, pending items, report excerpts |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol models, bus plan, integration notes, pictures |
@@ -268,9 +317,12 @@ levels and on release 1.2's patched slice, the slice through global placement wi
 floorplan and scan checks, the scan shift and four-state reset
 simulations, the top through placement on abstracts of the placed slice
 (`SLICE_VIEW_KIND=placed`), and the sign-off command's early run on both
-placed levels, and for the 1.1 GHz grade the lock, design and bench checks
-of both levels and both levels through placement. It took 9 minutes here
-on a clean clone of e293052 with an empty HOME (18 of 18 steps).
+placed levels, for the 1.1 GHz grade the lock, design and bench checks
+of both levels and both levels through placement, and for release 1.4 the
+spare stage of both levels (which builds the grade's routed layouts it
+starts from) and the floorplan check's spare items with their bad case.
+It took 14 minutes here on a clean clone of 9511966 with an empty HOME (21
+of 21 steps), beside the release run.
 
 `make` (or `make views`) builds every release to GDS and its hand-off
 views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of both
@@ -281,19 +333,28 @@ and `build/ulysses_dir/`, the budget ECO on that top (release 1.1) under
 the 1.1 GHz grade (release 1.3) under `build/grade_1100/`, whose hand-off
 set is `build/grade_1100/ulysses_slice/views/` and
 `build/grade_1100/ulysses_dir_eco/views/` (integration notes, "Speed grade
-1.1 GHz (release 1.3)"). The grade is the released flow called again with
+1.1 GHz (release 1.3)"), and release 1.4 beside it, whose hand-off set is
+`build/grade_1100/ulysses_slice_r14/views/` and
+`build/grade_1100/ulysses_dir_r14/views/` (integration notes, "Spare cells
+(release 1.4)"). The grade is the released flow called again with
 the grade's constraints and settings in that folder: `make grade-TARGET`
 makes any stage target of it, such as `grade-slice-place` or
 `grade-top-final`. The patched RTL and bench of release 1.2 are made under
 `build/ageing/src/` (`make ageing-sources`); the grade's design
-descriptions, with `clk` at 909 ps, under `build/grade_1100/src/`. A build
-of every release and the grade from an empty folder took 2 h 45 min here
-with `make -j 3 views` (run views-1100-1 in `runs/runs.csv`). Each release is signed off by its own target,
-which builds all first:
+descriptions, with `clk` at 909 ps, under `build/grade_1100/src/`. Release
+1.4's stages are targets of the grade's make: `grade-r14-slice-spare`,
+`grade-r14-top-spare` and their final stages, reports and views, which
+`make spare-views` calls in order. A build of every release from an empty folder took 5 minutes in the release
+1.4 run (release14-1, `make -j 3 views` inside `make signoff`). The
+2 h 45 min once recorded for views-1100-1 is not given here: it was taken
+at `87dc278`, whose grade targets still ran three makes of one build folder
+side by side (fixed in `53b6050`), and it was never broken down. Each release is
+signed off by its own target, which builds all first:
 
 | Release | Command | Sign-off configurations | Project's checks on |
 |---|---|---|---|
-| 1.3 (1.1 GHz grade) | `make signoff` | `ulysses_slice_1100.toml`, `ulysses_dir_1100.toml` | `grade-checks` (flat timing and check-targets on the grade), `grade-scan-check`, `grade-xcheck` |
+| 1.4 (1.1 GHz grade with spares) | `make signoff` | `ulysses_slice_r14.toml`, `ulysses_dir_r14.toml` | `spare-checks` (flat timing and check-targets), `spare-scan-check`, `grade-xcheck`, `spare-floorplan-checks` |
+| 1.3 (1.1 GHz grade) | `make signoff-1.3` | `ulysses_slice_1100.toml`, `ulysses_dir_1100.toml` | `grade-checks` (flat timing and check-targets on the grade), `grade-scan-check`, `grade-xcheck` |
 | 1.2 | `make signoff-1.2` | `ulysses_slice_eco.toml`, `ulysses_dir_r12.toml` | `FLAT_INPUTS=ageing_eco`, `ageing-scan-check`, `ageing-xcheck` |
 | 1.1 | `make signoff-1.1` | `ulysses_slice.toml`, `ulysses_dir_eco.toml` | `FLAT_INPUTS=budget_eco`, `scan-check-final`, `xcheck` |
 | 1.0 | `make signoff-1.0` | `ulysses_slice.toml`, `ulysses_dir.toml` | `FLAT_INPUTS=final`, `scan-check-final` on the release 1.0 top, `xcheck` |
@@ -305,9 +366,8 @@ utilization included), the scan shift through every chain and the
 four-state check. `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv` after a change that moves them, and
 `SIGNOFF_FLAGS=--release` applies the release bars. The slice's sign-off
-takes about 10 minutes and the top's about 45; the whole `make -j 3
-signoff SIGNOFF_FLAGS=--release` of release 1.2 took 58 minutes on a clean
-clone.
+takes about 6 minutes and the top's about 28 here. The whole `make -j 3 signoff SIGNOFF_FLAGS=--release` of
+release 1.4 took 39 minutes on a clean clone.
 
 Other targets: `make bench` (every bench run in the simulator),
 `make ageing-bench` (the same on the patched RTL and bench),
@@ -317,7 +377,9 @@ Other targets: `make bench` (every bench run in the simulator),
 `make top-region-picture`, `make clock-trunk-picture`, `make eco-picture`,
 and the stage targets `slice-synth` to `slice-final`, `top-synth` to
 `top-final`, `eco-budget` and `eco-final`, `ageing-synth`, `ageing-eco` and
-`ageing-final`, and `r12-final`. `FLAT_INPUTS` points flat timing,
+`ageing-final`, `r12-final`, and for release 1.4 `spare-picture` (the
+slice with its spares marked) and the floorplan check's spare targets
+`r14-slice-spare-check`, `r14-top-spare-check` and `r14-spare-check-bad`. `FLAT_INPUTS` points flat timing,
 check-targets and the bus plan at a release's layouts.
 
 The project needs these tools: the sign-off command `signoff` (the
