@@ -282,7 +282,7 @@ Open:
   specification's main reset section shows why neither can reach a port.
   The ageing logic's own reset of the age bits cannot be seen at the ports
   either, since every insert clears them too.
-- Margins are small in places: the flat run's setup at SS is +2.4 ps on
+- Release 1.2's margins are small in places: the flat run's setup at SS is +2.4 ps on
   the DRAM port's `mem_rsp_beat` input, the least slice budget margins are
   10.7 ps (setup) and 5.5 ps (hold), the slice's sign-off hold is +7.1 ps,
   and the slice's utilization is 53.990% of its 54%.
