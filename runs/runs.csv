@@ -162,3 +162,4 @@ targets-r14-3,spare_cells.rst,make spare-checks in release14-1: flat timing both
 scan-r14-3,spare_cells.rst,scan shift through all 21 chains at 100 MHz and the four-state check at 909 ps in release14-1: pass,,,,,,,
 spare-check-3,spare_cells.rst,make spare-floorplan-checks in release14-1: 12 of 12 on both levels; the bad case fails spare_groups spare_ties and spare_clock,,,,,,,
 ci-r14-2,spare_cells.rst,.ci/run on a clean clone of 9511966 with an empty HOME beside release14-1: 21 of 21 steps in 14 min,,,,,,,
+ci-r14-3,spare_cells.rst,.ci/run on a clean clone of c73ae97 with an empty HOME: 21 of 21 steps in 14 min 10 s,,,,,,,

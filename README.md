@@ -321,8 +321,8 @@ placed levels, for the 1.1 GHz grade the lock, design and bench checks
 of both levels and both levels through placement, and for release 1.4 the
 spare stage of both levels (which builds the grade's routed layouts it
 starts from) and the floorplan check's spare items with their bad case.
-It took 14 minutes here on a clean clone of 9511966 with an empty HOME (21
-of 21 steps), beside the release run.
+It took 14 minutes here on a clean clone of c73ae97 with an empty HOME (21
+of 21 steps), and as long on 9511966 beside the release run.
 
 `make` (or `make views`) builds every release to GDS and its hand-off
 views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of both
