@@ -1442,7 +1442,9 @@ the spare joined, timed on the estimate of its new wire, the leaf's flops
 must keep at least 10 ps of setup and 6 ps of hold slack at both ends of
 their paths (scan inputs too), and a leaf takes at most two spares. The
 cost is 0.45 fF of pin load and the branch to the spare on a leaf of 6 to
-35 other sinks.
+35 other sinks. The clock alignment across the levels moved by 0.1 ps at
+most (-20.5 to -6.5 ps at SS and +13.2 to +17.9 ps at FF, against -20.5 to
+-6.6 ps and +13.2 to +17.9 ps in release 1.3).
 Spares are named ``spare_<region><index>_<role>`` (``spare_busy1_ff``,
 ``spare_channel5_buf0``), with the tie net ``spare_<region><index>_low``.
 They are placed fixed and marked do-not-touch after the last stage that
