@@ -16,6 +16,7 @@ include eco/eco.mk
 include eco/ageing/ageing.mk
 include flow/grade_1100.mk
 include eco/spare/spare.mk
+include eco/window/window.mk
 include flow/spare_checks.mk
 include flow/checks.mk
 include flow/grade_1100_gap.mk

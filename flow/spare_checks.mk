@@ -33,3 +33,37 @@ r14-spare-check-bad: $(R14_SLICE_SPARE_DEF)
 	@for check in spare_groups spare_ties spare_clock; do \
 		grep -q "^FAIL $$check:" $(SPARE_CHECK_DIR)/spare_bad.log || { echo "the check missed the bad $$check"; exit 1; }; \
 	done
+
+# Release 1.5: the same check on the ECO's layout, told by the ECO's plan
+# which spares the logic took, and a bad case that spoils those
+R15_SLICE_DEF ?= $(BUILD)/grade_1100/ulysses_slice_r15/1_window.def
+R15_SPARE_USED = eco/window/ulysses_slice.tcl
+R15_SPARE_CHECKS = r15-slice-spare-check r15-spare-check-bad r15-spare-used-bad
+.PHONY: $(R15_SPARE_CHECKS)
+$(R15_SPARE_CHECKS): private FLOW_VTS = $(GRADE_VTS)
+$(R15_SPARE_CHECKS): private export FLOW_GRADE = grade_1100
+$(R15_SPARE_CHECKS): private export CHECK_SPARE = 1
+$(R15_SPARE_CHECKS): private export CHECK_SPARE_USED = $(R15_SPARE_USED)
+
+r15-slice-spare-check: $(R15_SLICE_DEF)
+	@$(call floorplan_check,ulysses_slice,$(R15_SLICE_DEF))
+
+r15-spare-check-bad: $(R15_SLICE_DEF)
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@! $(call floorplan_check,ulysses_slice,$(R15_SLICE_DEF),tests/cases/spare_bad.tcl) \
+		> $(SPARE_CHECK_DIR)/spare_bad_r15.log 2>&1
+	@grep "^applying\|^FAIL\|floorplan check" $(SPARE_CHECK_DIR)/spare_bad_r15.log
+	@for check in spare_groups spare_ties spare_clock; do \
+		grep -q "^FAIL $$check:" $(SPARE_CHECK_DIR)/spare_bad_r15.log || { echo "the check missed the bad $$check"; exit 1; }; \
+	done
+
+# The used spares spoiled: a used gate back on its tie, a free gate joined
+# to the logic and the used flop off its chain
+r15-spare-used-bad: $(R15_SLICE_DEF)
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@! $(call floorplan_check,ulysses_slice,$(R15_SLICE_DEF),tests/cases/spare_used_bad.tcl) \
+		> $(SPARE_CHECK_DIR)/spare_used_bad.log 2>&1
+	@grep "^applying\|^tied\|^joined\|^FAIL\|floorplan check" $(SPARE_CHECK_DIR)/spare_used_bad.log
+	@for check in spare_ties spare_chains; do \
+		grep -q "^FAIL $$check:" $(SPARE_CHECK_DIR)/spare_used_bad.log || { echo "the check missed the bad $$check"; exit 1; }; \
+	done

@@ -217,6 +217,17 @@ if {$spare_check && [file exists $spare_file]} {
     }
 }
 
+# Spare cells that a metal-only ECO took, named by its plan
+# (CHECK_SPARE_USED); the items below hold them to their new nets instead
+proc used_spares {plan} {
+    source $plan
+    return $window(used)
+}
+set spare_used {}
+if {$spare_check && [info exists ::env(CHECK_SPARE_USED)] && $::env(CHECK_SPARE_USED) ne ""} {
+    set spare_used [used_spares $::env(CHECK_SPARE_USED)]
+}
+
 # scan chains: each runs from scan_in[n] through SI pins, with buffers and
 # inverters allowed between, to scan_out[n]
 proc chain_successors {net} {
@@ -304,7 +315,7 @@ set spare_flops 0
 set plain_flops {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [dict exists $spare_cells [$inst getName]]} {
+    if {[string match SDF* $master] && [dict exists $spare_cells [$inst getName]] && [$inst getName] ni $spare_used} {
         incr spare_flops
     } elseif {[string match SDF* $master]} {
         incr scan_flops
@@ -454,6 +465,13 @@ if {$spare_check && ![info exists spare(regions)]} {
             }
         }
     }
+    foreach name $spare_used {
+        if {![dict exists $spare_cells $name]} {
+            lappend faults "the used $name is in no planned group"
+        } else {
+            dict set broken [lindex [dict get $spare_cells $name] 0] 1
+        }
+    }
     set complete [lmap group [dict keys $spare_groups] {
         expr {[dict exists $broken $group] ? [continue] : $group}
     }]
@@ -485,7 +503,7 @@ if {$spare_check && ![info exists spare(regions)]} {
         foreach iterm [$low getITerms] {
             set inst [$iterm getInst]
             set pin [$inst getName]/[[$iterm getMTerm] getName]
-            if {$inst ni $insts} {
+            if {$inst ni $insts || [$inst getName] in $spare_used} {
                 lappend faults "$pin is on ${group}_low"
             } elseif {[$iterm getIoType] ne "INPUT" && $inst ne $tie} {
                 lappend faults "$pin drives ${group}_low"
@@ -496,6 +514,23 @@ if {$spare_check && ![info exists spare(regions)]} {
         }
         foreach inst $insts {
             if {$inst eq $tie} continue
+            # a used cell: every input on a net of the logic, an output that drives
+            if {[$inst getName] in $spare_used} {
+                set drives 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getSigType] in {POWER GROUND}} continue
+                    set net [$iterm getNet]
+                    if {[$iterm getIoType] eq "INPUT" && $net eq "NULL"} {
+                        lappend faults "the used [$inst getName]/[[$iterm getMTerm] getName] is open"
+                    } elseif {[$iterm getIoType] ne "INPUT" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        incr drives
+                    }
+                }
+                if {!$drives} {
+                    lappend faults "the used [$inst getName] drives nothing"
+                }
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND}} continue
                 set pin [$inst getName]/[[$iterm getMTerm] getName]
@@ -514,7 +549,7 @@ if {$spare_check && ![info exists spare(regions)]} {
         }
     }
     verdict spare_ties [expr {![llength $faults]}] \
-        "[dict size $members] groups, inputs on their own low nets and outputs open [lrange $faults 0 4]"
+        "[dict size $members] groups, free cells' inputs on their own low nets and outputs open, [llength $spare_used] used cells on the logic's nets [lrange $faults 0 4]"
 
     # spare clocks: each flop on a leaf net that also clocks working flops
     set faults {}
@@ -573,8 +608,24 @@ if {$spare_check && ![info exists spare(regions)]} {
     if {![llength $spare_registers]} {
         lappend faults "no spare flops"
     }
+    set used_flops 0
     foreach flop $spare_registers {
         set low [$block findNet [lindex [dict get $spare_cells [$flop getName]] 0]_low]
+        # a used flop: scan input and enable off the low net, and QN on a chain
+        if {[$flop getName] in $spare_used} {
+            incr used_flops
+            foreach pin {SI SE} {
+                set iterm [$flop findITerm $pin]
+                if {[$iterm getNet] eq "NULL" || [$iterm getNet] eq $low} {
+                    lappend faults "the used [$flop getName]/$pin is not on the chain's nets"
+                }
+            }
+            set output [$flop findITerm QN]
+            if {[$output getNet] eq "NULL" || ![llength [chain_successors [$output getNet]]]} {
+                lappend faults "the used [$flop getName]/QN reaches no chain"
+            }
+            continue
+        }
         foreach pin {SI SE} {
             set iterm [$flop findITerm $pin]
             if {$iterm eq "NULL" || $low eq "NULL" || [$iterm getNet] ne $low} {
@@ -592,7 +643,7 @@ if {$spare_check && ![info exists spare(regions)]} {
         }
     }
     verdict spare_chains [expr {![llength $faults]}] \
-        "[llength $spare_registers] spare flops off the chains, chains $chains_by_clock [lrange $faults 0 4]"
+        "[expr {[llength $spare_registers] - $used_flops}] spare flops off the chains, $used_flops used on them, chains $chains_by_clock [lrange $faults 0 4]"
 
     # spare spread: the grid over the core (the top's own region at the top),
     # each unit's groups among its registers, channel groups in their channels
