@@ -31,10 +31,11 @@ include flow/grade_1100_gap.mk
 # targets is its own make of the grade's build folder, called one after the
 # other: two such makes side by side would build the same stages twice, into
 # the same files.
-.PHONY: release-views grade-views spare-views
-views: release-views grade-views spare-views
-release-views grade-views spare-views: $(AGEING_SRC)/done
+.PHONY: release-views grade-views spare-views window-views
+views: release-views grade-views spare-views window-views
+release-views grade-views spare-views window-views: $(AGEING_SRC)/done
 spare-views: grade-views
+window-views: spare-views
 
 release-views:
 	$(MAKE) slice-final slice-views
@@ -54,6 +55,18 @@ grade-views:
 	$(MAKE) grade-eco-reports
 	$(MAKE) grade-eco-views
 
+# release 1.5: the metal-only ECO on release 1.4's slice, then release
+# 1.4's top with the new slice's views
+window-views:
+	$(MAKE) window-sources
+	$(MAKE) window-r15-slice-final
+	$(MAKE) window-r15-slice-synth
+	$(MAKE) window-r15-slice-reports
+	$(MAKE) window-r15-slice-views
+	$(MAKE) window-r15-top-final
+	$(MAKE) window-r15-top-reports
+	$(MAKE) window-r15-top-views
+
 # release 1.4: the grade's layouts with spare cells, slice first
 spare-views:
 	$(MAKE) grade-r14-slice-final
@@ -65,15 +78,23 @@ spare-views:
 
 # Every level from the checkout to GDS, the sign-off command on the slice
 # and on the top of a release, then the project's own checks of both levels
-# together on the same layouts. signoff is release 1.4, the 1.1 GHz grade
-# with spare cells; signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0
-# sign off the earlier releases, which the same build holds.
+# together on the same layouts. signoff is release 1.5, the metal-only ECO
+# on release 1.4's slice; signoff-1.4 to signoff-1.0 sign off the earlier
+# releases, which the same build holds.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, or
 # --release for the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
+.PHONY: signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 signoff: views
+	signoff run signoff/ulysses_slice_r15.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ulysses_dir_r15.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) r15-top-same
+	$(MAKE) window-checks
+	$(MAKE) window-scan-check window-xcheck
+	$(MAKE) window-floorplan-checks
+
+signoff-1.4: views
 	signoff run signoff/ulysses_slice_r14.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/ulysses_dir_r14.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) spare-checks

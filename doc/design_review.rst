@@ -575,10 +575,17 @@ and reset bound still met at 909 ps.
        time kept its reservation under release 1.2 and can lose it under
        the grade.
      - medium
-     - The specification states the window in time at both clocks, and
-       that a round trip counted in the same clock keeps its margin. The
-       period stays at 2,048 cycles: the grade keeps release 1.2's RTL.
-     - The text only. The bench counts cycles and cannot show it.
+     - Fixed in release 1.5. A metal-only ECO on release 1.4's slice gives
+       the age counter a twelfth bit from spare cells, so an entry ages
+       4,097 to 8,192 cycles (3.72 to 7.45 us at 909 ps) after its
+       LOAD_LINKED, at least release 1.2's 2,275 ns. Releases 1.3 and 1.4
+       keep release 1.2's RTL and the shorter window, which the
+       specification states.
+     - The bench's ageing runs with the release 1.5 patch, which measure
+       ``age_window_min_cycles`` at the ports (4,100 cycles) and fail on
+       release 1.4's RTL, and the release 1.5 slice's sign-off goals
+       ``age_window_min_ns`` and ``age_window_min_ns_all_runs`` (at least
+       2,275 ns).
    * - DR-44
      - The chains are stitched anew, and every ASAP7 scan flop inverts, so
        the expected shift pattern depends on each chain's length.

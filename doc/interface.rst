@@ -494,8 +494,9 @@ section "Resets". At the ports this gives the following.
      - tied low in the RTL
 
 A main reset also empties every slice's reservation table and restarts its
-age counter, so no reservation survives it and no entry is aged before
-4,096 cycles (two periods) after the slice's reset ends. A control reset
+age counter, so no reservation survives it and no entry is aged before two
+periods after the slice's reset ends: 4,096 cycles up to release 1.4 and
+8,192 cycles in release 1.5. A control reset
 leaves the reservations and their ages alone.
 
 Inputs are ignored while their port is held off. A request, beat or access
@@ -581,8 +582,10 @@ independent.
        more lines are not covered ("Ulysses-DIR specification", section
        "Reservations and conditional stores").
    * - STORE_COND long after its LOAD_LINKED (release 1.2)
-     - An entry becomes aged one to two periods of 2,048 ``clk`` cycles
-       after the LOAD_LINKED that last entered it. The exact edges follow
+     - An entry becomes aged one to two periods after the LOAD_LINKED that
+       last entered it. The period is 2,048 ``clk`` cycles in releases 1.2
+       to 1.4 and 4,096 cycles in release 1.5, so an entry ages 4,097 to
+       8,192 cycles (3.72 to 7.45 us at 909 ps) after its LOAD_LINKED. The exact edges follow
        from the age counter in "Ulysses-DIR specification", section
        "Reservations and conditional stores". A STORE_COND from its node
        gets SC_OK as long as the entry stands, aged or not, and SC_FAIL

@@ -228,11 +228,15 @@ contender (review DR-25). Release 1.2 therefore lets an entry that nobody has
 refreshed for a long time give way to a LOAD_LINKED that finds the table
 full.
 
-Each slice has one 11-bit age counter, ``age_count``, in the reservation
-table. It counts every cycle of ``clk`` and wraps from 2,047 to 0. The cycle
-in which it holds 2,047 is the age tick (``age_tick``), so a tick comes
-every P = 2,048 cycles, or 2.28 us at 0.9 GHz. The wrap is not an error and
-repeats for as long as the clock runs. Each entry has two bits on the
+Each slice has one age counter, ``age_count``, in the reservation table, of
+``AGE_COUNT_W`` bits: 11 in releases 1.2 to 1.4 and 12 from release 1.5
+("Metal-only ECO (release 1.5)"). It counts every cycle of ``clk`` and
+wraps from all ones to 0. The cycle in which it holds all ones is the age
+tick (``age_tick``), so a tick comes every P = 2^AGE_COUNT_W cycles: 2,048
+cycles (2.28 us at 0.9 GHz, 1.86 us at 1.1 GHz) up to release 1.4, and
+4,096 cycles (3.72 us at 1.1 GHz) in release 1.5. The wrap is not an error
+and repeats for as long as the clock runs. The figures below are given for
+P = 2,048 and scale with P. Each entry has two bits on the
 ungated clock, ``entry_mark`` and ``entry_aged``, which change at each edge
 as the first matching row below says.
 
@@ -1286,13 +1290,22 @@ the slice port budgets on that layout (delay cells before outputs that meet
 hold narrowly, larger repeaters on inputs that arrive late). The flat run of
 both final layouts is the check of all three.
 
-Ageing. The reservation ages count cycles of ``clk``, so at 1.1 GHz an entry
-is aged 2,049 to 4,096 cycles (1.86 to 3.72 us) after its last LOAD_LINKED,
-against 2.28 to 4.55 us at 0.9 GHz. The honest round trip that the period
-was derived from is 2,000 cycles of the same clock, and a node whose round
-trip is counted in this clock keeps its margin. A node that needs more than
-1.86 us in time, whatever the clock, can lose its reservation to a full
-table under the grade where it kept it under release 1.2.
+Ageing. The reservation ages count cycles of ``clk``, so at 1.1 GHz
+release 1.3 and 1.4 age an entry 2,049 to 4,096 cycles (1.86 to 3.72 us)
+after its last LOAD_LINKED, against 2.28 to 4.55 us at 0.9 GHz. A node that
+needs more than 1.86 us in time can lose its reservation to a full table
+under those releases where it kept it under release 1.2 (review DR-43).
+Release 1.5 gives the counter a twelfth bit in metal, so the window is
+4,097 to 8,192 cycles (3.72 to 7.45 us) and again longer in time than
+release 1.2's ("Metal-only ECO (release 1.5)").
+
+=======  ==========  ====================  =====================
+Release  Clock       Window (cycles)       Window (time)
+=======  ==========  ====================  =====================
+1.2      1,111 ps    2,049 to 4,096        2.28 to 4.55 us
+1.3, 1.4 909 ps      2,049 to 4,096        1.86 to 3.72 us
+1.5      909 ps      4,097 to 8,192        3.72 to 7.45 us
+=======  ==========  ====================  =====================
 
 Neighbours. The router and the DRAM controller run at 1.1 GHz too. They must
 drive the block's inputs within 364 ps (router) and 409 ps (DRAM) of the
@@ -1462,3 +1475,124 @@ IR drop of both levels stays at release 1.3's, 0.26% and 1.50% (run record
 "Spare cells (release 1.4)"). The project's floorplan and scan check
 counts the groups by region, checks their places, their tie nets and open
 outputs, their clocks and names, and that no spare is on a chain.
+
+Metal-only ECO (release 1.5)
+============================
+
+Release 1.5 is release 1.4 with one functional change made in metal and
+vias alone, on release 1.4's routed slice: the reservation table's age
+counter gains a twelfth bit. It is the first fix made with the spares. The
+top's layout is release 1.4's, with the release 1.5 slice in its four
+places. Pins, pin order, outlines, cells, fill and clock tree of both
+levels stay as they were.
+
+Why. The age counter counts cycles, so the grade's shorter period shortened
+the ageing window in time (review DR-43). At 1,111 ps an entry ages 2,049 to
+4,096 cycles after its last LOAD_LINKED, 2.28 to 4.55 us. At 909 ps the same
+cycles are 1.86 to 3.72 us, so a node whose honest round trip takes 2.0 us
+kept its reservation under release 1.2 and can lose it under release 1.4.
+Release 1.5 must again give every entry at least release 1.2's 2,048 x
+1.111 ns = 2,275 ns. With 12 bits the period is P = 4,096 cycles, and an
+entry ages 4,097 to 8,192 cycles (3.72 to 7.45 us) after its last
+LOAD_LINKED. The cost is the other end of the window: an abandoned
+reservation now holds its entry up to 7.45 us, against 4.55 us in release
+1.2 and 3.72 us in release 1.4. We kept the bit rather than a count that
+ends at 2,503 or so, because a power of two needs no compare, and a longer
+hold costs a node with an abandoned entry only a later take-over.
+
+=======  ==========  ====================  =====================
+Release  Clock       Window (cycles)       Window (time)
+=======  ==========  ====================  =====================
+1.2      1,111 ps    2,049 to 4,096        2.28 to 4.55 us
+1.3, 1.4 909 ps      2,049 to 4,096        1.86 to 3.72 us
+1.5      909 ps      4,097 to 8,192        3.72 to 7.45 us
+=======  ==========  ====================  =====================
+
+The RTL. The change is one line of the reservation table, ``AGE_COUNT_W``
+from 11 to 12, applied as a patch on top of release 1.2's. The counter still
+counts every cycle and wraps through zero, and the tick is still the cycle
+in which every bit is one. The new top bit toggles at the old tick (the low
+11 bits all ones) and is cleared by the main reset like the rest of the
+counter, so it is known one edge after reset and the first tick after
+reset comes 4,096 cycles after it, as before with 2,048.
+
+The logic that the ECO maps. Every register of the slice holds its value
+inverted (SDFHx1 has only QN), so the new flop's QN is ``count_n``, the
+inverse of bit 11, and the old tick's net ``tick_n`` is low in the tick
+cycle. Two small cones do the job:
+
+* next state, ``next = reset_n & (count_n ^ tick_n)``: an XOR, a NAND2 with
+  the slice's synchronous reset and an inverter. Bit 11 toggles when the old
+  tick is low and is cleared in reset.
+* new tick, ``tick_new_n = tick_n | count_n``: a NOR2 and an inverter, low
+  only in the old tick with bit 11 set.
+
+The new tick drives the entries' age bits. The old tick net keeps its
+driver's loads that serve the counter itself (the low 11 bits wrap the same
+way), and every load that serves the age bits moves to the new tick.
+
+Which spares. The stage takes, for each role, the nearest free spare to the
+old tick's driver whose tie wire reaches its inputs without M4 or above.
+Most groups reach their flop's D pin over a short M4 bridge, because the
+flop's own M2 pins crowd the M2 track beside it, and a flop from such a
+group would change M4 when it leaves its tie. So the gates come from
+``spare_ageing0`` (XOR, NAND, both inverters and NOR, 2 um from the old
+tick's driver) and the flop from ``spare_spread2``, 10 um north, one of the
+two groups whose tie wires stay below M4. Its clock pin is already on the
+free-running leaf of ``age_count[0]``. ``spare_ageing0``'s flop, AOI and OAI
+and ``spare_spread2``'s gates stay free on their tie nets.
+
+=======================  ===================  =================================
+Cell                     Role                 Inputs
+=======================  ===================  =================================
+``spare_ageing0_xor``    count_n ^ tick_n     ``count_n``, old tick
+``spare_ageing0_nand``   reset                ``reset_n``, the XOR
+``spare_ageing0_inv0``   next state           the NAND
+``spare_spread2_ff``     bit 11 (QN inverted)  D from the inverter, SE, SI
+``spare_ageing0_nor``    new tick             old tick, ``count_n``
+``spare_ageing0_inv1``   new tick, low        the NOR
+=======================  ===================  =================================
+
+The new bit's register keeps its spare's name, ``spare_spread2_ff``, and
+sign-off's equivalence check pairs it with the resynthesized RTL's
+``age_count[11]`` by its function.
+
+Scan. The flop is a scan flop, so it joins a chain by metal: its SE goes on
+the nearest wire of ``scan_en``'s tree, and it takes the place between two
+neighbouring flops of a chain of 886, the shorter kind, at the link with
+the least new wire. The earlier flop's QN then drives its SI, and its QN
+drives the later flop's SI, besides the logic. The slice's chains become
+886, 887, 887 and 887 flops long, and the top's 21 chains each cross one
+slice chain, so some grow by a flop.
+
+Timing. The new tick adds a NOR2 and an inverter to the path from the
+counter to the age bits. No register of the ageing logic had less than
+80 ps of setup slack at SS in release 1.4 (the spare stage's list), and the
+estimate for a gate pair beside its group is about 40 ps ("Spare cells").
+The wire from the inverter to the entries is the old tick's own. The next-state cone has its whole period, less the tick's
+arrival, and the new flop's output reaches the gates over about 10 um.
+Hold is met at FF by the gates' own delay. No cell may be added, so a path
+that missed would take another group or a spare inverter pair as delay, not
+a buffer.
+
+Which layers change. No cell is added, removed, moved, resized or given
+another flavour, and the fill stays, so the base layers are release 1.4's.
+The changed nets are cut back to the pins they keep, and only their new
+wires are routed, on M2 and M3, with every other wire of the slice held as
+fixed metal. M1 changes only by the pads of the new V1 vias. M4, M5, V3,
+V4 and everything above them are kept shape for shape, and sign-off's
+``frozen`` check holds them by name. A stub of a cut net is removed back to
+its first junction, except where the cut would reach a held layer, in which
+case the stage stops and says so.
+
+The stage, step by step (``eco/window``): a table of which spare cells
+leave their tie without a held layer (``reach.py``); the connections
+(``connect.tcl``), which find the tick, the reset, the scan enable and the
+chain link by query on release 1.4's routed database; the cut-back of each
+changed net's wires (``prune.py``); the routing of the new wires alone in a
+scratch database read from the DEF, where a net that gains a pin is routed
+as a branch to a tap, the nearest segment of its kept wire on M2 or M3
+(``route.tcl``); the splice of the new wires into their nets
+(``splice.py``); and the read-back, with the router's DRC, antenna and
+wiring checks and the timing of both modes (``finish.tcl``). The final
+stage and the views are then made as for release 1.4.
