@@ -812,6 +812,84 @@ registers lie -20.5 to -6.5 ps from the bus station's at SS and +13.2 to
 +17.9 ps at FF (flat-r14-2, targets-r14-2). The scan chains are release
 1.3's, since no spare is on a chain.
 
+Metal-only ECO (release 1.5)
+============================
+
+Release 1.5 is release 1.4 with the slice's reservation age counter one bit
+longer, made in metal and vias alone on release 1.4's routed slice. Every
+cell, its place, size and flavour, the fill, the clock tree, the pins and
+the outlines of both levels are release 1.4's. The top's layout is release
+1.4's, byte for byte in its DEF, with the release 1.5 slice in its four
+places. It drops into the strip in place of release 1.4, and everything in
+"Spare cells (release 1.4)" holds for it but what follows. The plan is in
+"Ulysses-DIR specification", section "Metal-only ECO (release 1.5)", and
+the run record is "Metal-only ECO (release 1.5)" in ``runs/``.
+
+``make views`` builds release 1.5 under ``build/grade_1100/``:
+
+======================================================  =================================
+Folder                                                  Level and layout
+======================================================  =================================
+``build/grade_1100/ulysses_slice_r15/views/``           slice: release 1.4's slice after
+                                                        the metal-only ECO
+``build/grade_1100/ulysses_dir_r15/views/``             top: release 1.4's top, with the
+                                                        release 1.5 slice's views
+======================================================  =================================
+
+The slice's LEF has the same pins, shapes and obstructions as release
+1.4's, with the supply pins listed first, and its Liberty views differ only
+in the timing of the paths inside.
+
+Ageing window. An entry ages 4,097 to 8,192 ``clk`` cycles after the
+LOAD_LINKED that last entered it, 3.72 to 7.45 us at 909 ps, against 1.86
+to 3.72 us in release 1.4 and 2.28 to 4.55 us in release 1.2 at 1,111 ps.
+A node whose round trip takes up to 3.72 us keeps its reservation, and an
+abandoned reservation holds its entry up to 7.45 us. No entry is aged
+before 8,192 cycles after a main reset.
+
+Layers. The ECO changed M1 (the pads of new V1 vias only), V1, M2, V2 and
+M3 of the slice. V3, M4, V4, M5 and every layer above, the base layers and
+the fill are release 1.4's, and the top changed in no layer. The slice's
+sign-off ``frozen`` check names the held layers and the top's DEF equals
+release 1.4's.
+
+Spares used and left. The ECO took six cells: ``spare_spread2_ff`` for the
+counter's twelfth bit (it keeps that name) and ``spare_ageing0_xor``,
+``_nand``, ``_inv0``, ``_nor`` and ``_inv1`` for its next state and the new
+tick. The slice keeps 10 complete groups of its 12 (``spare_pipeline0``,
+``1``, ``spare_busy0``, ``1``, ``spare_reservation0``, ``1``,
+``spare_ageing1``, ``spare_spread0``, ``1`` and ``3``), and the free cells
+of the two used groups (``spare_ageing0``'s flop, AOI22 and OAI22,
+``spare_spread2``'s seven gates) stay on their tie nets. The top keeps all
+its 20 groups. The new flop is on chain 2 of the slice, which is now 887
+flops long like chains 1 and 3, and chain 0 stays at 886. The top's
+chains that cross slice chain 2 grow by one flop each, so the test
+patterns must come from the release 1.5 netlists.
+
+The next metal-only fix on this base is made the same way, with the same
+stage (``eco/window``) and a plan file of its own:
+
+- Take each cell from a group whose tie wire leaves it without M4. The
+  stage's reach table (``1_window.reach``) lists, for every spare, whether
+  its inputs hang on M4: in the slice every flop but ``spare_busy0_ff`` and
+  ``spare_spread2_ff`` (now used) reaches its D over a short M4 bridge, as
+  do every cell of ``spare_ageing1`` and the flop, both inverters, NAND and
+  XOR of ``spare_busy1`` (21 of 96 cells). Taking one of these costs a
+  change of M4 and V3.
+- Give the new logic's nets by function in the plan and let the stage find
+  the existing nets by query, as it finds the tick, the reset and the scan
+  enable here. It cuts each changed net back to the pins it keeps, routes
+  only the new wires on M2 and M3 with every other wire held, and splices
+  them back, so the router touches nothing else.
+- A new flop joins the chain of the nearest link of a shorter chain by its
+  SI, SE and QN. Chain 0 of the slice is now the only one of 886 flops.
+- Gates inserted into a path cost more than the specification's first
+  estimate when the inserted inverter drives an existing long wire: the new
+  tick cost 67.5 ps at SS (release 1.4 +175.7 ps, release 1.5 +108.2 ps on
+  the same path), about the estimate for a gate pair with 17.5 um of wire.
+- Run the whole sign-off of the slice and of the top, flat timing, the scan
+  shift and the floorplan check with the plan's used cells afterwards.
+
 Estimates
 =========
 
