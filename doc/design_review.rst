@@ -746,6 +746,107 @@ and SLVT is 0.26% of the slice's cells.
        its driver.
      - The text only.
 
+An eighth round, on the same terms, reviewed release 1.5's metal-only ECO
+plan from the requirements and the specification's "Metal-only ECO (release
+1.5)" section, and worked its cases on the ECO stage's logs, the bench's
+logs on both RTLs and the release 1.5 slice's sign-off. Its six cases are
+DR-53 to DR-58. It worked through a main reset in mid-count with bit 11
+set and the first tick after it, entries written in the cycle of the old
+tick and of the new one, the tick path's setup at SS and hold at FF, the new
+flop in scan shift and its chain, the equivalence of the ECO'd netlist with
+the resynthesized patched RTL under the spare's name, antenna rules on the
+new wires, the held layers, the cut-back and splice, the bench's figure,
+the four-state behaviour after reset and the choice of spares, and found
+the following sound. In reset the NAND's ``reset_n`` input is the same net
+(``net180``) that clears the counter's low bits, so bit 11 is cleared at the
+first edge in reset, and the bench's reset at count 2,747 put the first tick
+after it at count 4,095 as planned. An entry written at count 2,047 is still
+young 6,144 cycles later, and one written in the new tick's cycle wins over
+the tick and ages 8,194 cycles later. The tick path keeps +108.2 ps of setup
+at SS and +65.5 ps of hold at FF, and the slice's worst figures are
+unchanged. Sign-off's equivalence check pairs all 3,547 registers, and the
+project's own proof is EQUIVALENT with registers left unpaired. A mutant
+whose new tick equals the old one (the new bit left dangling) did not pass
+that proof: it ended undecided after 878 s, which is not a pass. A diff of
+the two releases' DEFs changes 12 nets, only in V1, M2, V2 and M3 shapes,
+and nothing on V3 or above. The figure ``age_window_min_cycles`` comes from
+passing tests only, and an entry that aged early fails their probes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-53
+     - The plan listed the router's antenna check as cover for the new
+       wires, but the kit's LEFs hold no antenna rules, so that check and
+       sign-off's (not applicable) judge nothing, and no diode may be
+       added. The longest new nets are about 13 um of M2 and M3 into one
+       gate.
+     - medium
+     - The specification and the run record state that antenna is not
+       checked on this kit and give the longest new wires.
+     - The text only. Not checked.
+   * - DR-54
+     - The plan said the top's chains each cross one slice chain and "some
+       grow by a flop". Chains 7, 11, 15 and 19 grow from 886 to 887 flops
+       and flip their end-to-end polarity, the integration notes' chain
+       table still gave release 1.2's lengths, and the shift check takes
+       lengths and polarity from the netlists, so it passes for any chain.
+     - medium
+     - The plan names the four chains and the polarity flip, the
+       integration notes give the chains of releases 1.1 to 1.5, and
+       ``window-scan-check`` holds both levels' chains to a committed
+       table (``tests/cases/scan_chains_r15_*.txt``). On release 1.4's
+       netlists it fails on chain 2 of the slice and on chains 7, 11, 15
+       and 19 of the top.
+     - ``make window-scan-check`` in CI's release runs and the release
+       run.
+   * - DR-55
+     - The plan said hold is met by the gates' own delay, but the two new
+       SI links are wires alone. Their hold at FF comes from the clock
+       arrivals (+12.2 ps into the new flop from a gated busy-table leaf,
+       +20.3 ps out of it), and the stage chooses the link by wire length
+       alone.
+     - low
+     - The plan says where the links' hold comes from, and the stage's
+       read-back and the run record give both links' hold slack.
+     - ``1_window.paths.txt``, sign-off ``slack`` in the shift mode.
+   * - DR-56
+     - The plan's estimate of about 40 ps for the gate pair missed that the
+       inverter now drives the old tick's 17 um wire: the pair costs
+       34.4 ps and 52.4 ps, and the path's slack fell from 175.7 ps to
+       108.2 ps.
+     - low
+     - The plan gives the measured figures and that the estimate for a
+       gate pair with 17.5 um of wire applies.
+     - The run record's path table.
+   * - DR-57
+     - "Every register of the slice holds its value inverted" is wrong:
+       a flop stores its D and gives it out inverted on QN. The stage and
+       the logic follow the right reading, but the sentence invites an
+       inverted D in the next fix.
+     - low
+     - The sentence corrected.
+     - The text only.
+   * - DR-58
+     - The Ageing section said its figures scale with P, but the honest
+       holder's margin in its round-trip example does not: it is release
+       1.2's at 0.9 GHz.
+     - low
+     - The section marks its figures as release 1.2's and gives release
+       1.5's margin (about 1,630 cycles at 909 ps).
+     - The text only.
+
+Not tried in this round: the floorplan check's spare items with the used
+cells were read and not run by the reviewer (they run in CI). No four-state
+run exists on the ECO'd netlist; sign-off's gate simulation from random and
+all-ones starts covers it in two states.
+
 The models are described in "Protocol models". The first round also checked
 and found sound the address split and the 34-bit entry, the SRAM footprints,
 the 480 x 80 um outline under our definition of utilization, the one-cycle

@@ -392,22 +392,28 @@ clock per chain, so they exist only in the netlists, and the RTL ties
 ``clk`` chains, bit 4 is its ``cfg_clk`` chain, and bit 5 + 4s + c is chain
 c of slice s (s and c from 0 to 3). ASAP7's scan flop has only an inverted
 output, so a chain inverts at each stage, and the table gives whether it
-inverts from end to end. The lengths are those of the routed netlists of
-top-eco-1 and ageing-eco-3 (``make ageing-scan-check``). The ageing ECO put
-its 27 new flops into chain 1 of the slice, which had 879 flops in releases
-1.0 and 1.1 and inverted from end to end.
+inverts from end to end. Releases 1.1 and 1.2 have the lengths of the
+routed netlists of top-eco-1 and ageing-eco-3 (``make ageing-scan-check``).
+The ageing ECO put its 27 new flops into chain 1 of the slice, which had
+879 flops in releases 1.0 and 1.1 and inverted from end to end. The 1.1 GHz
+grade (releases 1.3 and 1.4) stitched both levels anew, and release 1.5's
+metal-only ECO put one flop into chain 2 of the slice, so chains 7, 11, 15
+and 19 of the top grew by one flop and flipped their polarity (``make
+window-scan-check``, which also holds the chains to this table).
 
-==========================  =======  ======  ============
-Bits                        Clock    Flops   End to end
-==========================  =======  ======  ============
-0, 2, 3                     clk      1,813   inverting
-1                           clk      1,812   not inverting
-4                           cfg_clk  53      inverting
-5 + 4s, 7 + 4s, 8 + 4s      clk      880     not inverting
-6 + 4s                      clk      906     not inverting
-==========================  =======  ======  ============
+==========================  =======  =====================  =====================  =====================
+Bits                        Clock    Releases 1.1, 1.2      Releases 1.3, 1.4      Release 1.5
+==========================  =======  =====================  =====================  =====================
+0, 2, 3                     clk      1,813, inverting       1,813, inverting       1,813, inverting
+1                           clk      1,812, not inverting   1,812, not inverting   1,812, not inverting
+4                           cfg_clk  53, inverting          53, inverting          53, inverting
+5 + 4s                      clk      880, not inverting     886, not inverting     886, not inverting
+6 + 4s                      clk      906, not inverting     887, inverting         887, inverting
+7 + 4s                      clk      880, not inverting     886, not inverting     887, inverting
+8 + 4s                      clk      880, not inverting     887, inverting         887, inverting
+==========================  =======  =====================  =====================  =====================
 
-That makes 7,304 scan flops in the top region and 3,546 in each slice. The
+That makes 7,304 scan flops in the top region and 3,546 in each slice (3,547 in release 1.5). The
 longest chain takes 1,813 shift cycles, or 18.1 us at 10 ns. The scan check
 shifted a pattern through all 21 chains of these netlists in simulation with
 no wrong bit. The constraints define the functional and the shift mode only,

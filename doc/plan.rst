@@ -235,8 +235,11 @@ wraps from all ones to 0. The cycle in which it holds all ones is the age
 tick (``age_tick``), so a tick comes every P = 2^AGE_COUNT_W cycles: 2,048
 cycles (2.28 us at 0.9 GHz, 1.86 us at 1.1 GHz) up to release 1.4, and
 4,096 cycles (3.72 us at 1.1 GHz) in release 1.5. The wrap is not an error
-and repeats for as long as the clock runs. The figures below are given for
-P = 2,048 and scale with P. Each entry has two bits on the
+and repeats for as long as the clock runs. The figures below are release
+1.2's, for P = 2,048 at 0.9 GHz. The rules and the edges scale with P, and
+the honest holder's margin in the round-trip example below is release
+1.2's. At release 1.5's P = 4,096 and 909 ps, the same 2.22 us round trip
+is about 2,444 cycles, so the margin is about 1,630 cycles. Each entry has two bits on the
 ungated clock, ``entry_mark`` and ``entry_aged``, which change at each edge
 as the first matching row below says.
 
@@ -1299,13 +1302,13 @@ Release 1.5 gives the counter a twelfth bit in metal, so the window is
 4,097 to 8,192 cycles (3.72 to 7.45 us) and again longer in time than
 release 1.2's ("Metal-only ECO (release 1.5)").
 
-=======  ==========  ====================  =====================
-Release  Clock       Window (cycles)       Window (time)
-=======  ==========  ====================  =====================
-1.2      1,111 ps    2,049 to 4,096        2.28 to 4.55 us
-1.3, 1.4 909 ps      2,049 to 4,096        1.86 to 3.72 us
-1.5      909 ps      4,097 to 8,192        3.72 to 7.45 us
-=======  ==========  ====================  =====================
+=========  ==========  ====================  =====================
+Release    Clock       Window (cycles)       Window (time)
+=========  ==========  ====================  =====================
+1.2        1,111 ps    2,049 to 4,096        2.28 to 4.55 us
+1.3, 1.4   909 ps      2,049 to 4,096        1.86 to 3.72 us
+1.5        909 ps      4,097 to 8,192        3.72 to 7.45 us
+=========  ==========  ====================  =====================
 
 Neighbours. The router and the DRAM controller run at 1.1 GHz too. They must
 drive the block's inputs within 364 ps (router) and 409 ps (DRAM) of the
@@ -1500,13 +1503,13 @@ reservation now holds its entry up to 7.45 us, against 4.55 us in release
 ends at 2,503 or so, because a power of two needs no compare, and a longer
 hold costs a node with an abandoned entry only a later take-over.
 
-=======  ==========  ====================  =====================
-Release  Clock       Window (cycles)       Window (time)
-=======  ==========  ====================  =====================
-1.2      1,111 ps    2,049 to 4,096        2.28 to 4.55 us
-1.3, 1.4 909 ps      2,049 to 4,096        1.86 to 3.72 us
-1.5      909 ps      4,097 to 8,192        3.72 to 7.45 us
-=======  ==========  ====================  =====================
+=========  ==========  ====================  =====================
+Release    Clock       Window (cycles)       Window (time)
+=========  ==========  ====================  =====================
+1.2        1,111 ps    2,049 to 4,096        2.28 to 4.55 us
+1.3, 1.4   909 ps      2,049 to 4,096        1.86 to 3.72 us
+1.5        909 ps      4,097 to 8,192        3.72 to 7.45 us
+=========  ==========  ====================  =====================
 
 The RTL. The change is one line of the reservation table, ``AGE_COUNT_W``
 from 11 to 12, applied as a patch on top of release 1.2's. The counter still
@@ -1516,10 +1519,10 @@ in which every bit is one. The new top bit toggles at the old tick (the low
 counter, so it is known one edge after reset and the first tick after
 reset comes 4,096 cycles after it, as before with 2,048.
 
-The logic that the ECO maps. Every register of the slice holds its value
-inverted (SDFHx1 has only QN), so the new flop's QN is ``count_n``, the
-inverse of bit 11, and the old tick's net ``tick_n`` is low in the tick
-cycle. Two small cones do the job:
+The logic that the ECO maps. Every register of the slice stores the value
+on its D and gives it out inverted (SDFHx1 has only QN), so the new flop
+takes bit 11's next value on D, its QN is ``count_n``, the inverse of bit
+11, and the old tick's net ``tick_n`` is low in the tick cycle. Two small cones do the job:
 
 * next state, ``next = reset_n & (count_n ^ tick_n)``: an XOR, a NAND2 with
   the slice's synchronous reset and an inverter. Bit 11 toggles when the old
@@ -1548,7 +1551,7 @@ Cell                     Role                 Inputs
 ``spare_ageing0_xor``    count_n ^ tick_n     ``count_n``, old tick
 ``spare_ageing0_nand``   reset                ``reset_n``, the XOR
 ``spare_ageing0_inv0``   next state           the NAND
-``spare_spread2_ff``     bit 11 (QN inverted)  D from the inverter, SE, SI
+``spare_spread2_ff``     bit 11, QN inverted  D from the inverter, SE, SI
 ``spare_ageing0_nor``    new tick             old tick, ``count_n``
 ``spare_ageing0_inv1``   new tick, low        the NOR
 =======================  ===================  =================================
@@ -1562,18 +1565,36 @@ the nearest wire of ``scan_en``'s tree, and it takes the place between two
 neighbouring flops of a chain of 886, the shorter kind, at the link with
 the least new wire. The earlier flop's QN then drives its SI, and its QN
 drives the later flop's SI, besides the logic. The slice's chains become
-886, 887, 887 and 887 flops long, and the top's 21 chains each cross one
-slice chain, so some grow by a flop.
+886, 887, 887 and 887 flops long. Every scan flop inverts, so chain 2 now
+inverts from end to end where it did not. At the top, chains 0 to 4 are the
+top's own and chain 5 + 4s + c runs through chain c of slice s, so chains
+7, 11, 15 and 19 grow from 886 flops to 887 and flip their polarity (table
+in "Ulysses-DIR integration notes", section "Scan chains"). The link's two
+SI connections are wires alone, so their hold comes from the clock
+arrivals at the flops on either side, and the stage's timing reports both.
 
 Timing. The new tick adds a NOR2 and an inverter to the path from the
 counter to the age bits. No register of the ageing logic had less than
 80 ps of setup slack at SS in release 1.4 (the spare stage's list), and the
 estimate for a gate pair beside its group is about 40 ps ("Spare cells").
-The wire from the inverter to the entries is the old tick's own. The next-state cone has its whole period, less the tick's
-arrival, and the new flop's output reaches the gates over about 10 um.
-Hold is met at FF by the gates' own delay. No cell may be added, so a path
-that missed would take another group or a spare inverter pair as delay, not
-a buffer.
+The wire from the inverter to the entries is the old tick's own, and that
+is what the first estimate leaves out: measured, the NOR2xp33 takes 34.4 ps
+and the INVx1, which now drives the 17 um wire and the BUFx2 at its end,
+52.4 ps, so the tick path's slack at SS fell from 175.7 ps to 108.2 ps. That
+is about the estimate for a gate pair with 17.5 um of wire (run record
+"Metal-only ECO (release 1.5)"). The next-state cone has its whole period,
+less the tick's arrival, and the new flop's output reaches the gates over
+about 10 um. On the gates' paths hold is met at FF by their own delay. On
+the two new SI links it comes from the clock arrivals alone (+12.2 and
++20.3 ps at FF). No cell may be added, so a path that missed would take
+another group or a spare inverter pair as delay, not a buffer.
+
+Antenna. The kit's LEFs carry no antenna rules, so neither the router nor
+sign-off can check the new wires for them, and no diode may be added in
+any case. The longest new wires are about 13 um of M2 and M3 into a single
+gate (``age_bit11_next`` to the flop's D, ``age_bit11_count_n`` to the
+gates), shorter than many wires of the base layout. This is stated, not
+checked.
 
 Which layers change. No cell is added, removed, moved, resized or given
 another flavour, and the fill stays, so the base layers are release 1.4's.

@@ -163,3 +163,16 @@ scan-r14-3,spare_cells.rst,scan shift through all 21 chains at 100 MHz and the f
 spare-check-3,spare_cells.rst,make spare-floorplan-checks in release14-1: 12 of 12 on both levels; the bad case fails spare_groups spare_ties and spare_clock,,,,,,,
 ci-r14-2,spare_cells.rst,.ci/run on a clean clone of 9511966 with an empty HOME beside release14-1: 21 of 21 steps in 14 min,,,,,,,
 ci-r14-3,spare_cells.rst,.ci/run on a clean clone of c73ae97 with an empty HOME: 21 of 21 steps in 14 min 10 s,,,,,,,
+window-bench-1,slice_window_eco.rst,make window-bench: every run of the release 1.5 bench on the patched RTL passes; FIGURE age_window_min_cycles 4101 (llsc run) and 4100 (main_reset run),,,,,,,
+window-bench-old-1,slice_window_eco.rst,make window-bench-old: the release 1.5 bench on release 1.4's RTL fails exactly its two ageing runs and passes the other ten,,,,,,,
+window-eco-1,slice_window_eco.rst,ECO stage on release 1.4's slice (reach connect cut-back scratch route splice read-back; 8 s): 12 nets changed; 0 router violations 0 wiring faults 0 antenna violations (no rules in the kit),5.4,0.0,10.3,,0,,54.000
+window-equiv-1,slice_window_eco.rst,make window-r15-slice-equivalence: the ECO'd netlist against the patched RTL: EQUIVALENT in 27 s,,,,,,,
+top-r15-frozen-1,slice_window_eco.rst,signoff --only lock frozen on the release 1.5 top from release 1.4's final DEF: ERROR (frozen.start is the final layout itself); from release 1.4's final netlist: 4 of 4,,,,,,,
+slice-r15-1,slice_window_eco.rst,release 1.5 slice whole sign-off: every check passes (frozen 19 of 19; goals 8 of 8; age window 3727.8 ns) but record (no row yet),4.9,0.0,9.9,,0,,54.000
+slice-r15-record-1,slice_window_eco.rst,release 1.5 slice whole sign-off --record: SIGNOFF PASS (29 checks); 28.844 mW; nets_rerouted 12,4.9,0.0,9.9,,0,,54.000
+top-r15-record-1,slice_window_eco.rst,release 1.5 top whole sign-off --record beside slice-r15-record-1: SIGNOFF PASS (30 checks; frozen and levels among them); 141.71 mW,19.6,0.0,3.2,,0,,
+flat-r15-1,slice_window_eco.rst,flat timing on the release 1.5 slice and top: both modes SS and FF pass,13.9,0.0,4.2,,,,
+targets-r15-1,slice_window_eco.rst,check-targets on the same: 17 of 17 (IR sum 1.76%; least budget margins 12.6 setup and 4.9 hold),,,,,,,54.000
+scan-r15-1,slice_window_eco.rst,scan shift through all 21 chains and the four-state run on the patched RTL: pass; chains as the committed table (slice 886 887 887 887),,,,,,,
+spare-check-r15-1,slice_window_eco.rst,make window-floorplan-checks: 12 of 12 with the six used spares; spare_bad fails spare_groups spare_ties spare_clock; spare_used_bad fails spare_ties spare_chains,,,,,,,
+ci-r15-1,slice_window_eco.rst,.ci/run on a clean clone of e149db1 with an empty HOME and CI_JOBS=4 beside two sign-offs: 28 of 28 steps in 22 min,,,,,,,

@@ -89,6 +89,25 @@ ulysses_dir_r14,setup_slack_ns,0.019562
 ulysses_dir_r14,synth_cells,14865
 ulysses_dir_r14,timed_endpoints,31818
 ulysses_dir_r14,wire_length_um,282253
+ulysses_dir_r15,bench_age_window_min_cycles,4101
+ulysses_dir_r15,bench_cycles,12183
+ulysses_dir_r15,bench_gone_latency_max,8
+ulysses_dir_r15,bench_gone_latency_spread,0
+ulysses_dir_r15,bench_lines_per_kcycle,500
+ulysses_dir_r15,bench_req_per_kcycle,1000
+ulysses_dir_r15,cell_area_um2,4372.53
+ulysses_dir_r15,core_area_um2,31081.5
+ulysses_dir_r15,die_area_um2,36985.4
+ulysses_dir_r15,excepted_endpoints,788
+ulysses_dir_r15,exceptions,16
+ulysses_dir_r15,hold_slack_ns,0.003162
+ulysses_dir_r15,max_delays_ns,12.727
+ulysses_dir_r15,period_ns,0.909
+ulysses_dir_r15,power_mw,141.714
+ulysses_dir_r15,setup_slack_ns,0.019562
+ulysses_dir_r15,synth_cells,14865
+ulysses_dir_r15,timed_endpoints,31818
+ulysses_dir_r15,wire_length_um,282253
 ulysses_slice,bench_cycles,12132
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0
@@ -157,3 +176,23 @@ ulysses_slice_r14,setup_slack_ns,0.004931
 ulysses_slice_r14,synth_cells,9631
 ulysses_slice_r14,timed_endpoints,14832
 ulysses_slice_r14,wire_length_um,88881.1
+ulysses_slice_r15,age_window_min_ns,3727.81
+ulysses_slice_r15,age_window_min_ns_all_runs,3726.9
+ulysses_slice_r15,bench_age_window_min_cycles,4101
+ulysses_slice_r15,bench_cycles,12183
+ulysses_slice_r15,bench_gone_latency_max,8
+ulysses_slice_r15,bench_gone_latency_spread,0
+ulysses_slice_r15,bench_lines_per_kcycle,500
+ulysses_slice_r15,bench_req_per_kcycle,1000
+ulysses_slice_r15,cell_area_um2,2249.17
+ulysses_slice_r15,core_area_um2,5739.85
+ulysses_slice_r15,die_area_um2,5739.85
+ulysses_slice_r15,excepted_endpoints,0
+ulysses_slice_r15,exceptions,4
+ulysses_slice_r15,hold_slack_ns,0.009905
+ulysses_slice_r15,period_ns,0.909
+ulysses_slice_r15,power_mw,28.844
+ulysses_slice_r15,setup_slack_ns,0.00493
+ulysses_slice_r15,synth_cells,9685
+ulysses_slice_r15,timed_endpoints,14836
+ulysses_slice_r15,wire_length_um,88916.9

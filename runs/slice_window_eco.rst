@@ -134,4 +134,70 @@ whole period and cost nothing that matters.
 Sign-off and the project's checks
 ---------------------------------
 
-To be completed from the runs below.
+Both levels were signed off in the working build with ``--record``
+(slice-r15-record-1, then top-r15-record-1, whose ``levels`` check reads the
+slice's run), and the project's checks ran on the same layouts (flat-r15-1,
+targets-r15-1, scan-r15-1, spare-check-r15-1).
+
+======================================  ======================  ======================
+Figure                                  Release 1.4             Release 1.5
+======================================  ======================  ======================
+slice sign-off                          PASS, 30 checks         PASS, 29 checks
+top sign-off                            PASS, 31 checks         PASS, 30 checks
+slice setup SS / hold FF                +4.9 / +9.9 ps          +4.9 / +9.9 ps
+top setup SS / hold FF                  +19.6 / +3.2 ps         +19.6 / +3.2 ps
+flat setup SS / hold FF, both modes     +13.9 / +4.2 ps         +13.9 / +4.2 ps
+budget margins, setup / hold            12.6 / 4.9 ps           12.6 / 4.9 ps
+clock alignment SS; FF                  -20.5..-6.5;            -20.5..-6.5;
+                                        +13.2..+17.9 ps         +13.2..+17.9 ps
+IR drop slice / top (sum)               0.26% / 1.50% (1.76%)   0.26% / 1.50% (1.76%)
+power slice / whole block               28.84 / 141.7 mW        28.84 / 141.71 mW
+utilization slice / top region          54.000% / 53.1%         54.000% / 53.1%
+scan chains, all 21 shifted             pass                    pass, 4 one flop
+                                                                longer
+four-state check                        pass                    pass (patched RTL)
+age window, least at the ports          -                       4,100 cycles,
+                                                                3,727 ns
+======================================  ======================  ======================
+
+The slice counts one check fewer than release 1.4 at sign-off because
+``record`` is not applicable in a ``--record`` run, and the top likewise.
+No margin got thinner. The new paths are not the worst of either level, and
+the cells and the clock tree are release 1.4's, so every block figure
+stands. The ECO's own read-back timed the slice at +5.4 ps setup and
++10.3 ps hold on its own extraction, against sign-off's +4.9 and +9.9 ps
+for both releases.
+
+What sign-off showed about the change itself:
+
+- ``frozen`` (19 of 19): ports, pins, pin order, outline, base layers,
+  placement and clock tree unchanged, and 0 changes on V3, M4, V4 and M5
+  to M9. ``cells_added``, ``cells_removed``, ``cells_resized`` and
+  ``cells_moved`` are 0, and ``nets_rerouted`` is 12.
+- ``equiv`` and ``rtl`` pair all 3,547 registers, the new bit's
+  ``spare_spread2_ff`` with the RTL's ``age_count[11]``, with no setting
+  needed. The project's own proof of the ECO'd netlist against the patched
+  RTL (``make window-r15-slice-equivalence``) is EQUIVALENT in 27 s.
+- The goals ``age_window_min_ns`` (3,727.8 ns, from the first run that
+  prints the figure) and ``age_window_min_ns_all_runs`` (3,726.9 ns, the
+  least over the runs) are both over 2,275 ns.
+- The top's ``frozen`` could not start from release 1.4's final DEF:
+  sign-off refuses a start equal to the final layout ("frozen.start is the
+  final layout itself", top-r15-frozen-1), and the release 1.5 top's DEF is
+  release 1.4's byte for byte (ba226434). Its start is therefore release
+  1.4's final netlist, keeping ports, netlist, clock tree and logic, and
+  ``make r15-top-same`` compares the two DEFs byte for byte. That compare
+  fails on release 1.3's top DEF, as it must.
+
+Not checked
+-----------
+
+- Antenna rules: the kit has none, so neither the router nor sign-off
+  judged the new wires. The longest new nets are about 13 um of M2 and M3
+  into one gate.
+- No four-state run on the ECO'd netlist. The four-state check runs on the
+  patched RTL, and sign-off's gate simulations start the netlist from
+  random and all-ones states.
+- The figure ``age_window_min_cycles`` is the least window among the
+  bench's planned cases, measured at the ports, and not a search for the
+  least possible one. An entry that aged early fails the tests' probes.

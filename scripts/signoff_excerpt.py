@@ -8,7 +8,8 @@ FIGURES = ["setup_slack_ns", "hold_slack_ns", "clock_skew_ns", "clock_latency_ns
            "power_mw", "ir_drop_pct", "utilisation_pct", "placed_cells", "cell_area_um2", "core_area_um2",
            "die_width_um", "die_height_um", "logic_cells", "router_violations", "wire_length_um",
            "bench_req_per_kcycle", "bench_lines_per_kcycle", "bench_gone_latency_max", "bench_gone_latency_spread",
-           "cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
+           "cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted",
+           "bench_age_window_min_cycles", "age_window_min_ns", "age_window_min_ns_all_runs"]
 
 report = json.load(open(sys.argv[1]))
 commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()

@@ -371,9 +371,16 @@ window-checks: $(AGEING_SRC)/done $(WINDOW_SRC)/done
 	$(GRADE_MAKE) WINDOW=$(WINDOW) flat-timing check-targets FLAT_INPUTS=window SLICE_VIEWS=$(WINDOW_VIEWS_OF_SLICE) \
 		CHECK_SIGNOFF_REPORTS='$(CHECK_SIGNOFF_REPORTS_window)'
 
+# The shift runs take each chain's length and polarity from the netlists,
+# so the chains are also held to the plan's table.
 window-scan-check:
 	$(call scan_check,ulysses_slice,$(CHECK_DIR)/scan_slice_r15,,$(WINDOW_SLICE_NETLIST))
 	$(call scan_check,ulysses_dir,$(CHECK_DIR)/scan_top_r15,SCAN_TOP,$(WINDOW_TOP_NETLIST) $(WINDOW_SLICE_NETLIST))
+	@grep -v '^#' tests/cases/scan_chains_r15_slice.txt | diff - $(CHECK_DIR)/scan_slice_r15/chains.txt \
+		|| { echo "the slice's chains are not the plan's"; exit 1; }
+	@grep -v '^#' tests/cases/scan_chains_r15_top.txt | diff - $(CHECK_DIR)/scan_top_r15/chains.txt \
+		|| { echo "the top's chains are not the plan's"; exit 1; }
+	@echo "scan chains of both levels as planned"
 
 window-xcheck: $(WINDOW_SRC)/done
 	$(MAKE) --no-print-directory xcheck BENCH_JSON=$(WINDOW_SRC)/design.json BENCH_DIR=$(WINDOW)/bench \
