@@ -17,6 +17,7 @@ include eco/ageing/ageing.mk
 include flow/grade_1100.mk
 include eco/spare/spare.mk
 include eco/window/window.mk
+include eco/window/reset_check.mk
 include flow/spare_checks.mk
 include flow/checks.mk
 include flow/grade_1100_gap.mk
@@ -91,7 +92,7 @@ signoff: views
 	signoff run signoff/ulysses_dir_r15.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) r15-top-same
 	$(MAKE) window-checks
-	$(MAKE) window-scan-check window-xcheck
+	$(MAKE) window-scan-check window-xcheck window-reset-check window-reset-check-bad
 	$(MAKE) window-floorplan-checks
 
 signoff-1.4: views

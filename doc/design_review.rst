@@ -845,7 +845,9 @@ passing tests only, and an entry that aged early fails their probes.
 Not tried in this round: the floorplan check's spare items with the used
 cells were read and not run by the reviewer (they run in CI). No four-state
 run exists on the ECO'd netlist; sign-off's gate simulation from random and
-all-ones starts covers it in two states.
+all-ones starts covers it in two states. Since this round, ``make
+window-reset-check`` runs the age counter of the ECO'd netlist in four
+states from power-up (run record of the ECO, "Not checked").
 
 The models are described in "Protocol models". The first round also checked
 and found sound the address split and the 34-bit entry, the SRAM footprints,

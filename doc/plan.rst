@@ -1517,7 +1517,14 @@ counts every cycle and wraps through zero, and the tick is still the cycle
 in which every bit is one. The new top bit toggles at the old tick (the low
 11 bits all ones) and is cleared by the main reset like the rest of the
 counter, so it is known one edge after reset and the first tick after
-reset comes 4,096 cycles after it, as before with 2,048.
+reset comes 4,096 cycles after it, as before with 2,048. ``make
+window-reset-check`` runs the routed slice netlist in four states from
+power-up, with the kit's cell models, and holds all twelve bits known at
+the end of a 20-cycle reset and in each of the next 6,200 cycles, and bit
+11 first set 2,047 cycles after bit 0 first changes and cleared 2,048
+cycles later. It fails on release 1.4's netlist, whose spare flop never
+changes, and on a copy of release 1.5's with the NAND's reset input held
+high, whose bit 11 stays unknown.
 
 The logic that the ECO maps. Every register of the slice stores the value
 on its D and gives it out inverted (SDFHx1 has only QN), so the new flop

@@ -91,10 +91,13 @@ layers changed                         -                    M1 (V1 pads), V1,
                                                             M2, V2, M3
 layers kept shape for shape            -                    V3, M4, V4, M5 and
                                                             above
-spare cells used / free, slice         0 / 108              6 / 102
+spare cells used / free, slice         0 / 96               6 / 90  
 complete groups, slice / top           12 / 20              10 / 20
 scan chains of the slice               886, 887, 886, 887   886, 887, 887, 887
 =====================================  ===================  ===================
+
+Spare cells are counted without the tie cells: the slice's 12 groups
+hold one flop and seven gates each.
 
 The layer comparison is sign-off's ``frozen`` check against release 1.4's
 final DEF (slice-r15-record-1), which passed with ``base_layers`` and V3,
@@ -156,6 +159,7 @@ utilization slice / top region          54.000% / 53.1%         54.000% / 53.1%
 scan chains, all 21 shifted             pass                    pass, 4 one flop
                                                                 longer
 four-state check                        pass                    pass (patched RTL)
+age counter from power-up, netlist      -                       pass
 age window, least at the ports          -                       4,100 cycles,
                                                                 3,727 ns
 ======================================  ======================  ======================
@@ -195,9 +199,14 @@ Not checked
 - Antenna rules: the kit has none, so neither the router nor sign-off
   judged the new wires. The longest new nets are about 13 um of M2 and M3
   into one gate.
-- No four-state run on the ECO'd netlist. The four-state check runs on the
-  patched RTL, and sign-off's gate simulations start the netlist from
-  random and all-ones states.
+- The four-state check of the whole bench runs on the patched RTL, not on
+  the ECO'd netlist. The netlist's own four-state run covers the age
+  counter alone: ``make window-reset-check`` (``eco/window/age_reset_tb.sv``)
+  holds the twelve bits known after a 20-cycle reset from power-up and
+  bit 11 set and cleared at the counts 2,048 and 4,096, with every other
+  input held low (window-reset-1). Its bad cases, release 1.4's netlist and
+  the new bit with its reset held off, fail by name
+  (``window-reset-check-bad``).
 - The figure ``age_window_min_cycles`` is the least window among the
   bench's planned cases, measured at the ports, and not a search for the
   least possible one. An entry that aged early fails the tests' probes.

@@ -70,14 +70,18 @@ step spare_floorplan_check make spare-floorplan-checks
 # release 1.5: the patched sources and bench, which must fail on release
 # 1.4's RTL in its ageing runs alone, lock, design and bench of both
 # configurations, then the metal-only ECO on the release 1.4 slice, the
-# proof of its netlist against the patched RTL, and the floorplan check
-# with the used spares and both bad cases
+# proof of its netlist against the patched RTL, the age counter's
+# four-state run on that netlist with its two bad cases, and the floorplan
+# check with the used spares and both bad cases
 step window_sources make window-sources
 step window_bench_old make window-bench-old-check
 step window_function signoff run signoff/ulysses_slice_r15.toml -j "$jobs" --only lock,design,bench --out build/ci/window_function
 step window_top_function signoff run signoff/ulysses_dir_r15.toml -j "$jobs" --only lock,design,bench --out build/ci/window_top_function
 step window_eco make window-r15-slice-eco
 step window_equivalence make window-r15-slice-equivalence
+step window_reset_check make window-reset-check window-reset-check-bad \
+  WINDOW_AGE_NETLIST=build/grade_1100/ulysses_slice_r15/1_window.v \
+  WINDOW_AGE_OLD_NETLIST=build/grade_1100/ulysses_slice_r14/final/final.v
 step window_floorplan_check make window-floorplan-checks
 
 echo "$passed passed, $failed failed"
