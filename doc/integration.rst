@@ -821,7 +821,8 @@ registers lie -20.5 to -6.5 ps from the bus station's at SS and +13.2 to
 Metal-only ECO (release 1.5)
 ============================
 
-Release 1.5 is release 1.4 with the slice's reservation age counter one bit
+Release 1.5 (commit ``7774e6d``, signed off by the release run
+release15-1) is release 1.4 with the slice's reservation age counter one bit
 longer, made in metal and vias alone on release 1.4's routed slice. Every
 cell, its place, size and flavour, the fill, the clock tree, the pins and
 the outlines of both levels are release 1.4's. The top's layout is release

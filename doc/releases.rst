@@ -2,9 +2,10 @@
 Ulysses-DIR releases
 ====================
 
-Ulysses-DIR has five releases. Releases 1.0 to 1.2 run at the
+Ulysses-DIR has six releases. Releases 1.0 to 1.2 run at the
 specification's 0.9 GHz (1,111 ps). Releases 1.3 and 1.4 are a 1.1 GHz
-grade (909 ps) of release 1.2, on its RTL, pins, pin order and outlines.
+grade (909 ps) of release 1.2, on its RTL, pins, pin order and outlines,
+and release 1.5 is release 1.4 with a metal-only ECO of the slice.
 Each release after 1.0 starts from an earlier one's routed database or
 RTL, and the earlier releases still rebuild byte for byte beside it.
 
@@ -26,9 +27,17 @@ the report excerpts of the release runs are in ``signoff/excerpts/``.
      - Command
      - Sign-off configurations
      - Project's checks
+   * - 1.5
+     - ``7774e6d``
+     - ``make signoff``
+     - ``ulysses_slice_r15.toml``, ``ulysses_dir_r15.toml``
+     - ``r15-top-same``, ``window-checks`` (flat timing and
+       check-targets), ``window-scan-check``, ``window-xcheck``,
+       ``window-reset-check`` and its bad cases,
+       ``window-floorplan-checks``
    * - 1.4
      - ``9511966``
-     - ``make signoff``
+     - ``make signoff-1.4``
      - ``ulysses_slice_r14.toml``, ``ulysses_dir_r14.toml``
      - ``spare-checks`` (flat timing and check-targets),
        ``spare-scan-check``, ``grade-xcheck``, ``spare-floorplan-checks``
@@ -56,7 +65,7 @@ the report excerpts of the release runs are in ``signoff/excerpts/``.
      - ``FLAT_INPUTS=final``, ``scan-check-final`` on the release 1.0
        top, ``xcheck``
 
-``make views`` builds all five. Releases 1.0 to 1.2 go to
+``make views`` builds all six. Releases 1.0 to 1.2 go to
 ``build/ulysses_slice/``, ``build/ulysses_dir/`` (release 1.0's top),
 ``build/ulysses_dir_eco/`` (release 1.1's top), ``build/ulysses_slice_eco/``
 and ``build/ulysses_dir_r12/`` (release 1.2). The grade is the released
@@ -66,7 +75,12 @@ of it (``grade-slice-place``, ``grade-top-final``). Release 1.3's hand-off
 set is ``build/grade_1100/ulysses_slice/views/`` and
 ``build/grade_1100/ulysses_dir_eco/views/``, and release 1.4's
 ``build/grade_1100/ulysses_slice_r14/views/`` and
-``build/grade_1100/ulysses_dir_r14/views/``. Release 1.2's patched RTL and
+``build/grade_1100/ulysses_dir_r14/views/``, and release 1.5's
+``build/grade_1100/ulysses_slice_r15/views/`` and
+``build/grade_1100/ulysses_dir_r15/views/``. Release 1.5's patched RTL and
+bench are made under ``build/window/src/`` (``make window-sources``), and
+``make window-TARGET`` makes a target of its rules in the grade's build
+folder (``window-r15-slice-eco``). Release 1.2's patched RTL and
 bench are made under ``build/ageing/src/`` (``make ageing-sources``), and
 the grade's design descriptions, with ``clk`` at 909 ps, under
 ``build/grade_1100/src/``. Targets that belong to one release include
@@ -74,6 +88,64 @@ the grade's design descriptions, with ``clk`` at 909 ps, under
 ``eco-picture``, ``spare-picture`` and the spare checks
 ``r14-slice-spare-check``, ``r14-top-spare-check`` and
 ``r14-spare-check-bad``.
+
+Release 1.5: metal-only ECO of the ageing window
+================================================
+
+Release 1.5 is commit ``7774e6d``. It gives the slice's reservation age
+counter a twelfth bit, so that an entry ages 4,097 to 8,192 cycles (3.72 to
+7.45 us at 909 ps) after its LOAD_LINKED, again no sooner in time than
+release 1.2's 2.28 us (DR-43). The change was made on release 1.4's routed
+slice in M1 to M3 and their vias alone, from six spare cells
+(``spare_spread2_ff`` and five gates of ``spare_ageing0``), and the top is
+release 1.4's layout with the new slice in its four places (specification,
+"Metal-only ECO (release 1.5)"; run record ``runs/slice_window_eco.rst``;
+integration notes, "Metal-only ECO (release 1.5)").
+
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of it
+(release15-1) rebuilt releases 1.0 to 1.4 byte for byte, built release 1.5
+and read SIGNOFF PASS for its slice (slice-r15-release-1) and its top
+(top-r15-release-1, ``levels`` among the checks). The slice's ``frozen``
+check holds ports, pins, pin order, outline, base layers, placement, clock
+tree and every shape on V3, M4, V4 and M5 and above against release 1.4's
+final DEF. Its goals hold 0 cells added, removed, resized or moved, record
+12 nets rerouted, and hold the least ageing window at the ports, 4,101
+cycles or 3,727.8 ns, over 2,275 ns. The top's ``frozen`` starts from
+release 1.4's final netlist, because sign-off takes no start equal to the
+final layout and the top's DEF is release 1.4's byte for byte, which
+``make r15-top-same`` compares. Flat timing, check-targets (17 of 17), the
+floorplan check with the used spares and both bad cases, the scan shift
+through all 21 chains, held to the plan's chain table, the four-state
+check on the patched RTL, and the age counter's four-state run on the
+ECO'd netlist (window-reset-1, which also saw its two bad cases fail)
+passed in the same run. The run took 43 minutes, and its release 1.5
+slice DEF equals the ECO stage's in a CI clone (e4af79b0). An eighth
+review round (DR-53 to DR-58) was worked through the plan, and its fixes
+are in.
+
+.. image:: images/ulysses_slice_eco.png
+   :alt: The release 1.5 slice around the ECO: the used spares, the free spares and the new wires on M2 and M3
+
+============================  ======================  ======================
+Figure                        Release 1.4             Release 1.5
+============================  ======================  ======================
+slice setup SS / hold FF      +4.9 / +9.9 ps          +4.9 / +9.9 ps
+top setup SS / hold FF        +19.6 / +3.2 ps         +19.6 / +3.2 ps
+flat setup SS / hold FF       +13.9 / +4.2 ps         +13.9 / +4.2 ps
+budget margins setup / hold   12.6 / 4.9 ps           12.6 / 4.9 ps
+IR drop slice / top           0.26% / 1.50%           0.26% / 1.50%
+power, whole block            141.7 mW                141.7 mW
+ageing window at 909 ps       1.86 to 3.72 us         3.72 to 7.45 us
+tick path setup at SS         +175.7 ps               +108.2 ps
+spare cells used, slice       0 of 96                 6 of 96
+============================  ======================  ======================
+
+The block figures are those of the release run (slice-r15-release-1,
+top-r15-release-1, targets-r15-2) and equal the working build's
+(slice-r15-record-1, top-r15-record-1, targets-r15-1). The tick path's
+slack comes from the run record's one-corner sessions on both final
+layouts. Spare cells are counted without the groups' tie cells: the
+slice has 12 groups of one flop and seven gates.
 
 Release 1.4: spare cells
 ========================

@@ -176,3 +176,13 @@ targets-r15-1,slice_window_eco.rst,check-targets on the same: 17 of 17 (IR sum 1
 scan-r15-1,slice_window_eco.rst,scan shift through all 21 chains and the four-state run on the patched RTL: pass; chains as the committed table (slice 886 887 887 887),,,,,,,
 spare-check-r15-1,slice_window_eco.rst,make window-floorplan-checks: 12 of 12 with the six used spares; spare_bad fails spare_groups spare_ties spare_clock; spare_used_bad fails spare_ties spare_chains,,,,,,,
 ci-r15-1,slice_window_eco.rst,.ci/run on a clean clone of e149db1 with an empty HOME and CI_JOBS=4 beside two sign-offs: 28 of 28 steps in 22 min,,,,,,,
+release15-attempt-1,slice_window_eco.rst,make -j 3 signoff SIGNOFF_FLAGS=--release on a clean clone of 412774c: cut off when the machine stopped during the top's sign-off (the slice's had passed); no verdict,,,,,,,
+release15-attempt-2,slice_window_eco.rst,the same on a fresh clone of 412774c: stopped by hand in the slice's sign-off after the build so that the release target could take the age counter's netlist check; no verdict,,,,,,,
+ci-r15-2,slice_window_eco.rst,.ci/run on a clean clone of 412774c with an empty HOME and CI_JOBS=4 beside release15-attempt-2 and release15-1: 28 of 28 steps in 18 min,,,,,,,
+release15-1,slice_window_eco.rst,make -j 3 signoff SIGNOFF_FLAGS=--release on a clean clone of 7774e6d from an empty build folder with an empty HOME (43 min: build 7; slice sign-off 6; top sign-off 30): releases 1.0 to 1.4 byte for byte (final DEFs b6e7b592 b2cbbb99 c653fb69 de9678fa d570df81 3132fbf1 103228ff ba226434); release 1.5 slice DEF e4af79b0 (equal to the ECO stage's DEF in ci-r15-2's clone); release 1.5 top DEF ba226434 (r15-top-same passed),,,,,,,
+slice-r15-release-1,slice_window_eco.rst,release 1.5 slice sign-off --release in release15-1: SIGNOFF PASS (30 checks; lock frozen goals and record among them); cells added removed resized moved 0; nets rerouted 12; age window 4101 cycles or 3727.8 ns (3726.9 ns over all runs),4.9,0.0,9.9,,0,,54.000
+top-r15-release-1,slice_window_eco.rst,release 1.5 top sign-off --release in release15-1 beside slice-r15-release-1: SIGNOFF PASS (31 checks; lock frozen levels goals and record among them); 141.7 mW,19.6,0.0,3.2,,0,,
+targets-r15-2,slice_window_eco.rst,make window-checks in release15-1: flat timing both modes SS and FF and check-targets 17 of 17 (IR sum 1.76%; least budget margins 12.6 setup and 4.9 hold),13.9,0.0,4.2,,,,54.000
+scan-r15-2,slice_window_eco.rst,make window-scan-check window-xcheck in release15-1: scan shift through all 21 chains with the chains as the committed table (slice 886 887 887 887) and the four-state run on the patched RTL: pass,,,,,,,
+window-reset-1,slice_window_eco.rst,make window-reset-check window-reset-check-bad in release15-1: the ECO'd slice netlist in four states from power-up: all 12 age bits known after a 20-cycle reset; bit 0 first changes in cycle 2 and bit 11 in cycles 2049 and 4097: pass; release 1.4's netlist fails (bit 11 never changed) and the new bit with its reset held off fails (bit 11 unknown),,,,,,,
+spare-check-r15-2,slice_window_eco.rst,make window-floorplan-checks in release15-1: 12 of 12 with the six used spares; spare_used_bad fails chains spare_ties spare_chains; spare_bad fails spare_groups spare_ties spare_clock,,,,,,,

@@ -193,6 +193,36 @@ What sign-off showed about the change itself:
   ``make r15-top-same`` compares the two DEFs byte for byte. That compare
   fails on release 1.3's top DEF, as it must.
 
+The release run
+---------------
+
+Release 1.5 is commit ``7774e6d``. One ``make -j 3 signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of it, from an empty build
+folder and with an empty HOME, took 43 minutes (release15-1: build 7,
+slice sign-off 6, top sign-off 30). It rebuilt releases 1.0 to 1.4 byte
+for byte (final DEFs b6e7b592, b2cbbb99, c653fb69, de9678fa, d570df81,
+3132fbf1, 103228ff and ba226434, by MD5), and its release 1.5 slice DEF,
+e4af79b0, equals the ECO stage's in the clone of CI run ci-r15-2. Both
+release 1.5 levels read SIGNOFF PASS with ``lock`` compared:
+
+- slice-r15-release-1, 30 checks, ``frozen`` 19 of 19 and ``goals`` 8 of
+  8 among them (cells added, removed, resized and moved 0; nets rerouted
+  12; least ageing window 4,101 cycles, 3,727.8 ns, and 3,726.9 ns over all
+  runs); setup +4.9 ps, hold +9.9 ps, 28.84 mW, IR 0.26%;
+- top-r15-release-1, 31 checks, ``frozen``, ``levels`` and ``record``
+  among them; setup +19.6 ps, hold +3.2 ps, 141.7 mW, IR 1.50%.
+
+The project's checks in the same run gave the working build's figures:
+flat timing and check-targets 17 of 17 (targets-r15-2), the scan shift and
+the four-state run on the patched RTL (scan-r15-2), the age counter's
+four-state run on the ECO'd netlist with both bad cases failing
+(window-reset-1), the floorplan check with the used spares
+(spare-check-r15-2) and ``r15-top-same``. Two earlier attempts on
+``412774c`` gave no verdict: the first was cut off when the machine
+stopped, and the second was stopped by hand to add the netlist check.
+Short excerpts of both reports are in ``signoff/excerpts/``
+(``ulysses_slice_r15.txt``, ``ulysses_dir_r15.txt``).
+
 Not checked
 -----------
 
