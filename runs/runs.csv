@@ -186,3 +186,4 @@ targets-r15-2,slice_window_eco.rst,make window-checks in release15-1: flat timin
 scan-r15-2,slice_window_eco.rst,make window-scan-check window-xcheck in release15-1: scan shift through all 21 chains with the chains as the committed table (slice 886 887 887 887) and the four-state run on the patched RTL: pass,,,,,,,
 window-reset-1,slice_window_eco.rst,make window-reset-check window-reset-check-bad in release15-1: the ECO'd slice netlist in four states from power-up: all 12 age bits known after a 20-cycle reset; bit 0 first changes in cycle 2 and bit 11 in cycles 2049 and 4097: pass; release 1.4's netlist fails (bit 11 never changed) and the new bit with its reset held off fails (bit 11 unknown),,,,,,,
 spare-check-r15-2,slice_window_eco.rst,make window-floorplan-checks in release15-1: 12 of 12 with the six used spares; spare_used_bad fails chains spare_ties spare_chains; spare_bad fails spare_groups spare_ties spare_clock,,,,,,,
+ci-r15-3,slice_window_eco.rst,.ci/run on a clean clone of 1a5e2e6 with an empty HOME and CI_JOBS=8 (the default) alone on the machine: 29 of 29 steps in 15 min; window_reset_check saw both bad cases fail,,,,,,,

@@ -227,8 +227,10 @@ Not checked
 -----------
 
 - Antenna rules: the kit has none, so neither the router nor sign-off
-  judged the new wires. The longest new nets are about 13 um of M2 and M3
-  into one gate.
+  judged the new wires. The kit's LEFs carry no antenna values, and the
+  text of its design rule manual (9,298 words, read with pdftotext) never
+  names antenna, so there is no limit that an own check could hold them
+  to. The longest new nets are about 13 um of M2 and M3 into one gate.
 - The four-state check of the whole bench runs on the patched RTL, not on
   the ECO'd netlist. The netlist's own four-state run covers the age
   counter alone: ``make window-reset-check`` (``eco/window/age_reset_tb.sv``)

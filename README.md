@@ -90,8 +90,9 @@ Open:
   netlist, not its DEF: sign-off refuses a start equal to the final layout,
   and the top's DEF is release 1.4's byte for byte, which the project's
   `make r15-top-same` compares in its place.
-- Antenna rules on the new wires are not checked: the kit has none, so
-  neither the router nor sign-off judges them.
+- Antenna rules on the new wires are not checked: the kit has none (not
+  in its LEFs, nor in its design rule manual), so neither the router nor
+  sign-off judges them, and no own check has a limit to hold them to.
 - The bench's four-state run is on the patched RTL. On the ECO'd netlist
   only the age counter runs in four states (`make window-reset-check`,
   window-reset-1); sign-off's gate simulations of the whole slice start
@@ -140,8 +141,8 @@ runs the sign-off command's lock, design, bench and mutant checks, both
 levels through placement with their own checks, the 1.1 GHz grade through
 placement, release 1.4's spare stages, and release 1.5's ECO with its
 equivalence proof, the age counter's netlist check and the floorplan check.
-It took 18 minutes on a clean clone with an empty HOME (ci-r15-2, 28 of
-28 steps, before the age counter's netlist check was added).
+It took 15 minutes on a clean clone of 1a5e2e6 with an empty HOME
+(ci-r15-3, 29 of 29 steps); the commits after it change only documents.
 
 `make` (or `make views`) builds every release and its hand-off views (GDS,
 LEF, Liberty, netlist, SPEF, SDC), in 7 minutes from an empty folder
