@@ -18,6 +18,7 @@ include flow/grade_1100.mk
 include eco/spare/spare.mk
 include eco/window/window.mk
 include eco/window/reset_check.mk
+include eco/power/power.mk
 include flow/spare_checks.mk
 include flow/checks.mk
 include flow/grade_1100_gap.mk

@@ -1,0 +1,296 @@
+# Release 1.6: power recovery at 1.1 GHz (specification, "Power recovery
+# (release 1.6)"). Release 1.5's RTL with a clock gate in front of each
+# directory way, made as an ECO on release 1.5's routed slice. The top's
+# layout is release 1.5's, with the new slice's views in its four places.
+POWER = $(BUILD)/power
+POWER_SRC = $(POWER)/src
+POWER_PATCHES = $(WINDOW_PATCHES) eco/power/rtl.patch $(wildcard eco/power/tb.patch)
+
+# release 1.2's sources with the patches of releases 1.5 and 1.6
+$(POWER_SRC)/done: $(AGEING_SRC)/done $(call hashes,$(POWER_PATCHES) eco/window/window.mk)
+	$(call window_sources,$(POWER_SRC),$(POWER_PATCHES))
+
+# The bench patch alone on release 1.5's RTL: the gate check must fail there.
+POWER_OLD_SRC = $(POWER)/old
+$(POWER_OLD_SRC)/done: $(AGEING_SRC)/done $(call hashes,$(WINDOW_PATCHES) $(wildcard eco/power/tb.patch) eco/window/window.mk)
+	$(call window_sources,$(POWER_OLD_SRC),$(WINDOW_PATCHES) $(wildcard eco/power/tb.patch))
+
+power_rtl = $(foreach file,$(1),$(POWER_SRC)/rtl/$(lastword $(subst /rtl/, ,/$(file))))
+POWER_SLICE_RTL = $(call power_rtl,$(SLICE_RTL))
+POWER_DIR_RTL = $(call power_rtl,$(DIR_RTL))
+$(sort $(POWER_SLICE_RTL) $(POWER_DIR_RTL)): $(POWER_SRC)/done ;
+
+.PHONY: power-sources power-bench power-bench-old power-bench-old-check
+
+# power-TARGET makes TARGET of the grade for release 1.6, such as
+# r16-slice-final
+power-%: $(POWER_SRC)/done $(WINDOW_SRC)/done $(AGEING_SRC)/done
+	$(GRADE_MAKE) WINDOW=$(WINDOW) POWER=$(POWER) $*
+
+power-sources: $(POWER_SRC)/done
+
+# every run of the patched design description, on the patched RTL
+power-bench: $(POWER_SRC)/done
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(POWER_SRC)/design.json BENCH_DIR=$(POWER)/bench
+
+# the patched bench on release 1.5's RTL
+power-bench-old: $(POWER_OLD_SRC)/done
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(POWER_OLD_SRC)/design.json BENCH_DIR=$(POWER)/bench_old
+
+# The ECO on release 1.5's routed slice, in the grade's build folder: each
+# way macro's own clock buffer gives way to a clock gate, cells on paths
+# with slack give back the gates' area by flavour, and the final stage and
+# views follow as for release 1.5.
+ifeq ($(FLOW_GRADE),grade_1100)
+POWER_SLICE = $(BUILD)/ulysses_slice_r16
+POWER_START = $(WINDOW_SLICE)/final
+POWER_THREADS = 4
+
+# Area won back by flavour on cells whose paths keep these margins (ps)
+# and output slew. The grade's power recovery and release 1.4's spare stage
+# left most paths at 10 ps of setup slack, so the gates' area comes from
+# paths that keep 5 ps, the grade's own aim for its SLVT swaps.
+POWER_RECOVERY_SETUP = 5
+POWER_RECOVERY_HOLD = 10
+POWER_RECOVERY_SLEW = 180
+
+POWER_STAGES = $(addprefix $(POWER_SLICE)/,1_power.odb final/final.odb)
+$(POWER_STAGES): private THREADS := $(POWER_THREADS)
+$(POWER_STAGES): private export FLOW_SETTINGS := ulysses_slice
+$(POWER_STAGES): private export FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
+$(POWER_STAGES): private export FLOW_ROUTED := 1_power
+$(POWER_STAGES): private export POWER_RECOVERY_SETUP := $(POWER_RECOVERY_SETUP)
+$(POWER_STAGES): private export POWER_RECOVERY_HOLD := $(POWER_RECOVERY_HOLD)
+$(POWER_STAGES): private export POWER_RECOVERY_SLEW := $(POWER_RECOVERY_SLEW)
+
+$(BUILD)/power.targets: FORCE
+	$(call setting,$@,$(POWER_RECOVERY_SETUP) $(POWER_RECOVERY_HOLD) $(POWER_RECOVERY_SLEW))
+
+$(POWER_SLICE)/1_power.odb: $(call hashes,$(POWER_START)/final.odb $(POWER_START)/final.spef \
+		eco/power/gates.tcl eco/grade_1100/common.tcl $(SLICE_TREE_SETUP)) $(BUILD)/power.targets
+	$(call layout,ulysses_slice_r16,1_power,eco/power/gates.tcl)
+
+$(POWER_SLICE)/1_power.odb: private export POWER_START := $(POWER_START)
+$(POWER_SLICE)/1_power.v $(POWER_SLICE)/1_power.def: $(POWER_SLICE)/1_power.odb ;
+
+$(POWER_SLICE)/final/final.odb: $(call hashes,$(POWER_SLICE)/1_power.odb flow/stages/final.tcl $(SLICE_TREE_SETUP))
+	$(call layout,ulysses_slice_r16,final)
+	$(call stream,$(POWER_SLICE)/final/final.odb,$(POWER_SLICE)/final/final.gds,$(FLOW_GDS),fakeram7_.*)
+
+$(POWER_SLICE)/final/final.v $(POWER_SLICE)/final/final.spef $(POWER_SLICE)/final/final.gds \
+	$(POWER_SLICE)/final/final.def: $(POWER_SLICE)/final/final.odb ;
+
+# The patched RTL synthesized as the grade's slice was: the reference of
+# sign-off's equivalence check after the ECO
+POWER_SYNTH = $(POWER_SLICE)/synth
+$(POWER_SYNTH)/synth.v: $(call hashes,$(POWER_SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(SLICE)/parameters $(FLOW_HASH)/kit)
+	$(call synthesize,ulysses_slice,$(POWER_SYNTH),$(POWER_SLICE_RTL),$(SLICE_SDC),BUSY_DEPTH=$(BUSY_DEPTH))
+
+$(POWER_SYNTH)/synth.v: private FLOW_LIBS := $(foreach lib,$(FLOW_LIBS),$(if $(findstring _SLVT_,$(lib)),,$(lib)))
+
+# The ECO'd netlist against the patched RTL. The new bit's register keeps
+# its spare's name, so it pairs with the RTL's by its function from reset.
+$(POWER_SLICE)/equivalence/pass: $(call hashes,$(POWER_SLICE)/1_power.v $(POWER_SLICE_RTL)) $(POWER_SYNTH)/synth.v
+	$(call equivalence,ulysses_slice,$(POWER_SLICE_RTL),$(POWER_SLICE)/1_power.v,$(POWER_SYNTH)/stages,$(@D),BUSY_DEPTH=$(BUSY_DEPTH),clk,,rst_n)
+
+$(POWER_SLICE)/equivalence/pass: private THREADS := 8
+
+# final timing of the slice, a mode at one corner in each session
+define power_slice_corner
+$(POWER_SLICE)/final.$(1).$(2).timing.txt: $(call hashes,$(POWER_SLICE)/final/final.odb flow/stages/report.tcl $(SLICE_TREE_SETUP)) $(3)
+	$$(call layout,ulysses_slice_r16,report)
+	@cp $(POWER_SLICE)/report.log $(POWER_SLICE)/final.$(1).$(2).log
+
+$(POWER_SLICE)/final.$(1).$(2).timing.txt: private export FLOW_SETTINGS := ulysses_slice
+$(POWER_SLICE)/final.$(1).$(2).timing.txt: private export FLOW_ROUTED := 1_power
+$(POWER_SLICE)/final.$(1).$(2).timing.txt: private FLOW_LIBS := $(subst _SS_,_$(2)_,$(FLOW_LIBS))
+$(POWER_SLICE)/final.$(1).$(2).timing.txt: private export FLOW_MODE := $(1)
+$(POWER_SLICE)/final.$(1).$(2).timing.txt: private export FLOW_CORNER := $(2)
+endef
+
+$(eval $(call power_slice_corner,func,SS,))
+$(eval $(call power_slice_corner,func,FF,$(POWER_SLICE)/final.func.SS.timing.txt))
+$(eval $(call power_slice_corner,shift,SS,$(POWER_SLICE)/final.func.FF.timing.txt))
+$(eval $(call power_slice_corner,shift,FF,$(POWER_SLICE)/final.shift.SS.timing.txt))
+POWER_SLICE_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(POWER_SLICE)/final.$(mode).$(corner).timing.txt))
+
+# Hand-off views of the slice, under final/views and copied to views/,
+# where the release 1.6 top reads them
+POWER_SLICE_FINAL_VIEWS = $(POWER_SLICE)/final/views
+
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice.sdc: $(call hashes,$(SLICE_SDC))
+	@mkdir -p $(@D)
+	cp $(SLICE_SDC) $@
+
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_shift.sdc: $(call hashes,$(SLICE_SHIFT_SDC))
+	@mkdir -p $(@D)
+	cp $(SLICE_SHIFT_SDC) $@
+
+$(POWER_SLICE_FINAL_VIEWS)/timing.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice.lef: $(call hashes,$(POWER_SLICE)/final/final.odb flow/stages/abstract.tcl)
+	@mkdir -p $(@D)
+	$(call layout,ulysses_slice_r16,abstract,flow/stages/abstract.tcl)
+
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice.lef: private export FLOW_SETTINGS := ulysses_slice
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice.lef: private export VIEW_OUTPUT := $(POWER_SLICE_FINAL_VIEWS)/ulysses_slice.lef
+
+# $(call power_slice_view,KIND,CORNER,INSERTION,PREVIOUS): a timing view or
+# the insertion table at one corner, in a session of its own
+define power_slice_view
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): $(call hashes,$(POWER_SLICE)/final/final.odb flow/stages/$(1).tcl $(SLICE_SETUP)) \
+		$(POWER_SLICE_FINAL_VIEWS)/timing.sdc $(4)
+	$$(call layout,ulysses_slice_r16,$(1))
+
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private export FLOW_SETTINGS := ulysses_slice
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private FLOW_LIBS := $(subst _SS_,_$(2)_,$(FLOW_LIBS))
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private export VIEW_CORNER := $(2)
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private export VIEW_SDC := $(POWER_SLICE_FINAL_VIEWS)/timing.sdc
+$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib): private export VIEW_OUTPUT := $(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_$(3)$(2).$(if $(3),txt,lib)
+endef
+
+$(eval $(call power_slice_view,liberty,SS,,))
+$(eval $(call power_slice_view,liberty,FF,,$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_SS.lib))
+$(eval $(call power_slice_view,liberty,TT,,$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_FF.lib))
+$(eval $(call power_slice_view,insertion,SS,clock_,$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_TT.lib))
+$(eval $(call power_slice_view,insertion,FF,clock_,$(POWER_SLICE_FINAL_VIEWS)/ulysses_slice_clock_SS.txt))
+
+POWER_SLICE_VIEWS = $(POWER_SLICE)/views
+$(addprefix $(POWER_SLICE_VIEWS)/,$(SLICE_VIEW_FILES) $(SLICE_FINAL_FILES)): $(POWER_SLICE_VIEWS)/final.done ;
+
+$(POWER_SLICE_VIEWS)/final.done: $(addprefix $(POWER_SLICE_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) \
+		$(call hashes,$(POWER_SLICE)/final/final.v $(POWER_SLICE)/final/final.spef $(POWER_SLICE)/final/final.gds)
+	@mkdir -p $(@D)
+	cp $(addprefix $(POWER_SLICE_FINAL_VIEWS)/,$(SLICE_VIEW_FILES)) $(@D)
+	cp $(POWER_SLICE)/final/final.v $(@D)/ulysses_slice.v
+	cp $(POWER_SLICE)/final/final.spef $(@D)/ulysses_slice.spef
+	cp $(POWER_SLICE)/final/final.gds $(@D)/ulysses_slice.gds
+	@touch $@
+
+# Top: release 1.5's routed top unchanged, with the release 1.6 slice's
+# views in all four places. Only its final stage, timing and views are made
+# again.
+POWER_DIR = $(BUILD)/ulysses_dir_r16
+POWER_SLICE_LEF = $(POWER_SLICE_VIEWS)/ulysses_slice.lef
+POWER_SLICE_CLOCK = $(foreach corner,SS FF,$(POWER_SLICE_VIEWS)/ulysses_slice_clock_$(corner).txt)
+
+$(POWER_DIR)/1_spare.odb: $(call hashes,$(SPARE_DIR)/1_spare.odb)
+	@mkdir -p $(@D)
+	cp $(SPARE_DIR)/1_spare.odb $@
+
+$(POWER_DIR)/final/final.odb: private export FLOW_SETTINGS := ulysses_dir
+$(POWER_DIR)/final/final.odb: private export FLOW_ROUTED := 1_spare
+$(POWER_DIR)/final/final.odb: private THREADS := $(POWER_THREADS)
+$(POWER_DIR)/final/final.odb: private FLOW_LEFS := $(FLOW_LEFS) $(POWER_SLICE_LEF)
+$(POWER_DIR)/final/final.odb: private FLOW_LIBS := $(FLOW_LIBS) $(POWER_SLICE_VIEWS)/ulysses_slice_SS.lib
+$(POWER_DIR)/final/final.odb: private export FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS)) \
+	$(POWER_SLICE_VIEWS)/ulysses_slice_FF.lib
+$(POWER_DIR)/final/final.odb: private export FLOW_SLICE_CLOCK := $(POWER_SLICE_CLOCK)
+
+$(POWER_DIR)/final/final.odb: $(call hashes,$(POWER_DIR)/1_spare.odb flow/ulysses_dir/final.tcl $(DIR_TREE_SETUP)) \
+		$(POWER_SLICE_VIEWS)/final.done
+	$(call layout,ulysses_dir_r16,final,flow/ulysses_dir/final.tcl)
+	$(call stream,$(POWER_DIR)/final/final.odb,$(POWER_DIR)/final/final.gds,$(FLOW_GDS) $(POWER_SLICE)/final/final.gds,fakeram7_.*)
+
+$(POWER_DIR)/final/final.gds: private FLOW_LEFS := $(FLOW_LEFS) $(POWER_SLICE_LEF)
+
+$(POWER_DIR)/final/final.v $(POWER_DIR)/final/final.spef $(POWER_DIR)/final/final.gds \
+	$(POWER_DIR)/final/final.def: $(POWER_DIR)/final/final.odb ;
+
+define power_dir_corner
+$(POWER_DIR)/final.$(1).$(2).timing.txt: $(call hashes,$(POWER_DIR)/final/final.odb flow/ulysses_dir/timing.tcl \
+		$(DIR_TREE_SETUP) $(POWER_SLICE_VIEWS)/ulysses_slice_$(2).lib) $(POWER_SLICE_VIEWS)/final.done $(3)
+	$$(call layout,ulysses_dir_r16,timing,flow/ulysses_dir/timing.tcl)
+	@cp $(POWER_DIR)/timing.log $(POWER_DIR)/final.$(1).$(2).log
+
+$(POWER_DIR)/final.$(1).$(2).timing.txt: private THREADS := $(POWER_THREADS)
+$(POWER_DIR)/final.$(1).$(2).timing.txt: private FLOW_LEFS := $(FLOW_LEFS) $(POWER_SLICE_LEF)
+$(POWER_DIR)/final.$(1).$(2).timing.txt: private FLOW_LIBS := $(subst _SS_,_$(2)_,$(FLOW_LIBS)) \
+	$(POWER_SLICE_VIEWS)/ulysses_slice_$(2).lib
+$(POWER_DIR)/final.$(1).$(2).timing.txt: private export FLOW_MODE := $(1)
+$(POWER_DIR)/final.$(1).$(2).timing.txt: private export FLOW_CORNER := $(2)
+endef
+
+$(eval $(call power_dir_corner,func,SS,))
+$(eval $(call power_dir_corner,func,FF,$(POWER_DIR)/final.func.SS.timing.txt))
+$(eval $(call power_dir_corner,shift,SS,$(POWER_DIR)/final.func.FF.timing.txt))
+$(eval $(call power_dir_corner,shift,FF,$(POWER_DIR)/final.shift.SS.timing.txt))
+POWER_DIR_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(POWER_DIR)/final.$(mode).$(corner).timing.txt))
+
+# hand-off views of the top under views/
+POWER_DIR_VIEWS = $(POWER_DIR)/views
+POWER_DIR_VIEW_FILES = $(addprefix $(POWER_DIR_VIEWS)/ulysses_dir,.gds .lef _SS.lib _FF.lib _TT.lib .v .spef .sdc _shift.sdc)
+
+$(POWER_DIR_VIEWS)/ulysses_dir.sdc: $(call hashes,$(DIR_SDC))
+	@mkdir -p $(@D)
+	cp $(DIR_SDC) $@
+
+$(POWER_DIR_VIEWS)/ulysses_dir_shift.sdc: $(call hashes,$(DIR_SHIFT_SDC))
+	@mkdir -p $(@D)
+	cp $(DIR_SHIFT_SDC) $@
+
+$(POWER_DIR_VIEWS)/timing.sdc: $(DIR_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(POWER_DIR_VIEWS)/ulysses_dir.lef: $(call hashes,$(POWER_DIR)/final/final.odb flow/ulysses_dir/abstract.tcl)
+	@mkdir -p $(@D)
+	$(call layout,ulysses_dir_r16,abstract,flow/ulysses_dir/abstract.tcl)
+
+$(POWER_DIR_VIEWS)/ulysses_dir.lef: private THREADS := $(POWER_THREADS)
+$(POWER_DIR_VIEWS)/ulysses_dir.lef: private FLOW_LEFS := $(FLOW_LEFS) $(POWER_SLICE_LEF)
+$(POWER_DIR_VIEWS)/ulysses_dir.lef: private export VIEW_OUTPUT := $(POWER_DIR_VIEWS)/ulysses_dir.lef
+
+define power_dir_liberty
+$(POWER_DIR_VIEWS)/ulysses_dir_$(1).lib: $(call hashes,$(POWER_DIR)/final/final.odb flow/ulysses_dir/liberty.tcl \
+		$(DIR_SETUP) $(POWER_SLICE_VIEWS)/ulysses_slice_$(1).lib) $(POWER_DIR_VIEWS)/timing.sdc $(POWER_SLICE_VIEWS)/final.done $(2)
+	$$(call layout,ulysses_dir_r16,liberty,flow/ulysses_dir/liberty.tcl)
+	@cp $(POWER_DIR)/liberty.log $(POWER_DIR_VIEWS)/ulysses_dir_$(1).log
+
+$(POWER_DIR_VIEWS)/ulysses_dir_$(1).lib: private THREADS := $(POWER_THREADS)
+$(POWER_DIR_VIEWS)/ulysses_dir_$(1).lib: private FLOW_LEFS := $(FLOW_LEFS) $(POWER_SLICE_LEF)
+$(POWER_DIR_VIEWS)/ulysses_dir_$(1).lib: private FLOW_LIBS := $(subst _SS_,_$(1)_,$(FLOW_LIBS)) \
+	$(POWER_SLICE_VIEWS)/ulysses_slice_$(1).lib
+$(POWER_DIR_VIEWS)/ulysses_dir_$(1).lib: private export VIEW_CORNER := $(1)
+$(POWER_DIR_VIEWS)/ulysses_dir_$(1).lib: private export VIEW_SDC := $(POWER_DIR_VIEWS)/timing.sdc
+$(POWER_DIR_VIEWS)/ulysses_dir_$(1).lib: private export VIEW_OUTPUT := $(POWER_DIR_VIEWS)/ulysses_dir_$(1).lib
+endef
+
+$(eval $(call power_dir_liberty,SS,))
+$(eval $(call power_dir_liberty,FF,$(POWER_DIR_VIEWS)/ulysses_dir_SS.lib))
+$(eval $(call power_dir_liberty,TT,$(POWER_DIR_VIEWS)/ulysses_dir_FF.lib))
+
+$(POWER_DIR_VIEWS)/ulysses_dir.v: $(call hashes,$(POWER_DIR)/final/final.v)
+	@mkdir -p $(@D)
+	cp $(POWER_DIR)/final/final.v $@
+
+$(POWER_DIR_VIEWS)/ulysses_dir.spef: $(call hashes,$(POWER_DIR)/final/final.spef)
+	@mkdir -p $(@D)
+	cp $(POWER_DIR)/final/final.spef $@
+
+$(POWER_DIR_VIEWS)/ulysses_dir.gds: $(call hashes,$(POWER_DIR)/final/final.gds)
+	@mkdir -p $(@D)
+	cp $(POWER_DIR)/final/final.gds $@
+
+.PHONY: r16-slice-eco r16-slice-final r16-slice-synth r16-slice-reports r16-slice-views r16-slice-equivalence
+.PHONY: r16-top-final r16-top-reports r16-top-views
+r16-slice-eco: $(POWER_SLICE)/1_power.odb
+r16-slice-final: $(POWER_SLICE)/final/final.odb
+r16-slice-synth: $(POWER_SYNTH)/synth.v
+r16-slice-reports: $(POWER_SLICE_REPORTS)
+r16-slice-views: $(POWER_SLICE_VIEWS)/final.done
+r16-slice-equivalence: $(POWER_SLICE)/equivalence/pass
+r16-top-final: $(POWER_DIR)/final/final.odb
+r16-top-reports: $(POWER_DIR_REPORTS)
+r16-top-views: $(POWER_DIR_VIEW_FILES)
+endif
+
+# The release 1.6 top's DEF must be release 1.5's, byte for byte.
+R16_TOP_DEF = $(GRADE)/ulysses_dir_r16/final/final.def
+.PHONY: r16-top-same
+r16-top-same:
+	@cmp $(R15_TOP_DEF) $(R16_TOP_DEF) && echo "the release 1.6 top's DEF is $(R15_TOP_DEF), byte for byte"
