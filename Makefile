@@ -33,11 +33,12 @@ include flow/grade_1100_gap.mk
 # targets is its own make of the grade's build folder, called one after the
 # other: two such makes side by side would build the same stages twice, into
 # the same files.
-.PHONY: release-views grade-views spare-views window-views
-views: release-views grade-views spare-views window-views
-release-views grade-views spare-views window-views: $(AGEING_SRC)/done
+.PHONY: release-views grade-views spare-views window-views power-views
+views: release-views grade-views spare-views window-views power-views
+release-views grade-views spare-views window-views power-views: $(AGEING_SRC)/done
 spare-views: grade-views
 window-views: spare-views
+power-views: window-views
 
 release-views:
 	$(MAKE) slice-final slice-views
@@ -69,6 +70,18 @@ window-views:
 	$(MAKE) window-r15-top-reports
 	$(MAKE) window-r15-top-views
 
+# release 1.6: the way clock gates put into release 1.5's slice, then
+# release 1.5's top with the new slice's views
+power-views:
+	$(MAKE) power-sources
+	$(MAKE) power-r16-slice-final
+	$(MAKE) power-r16-slice-synth
+	$(MAKE) power-r16-slice-reports
+	$(MAKE) power-r16-slice-views
+	$(MAKE) power-r16-top-final
+	$(MAKE) power-r16-top-reports
+	$(MAKE) power-r16-top-views
+
 # release 1.4: the grade's layouts with spare cells, slice first
 spare-views:
 	$(MAKE) grade-r14-slice-final
@@ -80,15 +93,23 @@ spare-views:
 
 # Every level from the checkout to GDS, the sign-off command on the slice
 # and on the top of a release, then the project's own checks of both levels
-# together on the same layouts. signoff is release 1.5, the metal-only ECO
-# on release 1.4's slice; signoff-1.4 to signoff-1.0 sign off the earlier
-# releases, which the same build holds.
+# together on the same layouts. signoff is release 1.6, the way clock gates
+# put into release 1.5's slice; signoff-1.5 to signoff-1.0 sign off the
+# earlier releases, which the same build holds.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, or
 # --release for the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
+.PHONY: signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 signoff: views
+	signoff run signoff/ulysses_slice_r16.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ulysses_dir_r16.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) r16-top-same
+	$(MAKE) power-checks
+	$(MAKE) power-scan-check power-xcheck power-reset-check power-bench-old-check
+	$(MAKE) power-floorplan-checks
+
+signoff-1.5: views
 	signoff run signoff/ulysses_slice_r15.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/ulysses_dir_r15.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) r15-top-same

@@ -84,5 +84,20 @@ step window_reset_check make window-reset-check window-reset-check-bad \
   WINDOW_AGE_OLD_NETLIST=build/grade_1100/ulysses_slice_r14/final/final.v
 step window_floorplan_check make window-floorplan-checks
 
+# release 1.6: the patched sources and bench, which must fail every run on
+# release 1.5's RTL by the way clock check, lock, design and bench of both
+# configurations, then the way clock gates put into release 1.5's routed
+# slice, the proof of that netlist against the patched RTL, the age
+# counter's four-state run on it, and the floorplan check with the used
+# spares and both bad cases
+step power_sources make power-sources
+step power_bench_old make power-bench-old-check
+step power_function signoff run signoff/ulysses_slice_r16.toml -j "$jobs" --only lock,design,bench --out build/ci/power_function
+step power_top_function signoff run signoff/ulysses_dir_r16.toml -j "$jobs" --only lock,design,bench --out build/ci/power_top_function
+step power_eco make power-r16-slice-eco
+step power_equivalence make power-r16-slice-equivalence
+step power_reset_check make power-reset-check POWER_AGE_NETLIST=build/grade_1100/ulysses_slice_r16/1_power.v
+step power_floorplan_check make power-floorplan-checks
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "CI: failed:$failures"; exit 1; }

@@ -294,3 +294,65 @@ R16_TOP_DEF = $(GRADE)/ulysses_dir_r16/final/final.def
 .PHONY: r16-top-same
 r16-top-same:
 	@cmp $(R15_TOP_DEF) $(R16_TOP_DEF) && echo "the release 1.6 top's DEF is $(R15_TOP_DEF), byte for byte"
+
+# The patched bench must fail every run on release 1.5's RTL, each by the
+# way clock check, since every run leaves the ways idle in some cycles.
+.PHONY: power-bench-old-check
+power-bench-old-check:
+	@! $(MAKE) --no-print-directory power-bench-old > $(POWER)/bench_old.log 2>&1
+	@grep "^pass\|^FAIL" $(POWER)/bench_old.log
+	@test "$$(grep -c '^FAIL' $(POWER)/bench_old.log)" = "$$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(POWER_OLD_SRC)/design.json)" || \
+		{ echo "the bench on release 1.5's RTL does not fail every run"; exit 1; }
+	@for log in $(POWER)/bench_old/*.log; do \
+		grep -q "way_clock_gate: .* clocked at" $$log || { echo "$$log fails without the way clock check"; exit 1; }; \
+	done
+	@echo "the bench fails every run on release 1.5's RTL by the way clock check"
+
+# The project's own checks on release 1.6: flat timing and the targets on
+# both levels' final layouts, with the release 1.6 slice's views
+FLAT_TOP_NETLIST_power = $(BUILD)/ulysses_dir_r16/final/final.v
+FLAT_TOP_SPEF_power = $(BUILD)/ulysses_dir_r16/final/final.spef
+FLAT_SLICE_NETLIST_power = $(BUILD)/ulysses_slice_r16/views/ulysses_slice.v
+FLAT_SLICE_SPEF_power = $(BUILD)/ulysses_slice_r16/views/ulysses_slice.spef
+FLAT_CLOCKS_power = propagated
+CHECK_TOP_DEF_power = $(BUILD)/ulysses_dir_r16/final/final.def
+CHECK_SLICE_DEF_power = $(BUILD)/ulysses_slice_r16/final/final.def
+CHECK_SIGNOFF_REPORTS_power = $(BUILD)/signoff/ulysses_slice_r16/report.json $(BUILD)/signoff/ulysses_dir_r16/report.json
+
+POWER_VIEWS_OF_SLICE = $(GRADE)/ulysses_slice_r16/views
+POWER_TOP_NETLIST = $(GRADE)/ulysses_dir_r16/final/final.v
+POWER_SLICE_NETLIST = $(POWER_VIEWS_OF_SLICE)/ulysses_slice.v
+
+.PHONY: power-checks power-scan-check power-xcheck power-reset-check power-floorplan-checks
+power-checks: $(AGEING_SRC)/done $(POWER_SRC)/done
+	$(GRADE_MAKE) WINDOW=$(WINDOW) POWER=$(POWER) flat-timing check-targets FLAT_INPUTS=power \
+		SLICE_VIEWS=$(POWER_VIEWS_OF_SLICE) CHECK_SIGNOFF_REPORTS='$(CHECK_SIGNOFF_REPORTS_power)'
+
+# The ECO adds no flop, so the chains are release 1.5's, held to its table.
+power-scan-check:
+	$(call scan_check,ulysses_slice,$(CHECK_DIR)/scan_slice_r16,,$(POWER_SLICE_NETLIST))
+	$(call scan_check,ulysses_dir,$(CHECK_DIR)/scan_top_r16,SCAN_TOP,$(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST))
+	@grep -v '^#' tests/cases/scan_chains_r15_slice.txt | diff - $(CHECK_DIR)/scan_slice_r16/chains.txt \
+		|| { echo "the slice's chains are not the plan's"; exit 1; }
+	@grep -v '^#' tests/cases/scan_chains_r15_top.txt | diff - $(CHECK_DIR)/scan_top_r16/chains.txt \
+		|| { echo "the top's chains are not the plan's"; exit 1; }
+	@echo "scan chains of both levels as planned"
+
+power-xcheck: $(POWER_SRC)/done
+	$(MAKE) --no-print-directory xcheck BENCH_JSON=$(POWER_SRC)/design.json BENCH_DIR=$(POWER)/bench \
+		XCHECK_DIR=$(CHECK_DIR)/xcheck_r16 \
+		XCHECK_ARGS='+test=xcheck +reset_cycles=$(XCHECK_RESET_CYCLES) +period_ns=$(WINDOW_PERIOD_NS)'
+
+# the age counter of release 1.5 on the release 1.6 netlist
+POWER_AGE_NETLIST ?= $(POWER_SLICE_NETLIST)
+power-reset-check:
+	$(call age_reset_run,$(POWER_AGE_NETLIST),$(CHECK_DIR)/age_reset_r16) \
+		|| { echo "age reset check: FAIL (see $(CHECK_DIR)/age_reset_r16/sim.log)"; exit 1; }
+	@echo "age reset check: pass"
+
+# the floorplan check with the spares that release 1.5 used, on the ECO's
+# layout, and both bad cases
+POWER_SLICE_DEF ?= $(GRADE)/ulysses_slice_r16/1_power.def
+power-floorplan-checks:
+	$(MAKE) --no-print-directory r15-slice-spare-check r15-spare-check-bad r15-spare-used-bad \
+		R15_SLICE_DEF=$(POWER_SLICE_DEF) SPARE_CHECK_DIR=$(BUILD)/checks_spare_r16
