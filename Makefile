@@ -106,7 +106,8 @@ signoff: views
 	signoff run signoff/ulysses_dir_r16.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) r16-top-same
 	$(MAKE) power-checks
-	$(MAKE) power-scan-check power-xcheck power-reset-check power-bench-old-check
+	$(MAKE) power-gate-check power-gate-check-old
+	$(MAKE) power-scan-check power-xcheck power-reset-check
 	$(MAKE) power-floorplan-checks
 
 signoff-1.5: views

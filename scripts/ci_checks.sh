@@ -84,14 +84,15 @@ step window_reset_check make window-reset-check window-reset-check-bad \
   WINDOW_AGE_OLD_NETLIST=build/grade_1100/ulysses_slice_r14/final/final.v
 step window_floorplan_check make window-floorplan-checks
 
-# release 1.6: the patched sources and bench, which must fail every run on
-# release 1.5's RTL by the way clock check, lock, design and bench of both
+# release 1.6: the patched sources, the way clock check beside the bench,
+# which must pass on them and fail every run on release 1.5's RTL, lock,
+# design and bench of both
 # configurations, then the way clock gates put into release 1.5's routed
 # slice, the proof of that netlist against the patched RTL, the age
 # counter's four-state run on it, and the floorplan check with the used
 # spares and both bad cases
 step power_sources make power-sources
-step power_bench_old make power-bench-old-check
+step power_gate_check make power-gate-check power-gate-check-old
 step power_function signoff run signoff/ulysses_slice_r16.toml -j "$jobs" --only lock,design,bench --out build/ci/power_function
 step power_top_function signoff run signoff/ulysses_dir_r16.toml -j "$jobs" --only lock,design,bench --out build/ci/power_top_function
 step power_eco make power-r16-slice-eco

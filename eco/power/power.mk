@@ -10,17 +10,12 @@ POWER_PATCHES = $(WINDOW_PATCHES) eco/power/rtl.patch $(wildcard eco/power/tb.pa
 $(POWER_SRC)/done: $(AGEING_SRC)/done $(call hashes,$(POWER_PATCHES) eco/window/window.mk)
 	$(call window_sources,$(POWER_SRC),$(POWER_PATCHES))
 
-# The bench patch alone on release 1.5's RTL: the gate check must fail there.
-POWER_OLD_SRC = $(POWER)/old
-$(POWER_OLD_SRC)/done: $(AGEING_SRC)/done $(call hashes,$(WINDOW_PATCHES) $(wildcard eco/power/tb.patch) eco/window/window.mk)
-	$(call window_sources,$(POWER_OLD_SRC),$(WINDOW_PATCHES) $(wildcard eco/power/tb.patch))
-
 power_rtl = $(foreach file,$(1),$(POWER_SRC)/rtl/$(lastword $(subst /rtl/, ,/$(file))))
 POWER_SLICE_RTL = $(call power_rtl,$(SLICE_RTL))
 POWER_DIR_RTL = $(call power_rtl,$(DIR_RTL))
 $(sort $(POWER_SLICE_RTL) $(POWER_DIR_RTL)): $(POWER_SRC)/done ;
 
-.PHONY: power-sources power-bench power-bench-old power-bench-old-check
+.PHONY: power-sources power-bench power-gate-check power-gate-check-old
 
 # power-TARGET makes TARGET of the grade for release 1.6, such as
 # r16-slice-final
@@ -33,9 +28,30 @@ power-sources: $(POWER_SRC)/done
 power-bench: $(POWER_SRC)/done
 	$(MAKE) --no-print-directory bench BENCH_JSON=$(POWER_SRC)/design.json BENCH_DIR=$(POWER)/bench
 
-# the patched bench on release 1.5's RTL
-power-bench-old: $(POWER_OLD_SRC)/done
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(POWER_OLD_SRC)/design.json BENCH_DIR=$(POWER)/bench_old
+# The way clock check (tb/way_clock_check.sv, from the bench patch) is bound
+# to the way macros, inside the design, where sign-off's bench may not
+# reach. So it runs beside that bench: every run of the bench with the
+# check, which must pass on the patched RTL, and fail in every run on
+# release 1.5's RTL, by the check, since every run leaves the ways idle in
+# some cycles.
+POWER_CHECK = $(POWER_SRC)/tb/way_clock_check.sv
+power-gate-check: $(POWER_SRC)/done
+	@rm -f $(POWER)/gate/files.f
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(POWER_SRC)/design.json BENCH_DIR=$(POWER)/gate \
+		BENCH_MODELS='$(BENCH_MODELS) $(POWER_CHECK)'
+	@grep -h "^FIGURE way_clock_pct" $(POWER)/gate/test=workload.log
+
+power-gate-check-old: $(POWER_SRC)/done $(WINDOW_SRC)/done
+	@rm -f $(POWER)/gate_old/files.f
+	@! $(MAKE) --no-print-directory bench BENCH_JSON=$(WINDOW_SRC)/design.json BENCH_DIR=$(POWER)/gate_old \
+		BENCH_MODELS='$(BENCH_MODELS) $(POWER_CHECK)' > $(POWER)/gate_old.log 2>&1
+	@grep "^pass\|^FAIL" $(POWER)/gate_old.log
+	@test "$$(grep -c '^FAIL' $(POWER)/gate_old.log)" = "$$(grep -c . $(POWER)/gate_old/runs.txt)" || \
+		{ echo "the way clock check does not fail every run on release 1.5's RTL"; exit 1; }
+	@for log in $(POWER)/gate_old/*.log; do \
+		grep -q "way_clock_gate: .* clocked at" $$log || { echo "$$log fails without the way clock check"; exit 1; }; \
+	done
+	@echo "the way clock check fails every run on release 1.5's RTL"
 
 # The ECO on release 1.5's routed slice, in the grade's build folder: each
 # way macro's own clock buffer gives way to a clock gate, cells on paths
@@ -294,19 +310,6 @@ R16_TOP_DEF = $(GRADE)/ulysses_dir_r16/final/final.def
 .PHONY: r16-top-same
 r16-top-same:
 	@cmp $(R15_TOP_DEF) $(R16_TOP_DEF) && echo "the release 1.6 top's DEF is $(R15_TOP_DEF), byte for byte"
-
-# The patched bench must fail every run on release 1.5's RTL, each by the
-# way clock check, since every run leaves the ways idle in some cycles.
-.PHONY: power-bench-old-check
-power-bench-old-check:
-	@! $(MAKE) --no-print-directory power-bench-old > $(POWER)/bench_old.log 2>&1
-	@grep "^pass\|^FAIL" $(POWER)/bench_old.log
-	@test "$$(grep -c '^FAIL' $(POWER)/bench_old.log)" = "$$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(POWER_OLD_SRC)/design.json)" || \
-		{ echo "the bench on release 1.5's RTL does not fail every run"; exit 1; }
-	@for log in $(POWER)/bench_old/*.log; do \
-		grep -q "way_clock_gate: .* clocked at" $$log || { echo "$$log fails without the way clock check"; exit 1; }; \
-	done
-	@echo "the bench fails every run on release 1.5's RTL by the way clock check"
 
 # The project's own checks on release 1.6: flat timing and the targets on
 # both levels' final layouts, with the release 1.6 slice's views

@@ -1,16 +1,13 @@
---- a/tb/ulysses_tb.sv
-+++ b/tb/ulysses_tb.sv
-@@ -2967,3 +2967,62 @@
-   end
- 
- endmodule
-+
+--- /dev/null
++++ b/tb/way_clock_check.sv
+@@ -0,0 +1,58 @@
 +// Way SRAM clock gates
 +//
 +// A way macro's clock may have an edge only in a cycle with an access, which
 +// the ports cannot show. The check is bound to the macro model, so it runs the
-+// same on the RTL and on the flattened netlists. Scan holds every gate open,
-+// so cycles with test_mode high are neither checked nor counted.
++// same on the RTL and on the flattened netlists, beside the bench rather than
++// in it. Scan holds every gate open, so cycles with test_mode high are
++// neither checked nor counted.
 +package way_clock_pkg;
 +  int cycles = 0;
 +  int edges = 0;
@@ -40,7 +37,6 @@
 +        idle_edges++;
 +        if (idle_edges == 1) begin
 +          way_clock_pkg::idle_macros++;
-+          ulysses_ref_pkg::error_count++;
 +          $error("way_clock_gate: %m clocked at %0.3f ns in a cycle without an access", $realtime);
 +        end
 +      end
