@@ -116,6 +116,37 @@ foreach macro $macros {
         [lindex $best 0] [$gate getName] $buffer_master [$branch getName] [$enable getName] [$test_enable getName] \
         [lindex $best 1] [lindex $best 2]]
 }
+# Enable taps
+# The macro's chip enable reaches it through hold buffers where its clock
+# comes late, but the gate is clocked earlier than the macro and needs no
+# such delay. Each gate takes its enable as far up that chain as keeps
+# 10 ps of hold at FF, which gives the enable back its setup.
+set tap_hold 10
+foreach gate $gates {
+    set enable [[$gate findITerm ENA] getNet]
+    set taps [list $enable]
+    set net $enable
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {![string match HB* [[$cell getMaster] getName]] && ![string match hold* [$cell getName]]} break
+        set net [[$cell findITerm A] getNet]
+        lappend taps $net
+    }
+    set pin [$gate findITerm ENA]
+    foreach tap [lreverse $taps] {
+        $pin disconnect
+        $pin connect $tap
+        estimate_parasitics -placement
+        set hold [get_property [get_pins [$gate getName]/ENA] slack_min]
+        if {$tap eq $enable || $hold >= $tap_hold} {
+            puts [format "1_power: %s takes its enable from %s, %d hold buffers up, hold %.1f ps at FF" \
+                [$gate getName] [$tap getName] [lsearch $taps $tap] $hold]
+            break
+        }
+    }
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $start/final.spef
 }
@@ -182,8 +213,9 @@ puts "1_power: [llength $candidates] cells have a smaller cell of the faster fla
 
 # Cells that the functional mode leaves untimed are judged in the shift
 # mode, in a second pass. The scan enable's buffers carry no timed path in
-# either mode, since each holds the enable by case analysis, so they keep
-# the slew margin alone.
+# either mode, since each holds the enable by case analysis, so that pass
+# times the enable with it let go, and a buffer that still has no path
+# keeps the slew margin alone.
 proc recover {candidates untimed_pass} {
     global now target recovery_setup recovery_hold recovery_slew resized db untimed
     foreach candidate [lsort -real -decreasing -index 3 $candidates] {
@@ -238,6 +270,10 @@ if {[lindex $now 0] > $target} {
     foreach corner {slow fast} {
         read_spef -corner $corner $start/final.spef
     }
+    # A net held by case analysis has no slew either, so the scan enable is
+    # let go here, and its buffers are judged on the slews and the paths that
+    # it then has.
+    unset_case_analysis [get_ports scan_en]
     set count [dict size $resized]
     recover $untimed 1
     puts [format "1_power: %d of %d cells timed in the shift mode alone to a smaller cell, utilization %.3f%% (%.2f um2)" \
@@ -293,7 +329,8 @@ foreach corner {slow fast} {
 set after [plan_utilization]
 puts [format "1_power: utilization %.3f%% -> %.3f%% (%.2f -> %.2f um2 of cells)" \
     [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
-if {[lindex $func 0] < 0 || [lindex $func 1] < 0 || [lindex $shift 1] < 0} {
-    error [format "1_power: setup %.1f ps and hold %.1f ps (functional), hold %.1f ps (shift)" {*}$func [lindex $shift 1]]
+if {[lindex $func 0] < 0 || [lindex $func 1] < $design(hold_margin) || [lindex $shift 1] < $design(hold_margin)} {
+    error [format "1_power: setup %.1f ps and hold %.1f ps (functional), hold %.1f ps (shift), against a hold margin of %.1f ps" \
+        {*}$func [lindex $shift 1] $design(hold_margin)]
 }
 save_stage 1_power 1

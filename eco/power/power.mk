@@ -34,12 +34,19 @@ power-bench: $(POWER_SRC)/done
 # check, which must pass on the patched RTL, and fail in every run on
 # release 1.5's RTL, by the check, since every run leaves the ways idle in
 # some cycles.
+# A gate that opens on a wider enable than the access would still pass, so
+# the workload's share of cycles with a way clock edge, averaged over the 16
+# ways, is also held to the plan's 5 in 16 (31.25%).
 POWER_CHECK = $(POWER_SRC)/tb/way_clock_check.sv
+POWER_WAY_CLOCK_PCT = 31.25
 power-gate-check: $(POWER_SRC)/done
 	@rm -f $(POWER)/gate/files.f
 	$(MAKE) --no-print-directory bench BENCH_JSON=$(POWER_SRC)/design.json BENCH_DIR=$(POWER)/gate \
 		BENCH_MODELS='$(BENCH_MODELS) $(POWER_CHECK)'
-	@grep -h "^FIGURE way_clock_pct" $(POWER)/gate/test=workload.log
+	@python3 -c 'import re, sys; m = re.search(r"^FIGURE way_clock_pct (\S+)$$", open(sys.argv[1]).read(), re.M); \
+		sys.exit("no way_clock_pct in " + sys.argv[1]) if not m else None; value = float(m.group(1)); \
+		print("way clocks in %.1f%% of the workload cycles, at most %s%%" % (value, sys.argv[2])); \
+		sys.exit(0 if value <= float(sys.argv[2]) else 1)' $(POWER)/gate/test=workload.log $(POWER_WAY_CLOCK_PCT)
 
 power-gate-check-old: $(POWER_SRC)/done $(WINDOW_SRC)/done
 	@rm -f $(POWER)/gate_old/files.f
@@ -52,6 +59,37 @@ power-gate-check-old: $(POWER_SRC)/done $(WINDOW_SRC)/done
 		grep -q "way_clock_gate: .* clocked at" $$log || { echo "$$log fails without the way clock check"; exit 1; }; \
 	done
 	@echo "the way clock check fails every run on release 1.5's RTL"
+
+# The check on the release 1.6 slice's routed netlist, in the top's RTL with
+# the kit's cell models, where the gates are those that the ECO put in: the
+# smoke and workload runs must pass, and must fail on release 1.5's netlist.
+# $(call gate_netlist_run,NETLIST,FOLDER,PLUSARGS)
+define gate_netlist_run
+	@mkdir -p $(2)
+	@test -s $(1) || { echo "way clock check: no netlist $(1)"; exit 1; }
+	@sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' $(1) > $(2)/slice.v
+	@{ python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if "/rtl/slice/" not in f))' \
+		$(POWER_SRC)/design.json; printf '%s\n' $(SCAN_CELLS) $(SCAN_MACROS) $(2)/slice.v; \
+		python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(POWER_SRC)/design.json; \
+		echo $(POWER_CHECK); } > $(2)/files.f
+	@$(call sim_netlist_run,$(2)/files.f,ulysses_tb,,$(3) +period_ns=$(WINDOW_PERIOD_NS),$(2)/sim.log); status=$$?; \
+		grep "^bench:\|way_clock_gate\|FIGURE way_clock_pct\|BENCH" $(2)/sim.log | head -8; \
+		[ $$status -eq 0 ] && [ "$$(grep -o 'BENCH [A-Z]*' $(2)/sim.log | tail -n 1)" = "BENCH PASS" ]
+endef
+
+POWER_GATE_NETLIST ?= $(GRADE)/ulysses_slice_r16/final/final.v
+POWER_GATE_OLD_NETLIST ?= $(GRADE)/ulysses_slice_r15/final/final.v
+.PHONY: power-gate-netlist-check
+power-gate-netlist-check: $(POWER_SRC)/done
+	$(call gate_netlist_run,$(POWER_GATE_NETLIST),$(CHECK_DIR)/gate_r16/smoke,+test=smoke) \
+		|| { echo "way clock check on the netlist: FAIL (+test=smoke)"; exit 1; }
+	$(call gate_netlist_run,$(POWER_GATE_NETLIST),$(CHECK_DIR)/gate_r16/workload,+test=workload) \
+		|| { echo "way clock check on the netlist: FAIL (+test=workload)"; exit 1; }
+	$(call gate_netlist_run,$(POWER_GATE_OLD_NETLIST),$(CHECK_DIR)/gate_r15/smoke,+test=smoke) \
+		&& { echo "the way clock check passed release 1.5's netlist"; exit 1; } || true
+	@grep -q "way_clock_gate: .* clocked at" $(CHECK_DIR)/gate_r15/smoke/sim.log \
+		|| { echo "the way clock check missed release 1.5's ungated ways"; exit 1; }
+	@echo "way clock check on the netlists: release 1.6 passes, release 1.5 fails by the check"
 
 # The ECO on release 1.5's routed slice, in the grade's build folder: each
 # way macro's own clock buffer gives way to a clock gate, cells on paths
@@ -359,3 +397,21 @@ POWER_SLICE_DEF ?= $(GRADE)/ulysses_slice_r16/1_power.def
 power-floorplan-checks:
 	$(MAKE) --no-print-directory r15-slice-spare-check r15-spare-check-bad r15-spare-used-bad \
 		R15_SLICE_DEF=$(POWER_SLICE_DEF) SPARE_CHECK_DIR=$(BUILD)/checks_spare_r16
+
+# The README's picture: release 1.6's routed strip, each slice's way SRAMs
+# taken from the release 1.6 slice's own DEF
+POWER_STRIP = $(GRADE)/ulysses_dir_r16/strip.png
+POWER_STRIP_LEF = $(GRADE)/ulysses_slice_r16/views/ulysses_slice.lef
+$(POWER_STRIP): $(call hashes,$(GRADE)/ulysses_dir_r16/final/final.def $(GRADE)/ulysses_slice_r16/final/final.def \
+		$(POWER_STRIP_LEF) scripts/picture_strip.tcl)
+	@rm -f $@
+	$(call picture,$(GRADE)/ulysses_dir_r16/final/final.def,$@,scripts/picture_strip.tcl)
+
+$(POWER_STRIP): private FLOW_VTS = $(GRADE_VTS)
+$(POWER_STRIP): private FLOW_LEFS = $(foreach vt,$(GRADE_VTS),$(FLOW_KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	$(foreach macro,$(FLOW_MACROS),$(FLOW_KIT)/lef/$(macro).lef) $(POWER_STRIP_LEF)
+$(POWER_STRIP): private export PICTURE_SLICE_DEF := $(GRADE)/ulysses_slice_r16/final/final.def
+
+.PHONY: power-strip-picture
+power-strip-picture: $(POWER_STRIP)
+	cp $< doc/images/ulysses_dir_r16_strip.png
