@@ -106,7 +106,7 @@ signoff: views
 	signoff run signoff/ulysses_dir_r16.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) r16-top-same
 	$(MAKE) power-checks
-	$(MAKE) power-gate-check power-gate-check-old
+	$(MAKE) power-gate-check power-gate-check-old power-gate-netlist-check
 	$(MAKE) power-scan-check power-xcheck power-reset-check
 	$(MAKE) power-floorplan-checks
 

@@ -849,6 +849,131 @@ all-ones starts covers it in two states. Since this round, ``make
 window-reset-check`` runs the age counter of the ECO'd netlist in four
 states from power-up (run record of the ECO, "Not checked").
 
+A ninth round, on the same terms, reviewed release 1.6's power plan from
+the requirements and the specification's "Power recovery (release 1.6)"
+section, on the patched RTL, the ECO stage's record and the final netlist,
+and ran its own simulations and timing queries. Its cases are DR-59 to
+DR-67. It worked through the first access after reset and after a long
+idle run, the init sweep's writes to every set, a read whose data is used
+in the cycle after the gate closes, scan shift and capture through the
+gates, the enables' setup at SS and hold at FF, the four-state run with the
+gates, glitches on the gated clock and on its enable, a read and a write in
+one cycle, the scan enable's resized buffers, the bench check's blind spots
+and the power estimate, and found the following sound. The enable comes
+from registers and the request FIFO's head, and the gate's latch follows it
+while ``clk`` is low, so the first edge after any idle run is a clean one.
+Every way is enabled on every write of the init sweep, and after each of
+the three sweeps of the four-state run all 256 sets of all 16 ways read
+back as HOME, none unknown, on the RTL and on the routed netlist. The
+design never uses the macro's held output: ``sram_rdata`` is read only in
+the Q cycle and ``rd_data`` captures it at the next edge, where the only
+possible edge of that way is a write, which the bypass covers. In shift
+every gate is open and each macro took all 951 shift edges. The latch is
+closed while ``clk`` is high and the enable meets setup and hold, so
+neither the gated clock nor a glitch of the enable can make an extra edge,
+and a read and a write never share a cycle (``read_go`` has ``!wr_go``).
+In all 12 RTL runs and 7 netlist runs no macro edge came with ``ce_in``
+low and no access lacked an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-59
+     - The ECO's second area pass gave seven BUFx8 buffers of the scan
+       enable's tree, each driving 22 to 44 scan enables, a BUFx2. It
+       judged them on a slew of 180 ps, but on a net held by case analysis
+       the timer gives no slew, and timed with the enable free they reached
+       205 to 317 ps, against the kit's 320 ps.
+     - medium
+     - That pass now lets the scan enable go before it judges a cell, so
+       its buffers are held to their real slews and paths. Eight of them
+       took a BUFx3 or BUFx4 (``1_power.resized.txt``).
+     - The stage's record, and sign-off ``electrical`` on the shift mode.
+   * - DR-60
+     - The gates' sizes were chosen on placement estimates, and the routed
+       macro clocks came 5 to 16 ps later at SS than release 1.5's. Hold
+       into way 3's macro fell from 14.0 to 8.1 ps in the flow (6.9 ps at
+       sign-off), now the slice's worst, on a typical-only view, while the
+       stage asked only for hold above zero.
+     - medium
+     - The stage now stops unless hold in both modes keeps the slice's
+       6 ps margin. The later clock is kept, since hold stays above that
+       margin at sign-off, and the plan says so.
+     - The stage's check, and sign-off ``slack`` at FF.
+   * - DR-61
+     - The check compares a macro's edges with its own ``ce``, so it cannot
+       see a ``ce`` wider than the access. A mutant that reads whenever a
+       request waits passed the bench and the check, while the workload's
+       way clock share rose from 26.0% to 61.0%.
+     - medium
+     - ``power-gate-check`` holds the workload's share to the plan's 5 in
+       16 (31.25%). It reads 26.0%, and fails with the bound set to 20%.
+     - ``make power-gate-check`` in CI and the release run.
+   * - DR-62
+     - The check ran on the RTL alone, outside sign-off's bench, so the
+       gates that the ECO put in by hand were never simulated with it, and
+       a mutant of them in the netlist would survive sign-off.
+     - medium
+     - ``power-gate-netlist-check`` runs the smoke and workload runs with
+       the check on the routed release 1.6 slice netlist (both pass), and
+       the smoke run on release 1.5's, which fails by the check. Sign-off's
+       mutants stay on the RTL, where the gate is the wrapper.
+     - ``make power-gate-netlist-check`` in the release run.
+   * - DR-63
+     - The plan took every way to be accessed in 5 of 16 cycles. The
+       workload's activity gives a ``ce`` duty of 0.61 for way 0 and 0.33
+       for the others, since allocation writes the lowest free way, and the
+       slice comes to 21.68 mW against the 20.7 mW estimated.
+     - low
+     - The plan and the run record give the measured duty and power.
+     - The run record's power table.
+   * - DR-64
+     - The enables of ways 2 and 3 were the macros' ``ce_in`` nets after
+       the hold buffers built for the macros' later clock, which left them
+       29.4 and 35.2 ps of setup, while the gate, clocked earlier, needs no
+       such delay.
+     - low
+     - Each gate now takes its enable as far up that chain as keeps 10 ps
+       of hold at FF: five and four buffers up, with +226.4 and +204.5 ps
+       of setup and +64.5 and +82.3 ps of hold.
+     - ``1_power.gates.txt`` and sign-off ``slack``.
+   * - DR-65
+     - The check leaves an edge with ``ce_in`` unknown to the four-state
+       check, which looks only at the ports. Each macro takes five such
+       edges before the slice's reset reaches its enable, and none after.
+     - low
+     - The plan says so: those edges come before the init sweep, which
+       writes every set, and the bench's four-state run then reads nothing
+       unknown at the ports.
+     - The text, and the four-state run.
+   * - DR-66
+     - Some of the plan's figures did not say where they came from, and the
+       macros' read-data setup at SS fell with their later clocks (way 1 by
+       17.7 ps, way 3 by 9.9 ps), which the plan did not mention.
+     - low
+     - The plan names the sign-off runs behind its figures and gives the
+       read-data change.
+     - The text, and the run record.
+   * - DR-67
+     - In shift every way macro is clocked on every edge and written
+       whenever the chains put ``ce`` and ``we`` high, so the directory
+       holds garbage after any scan use. This is not new in release 1.6,
+       but no document said so.
+     - low
+     - The integration notes say that a main reset, with its sweep, must
+       follow any scan use before traffic.
+     - The text only.
+
+Not tried in this round: the whole sign-off, flat timing, the top's timing,
+IR drop, DRC and eqcheck were not run by the reviewer, who read their
+reports or ran equivalent queries of its own.
+
 The models are described in "Protocol models". The first round also checked
 and found sound the address split and the 34-bit entry, the SRAM footprints,
 the 480 x 80 um outline under our definition of utilization, the one-cycle

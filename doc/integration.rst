@@ -897,6 +897,67 @@ stage (``eco/window``) and a plan file of its own:
 - Run the whole sign-off of the slice and of the top, flat timing, the scan
   shift and the floorplan check with the plan's used cells afterwards.
 
+Power recovery (release 1.6)
+============================
+
+Release 1.6 is release 1.5 with a clock gate in front of each of the
+slice's four way SRAMs, so that a way macro is clocked only in a cycle in
+which it is read or written. It brings the block back under the power that
+release 1.2 drew at 0.9 GHz on the workload. The function, the ports, the
+pins, the pin order and the outlines of both levels are release 1.5's, so
+the chip can take either release in the same strip. The plan is in
+"Ulysses-DIR specification", section "Power recovery (release 1.6)", and
+the run record is "Power recovery (release 1.6)" in ``runs/``.
+
+``make views`` builds release 1.6 under ``build/grade_1100/``:
+
+======================================================  =================================
+Folder                                                  Level and layout
+======================================================  =================================
+``build/grade_1100/ulysses_slice_r16/views/``           slice: release 1.5's slice with
+                                                        the way clock gates
+``build/grade_1100/ulysses_dir_r16/views/``             top: release 1.5's top, with the
+                                                        release 1.6 slice's views
+======================================================  =================================
+
+Power at the workload (sign-off, 909 ps):
+
+=========  ===========  ===========  ====================
+Level      Release 1.5  Release 1.6  Bound (release 1.2)
+=========  ===========  ===========  ====================
+slice      28.84 mW     21.68 mW     23.46 mW
+block      141.7 mW     TOP16 mW     115.16 mW
+=========  ===========  ===========  ====================
+
+Each figure counts the SRAMs at their typical-only Liberty power plus the
+fixed part that the limits give them, so each is an estimate (see
+"Estimates" below). A real SRAM draws less while it is not enabled, so the
+real saving is smaller.
+
+What changed at the macros' clocks. Release 1.4's flow gave each way macro
+a clock buffer of its own beside its clock pin. In release 1.6 an
+integrated clock gate takes that buffer's place on the same branch of the
+slice's tree, with the way's own chip enable as its enable and
+``test_mode`` as its test enable, as at every other gate of the slice. Its
+size was chosen to keep the macro's clock arrival: the way macros' clocks
+moved by -4.1 to +13.9 ps at SS. In scan (``test_mode`` high) every gate
+is open and the macros are clocked in every cycle, as before. The
+data-buffer banks of the top are not gated.
+
+Pins and outline. The slice's LEF has release 1.5's pins and outline. The
+top's DEF is release 1.5's, byte for byte, which ``make r16-top-same``
+compares. The slice's chains are release 1.5's, since no flop was added.
+
+Utilization. The gates are wider than the buffers that they replaced, and
+14 cells on paths with slack were given a smaller cell of a faster flavour
+to keep the slice at 53.999% of the 54% bound.
+
+After scan. In shift every way macro is clocked on every edge and written
+whenever the chains put its chip and write enables high, as in every
+earlier release, so the directory's contents are lost after any scan use.
+A main reset, whose init sweep writes every set, must follow scan before
+traffic.
+
 Estimates
 =========
 

@@ -1624,3 +1624,124 @@ as a branch to a tap, the nearest segment of its kept wire on M2 or M3
 (``splice.py``); and the read-back, with the router's DRC, antenna and
 wiring checks and the timing of both modes (``finish.tcl``). The final
 stage and the views are then made as for release 1.4.
+
+Power recovery (release 1.6)
+============================
+
+Release 1.6 brings the 1.1 GHz block back to the power that release 1.2
+drew at 0.9 GHz on the workload: at most 115.16 mW for the block and
+23.46 mW for a slice, against release 1.5's 141.7 mW and 28.84 mW. The
+function, the pins, the pin order and both outlines stay release 1.5's, so a
+chip can take either release. Every power figure here rests on the SRAMs'
+abstract views, which are typical only, and on the fixed power that the
+limits add for each macro, so each is an estimate. A real SRAM draws less
+than its view says while it is not enabled, so the real saving of the
+measures below is smaller than the figures show.
+
+Where the power goes. Sign-off counts a macro as its Liberty power on the
+workload's activity plus a fixed part from the grade's limits (3.67 mW a
+way, 7.33 mW a data-buffer bank), which no design change can move. Release
+1.5 at the workload, from the sign-off power reports (runs
+``slice-r15-release-1`` and ``top-r15-release-1``):
+
+==========================================  =========  =========
+Group                                        Slice mW   Block mW
+==========================================  =========  =========
+way macros, fixed part (4 a slice)           14.68      58.72
+way macros, Liberty (clock 2.97 of 3.10)     12.42      49.68
+data-buffer banks, fixed part                           14.66
+data-buffer banks, Liberty                              6.27
+clock tree of the logic                      0.95       3.80 + 1.47
+registers                                    0.56       2.24 + 1.91
+combinational logic                          0.24       0.96 + 2.02
+total                                        28.84      141.7
+==========================================  =========  =========
+
+The block's column counts the four slices' own figures plus the top's own
+logic after the plus sign. Leakage (0.52 mW a slice) is almost all the way
+macros' and is counted in their rows. The way macro's view charges 1.345 per
+edge of ``clk``, rising and falling, whether ``ce_in`` is set or not, and
+``sram_256x34`` clocked the macro in every cycle. At the workload a slice
+takes one request in four cycles: every request reads all four ways in its
+R cycle, and writes one way in its W cycle, so a way sees an access in about
+5 of 16 cycles.
+
+The measure. A clock gate (``clock_gate``, the same wrapper and test enable
+as every other gate) now stands inside each way's SRAM wrapper, in front of
+the macro's clock, with the macro's own ``ce`` as its enable. With ``ce``
+low the macro neither reads nor writes and its output holds, so a cycle
+without a clock edge does exactly what a cycle with ``ce`` low did before.
+The estimate before layout was 2.97 mW x 11/16 = 2.04 mW a way, 8.2 mW a
+slice, 20.7 mW for the slice and 109 mW for the block.
+
+Which enable. The write way is chosen from the tag compare in the C cycle,
+on the slice's one-cycle path, but the pipeline registers it (``wr_way``,
+with ``wr_go``) before the W cycle in which the macro is written. So the
+per-way enable, ``sram_ce[w] = init_active | read_go | (wr_way[w] &
+wr_go)``, comes from registers and the R cycle's slot logic, the same
+signal that the macro already takes as ``ce_in``, and needs no path
+shortened. An enable from the slot alone (every way on a write) would open
+each way in about 8 of 16 cycles, save 1.49 mW a way, and leave the block
+near 118 mW, over its bound. The gate's enable must meet the gate's own
+setup against the gate's clock, which comes earlier than the macro's by the
+gate's delay. Where the macro's clock comes late, its ``ce_in`` passes hold
+buffers, which the earlier gate does not need, so each gate takes its
+enable as far up that chain as keeps 10 ps of hold at FF (five buffers up
+for way 2 and four for way 3). In release 1.5 the ways' ``ce_in`` had 120
+to 309 ps of setup at SS (sign-off run slice-r15-release-1). The enables
+keep 177.0 to 226.4 ps of setup at SS and 64.5 to 148.6 ps of hold at FF
+(stage record ``1_power.gates.txt``).
+
+The data-buffer banks are not gated. Each bank is written by the DRAM port
+with no register in between (``fill0`` and ``fill1`` from ``mem_rsp_valid``
+and ``mem_rsp_beat``), and its clock is aimed 50 ps early at FF for the hold
+of that write data. In release 1.5 the banks' ``ce_in`` kept only 35.7 and
+45.0 ps of setup at SS from ``mem_rsp_valid``. A gate in front of a bank
+would need the same enable earlier still, before an early-aimed clock, on
+the port that already has the block's least setup margin, so it would mean
+moving the bank's clock aim and its hold with it. The block meets its bound
+without it (see below), so we left the banks as they are. Their Liberty
+part is 6.27 mW, of which a gate could save at most about half.
+
+Registers and the clock tree. The slice's own clock tree, registers and
+logic draw 1.75 mW together, under a tenth of the slice, and were already
+gated by entry and by stage in release 1.0. No further measure was taken
+there.
+
+How it is built. The change is small and sits where release 1.4's flow had
+already put each way macro's own clock buffer, beside its clock pin, so we
+made release 1.6 as an ECO on release 1.5's routed slice rather than a new
+layout. A new layout was tried first, from the patched RTL with the grade's
+flow, and missed the 54% bound: its placement spread the busy table's
+entries (63 um of mean half-perimeter, against 43 um in release 1.3), which
+cost 63 more clock buffers under their gates, and the slice stood at
+54.26% before its spares and 54.48% with them. The ECO stage
+(``eco/power/gates.tcl``) takes each way macro's clock buffer out, puts the
+gate in its place on the same branch of the tree, and keeps of the gate
+sizes (x2 to x5) the one that brings the macro's clock nearest its old
+arrival at SS by the placement estimate. Routed, the macros' clocks came 5
+to 16 ps later than in release 1.5, which cost the read data 5 to 18 ps of
+setup at SS and hold into way 3's macro 7 ps, and both stay met. The gates
+are wider than the buffers, 0.74 um² in all, and the slice stood at
+54.000% already, so cells on paths with slack take a smaller cell of the
+faster flavour, as in the spare stage, until the slice is back under its
+start. Most paths sat at 10 ps after the grade's own recovery, so this
+stage takes cells that keep 5 ps of setup. It judges the scan enable's
+buffers, which both modes hold by case analysis, with the enable let go,
+by their real slews. Only the gates and the resized cells move, and only
+their nets are routed again, with 0 router violations. The stage stops
+unless hold keeps the slice's 6 ps margin in both modes. The top's layout
+is release 1.5's, byte for byte, with the new slice in its four places.
+
+Test. A gate held open cannot be seen at the ports, so the bench patch of
+release 1.6 adds a check (``tb/way_clock_check.sv``) bound to each way
+macro: a rising edge of the macro's clock while its ``ce_in`` is low fails
+the run. Sign-off's bench may not reach inside the design, so the check
+runs beside it, with every run of the bench (``make power-gate-check``). It
+passes on release 1.6's RTL and fails every run on release 1.5's. It also
+runs on the routed slice netlists, where the gates are the ECO's, and holds
+the workload's share of cycles with a way clock edge to 5 in 16, so that an
+enable wider than the access fails too. An edge while ``ce_in`` is unknown
+is not judged. Each macro takes five such edges after power-up, before the
+slice's reset reaches the enable, and the init sweep then writes every set
+before any read.

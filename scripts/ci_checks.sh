@@ -88,15 +88,18 @@ step window_floorplan_check make window-floorplan-checks
 # which must pass on them and fail every run on release 1.5's RTL, lock,
 # design and bench of both
 # configurations, then the way clock gates put into release 1.5's routed
-# slice, the proof of that netlist against the patched RTL, the age
-# counter's four-state run on it, and the floorplan check with the used
-# spares and both bad cases
+# slice, the proof of that netlist against the patched RTL, the way clock
+# check and the age counter's four-state run on it, and the floorplan check
+# with the used spares and both bad cases
 step power_sources make power-sources
 step power_gate_check make power-gate-check power-gate-check-old
 step power_function signoff run signoff/ulysses_slice_r16.toml -j "$jobs" --only lock,design,bench --out build/ci/power_function
 step power_top_function signoff run signoff/ulysses_dir_r16.toml -j "$jobs" --only lock,design,bench --out build/ci/power_top_function
 step power_eco make power-r16-slice-eco
 step power_equivalence make power-r16-slice-equivalence
+step power_gate_netlist make power-gate-netlist-check \
+  POWER_GATE_NETLIST=build/grade_1100/ulysses_slice_r16/1_power.v \
+  POWER_GATE_OLD_NETLIST=build/grade_1100/ulysses_slice_r15/1_window.v
 step power_reset_check make power-reset-check POWER_AGE_NETLIST=build/grade_1100/ulysses_slice_r16/1_power.v
 step power_floorplan_check make power-floorplan-checks
 

@@ -1,0 +1,143 @@
+Power recovery (release 1.6)
+============================
+
+Release 1.6 puts a clock gate in front of each of the slice's four way
+SRAMs, so that the block draws no more at 909 ps on the workload than
+release 1.2 did at 1,111 ps (specification, "Power recovery (release
+1.6)"). The RTL change is a patch on top of release 1.5's. It was made as an
+ECO on release 1.5's routed slice, after a new layout from the patched RTL
+missed the slice's 54% bound. The top is release 1.5's layout with the new
+slice in its four places. This record covers the bench check, the new
+layout that was dropped, the ECO stage, both sign-offs and the project's
+checks, with release 1.5 beside release 1.6.
+
+The way clock check
+-------------------
+
+A gate held open cannot be seen at the ports, so the bench patch
+(``eco/power/tb.patch``) adds ``tb/way_clock_check.sv``, a checker bound to
+every ``fakeram7_256x34`` instance. It fails the run on a rising edge of the
+macro's clock while ``ce_in``, sampled before the edge, is low, and prints
+``FIGURE way_clock_pct``, the share of ``clk`` cycles in which a way macro
+was clocked. Sign-off's design check bars a bench that reaches inside the
+design (its first run, slice-r16-signoff-1, failed ``bench/inside`` on the
+bind), so the check runs beside sign-off's bench, with every run of it:
+``make power-gate-check`` and ``make power-gate-check-old``.
+
+============================  ======================  =========================
+Bench runs with the check     Patched RTL (1.6)       Release 1.5's RTL
+============================  ======================  =========================
+all 12 runs                   pass                    FAIL, each by the check
+way clocks, workload run      26.0% of cycles         100.0% of cycles
+============================  ======================  =========================
+
+On release 1.5's RTL all 16 way macros fail in every run, first in the
+first idle cycle after the init sweep (523.6 ns in the workload run). The
+same check was run by hand on the synthesized and final slice netlists in
+the top's RTL, where it passed, and with one gate's enable or test enable
+tied high, where it failed by name in all four slices. Its known blind
+spots: it sees only edges without an access, not an access without an
+edge, which the functional checks see; it does not look at cycles with
+``test_mode`` high, where every gate is open by design, so a mutant that
+adds ``test_mode`` to the enable is equivalent; and it skips an edge while
+``ce_in`` is unknown, before the slice's reset reaches it, which is left to
+the four-state run (power-gate-1, power-gate-old-1).
+
+A new layout, dropped
+---------------------
+
+The first attempt ran the grade's flow and the spare stage of release 1.4
+on the patched RTL (r16-layout-1). Both levels routed with timing met
+(slice +13.1 / +9.1 ps, top +5.7 / +5.0 ps at the flow's own reports), but
+the slice stood at 54.264% before its spares, against release 1.3's
+53.805%, and the spare stage stopped at 54.479% of 54%. Of the 19.4 um²,
+11.1 were clock buffers, 63 more under the busy table's entry gates. The
+placement had spread each busy entry's 44 registers over 63 um of mean
+half-perimeter, against 43 um in release 1.3. Its timing at global
+placement read -56 ps on the path from ``u_pipeline.rd_data[127]``, placed
+beside way 3's pin edge, through the parity tree into every entry's
+``entry_valid``, and the timing-driven placer then pulled the entries
+apart.
+
+Four probes looked for the cause at placement (r16-layout-probe-1 to -4).
+Release 1.5's RTL through the same flow spread the entries over 45.5 um,
+and the patched RTL with the gates' enables tied high over 39.2 um, with
+placement slack +46 and +50 ps, so the perturbation came with the enables.
+Fixing each gate beside its macro's clock pin before placement kept the
+entries at 43.4 um but cost more clock buffers later (396) and 21 router
+violations at the macros' edge. Wider sink clusters in the clock tree
+saved nothing (362 buffers). One more probe of the tree's slew aim, at
+45 ps, gave 476 buffers. The gates themselves need no new layout, since
+release 1.4's flow had already given each way macro a clock buffer of its
+own beside its clock pin, so we made release 1.6 as an ECO there.
+
+The ECO stage
+-------------
+
+``eco/power/gates.tcl`` reads release 1.5's routed slice and its SPEF. For
+each way macro it takes out the macro's own clock buffer, puts a clock gate
+named as in the RTL (``u_wayN.u_gate.u_icg``) in its place on the same
+branch, joins its enable to the macro's ``ce_in`` net and its test enable
+to that of the nearest gate, and keeps the size that brings the macro's
+clock nearest its old arrival at SS:
+
+=====  ============  =========  ===================  ===================
+Way    Old buffer    Gate       Clock at SS (ps)     Clock at FF (ps)
+=====  ============  =========  ===================  ===================
+0      BUFx4         ICGx3      +3.8                 +0.0
+1      BUFx8         ICGx5      +13.9                +5.3
+2      BUFx4         ICGx4      -4.1                 -2.7
+3      BUFx4         ICGx4      +1.1                 +0.3
+=====  ============  =========  ===================  ===================
+
+The gates add 0.74 um² and took the slice from 54.000% to 54.017%. Cells
+on paths with slack then took a smaller cell of a faster flavour, as in the
+spare stage, with 5 ps of setup, 10 ps of hold and 180 ps of slew left. Of
+194 candidates only 6 passed in the functional mode, since the grade's
+power recovery and the spare stage had left most paths near 10 ps, and
+159 are untimed in that mode. Those are the scan enable's buffers, which
+neither mode times because both hold the enable by case analysis. 7 of
+them, BUFx8 to BUFx2, passed on slew alone, and the slice ended at 53.998%
+(2,289.32 um²). The 4 gates and 13 resized cells were legalized with every
+other cell locked, and their 43 nets routed again with 0 router violations
+(sign-off counts 113 nets whose wires changed).
+
+Enables, from the stage's ``1_power.gates.txt`` (setup at SS, hold at FF):
+
+=========  ==================  ==================  =======================
+Way gate   Enable setup (ps)   Enable hold (ps)    ``ce_in`` setup in 1.5
+=========  ==================  ==================  =======================
+0          +182.7              +149.6              +308.8
+1          +176.1              +139.5              +277.1
+2          +29.4               +151.1              +120.2
+3          +35.2               +155.2              +131.3
+=========  ==================  ==================  =======================
+
+The enable reaches the gate earlier in the clock cycle than ``ce_in`` must
+reach the macro, by the gate's setup and delay, hence the drop. Ways 2 and
+3 take their enable from the middle channel's slot logic.
+
+Power by group
+--------------
+
+From ``scripts/power_groups.py`` on the sign-off runs (slice-r15-release-1
+against slice-r16-record-1), at the workload:
+
+======================================  =============  =============
+Slice, mW                               Release 1.5    Release 1.6
+======================================  =============  =============
+way macros, Liberty                     12.42          5.28
+way macros, fixed part                  14.68          14.68
+clock tree                              0.95           0.91
+registers                               0.56           0.56
+combinational                           0.24           0.24
+total                                   28.84          21.68
+======================================  =============  =============
+
+The gates saved 7.14 mW of the ways' Liberty power, against the 8.2 mW
+estimated before layout, and the clock tree 0.04 mW more, since four
+buffers went. The estimate took each way to be accessed in 5 of 16
+cycles. The check measured 26.0% at the workload on average, but not
+evenly: allocation takes the lowest free way, so way 0 is written far more
+than the others, and its macro draws 1.94 mW against 1.11 mW for each of
+the other three.
