@@ -926,7 +926,7 @@ Power at the workload (sign-off, 909 ps):
 Level      Release 1.5  Release 1.6  Bound (release 1.2)
 =========  ===========  ===========  ====================
 slice      28.84 mW     21.68 mW     23.46 mW
-block      141.7 mW     TOP16 mW     115.16 mW
+block      141.7 mW     113.05 mW    115.16 mW
 =========  ===========  ===========  ====================
 
 Each figure counts the SRAMs at their typical-only Liberty power plus the

@@ -1672,7 +1672,11 @@ the macro's clock, with the macro's own ``ce`` as its enable. With ``ce``
 low the macro neither reads nor writes and its output holds, so a cycle
 without a clock edge does exactly what a cycle with ``ce`` low did before.
 The estimate before layout was 2.97 mW x 11/16 = 2.04 mW a way, 8.2 mW a
-slice, 20.7 mW for the slice and 109 mW for the block.
+slice, 20.7 mW for the slice and 109 mW for the block. Signed off, the
+slice draws 21.68 mW and the block 113.05 mW (runs slice-r16-record-2 and
+top-r16-record-1). The ways' Liberty part fell from 12.42 to 5.28 mW, less
+than estimated, because allocation writes the lowest free way: at the
+workload way 0 is enabled in 61% of the cycles and the others in 33%.
 
 Which enable. The write way is chosen from the tag compare in the C cycle,
 on the slice's one-cycle path, but the pipeline registers it (``wr_way``,
@@ -1700,7 +1704,7 @@ of that write data. In release 1.5 the banks' ``ce_in`` kept only 35.7 and
 would need the same enable earlier still, before an early-aimed clock, on
 the port that already has the block's least setup margin, so it would mean
 moving the bank's clock aim and its hold with it. The block meets its bound
-without it (see below), so we left the banks as they are. Their Liberty
+without it (113.05 mW), so we left the banks as they are. Their Liberty
 part is 6.27 mW, of which a gate could save at most about half.
 
 Registers and the clock tree. The slice's own clock tree, registers and

@@ -187,3 +187,26 @@ scan-r15-2,slice_window_eco.rst,make window-scan-check window-xcheck in release1
 window-reset-1,slice_window_eco.rst,make window-reset-check window-reset-check-bad in release15-1: the ECO'd slice netlist in four states from power-up: all 12 age bits known after a 20-cycle reset; bit 0 first changes in cycle 2 and bit 11 in cycles 2049 and 4097: pass; release 1.4's netlist fails (bit 11 never changed) and the new bit with its reset held off fails (bit 11 unknown),,,,,,,
 spare-check-r15-2,slice_window_eco.rst,make window-floorplan-checks in release15-1: 12 of 12 with the six used spares; spare_used_bad fails chains spare_ties spare_chains; spare_bad fails spare_groups spare_ties spare_clock,,,,,,,
 ci-r15-3,slice_window_eco.rst,.ci/run on a clean clone of 1a5e2e6 with an empty HOME and CI_JOBS=8 (the default) alone on the machine: 29 of 29 steps in 15 min; window_reset_check saw both bad cases fail,,,,,,,
+r16-layout-1,slice_power_eco.rst,new layouts of both levels from the release 1.6 RTL with the grade's flow in build/power_1100 (dropped): slice 9_eco +13.1/+9.1 ps and top 9_eco +5.7/+5.0 ps by the flow's reports; slice 54.264% before spares (release 1.3 53.805%) with 355 clock buffers (305) and busy entries spread over 62.8 um of mean half-perimeter (42.7); the spare stage stopped at 54.479% of 54%,13.1,0.0,9.1,,,,54.264
+r16-layout-probe-1,slice_power_eco.rst,release 1.5's RTL through the same flow to global placement: busy entries 45.5 um; placement setup +46.1 ps,46.1,0.0,,,,,
+r16-layout-probe-2,slice_power_eco.rst,release 1.6 RTL with the way gates' enables tied high to global placement: busy entries 39.2 um; placement setup +50.3 ps (release 1.6 RTL: -56.1 ps on rd_data[127] to the busy entries' entry_valid),50.3,0.0,,,,,
+r16-layout-probe-3,slice_power_eco.rst,release 1.6 RTL with each way gate fixed beside its macro's clock pin before placement: busy entries 43.4 um and placement setup +13.1 ps; then 396 clock buffers and 54.114% before spares; 9_eco stopped on 21 router violations at the macros' edge,,,,,21,,54.114
+r16-layout-probe-4,slice_power_eco.rst,release 1.6 RTL with the clock tree's sink clusters allowed 60 um: 362 clock buffers (355),,,,,,,
+r16-layout-probe-5,slice_power_eco.rst,release 1.6 RTL with the clock tree's slew aim at 45 ps: 476 clock buffers (355),,,,,,,
+power-eco-1,slice_power_eco.rst,ECO stage on release 1.5's routed slice: 4 gates (ICGx3 x4 x4 x5) for the macros' buffers; area back by flavour with 10 ps setup margin: 6 of 194 cells; stopped at 54.015% of the start's 54.000%,,,,,,,54.015
+power-eco-2,slice_power_eco.rst,as power-eco-1 with 5 ps setup margin: 159 of the 194 candidates untimed in the functional mode; stopped at 54.015%,,,,,,,54.015
+power-eco-3,slice_power_eco.rst,untimed cells judged in the shift mode by slew: 7 scan enable buffers BUFx8 to BUFx2 (53.998%); routed with 0 violations; stopped on supply pins without global connection rules (the database was read back from a DEF),,,,,0,,53.998
+power-eco-4,slice_power_eco.rst,with the supply rules: 17 cells changed; 43 nets routed; 0 router violations; setup +3.6 ps hold +8.1 ps (flow); gate enables +29.4 to +182.7 ps setup at SS,3.6,0.0,8.1,,0,,53.998
+slice-r16-power-1,slice_power_eco.rst,signoff run signoff/ulysses_slice_r16.toml --only power slack on power-eco-4: 21.677 mW (release 1.5 28.84); setup +4.7 hold +6.9 ps,4.7,,6.9,,,,
+slice-r16-signoff-1,slice_power_eco.rst,whole slice sign-off on power-eco-4 with the check bound inside the bench: FAIL design (bench/inside: the bind reaches inside the design) and record (no row yet); 28 passed; way clocks 26.1% in Verilator,4.7,,6.9,,,,
+power-gate-1,slice_power_eco.rst,make power-gate-check power-gate-check-old: the way clock check beside the bench passes 12 of 12 runs on the release 1.6 RTL (way clocks 26.0% of the workload's cycles) and fails 12 of 12 on release 1.5's RTL by the check,,,,,,,
+slice-r16-record-1,slice_power_eco.rst,whole slice sign-off --record on power-eco-4: SIGNOFF PASS 29 checks; 21.677 mW; setup +4.7 hold +6.9 ps; IR 0.21%; cells added 4 removed 4 resized 13 moved 0; nets rerouted 113 (superseded by power-eco-5),4.7,,6.9,,,,
+top-r16-record-0,slice_power_eco.rst,top sign-off --record on power-eco-4's slice: stopped by hand after mutants when the review's ECO fixes changed the slice,,,,,,,
+power-eco-5,slice_power_eco.rst,ECO stage after review DR-59 and DR-64: the scan enable let go in the untimed pass (8 buffers BUFx8 to BUFx3 or BUFx4 within 180 ps); gate enables taken up the macros' hold chains (ways 2 and 3 five and four buffers up): enable setup +177.0 to +226.4 ps at SS and hold +64.5 to +148.6 ps at FF; 18 cells changed; 45 nets routed; 0 router violations; 53.999%,3.6,0.0,8.1,,0,,53.999
+power-gate-netlist-1,slice_power_eco.rst,make power-gate-netlist-check: the check on the routed release 1.6 slice netlist passes smoke and workload (26.0%); on release 1.5's netlist smoke fails by the check; power-gate-check with the bound set to 20% fails (power-bound-bad-1),,,,,,,
+power-equiv-1,slice_power_eco.rst,make power-r16-slice-equivalence: the ECO'd netlist against the patched RTL: EQUIVALENT,,,,,,,
+slice-r16-record-2,slice_power_eco.rst,whole slice sign-off --record on power-eco-5: SIGNOFF PASS 29 checks; 21.677 mW (bound 23.46); setup +4.3 hold +6.9 ps; IR 0.21%; age window 4101 cycles 3727.8 ns (3726.9 over all runs); worst shift slew 241.7 ps (release 1.5 228.2),4.3,,6.9,,,,
+top-r16-record-1,slice_power_eco.rst,whole top sign-off --record with the slice of power-eco-5: SIGNOFF PASS 30 checks (levels among them); 113.05 mW (bound 115.16; release 1.5 141.7); setup +19.6 hold +3.2 ps; IR 1.13%,19.6,,3.2,,,,
+targets-r16-1,slice_power_eco.rst,make r16-top-same power-checks: top DEF equals release 1.5's; flat setup SS +13.9 hold FF +4.2 ps; check-targets 17 of 17: budget margins 12.5 / 5.0 ps; alignment SS -20.3..-6.4 FF +13.3..+18.0 ps; IR sum 1.34%; utilization 54.0% / 53.1%; SLVT 0.6%,13.9,,4.2,,,,54.0
+checks-r16-1,slice_power_eco.rst,make power-gate-check power-gate-check-old power-gate-netlist-check power-scan-check power-xcheck power-reset-check power-floorplan-checks: all pass; chains as release 1.5's table; both spare bad cases fail,,,,,,,
+ci-r16-1,slice_power_eco.rst,.ci/run on a clean clone of 115b54c with an empty HOME and CI_JOBS=4 beside top-r16-record-1: 38 of 38 steps in 21.8 min; the ECO's 1_power.def equals the working build's (6552eae3),,,,,,,

@@ -108,6 +108,27 @@ ulysses_dir_r15,setup_slack_ns,0.019562
 ulysses_dir_r15,synth_cells,14865
 ulysses_dir_r15,timed_endpoints,31818
 ulysses_dir_r15,wire_length_um,282253
+ulysses_dir_r16,age_window_min_ns,3727.81
+ulysses_dir_r16,age_window_min_ns_all_runs,3726.9
+ulysses_dir_r16,bench_age_window_min_cycles,4101
+ulysses_dir_r16,bench_cycles,12183
+ulysses_dir_r16,bench_gone_latency_max,8
+ulysses_dir_r16,bench_gone_latency_spread,0
+ulysses_dir_r16,bench_lines_per_kcycle,500
+ulysses_dir_r16,bench_req_per_kcycle,1000
+ulysses_dir_r16,cell_area_um2,4372.53
+ulysses_dir_r16,core_area_um2,31081.5
+ulysses_dir_r16,die_area_um2,36985.4
+ulysses_dir_r16,excepted_endpoints,788
+ulysses_dir_r16,exceptions,16
+ulysses_dir_r16,hold_slack_ns,0.003162
+ulysses_dir_r16,max_delays_ns,12.727
+ulysses_dir_r16,period_ns,0.909
+ulysses_dir_r16,power_mw,113.047
+ulysses_dir_r16,setup_slack_ns,0.019562
+ulysses_dir_r16,synth_cells,14865
+ulysses_dir_r16,timed_endpoints,31818
+ulysses_dir_r16,wire_length_um,282253
 ulysses_slice,bench_cycles,12132
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0
@@ -196,3 +217,23 @@ ulysses_slice_r15,setup_slack_ns,0.00493
 ulysses_slice_r15,synth_cells,9685
 ulysses_slice_r15,timed_endpoints,14836
 ulysses_slice_r15,wire_length_um,88916.9
+ulysses_slice_r16,age_window_min_ns,3727.81
+ulysses_slice_r16,age_window_min_ns_all_runs,3726.9
+ulysses_slice_r16,bench_age_window_min_cycles,4101
+ulysses_slice_r16,bench_cycles,12183
+ulysses_slice_r16,bench_gone_latency_max,8
+ulysses_slice_r16,bench_gone_latency_spread,0
+ulysses_slice_r16,bench_lines_per_kcycle,500
+ulysses_slice_r16,bench_req_per_kcycle,1000
+ulysses_slice_r16,cell_area_um2,2249.14
+ulysses_slice_r16,core_area_um2,5739.85
+ulysses_slice_r16,die_area_um2,5739.85
+ulysses_slice_r16,excepted_endpoints,0
+ulysses_slice_r16,exceptions,4
+ulysses_slice_r16,hold_slack_ns,0.006898
+ulysses_slice_r16,period_ns,0.909
+ulysses_slice_r16,power_mw,21.6772
+ulysses_slice_r16,setup_slack_ns,0.004265
+ulysses_slice_r16,synth_cells,9690
+ulysses_slice_r16,timed_endpoints,14844
+ulysses_slice_r16,wire_length_um,88942.8

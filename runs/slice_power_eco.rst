@@ -96,26 +96,37 @@ spare stage, with 5 ps of setup, 10 ps of hold and 180 ps of slew left. Of
 194 candidates only 6 passed in the functional mode, since the grade's
 power recovery and the spare stage had left most paths near 10 ps, and
 159 are untimed in that mode. Those are the scan enable's buffers, which
-neither mode times because both hold the enable by case analysis. 7 of
-them, BUFx8 to BUFx2, passed on slew alone, and the slice ended at 53.998%
-(2,289.32 um²). The 4 gates and 13 resized cells were legalized with every
-other cell locked, and their 43 nets routed again with 0 router violations
-(sign-off counts 113 nets whose wires changed).
+neither mode times because both hold the enable by case analysis. A first
+pass took 7 of them from BUFx8 to BUFx2 on a slew check that read no slew
+on the held net (review DR-59). The stage now lets the scan enable go in
+that pass, and 8 of them took a BUFx3 or BUFx4 within 180 ps, so the slice
+ended at 53.999% (2,289.35 um²). The 4 gates and 14 resized cells were
+legalized with every other cell locked, and their 45 nets routed again
+with 0 router violations (sign-off counts the nets whose wires changed).
 
-Enables, from the stage's ``1_power.gates.txt`` (setup at SS, hold at FF):
+Enables. The macro's ``ce_in`` reaches ways 2 and 3 through hold buffers
+built for the macros' late clocks, which the gates, clocked about 80 ps
+earlier, do not need (review DR-64). Each gate takes its enable as far up
+that chain as keeps 10 ps of hold at FF, five buffers up for way 2 and four
+for way 3. From the stage's ``1_power.gates.txt`` (setup at SS, hold at
+FF), beside the macros' ``ce_in`` setup in release 1.5's sign-off
+(slice-r15-release-1):
 
 =========  ==================  ==================  =======================
 Way gate   Enable setup (ps)   Enable hold (ps)    ``ce_in`` setup in 1.5
 =========  ==================  ==================  =======================
-0          +182.7              +149.6              +308.8
-1          +176.1              +139.5              +277.1
-2          +29.4               +151.1              +120.2
-3          +35.2               +155.2              +131.3
+0          +183.4              +148.6              +308.8
+1          +177.0              +139.3              +277.1
+2          +226.4              +64.5               +120.2
+3          +204.5              +82.3               +131.3
 =========  ==================  ==================  =======================
 
-The enable reaches the gate earlier in the clock cycle than ``ce_in`` must
-reach the macro, by the gate's setup and delay, hence the drop. Ways 2 and
-3 take their enable from the middle channel's slot logic.
+Before the taps, ways 2 and 3 kept +29.4 and +35.2 ps. The routed macro
+clocks came 5 to 16 ps later at SS than release 1.5's, a little more than
+the placement estimate that chose the sizes. That cost the macros' read
+data 5 to 18 ps of setup at SS and hold into way 3's write data 7 ps at
+FF, now the slice's worst hold (+6.9 ps at sign-off, review DR-60). The
+stage stops unless hold keeps the slice's 6 ps margin in both modes.
 
 Power by group
 --------------
@@ -141,3 +152,66 @@ cycles. The check measured 26.0% at the workload on average, but not
 evenly: allocation takes the lowest free way, so way 0 is written far more
 than the others, and its macro draws 1.94 mW against 1.11 mW for each of
 the other three.
+
+The block, from top-r16-record-1 against top-r15-release-1:
+
+======================================  =============  =============
+Block, mW                               Release 1.5    Release 1.6
+======================================  =============  =============
+four slices, by their own runs          115.38         86.71
+data-buffer banks, Liberty              6.27           6.27
+data-buffer banks, fixed part           14.66          14.66
+top's clock tree                        1.47           1.47
+top's registers                         1.91           1.91
+top's combinational logic               2.02           2.02
+total                                   141.7          113.05
+======================================  =============  =============
+
+The block's bound is 115.16 mW, so 2.1 mW is left. The estimate before
+layout was 109 mW. Every figure rests on the SRAMs' typical-only views and
+on the fixed parts of the limits, and a real SRAM draws less while it is
+not enabled, so the real saving is smaller.
+
+Sign-off and the project's checks
+---------------------------------
+
+=================================  =======================  =======================
+Figure                             Release 1.5              Release 1.6
+=================================  =======================  =======================
+slice setup SS / hold FF           +4.9 / +9.9 ps           +4.3 / +6.9 ps
+top setup SS / hold FF             +19.6 / +3.2 ps          +19.6 / +3.2 ps
+flat setup SS / hold FF            +13.9 / +4.2 ps          +13.9 / +4.2 ps
+budget margins setup / hold        12.6 / 4.9 ps            12.5 / 5.0 ps
+alignment SS / FF                  -20.5..-6.5 /            -20.3..-6.4 /
+                                   +13.2..+17.9 ps          +13.3..+18.0 ps
+IR drop slice / top (sum)          0.26% / 1.50% (1.76%)    0.21% / 1.13% (1.34%)
+utilization slice / top region     54.000% / 53.1%          53.999% / 53.1%
+SLVT share                         0.6%                     0.6%
+slice cells (synthesis)            9,685                    9,690
+slice chains                       886, 887, 887, 887       886, 887, 887, 887
+power slice / block                28.84 / 141.7 mW         21.68 / 113.05 mW
+=================================  =======================  =======================
+
+Release 1.5's figures are those of its release run (release15-1), release
+1.6's of slice-r16-record-2, top-r16-record-1 and targets-r16-1 until the
+release run below. The top's DEF is release 1.5's byte for byte
+(``make r16-top-same``), and its chains, release 1.5's, are held to the
+same table. The age counter's four-state run on the release 1.6 netlist,
+the floorplan check with release 1.5's used spares and both its bad cases,
+the scan shift through all 21 chains and the four-state run on the RTL
+passed (checks-r16-1). The ECO'd netlist proves equal to the patched RTL
+(power-equiv-1), and sign-off's ``equiv`` and ``rtl`` checks passed. CI
+built the same ECO DEF in a clean clone (ci-r16-1).
+
+Not checked
+-----------
+
+* Sign-off's bench does not carry the way clock check, so its mutants of
+  the gate wrapper are judged without it. The check runs beside it on the
+  RTL and on the routed netlists, and sign-off's mutant bars passed.
+* An edge of a way macro's clock while its ``ce_in`` is unknown is not
+  judged. There are five after power-up, before the slice's reset reaches
+  the enable, and the init sweep writes every set after them.
+* Antenna rules on the new wires: the kit has none.
+* The data-buffer banks are not gated (specification, "Power recovery
+  (release 1.6)").

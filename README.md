@@ -14,38 +14,40 @@ returned DRAM lines in a 64-slot data buffer.
 The strip is 462.8 x 79.9 um: the top region with its two data-buffer
 banks at the west end, then the four slices, each 71.8 x 79.9 um with its
 four way SRAMs along the south edge. Releases 1.0 to 1.2 run at the
-specification's 0.9 GHz, and releases 1.3 to 1.5 at 1.1 GHz on the same
+specification's 0.9 GHz, and releases 1.3 to 1.6 at 1.1 GHz on the same
 pins and outlines. Release 1.5 is the first fix made with the spare cells
-of release 1.4: one more bit of the slice's reservation age counter, made
-in metal and vias alone.
+of release 1.4, and release 1.6 puts a clock gate in front of each way
+SRAM, which brings the 1.1 GHz block back under release 1.2's power.
 
-![The routed strip of top-eco-1 (releases 1.1 and 1.2): pin groups, the top region with its data-buffer banks and bus station, and the four slices with a 9.8 um channel west of each](doc/images/ulysses_dir_strip.png)
+![The routed strip of release 1.6 (top-r16-record-1, the same layout as releases 1.4 and 1.5): pin groups, the top region with its data-buffer banks and bus station, and the four slices with their way SRAMs and a 9.8 um channel west of each](doc/images/ulysses_dir_r16_strip.png)
 
 ## Targets and results
 
-The current release, 1.5, stands beside release 1.2, the last at 0.9 GHz.
+The current release, 1.6, stands beside release 1.2, the last at 0.9 GHz.
 Targets of the 1.1 GHz grade that differ (specification, "Speed grade
-1.1 GHz") are in brackets. In the run columns, *sign-off* is the
-release run's sign-off of both levels: slice-r15-release-1 and
-top-r15-release-1 for release 1.5, slice-eco-release-1 and
+1.1 GHz") are in brackets, and the power row is release 1.6's own target
+(specification, "Power recovery (release 1.6)"). In the run columns,
+*sign-off* is the sign-off of both levels: slice-r16-record-2 and
+top-r16-record-1 for release 1.6, slice-eco-release-1 and
 top-r12-release-1 for release 1.2. The runs are listed in `runs/runs.csv`.
 
-| Target | Specification | Release 1.5 (current), 1.1 GHz | Run (1.5) | Release 1.2, 0.9 GHz | Run (1.2) |
+| Target | Specification | Release 1.6 (current), 1.1 GHz | Run (1.6) | Release 1.2, 0.9 GHz | Run (1.2) |
 |---|---|---|---|---|---|
-| Slack, setup at SS with 5% OCV / hold at FF: slice; top | >= 0 at 1,111 ps (909 ps) | +4.9 / +9.9; +19.6 / +3.2 ps | sign-off | +33.2 / +7.1; +12.7 / +3.2 ps | sign-off |
-| Flat timing of both levels, both modes, setup SS / hold FF | >= 0 | +13.9 / +4.2 ps | targets-r15-2 | +2.4 / +5.0 ps | flat-ageing-2 |
-| Slice port budgets at four placements, least setup / hold margin | >= 0 | 12.6 / 4.9 ps | targets-r15-2 | 10.7 / 5.5 ps | targets-ageing-1 |
-| Clock alignment of slices to bus station, SS; FF (project's check) | within 30 ps | -20.5..-6.5; +13.2..+17.9 ps | targets-r15-2 | -9.0..+1.7; +10.4..+20.7 ps | flat-ageing-2 |
+| Power at the workload, block; slice | <= 115.16 mW; 23.46 mW (release 1.2's) | 113.05 mW; 21.68 mW (release 1.5: 141.7; 28.84) | sign-off | 115.2 mW; 23.46 mW | sign-off |
+| Slack, setup at SS with 5% OCV / hold at FF: slice; top | >= 0 at 1,111 ps (909 ps) | +4.3 / +6.9; +19.6 / +3.2 ps | sign-off | +33.2 / +7.1; +12.7 / +3.2 ps | sign-off |
+| Flat timing of both levels, both modes, setup SS / hold FF | >= 0 | +13.9 / +4.2 ps | targets-r16-1 | +2.4 / +5.0 ps | flat-ageing-2 |
+| Slice port budgets at four placements, least setup / hold margin | >= 0 | 12.5 / 5.0 ps | targets-r16-1 | 10.7 / 5.5 ps | targets-ageing-1 |
+| Clock alignment of slices to bus station, SS; FF (project's check) | within 30 ps | -20.3..-6.4; +13.3..+18.0 ps | targets-r16-1 | -9.0..+1.7; +10.4..+20.7 ps | flat-ageing-2 |
 | Control clock 100 MHz asynchronous, scan shift 100 MHz | timed | met | sign-off | met | sign-off |
 | Port delays: router 445 ps, DRAM 500 ps, control 45% (364, 409 ps, 45%) | held | as specified | sign-off | as specified | sign-off |
-| Utilization, slice / top region | <= 54% | 54.000% / 53.1% | targets-r15-2 | 53.990% / 51.2% | flat-ageing-2 |
-| Channels between partitions | <= 10 um | met | targets-r15-2 | 9.83 um | flat-ageing-2 |
+| Utilization, slice / top region | <= 54% | 53.999% / 53.1% | targets-r16-1 | 53.990% / 51.2% | flat-ageing-2 |
+| Channels between partitions | <= 10 um | met | targets-r16-1 | 9.83 um | flat-ageing-2 |
 | Layers: slice to M5, top to M7, M8 and M9 for power | held | met | sign-off | slice M2-M5, top M2-M7 | sign-off |
-| SLVT share of cells | <= 28% | 0.6% (slice 0.2%, top 1.2%) | targets-r15-2 | 0% | flat-ageing-2 |
-| Static IR drop, slice / top (sum) | 1.5% / 1.5% (1.0% / 2.0%), 3% in all | 0.26% / 1.50% (1.76%) | sign-off | 0.21% / 1.22% (1.43%) | sign-off |
+| SLVT share of cells | <= 28% | 0.6% (slice 0.3%, top 1.2%) | targets-r16-1 | 0% | flat-ageing-2 |
+| Static IR drop, slice / top (sum) | 1.5% / 1.5% (1.0% / 2.0%), 3% in all | 0.21% / 1.13% (1.34%) | sign-off | 0.21% / 1.22% (1.43%) | sign-off |
 | Requests, lines per 1,000 cycles; GONE latency, spread | >= 1000, 500; <= 11, 0 | 1000, 500; 8, 0 | sign-off | 1000, 500; 8, 0 | sign-off |
 | Die area, slice / top (locked) | <= 5,740 / 36,990 um2 | 5,739.9 / 36,985 um2 | sign-off | 5,739.9 / 36,985 um2 | sign-off |
-| Cells after synthesis, slice / top (locked) | <= 44,000 / 30,000 | 9,685 / 14,865 | slice-r15-record-1, top-r15-record-1 | 9,627 / 14,900 | sign-off |
+| Cells after synthesis, slice / top (locked) | <= 44,000 / 30,000 | 9,690 / 14,865 | sign-off | 9,627 / 14,900 | sign-off |
 | Coverage of lines, branches | >= 90% | passed | sign-off | 100%, 100% | sign-off |
 | Mutants caught, all and control: slice; top | >= 85%, 70% | passed | sign-off | 96.7%, 100%; 100%, 95% | sign-off |
 | Reservation ageing window, least at the ports (DR-43) | >= 2,275 ns, release 1.2's | 4,101 cycles, 3,727.8 ns (3,726.9 ns over all runs) | sign-off | 2,049 cycles, 2,276 ns | specification |
@@ -63,7 +65,7 @@ check-targets, the scan shift and the four-state check.
 
 | Release | Commit | Content | Signed off by | Command |
 |---|---|---|---|---|
-| 1.5 | `7774e6d` | release 1.4 with a metal-only ECO of the slice: a 12-bit age counter from spare cells (DR-43) | release15-1 | `make signoff` |
+| 1.5 | `7774e6d` | release 1.4 with a metal-only ECO of the slice: a 12-bit age counter from spare cells (DR-43) | release15-1 | `make signoff-1.5` |
 | 1.4 | `9511966` | release 1.3 with spare cells at both levels | release14-1 | `make signoff-1.4` |
 | 1.3 | `53b6050` | release 1.2 at 1.1 GHz, with new layouts | release13-1 | `make signoff-1.3` |
 | 1.2 | `3498f78` | reservation ageing (DR-25), an ECO on the slice | slice-eco-release-1, top-r12-release-1 | `make signoff-1.2` |
@@ -72,24 +74,38 @@ check-targets, the scan shift and the four-state check.
 
 ## Status
 
-Closed: all six releases are signed off (above), and every release
-rebuilds byte for byte (`runs/top_repeatability.rst`). DR-43 is fixed in
-release 1.5, whose least ageing window at the ports is 3,727.8 ns against
-release 1.2's 2,275 ns, made in M1 to M3 with M4, M5 and their vias held
-shape for shape (run record `runs/slice_window_eco.rst`). The hand-off set
-of release 1.5 is `build/grade_1100/ulysses_slice_r15/views/` and
-`build/grade_1100/ulysses_dir_r15/views/` (integration notes, "Metal-only
-ECO (release 1.5)").
+Closed: releases 1.0 to 1.5 are signed off (above), and every release
+rebuilds byte for byte (`runs/top_repeatability.rst`). Release 1.6 meets
+its power bounds: 113.05 mW for the block and 21.68 mW for a slice at the
+workload, against release 1.2's 115.16 and 23.46 mW and release 1.5's
+141.7 and 28.84 mW, with SIGNOFF PASS at both levels (slice-r16-record-2,
+top-r16-record-1) and the project's checks passed (targets-r16-1,
+checks-r16-1; run record `runs/slice_power_eco.rst`). The hand-off set of
+release 1.6 is `build/grade_1100/ulysses_slice_r16/views/` and
+`build/grade_1100/ulysses_dir_r16/views/` (integration notes, "Power
+recovery (release 1.6)").
 
 Open:
 
-- Release 1.5 keeps release 1.4's thin margins (release15-1): slice setup
-  +4.9 ps, top hold +3.2 ps, flat hold +4.2 ps, budget hold margin 4.9 ps,
-  slice utilization 54.000%. The ECO moved none of them.
-- The top's sign-off `frozen` check starts from release 1.4's final
-  netlist, not its DEF: sign-off refuses a start equal to the final layout,
-  and the top's DEF is release 1.4's byte for byte, which the project's
-  `make r15-top-same` compares in its place.
+- Thin margins in release 1.6: slice setup +4.3 ps and hold +6.9 ps (into
+  way 3's write data, whose macro is clocked 8 ps later than in release
+  1.5, DR-60), top hold +3.2 ps, flat hold +4.2 ps, budget hold margin
+  5.0 ps, slice utilization 53.999% of 54%.
+- The power bounds are met with 2.1 mW left on the block, on the SRAMs'
+  typical-only views and the fixed parts of the limits. The data-buffer
+  banks are not gated: their enable comes from the DRAM port with 35.7 ps
+  of setup at the banks and an early-aimed clock (specification, "Power
+  recovery (release 1.6)").
+- The way clock check runs beside sign-off's bench, on the RTL and the
+  routed netlists (`make power-gate-check`, `power-gate-netlist-check`),
+  because sign-off bars a bench that reaches inside the design, so
+  sign-off's mutants of the gate wrapper are judged without it. An edge
+  while a way's enable is still unknown after power-up is not judged.
+- The top's sign-off `frozen` check of releases 1.5 and 1.6 starts from
+  the previous release's final netlist, not its DEF: sign-off refuses a
+  start equal to the final layout, and the top's DEF is unchanged byte for
+  byte, which `make r15-top-same` and `make r16-top-same` compare in its
+  place.
 - Antenna rules on the new wires are not checked: the kit has none (not
   in its LEFs, nor in its design rule manual), so neither the router nor
   sign-off judges them, and no own check has a limit to hold them to.
@@ -129,7 +145,7 @@ Open:
 |---|---|
 | `rtl/`, `sim/` | SystemVerilog RTL (`common/`, `slice/`, `top/`), SRAM models |
 | `tb/`, `tests/cases/`, `model/` | reference model, bench, scan and four-state checks, Murphi models |
-| `constraints/`, `flow/`, `eco/` | SDC, layout flow, ECO stages of releases 1.1 to 1.5 |
+| `constraints/`, `flow/`, `eco/` | SDC, layout flow, ECO stages of releases 1.1 to 1.6 |
 | `scripts/`, `signoff/` | the project's own checks, sign-off configurations and limits |
 | `doc/`, `runs/` | specification (`plan.rst`) and other documents, run table and records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -139,13 +155,16 @@ Open:
 The test command of every landing is `make ci`, which `.ci/run` calls. It
 runs the sign-off command's lock, design, bench and mutant checks, both
 levels through placement with their own checks, the 1.1 GHz grade through
-placement, release 1.4's spare stages, and release 1.5's ECO with its
-equivalence proof, the age counter's netlist check and the floorplan check.
-It took 15 minutes on a clean clone of 1a5e2e6 with an empty HOME
-(ci-r15-3, 29 of 29 steps); the commits after it change only documents.
+placement, release 1.4's spare stages, release 1.5's ECO with its
+equivalence proof, the age counter's netlist check and the floorplan check,
+and release 1.6's way clock check on both RTLs, its lock, design and bench,
+its ECO with the proof, the way clock check and the age counter on its
+netlist, and its floorplan check. It took 22 minutes on a clean clone of
+115b54c with an empty HOME and 4 jobs beside a sign-off run (ci-r16-1, 38
+of 38 steps).
 
 `make` (or `make views`) builds every release and its hand-off views (GDS,
-LEF, Liberty, netlist, SPEF, SDC), in 7 minutes from an empty folder
+LEF, Liberty, netlist, SPEF, SDC), in about 7 minutes from an empty folder
 (release15-1). The command of a release (above) builds everything, then
 runs the sign-off command on both levels with the release's configurations
 in `signoff/`, and the project's own checks on the same layouts.
