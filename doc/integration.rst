@@ -900,7 +900,8 @@ stage (``eco/window``) and a plan file of its own:
 Power recovery (release 1.6)
 ============================
 
-Release 1.6 is release 1.5 with a clock gate in front of each of the
+Release 1.6 (commit ``1065bfa``, signed off by the release run
+release16-1) is release 1.5 with a clock gate in front of each of the
 slice's four way SRAMs, so that a way macro is clocked only in a cycle in
 which it is read or written. It brings the block back under the power that
 release 1.2 drew at 0.9 GHz on the workload. The function, the ports, the
@@ -920,7 +921,7 @@ Folder                                                  Level and layout
                                                         release 1.6 slice's views
 ======================================================  =================================
 
-Power at the workload (sign-off, 909 ps):
+Power at the workload (sign-off in the release runs, 909 ps):
 
 =========  ===========  ===========  ====================
 Level      Release 1.5  Release 1.6  Bound (release 1.2)

@@ -1673,8 +1673,8 @@ low the macro neither reads nor writes and its output holds, so a cycle
 without a clock edge does exactly what a cycle with ``ce`` low did before.
 The estimate before layout was 2.97 mW x 11/16 = 2.04 mW a way, 8.2 mW a
 slice, 20.7 mW for the slice and 109 mW for the block. Signed off, the
-slice draws 21.68 mW and the block 113.05 mW (runs slice-r16-record-2 and
-top-r16-record-1). The ways' Liberty part fell from 12.42 to 5.28 mW, less
+slice draws 21.68 mW and the block 113.05 mW (runs slice-r16-release-1 and
+top-r16-release-1). The ways' Liberty part fell from 12.42 to 5.28 mW, less
 than estimated, because allocation writes the lowest free way: at the
 workload way 0 is enabled in 61% of the cycles and the others in 33%.
 

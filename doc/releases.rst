@@ -2,10 +2,12 @@
 Ulysses-DIR releases
 ====================
 
-Ulysses-DIR has six releases. Releases 1.0 to 1.2 run at the
+Ulysses-DIR has seven releases. Releases 1.0 to 1.2 run at the
 specification's 0.9 GHz (1,111 ps). Releases 1.3 and 1.4 are a 1.1 GHz
 grade (909 ps) of release 1.2, on its RTL, pins, pin order and outlines,
-and release 1.5 is release 1.4 with a metal-only ECO of the slice.
+release 1.5 is release 1.4 with a metal-only ECO of the slice, and release
+1.6 is release 1.5 with a clock gate in front of each way SRAM, put in by
+an ECO on its routed slice.
 Each release after 1.0 starts from an earlier one's routed database or
 RTL, and the earlier releases still rebuild byte for byte beside it.
 
@@ -27,9 +29,18 @@ the report excerpts of the release runs are in ``signoff/excerpts/``.
      - Command
      - Sign-off configurations
      - Project's checks
+   * - 1.6
+     - ``1065bfa``
+     - ``make signoff``
+     - ``ulysses_slice_r16.toml``, ``ulysses_dir_r16.toml``
+     - ``r16-top-same``, ``power-checks`` (flat timing and
+       check-targets), ``power-gate-check`` and
+       ``power-gate-check-old``, ``power-gate-netlist-check``,
+       ``power-scan-check``, ``power-xcheck``, ``power-reset-check``,
+       ``power-floorplan-checks``
    * - 1.5
      - ``7774e6d``
-     - ``make signoff``
+     - ``make signoff-1.5``
      - ``ulysses_slice_r15.toml``, ``ulysses_dir_r15.toml``
      - ``r15-top-same``, ``window-checks`` (flat timing and
        check-targets), ``window-scan-check``, ``window-xcheck``,
@@ -65,7 +76,7 @@ the report excerpts of the release runs are in ``signoff/excerpts/``.
      - ``FLAT_INPUTS=final``, ``scan-check-final`` on the release 1.0
        top, ``xcheck``
 
-``make views`` builds all six. Releases 1.0 to 1.2 go to
+``make views`` builds all seven. Releases 1.0 to 1.2 go to
 ``build/ulysses_slice/``, ``build/ulysses_dir/`` (release 1.0's top),
 ``build/ulysses_dir_eco/`` (release 1.1's top), ``build/ulysses_slice_eco/``
 and ``build/ulysses_dir_r12/`` (release 1.2). The grade is the released
@@ -77,7 +88,12 @@ set is ``build/grade_1100/ulysses_slice/views/`` and
 ``build/grade_1100/ulysses_slice_r14/views/`` and
 ``build/grade_1100/ulysses_dir_r14/views/``, and release 1.5's
 ``build/grade_1100/ulysses_slice_r15/views/`` and
-``build/grade_1100/ulysses_dir_r15/views/``. Release 1.5's patched RTL and
+``build/grade_1100/ulysses_dir_r15/views/``, and release 1.6's
+``build/grade_1100/ulysses_slice_r16/views/`` and
+``build/grade_1100/ulysses_dir_r16/views/``. Release 1.6's patched RTL and
+bench are made under ``build/power/src/`` (``make power-sources``), and
+``make power-TARGET`` makes a target of its rules in the grade's build
+folder (``power-r16-slice-eco``). Release 1.5's patched RTL and
 bench are made under ``build/window/src/`` (``make window-sources``), and
 ``make window-TARGET`` makes a target of its rules in the grade's build
 folder (``window-r15-slice-eco``). Release 1.2's patched RTL and
@@ -88,6 +104,55 @@ the grade's design descriptions, with ``clk`` at 909 ps, under
 ``eco-picture``, ``spare-picture`` and the spare checks
 ``r14-slice-spare-check``, ``r14-top-spare-check`` and
 ``r14-spare-check-bad``.
+
+Release 1.6: power recovery at 1.1 GHz
+======================================
+
+Release 1.6 is commit ``1065bfa``. It puts a clock gate in front of each of
+the slice's four way SRAMs, enabled by the way's own chip enable, so that a
+way macro is clocked only in a cycle with an access, and brings the block
+back under the power that release 1.2 drew at 0.9 GHz on the workload. It
+was made as an ECO on release 1.5's routed slice: each way macro's own
+clock buffer gave way to a gate on the same branch, and 14 cells took a
+smaller cell of a faster flavour to keep the slice under 54%. The top is
+release 1.5's layout with the new slice in its four places (specification,
+"Power recovery (release 1.6)"; run record ``runs/slice_power_eco.rst``;
+integration notes, "Power recovery (release 1.6)"). A new layout of both
+levels from the patched RTL was tried first and dropped, because the slice
+came out at 54.48% with its spares.
+
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of it
+(release16-1) rebuilt releases 1.0 to 1.5 byte for byte, built release 1.6
+and read SIGNOFF PASS for its slice (slice-r16-release-1) and its top
+(top-r16-release-1, ``levels`` among the checks), both power goals met.
+The slice's ``frozen`` check holds ports, pins, pin order and outline
+against release 1.5's final DEF, and its goals record 4 cells added, 4
+removed and 14 resized. The top's ``frozen`` starts from release 1.5's
+final netlist, since its DEF is release 1.5's byte for byte, which ``make
+r16-top-same`` compares. Flat timing, check-targets (17 of 17), the way
+clock check on both RTLs and on the routed netlists, the scan shift
+through all 21 chains held to release 1.5's chain table, the four-state
+check, the age counter's four-state run on the new netlist and the
+floorplan check with the used spares and both bad cases passed in the same
+run. A ninth review round (DR-59 to DR-67) was worked through the plan, and
+its fixes are in.
+
+============================  ======================  ======================
+Figure                        Release 1.5             Release 1.6
+============================  ======================  ======================
+power, slice / block          28.84 / 141.7 mW        21.68 / 113.05 mW
+ways' Liberty power, slice    12.42 mW                5.28 mW
+slice setup SS / hold FF      +4.9 / +9.9 ps          +4.3 / +6.9 ps
+top setup SS / hold FF        +19.6 / +3.2 ps         +19.6 / +3.2 ps
+flat setup SS / hold FF       +13.9 / +4.2 ps         +13.9 / +4.2 ps
+budget margins setup / hold   12.6 / 4.9 ps           12.5 / 5.0 ps
+IR drop slice / top           0.26% / 1.50%           0.21% / 1.13%
+slice utilization             54.000%                 53.999%
+final DEF slice / top         e4af79b0 / ba226434     6552eae3 / ba226434
+GDS slice / top               a2848432 / 50a72340     f73151df / ec6703bc
+============================  ======================  ======================
+
+The figures are those of the release runs (release15-1, release16-1).
 
 Release 1.5: metal-only ECO of the ageing window
 ================================================

@@ -210,3 +210,8 @@ top-r16-record-1,slice_power_eco.rst,whole top sign-off --record with the slice 
 targets-r16-1,slice_power_eco.rst,make r16-top-same power-checks: top DEF equals release 1.5's; flat setup SS +13.9 hold FF +4.2 ps; check-targets 17 of 17: budget margins 12.5 / 5.0 ps; alignment SS -20.3..-6.4 FF +13.3..+18.0 ps; IR sum 1.34%; utilization 54.0% / 53.1%; SLVT 0.6%,13.9,,4.2,,,,54.0
 checks-r16-1,slice_power_eco.rst,make power-gate-check power-gate-check-old power-gate-netlist-check power-scan-check power-xcheck power-reset-check power-floorplan-checks: all pass; chains as release 1.5's table; both spare bad cases fail,,,,,,,
 ci-r16-1,slice_power_eco.rst,.ci/run on a clean clone of 115b54c with an empty HOME and CI_JOBS=4 beside top-r16-record-1: 38 of 38 steps in 21.8 min; the ECO's 1_power.def equals the working build's (6552eae3),,,,,,,
+release16-1,slice_power_eco.rst,make -j 3 signoff SIGNOFF_FLAGS=--release on a clean clone of 1065bfa from an empty build folder with an empty HOME (35 min): releases 1.0 to 1.5 byte for byte (final DEFs b6e7b592 b2cbbb99 c653fb69 de9678fa d570df81 3132fbf1 103228ff ba226434 e4af79b0 ba226434; release 1.5 GDS a2848432 50a72340); release 1.6 slice DEF 6552eae3 and GDS f73151df (equal to the working build's and to ci-r16-1's ECO DEF); top DEF ba226434 (r16-top-same passed) and GDS ec6703bc,,,,,,,
+slice-r16-release-1,slice_power_eco.rst,release 1.6 slice sign-off --release in release16-1: SIGNOFF PASS (30 checks; lock frozen goals and record among them); 21.68 mW (bound 23.46); cells added 4 removed 4 resized 14 moved 0; nets rerouted 110; age window 4101 cycles or 3727.8 ns,4.3,,6.9,,,,
+top-r16-release-1,slice_power_eco.rst,release 1.6 top sign-off --release in release16-1: SIGNOFF PASS (31 checks; lock frozen levels goals and record among them); 113.05 mW (bound 115.16); IR 1.13%,19.6,,3.2,,,,
+targets-r16-2,slice_power_eco.rst,make power-checks in release16-1: flat setup SS +13.9 hold FF +4.2 ps; check-targets 17 of 17: budget margins 12.5 / 5.0 ps; alignment SS -20.3..-6.4 FF +13.3..+18.0 ps; IR sum 1.34%; utilization 54.0% / 53.1%; SLVT 0.6%,13.9,,4.2,,,,54.0
+checks-r16-2,slice_power_eco.rst,the project's checks in release16-1: way clock check 12 of 12 on the release 1.6 RTL (26.0% of the workload's cycles) and 12 of 12 failing on release 1.5's; on the netlists release 1.6 passes and release 1.5 fails; scan shift through all 21 chains held to release 1.5's table; four-state run; age counter on the release 1.6 netlist; floorplan check 12 of 12 and both bad cases failing,,,,,,,

@@ -190,11 +190,14 @@ SLVT share                         0.6%                     0.6%
 slice cells (synthesis)            9,685                    9,690
 slice chains                       886, 887, 887, 887       886, 887, 887, 887
 power slice / block                28.84 / 141.7 mW         21.68 / 113.05 mW
+final DEF slice / top (MD5)        e4af79b0 / ba226434      6552eae3 / ba226434
+GDS slice / top (MD5)              a2848432 / 50a72340      f73151df / ec6703bc
 =================================  =======================  =======================
 
 Release 1.5's figures are those of its release run (release15-1), release
-1.6's of slice-r16-record-2, top-r16-record-1 and targets-r16-1 until the
-release run below. The top's DEF is release 1.5's byte for byte
+1.6's of its release run (release16-1: slice-r16-release-1,
+top-r16-release-1, targets-r16-2), which repeated those of the working
+build (slice-r16-record-2, top-r16-record-1, targets-r16-1). The top's DEF is release 1.5's byte for byte
 (``make r16-top-same``), and its chains, release 1.5's, are held to the
 same table. The age counter's four-state run on the release 1.6 netlist,
 the floorplan check with release 1.5's used spares and both its bad cases,
@@ -202,6 +205,26 @@ the scan shift through all 21 chains and the four-state run on the RTL
 passed (checks-r16-1). The ECO'd netlist proves equal to the patched RTL
 (power-equiv-1), and sign-off's ``equiv`` and ``rtl`` checks passed. CI
 built the same ECO DEF in a clean clone (ci-r16-1).
+
+The release run
+---------------
+
+Release 1.6 is commit ``1065bfa``. One ``make -j 3 signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of it, from an empty build
+folder and with an empty HOME (release16-1, 35 minutes), rebuilt releases
+1.0 to 1.5 byte for byte, with release 1.5's final DEFs e4af79b0 (slice)
+and ba226434 (top) and GDS a2848432 and 50a72340. It built release 1.6's
+slice DEF 6552eae3 and GDS f73151df, the same as the working build and as
+CI's ECO stage, and its top DEF ba226434 (``r16-top-same``) and GDS
+ec6703bc. Both levels read SIGNOFF PASS with the release bars
+(slice-r16-release-1, 30 checks, and top-r16-release-1, 31 checks, with
+``lock``, ``frozen``, ``goals``, ``levels`` and ``record`` among them),
+and both power goals were met: 21.68 mW for the slice and 113.05 mW for
+the block. Flat timing, check-targets, the way clock checks, the scan
+shift, the four-state run, the age counter's run and the floorplan check
+passed in the same run with the figures above (targets-r16-2,
+checks-r16-2). The sign-off excerpts are
+``signoff/excerpts/ulysses_slice_r16.txt`` and ``ulysses_dir_r16.txt``.
 
 Not checked
 -----------

@@ -19,7 +19,7 @@ pins and outlines. Release 1.5 is the first fix made with the spare cells
 of release 1.4, and release 1.6 puts a clock gate in front of each way
 SRAM, which brings the 1.1 GHz block back under release 1.2's power.
 
-![The routed strip of release 1.6 (top-r16-record-1, the same layout as releases 1.4 and 1.5): pin groups, the top region with its data-buffer banks and bus station, and the four slices with their way SRAMs and a 9.8 um channel west of each](doc/images/ulysses_dir_r16_strip.png)
+![The routed strip of release 1.6 (release16-1, the same top layout as releases 1.4 and 1.5): pin groups, the top region with its data-buffer banks and bus station, and the four slices with their way SRAMs and a 9.8 um channel west of each](doc/images/ulysses_dir_r16_strip.png)
 
 ## Targets and results
 
@@ -27,23 +27,25 @@ The current release, 1.6, stands beside release 1.2, the last at 0.9 GHz.
 Targets of the 1.1 GHz grade that differ (specification, "Speed grade
 1.1 GHz") are in brackets, and the power row is release 1.6's own target
 (specification, "Power recovery (release 1.6)"). In the run columns,
-*sign-off* is the sign-off of both levels: slice-r16-record-2 and
-top-r16-record-1 for release 1.6, slice-eco-release-1 and
-top-r12-release-1 for release 1.2. The runs are listed in `runs/runs.csv`.
+*sign-off* is the release run's sign-off of both levels:
+slice-r16-release-1 and top-r16-release-1 for release 1.6 (release16-1, on
+commit `1065bfa`), slice-eco-release-1 and top-r12-release-1 for release
+1.2. The project's checks of release 1.6 ran in the same release run
+(targets-r16-2). The runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Release 1.6 (current), 1.1 GHz | Run (1.6) | Release 1.2, 0.9 GHz | Run (1.2) |
 |---|---|---|---|---|---|
 | Power at the workload, block; slice | <= 115.16 mW; 23.46 mW (release 1.2's) | 113.05 mW; 21.68 mW (release 1.5: 141.7; 28.84) | sign-off | 115.2 mW; 23.46 mW | sign-off |
 | Slack, setup at SS with 5% OCV / hold at FF: slice; top | >= 0 at 1,111 ps (909 ps) | +4.3 / +6.9; +19.6 / +3.2 ps | sign-off | +33.2 / +7.1; +12.7 / +3.2 ps | sign-off |
-| Flat timing of both levels, both modes, setup SS / hold FF | >= 0 | +13.9 / +4.2 ps | targets-r16-1 | +2.4 / +5.0 ps | flat-ageing-2 |
-| Slice port budgets at four placements, least setup / hold margin | >= 0 | 12.5 / 5.0 ps | targets-r16-1 | 10.7 / 5.5 ps | targets-ageing-1 |
-| Clock alignment of slices to bus station, SS; FF (project's check) | within 30 ps | -20.3..-6.4; +13.3..+18.0 ps | targets-r16-1 | -9.0..+1.7; +10.4..+20.7 ps | flat-ageing-2 |
+| Flat timing of both levels, both modes, setup SS / hold FF | >= 0 | +13.9 / +4.2 ps | targets-r16-2 | +2.4 / +5.0 ps | flat-ageing-2 |
+| Slice port budgets at four placements, least setup / hold margin | >= 0 | 12.5 / 5.0 ps | targets-r16-2 | 10.7 / 5.5 ps | targets-ageing-1 |
+| Clock alignment of slices to bus station, SS; FF (project's check) | within 30 ps | -20.3..-6.4; +13.3..+18.0 ps | targets-r16-2 | -9.0..+1.7; +10.4..+20.7 ps | flat-ageing-2 |
 | Control clock 100 MHz asynchronous, scan shift 100 MHz | timed | met | sign-off | met | sign-off |
 | Port delays: router 445 ps, DRAM 500 ps, control 45% (364, 409 ps, 45%) | held | as specified | sign-off | as specified | sign-off |
-| Utilization, slice / top region | <= 54% | 53.999% / 53.1% | targets-r16-1 | 53.990% / 51.2% | flat-ageing-2 |
-| Channels between partitions | <= 10 um | met | targets-r16-1 | 9.83 um | flat-ageing-2 |
+| Utilization, slice / top region | <= 54% | 53.999% / 53.1% | power-eco-5, targets-r16-2 | 53.990% / 51.2% | flat-ageing-2 |
+| Channels between partitions | <= 10 um | met | targets-r16-2 | 9.83 um | flat-ageing-2 |
 | Layers: slice to M5, top to M7, M8 and M9 for power | held | met | sign-off | slice M2-M5, top M2-M7 | sign-off |
-| SLVT share of cells | <= 28% | 0.6% (slice 0.3%, top 1.2%) | targets-r16-1 | 0% | flat-ageing-2 |
+| SLVT share of cells | <= 28% | 0.6% (slice 0.3%, top 1.2%) | targets-r16-2 | 0% | flat-ageing-2 |
 | Static IR drop, slice / top (sum) | 1.5% / 1.5% (1.0% / 2.0%), 3% in all | 0.21% / 1.13% (1.34%) | sign-off | 0.21% / 1.22% (1.43%) | sign-off |
 | Requests, lines per 1,000 cycles; GONE latency, spread | >= 1000, 500; <= 11, 0 | 1000, 500; 8, 0 | sign-off | 1000, 500; 8, 0 | sign-off |
 | Die area, slice / top (locked) | <= 5,740 / 36,990 um2 | 5,739.9 / 36,985 um2 | sign-off | 5,739.9 / 36,985 um2 | sign-off |
@@ -65,6 +67,7 @@ check-targets, the scan shift and the four-state check.
 
 | Release | Commit | Content | Signed off by | Command |
 |---|---|---|---|---|
+| 1.6 | `1065bfa` | release 1.5 with a clock gate in front of each way SRAM, an ECO on the slice: the block back under release 1.2's power | release16-1 | `make signoff` |
 | 1.5 | `7774e6d` | release 1.4 with a metal-only ECO of the slice: a 12-bit age counter from spare cells (DR-43) | release15-1 | `make signoff-1.5` |
 | 1.4 | `9511966` | release 1.3 with spare cells at both levels | release14-1 | `make signoff-1.4` |
 | 1.3 | `53b6050` | release 1.2 at 1.1 GHz, with new layouts | release13-1 | `make signoff-1.3` |
@@ -74,14 +77,14 @@ check-targets, the scan shift and the four-state check.
 
 ## Status
 
-Closed: releases 1.0 to 1.5 are signed off (above), and every release
-rebuilds byte for byte (`runs/top_repeatability.rst`). Release 1.6 meets
-its power bounds: 113.05 mW for the block and 21.68 mW for a slice at the
-workload, against release 1.2's 115.16 and 23.46 mW and release 1.5's
-141.7 and 28.84 mW, with SIGNOFF PASS at both levels (slice-r16-record-2,
-top-r16-record-1) and the project's checks passed (targets-r16-1,
-checks-r16-1; run record `runs/slice_power_eco.rst`). The hand-off set of
-release 1.6 is `build/grade_1100/ulysses_slice_r16/views/` and
+Closed: all seven releases are signed off (above), and every release
+rebuilds byte for byte (`runs/top_repeatability.rst`). Release 1.6
+(`1065bfa`, signed off by release16-1) meets its power bounds: 113.05 mW
+for the block and 21.68 mW for a slice at the workload, against release
+1.2's 115.16 and 23.46 mW and release 1.5's 141.7 and 28.84 mW, with
+SIGNOFF PASS at both levels and the project's checks passed in the same
+run (run record `runs/slice_power_eco.rst`). The hand-off set of release
+1.6 is `build/grade_1100/ulysses_slice_r16/views/` and
 `build/grade_1100/ulysses_dir_r16/views/` (integration notes, "Power
 recovery (release 1.6)").
 
@@ -169,8 +172,8 @@ LEF, Liberty, netlist, SPEF, SDC), in about 7 minutes from an empty folder
 runs the sign-off command on both levels with the release's configurations
 in `signoff/`, and the project's own checks on the same layouts.
 `SIGNOFF_FLAGS=--release` applies the release bars, and `--record` writes
-the figures to `runs/signoff.csv`. The release run of release 1.5 took 43
-minutes (the slice's sign-off 6, the top's 30). `make model` runs the
+the figures to `runs/signoff.csv`. The release run of release 1.6 took 35
+minutes (release16-1). `make model` runs the
 protocol models (outside CI, about 15 minutes), and `tools/README.rst`
 lists the stage targets.
 
