@@ -1641,8 +1641,9 @@ measures below is smaller than the figures show.
 Where the power goes. Sign-off counts a macro as its Liberty power on the
 workload's activity plus a fixed part from the grade's limits (3.67 mW a
 way, 7.33 mW a data-buffer bank), which no design change can move. Release
-1.5 at the workload, from the sign-off power reports (runs
-``slice-r15-release-1`` and ``top-r15-release-1``):
+1.5 at the workload, from the sign-off power reports of release 1.5 built
+again from its sources (run release15-rebuild-1, whose figures equal
+its release run's):
 
 ==========================================  =========  =========
 Group                                        Slice mW   Block mW
@@ -1692,7 +1693,7 @@ gate's delay. Where the macro's clock comes late, its ``ce_in`` passes hold
 buffers, which the earlier gate does not need, so each gate takes its
 enable as far up that chain as keeps 10 ps of hold at FF (five buffers up
 for way 2 and four for way 3). In release 1.5 the ways' ``ce_in`` had 120
-to 309 ps of setup at SS (sign-off run slice-r15-release-1). The enables
+to 309 ps of setup at SS (sign-off, release15-rebuild-1). The enables
 keep 177.0 to 226.4 ps of setup at SS and 64.5 to 148.6 ps of hold at FF
 (stage record ``1_power.gates.txt``).
 
@@ -1700,7 +1701,8 @@ The data-buffer banks are not gated. Each bank is written by the DRAM port
 with no register in between (``fill0`` and ``fill1`` from ``mem_rsp_valid``
 and ``mem_rsp_beat``), and its clock is aimed 50 ps early at FF for the hold
 of that write data. In release 1.5 the banks' ``ce_in`` kept only 35.7 and
-45.0 ps of setup at SS from ``mem_rsp_valid``. A gate in front of a bank
+45.0 ps of setup at SS from ``mem_rsp_valid`` (sign-off,
+release15-rebuild-1). A gate in front of a bank
 would need the same enable earlier still, before an early-aimed clock, on
 the port that already has the block's least setup margin, so it would mean
 moving the bank's clock aim and its hold with it. The block meets its bound

@@ -187,6 +187,7 @@ scan-r15-2,slice_window_eco.rst,make window-scan-check window-xcheck in release1
 window-reset-1,slice_window_eco.rst,make window-reset-check window-reset-check-bad in release15-1: the ECO'd slice netlist in four states from power-up: all 12 age bits known after a 20-cycle reset; bit 0 first changes in cycle 2 and bit 11 in cycles 2049 and 4097: pass; release 1.4's netlist fails (bit 11 never changed) and the new bit with its reset held off fails (bit 11 unknown),,,,,,,
 spare-check-r15-2,slice_window_eco.rst,make window-floorplan-checks in release15-1: 12 of 12 with the six used spares; spare_used_bad fails chains spare_ties spare_chains; spare_bad fails spare_groups spare_ties spare_clock,,,,,,,
 ci-r15-3,slice_window_eco.rst,.ci/run on a clean clone of 1a5e2e6 with an empty HOME and CI_JOBS=8 (the default) alone on the machine: 29 of 29 steps in 15 min; window_reset_check saw both bad cases fail,,,,,,,
+release15-rebuild-1,slice_power_eco.rst,make -j 3 signoff at 8c3470d (release 1.5) in the working build, which held no layout at the start: ulysses_slice_r15 SIGNOFF PASS (30 checks) and ulysses_dir_r15 SIGNOFF PASS (31 checks) with release 1.5's release-run figures (28.84 and 141.7 mW); its reports gave release 1.5's power by group and the ways' and banks' ce_in setup,4.9,,9.9,,,,54.000
 r16-layout-1,slice_power_eco.rst,new layouts of both levels from the release 1.6 RTL with the grade's flow in build/power_1100 (dropped): slice 9_eco +13.1/+9.1 ps and top 9_eco +5.7/+5.0 ps by the flow's reports; slice 54.264% before spares (release 1.3 53.805%) with 355 clock buffers (305) and busy entries spread over 62.8 um of mean half-perimeter (42.7); the spare stage stopped at 54.479% of 54%,13.1,0.0,9.1,,,,54.264
 r16-layout-probe-1,slice_power_eco.rst,release 1.5's RTL through the same flow to global placement: busy entries 45.5 um; placement setup +46.1 ps,46.1,0.0,,,,,
 r16-layout-probe-2,slice_power_eco.rst,release 1.6 RTL with the way gates' enables tied high to global placement: busy entries 39.2 um; placement setup +50.3 ps (release 1.6 RTL: -56.1 ps on rd_data[127] to the busy entries' entry_valid),50.3,0.0,,,,,
@@ -215,3 +216,4 @@ slice-r16-release-1,slice_power_eco.rst,release 1.6 slice sign-off --release in 
 top-r16-release-1,slice_power_eco.rst,release 1.6 top sign-off --release in release16-1: SIGNOFF PASS (31 checks; lock frozen levels goals and record among them); 113.05 mW (bound 115.16); IR 1.13%,19.6,,3.2,,,,
 targets-r16-2,slice_power_eco.rst,make power-checks in release16-1: flat setup SS +13.9 hold FF +4.2 ps; check-targets 17 of 17: budget margins 12.5 / 5.0 ps; alignment SS -20.3..-6.4 FF +13.3..+18.0 ps; IR sum 1.34%; utilization 54.0% / 53.1%; SLVT 0.6%,13.9,,4.2,,,,54.0
 checks-r16-2,slice_power_eco.rst,the project's checks in release16-1: way clock check 12 of 12 on the release 1.6 RTL (26.0% of the workload's cycles) and 12 of 12 failing on release 1.5's; on the netlists release 1.6 passes and release 1.5 fails; scan shift through all 21 chains held to release 1.5's table; four-state run; age counter on the release 1.6 netlist; floorplan check 12 of 12 and both bad cases failing,,,,,,,
+ci-r16-2,slice_power_eco.rst,.ci/run on a clean clone of b16b5a9 with an empty HOME and CI_JOBS=8 (the default) alone on the machine: 38 of 38 steps in 15.1 min,,,,,,,

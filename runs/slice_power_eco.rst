@@ -110,7 +110,7 @@ earlier, do not need (review DR-64). Each gate takes its enable as far up
 that chain as keeps 10 ps of hold at FF, five buffers up for way 2 and four
 for way 3. From the stage's ``1_power.gates.txt`` (setup at SS, hold at
 FF), beside the macros' ``ce_in`` setup in release 1.5's sign-off
-(slice-r15-release-1):
+(release15-rebuild-1):
 
 =========  ==================  ==================  =======================
 Way gate   Enable setup (ps)   Enable hold (ps)    ``ce_in`` setup in 1.5
@@ -131,8 +131,9 @@ stage stops unless hold keeps the slice's 6 ps margin in both modes.
 Power by group
 --------------
 
-From ``scripts/power_groups.py`` on the sign-off runs (slice-r15-release-1
-against slice-r16-record-1), at the workload:
+From ``scripts/power_groups.py`` on the sign-off runs (release 1.5 in
+release15-rebuild-1, release 1.6 in slice-r16-record-2 and again in
+slice-r16-release-1), at the workload:
 
 ======================================  =============  =============
 Slice, mW                               Release 1.5    Release 1.6
@@ -153,7 +154,8 @@ evenly: allocation takes the lowest free way, so way 0 is written far more
 than the others, and its macro draws 1.94 mW against 1.11 mW for each of
 the other three.
 
-The block, from top-r16-record-1 against top-r15-release-1:
+The block, from top-r16-release-1 against release 1.5's top in
+release15-rebuild-1:
 
 ======================================  =============  =============
 Block, mW                               Release 1.5    Release 1.6

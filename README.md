@@ -162,9 +162,9 @@ placement, release 1.4's spare stages, release 1.5's ECO with its
 equivalence proof, the age counter's netlist check and the floorplan check,
 and release 1.6's way clock check on both RTLs, its lock, design and bench,
 its ECO with the proof, the way clock check and the age counter on its
-netlist, and its floorplan check. It took 22 minutes on a clean clone of
-115b54c with an empty HOME and 4 jobs beside a sign-off run (ci-r16-1, 38
-of 38 steps).
+netlist, and its floorplan check. It took 15 minutes on a clean clone of
+b16b5a9 with an empty HOME (ci-r16-2, 38 of 38 steps); the commits after
+it change only documents and the run table.
 
 `make` (or `make views`) builds every release and its hand-off views (GDS,
 LEF, Liberty, netlist, SPEF, SDC), in about 7 minutes from an empty folder
