@@ -189,7 +189,9 @@ alignment SS / FF                  -20.5..-6.5 /            -20.3..-6.4 /
 IR drop slice / top (sum)          0.26% / 1.50% (1.76%)    0.21% / 1.13% (1.34%)
 utilization slice / top region     54.000% / 53.1%          53.999% / 53.1%
 SLVT share                         0.6%                     0.6%
-slice cells (synthesis)            9,685                    9,690
+cells after synthesis, slice/top   9,685 / 14,865           9,690 / 14,865
+cells changed by the ECO, slice    (metal only)             4 added, 4 removed,
+                                                            14 resized
 slice chains                       886, 887, 887, 887       886, 887, 887, 887
 power slice / block                28.84 / 141.7 mW         21.68 / 113.05 mW
 final DEF slice / top (MD5)        e4af79b0 / ba226434      6552eae3 / ba226434
