@@ -19,6 +19,7 @@ include eco/spare/spare.mk
 include eco/window/window.mk
 include eco/window/reset_check.mk
 include eco/power/power.mk
+include eco/repair/repair.mk
 include flow/spare_checks.mk
 include flow/checks.mk
 include flow/grade_1100_gap.mk
