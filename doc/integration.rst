@@ -338,9 +338,12 @@ Port               Main reset                                  Control reset
 ``rsp_valid``      low over the same span                      unaffected
 ``mem_req_valid``  low over the same span                      unaffected
 ``mem_rsp_*``      beats are dropped over the same span        unaffected
-``cfg_ack``        low until the slices are initialized, then  low until the control domain's
-                   a pending access completes                  reset ends, and the access in
-                                                               progress is dropped
+``cfg_ack``        an access made before the reset is          low until the control domain's
+                   acknowledged and not made again, and its    reset ends, and the access in
+                   acknowledge stays high until ``cfg_req``    progress is dropped
+                   falls. Otherwise low until the slices are
+                   initialized, then a pending access
+                   completes
 =================  ==========================================  ===================================
 
 A main reset loses every request that had not been answered, and also those
@@ -349,7 +352,7 @@ first beat had left loses its second beat. The router must expect both. It
 may offer a request in the first cycle in which ``req_ready`` is high again.
 
 The DRAM controller must be reset with ``rst_n``. After ``rst_n`` rises it
-must deliver no beat for a read that it accepted before ``rst_n`` fell,
+must deliver no beat for a read that it accepted before ``rst_n`` rose,
 because that read's slot may by then belong to a new read.
 
 Note that the directory leaves a main reset with every line HOME and no
@@ -376,7 +379,7 @@ The DRAM port's protocol (two beats per read in any order, no ready on
 ``mem_rsp_*``, no bound on latency) is given in "Ulysses-DIR interface",
 section "DRAM port", and the control port's four-phase handshake in section
 "Control port". The host there must drop ``cfg_req`` whenever its reset
-changes the fields of an access that has not been acknowledged.
+changes the fields of an access, acknowledged or not.
 
 Scan chains
 ===========

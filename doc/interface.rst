@@ -371,7 +371,7 @@ An access is a four-phase handshake on ``cfg_clk``.
 
 1. The host sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` no later than
    the edge at which it raises ``cfg_req``, and holds them stable from then
-   until ``cfg_ack`` rises. The block registers them at the edge at which
+   until it drops ``cfg_req``. The block registers them at the edge at which
    it takes the request, which is the first edge with ``cfg_req`` high
    unless a control reset has just ended (see "Resets").
 2. The block raises ``cfg_ack``, and only while ``cfg_req`` is still high.
@@ -384,6 +384,8 @@ An access is a four-phase handshake on ``cfg_clk``.
 While both domains are out of reset and the slices are initialized,
 ``cfg_ack`` rises within 8 ``cfg_clk`` cycles of ``cfg_req`` rising, and
 falls within 8 cycles of ``cfg_req`` falling. ``cfg_addr`` is a byte address.
+``cfg_clk`` may stop between accesses, while ``cfg_req`` and ``cfg_ack`` are
+low.
 
 A host that is reset drops ``cfg_req`` no later than it changes the fields,
 and may do both at once, asynchronously, even at the edge at which the
@@ -423,7 +425,7 @@ the host's reset are never written.
      - write only, reads 0
      -
      - writing 1 to bit s gives the next directory write of slice s bad
-       parity
+       parity. A main reset clears an INJECT that no write has used.
    * - 0x10 + 4s
      - PARITY_ERRORS[s]
      - read, any write clears
@@ -476,10 +478,12 @@ section "Resets". At the ports this gives the following.
      - Beats are dropped over the same span.
      - unaffected
    * - ``cfg_ack``
-     - Low until all four slices are initialized. A pending access waits and
-       completes afterwards, on the reset register values. An acknowledge
-       that the main side gave just before ``rst_n`` fell can still reach
-       ``cfg_ack`` within three ``cfg_clk`` edges after it falls.
+     - An access that the main side made before the reset is not made
+       again. Its acknowledge stays high until ``cfg_req`` falls, and if it
+       had not yet been given, it comes within three ``cfg_clk`` edges of the
+       access, in the reset too. Otherwise ``cfg_ack`` is low from the reset
+       until all four slices are initialized, and a pending access waits and
+       completes afterwards, on the reset register values.
      - Falls at the second or third ``cfg_clk`` edge after ``cfg_rst_n``
        falls and stays low until the internal reset ends. The access in
        progress is dropped. A write whose ``cfg_req`` was still high at the
@@ -502,10 +506,11 @@ leaves the reservations and their ages alone.
 Inputs are ignored while their port is held off. A request, beat or access
 offered in the first cycle after a port opens again is taken as usual. A
 ``cfg_req`` that is high when the control reset ends starts a new access.
-The block takes it at the first edge after the reset, or, if the main side
-had already answered the dropped access, a few edges later, once that
-answer has been withdrawn. Either way the host holds the fields until
-``cfg_ack`` rises.
+The access is made again, a write too, even if ``cfg_ack`` had risen for it
+before the reset. The block takes it at the first edge after the reset,
+or, if the main side had already answered the dropped access, a few edges
+later, once that answer has been withdrawn. Either way it registers the
+fields again at that edge.
 
 Where requests meet
 ===================
@@ -620,9 +625,9 @@ independent.
      - Everything waits and nothing is dropped. ``req_ready`` falls once
        credits run out.
    * - Control access during a main reset
-     - ``cfg_ack`` waits until the slices are initialized, then the access
-       completes on the reset values. A write done just before the reset and
-       not yet acknowledged may be done again after it.
+     - An access that the main side made before the reset is acknowledged
+       and not made again. Any other access waits until the slices are
+       initialized, then completes on the reset values.
    * - Control access during a control reset
      - Dropped without acknowledge. A write that had reached the main domain
        may take effect, with the fields registered when it was taken.

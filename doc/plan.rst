@@ -316,7 +316,9 @@ bit, and sets the pointer to 0. The counter runs from the end of the
 slice's reset, through the init sweep, so the first request that the top
 accepts, when ``req_ready`` rises 259 edges later, finds it at 259. The
 first tick comes at the 2,048th edge after the slice's reset ends. A
-control reset changes none of them.
+control reset changes none of them. The slice's reset ends at the first
+edge at which it samples ``rst_n`` high, and a request's C edge is two
+edges after the edge at which ``bus_req_credit`` rises for it.
 
 Here is the DR-25 case in slice 0. Edges count from the end of the slice's
 reset, so ticks fall on edges 2,048, 4,096, 6,144 and so on. Nodes 2 to 8
@@ -460,7 +462,9 @@ PURGE_DONE and unknown opcodes do not read the set.
 
 A parity error can be injected for test. A pulse on ``slice_inject_parity``
 arms a flag in the slice, and the next directory write made by a request (not
-by the init sweep) is written with its parity bit inverted. The bypass
+by the init sweep) is written with its parity bit inverted. The first write
+whose C edge is at least two edges after the edge that samples
+``slice_inject_parity`` high is spoiled. An earlier write is not. The bypass
 forwards the same word, so a request right behind it to the same set also
 sees the error.
 
@@ -715,8 +719,9 @@ each bus crosses the strip from register to register in one cycle for all
 four slices. If flat timing needs second stations, every slice's path gets
 them, so latency stays equal, at 10 with one more station on each bus.
 
-The west port takes one request per cycle while no slice is offered more than
-one request per two cycles, counted over groups of up to four requests.
+The west port takes one request per cycle while no slice gets more than half
+of any run of consecutive requests plus two (the workload's four to slice 0,
+then four to slice 1, is such a stream).
 Lines leave at one per two cycles, which is all of ``rsp_*`` when every
 response carries data.
 
@@ -803,7 +808,8 @@ into a freshly reset top. The top therefore trusts a slice's credits and
 ``slice_init_done`` only after it has seen that slice's ``slice_init_done``
 low after the reset. Until all four slices have finished their init sweep,
 ``req_ready``, ``rsp_valid`` and ``mem_req_valid`` stay low, returned DRAM
-beats are dropped and ``cfg_ack`` stays low.
+beats are dropped and ``cfg_ack`` rises only for an access made before the
+reset.
 
 Every request not answered before a main reset is lost, and so is the second
 beat of a line whose first beat had left. The DRAM controller must be reset
