@@ -45,21 +45,22 @@
 -// bank 1). Completed slots are picked round-robin into a two-line drain queue. Each bank
 -// reads its beat when no fill uses it, into a stage register, and a line is offered only
 -// when its second beat is sure to follow, so both beats leave back to back.
-+// bank 1), fills first. Completed slots are picked round-robin into a three-line drain
-+// queue. Each bank reads ahead in queue order into four beat registers, which hold the
++// bank 1), fills first. Completed slots are picked round-robin into a four-line drain
++// queue. Each bank reads ahead in queue order into six beat registers, which hold the
 +// beats in their order on rsp_* and drive rsp_data, so that a bank cycle left free by the
 +// fills is not lost while a register is. A line is offered only when its second beat is
 +// sure to follow, so both beats leave back to back.
  module data_buffer
    import ulysses_pkg::*;
  (
-@@ -24,15 +26,17 @@
+@@ -24,15 +26,21 @@
    input  logic                  fill_beat,
    input  logic [BEAT_W-1:0]     fill_data,
  
 -  // line drain
 +  // line drain, and the beat on rsp_data
    output logic                  line_valid,
++  output logic                  line_offer,
    output logic                  line_beat,
    output logic [BR_W-1:0]       line_response,
 -  output logic [BEAT_W-1:0]     line_data,
@@ -70,11 +71,14 @@
  );
  
    localparam int SLOTS = 1 << SLOT_W;
-+  localparam int QUEUE = 3;
++  localparam int QUEUE = 4;
++  localparam int PAIRS = 3;
++  localparam int LANES = 4;
++  localparam int LANE_W = BEAT_W / LANES;
  
    // header table row
    localparam int ROW_LINE_LSB = 0;
-@@ -59,42 +63,49 @@
+@@ -59,42 +67,50 @@
    logic [SLOT_W-1:0]   pick_slot;
    logic [SLOT_W-1:0]   pick_turn_q;
    logic                pick;
@@ -125,19 +129,20 @@
    logic                read0;
    logic                read1;
 +
-+  // beat registers, a pair for each line in turn: beat_q[pair][bank]
-+  logic                pair_q;
-+  logic [1:0][1:0]     beat_load_q;
-+  logic [1:0][1:0]     beat_load;
-+  logic [1:0][1:0]     beat_clk;
-+  logic [1:0][1:0]     shown_q;
-+  logic [1:0][1:0]     shown_next;
-+  logic [BEAT_W-1:0]   beat00_q;
-+  logic [BEAT_W-1:0]   beat01_q;
-+  logic [BEAT_W-1:0]   beat10_q;
-+  logic [BEAT_W-1:0]   beat11_q;
++  // beat registers, a pair for each line in turn
++  logic [1:0]          pair_q;
++  logic [1:0]          pair_next;
++  logic [QUEUE-1:0][1:0] queue_pair;
++  logic [PAIRS-1:0][1:0] beat_load_q;
++  logic [PAIRS-1:0][1:0] beat_load;
++  logic [PAIRS-1:0][1:0] beat_clk;
++  logic [LANES-1:0][PAIRS-1:0][1:0] shown_q;
++  logic [PAIRS-1:0][1:0] shown_next;
++  logic [BEAT_W-1:0]   beat_q [PAIRS][2];
 +
 +  logic                out_beat_q;
++  logic                head_first_q;
++  logic                head_both_q;
    logic                take0;
    logic                take1;
  
@@ -150,7 +155,7 @@
  
    // free slot search
    always_comb begin
-@@ -148,7 +159,7 @@
+@@ -148,7 +164,7 @@
        for (int i = 0; i < SLOTS; i++) begin
          if (slot_alloc && free_slot == SLOT_W'(i)) begin
            busy_q[i] <= 1'b1;
@@ -159,7 +164,7 @@
            busy_q[i] <= 1'b0;
          end
          if (pick && pick_slot == SLOT_W'(i)) begin
-@@ -167,7 +178,7 @@
+@@ -167,7 +183,7 @@
    assign complete        = seen0_q & seen1_q;
    assign complete_upper  = complete & ({SLOTS{1'b1}} << pick_turn_q);
    assign pick_candidates = |complete_upper ? complete_upper : complete;
@@ -168,7 +173,7 @@
  
    always_comb begin
      pick_slot = '0;
-@@ -186,19 +197,39 @@
+@@ -186,19 +202,39 @@
      end
    end
  
@@ -197,12 +202,12 @@
 +    end
 +  end
 +
-+  // A beat is read only while fewer than four beats lie ahead of it on rsp_*, counted from
++  // A beat is read only while fewer than six beats lie ahead of it on rsp_*, counted from
 +  // the one shown there. A beat that leaves at this edge frees its register for a read now,
 +  // whose data reaches the register an edge later.
-+  assign previous_shown = |shown_q && !out_beat_q;
-+  assign shown_sent     = |shown_q && line_sent;
-+  assign read_limit     = 3'd4 - 3'(previous_shown) + 3'(shown_sent);
++  assign previous_shown = |shown_q[0] && !out_beat_q;
++  assign shown_sent     = |shown_q[0] && line_sent;
++  assign read_limit     = 3'd6 - 3'(previous_shown) + 3'(shown_sent);
 +
 +  assign read0 = target0_valid && !fill0 && {target0, 1'b0} < read_limit;
 +  assign read1 = target1_valid && !fill1 && {target1, 1'b1} < read_limit;
@@ -216,7 +221,7 @@
      .wdata (fill_data),
      .rdata (bank0_rdata)
    );
-@@ -207,50 +238,84 @@
+@@ -207,50 +243,104 @@
      .clk   (clk),
      .ce    (fill1 || read1),
      .we    (fill1),
@@ -234,16 +239,8 @@
 -    .test_enable (test_mode),
 -    .gated_clk   (stage0_clk)
 -  );
-+  // The head line's beats go to pair pair_q, the next line's to the other pair, and so on.
-+  always_comb begin
-+    beat_load = '0;
-+    if (read0) begin
-+      beat_load[pair_q ^ target0[0]][0] = 1'b1;
-+    end
-+    if (read1) begin
-+      beat_load[pair_q ^ target1[0]][1] = 1'b1;
-+    end
-+  end
++  // The head line's beats go to pair pair_q, the next line's to the pair after it, and so on.
++  assign pair_next = pair_q == 2'(PAIRS - 1) ? 2'd0 : pair_q + 2'd1;
  
 -  clock_gate u_stage1_gate (
 -    .clk         (clk),
@@ -251,8 +248,31 @@
 -    .test_enable (test_mode),
 -    .gated_clk   (stage1_clk)
 -  );
++  always_comb begin
++    for (int i = 0; i < QUEUE; i++) begin
++      queue_pair[i] = 2'((int'(pair_q) + i) % PAIRS);
++    end
++  end
+ 
+-  always_ff @(posedge stage0_clk) begin
+-    stage0_q <= bank0_rdata;
++  always_comb begin
++    beat_load = '0;
++    if (read0) begin
++      beat_load[queue_pair[target0]][0] = 1'b1;
++    end
++    if (read1) begin
++      beat_load[queue_pair[target1]][1] = 1'b1;
++    end
+   end
+ 
+-  always_ff @(posedge stage1_clk) begin
+-    stage1_q <= bank1_rdata;
 +  // beat registers, written in the cycle after the read
-+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
++  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
++    logic [BEAT_W-1:0] beat0_q;
++    logic [BEAT_W-1:0] beat1_q;
++
 +    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
 +      clock_gate u_gate (
 +        .clk         (clk),
@@ -261,43 +281,39 @@
 +        .gated_clk   (beat_clk[pair][bank])
 +      );
 +    end
-+  end
- 
--  always_ff @(posedge stage0_clk) begin
--    stage0_q <= bank0_rdata;
-+  always_ff @(posedge beat_clk[0][0]) begin
-+    beat00_q <= bank0_rdata;
-   end
- 
--  always_ff @(posedge stage1_clk) begin
--    stage1_q <= bank1_rdata;
-+  always_ff @(posedge beat_clk[0][1]) begin
-+    beat01_q <= bank1_rdata;
-+  end
 +
-+  always_ff @(posedge beat_clk[1][0]) begin
-+    beat10_q <= bank0_rdata;
-+  end
++    always_ff @(posedge beat_clk[pair][0]) begin
++      beat0_q <= bank0_rdata;
++    end
 +
-+  always_ff @(posedge beat_clk[1][1]) begin
-+    beat11_q <= bank1_rdata;
++    always_ff @(posedge beat_clk[pair][1]) begin
++      beat1_q <= bank1_rdata;
++    end
++
++    assign beat_q[pair][0] = beat0_q;
++    assign beat_q[pair][1] = beat1_q;
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      pair_q      <= 1'b0;
++      pair_q      <= '0;
 +      beat_load_q <= '0;
 +      shown_q     <= '0;
 +    end else begin
-+      pair_q      <= pair_q ^ take1;
++      pair_q      <= take1 ? pair_next : pair_q;
 +      beat_load_q <= beat_load;
-+      shown_q     <= shown_next;
++      shown_q     <= {LANES{shown_next}};
 +    end
    end
  
    // offer to the egress
 -  assign line_valid = out_beat_q ? pending1 : pending0 && (pending1 || read1);
-+  assign line_valid = out_beat_q || (q_valid_q[0] && q_read0_q[0] && (q_read1_q[0] || (read1 && target1 == 2'd0)));
++  // The head's beat 1 is read now unless a fill takes bank 1: it is the oldest beat that bank
++  // lacks, and it lies within reach of rsp_* whenever beat 0 waits there. The head's state is
++  // kept in registers of its own, so that only the fill lies between the DRAM port and the
++  // egress.
++  assign line_valid = out_beat_q || head_both_q || (head_first_q && !fill1);
++  assign line_offer = out_beat_q || head_both_q || head_first_q;
    assign line_beat  = out_beat_q;
    assign take0      = line_take && !out_beat_q;
    assign take1      = line_take && out_beat_q;
@@ -307,26 +323,35 @@
 -      line_data = inflight1_q ? bank1_rdata : stage1_q;
 -    end else begin
 -      line_data = inflight0_q ? bank0_rdata : stage0_q;
-+    shown_next = shown_q;
++    shown_next = shown_q[0];
 +    if (line_take) begin
 +      shown_next = '0;
 +      shown_next[pair_q][out_beat_q] = 1'b1;
 +    end else if (line_sent) begin
 +      shown_next = '0;
++    end
++  end
++
++  // The shown beat's select is held once for each lane of rsp_data, so that no select
++  // register drives more than a lane.
++  always_comb begin
++    line_data = '0;
++    for (int lane = 0; lane < LANES; lane++) begin
++      for (int pair = 0; pair < PAIRS; pair++) begin
++        for (int bank = 0; bank < 2; bank++) begin
++          line_data[lane*LANE_W +: LANE_W] = line_data[lane*LANE_W +: LANE_W]
++                                           | beat_q[pair][bank][lane*LANE_W +: LANE_W] & {LANE_W{shown_q[lane][pair][bank]}};
++        end
++      end
      end
    end
  
 -  assign drain_row = row_data[q0_slot_q];
-+  assign line_data = beat00_q & {BEAT_W{shown_q[0][0]}}
-+                   | beat01_q & {BEAT_W{shown_q[0][1]}}
-+                   | beat10_q & {BEAT_W{shown_q[1][0]}}
-+                   | beat11_q & {BEAT_W{shown_q[1][1]}};
-+
 +  assign drain_row = row_data[q_slot_q[0]];
  
    always_comb begin
      line_response = '0;
-@@ -261,64 +326,61 @@
+@@ -261,64 +351,65 @@
      line_response[BR_HEAD_LSB +: NODE_W] = drain_row[ROW_HEAD_LSB +: NODE_W];
    end
  
@@ -409,11 +434,13 @@
 -      inflight1_q <= 1'b0;
 -      full0_q     <= 1'b0;
 -      full1_q     <= 1'b0;
-+      q_valid_q  <= '0;
-+      q_read0_q  <= '0;
-+      q_read1_q  <= '0;
-+      out_beat_q <= 1'b0;
-+      q_slot_q   <= '0;
++      q_valid_q    <= '0;
++      q_read0_q    <= '0;
++      q_read1_q    <= '0;
++      out_beat_q   <= 1'b0;
++      head_first_q <= 1'b0;
++      head_both_q  <= 1'b0;
++      q_slot_q     <= '0;
      end else begin
 -      q0_valid_q  <= q0_valid_next;
 -      q0_slot_q   <= q0_slot_next;
@@ -427,11 +454,13 @@
 -      inflight1_q <= read1;
 -      full0_q     <= pending0 && !take0;
 -      full1_q     <= pending1 && !take1;
-+      q_valid_q  <= q_valid_next;
-+      q_read0_q  <= q_read0_next;
-+      q_read1_q  <= q_read1_next;
-+      out_beat_q <= take0 || (out_beat_q && !take1);
-+      q_slot_q   <= q_slot_next;
++      q_valid_q    <= q_valid_next;
++      q_read0_q    <= q_read0_next;
++      q_read1_q    <= q_read1_next;
++      out_beat_q   <= take0 || (out_beat_q && !take1);
++      head_first_q <= q_valid_next[0] && q_read0_next[0] && !q_read1_next[0];
++      head_both_q  <= q_valid_next[0] && q_read0_next[0] && q_read1_next[0];
++      q_slot_q     <= q_slot_next;
      end
    end
  
@@ -449,8 +478,11 @@
  module response_egress
    import ulysses_pkg::*;
  (
-@@ -18,14 +19,12 @@
+@@ -16,16 +17,15 @@
+ 
+   // drained lines from the data buffer
    input  logic                  line_valid,
++  input  logic                  line_offer,
    input  logic                  line_beat,
    input  logic [BR_W-1:0]       line_response,
 -  input  logic [BEAT_W-1:0]     line_data,
@@ -465,7 +497,14 @@
  );
  
    localparam int DEPTH = 2;
-@@ -40,9 +39,7 @@
+@@ -35,14 +35,14 @@
+   logic [1:0]        count;
+   logic              load;
+   logic              take_header;
++  logic              load_header;
++  logic [BR_W-1:0]   offered_response;
+ 
+   logic              valid_q;
    logic [BR_W-1:0]   response_q;
    logic              data_q;
    logic              beat_q;
@@ -475,7 +514,22 @@
  
    assign header_space = count < 2'(DEPTH);
  
-@@ -76,23 +73,12 @@
+@@ -69,30 +69,26 @@
+   );
+ 
+   // output registers
++  // A line that the buffer offers can still be withdrawn by a DRAM beat in the same cycle,
++  // and that beat arrives late, so it only selects the header queue's head at the last
++  // step. The registers are opened for any offer, and load nothing valid when the line is
++  // withdrawn and no header waits.
++  assign load_header      = load && (line_offer || header_valid);
++  assign offered_response = line_offer ? line_response : queue_head;
++
+   clock_gate u_header_gate (
+     .clk         (clk),
+-    .enable      (line_take || take_header),
++    .enable      (load_header),
+     .test_enable (test_mode),
      .gated_clk   (header_clk)
    );
  
@@ -487,7 +541,8 @@
 -  );
 -
    always_ff @(posedge header_clk) begin
-     response_q <= line_take ? line_response : queue_head;
+-    response_q <= line_take ? line_response : queue_head;
++    response_q <= line_offer && !line_valid ? queue_head : offered_response;
      data_q     <= line_take;
      beat_q     <= line_take && line_beat;
    end
@@ -499,7 +554,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        valid_q <= 1'b0;
-@@ -114,6 +100,5 @@
+@@ -114,6 +110,5 @@
    end
  
    assign rsp_valid = valid_q && rst_n;
@@ -508,8 +563,11 @@
  endmodule
 --- a/rtl/top/ulysses_dir.sv
 +++ b/rtl/top/ulysses_dir.sv
-@@ -242,8 +242,8 @@
+@@ -240,10 +240,11 @@
+   logic                          fill_beat;
+   logic [BEAT_W-1:0]             fill_data;
    logic                          line_valid;
++  logic                          line_offer;
    logic                          line_beat;
    logic [BR_W-1:0]               line_response;
 -  logic [BEAT_W-1:0]             line_data;
@@ -518,8 +576,11 @@
  
    data_buffer u_buffer (
      .clk            (clk),
-@@ -262,8 +262,9 @@
+@@ -260,10 +261,12 @@
+     .fill_beat      (fill_beat),
+     .fill_data      (fill_data),
      .line_valid     (line_valid),
++    .line_offer     (line_offer),
      .line_beat      (line_beat),
      .line_response  (line_response),
 -    .line_data      (line_data),
@@ -530,7 +591,7 @@
    );
  
    memory_port u_memory (
-@@ -290,6 +291,8 @@
+@@ -290,6 +293,8 @@
    );
  
    // response egress
@@ -539,8 +600,11 @@
    response_egress u_egress (
      .clk             (clk),
      .rst_n           (core_rst_n),
-@@ -300,12 +303,10 @@
+@@ -298,14 +303,13 @@
+     .header_response (response),
+     .header_space    (header_space),
      .line_valid      (line_valid),
++    .line_offer      (line_offer),
      .line_beat       (line_beat),
      .line_response   (line_response),
 -    .line_data       (line_data),
@@ -553,7 +617,7 @@
    );
  
    // control port
-@@ -317,7 +318,6 @@
+@@ -317,7 +321,6 @@
  
    config_bridge u_config_bridge (
      .clk        (clk),
