@@ -1,3 +1,37 @@
+--- a/design.json
++++ b/design.json
+@@ -62,12 +62,12 @@
+     "plusargs": [
+       "+test=smoke",
+       "+test=workload",
+-      "+test=latency",
++      "+test=latency,drain_dram40_41,drain_dram40_44,drain_dram100,drain_paced40_41,drain_paced40_44,drain_paced100",
+       "+test=hazards,node_rules",
+       "+test=eviction",
+       "+test=llsc,llsc_nine,llsc_sixteen,ageing_dr25,ageing_honest,ageing_ticks,ageing_model",
+       "+test=backpressure",
+-      "+test=control",
++      "+test=control,bridge_drop,bridge_drop_control_reset,bridge_main_reset",
+       "+test=main_reset,ageing_reset,ageing_wrap",
+       "+test=control_reset,control_reset_fields",
+       "+test=errors",
+--- a/designs/ulysses_slice.json
++++ b/designs/ulysses_slice.json
+@@ -51,12 +51,12 @@
+     "plusargs": [
+       "+test=smoke",
+       "+test=workload",
+-      "+test=latency",
++      "+test=latency,drain_dram40_41,drain_dram40_44,drain_dram100,drain_paced40_41,drain_paced40_44,drain_paced100",
+       "+test=hazards,node_rules",
+       "+test=eviction",
+       "+test=llsc,llsc_nine,llsc_sixteen,ageing_dr25,ageing_honest,ageing_ticks,ageing_model",
+       "+test=backpressure",
+-      "+test=control",
++      "+test=control,bridge_drop,bridge_drop_control_reset,bridge_main_reset",
+       "+test=main_reset,ageing_reset,ageing_wrap",
+       "+test=control_reset,control_reset_fields",
+       "+test=errors",
 --- a/tb/ulysses_tb.sv
 +++ b/tb/ulysses_tb.sv
 @@ -214,6 +214,7 @@
@@ -603,43 +637,3 @@
        default:                report_error($sformatf("unknown test %s", name));
      endcase
    endtask
---- a/design.json
-+++ b/design.json
-@@ -71,7 +71,16 @@
-       "+test=main_reset,ageing_reset,ageing_wrap",
-       "+test=control_reset,control_reset_fields",
-       "+test=errors",
--      "+test=random +seed=1"
-+      "+test=random +seed=1",
-+      "+test=drain_dram40_41",
-+      "+test=drain_dram40_44",
-+      "+test=drain_dram100",
-+      "+test=bridge_drop",
-+      "+test=bridge_drop_control_reset",
-+      "+test=bridge_main_reset",
-+      "+test=drain_paced40_41",
-+      "+test=drain_paced40_44",
-+      "+test=drain_paced100"
-     ],
-     "timescale": "1ns/1ps"
-   },
---- a/designs/ulysses_slice.json
-+++ b/designs/ulysses_slice.json
-@@ -60,7 +60,16 @@
-       "+test=main_reset,ageing_reset,ageing_wrap",
-       "+test=control_reset,control_reset_fields",
-       "+test=errors",
--      "+test=random +seed=1"
-+      "+test=random +seed=1",
-+      "+test=drain_dram40_41",
-+      "+test=drain_dram40_44",
-+      "+test=drain_dram100",
-+      "+test=bridge_drop",
-+      "+test=bridge_drop_control_reset",
-+      "+test=bridge_main_reset",
-+      "+test=drain_paced40_41",
-+      "+test=drain_paced40_44",
-+      "+test=drain_paced100"
-     ],
-     "timescale": "1ns/1ps"
-   },
