@@ -69,8 +69,12 @@ SLICE_CLOCK = $(foreach corner,SS FF,$(SLICE_VIEWS)/ulysses_slice_clock_$(corner
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_LEF) $(SLICE_LIBS)
 
-# ulysses_dir stages, with the slice as a hardened block
-DIR_SETUP = flow/ulysses_dir/setup.tcl flow/ulysses_slice/setup.tcl $(DIR_SDC) $(FLOW_LIBRARY) $(SLICE_LEF) $(SLICE_LIB_SLOW)
+# ulysses_dir stages, with the slice as a hardened block. A layout that
+# takes steps from the channels names the setting file that holds their
+# number (FLOW_CHANNEL_SETTING), so that a new number redoes its stages.
+FLOW_CHANNEL_SETTING ?=
+DIR_SETUP = flow/ulysses_dir/setup.tcl flow/ulysses_slice/setup.tcl $(DIR_SDC) $(FLOW_LIBRARY) $(SLICE_LEF) $(SLICE_LIB_SLOW) \
+	$(FLOW_CHANNEL_SETTING)
 DIR_STAGES = $(addprefix $(DIR)/,1_init.odb 2_floorplan.odb 3_pdn.odb 4_gpl.odb 5_place.odb \
 	5_place.png 5_place.report.txt)
 $(DIR_STAGES): private FLOW_LEFS := $(FLOW_LEFS) $(SLICE_LEF)

@@ -504,8 +504,15 @@ dict for {name row} $resized {
     puts $channel [format "%-56s %s -> %s" $name {*}$row]
 }
 close $channel
-if {[lindex $now 0] > $target} {
+# A level whose recovery cannot reach the target stops here, unless a
+# limit above the target is given, which the project's own utilization
+# check then reports as a miss.
+set limit [expr {[info exists ::env(SPARE_UTILIZATION_LIMIT)] ? $::env(SPARE_UTILIZATION_LIMIT) : $target}]
+if {[lindex $now 0] > $limit} {
     error [format "utilization %.3f%% stays over the target %.3f%%" [lindex $now 0] $target]
+}
+if {[lindex $now 0] > $target} {
+    puts [format "1_spare: utilization %.3f%% stays over the target %.3f%%, under the limit %.3f%%" [lindex $now 0] $target $limit]
 }
 
 # From here on no stage may resize, buffer or remove a spare.

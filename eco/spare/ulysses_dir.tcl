@@ -22,10 +22,11 @@ set spare(kinds) {
 
 # Regions of the top region, then the channel west of each slice, where the
 # request and return buses have their repeater sites. Data-buffer control is
-# the buffer's registers other than its rows and staging registers.
+# the buffer's registers other than its rows and the registers that hold
+# beats (staging registers up to release 1.6, beat registers from 1.6.1).
 set spare(regions) {
     station {kind logic groups 2 registers {u_station.*}}
-    buffer  {kind logic groups 2 registers {u_buffer.*} except {u_buffer.g_row* u_buffer.stage*}}
+    buffer  {kind logic groups 2 registers {u_buffer.*} except {u_buffer.g_row* u_buffer.stage* u_buffer.beat*}}
     config  {kind logic groups 2 registers {u_config_regs.*}}
     spread  {kind logic groups 6 grid {3 2}}
     channel {kind repeater groups 8 channels {u_slice0 u_slice1 u_slice2 u_slice3}}
@@ -37,4 +38,7 @@ set spare(regions) {
 # most. Only the gate of one merge FIFO entry passes the leaf rules within
 # that reach of spare_spread2, so its flop alone sits behind it.
 set spare(leaf_reach) 12
+if {[info exists ::env(SPARE_LEAF_REACH)]} {
+    set spare(leaf_reach) $::env(SPARE_LEAF_REACH)
+}
 set spare(entry_clocked) {spread2}

@@ -20,10 +20,13 @@ interp delete $slice_settings
 # 350 um2 more, most of it hold buffers on the scan chains of the header
 # table. At 54% those 4,200 um2 need 7,780 um2 beside the banks' 3,112 um2,
 # which is 136.3 um at the strip's height.
+# A layout may take grid steps from each channel and give the top region
+# their sum, on the same outline (FLOW_CHANNEL_CUT, release 1.6.1).
 set grid 0.432
-set design(top_region) 136.3
+set cut [expr {[info exists ::env(FLOW_CHANNEL_CUT)] ? $::env(FLOW_CHANNEL_CUT) : 0}]
+set design(top_region) [expr {136.3 + 4 * $cut * $grid}]
 set design(height) $design(slice_height)
-set design(slice_pitch) [format %.3f [expr {$grid * floor(($design(slice_width) + 10.0) / $grid)}]]
+set design(slice_pitch) [format %.3f [expr {$grid * (floor(($design(slice_width) + 10.0) / $grid) - $cut)}]]
 set design(channel) [format %.3f [expr {$design(slice_pitch) - $design(slice_width)}]]
 set design(slice_x) [format %.3f [expr {$grid * round(($design(top_region) + $design(channel)) / $grid)}]]
 set design(top_width) [format %.3f [expr {$design(slice_x) - $design(channel)}]]
