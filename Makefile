@@ -34,12 +34,13 @@ include flow/grade_1100_gap.mk
 # targets is its own make of the grade's build folder, called one after the
 # other: two such makes side by side would build the same stages twice, into
 # the same files.
-.PHONY: release-views grade-views spare-views window-views power-views
-views: release-views grade-views spare-views window-views power-views
-release-views grade-views spare-views window-views power-views: $(AGEING_SRC)/done
+.PHONY: release-views grade-views spare-views window-views power-views repair-views
+views: release-views grade-views spare-views window-views power-views repair-views
+release-views grade-views spare-views window-views power-views repair-views: $(AGEING_SRC)/done
 spare-views: grade-views
 window-views: spare-views
 power-views: window-views
+repair-views: power-views
 
 release-views:
 	$(MAKE) slice-final slice-views
@@ -83,6 +84,13 @@ power-views:
 	$(MAKE) power-r16-top-reports
 	$(MAKE) power-r16-top-views
 
+# release 1.6.1: the repaired top laid out again on the release 1.6 slice
+repair-views:
+	$(MAKE) repair-sources
+	$(MAKE) repair-r161-top-final
+	$(MAKE) repair-r161-top-reports
+	$(MAKE) repair-r161-top-views
+
 # release 1.4: the grade's layouts with spare cells, slice first
 spare-views:
 	$(MAKE) grade-r14-slice-final
@@ -94,15 +102,26 @@ spare-views:
 
 # Every level from the checkout to GDS, the sign-off command on the slice
 # and on the top of a release, then the project's own checks of both levels
-# together on the same layouts. signoff is release 1.6, the way clock gates
-# put into release 1.5's slice; signoff-1.5 to signoff-1.0 sign off the
-# earlier releases, which the same build holds.
+# together on the same layouts. signoff is release 1.6.1, the repaired top
+# on release 1.6's slice; signoff-1.6 to signoff-1.0 sign off the earlier
+# releases, which the same build holds. Release 1.6.1's checks all run, and
+# the target fails at the end if one of them failed, naming it.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, or
 # --release for the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
+.PHONY: signoff-1.6 signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 signoff: views
+	signoff run signoff/ulysses_slice_r161.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ulysses_dir_r161.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@failed=""; \
+	for target in repair-checks repair-bench-old repair-scan-check repair-xcheck repair-floorplan-checks \
+		power-gate-netlist-check power-reset-check; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	[ -z "$$failed" ] || { echo "release 1.6.1 checks failed:$$failed"; exit 1; }
+
+signoff-1.6: views
 	signoff run signoff/ulysses_slice_r16.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/ulysses_dir_r16.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) r16-top-same

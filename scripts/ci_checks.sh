@@ -103,5 +103,20 @@ step power_gate_netlist make power-gate-netlist-check \
 step power_reset_check make power-reset-check POWER_AGE_NETLIST=build/grade_1100/ulysses_slice_r16/1_power.v
 step power_floorplan_check make power-floorplan-checks
 
+# release 1.6.1: the patched sources, the bench's new runs, which must fail
+# on release 1.6's RTL, lock, design, bench and mutants of the top and lock,
+# design and bench of the slice on the repaired sources, then the new top
+# through placement on the release 1.6 slice's views, its floorplan check,
+# constraints and the proof of its placed netlist against the repaired RTL
+step repair_sources make repair-sources
+step repair_bench_old make repair-bench-old
+step repair_function signoff run signoff/ulysses_slice_r161.toml -j "$jobs" --only lock,design,bench --out build/ci/repair_function
+step repair_top_function signoff run signoff/ulysses_dir_r161.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/repair_top_function
+step repair_slice_views make power-r16-slice-views
+step repair_top_place make repair-top-top-place
+step repair_top_floorplan_check make repair-top-top-floorplan-check
+step repair_top_early signoff run signoff/ulysses_dir_r161.toml -j "$jobs" --early build/grade_1100/top_r161/ulysses_dir/5_place.def --out build/ci/repair_top_early
+step repair_top_equivalence make repair-top-equivalence
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "CI: failed:$failures"; exit 1; }
