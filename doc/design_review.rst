@@ -974,6 +974,66 @@ Not tried in this round: the whole sign-off, flat timing, the top's timing,
 IR drop, DRC and eqcheck were not run by the reviewer, who read their
 reports or ran equivalent queries of its own.
 
+A tenth round, on the same terms, reviewed release 1.6.1's top-level
+repairs from the requirements, the interface, the specification's "Credits
+and buffers" and the patched RTL of the first repair (four beat registers,
+a three-line queue), and ran a bench of its own around ``data_buffer`` and
+``response_egress`` and one around ``config_bridge``. Its cases are DR-68
+to DR-70. It worked through ``rsp_ready`` low at every cycle around a line,
+a fill to each bank at each of those cycles, a full queue with a take and a
+pick at the same edge, slot reuse while a beat still sits in a register,
+header-only responses at the egress, a main reset in every cycle of a line,
+slot limits of 1, 2 and 64, STATUS's slot count, drops of ``cfg_req`` up to
+60 ns after the take, control resets, ``cfg_clk`` stopped after a drop, and
+``done_q`` at power-up in each reset order, and found those sound: every
+beat's data, both beats back to back, header order, ``rsp_*`` held while
+stalled, no slot given out while in use, no field change while the main
+side may sample it, no access made twice and no acknowledge without an
+access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - DR-68
+     - With each beat anywhere from 40 to 44 cycles after its read, runs of
+       four fills to one bank occur. Four registers kept a bank at most one
+       line ahead of the head, and a take at a full queue left it two lines
+       deep, so a lost bank cycle was never made up: 474 lines per 1,000
+       cycles in ``drain_paced40_44`` and 483 in the reviewer's bench.
+     - high
+     - Fixed in the RTL. Six registers in three pairs and a four-line queue
+       (the reviewer's variant, which gave 500 and no errors in its bench).
+       The extra area is taken from the channels (section "Top-level
+       repairs (release 1.6.1)").
+     - ``drain_paced40_44``, bench-r161-2.
+   * - DR-69
+     - The runs with requests at one per cycle keep the DRAM model's port
+       full, and its queue sets the beats at 118 to 119 cycles after their
+       read, so they do not measure the latencies that they name.
+     - medium
+     - The paced runs measure the stated latencies and fail on any beat
+       outside them. The saturation runs stay, and their logs and the
+       specification say what they measure.
+     - The paced runs, bench-r161-2.
+   * - DR-70
+     - The interface, the specification and the integration notes said that
+       every output comes from a register and every input goes to one,
+       while ``rsp_data`` is a select of the beat registers and ``rsp_ready``
+       reaches the banks' read controls in the same cycle.
+     - low
+     - The three documents state both, with the reason.
+     - The text, and the sign-off's port budgets.
+
+Not tried in this round: gate-level and four-state runs of the new
+registers, the scan chains through them, equivalence and a crossing check
+were not run by the reviewer. The project ran them later (section
+"Top-level repairs (release 1.6.1)").
+
 The models are described in "Protocol models". The first round also checked
 and found sound the address split and the 34-bit entry, the SRAM footprints,
 the 480 x 80 um outline under our definition of utilization, the one-cycle

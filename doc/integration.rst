@@ -255,8 +255,10 @@ against these, so a weaker driver or a larger load shows up only in the
 chip's flat timing.
 
 Each output comes from a register through at most an AND with its domain's
-internal reset, and the inputs of the router, DRAM and control ports go to
-registers near their pins, so no path runs from an input to an output.
+internal reset, and ``rsp_data`` through a registered select of the data
+buffer's beat registers. The inputs of the router, DRAM and control ports go
+to registers, and ``mem_rsp_*`` and ``rsp_ready`` also to the controls of
+the data-buffer banks, so no path runs from an input to an output.
 ``rst_n`` reaches only its reset synchronizer. Its deassertion is bounded to
 two ``clk`` periods from the pin and has no hold check. The control port's
 crossings are bounded to one ``clk`` period, also with no hold check. The

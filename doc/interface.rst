@@ -169,7 +169,9 @@ Ports
      - scan chain outputs, tied low in the RTL
 
 Every output comes from a register, through at most an AND with the
-domain's internal reset, so no output depends on an input in the same cycle.
+domain's internal reset, and ``rsp_data`` through a select of the data
+buffer's beat registers that is itself a register. No output depends on an
+input in the same cycle.
 The timing budgets of the ports are in "Ulysses-DIR specification", section
 "Timing budgets".
 

@@ -64,11 +64,12 @@ Units
        responses to the egress, slots, DRAM reads and the header table for
        data responses
    * - ``data_buffer``
-     - 64 slots in two ``sram_64x256`` banks, fill and drain
+     - 64 slots in two ``sram_64x256`` banks, fill, drain queue, and the
+       four beat registers that drive ``rsp_data``
    * - ``memory_port``
      - read queue on ``mem_req_*``, beats from ``mem_rsp_*``
    * - ``response_egress``
-     - output registers of ``rsp_*``
+     - output registers of ``rsp_valid`` and ``rsp_hdr``
    * - ``config_bridge``, ``config_regs``
      - control port crossing, registers and error counters
    * - ``slice_ingress``
@@ -690,8 +691,28 @@ slots are in flight, and the fill and drain add a few, about 35 in all. The
 keep the full rate up to a DRAM latency of about 120 cycles. ``CONTROL``'s
 slot limit can lower the number in use. Each bank sees one fill write and one
 drain read per line, which at one line per two cycles fills it. Fill has
-priority over drain on a bank, since ``mem_rsp_*`` has no ready, so a drain
-slips by one cycle at most and a line still leaves every two cycles.
+priority over drain on a bank, since ``mem_rsp_*`` has no ready, so a bank
+cycle that the fills leave free must be used for a read, or the line rate
+falls for good.
+
+Completed slots are picked round-robin into a drain queue of four lines.
+Each bank reads ahead, in queue order, into six beat registers that hold the
+beats in their order on ``rsp_*`` and drive ``rsp_data``. The lines take the
+three pairs of registers in turn, bank 0's beat into the first of the pair
+and bank 1's into the second. A beat is read while fewer than six beats lie
+ahead of it, counting the one shown on ``rsp_*``, and the register of a beat
+that leaves at an edge takes a read at that edge. The read data reaches the
+register one edge later. A line's beat 0 is offered only when its beat 1 has
+been read, or is read in the same cycle, so the two beats leave back to
+back.
+
+The read-ahead is sized by the runs of fills that one bank can see. With
+reads two cycles apart and each beat anywhere from 40 to 44 cycles after
+its read, four fills in a row to one bank occur, and the bank must then hold
+the next two lines' beats already. Two pairs of registers left a bank only
+one line ahead of the head and gave 474 lines per 1,000 cycles in such
+traffic (drain_paced40_44 in run bench-r161-1); three pairs and a queue
+of four lines give 500 (section "Top-level repairs (release 1.6.1)").
 
 Latency and throughput
 ======================
@@ -1075,7 +1096,11 @@ Timing budgets
 The router ports have 445 ps outside the block, which leaves 1,111 - 445 - 33
 = 633 ps inside. The DRAM port has 500 ps outside and 578 ps inside, and the
 control port 4.5 ns outside and 5.47 ns inside. Inputs go to a register near
-the pin, and outputs come from registers through at most the reset AND.
+the pin, but for ``mem_rsp_*``, which write the data-buffer banks directly,
+and ``rsp_ready``, which also lets a beat register that empties at an edge
+take a bank read at that edge. Outputs come from registers through at most
+the reset AND, and ``rsp_data`` through the registered select of the shown
+beat register.
 
 A slice is budgeted by one set of constraints that holds in all four
 placements. Inputs are captured at the port and outputs come straight from
@@ -1757,3 +1782,79 @@ enable wider than the access fails too. An edge while ``ce_in`` is unknown
 is not judged. Each macro takes five such edges after power-up, before the
 slice's reset reaches the enable, and the init sweep then writes every set
 before any read.
+
+Top-level repairs (release 1.6.1)
+=================================
+
+Release 1.6.1 is release 1.6 with three repairs in the top level. The slice
+is release 1.6's, byte for byte, and the top keeps release 1.6's ports,
+pins, pin order and outline, so a chip can take either release. The RTL
+change is a patch in ``eco/repair/`` on top of release 1.6's, and the
+sign-off configurations are ``ulysses_slice_r161`` and ``ulysses_dir_r161``,
+with the grade's limits unchanged.
+
+The drain. Its queue and beat registers are described in "Credits and
+buffers". The egress keeps the header registers of ``rsp_*`` and no longer
+holds the beat, which the shown beat register drives. A line whose beat 0
+is offered can still be withdrawn in the same cycle by a DRAM beat to bank
+1, so the header registers open for every offer and that beat selects the
+header queue's head only at the last step.
+
+The control bridge. ``request_q`` falls whenever ``cfg_req`` is low at a
+``cfg_clk`` edge, so a request that the host drops after it has crossed,
+acknowledged or not, leaves the bridge free for the next one. The main
+side's ``done_q`` has no reset. It falls only when the synchronized request
+falls, so a main reset does not let an access be made again while its
+request is still held. It is known once the control domain's reset has
+reached the main side, three ``clk`` edges after ``request_q`` clears.
+
+Floorplan. The six beat registers and their selects take about 500 um² more
+than release 1.6's three, which would put the top region near 59%. Each
+channel gives seven steps of the 0.432 um grid to the top region, on the
+same outline.
+
+==================  ================  ================
+Item                Release 1.6       Release 1.6.1
+==================  ================  ================
+top region width    136.188 um        148.284 um
+channel width       9.828 um          6.804 um
+slice pitch         81.648 um         78.624 um
+top region, routed  53.1%             52.9%
+==================  ================  ================
+
+Each of the four slices moves east by at most 21 grid steps, and the last
+still ends at the strip's east edge. The channels hold the repeaters, clock
+buffers and spare repeater groups, 11.2% of their area. The layout is the
+grade's flow, its budget ECO and release 1.4's spare stage, run on the
+release 1.6 slice's views (``make repair-views``).
+
+Figures (release 1.6 against 1.6.1, on the same bench patch):
+
+================================================  ===========  ===========
+Lines per 1,000 cycles                            1.6          1.6.1
+================================================  ===========  ===========
+requests one per cycle, beats 40 or 41 cycles     401.25       500.00
+requests one per cycle, beats 40 to 44 cycles     364.75       500.00
+requests one per cycle, fixed 100 cycles          471.50       500.00
+requests one per two cycles, beats 40 or 41       400.50       500.00
+requests one per two cycles, beats 40 to 44       367.75       500.00
+requests one per two cycles, fixed 100 cycles     500.00       500.00
+================================================  ===========  ===========
+
+With requests at one per cycle the DRAM model's port, one beat per cycle,
+stays full on release 1.6.1, and its queue holds the beats until 118 to 119
+cycles after their read, whatever latency is set. Those runs are a
+saturation test. The runs with a request every two cycles book each beat
+into a free port cycle within the stated range and fail on any beat outside
+it, so they measure the stated latencies. The figures come from runs
+bench-r161-2 (release 1.6.1) and bench-old-r161-1 (release 1.6).
+
+Test. The bench patch of release 1.6.1 adds the six drain runs above and
+three control-bridge runs: ``bridge_drop`` and ``bridge_drop_control_reset``
+drop a ``CONTROL`` write between its crossing and ``cfg_ack``, with and
+without a control reset, and check the next accesses; ``bridge_main_reset``
+pulses ``rst_n`` for 0.35 ns to 200 cycles under an acknowledged write that
+the host still holds, and checks that ``cfg_ack`` stays high until
+``cfg_req`` falls and that ``CONTROL`` reads its reset value. Every one of
+these but the paced 100-cycle run fails on release 1.6 by its own check
+(``make repair-bench-old``).
