@@ -281,3 +281,20 @@ repair-xcheck: $(REPAIR_SRC)/done
 repair-floorplan-checks:
 	FLOW_CHANNEL_CUT=$(REPAIR_CHANNEL_CUT) $(MAKE) --no-print-directory r14-top-spare-check \
 		R14_TOP_SPARE_DEF=$(GRADE)/ulysses_dir_r161/1_spare.def R14_SLICE_LEF=$(REPAIR_SLICE)/views/ulysses_slice.lef
+
+# The README's picture: release 1.6.1's routed strip, each slice's way SRAMs
+# taken from the release 1.6 slice's own DEF
+REPAIR_STRIP = $(GRADE)/ulysses_dir_r161/strip.png
+$(REPAIR_STRIP): $(call hashes,$(GRADE)/ulysses_dir_r161/final/final.def $(GRADE)/ulysses_slice_r16/final/final.def \
+		$(POWER_STRIP_LEF) scripts/picture_strip.tcl)
+	@rm -f $@
+	$(call picture,$(GRADE)/ulysses_dir_r161/final/final.def,$@,scripts/picture_strip.tcl)
+
+$(REPAIR_STRIP): private FLOW_VTS = $(GRADE_VTS)
+$(REPAIR_STRIP): private FLOW_LEFS = $(foreach vt,$(GRADE_VTS),$(FLOW_KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	$(foreach macro,$(FLOW_MACROS),$(FLOW_KIT)/lef/$(macro).lef) $(POWER_STRIP_LEF)
+$(REPAIR_STRIP): private export PICTURE_SLICE_DEF := $(GRADE)/ulysses_slice_r16/final/final.def
+
+.PHONY: repair-strip-picture
+repair-strip-picture: $(REPAIR_STRIP)
+	cp $< doc/images/ulysses_dir_r161_strip.png
