@@ -129,6 +129,33 @@ ulysses_dir_r16,setup_slack_ns,0.019562
 ulysses_dir_r16,synth_cells,14865
 ulysses_dir_r16,timed_endpoints,31818
 ulysses_dir_r16,wire_length_um,282253
+ulysses_dir_r161,age_window_min_ns,3727.81
+ulysses_dir_r161,age_window_min_ns_all_runs,3726.9
+ulysses_dir_r161,bench_age_window_min_cycles,4101
+ulysses_dir_r161,bench_cycles,12183
+ulysses_dir_r161,bench_gone_latency_max,8
+ulysses_dir_r161,bench_gone_latency_spread,0
+ulysses_dir_r161,bench_lines_per_kcycle,500
+ulysses_dir_r161,bench_lines_per_kcycle_dram100,500
+ulysses_dir_r161,bench_lines_per_kcycle_dram40_41,500
+ulysses_dir_r161,bench_lines_per_kcycle_dram40_44,500
+ulysses_dir_r161,bench_lines_per_kcycle_paced100,500
+ulysses_dir_r161,bench_lines_per_kcycle_paced40_41,500
+ulysses_dir_r161,bench_lines_per_kcycle_paced40_44,500
+ulysses_dir_r161,bench_req_per_kcycle,1000
+ulysses_dir_r161,cell_area_um2,4756
+ulysses_dir_r161,core_area_um2,31081.5
+ulysses_dir_r161,die_area_um2,36985.4
+ulysses_dir_r161,excepted_endpoints,788
+ulysses_dir_r161,exceptions,16
+ulysses_dir_r161,hold_slack_ns,0.003904
+ulysses_dir_r161,max_delays_ns,12.727
+ulysses_dir_r161,period_ns,0.909
+ulysses_dir_r161,power_mw,113.128
+ulysses_dir_r161,setup_slack_ns,0.021678
+ulysses_dir_r161,synth_cells,16283
+ulysses_dir_r161,timed_endpoints,35092
+ulysses_dir_r161,wire_length_um,292836
 ulysses_slice,bench_cycles,12132
 ulysses_slice,bench_gone_latency_max,8
 ulysses_slice,bench_gone_latency_spread,0
@@ -237,3 +264,29 @@ ulysses_slice_r16,setup_slack_ns,0.004265
 ulysses_slice_r16,synth_cells,9690
 ulysses_slice_r16,timed_endpoints,14844
 ulysses_slice_r16,wire_length_um,88942.8
+ulysses_slice_r161,age_window_min_ns,3727.81
+ulysses_slice_r161,age_window_min_ns_all_runs,3726.9
+ulysses_slice_r161,bench_age_window_min_cycles,4101
+ulysses_slice_r161,bench_cycles,12183
+ulysses_slice_r161,bench_gone_latency_max,8
+ulysses_slice_r161,bench_gone_latency_spread,0
+ulysses_slice_r161,bench_lines_per_kcycle,500
+ulysses_slice_r161,bench_lines_per_kcycle_dram100,500
+ulysses_slice_r161,bench_lines_per_kcycle_dram40_41,500
+ulysses_slice_r161,bench_lines_per_kcycle_dram40_44,500
+ulysses_slice_r161,bench_lines_per_kcycle_paced100,500
+ulysses_slice_r161,bench_lines_per_kcycle_paced40_41,500
+ulysses_slice_r161,bench_lines_per_kcycle_paced40_44,500
+ulysses_slice_r161,bench_req_per_kcycle,1000
+ulysses_slice_r161,cell_area_um2,2249.14
+ulysses_slice_r161,core_area_um2,5739.85
+ulysses_slice_r161,die_area_um2,5739.85
+ulysses_slice_r161,excepted_endpoints,0
+ulysses_slice_r161,exceptions,4
+ulysses_slice_r161,hold_slack_ns,0.006898
+ulysses_slice_r161,period_ns,0.909
+ulysses_slice_r161,power_mw,21.6772
+ulysses_slice_r161,setup_slack_ns,0.004265
+ulysses_slice_r161,synth_cells,9690
+ulysses_slice_r161,timed_endpoints,14844
+ulysses_slice_r161,wire_length_um,88942.8
