@@ -14,42 +14,46 @@ returned DRAM lines in a 64-slot data buffer.
 The strip is 462.8 x 79.9 um: the top region with its two data-buffer
 banks at the west end, then the four slices, each 71.8 x 79.9 um with its
 four way SRAMs along the south edge. Releases 1.0 to 1.2 run at the
-specification's 0.9 GHz, and releases 1.3 to 1.6 at 1.1 GHz on the same
+specification's 0.9 GHz, and releases 1.3 to 1.6.1 at 1.1 GHz on the same
 pins and outlines. Release 1.5 is the first fix made with the spare cells
-of release 1.4, and release 1.6 puts a clock gate in front of each way
-SRAM, which brings the 1.1 GHz block back under release 1.2's power.
+of release 1.4, release 1.6 puts a clock gate in front of each way SRAM,
+which brings the 1.1 GHz block back under release 1.2's power, and release
+1.6.1 repairs the top level's data-buffer drain and control bridge on a new
+top layout with release 1.6's slice.
 
-![The routed strip of release 1.6 (release16-1, the same top layout as releases 1.4 and 1.5): pin groups, the top region with its data-buffer banks and bus station, and the four slices with their way SRAMs and a 9.8 um channel west of each](doc/images/ulysses_dir_r16_strip.png)
+![The routed strip of release 1.6.1 (top-r161-record-1): pin groups, the top region with its data-buffer banks and bus station, and the four release 1.6 slices with their way SRAMs and a 6.8 um channel west of each](doc/images/ulysses_dir_r161_strip.png)
 
 ## Targets and results
 
-The current release, 1.6, stands beside release 1.2, the last at 0.9 GHz.
-Targets of the 1.1 GHz grade that differ (specification, "Speed grade
-1.1 GHz") are in brackets, and the power row is release 1.6's own target
-(specification, "Power recovery (release 1.6)"). In the run columns,
-*sign-off* is the release run's sign-off of both levels:
-slice-r16-release-1 and top-r16-release-1 for release 1.6 (release16-1, on
-commit `1065bfa`), slice-eco-release-1 and top-r12-release-1 for release
-1.2. The project's checks of release 1.6 ran in the same release run
-(targets-r16-2). The runs are listed in `runs/runs.csv`.
+The current release, 1.6.1, stands beside release 1.2, the last at
+0.9 GHz. Targets of the 1.1 GHz grade that differ (specification, "Speed
+grade 1.1 GHz") are in brackets, and the power row is release 1.6's own
+target (specification, "Power recovery (release 1.6)"), which release 1.6.1
+keeps. In the run columns, *sign-off* is the sign-off of both levels:
+slice-r161-record-1 and top-r161-record-1 for release 1.6.1 (working build
+at commit `de665cd`, not yet a release run on a clean clone),
+slice-eco-release-1 and top-r12-release-1 for release 1.2. The project's
+checks of release 1.6.1 ran on the same layouts (checks-r161-1). The runs
+are listed in `runs/runs.csv`.
 
-| Target | Specification | Release 1.6 (current), 1.1 GHz | Run (1.6) | Release 1.2, 0.9 GHz | Run (1.2) |
+| Target | Specification | Release 1.6.1 (current), 1.1 GHz | Run (1.6.1) | Release 1.2, 0.9 GHz | Run (1.2) |
 |---|---|---|---|---|---|
-| Power at the workload, block; slice | <= 115.16 mW; 23.46 mW (release 1.2's) | 113.05 mW; 21.68 mW (release 1.5: 141.7; 28.84) | sign-off | 115.2 mW; 23.46 mW | sign-off |
-| Slack, setup at SS with 5% OCV / hold at FF: slice; top | >= 0 at 1,111 ps (909 ps) | +4.3 / +6.9; +19.6 / +3.2 ps | sign-off | +33.2 / +7.1; +12.7 / +3.2 ps | sign-off |
-| Flat timing of both levels, both modes, setup SS / hold FF | >= 0 | +13.9 / +4.2 ps | targets-r16-2 | +2.4 / +5.0 ps | flat-ageing-2 |
-| Slice port budgets at four placements, least setup / hold margin | >= 0 | 12.5 / 5.0 ps | targets-r16-2 | 10.7 / 5.5 ps | targets-ageing-1 |
-| Clock alignment of slices to bus station, SS; FF (project's check) | within 30 ps | -20.3..-6.4; +13.3..+18.0 ps | targets-r16-2 | -9.0..+1.7; +10.4..+20.7 ps | flat-ageing-2 |
+| Power at the workload, block; slice | <= 115.16 mW; 23.46 mW (release 1.2's) | 113.13 mW; 21.68 mW (release 1.6: 113.05; 21.68) | sign-off | 115.2 mW; 23.46 mW | sign-off |
+| Slack, setup at SS with 5% OCV / hold at FF: slice; top | >= 0 at 1,111 ps (909 ps) | +4.3 / +6.9; +21.7 / +3.9 ps | sign-off | +33.2 / +7.1; +12.7 / +3.2 ps | sign-off |
+| Flat timing of both levels, both modes, setup SS / hold FF | >= 0 | +16.4 / +4.9 ps | checks-r161-1 | +2.4 / +5.0 ps | flat-ageing-2 |
+| Slice port budgets at four placements, least setup / hold margin | >= 0 | 9.1 / 4.9 ps | checks-r161-1 | 10.7 / 5.5 ps | targets-ageing-1 |
+| Clock alignment of slices to bus station, SS; FF (project's check) | within 30 ps | -6.7..+6.7; +13.4..+16.9 ps | checks-r161-1 | -9.0..+1.7; +10.4..+20.7 ps | flat-ageing-2 |
 | Control clock 100 MHz asynchronous, scan shift 100 MHz | timed | met | sign-off | met | sign-off |
 | Port delays: router 445 ps, DRAM 500 ps, control 45% (364, 409 ps, 45%) | held | as specified | sign-off | as specified | sign-off |
-| Utilization, slice / top region | <= 54% | 53.999% / 53.1% | power-eco-5, targets-r16-2 | 53.990% / 51.2% | flat-ageing-2 |
-| Channels between partitions | <= 10 um | met | targets-r16-2 | 9.83 um | flat-ageing-2 |
+| Utilization, slice / top region | <= 54% | 54.0% / 52.9% | checks-r161-1 | 53.990% / 51.2% | flat-ageing-2 |
+| Channels between partitions | <= 10 um | 6.804 um | checks-r161-1 | 9.83 um | flat-ageing-2 |
 | Layers: slice to M5, top to M7, M8 and M9 for power | held | met | sign-off | slice M2-M5, top M2-M7 | sign-off |
-| SLVT share of cells | <= 28% | 0.6% (slice 0.3%, top 1.2%) | targets-r16-2 | 0% | flat-ageing-2 |
+| SLVT share of cells | <= 28% | 0.3% (slice 0.3%, top 0.3%) | checks-r161-1 | 0% | flat-ageing-2 |
 | Static IR drop, slice / top (sum) | 1.5% / 1.5% (1.0% / 2.0%), 3% in all | 0.21% / 1.13% (1.34%) | sign-off | 0.21% / 1.22% (1.43%) | sign-off |
 | Requests, lines per 1,000 cycles; GONE latency, spread | >= 1000, 500; <= 11, 0 | 1000, 500; 8, 0 | sign-off | 1000, 500; 8, 0 | sign-off |
+| Lines per 1,000 cycles with beats 40 or 41, 40 to 44, fixed 100 cycles after the read, requests one per cycle and one per two cycles | 500 (the drain's repair) | 500 in all six runs (release 1.6: 401.25, 364.75, 471.50, 400.50, 367.75, 500.00) | sign-off | not measured | |
 | Die area, slice / top (locked) | <= 5,740 / 36,990 um2 | 5,739.9 / 36,985 um2 | sign-off | 5,739.9 / 36,985 um2 | sign-off |
-| Cells after synthesis, slice / top (locked) | <= 44,000 / 30,000 | 9,690 / 14,865 | sign-off | 9,627 / 14,900 | sign-off |
+| Cells after synthesis, slice / top (locked) | <= 44,000 / 30,000 | 9,690 / 16,283 | sign-off | 9,627 / 14,900 | sign-off |
 | Coverage of lines, branches | >= 90% | passed | sign-off | 100%, 100% | sign-off |
 | Mutants caught, all and control: slice; top | >= 85%, 70% | passed | sign-off | 96.7%, 100%; 100%, 95% | sign-off |
 | Reservation ageing window, least at the ports (DR-43) | >= 2,275 ns, release 1.2's | 4,101 cycles, 3,727.8 ns (3,726.9 ns over all runs) | sign-off | 2,049 cycles, 2,276 ns | specification |
@@ -67,7 +71,8 @@ check-targets, the scan shift and the four-state check.
 
 | Release | Commit | Content | Signed off by | Command |
 |---|---|---|---|---|
-| 1.6 | `1065bfa` | release 1.5 with a clock gate in front of each way SRAM, an ECO on the slice: the block back under release 1.2's power | release16-1 | `make signoff` |
+| 1.6.1 | `de665cd` | release 1.6 with the top's drain and control bridge repaired, a new top layout on release 1.6's slice | slice-r161-record-1, top-r161-record-1, checks-r161-1 (working build; see Status) | `make signoff` |
+| 1.6 | `1065bfa` | release 1.5 with a clock gate in front of each way SRAM, an ECO on the slice: the block back under release 1.2's power | release16-1 | `make signoff-1.6` |
 | 1.5 | `7774e6d` | release 1.4 with a metal-only ECO of the slice: a 12-bit age counter from spare cells (DR-43) | release15-1 | `make signoff-1.5` |
 | 1.4 | `9511966` | release 1.3 with spare cells at both levels | release14-1 | `make signoff-1.4` |
 | 1.3 | `53b6050` | release 1.2 at 1.1 GHz, with new layouts | release13-1 | `make signoff-1.3` |
