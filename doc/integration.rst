@@ -987,3 +987,48 @@ written in this project. The figures that rest on these views are estimates:
 
 The chip must put the real memories' views in their place, and rerun timing,
 IR drop, DRC and LVS with them.
+
+Top-level repairs (release 1.6.1)
+=================================
+
+Release 1.6.1 is release 1.6 with the top level's data-buffer drain and
+control bridge repaired. The slice is release 1.6's, byte for byte. The top
+is a new layout with release 1.6's ports, pins, pin order and outline, so
+the chip can take either release in the same strip. Inside the strip the
+channels between the partitions are 6.804 um instead of 9.828 um and the
+slices stand up to 9.072 um further east, which the chip never sees. The
+plan is in "Ulysses-DIR specification", section "Top-level repairs
+(release 1.6.1)", and the run record is "Top-level repairs (release 1.6.1)"
+in ``runs/``.
+
+``make views`` builds release 1.6.1 under ``build/grade_1100/``:
+
+======================================================  =================================
+Folder                                                  Level and layout
+======================================================  =================================
+``build/grade_1100/ulysses_slice_r16/views/``           slice: release 1.6's
+``build/grade_1100/ulysses_dir_r161/views/``            top: the repaired top, laid out
+                                                        again, with the release 1.6
+                                                        slice's views
+======================================================  =================================
+
+What the chip sees change:
+
+- ``rsp_data`` comes from a select of six beat registers, itself a
+  register, and is 0 while no data beat is shown. It is don't-care with a
+  header-only response, as before.
+- With every response carrying data, lines leave at one per two cycles
+  with DRAM beats 40 or 41, 40 to 44 or 100 cycles after their read in
+  either order, as the bench's drain runs book them. A wider spread of
+  latencies can give longer runs of beats to one bank than six beat
+  registers absorb.
+- A host that drops ``cfg_req`` after its request has crossed may start
+  its next access as soon as ``cfg_ack`` is low.
+- An access that the main side made before a main reset is not made again.
+  Its acknowledge stays high until ``cfg_req`` falls, through the reset and
+  the slices' initialization.
+
+Power at the workload is 113.13 mW for the block and 21.68 mW for a slice
+(sign-off in top-r161-record-1 and slice-r161-record-1), under the bound of
+115.16 mW. The figures rest on the SRAMs' typical-only views and are
+estimates.

@@ -564,3 +564,56 @@ The last column names the run of each release in turn.
      - the same
      - the same
      - the sign-off runs above (``frozen``)
+
+Release 1.6.1
+=============
+
+Release 1.6.1 repairs the top level's data-buffer drain and control bridge
+on a new top layout with release 1.6's slice (specification, "Top-level
+repairs (release 1.6.1)"). It is signed off in the working build, not yet
+by a release run on a clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.6
+     - Release 1.6.1
+     - Runs (1.6; 1.6.1)
+   * - Top setup at SS / hold at FF, sign-off
+     - +19.6 / +3.2 ps
+     - +21.7 / +3.9 ps
+     - top-r16-release-1; top-r161-record-1
+   * - Power at the workload, block
+     - 113.05 mW
+     - 113.13 mW
+     - the same
+   * - Flat timing, setup SS / hold FF, both modes
+     - +13.9 / +4.2 ps
+     - +16.4 / +4.9 ps
+     - targets-r16-2; checks-r161-1
+   * - Slice port budget margins, least setup / hold
+     - 12.5 / 5.0 ps
+     - 9.1 / 4.9 ps
+     - targets-r16-2; checks-r161-1
+   * - Clock alignment of the slices to the station, SS; FF
+     - -20.3 to -6.4; +13.3 to +18.0 ps
+     - -6.7 to +6.7; +13.4 to +16.9 ps
+     - targets-r16-2; checks-r161-1
+   * - Top region utilization; channels
+     - 53.1%; 9.828 um
+     - 52.9%; 6.804 um
+     - targets-r16-2; checks-r161-1
+   * - Top cells after synthesis
+     - 14,865
+     - 16,283
+     - top-r16-release-1; top-r161-record-1
+   * - Lines per 1,000 cycles, paced beats 40 to 44 cycles
+     - 367.75
+     - 500.00
+     - bench-old-r161-1; bench-r161-2
+   * - Die area, outline
+     - 462.78 x 79.92 um
+     - the same
+     - the sign-off runs above (``frozen``)

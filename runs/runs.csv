@@ -217,3 +217,19 @@ top-r16-release-1,slice_power_eco.rst,release 1.6 top sign-off --release in rele
 targets-r16-2,slice_power_eco.rst,make power-checks in release16-1: flat setup SS +13.9 hold FF +4.2 ps; check-targets 17 of 17: budget margins 12.5 / 5.0 ps; alignment SS -20.3..-6.4 FF +13.3..+18.0 ps; IR sum 1.34%; utilization 54.0% / 53.1%; SLVT 0.6%,13.9,,4.2,,,,54.0
 checks-r16-2,slice_power_eco.rst,the project's checks in release16-1: way clock check 12 of 12 on the release 1.6 RTL (26.0% of the workload's cycles) and 12 of 12 failing on release 1.5's; on the netlists release 1.6 passes and release 1.5 fails; scan shift through all 21 chains held to release 1.5's table; four-state run; age counter on the release 1.6 netlist; floorplan check 12 of 12 and both bad cases failing,,,,,,,
 ci-r16-2,slice_power_eco.rst,.ci/run on a clean clone of b16b5a9 with an empty HOME and CI_JOBS=8 (the default) alone on the machine: 38 of 38 steps in 15.1 min,,,,,,,
+bench-old-r161-1,top_repair.rst,make repair-bench-old: the bench patch on release 1.6's RTL; 8 listed runs fail by their own checks (401.25 364.75 471.50 400.50 367.75 lines per 1000 cycles; ID read 0x10; CONTROL 0x2A); drain_paced100 reaches 500.00,,,,,,,
+bench-r161-0,top_repair.rst,workload's lines phase with beats 40 or 41 cycles either order on three beat registers (one shared by both banks): 423.75 lines per 1000 cycles; dropped,,,,,,,
+bench-r161-1,top_repair.rst,bench on four beat registers in two pairs with a three-line queue: drain_paced40_44 474.00 lines per 1000 cycles; the other 20 runs pass,,,,,,,
+bench-r161-2,top_repair.rst,make repair-bench on six beat registers in three pairs and a four-line queue: 12 of 12 entries (21 runs) pass; all six drain runs 500.00,,,,,,,
+top161-4,top_repair.rst,grade flow to 9_eco on four registers with release 1.6's floorplan; spare stage stopped (no leaf for spare_buffer0_ff),6.9,0.0,4.7,,,4273,55.0
+top161-5,top_repair.rst,the same with the spare stage's reach and hold floor for the new top: recovery by flavour 54.754%,6.9,0.0,3.8,,0,4255,54.75
+top161-6,top_repair.rst,four registers with a channel cut of 2: spare stage stopped on setup,-3.5,-6.3,4.3,,0,4282,53.2
+top161-7,top_repair.rst,six registers with a cut of 5: routed region over 54% after recovery,4.6,0.0,3.8,,0,4577,54.09
+top161-9,top_repair.rst,six registers with a cut of 6: recovery to 53.979% and 54.062% routed,3.7,0.0,4.2,,0,4650,54.06
+top161-10,top_repair.rst,six registers with a cut of 7: the release's layout (final DEF 9e515408); flow's final report,22.6,0.0,0.8,,0,4618,52.85
+slack-r161-1,top_repair.rst,signoff --only slack electrical on top161-10: both pass,21.7,,3.9,,,,
+slice-r161-signoff-2,top_repair.rst,slice sign-off on the repaired sources: 29 checks pass; record missing,4.3,,6.9,,,,
+slice-r161-record-1,top_repair.rst,slice sign-off --record: SIGNOFF PASS 29 checks; 21.68 mW,4.3,,6.9,,,,
+top-r161-record-1,top_repair.rst,top sign-off --record on top161-10: SIGNOFF PASS 30 checks (frozen levels and 14 goals among them); 113.13 mW; IR 1.13%,21.7,,3.9,,0,,
+checks-r161-1,top_repair.rst,make repair-checks and the other release 1.6.1 checks: flat setup SS +16.4 hold FF +4.9 ps; check-targets 17 of 17 (budget 9.1 / 4.9 ps; alignment SS -6.7..+6.7 FF +13.4..+16.9 ps; IR sum 1.34%; utilization 54.0% / 52.9%; SLVT 0.3%); floorplan check 12 of 12; four-state run; proof of the placed top,16.4,,4.9,,,,52.9
+scan-r161-1,top_repair.rst,make repair-scan-check: all 21 chains shift on the release 1.6.1 netlists; slice chains as release 1.5's; top table written from this run,,,,,,,

@@ -1,0 +1,112 @@
+Top-level repairs (release 1.6.1)
+=================================
+
+Release 1.6.1 repairs the top level's data-buffer drain and two faults of
+its control bridge (specification, "Top-level repairs (release 1.6.1)"). The
+slice is release 1.6's. The top is laid out again, since the drain needs
+more registers than release 1.6's top region had room for. This record
+covers the bench runs that show the faults, the drain's three designs, the
+layouts, both sign-offs and the project's checks.
+
+The bench runs
+--------------
+
+The bench patch (``eco/repair/tb.patch``) adds nine runs, listed in the
+specification. On release 1.6's RTL (bench-old-r161-1, ``make
+repair-bench-old``) every run but ``drain_paced100`` fails by its own check:
+401.25, 364.75 and 471.50 lines per 1,000 cycles with requests at one per
+cycle, 400.50 and 367.75 with one per two cycles, ID read back as
+``0x00000010`` after a dropped write, and ``CONTROL`` read back as ``0x2A``
+after a main reset under an acknowledged write. Release 1.6 reaches 500 in
+``drain_paced100``, so that run is not held against it.
+
+The drain
+---------
+
+Release 1.6 read bank 1 only for the head line and bank 0 for the next one
+only in the cycle in which the line before offered its beat 1. A DRAM beat
+into that bank in that cycle cost a cycle that never came back, since at
+one line per two cycles every bank cycle is a fill or a read.
+
+=======================================  =================  ==============
+Design                                   drain_paced40_44   Run
+=======================================  =================  ==============
+release 1.6                              367.75             bench-old-r161-1
+three registers, one shared by banks     424 (workload)     bench-r161-0
+four registers in two pairs, queue 3     474.00             bench-r161-1
+six registers in three pairs, queue 4    500.00             bench-r161-2
+=======================================  =================  ==============
+
+A cycle model of the drain with the bench's beat booking gave 473 lines
+for four registers and 500 for six with a four-line queue, matching the
+RTL. The cause with four: runs of four fills to one bank occur when each
+beat may come anywhere from 40 to 44 cycles after its read, and two pairs
+kept a bank at most one line ahead of the head. The three-register design
+with one shared register failed because a bank's lone beat could sit in the
+shared register while the other bank needed it. bench-r161-2 passes all 12
+entries of the bench (21 runs) on the repaired sources.
+
+The layouts
+-----------
+
+=========  ==============================  ============  ==============  ==========
+Run        RTL and floorplan                setup (ps)    hold (ps)       top region
+=========  ==============================  ============  ==============  ==========
+top161-4   four registers, release 1.6's   +6.9 (9_eco)  +4.7            55.0%
+top161-5   the same, spare stage            +6.9          +3.8            54.75% after recovery
+top161-6   four registers, cut 2            -3.5          +4.3            53.2%
+top161-7   six registers, cut 5             +4.6          +3.8            54.09%
+top161-9   six registers, cut 6             +3.7          +4.2            54.06%
+top161-10  six registers, cut 7             +22.6 final   +0.8 final      52.85%
+=========  ==============================  ============  ==============  ==========
+
+The cut is the number of 0.432 um grid steps that each channel gives to the
+top region. The four-register layouts first missed setup by up to 76.5 ps at
+global route on ``mem_rsp_valid`` to the egress's header registers, through
+the offer of a line whose beat 1 a DRAM beat could block. Keeping the head
+line's state in registers of its own took that to -18.9 ps at global route,
+and opening the header registers for every offer, with the DRAM beat
+selecting last, took the six-register layouts to -15.9 to -20.2 ps there
+and to +5 ps and more after the SLVT stage. The spare stage's buffer group
+and one grid group found no leaf within 12 um that keeps 6 ps of hold, since
+the beat registers' leaves keep 4.8 to 5.6 ps, so the new top's stage takes
+a reach of 30 um and a floor of 4.5 ps.
+
+top161-10 is the release's layout (final DEF ``9e515408``). Its flow report
+gives +0.8 ps of hold at FF on ``mem_rsp_data`` into bank 0's
+``wd_in[230]``, the write data whose bank clock is aimed early. Sign-off's
+own slack check on the same layout (slack-r161-1) read +21.7 ps of setup at
+SS and +3.9 ps of hold at FF, on a scan path of the merge's FIFO.
+
+Sign-off and the project's checks
+---------------------------------
+
+================================  ===================  ====================
+Figure                            Release 1.6          Release 1.6.1
+================================  ===================  ====================
+slice sign-off                    SIGNOFF PASS         SIGNOFF PASS (29)
+top sign-off                      SIGNOFF PASS         SIGNOFF PASS (30)
+top setup SS / hold FF            +19.6 / +3.2 ps      +21.7 / +3.9 ps
+block power at the workload       113.05 mW            113.13 mW
+top IR drop (sum with slice)      1.13% (1.34%)        1.13% (1.34%)
+top cells after synthesis         14,865               16,283
+flat timing setup SS / hold FF    +13.9 / +4.2 ps      +16.4 / +4.9 ps
+budget margins setup / hold       12.5 / 5.0 ps        9.1 / 4.9 ps
+top region utilization            53.1%                52.9%
+================================  ===================  ====================
+
+Release 1.6 from its release run (release16-1), release 1.6.1 from
+slice-r161-record-1, top-r161-record-1 and checks-r161-1 in the working
+build. The top's sign-off passed lock, frozen (ports, pins, pin order and
+outline of release 1.6's top), levels (the slice's run on the same RTL and
+GDS) and 14 goals, the six drain figures among them. Mutants: one survivor
+at the top, 108 (a reset value of ``wr_go`` in the slice's pipeline), the
+known one. check-targets passed 17 of 17, the floorplan check 12 of 12, the
+scan shift all 21 chains (scan-r161-1, new table for the top's chains), the
+four-state run, and the proof of the new top's placed netlist against the
+repaired RTL.
+
+Not run: a release run on a clean clone, which would rebuild releases 1.0
+to 1.6 byte for byte beside release 1.6.1 (release161-1 was started and is
+recorded in the run table with its outcome). The bus plan's tables were not
+made again for the new channels.

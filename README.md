@@ -82,23 +82,43 @@ check-targets, the scan shift and the four-state check.
 
 ## Status
 
-Closed: all seven releases are signed off (above), and every release
-rebuilds byte for byte (`runs/top_repeatability.rst`). Release 1.6
-(`1065bfa`, signed off by release16-1) meets its power bounds: 113.05 mW
-for the block and 21.68 mW for a slice at the workload, against release
-1.2's 115.16 and 23.46 mW and release 1.5's 141.7 and 28.84 mW, with
-SIGNOFF PASS at both levels and the project's checks passed in the same
-run (run record `runs/slice_power_eco.rst`). The hand-off set of release
-1.6 is `build/grade_1100/ulysses_slice_r16/views/` and
-`build/grade_1100/ulysses_dir_r16/views/` (integration notes, "Power
-recovery (release 1.6)").
+Closed: releases 1.0 to 1.6 are signed off by their release runs (above),
+and every release rebuilds byte for byte (`runs/top_repeatability.rst`).
+Release 1.6.1 repairs the top level's data-buffer drain (lines leave at
+500 per 1,000 cycles with DRAM beats 40 or 41, 40 to 44 or a fixed 100
+cycles after their read, in either order, where release 1.6 gave 364.75 to
+471.50) and two faults of the control bridge (a request dropped between its
+crossing and `cfg_ack` left the bridge stuck, and a main reset made an
+acknowledged access again). Its slice is release 1.6's, byte for byte, and
+its top is a new layout on release 1.6's pins and outline. In the working
+build both levels read SIGNOFF PASS (slice-r161-record-1,
+top-r161-record-1) and the project's checks passed on the same layouts
+(checks-r161-1: flat timing, check-targets 17 of 17, scan shift, four-state
+run, floorplan check, the bench runs that fail on release 1.6). Run record:
+`runs/top_repair.rst`. The hand-off set of release 1.6.1 is
+`build/grade_1100/ulysses_slice_r16/views/` and
+`build/grade_1100/ulysses_dir_r161/views/` (integration notes, "Top-level
+repairs (release 1.6.1)").
 
 Open:
 
-- Thin margins in release 1.6: slice setup +4.3 ps and hold +6.9 ps (into
-  way 3's write data, whose macro is clocked 8 ps later than in release
-  1.5, DR-60), top hold +3.2 ps, flat hold +4.2 ps, budget hold margin
-  5.0 ps, slice utilization 53.999% of 54%.
+- Release 1.6.1 has no release run yet: it is signed off in the working
+  build, not by one `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+  that also rebuilds releases 1.0 to 1.6 byte for byte.
+- Thin margins in release 1.6.1: slice setup +4.3 ps and hold +6.9 ps (into
+  way 3's write data, DR-60), top hold +3.9 ps at sign-off, and +0.8 ps by
+  the flow's own final report on `mem_rsp_data` into bank 0's write data,
+  flat hold +4.9 ps, budget margins 9.1 ps (setup) and 4.9 ps (hold),
+  slice utilization 53.999% of 54%.
+- Release 1.6.1's channels are 6.804 um, where the bus plan
+  (`doc/bus_plan.rst`) gives release 1.3's layout with 9.83 um channels; its
+  tables were not made again for release 1.6.1.
+- The spare stage's settings name the beat registers by `u_buffer.beat*`,
+  which their generated names (`u_buffer.g_pair[p].beat0_q`) do not match,
+  so the data buffer's spare group is placed by the centre of 1,806
+  registers, the beat registers among them, and not of the buffer's control
+  alone. Its two groups stand within 30.7 um of every register of the unit
+  (`1_spare.reach.txt`).
 - The power bounds are met with 2.1 mW left on the block, on the SRAMs'
   typical-only views and the fixed parts of the limits. The data-buffer
   banks are not gated: their enable comes from the DRAM port with 35.7 ps
@@ -109,6 +129,10 @@ Open:
   because sign-off bars a bench that reaches inside the design, so
   sign-off's mutants of the gate wrapper are judged without it. An edge
   while a way's enable is still unknown after power-up is not judged.
+- The release 1.6.1 top takes 4.5 ps as the hold floor of the leaves that
+  its spare flops join (6 ps at release 1.4), and a reach of 30 um (12 um):
+  one grid group found no nearer leaf, since the beat registers' leaves
+  keep 4.8 to 5.6 ps.
 - The top's sign-off `frozen` check of releases 1.5 and 1.6 starts from
   the previous release's final netlist, not its DEF: sign-off refuses a
   start equal to the final layout, and the top's DEF is unchanged byte for
@@ -129,9 +153,11 @@ Open:
   registers in the slice's focus units and 144 in the top's data-buffer
   control (`1_spare.tight.txt`). 21 of the slice's 96 spare cells, most of
   its flops among them, hang on their tie by M4, so using one changes M4.
-- Two spare flops sit behind one table entry's clock gate (`spare_spread1`
-  in the slice, `spare_spread2` at the top), so using them under another
-  enable changes a clock wire.
+- Spare flops sit behind gated leaves: `spare_spread1` behind one table
+  entry's gate in the slice, `spare_spread2` behind a merge FIFO entry's in
+  release 1.6's top, and in release 1.6.1's top one grid group's flop
+  behind a beat register's gate, so using them under another enable
+  changes a clock wire.
 - DR-27: the messages model leaves out a member's request while the other
   node's STORE_COND or member request is open, and the three-node case of
   "Protocol models".
@@ -165,11 +191,12 @@ runs the sign-off command's lock, design, bench and mutant checks, both
 levels through placement with their own checks, the 1.1 GHz grade through
 placement, release 1.4's spare stages, release 1.5's ECO with its
 equivalence proof, the age counter's netlist check and the floorplan check,
-and release 1.6's way clock check on both RTLs, its lock, design and bench,
-its ECO with the proof, the way clock check and the age counter on its
-netlist, and its floorplan check. It took 15 minutes on a clean clone of
-b16b5a9 with an empty HOME (ci-r16-2, 38 of 38 steps); the commits after
-it change only documents and the run table.
+release 1.6's way clock check, ECO, proof and netlist checks, and release
+1.6.1's sources, the bench runs that must fail on release 1.6, lock,
+design and bench of both levels with the top's mutants, the new top
+through placement with its floorplan check and early constraints, and the
+proof of its placed netlist against the repaired RTL. Its time on a clean
+clone of release 1.6.1 is in `runs/runs.csv` (ci-r161-1).
 
 `make` (or `make views`) builds every release and its hand-off views (GDS,
 LEF, Liberty, netlist, SPEF, SDC), in about 7 minutes from an empty folder
