@@ -991,7 +991,8 @@ IR drop, DRC and LVS with them.
 Top-level repairs (release 1.6.1)
 =================================
 
-Release 1.6.1 is release 1.6 with the top level's data-buffer drain and
+Release 1.6.1 (commit ``5063c34``, signed off by the release run
+release161-1) is release 1.6 with the top level's data-buffer drain and
 control bridge repaired. The slice is release 1.6's, byte for byte. The top
 is a new layout with release 1.6's ports, pins, pin order and outline, so
 the chip can take either release in the same strip. Inside the strip the

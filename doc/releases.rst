@@ -570,8 +570,10 @@ Release 1.6.1
 
 Release 1.6.1 repairs the top level's data-buffer drain and control bridge
 on a new top layout with release 1.6's slice (specification, "Top-level
-repairs (release 1.6.1)"). It is signed off in the working build, not yet
-by a release run on a clean clone.
+repairs (release 1.6.1)"). It is commit ``5063c34``, signed off by the
+release run release161-1 (a clean clone, an empty HOME, 49 minutes), which
+rebuilt releases 1.0 to 1.6 byte for byte and gave the same top DEF
+(``9e515408``) and GDS (``348b320d``) as the working build.
 
 .. list-table::
    :header-rows: 1

@@ -233,3 +233,8 @@ slice-r161-record-1,top_repair.rst,slice sign-off --record: SIGNOFF PASS 29 chec
 top-r161-record-1,top_repair.rst,top sign-off --record on top161-10: SIGNOFF PASS 30 checks (frozen levels and 14 goals among them); 113.13 mW; IR 1.13%,21.7,,3.9,,0,,
 checks-r161-1,top_repair.rst,make repair-checks and the other release 1.6.1 checks: flat setup SS +16.4 hold FF +4.9 ps; check-targets 17 of 17 (budget 9.1 / 4.9 ps; alignment SS -6.7..+6.7 FF +13.4..+16.9 ps; IR sum 1.34%; utilization 54.0% / 52.9%; SLVT 0.3%); floorplan check 12 of 12; four-state run; proof of the placed top,16.4,,4.9,,,,52.9
 scan-r161-1,top_repair.rst,make repair-scan-check: all 21 chains shift on the release 1.6.1 netlists; slice chains as release 1.5's; top table written from this run,,,,,,,
+ci-r161-1,top_repair.rst,.ci/run on a clean clone of 3ba9992 with an empty HOME and CI_JOBS=4 beside the top's sign-off and release161-1: 47 of 47 steps in 32.5 min (the top's mutants 7.4 min),,,,,,,
+release161-1,top_repair.rst,make -j 3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6 on a clean clone of 5063c34 with an empty HOME (49 min): releases 1.0 to 1.6 byte for byte; release 1.6.1 top DEF 9e515408 GDS 348b320d as the working build,,,,,,,
+slice-r161-release-1,top_repair.rst,slice sign-off --release in release161-1: SIGNOFF PASS 30 checks (record among them),4.3,,6.9,,,,
+top-r161-release-1,top_repair.rst,top sign-off --release in release161-1: SIGNOFF PASS 31 checks (lock frozen levels goals record among them); 113.13 mW; IR 1.13%,21.7,,3.9,,0,,
+checks-r161-2,top_repair.rst,the release 1.6.1 checks in release161-1: flat timing as checks-r161-1; check-targets 17 of 17; runs failing on release 1.6; scan shift; four-state run; floorplan check 12 of 12; way clock and age counter checks on the slice netlist,16.4,,4.9,,,,52.9

@@ -106,7 +106,17 @@ scan shift all 21 chains (scan-r161-1, new table for the top's chains), the
 four-state run, and the proof of the new top's placed netlist against the
 repaired RTL.
 
-Not run: a release run on a clean clone, which would rebuild releases 1.0
-to 1.6 byte for byte beside release 1.6.1 (release161-1 was started and is
-recorded in the run table with its outcome). The bus plan's tables were not
-made again for the new channels.
+The release run
+---------------
+
+release161-1 ran ``make -j 3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6``
+on a clean clone of ``5063c34`` with an empty HOME and an empty build
+folder, beside a CI run, in 49 minutes, rc 0. It rebuilt releases 1.0 to 1.6
+byte for byte (final DEFs b6e7b592 b2cbbb99 c653fb69 d570df81 3132fbf1
+103228ff ba226434 e4af79b0 6552eae3), and gave release 1.6.1's top DEF
+9e515408 and GDS 348b320d, those of the working build. slice-r161-release-1
+and top-r161-release-1 read SIGNOFF PASS with 30 and 31 checks, record
+among them, with the figures of the working build, and the release 1.6.1
+checks (checks-r161-2) passed as in checks-r161-1.
+
+Not run: the bus plan's tables were not made again for the new channels.

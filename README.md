@@ -21,7 +21,7 @@ which brings the 1.1 GHz block back under release 1.2's power, and release
 1.6.1 repairs the top level's data-buffer drain and control bridge on a new
 top layout with release 1.6's slice.
 
-![The routed strip of release 1.6.1 (top-r161-record-1): pin groups, the top region with its data-buffer banks and bus station, and the four release 1.6 slices with their way SRAMs and a 6.8 um channel west of each](doc/images/ulysses_dir_r161_strip.png)
+![The routed strip of release 1.6.1 (release161-1, top DEF 9e515408): pin groups, the top region with its data-buffer banks and bus station, and the four release 1.6 slices with their way SRAMs and a 6.8 um channel west of each](doc/images/ulysses_dir_r161_strip.png)
 
 ## Targets and results
 
@@ -29,12 +29,13 @@ The current release, 1.6.1, stands beside release 1.2, the last at
 0.9 GHz. Targets of the 1.1 GHz grade that differ (specification, "Speed
 grade 1.1 GHz") are in brackets, and the power row is release 1.6's own
 target (specification, "Power recovery (release 1.6)"), which release 1.6.1
-keeps. In the run columns, *sign-off* is the sign-off of both levels:
-slice-r161-record-1 and top-r161-record-1 for release 1.6.1 (working build
-at commit `de665cd`, not yet a release run on a clean clone),
-slice-eco-release-1 and top-r12-release-1 for release 1.2. The project's
-checks of release 1.6.1 ran on the same layouts (checks-r161-1). The runs
-are listed in `runs/runs.csv`.
+keeps. In the run columns, *sign-off* is the release run's sign-off of
+both levels: slice-r161-release-1 and top-r161-release-1 for release 1.6.1
+(release161-1, on commit `5063c34`), slice-eco-release-1 and
+top-r12-release-1 for release 1.2. The project's checks of release 1.6.1
+ran in the same release run (checks-r161-2, with the figures of
+checks-r161-1 in the working build). The runs are listed in
+`runs/runs.csv`.
 
 | Target | Specification | Release 1.6.1 (current), 1.1 GHz | Run (1.6.1) | Release 1.2, 0.9 GHz | Run (1.2) |
 |---|---|---|---|---|---|
@@ -71,7 +72,7 @@ check-targets, the scan shift and the four-state check.
 
 | Release | Commit | Content | Signed off by | Command |
 |---|---|---|---|---|
-| 1.6.1 | `de665cd` | release 1.6 with the top's drain and control bridge repaired, a new top layout on release 1.6's slice | slice-r161-record-1, top-r161-record-1, checks-r161-1 (working build; see Status) | `make signoff` |
+| 1.6.1 | `5063c34` | release 1.6 with the top's drain and control bridge repaired, a new top layout on release 1.6's slice | release161-1 | `make signoff` |
 | 1.6 | `1065bfa` | release 1.5 with a clock gate in front of each way SRAM, an ECO on the slice: the block back under release 1.2's power | release16-1 | `make signoff-1.6` |
 | 1.5 | `7774e6d` | release 1.4 with a metal-only ECO of the slice: a 12-bit age counter from spare cells (DR-43) | release15-1 | `make signoff-1.5` |
 | 1.4 | `9511966` | release 1.3 with spare cells at both levels | release14-1 | `make signoff-1.4` |
@@ -82,7 +83,7 @@ check-targets, the scan shift and the four-state check.
 
 ## Status
 
-Closed: releases 1.0 to 1.6 are signed off by their release runs (above),
+Closed: all eight releases are signed off by their release runs (above),
 and every release rebuilds byte for byte (`runs/top_repeatability.rst`).
 Release 1.6.1 repairs the top level's data-buffer drain (lines leave at
 500 per 1,000 cycles with DRAM beats 40 or 41, 40 to 44 or a fixed 100
@@ -90,11 +91,13 @@ cycles after their read, in either order, where release 1.6 gave 364.75 to
 471.50) and two faults of the control bridge (a request dropped between its
 crossing and `cfg_ack` left the bridge stuck, and a main reset made an
 acknowledged access again). Its slice is release 1.6's, byte for byte, and
-its top is a new layout on release 1.6's pins and outline. In the working
-build both levels read SIGNOFF PASS (slice-r161-record-1,
-top-r161-record-1) and the project's checks passed on the same layouts
-(checks-r161-1: flat timing, check-targets 17 of 17, scan shift, four-state
-run, floorplan check, the bench runs that fail on release 1.6). Run record:
+its top is a new layout on release 1.6's pins and outline. Its release run
+(release161-1, a clean clone of `5063c34` with an empty HOME, 49 minutes)
+rebuilt releases 1.0 to 1.6 byte for byte, read SIGNOFF PASS at both levels
+(slice-r161-release-1, top-r161-release-1) and passed the project's checks
+on the same layouts (checks-r161-2: flat timing, check-targets 17 of 17,
+scan shift, four-state run, floorplan check, the bench runs that fail on
+release 1.6, the slice netlist's way clock and age counter checks). Run record:
 `runs/top_repair.rst`. The hand-off set of release 1.6.1 is
 `build/grade_1100/ulysses_slice_r16/views/` and
 `build/grade_1100/ulysses_dir_r161/views/` (integration notes, "Top-level
@@ -102,9 +105,6 @@ repairs (release 1.6.1)").
 
 Open:
 
-- Release 1.6.1 has no release run yet: it is signed off in the working
-  build, not by one `make signoff SIGNOFF_FLAGS=--release` on a clean clone
-  that also rebuilds releases 1.0 to 1.6 byte for byte.
 - Thin margins in release 1.6.1: slice setup +4.3 ps and hold +6.9 ps (into
   way 3's write data, DR-60), top hold +3.9 ps at sign-off, and +0.8 ps by
   the flow's own final report on `mem_rsp_data` into bank 0's write data,
