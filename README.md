@@ -204,8 +204,8 @@ LEF, Liberty, netlist, SPEF, SDC), in about 7 minutes from an empty folder
 runs the sign-off command on both levels with the release's configurations
 in `signoff/`, and the project's own checks on the same layouts.
 `SIGNOFF_FLAGS=--release` applies the release bars, and `--record` writes
-the figures to `runs/signoff.csv`. The release run of release 1.6 took 35
-minutes (release16-1). `make model` runs the
+the figures to `runs/signoff.csv`. The release run of release 1.6.1 took 49
+minutes, beside a CI run (release161-1). `make model` runs the
 protocol models (outside CI, about 15 minutes), and `tools/README.rst`
 lists the stage targets.
 
