@@ -48,3 +48,28 @@ repair-bench-new: $(REPAIR_SRC)/done
 	$(call repair_bench_json,$(REPAIR_SRC),$(REPAIR_NEW_BENCH),$(REPAIR_RUNS))
 	@$(MAKE) --no-print-directory bench BENCH_JSON=$(REPAIR_NEW_BENCH)/design.json BENCH_DIR=$(REPAIR_NEW_BENCH); \
 		status=$$?; grep -h "^FIGURE lines_per_kcycle\|^bench: drain_" $(REPAIR_NEW_BENCH)/*.log; exit $$status
+
+# Return-pattern probe. A bench patch on top of release 1.6.1's adds a DRAM
+# model that answers in other return patterns than the bench's own, and the
+# probe prints lines per 1,000 cycles for each. It is a measurement, not a
+# test: it fails only on the bench's own checks of the data, and its figures
+# back the rate bound of the interface's "DRAM port" section. It is not part
+# of sign-off or CI. A run named RUN:N takes the seed N.
+REPAIR_PROBE_SRC = $(REPAIR)/probe_src
+REPAIR_PROBE_BENCH = $(REPAIR)/probe
+REPAIR_PROBE_SEEDS = 1 2 3 4
+REPAIR_PROBE_RUNS = $(foreach run,probe_pairs40_44 probe_pairs40_120 probe_beats40_44_oldest probe_beats40_44_random \
+	probe_beats40_44_newest probe_beats40_44_paced,$(foreach seed,$(REPAIR_PROBE_SEEDS),$(run):$(seed))) \
+	probe_groups4 probe_groups8 probe_groups16 probe_groups32
+
+$(REPAIR_PROBE_SRC)/done: $(AGEING_SRC)/done $(call hashes,$(REPAIR_PATCHES) eco/repair/pattern_probe.patch eco/window/window.mk)
+	$(call window_sources,$(REPAIR_PROBE_SRC),$(REPAIR_PATCHES) eco/repair/pattern_probe.patch)
+
+.PHONY: repair-pattern-probe
+repair-pattern-probe: $(REPAIR_PROBE_SRC)/done
+	@mkdir -p $(REPAIR_PROBE_BENCH)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=" + run.replace(":", " +seed=") for run in sys.argv[3:]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+		$(REPAIR_PROBE_SRC)/design.json $(REPAIR_PROBE_BENCH)/design.json $(REPAIR_PROBE_RUNS)
+	@rm -f $(REPAIR_PROBE_BENCH)/files.f $(REPAIR_PROBE_BENCH)/*.log
+	@$(MAKE) --no-print-directory bench BENCH_JSON=$(REPAIR_PROBE_BENCH)/design.json BENCH_DIR=$(REPAIR_PROBE_BENCH); \
+		status=$$?; grep -h "^FIGURE lines_per_kcycle\|^probe: " $(REPAIR_PROBE_BENCH)/*.log; exit $$status
