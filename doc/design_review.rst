@@ -971,8 +971,8 @@ low and no access lacked an edge.
      - The text only.
 
 Not tried in this round: the whole sign-off, flat timing, the top's timing,
-IR drop, DRC and eqcheck were not run by the reviewer, who read their
-reports or ran equivalent queries of its own.
+IR drop, DRC and the equivalence check were not run by the reviewer, who
+read their reports or ran equivalent queries of its own.
 
 A tenth round, on the same terms, reviewed release 1.6.1's top-level
 repairs from the requirements, the interface, the specification's "Credits
@@ -993,12 +993,13 @@ access.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 36 26
+   :widths: 7 36 8 31 18
 
-   * - Case
+   * - Id
+     - Failing case
      - Severity
-     - Fix or reason
-     - Test or run
+     - Fix
+     - Covered by
    * - DR-68
      - With each beat anywhere from 40 to 44 cycles after its read, runs of
        four fills to one bank occur. Four registers kept a bank at most one
@@ -1033,6 +1034,37 @@ Not tried in this round: gate-level and four-state runs of the new
 registers, the scan chains through them, equivalence and a crossing check
 were not run by the reviewer. The project ran them later (section
 "Top-level repairs (release 1.6.1)").
+
+After the tenth round, a return-pattern probe of release 1.6.1 (probe-r161-1,
+run record "Top-level repairs (release 1.6.1)", section "Return patterns")
+tried DRAM return patterns that the bench does not use. It gave DR-71.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-71
+     - The interface promised one line per two cycles up to a latency of
+       about 120 cycles for every return pattern that the DRAM port allows.
+       With the port full and beats of different reads interleaved, runs of
+       five or more beats to one bank cost lines: 497.00 to 499.25 per
+       1,000 cycles with each beat drawn on its own 40 to 44 cycles after
+       its read, and 437.50 to 297.00 with the beats 0 of 16- to 64-cycle
+       windows ahead of their beats 1.
+     - medium
+     - Documents only; the protocol and the RTL are unchanged. The
+       interface's "DRAM port" section promises the rate while the two
+       beats of each read arrive in consecutive cycles, in either order,
+       and gives the probe's figures for the rest; the integration notes,
+       the specification and the README refer to it. No read-ahead of a
+       fixed size holds the rate for every interleaving while the port is
+       full.
+     - probe-r161-1, and the bench's drain runs for back-to-back beats.
 
 The models are described in "Protocol models". The first round also checked
 and found sound the address split and the 34-bit entry, the SRAM footprints,

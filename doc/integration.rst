@@ -378,7 +378,8 @@ and a router that held responses until it could hand over a request would
 deadlock the two paths.
 
 The DRAM port's protocol (two beats per read in any order, no ready on
-``mem_rsp_*``, no bound on latency) is given in "Ulysses-DIR interface",
+``mem_rsp_*``, no bound on latency), and the return pattern for which the
+block keeps one line per two cycles, are given in "Ulysses-DIR interface",
 section "DRAM port", and the control port's four-phase handshake in section
 "Control port". The host there must drop ``cfg_req`` whenever its reset
 changes the fields of an access, acknowledged or not.
@@ -1018,11 +1019,11 @@ What the chip sees change:
 - ``rsp_data`` comes from a select of six beat registers, itself a
   register, and is 0 while no data beat is shown. It is don't-care with a
   header-only response, as before.
-- With every response carrying data, lines leave at one per two cycles
-  with DRAM beats 40 or 41, 40 to 44 or 100 cycles after their read in
-  either order, as the bench's drain runs book them. A wider spread of
-  latencies can give longer runs of beats to one bank than six beat
-  registers absorb.
+- With every response carrying data, lines leave at one per two cycles up
+  to a DRAM latency of about 120 cycles while the two beats of each read
+  arrive in consecutive cycles, in either order ("Ulysses-DIR interface",
+  section "DRAM port"). Beats interleaved with other reads' beats can lower
+  the rate, and that section gives figures.
 - A host that drops ``cfg_req`` after its request has crossed may start
   its next access as soon as ``cfg_ack`` is low.
 - An access that the main side made before a main reset is not made again.

@@ -352,10 +352,51 @@ The DRAM controller answers each read with exactly two beats, one with
 ``mem_rsp_beat`` = 0 and one with 1, in either order, in any cycle after the
 edge at which the read was transferred, and freely interleaved with other
 slots' beats. A beat is one cycle with ``mem_rsp_valid`` high and its slot on
-``mem_rsp_id``. There is no bound on the latency, and the block keeps one
-line per two cycles up to a latency of about 120 cycles. A beat for a slot
-that is not in use is written to its bank and otherwise ignored. A third beat
-for a slot in use is outside the protocol, and its outcome is not defined.
+``mem_rsp_id``. There is no bound on the latency. A beat for a slot that is
+not in use is written to its bank and otherwise ignored. A third beat for a
+slot in use is outside the protocol, and its outcome is not defined.
+
+Line rate. With ``rsp_ready`` and ``mem_req_ready`` high and every response
+carrying data, the block keeps one line per two cycles up to a latency of
+about 120 cycles while the two beats of each read arrive in consecutive
+cycles, in either order. Beats interleaved with other reads' beats are
+served as well, but the rate then depends on how many beats in a row carry
+the same ``mem_rsp_beat``: each value fills one bank, and a bank cannot be
+read in a cycle in which it is filled. Outside the back-to-back pattern the
+block promises no rate. With the port full it gave the following (run
+probe-r161-1, requests to HOME and FRESH lines over the four slices, one per
+cycle unless stated, four seeds where the model draws). The model plans each
+beat's cycle and sends at most one beat a cycle, the earliest planned first,
+so with the port full beats arrive later than planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Return pattern
+     - Lines per 1,000 cycles
+   * - both beats of a read back to back, in either order, planned 40 to
+       120 cycles after the read (arrived 66 to 171 cycles after it)
+     - 500.00 in every run
+   * - each beat planned on its own 40 to 44 cycles after its read (a
+       read's beats up to 8 cycles apart, up to 6 beats in a row of one
+       value); equal plans sent oldest read first
+     - 500.00
+   * - the same, equal plans sent in a random order
+     - 498.50 to 499.25
+   * - the same, equal plans sent newest read first
+     - 497.00 to 498.25
+   * - the same in a random order, requests one per two cycles
+     - 498.25 to 499.25
+   * - the reads of each window of 8 cycles answered together, every
+       beat 0 before the beats 1 (4 beats in a row of one value)
+     - 500.00
+   * - the same with windows of 16 cycles (7 in a row)
+     - 437.50
+   * - the same with windows of 32 cycles (15 in a row)
+     - 343.75
+   * - the same with windows of 64 cycles (22 in a row)
+     - 297.00
 
 A slot is in use from the edge at which the merge gives it to a data response
 until the edge at which the line's second beat is loaded into the ``rsp_*``
@@ -616,7 +657,8 @@ independent.
      - Reads wait in order, and their slots stay in use.
    * - Two beats of different slots interleaved on ``mem_rsp_*``
      - Allowed. Each line leaves once both its beats are in, in a free
-       order.
+       order. The line rate can then fall below one per two cycles
+       (section "DRAM port").
    * - Beat 1 of a slot before beat 0
      - Allowed. The line still leaves beat 0 first.
    * - Responses of different slices

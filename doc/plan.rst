@@ -688,9 +688,11 @@ A data-buffer slot is held while its line is read from DRAM and sent on
 ``rsp_*``. At one line per two cycles and a DRAM latency of 64 cycles, 32
 slots are in flight, and the fill and drain add a few, about 35 in all. The
 64 slots in two ``sram_64x256`` banks (beat 0 in bank 0, beat 1 in bank 1)
-keep the full rate up to a DRAM latency of about 120 cycles. ``CONTROL``'s
-slot limit can lower the number in use. Each bank sees one fill write and one
-drain read per line, which at one line per two cycles fills it. Fill has
+keep the full rate up to a DRAM latency of about 120 cycles, for the
+return pattern that "Ulysses-DIR interface", section "DRAM port", states.
+``CONTROL``'s slot limit can lower the number in use. Each bank sees one
+fill write and one drain read per line, which at one line per two cycles
+fills it. Fill has
 priority over drain on a bank, since ``mem_rsp_*`` has no ready, so a bank
 cycle that the fills leave free must be used for a read, or the line rate
 falls for good.
@@ -706,13 +708,19 @@ register one edge later. A line's beat 0 is offered only when its beat 1 has
 been read, or is read in the same cycle, so the two beats leave back to
 back.
 
-The read-ahead is sized by the runs of fills that one bank can see. With
-reads two cycles apart and each beat anywhere from 40 to 44 cycles after
-its read, four fills in a row to one bank occur, and the bank must then hold
-the next two lines' beats already. Two pairs of registers left a bank only
-one line ahead of the head and gave 474 lines per 1,000 cycles in such
-traffic (drain_paced40_44 in run bench-r161-1); three pairs and a queue
-of four lines give 500 (section "Top-level repairs (release 1.6.1)").
+The read-ahead is sized by the runs of fills that one bank can see. A bank
+cannot be read in a cycle in which it is filled, and at one line per two
+cycles it must make a read for every fill, so a run of fills to one bank
+must be covered by beats that it has already read. The six registers hold
+three lines, counted from the beat shown on ``rsp_*``, so a bank can hold
+its beats of the head line and of the two lines behind it. While the two
+beats of each read arrive in consecutive cycles, a bank sees at most two
+fills in a row, and lines leave at one per two cycles up to the latency
+that the slots cover. Beats of different reads interleaved on ``mem_rsp_*``
+give longer runs. The drain serves them at a rate that falls as the runs
+grow, and no read-ahead of a fixed size keeps one line per two cycles for
+every interleaving while the port is full. The interface's "DRAM port"
+section states the rate and gives figures.
 
 Latency and throughput
 ======================
@@ -1857,4 +1865,8 @@ pulses ``rst_n`` for 0.35 ns to 200 cycles under an acknowledged write that
 the host still holds, and checks that ``cfg_ack`` stays high until
 ``cfg_req`` falls and that ``CONTROL`` reads its reset value. Every one of
 these but the paced 100-cycle run fails on release 1.6 by its own check
-(``make repair-bench-old``).
+(``make repair-bench-old``). A return-pattern probe (``make
+repair-pattern-probe``, a further bench patch) measures the line rate in
+return patterns that the bench does not use. It checks nothing beyond the
+bench's own checks of the data, and the interface's "DRAM port" section
+gives its figures.

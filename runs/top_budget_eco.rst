@@ -164,18 +164,18 @@ Before and after
 Margins from the flat runs of both levels, least over both corners and both
 modes, in ps (flat-final-4 on top-final-5, flat-eco-1 on top-eco-1):
 
-==================================  ===========  ===========
-Margin                              top-final-5  top-eco-1
-==================================  ===========  ===========
-hold, return bus of ``u_slice0``    -48.1 SS     +6.2 SS
-hold, request credit of ``u_slice0``  -20.1 SS   +6.4 SS
-hold, return bus of ``u_slice1``    -1.9 SS      +4.8 SS
-hold, request credit of ``u_slice1``  +2.2 SS    +25.4 FF
-setup, scan in of ``u_slice3``      -15.7 SS     +12.0 SS
-setup, scan in of ``u_slice2``      +28.3 SS     +19.4 SS
-least hold margin of any crossing   -48.1        +4.8
-least setup margin of any crossing  -15.7        +12.0
-==================================  ===========  ===========
+======================================  ===========  ===========
+Margin                                  top-final-5  top-eco-1
+======================================  ===========  ===========
+hold, return bus of ``u_slice0``        -48.1 SS     +6.2 SS
+hold, request credit of ``u_slice0``    -20.1 SS     +6.4 SS
+hold, return bus of ``u_slice1``        -1.9 SS      +4.8 SS
+hold, request credit of ``u_slice1``    +2.2 SS      +25.4 FF
+setup, scan in of ``u_slice3``          -15.7 SS     +12.0 SS
+setup, scan in of ``u_slice2``          +28.3 SS     +19.4 SS
+least hold margin of any crossing       -48.1        +4.8
+least setup margin of any crossing      -15.7        +12.0
+======================================  ===========  ===========
 
 The scan input of ``u_slice2`` lost 8.9 ps, though its repeaters did not
 change: 1.7 ps of it is the move of the flat run's port reference below, and

@@ -5,8 +5,9 @@ Release 1.6.1 repairs the top level's data-buffer drain and two faults of
 its control bridge (specification, "Top-level repairs (release 1.6.1)"). The
 slice is release 1.6's. The top is laid out again, since the drain needs
 more registers than release 1.6's top region had room for. This record
-covers the bench runs that show the faults, the drain's three designs, the
-layouts, both sign-offs and the project's checks.
+covers the bench runs that show the faults, the drain's three designs, its
+line rate in return patterns outside the bench's own, the layouts, both
+sign-offs and the project's checks.
 
 The bench runs
 --------------
@@ -45,6 +46,59 @@ kept a bank at most one line ahead of the head. The three-register design
 with one shared register failed because a bank's lone beat could sit in the
 shared register while the other bank needed it. bench-r161-2 passes all 12
 entries of the bench (21 runs) on the repaired sources.
+
+Return patterns
+---------------
+
+The bench's drain runs answer each read either with both beats back to
+back or with beats booked into free cycles of the port, and all give 500
+lines per 1,000 cycles. The DRAM port also allows beats of different reads
+to interleave in any way. probe-r161-1 (``make repair-pattern-probe``, the
+bench patch ``eco/repair/pattern_probe.patch`` on top of the release's
+bench) measures the rate in three more return patterns, on the
+repaired RTL and the drain runs' traffic: 3,000 READ_SHARED to HOME and
+FRESH lines over the four slices, offered one per cycle unless stated, 600
+cycles to start and 4,000 measured. Its model plans each beat's cycle and
+sends at most one beat a cycle, the earliest planned first. It draws from
+the run's seed, and the first six patterns ran with seeds 1 to 4. The probe
+checks nothing beyond the bench's own checks of the data, which passed in
+all 28 runs.
+
+===============================================  ================  ==========  ==========  ==========
+Pattern                                          Lines per 1,000   Arrived     Longest     Read's
+                                                 cycles            (cycles)    run         beats apart
+===============================================  ================  ==========  ==========  ==========
+pairs, planned 40 to 44                          500.00            116 to 121  2           1
+pairs, planned 40 to 120                         500.00            66 to 171   2           1
+each beat 40 to 44, equal plans oldest first     500.00            110 to 118  4           5
+the same, equal plans at random                  498.50 to 499.25  93 to 118   5           7 to 8
+the same, equal plans newest first               497.00 to 498.25  84 to 116   5 to 6      7 to 8
+at random, requests one per two cycles           498.25 to 499.25  40 to 49    5           6 to 8
+windows of 8 cycles, beats 0 first               500.00            77 to 84    4           4
+windows of 16 cycles                             437.50            46 to 59    7           7
+windows of 32 cycles                             343.75            46 to 85    15          15
+windows of 64 cycles                             297.00            57 to 122   22          20
+===============================================  ================  ==========  ==========  ==========
+
+"Pairs" are both beats of a read back to back in either order, planned
+together. "Each beat" plans the two beats on their own. "Windows" answer
+the reads of each window together, 40 cycles after it ends, every beat 0
+before the beats 1. "Arrived" counts from the read to the beat's cycle on
+``mem_rsp_*``, time queued in the model included; "longest run" is the
+longest run of beats to one bank in consecutive cycles, and the last column
+the most cycles between a read's two beats, both in the measured cycles.
+
+In these runs the rate held at 500 wherever the longest run was four or
+less, and fell where it was five or more. A bank cannot be read in a cycle
+in which it is filled, and at one line per two cycles it reads one beat for
+every fill, so a run of fills must be covered by beats it has already read.
+Six beat registers hold three lines counted from the beat shown on
+``rsp_*``, and a cycle lost then is not made up while the port stays full.
+With windows of 16 cycles and more the drain falls behind, the slots fill,
+and fewer reads are made (1,750 to 1,188 in the measured cycles, against
+2,000). The interface's "DRAM port" section therefore promises one line per
+two cycles only for beats that arrive back to back, and gives these figures
+for the rest.
 
 The layouts
 -----------

@@ -86,9 +86,11 @@ check-targets, the scan shift and the four-state check.
 Closed: all eight releases are signed off by their release runs (above),
 and every release rebuilds byte for byte (`runs/top_repeatability.rst`).
 Release 1.6.1 repairs the top level's data-buffer drain (lines leave at
-500 per 1,000 cycles with DRAM beats 40 or 41, 40 to 44 or a fixed 100
-cycles after their read, in either order, where release 1.6 gave 364.75 to
-471.50) and two faults of the control bridge (a request dropped between its
+one per two cycles up to a DRAM latency of about 120 cycles while the two
+beats of each read arrive in consecutive cycles, in either order, as the
+interface's "DRAM port" section states; release 1.6 gave 364.75 to 471.50
+lines per 1,000 cycles in the bench's drain runs) and two faults of the
+control bridge (a request dropped between its
 crossing and `cfg_ack` left the bridge stuck, and a main reset made an
 acknowledged access again). Its slice is release 1.6's, byte for byte, and
 its top is a new layout on release 1.6's pins and outline. Its release run
@@ -110,6 +112,14 @@ Open:
   the flow's own final report on `mem_rsp_data` into bank 0's write data,
   flat hold +4.9 ps, budget margins 9.1 ps (setup) and 4.9 ps (hold),
   slice utilization 53.999% of 54%.
+- The line rate of one per two cycles holds only while the two beats of
+  each DRAM read arrive back to back. The protocol lets beats of different
+  reads interleave, and then the rate falls as runs of beats to one bank
+  grow: 497.00 to 500.00 lines per 1,000 cycles with each beat drawn on
+  its own 40 to 44 cycles after its read and the port full, 297.00 with the
+  beats 0 of a 64-cycle window's reads ahead of their beats 1
+  (probe-r161-1, interface, "DRAM port"). No read-ahead of a fixed size
+  holds the rate for every interleaving while the port is full.
 - Release 1.6.1's channels are 6.804 um, where the bus plan
   (`doc/bus_plan.rst`) gives release 1.3's layout with 9.83 um channels; its
   tables were not made again for release 1.6.1.
