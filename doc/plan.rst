@@ -752,7 +752,8 @@ The west port takes one request per cycle while no slice gets more than half
 of any run of consecutive requests plus two (the workload's four to slice 0,
 then four to slice 1, is such a stream).
 Lines leave at one per two cycles, which is all of ``rsp_*`` when every
-response carries data.
+response carries data, for the DRAM return pattern that the interface's
+"DRAM port" section states.
 
 The testbench measures these as follows. The workload run makes every line
 GONE, then offers a request every cycle with ``rsp_ready`` high, four to slice
