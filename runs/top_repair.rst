@@ -173,4 +173,15 @@ and top-r161-release-1 read SIGNOFF PASS with 30 and 31 checks, record
 among them, with the figures of the working build, and the release 1.6.1
 checks (checks-r161-2) passed as in checks-r161-1.
 
-Not run: the bus plan's tables were not made again for the new channels.
+The bus plan
+------------
+
+busplan-r161-2 (``make repair-bus-plan``) ran flat timing on the release's
+final layouts again and read the routed layers of the new top, and wrote
+the bus plan's section "Release 1.6.1". Its flat timing equals
+checks-r161-1: setup +16.4 ps at SS and hold +4.9 ps at FF, budget margins
+9.1 ps (scan out of ``u_slice3``) and 4.9 ps (request bus of
+``u_slice0``). The least setup slack of a bus crossing is 59.6 ps, on the
+request bus of ``u_slice3``, and the least hold slack 26.5 ps, on that of
+``u_slice0``. busplan-r161-1 wrote the same tables with the grade's make
+target named in their heading.

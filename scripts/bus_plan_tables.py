@@ -134,7 +134,11 @@ def main():
     section = sys.argv[4] if len(sys.argv) > 4 else ""
     begin = f"{BEGIN} {section}" if section else BEGIN
     end = f"{END} {section}" if section else END
-    make = f"make grade-bus-plan" if section else f"make bus-plan FLAT_INPUTS={{inputs}}"
+    # a fifth names the make target that writes the section
+    if len(sys.argv) > 5:
+        make = f"make {sys.argv[5]}"
+    else:
+        make = f"make grade-bus-plan" if section else f"make bus-plan FLAT_INPUTS={{inputs}}"
     runs = {}
     for run in RUNS:
         path = folder / run / "figures.txt"

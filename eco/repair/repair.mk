@@ -253,6 +253,15 @@ CHECK_TOP_DEF_repair = $(BUILD)/ulysses_dir_r161/final/final.def
 CHECK_SLICE_DEF_repair = $(BUILD)/ulysses_slice_r16/final/final.def
 CHECK_SIGNOFF_REPORTS_repair = $(BUILD)/signoff/ulysses_slice_r161/report.json $(BUILD)/signoff/ulysses_dir_r161/report.json
 
+# The bus plan's section of release 1.6.1, from the same flat run and the
+# routed layers of the new top
+.PHONY: repair-bus-plan
+repair-bus-plan: $(AGEING_SRC)/done $(REPAIR_SRC)/done
+	FLOW_CHANNEL_CUT=$(REPAIR_CHANNEL_CUT) $(GRADE_MAKE) WINDOW=$(WINDOW) POWER=$(POWER) flat-figures bus-layers \
+		FLAT_INPUTS=repair SLICE_VIEWS=$(REPAIR_SLICE)/views
+	python3 scripts/bus_plan_tables.py $(GRADE)/checks/flat/repair $(GRADE)/checks/bus/repair/layers.txt \
+		doc/bus_plan.rst r161 repair-bus-plan
+
 REPAIR_TOP_NETLIST = $(GRADE)/ulysses_dir_r161/final/final.v
 REPAIR_SLICE_NETLIST = $(REPAIR_SLICE)/views/ulysses_slice.v
 

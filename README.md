@@ -100,7 +100,8 @@ rebuilt releases 1.0 to 1.6 byte for byte, read SIGNOFF PASS at both levels
 on the same layouts (checks-r161-2: flat timing, check-targets 17 of 17,
 scan shift, four-state run, floorplan check, the bench runs that fail on
 release 1.6, the slice netlist's way clock and age counter checks). Run record:
-`runs/top_repair.rst`. The hand-off set of release 1.6.1 is
+`runs/top_repair.rst`. The bus plan (`doc/bus_plan.rst`) has a section
+generated from release 1.6.1's layouts (busplan-r161-2). The hand-off set of release 1.6.1 is
 `build/grade_1100/ulysses_slice_r16/views/` and
 `build/grade_1100/ulysses_dir_r161/views/` (integration notes, "Top-level
 repairs (release 1.6.1)").
@@ -120,9 +121,6 @@ Open:
   beats 0 of a 64-cycle window's reads ahead of their beats 1
   (probe-r161-1, interface, "DRAM port"). No read-ahead of a fixed size
   holds the rate for every interleaving while the port is full.
-- Release 1.6.1's channels are 6.804 um, where the bus plan
-  (`doc/bus_plan.rst`) gives release 1.3's layout with 9.83 um channels; its
-  tables were not made again for release 1.6.1.
 - The spare stage's settings name the beat registers by `u_buffer.beat*`,
   which their generated names (`u_buffer.g_pair[p].beat0_q`) do not match,
   so the data buffer's spare group is placed by the centre of 1,806
