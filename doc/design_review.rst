@@ -1054,8 +1054,9 @@ tried DRAM return patterns that the bench does not use. It gave DR-71.
        With the port full and beats of different reads interleaved, runs of
        five or more beats to one bank cost lines: 497.00 to 499.25 per
        1,000 cycles with each beat drawn on its own 40 to 44 cycles after
-       its read, and 437.50 to 297.00 with the beats 0 of 16- to 64-cycle
-       windows ahead of their beats 1.
+       its read and equal draws sent in a random or newest-first order
+       (500.00 oldest first), and 437.50 to 297.00 with the beats 0 of 16-
+       to 64-cycle windows ahead of their beats 1.
      - medium
      - Documents only; the protocol and the RTL are unchanged. The
        interface's "DRAM port" section promises the rate while the two
