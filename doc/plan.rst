@@ -692,10 +692,9 @@ keep the full rate up to a DRAM latency of about 120 cycles, for the
 return pattern that "Ulysses-DIR interface", section "DRAM port", states.
 ``CONTROL``'s slot limit can lower the number in use. Each bank sees one
 fill write and one drain read per line, which at one line per two cycles
-fills it. Fill has
-priority over drain on a bank, since ``mem_rsp_*`` has no ready, so a bank
-cycle that the fills leave free must be used for a read, or the line rate
-falls for good.
+fills it. Fill has priority over drain on a bank, since ``mem_rsp_*`` has no
+ready, so a bank cycle that the fills leave free must be used for a read, or
+the line rate falls for good.
 
 Completed slots are picked round-robin into a drain queue of four lines.
 Each bank reads ahead, in queue order, into six beat registers that hold the

@@ -90,9 +90,8 @@ one per two cycles up to a DRAM latency of about 120 cycles while the two
 beats of each read arrive in consecutive cycles, in either order, as the
 interface's "DRAM port" section states; release 1.6 gave 364.75 to 471.50
 lines per 1,000 cycles in the bench's drain runs) and two faults of the
-control bridge (a request dropped between its
-crossing and `cfg_ack` left the bridge stuck, and a main reset made an
-acknowledged access again). Its slice is release 1.6's, byte for byte, and
+control bridge (a request dropped between its crossing and `cfg_ack` left
+the bridge stuck, and a main reset made an acknowledged access again). Its slice is release 1.6's, byte for byte, and
 its top is a new layout on release 1.6's pins and outline. Its release run
 (release161-1, a clean clone of `5063c34` with an empty HOME, 49 minutes)
 rebuilt releases 1.0 to 1.6 byte for byte, read SIGNOFF PASS at both levels
@@ -101,8 +100,8 @@ on the same layouts (checks-r161-2: flat timing, check-targets 17 of 17,
 scan shift, four-state run, floorplan check, the bench runs that fail on
 release 1.6, the slice netlist's way clock and age counter checks). Run record:
 `runs/top_repair.rst`. The bus plan (`doc/bus_plan.rst`) has a section
-generated from release 1.6.1's layouts (busplan-r161-2). The hand-off set of release 1.6.1 is
-`build/grade_1100/ulysses_slice_r16/views/` and
+generated from release 1.6.1's layouts (busplan-r161-2). The hand-off set
+of release 1.6.1 is `build/grade_1100/ulysses_slice_r16/views/` and
 `build/grade_1100/ulysses_dir_r161/views/` (integration notes, "Top-level
 repairs (release 1.6.1)").
 
