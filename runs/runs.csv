@@ -241,4 +241,4 @@ checks-r161-2,top_repair.rst,the release 1.6.1 checks in release161-1: flat timi
 probe-r161-1,top_repair.rst,make repair-pattern-probe on 1bb8e5a: 28 runs pass the bench's data checks; lines per 1000 cycles 500.00 with both beats of a read back to back; 497.00 to 500.00 with each beat planned on its own 40 to 44 cycles after its read; 500.00 / 437.50 / 343.75 / 297.00 with beats 0 of 8 / 16 / 32 / 64-cycle windows first,,,,,,,
 busplan-r161-1,top_repair.rst,make repair-bus-plan: flat timing of the release 1.6.1 layouts and the new top's routed layers; tables written with the grade's target named in their heading,16.4,0.0,4.9,,,,
 busplan-r161-2,top_repair.rst,make repair-bus-plan after the target name was passed: the bus plan's section Release 1.6.1; least bus crossing slack 59.6 ps setup (request bus u_slice3) and 26.5 ps hold (request bus u_slice0); budget margins 9.1 / 4.9 ps,16.4,0.0,4.9,,,,
-ci-rate-1,top_repair.rst,.ci/run on a clean clone of 1a3fcd4 with an empty HOME and CI_JOBS=8: 47 of 47 steps in 28.5 min (the top's function and mutants 4.8 min),,,,,,,
+ci-rate-1,top_repair.rst,.ci/run on a clean clone of 1a3fcd4 with an empty HOME and CI_JOBS=8: 47 of 47 steps in 28.5 min (the release 1.6.1 top's function and mutants 4.9 min),,,,,,,
