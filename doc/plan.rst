@@ -1836,36 +1836,50 @@ buffers and spare repeater groups, 11.2% of their area. The layout is the
 grade's flow, its budget ECO and release 1.4's spare stage, run on the
 release 1.6 slice's views (``make repair-views``).
 
-Figures (release 1.6 against 1.6.1, on the same bench patch):
+Line rate. With the repair the drain keeps the line rate that the
+interface's "DRAM port" section states, and the bench's six drain runs
+give 500.00 lines per 1,000 cycles each on release 1.6.1 (bench-r161-2).
+Release 1.6 gave 400.50 to 500.00 in the runs whose beats arrived in that
+pattern and 364.75 and 367.75 in the two whose beats did not
+(bench-old-r161-1). The run record ("Top-level repairs (release 1.6.1)",
+section "The bench runs") gives each run's figure on both releases.
 
-================================================  ===========  ===========
-Lines per 1,000 cycles                            1.6          1.6.1
-================================================  ===========  ===========
-requests one per cycle, beats 40 or 41 cycles     401.25       500.00
-requests one per cycle, beats 40 to 44 cycles     364.75       500.00
-requests one per cycle, fixed 100 cycles          471.50       500.00
-requests one per two cycles, beats 40 or 41       400.50       500.00
-requests one per two cycles, beats 40 to 44       367.75       500.00
-requests one per two cycles, fixed 100 cycles     500.00       500.00
-================================================  ===========  ===========
+Test. The bench patch of release 1.6.1 adds six drain runs and three
+control-bridge runs. The drain runs send READ_SHARED to HOME and FRESH
+lines over the four slices, so every response carries data, with
+``rsp_ready`` and ``mem_req_ready`` high, and each fails below 500 lines
+per 1,000 cycles over its 4,000 measured cycles. The DRAM model plans the
+cycles of each read's two beats and sends at most one beat per cycle, of
+the beats due the oldest read's first. In port terms:
 
-With requests at one per cycle the DRAM model's port, one beat per cycle,
-stays full on release 1.6.1, and its queue holds the beats until 118 to 119
-cycles after their read, whatever latency is set. Those runs are a
-saturation test. The runs with a request every two cycles book each beat
-into a free port cycle within the stated range and fail on any beat outside
-it, so they measure the stated latencies. The figures come from runs
-bench-r161-2 (release 1.6.1) and bench-old-r161-1 (release 1.6).
+- ``drain_dram40_41``, ``drain_dram40_44`` and ``drain_dram100`` offer a
+  request every cycle. The model plans a read's beats 40 and 41 cycles
+  after it, either first; the first 40 to 42 cycles after it and the
+  second 1 or 2 cycles later, either first; or, after 600 cycles planned as
+  in the first run, 100 and 101 cycles after it, beat 0 first. On release
+  1.6.1 the port is full, beats wait in the model's queue, and the two
+  beats of each read arrive back to back, 118 to 119 cycles after it, in
+  the planned order. These runs test the drain with the port full and do
+  not measure the planned latencies.
+- ``drain_paced40_41`` and ``drain_paced100`` offer a request every two
+  cycles, and the two beats of each read arrive back to back 40 and 41
+  cycles after it, either first, or 100 and 101 cycles after it, beat 0
+  first. The port is full and no beat waits; a beat outside those cycles
+  fails the run.
+- ``drain_paced40_44`` offers a request every two cycles and puts each beat
+  of a read into a free port cycle 40 to 44 cycles after it, either first,
+  so a read's two beats may be up to four cycles apart with other reads'
+  beats between them. The port is full and no beat waits. This pattern is
+  outside the one that the interface promises.
 
-Test. The bench patch of release 1.6.1 adds the six drain runs above and
-three control-bridge runs: ``bridge_drop`` and ``bridge_drop_control_reset``
+The control-bridge runs: ``bridge_drop`` and ``bridge_drop_control_reset``
 drop a ``CONTROL`` write between its crossing and ``cfg_ack``, with and
 without a control reset, and check the next accesses; ``bridge_main_reset``
 pulses ``rst_n`` for 0.35 ns to 200 cycles under an acknowledged write that
 the host still holds, and checks that ``cfg_ack`` stays high until
-``cfg_req`` falls and that ``CONTROL`` reads its reset value. Every one of
-these but the paced 100-cycle run fails on release 1.6 by its own check
-(``make repair-bench-old``). A return-pattern probe (``make
+``cfg_req`` falls and that ``CONTROL`` reads its reset value. Every drain
+and control-bridge run but ``drain_paced100`` fails on release 1.6 by its
+own check (``make repair-bench-old``). A return-pattern probe (``make
 repair-pattern-probe``, a further bench patch) measures the line rate in
 return patterns that the bench does not use. It checks nothing beyond the
 bench's own checks of the data, and the interface's "DRAM port" section

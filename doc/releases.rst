@@ -611,7 +611,9 @@ rebuilt releases 1.0 to 1.6 byte for byte and gave the same top DEF
      - 14,865
      - 16,283
      - top-r16-release-1; top-r161-record-1
-   * - Lines per 1,000 cycles, paced beats 40 to 44 cycles
+   * - Lines per 1,000 cycles, requests one per two cycles, each DRAM
+       beat in a free port cycle 40 to 44 cycles after its read, the port
+       full on release 1.6.1 (``drain_paced40_44``)
      - 367.75
      - 500.00
      - bench-old-r161-1; bench-r161-2

@@ -15,11 +15,80 @@ The bench runs
 The bench patch (``eco/repair/tb.patch``) adds nine runs, listed in the
 specification. On release 1.6's RTL (bench-old-r161-1, ``make
 repair-bench-old``) every run but ``drain_paced100`` fails by its own check:
-401.25, 364.75 and 471.50 lines per 1,000 cycles with requests at one per
-cycle, 400.50 and 367.75 with one per two cycles, ID read back as
+the drain runs by their line rate (below), ``ID`` read back as
 ``0x00000010`` after a dropped write, and ``CONTROL`` read back as ``0x2A``
 after a main reset under an acknowledged write. Release 1.6 reaches 500 in
 ``drain_paced100``, so that run is not held against it.
+
+The drain runs on both releases, in lines per 1,000 cycles. All send
+READ_SHARED to HOME and FRESH lines over the four slices with ``rsp_ready``
+and ``mem_req_ready`` high. "Arrived" is what the bench logged for the
+measured cycles' beats, from the read to the beat's cycle on ``mem_rsp_*``.
+Release 1.6 fell behind, so its port was never full and its beats came as
+planned, but for up to 3 cycles of queueing in ``drain_dram40_44``. On
+release 1.6.1 the port was full in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 30 7 7
+
+   * - Run
+     - Requests
+     - Beats as planned, after the read
+     - Arrived on release 1.6.1
+     - 1.6
+     - 1.6.1
+   * - ``drain_dram40_41``
+     - one per cycle
+     - 40 and 41 cycles, either first
+     - back to back, 118 to 119 cycles, queued in the model
+     - 401.25
+     - 500.00
+   * - ``drain_dram40_44``
+     - one per cycle
+     - first 40 to 42 cycles, second 1 or 2 cycles later, either first
+     - back to back, 118 to 119 cycles, queued in the model
+     - 364.75
+     - 500.00
+   * - ``drain_dram100``
+     - one per cycle
+     - 100 and 101 cycles, beat 0 first (40 and 41 for the first 600
+       cycles)
+     - back to back, 118 to 119 cycles, queued in the model
+     - 471.50
+     - 500.00
+   * - ``drain_paced40_41``
+     - one per two cycles
+     - 40 and 41 cycles, either first
+     - as planned, back to back
+     - 400.50
+     - 500.00
+   * - ``drain_paced40_44``
+     - one per two cycles
+     - each beat in a free port cycle 40 to 44 cycles, either first; other
+       reads' beats may come between
+     - as planned
+     - 367.75
+     - 500.00
+   * - ``drain_paced100``
+     - one per two cycles
+     - 100 and 101 cycles, beat 0 first
+     - as planned, back to back
+     - 500.00
+     - 500.00
+
+Release 1.6's figures are from bench-old-r161-1 and release 1.6.1's from
+bench-r161-2. With requests at one per cycle on release 1.6.1 the model's
+queue holds the beats until 118 to 119 cycles after their read, whatever
+latency is planned, so those three runs test the drain with the port full
+and do not measure the planned latencies (DR-69). The paced runs book every
+beat into a free port cycle in the planned range and fail on any beat
+outside it. Release 1.6 gave 400.50 to 500.00 in the four runs whose beats
+came back to back, the pattern that the interface's "DRAM port" section
+promises. The specification's release 1.6.1 section gave this table until
+the interface stated the promise in port terms; its rows had named the
+runs' plans alone ("beats 40 to 44 cycles"), which read as each beat
+anywhere in that range.
 
 The drain
 ---------

@@ -52,7 +52,7 @@ checks-r161-1 in the working build). The runs are listed in
 | SLVT share of cells | <= 28% | 0.3% (slice 0.3%, top 0.3%) | checks-r161-1 | 0% | flat-ageing-2 |
 | Static IR drop, slice / top (sum) | 1.5% / 1.5% (1.0% / 2.0%), 3% in all | 0.21% / 1.13% (1.34%) | sign-off | 0.21% / 1.22% (1.43%) | sign-off |
 | Requests, lines per 1,000 cycles; GONE latency, spread | >= 1000, 500; <= 11, 0 | 1000, 500; 8, 0 | sign-off | 1000, 500; 8, 0 | sign-off |
-| Lines per 1,000 cycles with beats 40 or 41, 40 to 44, fixed 100 cycles after the read, requests one per cycle and one per two cycles | 500 (the drain's repair) | 500 in all six runs (release 1.6: 401.25, 364.75, 471.50, 400.50, 367.75, 500.00) | sign-off | not measured | |
+| Lines per 1,000 cycles with `rsp_ready` and `mem_req_ready` high and every response carrying data, while the two beats of each DRAM read arrive in consecutive cycles, either first, up to a latency of about 120 cycles | >= 500 (interface, "DRAM port") | 500.00 in the five drain runs whose beats arrive so (release 1.6: 400.50 to 500.00 in its four such runs); other return patterns: the interface's table in "DRAM port" and the run record "Top-level repairs (release 1.6.1)" | sign-off; bench-old-r161-1 for release 1.6 | not measured | |
 | Die area, slice / top (locked) | <= 5,740 / 36,990 um2 | 5,739.9 / 36,985 um2 | sign-off | 5,739.9 / 36,985 um2 | sign-off |
 | Cells after synthesis, slice / top (locked) | <= 44,000 / 30,000 | 9,690 / 16,283 | sign-off | 9,627 / 14,900 | sign-off |
 | Coverage of lines, branches | >= 90% | passed | sign-off | 100%, 100% | sign-off |
@@ -88,8 +88,8 @@ and every release rebuilds byte for byte (`runs/top_repeatability.rst`).
 Release 1.6.1 repairs the top level's data-buffer drain (lines leave at
 one per two cycles up to a DRAM latency of about 120 cycles while the two
 beats of each read arrive in consecutive cycles, in either order, as the
-interface's "DRAM port" section states; release 1.6 gave 364.75 to 471.50
-lines per 1,000 cycles in the bench's drain runs) and two faults of the
+interface's "DRAM port" section states; release 1.6 gave 400.50 to 500.00
+lines per 1,000 cycles in that pattern) and two faults of the
 control bridge (a request dropped between its crossing and `cfg_ack` left
 the bridge stuck, and a main reset made an acknowledged access again). Its slice is release 1.6's, byte for byte, and
 its top is a new layout on release 1.6's pins and outline. Its release run
