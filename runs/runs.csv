@@ -242,3 +242,4 @@ probe-r161-1,top_repair.rst,make repair-pattern-probe on 1bb8e5a: 28 runs pass t
 busplan-r161-1,top_repair.rst,make repair-bus-plan: flat timing of the release 1.6.1 layouts and the new top's routed layers; tables written with the grade's target named in their heading,16.4,0.0,4.9,,,,
 busplan-r161-2,top_repair.rst,make repair-bus-plan after the target name was passed: the bus plan's section Release 1.6.1; least bus crossing slack 59.6 ps setup (request bus u_slice3) and 26.5 ps hold (request bus u_slice0); budget margins 9.1 / 4.9 ps,16.4,0.0,4.9,,,,
 ci-rate-1,top_repair.rst,.ci/run on a clean clone of 1a3fcd4 with an empty HOME and CI_JOBS=8: 47 of 47 steps in 28.5 min (the release 1.6.1 top's function and mutants 4.9 min),,,,,,,
+ci-doc43-1,top_repair.rst,.ci/run on a clean clone of 2b1cf2f with an empty HOME and CI_JOBS=8: 47 of 47 steps in 27.9 min,,,,,,,
